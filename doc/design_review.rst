@@ -1,0 +1,121 @@
+=========================
+Pinyon-PSB design review
+=========================
+
+The plan was read against the requirements from three sides before design work
+started: ordinary operation, then limits, errors and mode changes, then the budgets.
+Concrete cases were worked through it step by step and only faults with a failing case
+were kept, and a second reading of the revised plan, in which nothing was run, added R1
+and R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The first partial of slot 0, beat 2 loses bank 0 to a pair-sum write-back and
+       waits in the ordering buffer. Its sibling arrives a cycle later, finds the first
+       partial neither at ingress nor in the write pipeline, and reads bank 0 ahead of
+       the buffered write. The pair add uses a stale word and the root is wrong, with no
+       error.
+     - Serious
+     - A beat in the ordering buffer has not been decided, so its pair is still empty.
+       The sibling becomes the first partial and the waiting beat later reads it. Bank
+       accesses issue in decision order, so a read cannot pass a write to the same
+       address.
+     - Bench ``directed`` against the model, and the pipeline model check
+   * - D2
+     - Egress is held not ready and the ordering buffer fills with two-slice second
+       partials waiting for credits. A four-slice pair sum then leaves the adder while
+       the other pair is still in it, finds no free entry, and the adder cannot stall.
+       The sum is lost and the slot never becomes idle.
+     - Serious
+     - A pair add that may have to wait for its partner reserves an ordering-buffer
+       entry when it issues, and only while two entries are free. Otherwise its sum is
+       written back in a bank slot claimed at issue. Root-ready entries are found from
+       the scoreboard, so there is no queue to overflow.
+     - Bench ``stall`` for each ``OB_ENTRIES`` value from 4 to 7, and the model check
+       with egress stalled
+   * - D3
+     - A single egress register gives one credit, held for about six cycles by each
+       root. At most 0.167 roots per cycle leave against the 0.1875 needed, and a tile
+       takes about 192 cycles instead of 171.
+     - Serious
+     - A four-entry egress buffer ahead of the port register gives four credits, taken
+       at root issue and returned at transfer.
+     - Bench ``workload``, ``FIGURE tile_cycles`` at most 171
+   * - D4
+     - The port-facing flops were reset by the registered copy of ``rst_n``. A
+       broadcast beat in the first cycle after release was cleared one cycle late and
+       never left. On entry to reset ``xbar_in_ready`` stayed high for a cycle, and a
+       beat was accepted into a register that the same edge cleared.
+     - Serious
+     - The port-facing flops are reset by ``rst_n`` itself and the rest by the
+       registered copy. A transfer at an edge where ``rst_n`` is low counts on neither
+       side, and ``xbar_in_ready`` rises only after the internal logic is out of reset.
+     - Bench ``reset``
+   * - D5
+     - In a tile sent in random slice order the root adds crowd into its last fifth,
+       where they need more than one adder operation per cycle. With tiles back to back
+       at 0.75 beats per cycle the ordering buffer filled and the port stalled about
+       eight cycles per tile, giving 0.715 beats per cycle.
+     - Serious
+     - A root that finds no adder slot is written back, becomes root-ready and runs in
+       the head of the next tile. Ingress is not held back for a root.
+     - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171 in both
+   * - D6
+     - Clock-gate enables decided in I1 and used in the same cycle need about 17 logic
+       levels and 100 um of wire against 609 ps at SS, after the gate's earlier clock,
+       its setup and OCV. Slack is -46 to -131 ps in RVT.
+     - Moderate
+     - A G stage holds the decision in ungated flops, and the bank and ordering-buffer
+       gates are enabled from there. Latency grows by one cycle, within the limit.
+     - Placed timing at SS with scan flops, gates, OCV and uncertainty, enable
+       endpoints reported apart
+   * - D7
+     - With a gate per scoreboard entry, 256 gate clock pins toggle at idle (about
+       350 fJ per cycle), which puts idle power near 14% of full load against the 15%
+       limit.
+     - Moderate
+     - One gate per slot row, eight in all. Gates are kept few, and idle power is
+       tracked from the first placed netlist.
+     - Power figures from bench ``idle`` and ``workload``, from the first placed run on
+   * - M1
+     - A pair sum leaves the adder in the cycle in which the other pair's last
+       partial is decided. If both sides act on the old scoreboard state the root
+       issues twice or not at all.
+     - Serious
+     - The decision reads the partner's record. At age 7 it chains through the bank,
+       at age 1 to 6 with a reservation it chains through the ordering buffer and
+       replaces the partner's update, and otherwise its pair sum is written back and
+       the root issues from the root-ready search. In each case one side acts.
+     - Bench ``directed`` with the partner at each age, and the pipeline model check
+   * - R1
+     - All four slices of beat 0 of slot 2 arrive and its root leaves, while the other
+       31 beats are delayed. The slot then holds no partial and looks idle, so a
+       configuration packet for tile 9 is applied and the rest of tile 5 leaves tagged
+       9. A repeated slice 1 of beat 0 is accepted and summed into the next tile.
+     - Serious
+     - Each (slot, beat) has a done bit, set when its root issues and cleared with the
+       whole slot once all 32 are done and the slot has drained. A slot with any done
+       bit is busy, and a beat for a done entry is a duplicate.
+     - Bench ``errors``
+   * - R2
+     - A one-cycle reset lets a root from before the reset out on egress. The egress
+       valids are reset by ``rst_n``, but the adder valids and credits only by its
+       registered copy one cycle later, so a root leaving the adder in between reaches
+       the port.
+     - Serious
+     - The egress valids and ``err_valid`` are held in reset while ``rst_n`` or its
+       registered copy is low.
+     - Bench ``reset``
+
+The review found the following sound: the bank mapping, bit-exactness in every
+arrival order, the average bank and adder occupancy of 0.56, the uncontended latency,
+the outline arithmetic, the pins per edge, the bus share of the strip tracks, the
+timing of the macro read and the adder stages, and the port budgets.

@@ -1,0 +1,686 @@
+=========================
+Pinyon-PSB specification
+=========================
+
+Pinyon-PSB is the split-K partial-sum reduction buffer of one tensor core. A GEMM
+split along K runs on two or four tensor-core partitions, and each partition sends
+its FP32 partial tiles of 16 x 16 values over the crossbar as 32 beats of eight
+values, in any order. The block adds the partials of each beat in a fixed order and
+sends the resulting root sums to the epilogue. It is one flat block in ASAP7, clocked
+at 1.06 GHz, with about 50,000 cells and eight single-port SRAM macros. The chip
+contains 96 instances, one per tensor core, so idle power is a first-order target. A
+512-bit operand-broadcast bus of a neighbouring unit passes through the block in two
+pipeline stages.
+
+The ports, tag formats, error codes and reset behaviour at the ports are given in the
+interface reference. The tools that run each step are listed in ``tools/``.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level (one, flat)
+     - top module ``psb``
+   * - Clock
+     - ``clk``, the only clock, in both modes
+   * - Reset
+     - ``rst_n``, active low, synchronous, shared with the rest of the tensor core
+   * - Modes
+     - ``func`` (943 ps) and ``shift`` (scan shift, 10 ns)
+   * - Sizing parameter
+     - ``OB_ENTRIES``, ordering-buffer entries, 6 by default, 4 to 7 accepted
+   * - Macro
+     - ``fakeram_256x64`` (256 words of 64 bits, single port), wrapped by ``psb_sram``
+   * - Clock gate
+     - ``ICGx1_ASAP7_75t_R``, wrapped by ``psb_clock_gate``
+
+
+Function
+========
+
+Arithmetic
+----------
+
+The root of beat *j* of a slot is computed lane by lane. With four slices it is
+(s0 + s1) + (s2 + s3), and with two slices it is s0 + s1, where s\ *k* is the
+partial of slice *k*. Every addition is an IEEE 754 binary32 addition with round to
+nearest even. Subnormal operands and results are kept, without flushing. Every NaN
+result, including one from a NaN operand or from the sum of opposite infinities, is
+the canonical quiet NaN 0x7FC00000. The sum of two operands that cancel exactly is +0,
+and (-0) + (-0) is -0. No exception flags are produced.
+
+Addition under these rules is commutative, including the NaN case, because the NaN
+result carries no payload. The association is fixed by the slice numbers, so the root
+is bit-exact against the reference model whatever the arrival order, and training
+runs repeat bit for bit. The adder lanes may round by injection or align a subnormal
+operand before the add, as described for a multiplier in the reference paper on
+injection-based rounding for denormal numbers. Both give the IEEE result.
+
+Slots, configuration and tags
+-----------------------------
+
+The block holds eight tile slots. Each slot has a slice count (two or four) and an
+8-bit tile number, which the slot's roots carry on egress. An ingress packet is
+either a configuration packet for a slot or a data beat, which names its slot, slice
+and beat. After reset every slot is idle, set for four slices, with its tile number
+equal to its slot number.
+
+A configuration packet is applied only to an idle slot. A slot is idle when none of
+its 32 entries holds a partial, none has issued its root since the slot was last
+idle, and the slot is not draining. A packet for a busy slot is dropped with an
+error. A data beat is dropped with an error if its slice is not below the slot's
+slice count, or if it repeats a slice that is present or a beat whose root has
+issued. Errors do not stall the port.
+
+When the roots of all 32 beats of a slot have issued, the slot drains for 8 cycles
+and then becomes idle. A new tile can then start in the slot, either after a
+configuration packet or with the old configuration, in which case the new tile's
+roots carry the same tile number.
+
+
+Data flow
+=========
+
+Each (slot, beat) has one scoreboard entry. A data beat is classified when it leaves
+the ingress skid pair, which sets its present bit or reports an error. It is then
+decided, at once or later from the ordering buffer. Partials are merged through the
+two banks and the eight-lane adder, and the root goes to the egress buffer. One
+decision is made per cycle, and all bank and adder slots that it needs are fixed at
+decision time.
+
+The table follows the last slice's beat of a four-slice entry without contention. The
+beat is transferred at the end of cycle 0, its sibling is in a bank, and the other
+pair already holds its sum. The decision is made in cycle *d* = 1.
+
+.. list-table:: Pipeline, last slice's beat of a four-slice entry
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - I0
+     - Transfer on ``xbar_in_*``, captured in the ingress skid pair
+   * - 1
+     - I1
+     - Classification, scoreboard read, resource checks and decision
+   * - 2
+     - G
+     - Decision held in ungated control flops. At the end of the cycle the scoreboard
+       is written, the bank address, enable and write-data registers (B0) load, and the
+       beat data moves to P2.
+   * - 3
+     - B0
+     - Sibling read. The macro samples its inputs at the end of the cycle, and the
+       beat data moves to P3.
+   * - 4
+     - B1
+     - Macro read data valid. The operand registers load at the end of the cycle.
+   * - 5 to 7
+     - A1 to A3
+     - Pair add. The result register loads at the end of cycle 7. The partner sum is
+       read from the other bank in cycle 7 (CHAIN_BANK).
+   * - 8
+     - X
+     - Pair sum and partner sum load the operand registers.
+   * - 9 to 11
+     - A1 to A3
+     - Root add
+   * - 12
+     - X
+     - Root in the result register, loaded into the egress port register at the end of
+       the cycle
+   * - 13
+     - E
+     - Root on ``epi_out_*``, transferred at the end of the cycle
+
+The macro read data takes 218 ps after the clock in the typical-only macro model. At
+SS it is taken as 240 ps (10% derate), which is an estimate and leaves about 675 ps
+for the wire to the operand registers and their setup.
+
+Scoreboard
+----------
+
+The scoreboard has 256 entries indexed by {slot, beat}. It is organised as one row of
+32 entries per slot.
+
+.. list-table:: Scoreboard entry
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``present``
+     - 4
+     - One bit per slice, set when the beat is classified as accepted
+   * - ``done``
+     - 1
+     - The root of this entry has issued and the slot has not been idle since
+   * - ``pair0``, ``pair1``
+     - 2 each
+     - Pair state: 0 EMPTY, 1 HELD, 2 BUSY, 3 SUM
+
+Pair 0 holds slices 0 and 1, pair 1 slices 2 and 3. A two-slice slot uses pair 0
+only. HELD means one partial is in the bank or its write has issued. BUSY means the
+pair add is in the adder. SUM means the pair sum is in the bank or its write-back has
+issued.
+
+Bank mapping
+------------
+
+Pair *p* of beat *j* lives in bank *p* XOR *j*\ [0], at address {slot, beat}. Each
+bank therefore has 256 words, the two pairs of one entry are always in
+different banks, and traffic splits over the banks by beat even when one pair arrives
+first. A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane
+2\ *k* in bits 31:0 and lane 2\ *k* + 1 in bits 63:32. A bank makes one access per
+cycle.
+
+Ordering buffer
+---------------
+
+The ordering buffer has ``OB_ENTRIES`` entries in flops, each with a 256-bit payload.
+An entry is FREE, BEAT or SUM. A BEAT entry holds a classified data beat that waits
+for its decision, with its slot, slice and beat. A SUM entry is reserved for the sum of
+a pair add in flight and receives that sum when it leaves the adder. BEAT entries keep
+their age order, and only the oldest (the head) is offered to the decision.
+
+A beat in the ordering buffer has been classified but not decided, so its pair state
+is unchanged. If its sibling arrives in the meantime, the sibling becomes the first
+partial of the pair and the waiting beat later reads it from the bank as the second.
+
+The decision
+------------
+
+One candidate at most is decided in each cycle. The candidates, in order of priority,
+are:
+
+1. R, the registered root-ready candidate,
+2. H, the head of the ordering buffer,
+3. S, the head of the ingress skid pair, if it is a data beat that classifies as
+   accepted in this cycle.
+
+The first candidate whose needs are met is decided. In the same cycle, and
+independently, a configuration packet or an erroring data beat at the skid head is
+consumed. An accepted data beat at the skid head that is not decided moves into the
+ordering buffer if a FREE entry that is not reserved exists, and otherwise stays in
+the skid. A beat is classified once, in the cycle in which it leaves the skid.
+
+A beat for slice *i* uses pair *p* = *i* >> 1 with four slices and pair 0 with two
+slices, in bank *b* = *p* XOR *j*\ [0]. The other pair is *q* and lives in bank *b'*.
+A decision made in cycle *d* is one of the following operations.
+
+.. list-table:: Operations decided in cycle *d*
+   :header-rows: 1
+   :widths: 13 30 30 27
+
+   * - Operation
+     - Condition
+     - Bank and adder slots
+     - Effect
+   * - WRITE
+     - Pair *p* EMPTY
+     - Write bank *b* at *d* + 2
+     - Pair *p* becomes HELD.
+   * - ROOT2
+     - Two slices, pair 0 HELD, credit free
+     - Read bank *b* at *d* + 2, adder at *d* + 4
+     - Root to egress at *d* + 7. Entry cleared, done set, credit taken.
+   * - CHAIN_BANK
+     - Four slices, pair *p* HELD, credit free, and *q* SUM or *q* BUSY with its record
+       at age 7
+     - Read bank *b* at *d* + 2, read bank *b'* at *d* + 6, adder at *d* + 4 and *d* + 8
+     - Root to egress at *d* + 11. Entry cleared, done set, credit taken.
+   * - CHAIN_OB
+     - Four slices, pair *p* HELD, credit free, *q* BUSY with its record at age 1 to 6
+       holding an ordering-buffer reservation
+     - Read bank *b* at *d* + 2, adder at *d* + 4 and *d* + 8
+     - The partner sum goes to its reserved entry instead of the bank. Root to egress
+       at *d* + 11. Entry cleared, done set, credit taken.
+   * - ADD_WB
+     - Four slices, pair *p* HELD, no chain possible
+     - Read bank *b* at *d* + 2, adder at *d* + 4, write-back to bank *b* at *d* + 8
+     - Pair *p* becomes BUSY, and SUM at the end of *d* + 7.
+   * - ROOT
+     - Candidate R, both pairs SUM, credit free
+     - Read both banks at *d* + 2, adder at *d* + 4
+     - Root to egress at *d* + 7. Entry cleared, done set, credit taken.
+
+Bank slots are counted as the cycle in which the macro inputs are stable (B0), and
+adder slots as the A1 cycle. An accepted beat cannot find its pair BUSY or SUM, and
+the RTL asserts this.
+
+Each decision is written into a record that travels down a shift register, so that
+the record of a decision made *k* cycles ago is at age *k* (1 to 11). The resource
+checks read only these records and registered state:
+
+* bank X is taken at slot *d* + 2 if the record at age 6 writes back to bank X, or
+  the record at age 4 is a CHAIN_BANK that reads bank X,
+* bank X is taken at slot *d* + 6 if the record at age 2 writes back to bank X,
+* the adder is taken at slot *d* + 4 if the record at age 4 is a chained root,
+* a credit is free if the credit counter is above zero.
+
+Write-back and late partner-read slots are claimed at decision time, so no later
+decision can take them. Bank accesses are issued in decision order, and a read
+decided after a write to the same address always falls in a later slot, so no bank
+read passes a write. A candidate whose needs are not met waits. H stays at the head,
+and S moves into the ordering buffer or stays in the skid.
+
+An ADD_WB reserves one FREE ordering-buffer entry (kind SUM) when *q* is EMPTY or
+HELD and at least two entries are FREE, not counting one taken by S in the same cycle.
+This keeps an entry open for incoming beats. If *q* later chains through the
+reservation, the pair sum goes into the entry at the end of *d* + 7 and the pair's SUM
+update is suppressed. Otherwise the sum is written back and the reservation is freed
+at the end of *d* + 7.
+
+The partner sum of CHAIN_BANK is read from its bank at *d* + 6, just in time for the
+root add, instead of being held in the ordering buffer. A root that cannot issue at
+once (no credit, no adder slot, no reservation) is not forced. Its pair sum is written
+back and the entry becomes root-ready.
+
+Credits
+-------
+
+A root add issues only against an egress credit. The credit counter runs from 0 to 4
+and is 4 after reset. A credit is taken when ROOT, ROOT2, CHAIN_BANK or CHAIN_OB is
+decided, and returned when the root is transferred on egress. Without a credit R is not
+eligible and two-slice second partials wait in the ordering buffer, while four-slice
+pair adds still issue as ADD_WB.
+
+Root-ready search
+-----------------
+
+An entry is root-ready when its slot has four slices and both pairs are SUM in the
+registered scoreboard. A rotating-priority search over the 256 entries, starting after
+the last issued entry, finds one root-ready entry and registers it as the candidate R
+for the next cycle. There is no queue of roots to overflow. In the cycle after R is
+decided the candidate is discarded, because the registered scoreboard does not yet show
+the cleared entry, so R issues at most every second cycle.
+
+Adder
+-----
+
+The adder has eight FP32 lanes of three stages each (A1 to A3), with operand
+registers in front and a result register behind. It takes one operation per A1 slot
+and does not stall, and the reservations guarantee that no two operations claim the same
+slot. The operand registers load only for an issued add, so no adder operand toggles
+while the block is idle. The result leaves in cycle *d* + 7 of its record to the
+egress buffer, to a bank write-back, to a reserved ordering-buffer entry, or back to
+the operand registers for a chained root.
+
+Egress
+------
+
+The egress buffer is a four-entry FIFO ahead of the port register. A root that finds
+both empty is loaded straight into the port register. Roots enter in the order in
+which they leave the adder, and each carries the tile number that its slot had when
+the root issued. ``epi_out_*`` is driven from the port register and holds while
+``epi_out_ready`` is low.
+
+
+Broadcast bus
+=============
+
+``bcast_in_*`` passes through a stage-1 and a stage-2 register and leaves on
+``bcast_out_*`` two cycles later, with no other logic on the path. The bus is split
+into two halves of 256 bits. Bits 255:0 run through the north strip and bits 511:256
+through the south strip, on M4 and M6, so that they stay clear of the bank-to-lane
+wiring above the macros. Each half has a separate stage-1 valid flop, and synthesis
+must keep the two copies apart because they sit in different strips.
+``bcast_out_valid`` is registered from the low half's stage-1 valid.
+
+The data flops are clock gated in groups of at most 64, and only by the bus valid.
+Stage 1 is enabled by ``bcast_in_valid`` and stage 2 by its half's stage-1 valid.
+The valid flops are not gated and are reset by ``rst_n``. Data on ``bcast_out_data``
+holds its last value while ``bcast_out_valid`` is low.
+
+
+Clocking and clock gating
+=========================
+
+``clk`` is the only clock. The clock pin is at the centre of the north edge. Clock
+gating is fine grained, with one gate for each of the following:
+
+* each ordering-buffer entry,
+* each slot's scoreboard row (eight gates),
+* the G, P2 and P3 beat-data registers,
+* each bank's B0 register group per macro,
+* the operand registers, each adder stage and the result register, per lane pair,
+* each egress entry and the port register,
+* each skid entry,
+* each broadcast group of at most 64 flops, per stage and half.
+
+The ungated flops are valid bits, the G control flops, decision records, credits, the
+configuration table, counters and the reset flops. At least 90% of flops must sit
+behind a gate. The test enable of all gates is ``scan_en``.
+
+Gate enables come from a register through at most two levels of logic, because
+a gate is clocked earlier than its flops. The G stage exists for this reason. An
+enable decided in I1 would need about 17 logic levels and 100 um of wire to the far
+lane channel, which does not fit the 609 ps left at SS. The G data register is
+enabled when a beat is at the skid or ordering-buffer head, not by the decision. The
+broadcast stage-1 gates are the one exception to registered enables. Their enable
+is ``bcast_in_valid`` itself, which arrives 340 ps into the cycle.
+
+The clock pins of all gates toggle at idle, so the gates are kept few. One gate per
+scoreboard entry instead of per row would give 256 toggling clock pins instead of
+eight, about 350 fJ per cycle, and bring idle power near 14% of full load against the
+15% limit.
+
+The macros' address and write-data pins come from registers that load only on an
+access, and ``ce_in`` is low otherwise.
+
+
+Reset
+=====
+
+``rst_n`` is registered once into ``rst_q`` (reset value 0), and the internal reset is
+the inverse of ``rst_q``. The flops that face a port are reset by ``rst_n`` itself.
+These are ``xbar_in_ready``, the skid valids, the egress valids (FIFO and port
+register), ``err_valid`` and the broadcast valids. The egress valids and ``err_valid``
+are also cleared while ``rst_q`` is low. Otherwise a one-cycle reset would let a root
+that left the adder in the cycle after the reset edge reach the port, because the
+adder valids and credits are cleared one cycle later than the egress valids.
+
+``xbar_in_ready`` is held low while ``rst_n`` or ``rst_q`` is low. All other control
+state (scoreboard, configuration table, ordering-buffer state, credits, records,
+search pointer, drain timers and adder valids) is reset by the internal reset.
+Datapath registers have no reset. A gated register with a reset has the reset in its
+gate's enable. A handshake at an edge where ``rst_n`` is low counts on neither side,
+because the crossbar, the epilogue and the staging buffer share the reset. The block
+has one clock and one reset, so there is no partial reset to describe. The port
+behaviour cycle by cycle is given in the interface reference.
+
+
+Scan
+====
+
+Every flop is a scan flop (SDFH, whose QN output inverts the chain). There are 16
+chains, stitched by placement after a first global placement, of about 520 flops each
+at the planned flop count. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift``, and shift runs at 100 MHz. The scan ports are declared in the RTL, with
+``scan_out`` tied low there, so the port list does not change when the chains are
+stitched. The chains are flushed in a simulation of the netlist.
+
+
+Vt
+==
+
+Flops, clock gates and the clock tree use RVT. LVT and SLVT cells are used only where
+timing needs them, and SLVT is limited to 25% of cells.
+
+
+Power grid
+==========
+
+Cell rails run on M1 and M2, with straps on M5 and M6. Over the macros the M5 straps
+join the macros' M4 rails. A mesh on M8 and M9 carries power only, and signals route
+on M2 to M7. Static IR drop must stay within 3% on each rail, with 3 mW assumed for
+each macro at full access (24 mW for the eight).
+
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle whose core holds the standard cells and the eight
+macros at 53% starting utilisation. With cell area *A*\ :sub:`c`, macro area
+*A*\ :sub:`m` and utilisation *u*, the core is
+
+   *A* = (*A*\ :sub:`c` + 8 *A*\ :sub:`m`) / *u*, width *W* = (1.5 *A*)\ :sup:`1/2`,
+   height *H* = *W* / 1.5.
+
+A ``fakeram_256x64`` is 16.72 x 42.0 um, or 702 um\ :sup:`2`. With about 7,500
+um\ :sup:`2` of standard cells (egress buffer and G registers included), *A* =
+(7,500 + 5,618) / 0.53 = 24,750 um\ :sup:`2`, which gives a core of about 193 x 129 um.
+The outline is fixed at RTL freeze from the cell area of the first synthesis run.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Planned
+     - First synthesis
+   * - Standard-cell area (um\ :sup:`2`)
+     - 7,500
+     -
+   * - Macro area (um\ :sup:`2`)
+     - 5,618
+     - 5,618
+   * - Core area at 53% (um\ :sup:`2`)
+     - 24,750
+     -
+   * - Core outline *W* x *H* (um)
+     - 193 x 129
+     -
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Position
+     - Contents
+   * - North strip
+     - Top, about 43 um
+     - Ingress skid, configuration, scoreboard, ordering buffer, control, north half
+       of the bus
+   * - Macro row
+     - Middle, 42 um plus halos
+     - Four facing pairs. In pair *k*, bank-1 macro *k* is mirrored (pins east), a lane
+       channel of about 10 um follows, then bank-0 macro *k* (pins west). The pairs
+       abut back to back.
+   * - Lane channels
+     - Between facing macros
+     - B0 address and write-data registers of those two macros
+   * - South strip
+     - Bottom, about 43 um
+     - Operand registers and adder lanes 2\ *k* and 2\ *k* + 1 below pair *k*, result
+       registers, egress buffer, south half of the bus
+
+The macro row is 4 x (16.72 + 10 + 16.72) = 174 um wide, which leaves about 9.6 um at
+each end. The strips share the remaining height, (129 - 42) / 2 = 43.5 um each less the
+halos. The strips, channels and row ends give about 19,000 um\ :sup:`2` for the
+standard cells, so the local cell density is about 40%.
+
+The read, add and write-back path runs from a channel down to its lanes and back, on
+the vertical layers M3, M5 and M7. The bus halves cross it at right angles on the
+horizontal layers M4 and M6. A strip of 43 um holds about 896 tracks on M4 (48 nm
+pitch) and 672 on M6 (64 nm pitch), so the 257 wires of one half take about 16% of
+the horizontal tracks on those two layers.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Pins
+     - Ports
+   * - North
+     - 292
+     - ``clk`` (centre), ``rst_n``, crossbar ingress, error report, ``scan_en``,
+       ``scan_in``, spread over the width
+   * - South
+     - 287
+     - Epilogue egress and ``scan_out``, spread over the width
+   * - West
+     - 513
+     - ``bcast_in_*``, each half within its strip
+   * - East
+     - 513
+     - ``bcast_out_*``, each half within its strip
+
+The stage-1 bus flops sit at the west edge and the stage-2 flops at the east edge, so
+each port path holds a wire and one flop and the stage-to-stage path has the full
+cycle for the crossing. The other data ports are likewise registered next to their
+pins.
+
+
+Throughput and latency
+======================
+
+A four-slice tile is 4 x 32 = 128 beats. At the required 0.75 beats per cycle a tile
+takes 128 / 0.75 = 170.7 cycles, so one tile must finish every 171 cycles, which is
+0.1875 roots per cycle.
+
+.. list-table:: Sustained load at 0.75 beats per cycle
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Resource
+     - Demand per cycle
+     - Capacity per cycle
+   * - Ingress and decision
+     - 0.75 beats plus at most 0.19 roots
+     - 1
+   * - Adder
+     - 0.5625 (three operations per entry)
+     - 1
+   * - Each bank
+     - 0.5625 (three accesses per entry), 0.75 if every root is deferred
+     - 1
+   * - Egress credits
+     - 0.1875 roots, each holding a credit for 9 to 13 cycles
+     - 4 / 13 = 0.31 roots
+   * - Root issue from R
+     - Deferred roots only
+     - 0.5
+
+Per four-slice entry each bank makes three accesses on average, and the adder makes
+two pair adds and one root add. A deferred root costs each bank one more write-back
+and one more read. Four credits are needed because a single egress register would
+give one credit held for about six cycles, at most 0.167 roots per cycle, and a tile
+would take about 192 cycles.
+
+In a tile sent in random slice order the root adds crowd into the end of the tile,
+and over its last fifth the demand passes one adder operation per cycle. A root that
+finds no adder slot has its pair sum written back, and the entry becomes root-ready
+and runs in the head of the next tile, which is mostly first-partial writes. Ingress
+is not held back for a root.
+
+The uncontended latency, from the transfer of the last slice's beat to the transfer
+of its root, follows from the pipeline table. A four-slice root is transferred 13
+cycles after its last beat, against the limit of 14. This holds two adder passes, two
+SRAM reads and the registered ports. The G stage costs one cycle of the margin. The
+operands of the chained root add are registered, which adds one cycle to the 12 that
+the first plan counted. A two-slice root (ROOT2) is transferred 9 cycles after its
+last beat. A root that waits for a credit, an adder slot or the root-ready search is
+contended and is not counted against the limit.
+
+
+Verification
+============
+
+The reference model in ``model/`` computes each root from its partials in the fixed
+order, with the arithmetic above, and generates the vectors in ``tests/cases/``. The
+self-checking testbench is written from this specification by someone other than the
+RTL author. It compares each root and error report against the model, matching roots
+by tag, and fails on a root that is missing, repeated or wrong. Its runs take less
+than 40 s together.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Traffic
+     - Checks
+   * - ``workload``
+     - Four-slice tiles back to back from four partitions in random order, ingress
+       saturated, egress always ready, bus quiet
+     - Prints ``FIGURE tile_cycles``, at most 171. Activity for full-load power.
+   * - ``paced``
+     - As ``workload``, paced at three beats in four cycles
+     - Prints ``FIGURE tile_cycles``, at most 171
+   * - ``idle``
+     - Reset, then no traffic, bus quiet
+     - Activity for idle power. Adder operand toggle count, which must be zero.
+   * - ``quarter``
+     - Four-slice tiles at 0.1875 beats per cycle, bus quiet
+     - Activity for quarter-load power. Adder operand toggle count.
+   * - ``latency``
+     - One entry at a time, egress always ready
+     - Prints ``FIGURE latency_cycles``, the largest uncontended latency, at most 14
+   * - ``two_slice``
+     - Two-slice slots alone and mixed with four-slice slots
+     - Roots against the model
+   * - ``errors``
+     - Configuration for busy and draining slots, slices out of range, duplicates
+       (present, waiting in the ordering buffer, done), and a slot that looks idle in
+       mid-tile
+     - Error codes and timing. The port does not stall, and the rest of the tile keeps
+       its tile number.
+   * - ``stall``
+     - ``epi_out_ready`` low for long stretches, mixed two- and four-slice slots, each
+       ``OB_ENTRIES`` value from 4 to 7
+     - No root lost or repeated, no deadlock
+   * - ``reset``
+     - Reset in mid-traffic, for one cycle and for several, then an access on each
+       port in the first cycle allowed after reset
+     - Reset behaviour at every port. The broadcast beat leaves two cycles later. No
+       root from before the reset appears.
+   * - ``bcast``
+     - Random bus traffic beside data traffic
+     - Output equals input two cycles later
+   * - ``directed``
+     - A first partial blocked by a write-back with its sibling one cycle later, a
+       partner sum leaving the adder at each age against the last partial, two slices
+       of one pair in one cycle, a configuration packet followed by a beat, and each
+       counterexample of the model check
+     - Roots against the model
+   * - ``fp_edge``
+     - Zeros, subnormals, infinities, NaNs with any payload, overflow, ties and
+       cancellation in all lanes
+     - Bit-exact roots against the model
+
+``FIGURE tile_cycles`` is printed only by ``workload`` and ``paced``, and
+``FIGURE latency_cycles`` only by ``latency``. The power figures are measured at TT
+with the activity of ``workload``, ``idle`` and ``quarter``. Idle standard-cell power
+must stay within 15% of full load and quarter-load power within 40%.
+
+The arrival protocol (scoreboard, banks, ordering buffer, adder write-back and egress
+credits) is model-checked in Murphi before the controller RTL is written, with
+``make model``. One model covers the messages, and any message that a state does not
+expect is an error. The other follows the decision pipeline cycle by cycle, with its
+tables and only the stalls and bypasses given here. Both run at the smallest size at
+which requests collide and check ownership, data, order and deadlock.
+
+
+Decisions where the plan was open
+=================================
+
+The first plan left the cycle-level behaviour open in several places. The choices
+below are the ones this specification makes, with the reason where it differs from
+the plan.
+
+* The ordering buffer holds beats that have been classified but not decided. The plan
+  took a sibling out of the ordering buffer and cancelled its pending write. Because
+  a waiting beat has not changed its pair state, its sibling simply becomes the first
+  partial, so the stale read found in review (D1) cannot occur.
+* A partner sum is read from its bank late, in slot *d* + 6, instead of being read
+  early and held in the ordering buffer. Entries are reserved only for pair sums that
+  may chain, and only while two entries are FREE.
+* Bank priority is replaced by slots claimed at decision time. Write-backs are claimed
+  first because they are decided first, and reads and writes follow decision order.
+* Candidates are decided in the order R, H, S, so root adds go ahead of new partial
+  writes as the plan required.
+* The operands of the chained root add are registered, at the cost of one cycle of
+  latency.
+* Each entry has a done bit, and a slot with any done bit is busy. Without it a slot
+  whose first beat had finished looked idle in mid-tile, a configuration packet would
+  be applied to it, and a repeated beat would be accepted into the next tile.
+* A slot drains after its last root issues, so all bank reads and
+  ordering-buffer transfers of the old tile complete before a beat of the next tile
+  is decided. The last of these is a partner read in slot *d* + 6 of the last root's
+  decision, and the first write of the next tile cannot come before slot *d* + 13. The
+  cycles of the drain are given in the interface reference.
+* Data beats are checked for slice range before duplication. A configuration packet
+  ignores the tag's slice and beat fields.
+* R issues at most every second cycle, which is well above the rate of deferred roots.
+* The egress valids and ``err_valid`` are also cleared by the registered reset, for
+  the one-cycle reset.
+* An empty egress buffer passes a root straight to the port register.
+* Roots leave in the order in which they finish, which is not specified.
