@@ -1,0 +1,62 @@
+DESIGN := psb
+BUILD := build/$(DESIGN)
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_LIST ?= rtl/files.f
+PYTHON ?= python3
+export PLATFORM_DIR THREADS RTL_LIST BUILD
+
+include tools/tools.mk
+
+RTL_FILES := $(shell sed -e 's@//.*@@' -e 's/#.*//' $(RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]')
+FLOW_SETUP := flow/psb/setup.tcl flow/psb/common.tcl
+
+.PHONY: synth floorplan place equiv early check-floorplan ci-flow FORCE
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN)_place.png
+equiv: $(BUILD)/equiv/passed
+
+early: place
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+	  --outline $(BUILD)/floorplan/$(DESIGN)_outline.txt --chains $(BUILD)/place/$(DESIGN)_scan_chains.txt \
+	  --setup flow/psb/setup.tcl --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+ci-flow: synth place equiv early check-floorplan
+
+# stage inputs by content: the stamp is rewritten, and the stage rerun, only when their hash changes
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.inputs: $(RTL_LIST) $(RTL_FILES) constraints/psb_func.sdc $(FLOW_SETUP) \
+  tools/synth.tcl tools/sources.tcl
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.inputs
+	$(synthesize)
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth/$(DESIGN).v constraints/psb_func.sdc $(FLOW_SETUP) \
+  flow/psb/floorplan.tcl flow/psb/pdn.tcl flow/psb/scan.tcl
+$(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).def $(BUILD)/floorplan/$(DESIGN)_outline.txt &: \
+  $(BUILD)/floorplan.inputs
+	$(call layout,floorplan)
+
+$(BUILD)/place.inputs: $(BUILD)/floorplan/$(DESIGN).odb constraints/psb_func.sdc $(FLOW_SETUP) \
+  flow/psb/place.tcl flow/psb/scan.tcl
+$(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).v \
+  $(BUILD)/place/$(DESIGN)_scan_chains.txt &: $(BUILD)/place.inputs
+	$(call layout,place)
+
+$(BUILD)/place/$(DESIGN)_place.png: $(BUILD)/place/$(DESIGN).def flow/psb/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_splash -exit flow/psb/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+$(BUILD)/equiv.inputs: $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(RTL_LIST) $(RTL_FILES) \
+  $(FLOW_SETUP) tools/reference.tcl tools/sources.tcl tools/equiv_job.tcl tools/remove_port.tcl
+$(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
+	$(check_equivalence)

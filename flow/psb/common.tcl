@@ -1,0 +1,30 @@
+proc read_views {} {
+  foreach lef $::lef_files { read_lef $lef }
+  foreach lib $::liberty_files { read_liberty $lib }
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$::design.odb
+  write_def $::build_dir/$stage/$::design.def
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# instance names keep the netlist's escapes; patterns take brackets literally
+proc find_insts {pattern} {
+  set pattern [string map {[ \\[ ] \\]} $pattern]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}

@@ -1,0 +1,292 @@
+source flow/psb/setup.tcl
+source flow/psb/common.tcl
+
+read_views
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_sdc $func_sdc
+set block [ord::get_db_block]
+
+# outline from the synthesised area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $row_site]
+  if {$site ne "NULL"} break
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+
+# the core grows in steps of two rows by the same height times the aspect, so that the outline stays exactly 3:2 on the site grid
+set height_step [expr {2 * $row_height}]
+set width_step [expr {$core_aspect * $height_step}]
+if {abs($width_step / $site_width - round($width_step / $site_width)) > 1e-6} {
+  error "a core step of $width_step um is no whole number of sites"
+}
+set steps [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / ($width_step * $height_step)))}]
+set core_width [expr {$steps * $width_step}]
+set core_height [expr {$steps * $height_step}]
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+
+initialize_floorplan -site $row_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$die_margin + $core_width}]
+set core_top [expr {$die_margin + $core_height}]
+
+# macro row
+proc bank_macros {pattern} {
+  set named [lmap inst [find_insts $pattern] { list [$inst getName] $inst }]
+  lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }
+}
+
+set bank0 [bank_macros $bank0_macros]
+set bank1 [bank_macros $bank1_macros]
+if {[llength $bank0] != 4 || [llength $bank1] != 4} {
+  error "expected four macros in each bank, found [llength $bank0] and [llength $bank1]"
+}
+set macro_master [[lindex $bank0 0] getMaster]
+set macro_master_name [$macro_master getName]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set pair_width [expr {2 * $macro_width + $lane_channel}]
+set row_width [expr {4 * $pair_width}]
+if {$row_width > $core_width} {
+  error "macro row of $row_width um does not fit a core of $core_width um"
+}
+
+# the row sits on a 2.16 um grid from the die corner, which puts the macros' M4 pins on tracks and their edges on rows
+set row_left [expr {$macro_grid * round(($core_left + ($core_width - $row_width) / 2) / $macro_grid)}]
+set row_bottom [expr {$macro_grid * round(($core_bottom + ($core_height - $macro_height) / 2) / $macro_grid)}]
+set row_top [expr {$row_bottom + $macro_height}]
+
+for {set k 0} {$k < 4} {incr k} {
+  set pair_left [expr {$row_left + $k * $pair_width}]
+  place_macro -macro_name [[lindex $bank1 $k] getName] -exact -orientation MY \
+    -location [list $pair_left $row_bottom]
+  place_macro -macro_name [[lindex $bank0 $k] getName] -exact -orientation R0 \
+    -location [list [expr {$pair_left + $macro_width + $lane_channel}] $row_bottom]
+}
+foreach inst [concat $bank0 $bank1] {
+  $inst setPlacementStatus FIRM
+}
+
+# rows, taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# strips
+set north_bottom [expr {$row_top + $macro_halo_y}]
+set south_top [expr {$row_bottom - $macro_halo_y}]
+
+# pins
+proc bus_bits {base} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp "^${base}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+      lappend bits [list $index [$bterm getName]]
+    }
+  }
+  lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }
+}
+
+proc spread {names low high} {
+  set count [llength $names]
+  set step [expr {($high - $low) / $count}]
+  set placed {}
+  set i 0
+  foreach name $names {
+    lappend placed $name [expr {$low + ($i + 0.5) * $step}]
+    incr i
+  }
+  return $placed
+}
+
+proc place_edge_pins {edge layer pins} {
+  foreach {name position} $pins {
+    switch $edge {
+      north { set location [list $position $::die_height] }
+      south { set location [list $position 0] }
+      west  { set location [list 0 $position] }
+      east  { set location [list $::die_width $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+}
+
+# crossbar and control on the north edge, data bits in lane order over the width, clock at the centre
+set centre [expr {$die_width / 2}]
+set north_control [concat clk rst_n scan_en xbar_in_valid xbar_in_ready [bus_bits xbar_in_tag] err_valid [bus_bits err_code]]
+place_edge_pins north $pin_layer_north_south \
+  [spread $north_control [expr {$centre - 0.25 * [llength $north_control]}] [expr {$centre + 0.25 * [llength $north_control]}]]
+place_edge_pins north $pin_layer_north_south [spread [bus_bits xbar_in_data] $core_left $core_right]
+
+# epilogue on the south edge, in the same lane order
+set south_control [concat epi_out_valid epi_out_ready [bus_bits epi_out_tag]]
+place_edge_pins south $pin_layer_north_south \
+  [spread $south_control [expr {$centre - 0.25 * [llength $south_control]}] [expr {$centre + 0.25 * [llength $south_control]}]]
+place_edge_pins south $pin_layer_north_south [spread [bus_bits epi_out_data] $core_left $core_right]
+
+# scan chain ends, one column of the core each
+place_edge_pins north $pin_layer_north_south [spread [bus_bits scan_in] $core_left $core_right]
+place_edge_pins south $pin_layer_north_south [spread [bus_bits scan_out] $core_left $core_right]
+
+# broadcast bus, low half across the north strip and high half across the south strip
+set bcast_in [bus_bits bcast_in_data]
+set bcast_out [bus_bits bcast_out_data]
+place_edge_pins west $pin_layer_west_east [spread [concat bcast_in_valid [lrange $bcast_in 0 255]] $north_bottom $core_top]
+place_edge_pins west $pin_layer_west_east [spread [lrange $bcast_in 256 511] $core_bottom $south_top]
+place_edge_pins east $pin_layer_west_east [spread [concat bcast_out_valid [lrange $bcast_out 0 255]] $north_bottom $core_top]
+place_edge_pins east $pin_layer_west_east [spread [lrange $bcast_out 256 511] $core_bottom $south_top]
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    error "port [$bterm getName] has no place on the edge"
+  }
+}
+
+# power grid
+source flow/psb/pdn.tcl
+
+# macros on the grid, inside the core and apart
+set macros [concat $bank0 $bank1]
+set manufacturing_grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box yMin]] {
+    if {$edge % $manufacturing_grid != 0} { error "[$inst getName] is off the manufacturing grid" }
+  }
+  if {[$box xMin] < [dbu $core_left] || [$box xMax] > [dbu $core_right] ||
+      [$box yMin] < [dbu $core_bottom] || [$box yMax] > [dbu $core_top]} {
+    error "[$inst getName] is outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# scan flops
+source flow/psb/scan.tcl
+replace_scan_flops
+
+# placement regions
+# every region is closed to other cells, so the lanes take only the room that they need below their pair and the rest of the strips stays open
+proc make_region {name left bottom right top members} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  $region setRegionType INCLUSIVE
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "region %s: %d cells in %.1f x %.1f um" $name [llength $members] [expr {$right - $left}] [expr {$top - $bottom}]]
+}
+
+proc standard_cells {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach inst [find_insts $pattern] {
+      if {![[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+  }
+  return $found
+}
+
+# the netlist is flat and its gates are unnamed, so a region takes the named registers and every gate that feeds only them
+proc with_fanin {members} {
+  set inside [dict create]
+  foreach inst $members { dict set inside $inst 1 }
+  set frontier $members
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} continue
+          set driver [$source getInst]
+          set master [$driver getMaster]
+          if {[dict exists $inside $driver] || [$master isSequential] || [$master isBlock]} continue
+          if {[feeds_only $driver $inside]} {
+            dict set inside $driver 1
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict keys $inside
+}
+
+proc feeds_only {driver inside} {
+  foreach output [$driver getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    if {[llength [[$output getNet] getBTerms]]} { return 0 }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+for {set k 0} {$k < 4} {incr k} {
+  set pair_left [expr {$row_left + $k * $pair_width}]
+  set channel_left [expr {$pair_left + $macro_width}]
+  make_region channel_$k $channel_left $row_bottom [expr {$channel_left + $lane_channel}] $row_top \
+    [with_fanin [standard_cells [lindex $channel_cells $k]]]
+
+  set lanes [with_fanin [standard_cells [lindex $lane_cells $k]]]
+  set lane_area 0.0
+  foreach inst $lanes {
+    set master [$inst getMaster]
+    set lane_area [expr {$lane_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set lane_width [expr {$pair_width - $lane_gap}]
+  set lane_height [expr {$row_height * ceil($lane_area / $lane_density / $lane_width / $row_height)}]
+  if {$lane_height > $south_top - $core_bottom} {
+    error "lanes of pair $k need $lane_height um, more than the south strip"
+  }
+  make_region lanes_$k [expr {$pair_left + $lane_gap / 2}] [expr {$south_top - $lane_height}] \
+    [expr {$pair_left + $pair_width - $lane_gap / 2}] $south_top $lanes
+}
+
+save_stage floorplan
+
+set outline [open $build_dir/floorplan/${design}_outline.txt w]
+puts $outline [format "cell_area_um2 %.1f" $cell_area]
+puts $outline [format "macro_area_um2 %.1f" $macro_area]
+puts $outline [format "core_width_um %.3f" $core_width]
+puts $outline [format "core_height_um %.3f" $core_height]
+puts $outline [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
+puts $outline [format "utilisation %.4f" $utilisation]
+puts $outline [format "die_width_um %.3f" $die_width]
+puts $outline [format "die_height_um %.3f" $die_height]
+puts $outline [format "macro_row_bottom_um %.3f" $row_bottom]
+puts $outline [format "macro_row_top_um %.3f" $row_top]
+puts $outline [format "north_strip_bottom_um %.3f" $north_bottom]
+puts $outline [format "south_strip_top_um %.3f" $south_top]
+puts $outline [format "lane_channel_um %.3f" $lane_channel]
+close $outline

@@ -1,0 +1,58 @@
+source flow/psb/setup.tcl
+source flow/psb/common.tcl
+source flow/psb/scan.tcl
+
+read_views
+read_db $build_dir/floorplan/$design.odb
+set block [ord::get_db_block]
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# first placement, for the chain order
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+stitch_scan_chains $scan_chains $scan_band $scan_chain_file
+
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+# scan_en reaches every flop and is held by case analysis, so it is buffered here or not at all
+estimate_parasitics -placement
+repair_design -case_ports
+
+# placed timing, slow corner
+set reports $build_dir/place
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_enables [get_pins [$inst getName]/ENA]
+  }
+}
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $reports/setup.rpt
+report_checks -path_delay max -to $gate_enables -group_path_count 20 > $reports/gate_enables.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/hold.rpt
+set summary [open $reports/timing_summary.txt w]
+set worst_enable [lindex [find_timing_paths -to $gate_enables -path_delay max -sort_by_slack] 0]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "gate_enable_slack_ps %.1f" [sta::time_sta_ui [$worst_enable slack]]]
+puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+close $summary
+
+# constraints and supplies
+check_setup -unconstrained_endpoints -no_clock -loops > $reports/check_setup.rpt
+if {[file size $reports/check_setup.rpt] > 0} {
+  error "constraints leave gaps, see $reports/check_setup.rpt"
+}
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has no supply on [[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+save_stage place
+write_verilog -remove_cells $tap_cell $build_dir/place/$design.v

@@ -1,0 +1,81 @@
+set design psb
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/psb"}]
+set platform_dir $::env(PLATFORM_DIR)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# views, slow corner
+set lib_dir $platform_dir/lib/NLDM
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+# the first library sets the units, and only RVT has sequential cells, so flops and clock gates stay RVT
+set liberty_files [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+lappend liberty_files $lib_dir/fakeram_256x64.lib
+set func_sdc constraints/psb_func.sdc
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# synthesis
+set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
+# every flop is to be a DFFHQN, whose SDFH twin the floorplan swaps in
+set synth_dont_use_cells [concat $dont_use_cells SDF*]
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+
+# floorplan
+set target_utilisation 0.53
+set core_aspect 1.5
+set die_margin 2.16
+set row_site asap7sc7p5t
+set macro_grid 2.16
+set bank0_macros u_bank0.u_ram?.macro
+set bank1_macros u_bank1.u_ram?.macro
+set lane_channel 10.0
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_north_south M5
+set pin_layer_west_east M4
+
+# placement regions, one entry for each macro pair
+set lane_cells {}
+set channel_cells {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend lane_cells [list u_adder.u_lane[expr {2 * $k}].* u_adder.u_lane[expr {2 * $k + 1}].* "u_adder.lane_pair\[$k\].*"]
+  lappend channel_cells [list "u_bank?.channel\[$k\].*" "u_bank?.write_data\[$k\]*" \
+    "u_bank?.macro_address\[$k\]*" "u_bank?.write_enable\[$k\]*" "u_bank?.chip_enable\[$k\]*"]
+}
+set lane_density 0.6
+set lane_gap 2.16
+
+# power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 4.256 -pitch 21.6 -offset 4.528}
+set m8_strap {-width 1.6 -spacing 3.2 -pitch 21.6 -offset 6.0}
+set m9_strap {-width 1.6 -spacing 3.2 -pitch 21.6 -offset 4.0}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# placement
+set signal_layers M2-M7
+set place_density 0.62
+set place_seed 1
+
+# scan
+set scan_chains 16
+set scan_band 5.0
+set scan_chain_file $build_dir/place/psb_scan_chains.txt

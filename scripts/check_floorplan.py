@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+UTILISATION_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.001
+PIN_DEPTH_UM = 1.0
+SIGNAL_LAYERS = ("M2", "M7")
+SUPPLY_LAYERS = {"M8", "M9"}
+SUPPLY_NETS = {"VDD", "VSS"}
+OUTLINE_KEYS = {
+    "cell_area_um2", "macro_area_um2", "core_width_um", "core_height_um", "core_area_um2",
+    "utilisation", "die_width_um", "die_height_um", "macro_row_bottom_um", "macro_row_top_um",
+    "north_strip_bottom_um", "south_strip_top_um", "lane_channel_um",
+}
+SETUP_KEYS = {
+    "target_utilisation", "core_aspect", "die_margin", "bank0_macros", "bank1_macros",
+    "lane_channel", "macro_halo_x", "macro_halo_y", "signal_layers", "scan_chains",
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+
+
+def read_outline(path):
+    outline = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        match = re.fullmatch(r"(\w+) (-?\d+(?:\.\d+)?)", line.strip())
+        if not match or match.group(1) not in OUTLINE_KEYS:
+            raise CheckError(f"{path}:{number}: cannot parse '{line}'")
+        outline[match.group(1)] = float(match.group(2))
+    missing = OUTLINE_KEYS - outline.keys()
+    if missing:
+        raise CheckError(f"{path}: missing {', '.join(sorted(missing))}")
+    return outline
+
+
+def read_setup(path):
+    settings = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        match = re.match(r"\s*set (\w+) (.*)$", line)
+        if not match or match.group(1) not in SETUP_KEYS:
+            continue
+        name, value = match.groups()
+        if not re.fullmatch(r"[\w.*?\-]+", value):
+            raise CheckError(f"{path}:{number}: cannot parse the value of {name}: '{value}'")
+        settings[name] = value
+    missing = SETUP_KEYS - settings.keys()
+    if missing:
+        raise CheckError(f"{path}: no setting for {', '.join(sorted(missing))}")
+    return settings
+
+
+def read_limits(path):
+    try:
+        limits = tomllib.loads(read_text(path))
+        return limits["routing"]["top_layer"], limits["routing"]["top_supply_layer"]
+    except (tomllib.TOMLDecodeError, KeyError) as error:
+        raise CheckError(f"{path}: no [routing] top_layer and top_supply_layer ({error})")
+
+
+def read_macro_size(path):
+    text = read_text(path)
+    macro = re.search(r"^MACRO (\S+)", text, re.M)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    if not macro or not size:
+        raise CheckError(f"{path}: no MACRO name or SIZE")
+    return macro.group(1), float(size.group(1)), float(size.group(2))
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_statements(path):
+    tokens = []
+    for line in read_text(path).splitlines():
+        if line.lstrip().startswith("#"):
+            continue
+        if line.lstrip().startswith("END ") and not tokens:
+            yield line.split()
+            continue
+        for token in line.split():
+            if token == ";":
+                yield tokens
+                tokens = []
+            elif token.endswith(";"):
+                tokens.append(token[:-1])
+                yield tokens
+                tokens = []
+            else:
+                tokens.append(token)
+    if tokens:
+        raise CheckError(f"{path}: the file ends inside a statement")
+
+
+def placement(tokens, where):
+    for status in ("PLACED", "FIXED", "COVER"):
+        if status in tokens:
+            at = tokens.index(status)
+            try:
+                if tokens[at + 1] != "(" or tokens[at + 4] != ")":
+                    raise ValueError
+                return int(tokens[at + 2]), int(tokens[at + 3]), tokens[at + 5]
+            except (IndexError, ValueError):
+                raise CheckError(f"cannot parse the place of {where}")
+    return None
+
+
+def read_def(path):
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": {}}
+    section = None
+    for tokens in def_statements(path):
+        if not tokens:
+            continue
+        head = tokens[0]
+        if head == "END" and len(tokens) == 2 and tokens[1] in (section, "DESIGN"):
+            section = None
+            continue
+        if section is None:
+            if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                section = head
+            elif head == "UNITS":
+                design["dbu"] = int(tokens[3])
+            elif head == "DIEAREA":
+                numbers = [int(token) for token in tokens if re.fullmatch(r"-?\d+", token)]
+                if len(numbers) != 4:
+                    raise CheckError(f"{path}: cannot parse DIEAREA")
+                design["die"] = numbers
+            elif head == "ROW":
+                try:
+                    x, y, count, step = int(tokens[3]), int(tokens[4]), int(tokens[7]), int(tokens[11])
+                except (IndexError, ValueError):
+                    raise CheckError(f"{path}: cannot parse '{' '.join(tokens)}'")
+                design["rows"].append((x, y, x + count * step))
+            continue
+        if head != "-":
+            raise CheckError(f"{path}: cannot parse '{' '.join(tokens[:8])}' in {section}")
+        name = plain(tokens[1])
+        if section == "COMPONENTS":
+            design["components"][name] = (tokens[2], placement(tokens, name))
+        elif section == "PINS":
+            layers = [tokens[i + 1] for i, token in enumerate(tokens) if token == "LAYER"]
+            design["pins"][name] = (layers, placement(tokens, name), "SPECIAL" in tokens or name in SUPPLY_NETS)
+        elif section == "NETS":
+            connections = []
+            at = 2
+            while at < len(tokens) and tokens[at] == "(":
+                if at + 3 >= len(tokens) or tokens[at + 3] != ")":
+                    raise CheckError(f"{path}: cannot parse the connections of net {name}")
+                connections.append((plain(tokens[at + 1]), plain(tokens[at + 2])))
+                at += 4
+            routed = {tokens[i + 1] for i, token in enumerate(tokens) if token in ("ROUTED", "NEW", "FIXED")}
+            design["nets"][name] = (connections, routed)
+        elif section == "SPECIALNETS":
+            layers = {tokens[i + 1] for i, token in enumerate(tokens) if token in ("ROUTED", "NEW", "FIXED", "COVER")}
+            design["special_layers"][name] = layers
+    for key in ("dbu", "die"):
+        if key not in design:
+            raise CheckError(f"{path}: no {key.upper()}")
+    if section is not None:
+        raise CheckError(f"{path}: {section} has no END")
+    return design
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("ok    " if passed else "FAIL  ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def check_outline(report, outline, settings, design):
+    dbu = design["dbu"]
+    target = float(settings["target_utilisation"])
+    utilisation = (outline["cell_area_um2"] + outline["macro_area_um2"]) / (
+        outline["core_width_um"] * outline["core_height_um"])
+    report.check(abs(utilisation - outline["utilisation"]) < 1e-3 and abs(utilisation - target) <= UTILISATION_TOLERANCE,
+                 f"utilisation at the floorplan {utilisation:.4f}, target {target} within {UTILISATION_TOLERANCE}")
+
+    aspect = outline["core_width_um"] / outline["core_height_um"]
+    wanted = float(settings["core_aspect"])
+    report.check(abs(aspect - wanted) <= ASPECT_TOLERANCE,
+                 f"core {outline['core_width_um']:.3f} x {outline['core_height_um']:.3f} um, aspect {aspect:.4f} against {wanted}")
+
+    rows = design["rows"]
+    if not rows:
+        report.check(False, "the DEF has rows")
+        return
+    core = (min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu, max(r[2] for r in rows) / dbu)
+    x0, y0, x1, y1 = (value / dbu for value in design["die"])
+    margin = float(settings["die_margin"])
+    report.check(abs(core[0] - margin) < 0.01 and abs(core[1] - margin) < 0.01
+                 and abs(core[2] - core[0] - outline["core_width_um"]) < 0.06,
+                 f"rows span the core from ({core[0]:.2f}, {core[1]:.2f}) to x {core[2]:.2f} um")
+    report.check(abs(x1 - x0 - outline["die_width_um"]) < 0.01 and abs(y1 - y0 - outline["die_height_um"]) < 0.01
+                 and abs(outline["die_width_um"] - outline["core_width_um"] - 2 * margin) < 0.01,
+                 f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, core plus {margin} um each side")
+
+
+def check_macros(report, outline, settings, design, macro):
+    dbu = design["dbu"]
+    master, width, height = macro
+    macros = {name: place for name, (cell, place) in design["components"].items() if cell == master}
+    report.check(len(macros) == 8, f"{len(macros)} {master} macros")
+    banks = {}
+    for bank, orient in (("bank0_macros", "N"), ("bank1_macros", "FN")):
+        pattern = re.compile(re.escape(settings[bank]).replace(r"\*", ".*").replace(r"\?", ".") + "$")
+        members = sorted((name for name in macros if pattern.match(name)), key=natural_key)
+        banks[bank] = members
+        report.check(len(members) == 4, f"four macros match {settings[bank]}")
+        for name in members:
+            place = macros[name]
+            report.check(place is not None and place[2] == orient,
+                         f"{name} placed with orientation {place[2] if place else 'none'}, wanted {orient}")
+    if any(len(members) != 4 or any(macros[n] is None for n in members) for members in banks.values()):
+        return
+
+    channel = float(settings["lane_channel"])
+    for k, (facing, own) in enumerate(zip(banks["bank1_macros"], banks["bank0_macros"])):
+        facing_x, facing_y, _ = macros[facing]
+        own_x, own_y, _ = macros[own]
+        gap = (own_x - facing_x) / dbu - width
+        report.check(abs(gap - channel) < 0.01 and facing_y == own_y,
+                     f"pair {k}: lane channel of {gap:.3f} um between the facing macros")
+        if k < 3:
+            next_x = macros[banks["bank1_macros"][k + 1]][0]
+            report.check(next_x == own_x + round(width * dbu), f"pairs {k} and {k + 1} abut back to back")
+
+    halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
+    row_height = (design["rows"][1][1] - design["rows"][0][1]) if len(design["rows"]) > 1 else 0
+    intruding = 0
+    for name, (x, y, _) in macros.items():
+        left, right = x - halo_x * dbu, x + (width + halo_x) * dbu
+        bottom, top = y - halo_y * dbu, y + (height + halo_y) * dbu
+        for row_x0, row_y, row_x1 in design["rows"]:
+            if row_y + row_height > bottom + 1 and row_y < top - 1 and row_x1 > left + 1 and row_x0 < right - 1:
+                intruding += 1
+    report.check(intruding == 0, f"no row within the halo of {halo_x} x {halo_y} um around a macro ({intruding} found)")
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def pin_side(name):
+    bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
+    if base.startswith("xbar_") or base.startswith("err_") or base in ("clk", "rst_n", "scan_en", "scan_in"):
+        return "north", None
+    if base.startswith("epi_") or base == "scan_out":
+        return "south", None
+    for prefix, side in (("bcast_in_", "west"), ("bcast_out_", "east")):
+        if base.startswith(prefix):
+            return side, "north" if index is None or index < 256 else "south"
+    return None, None
+
+
+def check_pins(report, outline, design):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = (value / dbu for value in design["die"])
+    strips = {
+        "north": (outline["north_strip_bottom_um"], y1),
+        "south": (y0, outline["south_strip_top_um"]),
+    }
+    wrong = []
+    signal_pins = 0
+    for name, (layers, place, supply) in sorted(design["pins"].items()):
+        if supply:
+            continue
+        signal_pins += 1
+        side, strip = pin_side(name)
+        if side is None or place is None:
+            wrong.append(f"{name} (no interface or no place)")
+            continue
+        x, y = place[0] / dbu, place[1] / dbu
+        at_edge = {
+            "north": y1 - y <= PIN_DEPTH_UM,
+            "south": y - y0 <= PIN_DEPTH_UM,
+            "west": x - x0 <= PIN_DEPTH_UM,
+            "east": x1 - x <= PIN_DEPTH_UM,
+        }[side]
+        in_strip = strip is None or strips[strip][0] <= y <= strips[strip][1]
+        if not at_edge or not in_strip:
+            wrong.append(f"{name} at ({x:.2f}, {y:.2f})")
+    report.check(signal_pins > 0 and not wrong,
+                 f"{signal_pins} signal pins on the edge of their interface"
+                 + (f"; wrong: {', '.join(wrong[:8])}" + (" ..." if len(wrong) > 8 else "") if wrong else ""))
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else None
+
+
+def check_layers(report, settings, limits, design):
+    signal = settings["signal_layers"]
+    top_layer, top_supply_layer = limits
+    low, high = (signal.split("-") + [""])[:2]
+    report.check((low, high) == SIGNAL_LAYERS and high == top_layer,
+                 f"signal layers {signal}, the specification's top layer {top_layer}")
+    report.check(top_supply_layer in SUPPLY_LAYERS, f"supply reaches {top_supply_layer}")
+
+    above = [name for name, (layers, place, supply) in design["pins"].items()
+             if not supply and any(layer_number(layer) is None or layer_number(layer) > layer_number(top_layer) for layer in layers)]
+    report.check(not above, f"signal pins on {SIGNAL_LAYERS[0]} to {top_layer} ({len(above)} above)")
+    routed_above = [name for name, (connections, routed) in design["nets"].items()
+                    if any((layer_number(layer) or 0) > layer_number(top_layer) for layer in routed)]
+    report.check(not routed_above, f"no signal wire above {top_layer} ({len(routed_above)} nets)")
+    for name, layers in design["special_layers"].items():
+        if layers & SUPPLY_LAYERS:
+            report.check(name in SUPPLY_NETS, f"{name} on {', '.join(sorted(layers & SUPPLY_LAYERS))} is a supply")
+    for net in SUPPLY_NETS:
+        layers = design["special_layers"].get(net, set())
+        report.check(SUPPLY_LAYERS <= layers, f"{net} has a mesh on {', '.join(sorted(SUPPLY_LAYERS))}")
+        pin = design["pins"].get(net)
+        report.check(pin is not None and top_supply_layer in pin[0], f"{net} has block pins on {top_supply_layer}")
+
+
+def trace_chains(design, chains):
+    components = design["components"]
+    loads = {}
+    net_of_output = {}
+    for net, (connections, routed) in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                loads.setdefault(net, []).append(("PIN", pin))
+            elif pin in ("QN", "Y"):
+                net_of_output[(instance, pin)] = net
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+    port_net = {pin: net for net, (connections, routed) in design["nets"].items() for instance, pin in connections if instance == "PIN"}
+
+    def next_stop(net, end_port):
+        stops = []
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN" and pin == end_port:
+                    stops.append(("end", None))
+                elif pin == "SI":
+                    stops.append(("flop", instance))
+                elif instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", components[instance][0]):
+                    output = net_of_output.get((instance, "Y"))
+                    if output:
+                        queue.append(output)
+        return stops
+
+    traced = []
+    for chain in range(chains):
+        start = port_net.get(f"scan_in[{chain}]")
+        if start is None:
+            raise CheckError(f"scan_in[{chain}] drives nothing")
+        order = []
+        net = start
+        while True:
+            stops = next_stop(net, f"scan_out[{chain}]")
+            if len(stops) != 1:
+                raise CheckError(f"chain {chain} forks or breaks after {len(order)} flops ({len(stops)} ways on)")
+            kind, instance = stops[0]
+            if kind == "end":
+                break
+            if instance in order or not components[instance][0].startswith("SDFH"):
+                raise CheckError(f"chain {chain} loops or passes {instance}")
+            order.append(instance)
+            net = net_of_output.get((instance, "QN"))
+            if net is None:
+                raise CheckError(f"chain {chain} ends at {instance}, whose output drives nothing")
+        traced.append(order)
+    return traced
+
+
+def scan_enable_reach(design):
+    components = design["components"]
+    port_net = {pin: net for net, (connections, routed) in design["nets"].items()
+                for instance, pin in connections if instance == "PIN"}
+    outputs = {}
+    for net, (connections, routed) in design["nets"].items():
+        for instance, pin in connections:
+            if instance != "PIN" and pin == "Y":
+                outputs[instance] = net
+    reached, inverted = set(), set()
+    queue = [(port_net.get("scan_en"), False)]
+    while queue:
+        net, flipped = queue.pop()
+        if net is None:
+            continue
+        for instance, pin in design["nets"][net][0]:
+            if instance == "PIN":
+                continue
+            cell = components[instance][0]
+            if pin == "SE":
+                (inverted if flipped else reached).add(instance)
+            elif pin == "A" and re.match(r"(BUF|INV|HB)", cell):
+                queue.append((outputs.get(instance), flipped ^ cell.startswith("INV")))
+    return reached, inverted
+
+
+def read_chain_file(path):
+    chains = {}
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split() != ["chain", "position", "instance"]:
+        raise CheckError(f"{path}: no 'chain position instance' line first")
+    for number, line in enumerate(lines[1:], 2):
+        match = re.fullmatch(r"(\d+) (\d+) (\S+)", line.strip())
+        if not match:
+            raise CheckError(f"{path}:{number}: cannot parse '{line}'")
+        chain, position, instance = int(match.group(1)), int(match.group(2)), match.group(3)
+        chains.setdefault(chain, [])
+        if position != len(chains[chain]):
+            raise CheckError(f"{path}:{number}: position {position} out of order")
+        chains[chain].append(instance)
+    return [chains[chain] for chain in sorted(chains)]
+
+
+def check_scan(report, settings, design, chain_file):
+    wanted = int(settings["scan_chains"])
+    report.check(wanted == 16, f"the flow asks for {wanted} chains")
+    traced = trace_chains(design, wanted)
+    flops = {name for name, (cell, place) in design["components"].items() if cell.startswith(("SDFH", "DFF"))}
+    stitched = [name for chain in traced for name in chain]
+    report.check(len(traced) == wanted and all(traced), f"{len(traced)} chains from scan_in to scan_out")
+    report.check(len(stitched) == len(set(stitched)) == len(flops),
+                 f"{len(stitched)} of {len(flops)} flops on a chain, lengths {min(map(len, traced))} to {max(map(len, traced))}")
+    report.check(read_chain_file(chain_file) == traced, f"{chain_file} lists the chains as stitched")
+
+    gates = {name for name, (cell, place) in design["components"].items() if cell.startswith("ICG")}
+    reached, inverted = scan_enable_reach(design)
+    missing = (flops | gates) - reached
+    report.check(not missing and not inverted,
+                 f"scan_en reaches the scan enable of {len(flops)} flops and {len(gates)} clock gates"
+                 + (f"; not: {', '.join(sorted(missing | inverted)[:5])}" if missing or inverted else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan check of the placed design.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--limits", default="signoff/psb.limits.toml")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        outline = read_outline(args.outline)
+        settings = read_setup(args.setup)
+        limits = read_limits(args.limits)
+        macro = read_macro_size(args.macro_lef)
+        design = read_def(args.def_file)
+        check_outline(report, outline, settings, design)
+        check_macros(report, outline, settings, design, macro)
+        check_pins(report, outline, design)
+        check_layers(report, settings, limits, design)
+        check_scan(report, settings, design, args.chains)
+    except CheckError as error:
+        print(f"FAIL  {error}")
+        return 1
+    print(f"floorplan check: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
