@@ -1,0 +1,91 @@
+module psb_bank (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         load,
+  input  logic         write,
+  input  logic         use_sum,
+  input  logic [7:0]   address,
+  input  logic [255:0] beat_data,
+  input  logic [255:0] sum_data,
+  output logic [255:0] read_data
+);
+
+  logic        chip_enable [4];
+  logic        write_enable [4];
+  logic [7:0]  macro_address [4];
+  logic [63:0] write_data [4];
+
+  // B0 registers, one group beside each macro
+  for (genvar macro = 0; macro < 4; macro++) begin : channel
+    logic macro_clk;
+
+    psb_clock_gate gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(macro_clk)
+    );
+
+    // chip enable stays ungated so that it falls in the cycle after an access
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        chip_enable[macro] <= 1'b0;
+      end else begin
+        chip_enable[macro] <= load;
+      end
+    end
+
+    logic        stored_write;
+    logic [7:0]  stored_address;
+    logic [63:0] stored_data;
+
+    always_ff @(posedge macro_clk) begin
+      stored_write <= write;
+      stored_address <= address;
+      stored_data <= use_sum ? sum_data[64*macro +: 64] : beat_data[64*macro +: 64];
+    end
+
+    assign write_enable[macro] = stored_write;
+    assign macro_address[macro] = stored_address;
+    assign write_data[macro] = stored_data;
+  end
+
+  // macro k holds lanes 2k and 2k+1
+  psb_sram u_ram0 (
+    .clk(clk),
+    .ce(chip_enable[0]),
+    .we(write_enable[0]),
+    .addr(macro_address[0]),
+    .wdata(write_data[0]),
+    .rdata(read_data[63:0])
+  );
+
+  psb_sram u_ram1 (
+    .clk(clk),
+    .ce(chip_enable[1]),
+    .we(write_enable[1]),
+    .addr(macro_address[1]),
+    .wdata(write_data[1]),
+    .rdata(read_data[127:64])
+  );
+
+  psb_sram u_ram2 (
+    .clk(clk),
+    .ce(chip_enable[2]),
+    .we(write_enable[2]),
+    .addr(macro_address[2]),
+    .wdata(write_data[2]),
+    .rdata(read_data[191:128])
+  );
+
+  psb_sram u_ram3 (
+    .clk(clk),
+    .ce(chip_enable[3]),
+    .we(write_enable[3]),
+    .addr(macro_address[3]),
+    .wdata(write_data[3]),
+    .rdata(read_data[255:192])
+  );
+
+endmodule

@@ -1,0 +1,79 @@
+module psb_ingress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  input  logic [10:0]  in_tag,
+  input  logic [255:0] in_data,
+  output logic         in_ready,
+  input  logic         pop,
+  output logic         head_valid,
+  output logic [10:0]  head_tag,
+  output logic [255:0] head_data,
+  output logic         nonempty
+);
+
+  logic [1:0]   valid;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [10:0]  tag [2];
+  logic [255:0] data [2];
+
+  logic         push;
+  logic [1:0]   push_entry;
+  logic [1:0]   pop_entry;
+  logic [1:0]   valid_next;
+
+  assign push = in_valid && in_ready;
+  assign push_entry = {push && write_pointer, push && !write_pointer};
+  assign pop_entry = {pop && read_pointer, pop && !read_pointer};
+  assign valid_next = push_entry | (valid & ~pop_entry);
+
+  // handshake state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      valid <= valid_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      in_ready <= !reset && !(valid_next[0] && valid_next[1]);
+    end
+  end
+
+  // the gate enable takes in_valid straight from the port, one AND level, so that no skid flop
+  // is clocked while the port is quiet
+  for (genvar entry = 0; entry < 2; entry++) begin : entries
+    logic entry_clk;
+
+    psb_clock_gate gate (
+      .clk(clk),
+      .enable(push_entry[entry]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [10:0]  stored_tag;
+    logic [255:0] stored_data;
+
+    always_ff @(posedge entry_clk) begin
+      stored_tag <= in_tag;
+      stored_data <= in_data;
+    end
+
+    assign tag[entry] = stored_tag;
+    assign data[entry] = stored_data;
+  end
+
+  assign head_valid = valid[read_pointer];
+  assign head_tag = tag[read_pointer];
+  assign head_data = data[read_pointer];
+  assign nonempty = valid[0] || valid[1];
+
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+
+endmodule
