@@ -1,0 +1,721 @@
+package psb_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
+  localparam logic [31:0] POSITIVE_INF = 32'h7F80_0000;
+
+  localparam int SLOTS = 8;
+  localparam int BEATS = 32;
+
+  localparam int ERR_BUSY = 1;
+  localparam int ERR_SLICE = 2;
+  localparam int ERR_DUPLICATE = 3;
+
+  localparam int SLOT_IDLE = 0;
+  localparam int SLOT_ACTIVE = 1;
+  localparam int SLOT_DRAINING = 2;
+
+  // failure count
+
+  int unsigned failures;
+  int unsigned failure_limit = 6;
+
+  function automatic void report_failure(string message);
+    failures++;
+    if (failures <= failure_limit)
+      $display("error: %s", message);
+  endfunction
+
+  // ieee 754 binary32 addition
+
+  function automatic logic [31:0] fp32_add(logic [31:0] a, logic [31:0] b);
+    logic [31:0] swap;
+    logic [23:0] mantissa_a;
+    logic [23:0] mantissa_b;
+    logic [63:0] wide_a;
+    logic [63:0] wide_b;
+    logic [63:0] sum;
+    logic [63:0] kept;
+    logic [63:0] rest;
+    logic [63:0] half;
+    logic [31:0] bits;
+    logic lost;
+    int exponent_a;
+    int exponent_b;
+    int distance;
+    int lead;
+    int biased;
+    int shift;
+
+    if (a[30:23] == 8'hFF && a[22:0] != 0)
+      return CANONICAL_NAN;
+    if (b[30:23] == 8'hFF && b[22:0] != 0)
+      return CANONICAL_NAN;
+    if (a[30:23] == 8'hFF) begin
+      if (b[30:23] == 8'hFF && a[31] != b[31])
+        return CANONICAL_NAN;
+      return a;
+    end
+    if (b[30:23] == 8'hFF)
+      return b;
+
+    // larger magnitude first
+    if (b[30:0] > a[30:0]) begin
+      swap = a;
+      a = b;
+      b = swap;
+    end
+    exponent_a = (a[30:23] == 0) ? 1 : int'(a[30:23]);
+    exponent_b = (b[30:23] == 0) ? 1 : int'(b[30:23]);
+    mantissa_a = {a[30:23] != 0, a[22:0]};
+    mantissa_b = {b[30:23] != 0, b[22:0]};
+
+    // align with 26 guard bits, the rest folded into a sticky bit
+    wide_a = 64'(mantissa_a) << 26;
+    wide_b = 64'(mantissa_b) << 26;
+    distance = exponent_a - exponent_b;
+    if (distance >= 50) begin
+      wide_b = (mantissa_b != 0) ? 64'd1 : 64'd0;
+    end else begin
+      lost = (wide_b & ((64'd1 << distance) - 64'd1)) != 0;
+      wide_b = (wide_b >> distance) | 64'(lost);
+    end
+
+    if (a[31] == b[31])
+      sum = wide_a + wide_b;
+    else
+      sum = wide_a - wide_b;
+
+    // exact zero: +0 unless both operands are -0
+    if (sum == 0)
+      return {a[31] & b[31], 31'b0};
+
+    lead = 63;
+    while (!sum[lead])
+      lead--;
+    biased = lead + exponent_a - 49;
+    if (biased >= 1)
+      shift = lead - 23;
+    else
+      shift = 27 - exponent_a;
+
+    // round to nearest even
+    if (shift <= 0) begin
+      kept = sum << (-shift);
+    end else begin
+      kept = sum >> shift;
+      rest = sum & ((64'd1 << shift) - 64'd1);
+      half = 64'd1 << (shift - 1);
+      if (rest > half || (rest == half && kept[0]))
+        kept = kept + 64'd1;
+    end
+
+    // a carry out of the significand lands in the exponent field
+    if (biased >= 1)
+      bits = 32'((biased - 1) << 23) + kept[31:0];
+    else
+      bits = kept[31:0];
+    if (bits >= POSITIVE_INF)
+      bits = POSITIVE_INF;
+    return {a[31], bits[30:0]};
+  endfunction
+
+  function automatic logic [255:0] lanes_add(logic [255:0] a, logic [255:0] b);
+    logic [255:0] sum;
+    for (int lane = 0; lane < 8; lane++)
+      sum[32*lane +: 32] = fp32_add(a[32*lane +: 32], b[32*lane +: 32]);
+    return sum;
+  endfunction
+
+  function automatic string lanes_text(logic [255:0] value);
+    string text = "";
+    for (int lane = 7; lane >= 0; lane--)
+      text = {text, $sformatf(" %08h", value[32*lane +: 32])};
+    return text;
+  endfunction
+
+  // repeatable random numbers, independent of the simulator's generator
+
+  class psb_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int unsigned next();
+      longint unsigned product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      return (limit == 0) ? 0 : next() % limit;
+    endfunction
+
+    function bit chance(int unsigned percent);
+      return below(100) < percent;
+    endfunction
+
+    function logic [255:0] bits256();
+      logic [255:0] value;
+      for (int word = 0; word < 8; word++)
+        value[32*word +: 32] = next();
+      return value;
+    endfunction
+
+    // mostly moderate normals, with every special class mixed in
+    function logic [31:0] value();
+      int unsigned kind = below(100);
+      logic [31:0] raw = next();
+      logic [7:0] exponent;
+      logic [22:0] fraction = raw[22:0];
+      if (kind < 64)
+        exponent = 8'(112 + below(32));
+      else if (kind < 76)
+        exponent = 8'(1 + below(254));
+      else if (kind < 83) begin
+        exponent = 0;
+        if (fraction == 0)
+          fraction = 1;
+      end else if (kind < 87) begin
+        exponent = 0;
+        fraction = 0;
+      end else if (kind < 90) begin
+        exponent = 8'hFF;
+        fraction = 0;
+      end else if (kind < 92) begin
+        exponent = 8'hFF;
+        if (fraction == 0)
+          fraction = 23'h40_0001;
+      end else if (kind < 96)
+        exponent = 8'(1 + below(3));
+      else
+        exponent = 8'(250 + below(5));
+      return {raw[31], exponent, fraction};
+    endfunction
+
+    function logic [255:0] lanes();
+      logic [255:0] data;
+      for (int lane = 0; lane < 8; lane++)
+        data[32*lane +: 32] = value();
+      return data;
+    endfunction
+
+    // four slices of one entry; some lanes cancel exactly or nearly
+    function void entry(output logic [255:0] slices [4]);
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [31:0] s [4];
+        for (int i = 0; i < 4; i++)
+          s[i] = value();
+        case (below(10))
+          0: s[1] = s[0] ^ 32'h8000_0000;
+          1: s[1] = (s[0] ^ 32'h8000_0000) + 32'(below(5)) - 32'd2;
+          2: s[3] = fp32_add(s[0], s[1]) ^ 32'h8000_0000;
+          3: s[2] = s[0];
+          default: ;
+        endcase
+        for (int i = 0; i < 4; i++)
+          slices[i][32*lane +: 32] = s[i];
+      end
+    endfunction
+  endclass
+
+  typedef struct {
+    logic [10:0] tag;
+    logic [255:0] data;
+    longint not_before;
+    bit exact_error;
+    int probe_slot;
+  } packet_t;
+
+  typedef struct {
+    logic [12:0] tag;
+    logic [255:0] data;
+    int slot;
+    int tile_count;
+    bit counted;
+    longint complete_cycle;
+    longint first_valid;
+  } expected_root_t;
+
+  typedef struct {
+    int code;
+    logic [10:0] tag;
+    longint accept_cycle;
+    bit exact;
+  } expected_error_t;
+
+  function automatic string tag_text(logic [10:0] tag);
+    if (tag[10])
+      return $sformatf("config slot %0d", tag[9:7]);
+    return $sformatf("slot %0d slice %0d beat %0d", tag[9:7], tag[6:5], tag[4:0]);
+  endfunction
+
+  function automatic logic [10:0] beat_tag(int slot, int slice, int beat);
+    return {1'b0, 3'(slot), 2'(slice), 5'(beat)};
+  endfunction
+
+  function automatic logic [10:0] config_tag(int slot, logic [6:0] ignored);
+    return {1'b1, 3'(slot), ignored};
+  endfunction
+
+  function automatic logic [255:0] config_data(bit four, logic [7:0] tile, logic [255:0] ignored);
+    logic [255:0] data = ignored;
+    data[0] = four;
+    data[15:8] = tile;
+    return data;
+  endfunction
+
+  // reference state of the block, advanced in ingress order
+
+  class psb_scoreboard;
+    int idle_margin;
+    longint now;
+
+    bit four [SLOTS];
+    logic [7:0] tile [SLOTS];
+    int status [SLOTS];
+    logic [3:0] present [SLOTS][BEATS];
+    bit complete [SLOTS][BEATS];
+    logic [255:0] partial [SLOTS][BEATS][4];
+    int complete_count [SLOTS];
+    int departed [SLOTS];
+    int tile_count [SLOTS];
+    longint last_departure [SLOTS];
+
+    expected_root_t roots [$];
+    expected_error_t errors [$];
+    longint tile_finish [$];
+
+    int accepted_beats;
+    int accepted_configs;
+    int roots_out;
+    int errors_out;
+
+    bit measure_latency;
+    int latency_worst;
+    int latency_best;
+    int latency_cases;
+
+    function new();
+      now = 0;
+      idle_margin = 2;
+      accepted_beats = 0;
+      accepted_configs = 0;
+      roots_out = 0;
+      errors_out = 0;
+      measure_latency = 0;
+      latency_worst = -1;
+      latency_best = 1 << 30;
+      latency_cases = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        last_departure[slot] = 0;
+        tile_count[slot] = 0;
+        status[slot] = SLOT_IDLE;
+      end
+      reset();
+    endfunction
+
+    function void clear_slot(int slot);
+      if (status[slot] != SLOT_IDLE)
+        tile_count[slot]++;
+      status[slot] = SLOT_IDLE;
+      complete_count[slot] = 0;
+      departed[slot] = 0;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        present[slot][beat] = 0;
+        complete[slot][beat] = 0;
+      end
+    endfunction
+
+    function void reset();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        four[slot] = 1;
+        tile[slot] = 8'(slot);
+        clear_slot(slot);
+      end
+      roots.delete();
+      errors.delete();
+    endfunction
+
+    function int slices(int slot);
+      return four[slot] ? 4 : 2;
+    endfunction
+
+    // idle for certain from the second edge after the tile's last root left
+    function bit surely_idle(int slot);
+      if (status[slot] == SLOT_IDLE)
+        return 1;
+      if (status[slot] == SLOT_DRAINING && departed[slot] == BEATS && now >= last_departure[slot] + longint'(idle_margin)) begin
+        clear_slot(slot);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // busy for certain: a tile under way, or fewer than 32 roots issued, since at most four wait on egress
+    function bit surely_busy(int slot);
+      if (status[slot] == SLOT_ACTIVE)
+        return 1;
+      return status[slot] == SLOT_DRAINING && departed[slot] + 4 < BEATS;
+    endfunction
+
+    // still busy for certain after one more root leaves
+    function bit probe_ok(int slot);
+      return status[slot] == SLOT_DRAINING && departed[slot] + 5 < BEATS;
+    endfunction
+
+    // a slot whose last roots are known to have issued and drained while they wait on egress
+    function void declare_idle(int slot);
+      foreach (roots[i])
+        if (roots[i].slot == slot)
+          roots[i].counted = 0;
+      clear_slot(slot);
+    endfunction
+
+    function void expect_error(int code, logic [10:0] tag, bit exact);
+      expected_error_t error;
+      error.code = code;
+      error.tag = tag;
+      error.accept_cycle = now;
+      error.exact = exact;
+      errors.push_back(error);
+    endfunction
+
+    function void accept(logic [10:0] tag, logic [255:0] data, bit exact);
+      int slot = tag[9:7];
+      int slice = tag[6:5];
+      int beat = tag[4:0];
+
+      if (tag[10]) begin
+        accepted_configs++;
+        if (surely_idle(slot)) begin
+          four[slot] = data[0];
+          tile[slot] = data[15:8];
+        end else if (surely_busy(slot))
+          expect_error(ERR_BUSY, tag, exact);
+        else
+          report_failure($sformatf("bench: config for slot %0d in the last cycles of its drain", slot));
+        return;
+      end
+
+      accepted_beats++;
+      if (slice >= slices(slot)) begin
+        expect_error(ERR_SLICE, tag, exact);
+        return;
+      end
+      if (!surely_idle(slot) && !surely_busy(slot)) begin
+        report_failure($sformatf("bench: beat for slot %0d in the last cycles of its drain", slot));
+        return;
+      end
+      if (present[slot][beat][slice] || complete[slot][beat]) begin
+        expect_error(ERR_DUPLICATE, tag, exact);
+        return;
+      end
+
+      status[slot] = SLOT_ACTIVE;
+      present[slot][beat][slice] = 1;
+      partial[slot][beat][slice] = data;
+      if (present[slot][beat] == (four[slot] ? 4'hF : 4'h3)) begin
+        expected_root_t root;
+        root.tag = {tile[slot], 5'(beat)};
+        root.slot = slot;
+        root.tile_count = tile_count[slot];
+        root.counted = 1;
+        root.complete_cycle = now;
+        root.first_valid = -1;
+        if (four[slot])
+          root.data = lanes_add(lanes_add(partial[slot][beat][0], partial[slot][beat][1]),
+                                lanes_add(partial[slot][beat][2], partial[slot][beat][3]));
+        else
+          root.data = lanes_add(partial[slot][beat][0], partial[slot][beat][1]);
+        roots.push_back(root);
+        complete[slot][beat] = 1;
+        complete_count[slot]++;
+        if (complete_count[slot] == BEATS)
+          status[slot] = SLOT_DRAINING;
+      end
+    endfunction
+
+    // egress port, once per cycle
+    function void observe_root(bit valid, bit taken, logic [12:0] tag, logic [255:0] data);
+      int match = -1;
+      bit tag_seen = 0;
+      if (!valid)
+        return;
+      foreach (roots[i]) begin
+        if (roots[i].tag == tag) begin
+          tag_seen = 1;
+          if (roots[i].data == data) begin
+            match = i;
+            break;
+          end
+        end
+      end
+      if (match < 0) begin
+        if (!tag_seen) begin
+          report_failure($sformatf("root tile %02h beat %0d is not expected", tag[12:5], tag[4:0]));
+        end else begin
+          foreach (roots[i])
+            if (roots[i].tag == tag) begin
+              report_failure($sformatf("root tile %02h beat %0d data\n  got     %s\n  expected%s",
+                                       tag[12:5], tag[4:0], lanes_text(data), lanes_text(roots[i].data)));
+              break;
+            end
+        end
+        return;
+      end
+
+      if (roots[match].first_valid < 0) begin
+        int latency = int'(now - roots[match].complete_cycle);
+        roots[match].first_valid = now;
+        if (measure_latency) begin
+          latency_cases++;
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency < latency_best)
+            latency_best = latency;
+        end
+      end
+
+      if (taken) begin
+        int slot = roots[match].slot;
+        bit counted = roots[match].counted;
+        foreach (roots[i])
+          if (roots[i].slot == slot && roots[i].tile_count < roots[match].tile_count) begin
+            report_failure($sformatf("root tile %02h beat %0d left before every root of the slot's earlier tile",
+                                     tag[12:5], tag[4:0]));
+            break;
+          end
+        roots.delete(match);
+        roots_out++;
+        if (counted) begin
+          departed[slot]++;
+          if (departed[slot] == BEATS) begin
+            last_departure[slot] = now;
+            tile_finish.push_back(now);
+          end
+        end
+      end
+    endfunction
+
+    // error port, once per cycle
+    function void observe_error(bit valid, logic [2:0] code);
+      if (valid) begin
+        if (errors.size() == 0) begin
+          report_failure($sformatf("error code %0d reported with none expected", code));
+          return;
+        end
+        if (code != errors[0].code)
+          report_failure($sformatf("error code %0d in cycle %0d, expected %0d for %s taken in cycle %0d",
+                                   code, now, errors[0].code, tag_text(errors[0].tag), errors[0].accept_cycle));
+        else if (errors[0].exact && now != errors[0].accept_cycle + 2)
+          report_failure($sformatf("error code %0d in cycle %0d, expected in cycle %0d for %s",
+                                   code, now, errors[0].accept_cycle + 2, tag_text(errors[0].tag)));
+        errors_out++;
+        void'(errors.pop_front());
+      end else if (errors.size() != 0) begin
+        if (errors[0].exact && now >= errors[0].accept_cycle + 2) begin
+          report_failure($sformatf("error code %0d missing in cycle %0d for %s", errors[0].code, now, tag_text(errors[0].tag)));
+          void'(errors.pop_front());
+        end
+      end
+    endfunction
+
+    function bit root_pending(int slot, int beat);
+      foreach (roots[i])
+        if (roots[i].slot == slot && roots[i].tag[4:0] == 5'(beat))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit quiet();
+      return roots.size() == 0 && errors.size() == 0;
+    endfunction
+  endclass
+
+  // one tile of traffic in its own random order
+
+  class psb_tile;
+    int slot;
+    bit four;
+    bit send_config;
+    logic [7:0] tile;
+    logic [255:0] data [BEATS][4];
+    logic [6:0] order [$];
+    logic [6:0] sent [$];
+  endclass
+
+  class psb_tile_source;
+    psb_scoreboard model;
+    psb_random random;
+
+    int tiles_total;
+    int tiles_started;
+    int max_active;
+    int two_slice_percent;
+    int config_percent;
+    int error_percent;
+    bit slot_allowed [SLOTS];
+    int next_slot;
+    psb_tile active [$];
+
+    function new(psb_scoreboard scoreboard, psb_random generator);
+      model = scoreboard;
+      random = generator;
+      tiles_total = 0;
+      tiles_started = 0;
+      max_active = 1;
+      two_slice_percent = 0;
+      config_percent = 0;
+      error_percent = 0;
+      next_slot = 0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        slot_allowed[slot] = 1;
+    endfunction
+
+    function void reset();
+      active.delete();
+    endfunction
+
+    function bit done();
+      return tiles_started >= tiles_total && active.size() == 0;
+    endfunction
+
+    function bit slot_in_use(int slot);
+      foreach (active[i])
+        if (active[i].slot == slot)
+          return 1;
+      return 0;
+    endfunction
+
+    function logic [7:0] fresh_tile_number();
+      logic [7:0] number;
+      bit clash;
+      do begin
+        number = 8'(random.next());
+        clash = 0;
+        for (int slot = 0; slot < SLOTS; slot++)
+          if (model.tile[slot] == number)
+            clash = 1;
+      end while (clash);
+      return number;
+    endfunction
+
+    function void start_tile();
+      psb_tile tile;
+      int slot = -1;
+      for (int step = 0; step < SLOTS; step++) begin
+        int candidate = (next_slot + step) % SLOTS;
+        if (slot_allowed[candidate] && !slot_in_use(candidate) && model.surely_idle(candidate)) begin
+          slot = candidate;
+          break;
+        end
+      end
+      if (slot < 0)
+        return;
+      next_slot = (slot + 1) % SLOTS;
+
+      tile = new();
+      tile.slot = slot;
+      tile.four = random.chance(two_slice_percent) ? 0 : 1;
+      tile.send_config = (tile.four != model.four[slot]) || random.chance(config_percent);
+      tile.tile = tile.send_config ? fresh_tile_number() : model.tile[slot];
+      for (int beat = 0; beat < BEATS; beat++) begin
+        logic [255:0] slices [4];
+        random.entry(slices);
+        for (int i = 0; i < 4; i++)
+          tile.data[beat][i] = slices[i];
+      end
+      for (int i = 0; i < (tile.four ? 4 : 2); i++)
+        for (int beat = 0; beat < BEATS; beat++)
+          tile.order.insert(random.below(tile.order.size() + 1), {2'(i), 5'(beat)});
+      active.push_back(tile);
+      tiles_started++;
+    endfunction
+
+    // a packet that the model must reject, or 0 when none is certain
+    function bit make_error(output packet_t packet);
+      int pick;
+      int kind = random.below(3);
+      psb_tile tile;
+      if (random.chance(30)) begin
+        int slot = random.below(SLOTS);
+        if (!model.probe_ok(slot))
+          return 0;
+        packet.not_before = 0;
+        packet.exact_error = 0;
+        packet.probe_slot = slot;
+        packet.data = random.bits256();
+        if (kind == 0)
+          packet.tag = config_tag(slot, 7'(random.next()));
+        else
+          packet.tag = beat_tag(slot, random.below(4), random.below(BEATS));
+        return 1;
+      end
+      if (active.size() == 0)
+        return 0;
+      tile = active[random.below(active.size())];
+      if (tile.send_config || tile.sent.size() == 0 || tile.order.size() == 0)
+        return 0;
+      packet.not_before = 0;
+      packet.exact_error = 0;
+      packet.probe_slot = -1;
+      packet.data = random.bits256();
+      if (kind == 0) begin
+        // half of the repeats follow their original closely, while it may still wait in the block
+        if (random.chance(50))
+          pick = tile.sent.size() - 1 - random.below(tile.sent.size() < 3 ? tile.sent.size() : 3);
+        else
+          pick = random.below(tile.sent.size());
+        packet.tag = beat_tag(tile.slot, tile.sent[pick][6:5], tile.sent[pick][4:0]);
+      end else if (kind == 1 && !tile.four) begin
+        packet.tag = beat_tag(tile.slot, 2 + random.below(2), random.below(BEATS));
+      end else begin
+        packet.tag = config_tag(tile.slot, 7'(random.next()));
+      end
+      return 1;
+    endfunction
+
+    function bit next(output packet_t packet);
+      psb_tile tile;
+      int pick;
+      while (active.size() < max_active && tiles_started < tiles_total) begin
+        int started = active.size();
+        start_tile();
+        if (active.size() == started)
+          break;
+      end
+      if (active.size() == 0)
+        return 0;
+      if (error_percent != 0 && random.chance(error_percent) && make_error(packet))
+        return 1;
+
+      pick = random.below(active.size());
+      tile = active[pick];
+      packet.not_before = 0;
+      packet.exact_error = 0;
+      packet.probe_slot = -1;
+      if (tile.send_config) begin
+        packet.tag = config_tag(tile.slot, 7'(random.next()));
+        packet.data = config_data(tile.four, tile.tile, random.bits256());
+        tile.send_config = 0;
+        return 1;
+      end
+      packet.tag = beat_tag(tile.slot, tile.order[0][6:5], tile.order[0][4:0]);
+      packet.data = tile.data[tile.order[0][4:0]][tile.order[0][6:5]];
+      tile.sent.push_back(tile.order.pop_front());
+      if (tile.order.size() == 0)
+        active.delete(pick);
+      return 1;
+    endfunction
+  endclass
+
+endpackage
