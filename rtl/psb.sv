@@ -1,5 +1,5 @@
 module psb #(
-  parameter int OB_ENTRIES = 6
+  parameter int OB_ENTRIES = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
