@@ -585,18 +585,24 @@ ruleset chain: boolean do
     pop_skid();
     decide_beat(b, chain);
   end;
+end;
 
-  rule "head beat decided"
-    ob_count > 0 & beat_can_go(ob_beat[0]) & (!chain | chain_bank_possible(ob_beat[0]))
+-- the two oldest beats in the ordering buffer are offered
+ruleset chain: boolean; place: 0..1 do
+  rule "buffered beat decided"
+    ob_count > place & beat_can_go(ob_beat[place]) & (!chain | chain_bank_possible(ob_beat[place]))
   ==>
   var b: beat_t;
   begin
-    b := ob_beat[0];
-    for k := 0 to OB_ENTRIES - 2 do
-      ob_beat[k] := ob_beat[k + 1];
+    b := ob_beat[place];
+    for k: ob_t do
+      if k >= place & k < OB_ENTRIES - 1 then
+        ob_beat[k] := ob_beat[k + 1];
+      endif;
     endfor;
     undefine ob_beat[OB_ENTRIES - 1];
     ob_count := ob_count - 1;
+    cover "second buffered beat decided" place = 1;
     decide_beat(b, chain);
   end;
 end;

@@ -2,6 +2,7 @@ const
   SLOTS: 3;
   OB_ENTRIES: 3;
   CREDITS: 2;
+  FIFO_ENTRIES: CREDITS - 1;
   DRAIN_CYCLES: 8;
   LAST_AGE: 11;
   EXTRA_PACKETS: 1;
@@ -21,13 +22,14 @@ type
   ob_t: 0..OB_ENTRIES-1;
   ob_count_t: 0..OB_ENTRIES;
   credit_t: 0..CREDITS;
+  fifo_t: 0..FIFO_ENTRIES-1;
   drain_t: 0..DRAIN_CYCLES;
 
   pair_state: enum { EMPTY, HELD, BUSY, SUM };
   value_kind: enum { PARTIAL, PAIR_SUM, ROOT };
   op_kind: enum { WRITE, ADD_WB, ROOT2, CHAIN_BANK, CHAIN_OB, READY_ROOT };
   sum_state: enum { FREE, RESERVED, FILLED };
-  source_t: enum { NO_DECISION, FROM_R, FROM_H, FROM_S };
+  source_t: enum { NO_DECISION, FROM_R, FROM_H, FROM_H2, FROM_S };
   class_t: enum { NO_PACKET, CONFIG_APPLIED, CONFIG_BUSY, SLICE_RANGE, DUPLICATE, ACCEPTED };
   send_t: enum { SEND_BEAT, SEND_CONFIG, SEND_DUPLICATE, SEND_BUSY_CONFIG };
 
@@ -118,8 +120,10 @@ var
   candidate: slot_t;
   last_issued: slot_t;
   credits: credit_t;
-  egress: array [0..CREDITS-1] of root_t;
-  egress_count: 0..CREDITS;
+  fifo: array [fifo_t] of root_t;
+  fifo_count: 0..FIFO_ENTRIES;
+  port: root_t;
+  port_valid: boolean;
 
   -- checker and sender state
   gen: array [slot_t] of gen_t;
@@ -222,10 +226,10 @@ begin
 end;
 
 -- reservations
+-- a chained pair add writes nothing back, but its slot stays booked
 function writeback_at(k: age_t; b: bank_t): boolean;
 begin
-  return ops[k].valid & ops[k].kind = ADD_WB & !ops[k].chained
-       & bank_of(ops[k].entry, ops[k].pair) = b;
+  return ops[k].valid & ops[k].kind = ADD_WB & bank_of(ops[k].entry, ops[k].pair) = b;
 end;
 
 function bank_busy_near(b: bank_t): boolean;
@@ -377,12 +381,13 @@ begin
   bank[b][e] := v;
 end;
 
-procedure push_root(v: value_t; t: tile_t);
+procedure root_leaves(root: root_t);
 begin
-  assert egress_count < CREDITS "egress holds more roots than credits";
-  egress[egress_count].data := v;
-  egress[egress_count].tile := t;
-  egress_count := egress_count + 1;
+  assert root.data.kind = ROOT "egress carries something other than a root";
+  assert root.data.mask = (plan_four(root.data.entry, root.data.gen) ? 15 : 3) "root is missing partials";
+  assert root.tile = plan_tile(root.data.entry, root.data.gen) "root carries the wrong tile number";
+  assert !departed[root.data.entry][root.data.gen] "root leaves twice";
+  departed[root.data.entry][root.data.gen] := true;
 end;
 
 -- one clock cycle
@@ -391,6 +396,7 @@ var
   s_class: class_t;
   s_kind: op_kind; s_ok: boolean; s_reserve: boolean; s_partner: age_or_none;
   h_kind: op_kind; h_ok: boolean; h_reserve: boolean; h_partner: age_or_none;
+  h2_kind: op_kind; h2_ok: boolean; h2_reserve: boolean; h2_partner: age_or_none;
   r_ok: boolean;
   s_in: 0..1;
   source: source_t;
@@ -406,19 +412,30 @@ var
   near_access: array [bank_t] of 0..3;
   a1_ops: 0..3;
   pushes: 0..2;
+  arrival: root_t;
+  arriving: boolean;
+  port_free: boolean;
+  port_loads: boolean;
   other: value_t;
   sum_update: pair_write_t;
   clear_done: array [slot_t] of boolean;
   beat: beat_t;
-  head: root_t;
+  taken: ob_t;
 begin
+  -- candidate still root-ready
+  if candidate_valid then
+    assert scoreboard[candidate].pair[0] = SUM & scoreboard[candidate].pair[1] = SUM
+      "root-ready candidate is no longer root-ready";
+  endif;
+
   -- root-ready search on the registered scoreboard
+  -- an R in G still reads root-ready until its clear lands, so its entry is masked
   found := false;
   next_candidate := last_issued;
   for k := 1 to SLOTS do
     e := (last_issued + k) % SLOTS;
     if !found & config[e].four & scoreboard[e].pair[0] = SUM & scoreboard[e].pair[1] = SUM
-       & !(SEARCH_SEES_G & g_pair.valid & g_pair.entry = e & g_pair.clear_entry) then
+       & !(SEARCH_SEES_G & ops[1].valid & ops[1].kind = READY_ROOT & ops[1].entry = e) then
       found := true;
       next_candidate := e;
     endif;
@@ -438,6 +455,11 @@ begin
     plan_beat(ob_beat[0].slot, ob_beat[0].slice, s_in, h_kind, h_ok, h_reserve, h_partner);
   endif;
 
+  h2_ok := false;
+  if ob_count > 1 then
+    plan_beat(ob_beat[1].slot, ob_beat[1].slice, s_in, h2_kind, h2_ok, h2_reserve, h2_partner);
+  endif;
+
   s_ok := false;
   if s_class = ACCEPTED then
     plan_beat(skid[0].slot, skid[0].slice, 0, s_kind, s_ok, s_reserve, s_partner);
@@ -449,6 +471,8 @@ begin
     source := FROM_R;
   elsif h_ok then
     source := FROM_H;
+  elsif h2_ok then
+    source := FROM_H2;
   elsif s_ok then
     source := FROM_S;
   endif;
@@ -477,12 +501,17 @@ begin
   if source = FROM_R then
     new_op.kind := READY_ROOT;
     new_op.entry := candidate;
-  elsif source = FROM_H | source = FROM_S then
+  elsif source != NO_DECISION then
     if source = FROM_H then
       beat := ob_beat[0];
       new_op.kind := h_kind;
       reserve := h_reserve;
       partner := h_partner;
+    elsif source = FROM_H2 then
+      beat := ob_beat[1];
+      new_op.kind := h2_kind;
+      reserve := h2_reserve;
+      partner := h2_partner;
     else
       beat.slot := skid[0].slot;
       beat.slice := skid[0].slice;
@@ -528,6 +557,11 @@ begin
     ob_count > 0 & !h_ok & bank_busy_near(bank_of(ob_beat[0].slot, pair_of(ob_beat[0].slot, ob_beat[0].slice)));
   cover "head waits for the adder" ob_count > 0 & !h_ok & h_kind != WRITE & adder_busy();
   cover "skid beat passes the ordering buffer" source = FROM_S & ob_count > 0;
+  cover "second beat passes the head" source = FROM_H2;
+  cover "second beat passes a two-slice root waiting for a credit" source = FROM_H2 & h_kind = ROOT2 & credits = 0;
+  cover "unused write-back slot of a chained add holds the head back"
+    ob_count > 0 & !h_ok & ops[6].valid & ops[6].kind = ADD_WB & ops[6].chained
+    & bank_of(ops[6].entry, ops[6].pair) = bank_of(ob_beat[0].slot, pair_of(ob_beat[0].slot, ob_beat[0].slice));
   cover "skid beat joins the ordering buffer beside a head decision" source = FROM_H & s_moves;
   cover "search moves to another root-ready entry" found & candidate_valid & candidate != next_candidate;
   cover "skid and head on one entry" ob_count > 0 & s_class = ACCEPTED & skid[0].slot = ob_beat[0].slot;
@@ -540,7 +574,7 @@ begin
   cover "duplicate refused while its entry clear is in G"
     s_class = DUPLICATE & g_pair.valid & g_pair.entry = skid[0].slot & g_pair.clear_entry;
   cover "next tile accepted" s_class = ACCEPTED & skid[0].gen = 1;
-  cover "egress full and stalled" egress_count = CREDITS & !ready;
+  cover "egress full and stalled" port_valid & fifo_count = FIFO_ENTRIES & !ready;
 
   -- bank slot and adder slot of this cycle
   for x: bank_t do
@@ -548,6 +582,7 @@ begin
   endfor;
   a1_ops := 0;
   pushes := 0;
+  undefine arrival;
   for k: age_t do
     if ops[k].valid then
       e := ops[k].entry;
@@ -615,7 +650,8 @@ begin
       if k = 7 then
         switch ops[k].kind
         case ROOT2, READY_ROOT:
-          push_root(ops[k].data, ops[k].tile);
+          arrival.data := ops[k].data;
+          arrival.tile := ops[k].tile;
           pushes := pushes + 1;
         case ADD_WB:
           if ops[k].chained then
@@ -648,7 +684,8 @@ begin
       endif;
 
       if k = 11 & (ops[k].kind = CHAIN_BANK | ops[k].kind = CHAIN_OB) then
-        push_root(ops[k].data, ops[k].tile);
+        arrival.data := ops[k].data;
+        arrival.tile := ops[k].tile;
         pushes := pushes + 1;
       endif;
     endif;
@@ -760,9 +797,12 @@ begin
   endfor;
 
   -- ordering buffer
-  if source = FROM_H then
-    for k := 0 to OB_ENTRIES - 2 do
-      ob_beat[k] := ob_beat[k + 1];
+  if source = FROM_H | source = FROM_H2 then
+    taken := source = FROM_H ? 0 : 1;
+    for k: ob_t do
+      if k >= taken & k < OB_ENTRIES - 1 then
+        ob_beat[k] := ob_beat[k + 1];
+      endif;
     endfor;
     undefine ob_beat[OB_ENTRIES - 1];
     ob_count := ob_count - 1;
@@ -801,19 +841,41 @@ begin
     assert credits > 0 "root issued without a credit";
     credits := credits - 1;
   endif;
-  if ready & egress_count > pushes then
-    head := egress[0];
-    assert head.data.kind = ROOT "egress carries something other than a root";
-    assert head.data.mask = (plan_four(head.data.entry, head.data.gen) ? 15 : 3) "root is missing partials";
-    assert head.tile = plan_tile(head.data.entry, head.data.gen) "root carries the wrong tile number";
-    assert !departed[head.data.entry][head.data.gen] "root leaves twice";
-    departed[head.data.entry][head.data.gen] := true;
-    for k := 0 to CREDITS - 2 do
-      egress[k] := egress[k + 1];
-    endfor;
-    undefine egress[CREDITS - 1];
-    egress_count := egress_count - 1;
+  if port_valid & ready then
+    root_leaves(port);
     credits := credits + 1;
+  endif;
+
+  -- egress FIFO and port register
+  arriving := pushes = 1;
+  port_free := !port_valid | ready;
+  port_loads := port_free & (fifo_count > 0 | arriving);
+  if arriving & (fifo_count > 0 | !port_free) then
+    assert fifo_count < FIFO_ENTRIES "egress FIFO overflow";
+    cover "root waits in the egress FIFO" true;
+  endif;
+
+  if port_free & fifo_count > 0 then
+    port := fifo[0];
+    for k: fifo_t do
+      if k < FIFO_ENTRIES - 1 then
+        fifo[k] := fifo[k + 1];
+      endif;
+    endfor;
+    undefine fifo[FIFO_ENTRIES - 1];
+    fifo_count := fifo_count - 1;
+  elsif port_free & arriving then
+    port := arrival;
+    arriving := false;
+  endif;
+
+  if arriving then
+    fifo[fifo_count] := arrival;
+    fifo_count := fifo_count + 1;
+  endif;
+  port_valid := port_loads | (port_valid & !ready);
+  if !port_valid then
+    undefine port;
   endif;
 
   -- root-ready candidate for the next cycle
@@ -953,8 +1015,10 @@ begin
   undefine candidate;
   last_issued := SLOTS - 1;
   credits := CREDITS;
-  undefine egress;
-  egress_count := 0;
+  undefine fifo;
+  fifo_count := 0;
+  undefine port;
+  port_valid := false;
   extra_left := EXTRA_PACKETS;
   next_tile_sent := 0;
   finished := false;
@@ -962,7 +1026,7 @@ end;
 
 ruleset ready: boolean do
   rule "no beat offered"
-    !ready | egress_count > 0
+    !ready | port_valid
   ==>
   var packet: packet_t;
   begin
@@ -973,7 +1037,7 @@ end;
 
 ruleset ready: boolean; s: slot_t; i: slice_t; what: send_t do
   rule "beat taken"
-    (!ready | egress_count > 0) & skid_count <= 1 & can_send(s, i, what)
+    (!ready | port_valid) & skid_count <= 1 & can_send(s, i, what)
   ==>
   var packet: packet_t;
   begin
@@ -998,13 +1062,13 @@ begin
 end;
 
 invariant "credits are conserved"
-  credits + egress_count + roots_in_flight() = CREDITS;
+  credits + fifo_count + (port_valid ? 1 : 0) + roots_in_flight() = CREDITS;
 
 -- deadlock check
 function complete(): boolean;
 begin
   return (forall s: slot_t do departed[s][0] endforall)
-       & skid_count = 0 & ob_count = 0 & egress_count = 0
+       & skid_count = 0 & ob_count = 0 & fifo_count = 0 & !port_valid
        & (forall k: age_t do !ops[k].valid endforall)
        & (forall k: ob_t do ob_sum[k].state = FREE endforall);
 end;
