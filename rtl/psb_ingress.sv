@@ -46,27 +46,35 @@ module psb_ingress (
   end
 
   // the gate enable takes in_valid straight from the port, one AND level, so that no skid flop
-  // is clocked while the port is quiet
+  // is clocked while the port is quiet. Each gate drives at most 64 flops, which keeps its clock
+  // late enough for the port's budget.
+  logic [266:0] incoming;
+
+  assign incoming = {in_tag, in_data};
+
   for (genvar entry = 0; entry < 2; entry++) begin : entries
-    logic entry_clk;
+    logic [266:0] stored;
 
-    psb_clock_gate gate (
-      .clk(clk),
-      .enable(push_entry[entry]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
+    for (genvar group = 0; group < 5; group++) begin : groups
+      localparam int LOW = 64 * group;
+      localparam int WIDTH = (group == 4) ? 11 : 64;
 
-    logic [10:0]  stored_tag;
-    logic [255:0] stored_data;
+      logic group_clk;
 
-    always_ff @(posedge entry_clk) begin
-      stored_tag <= in_tag;
-      stored_data <= in_data;
+      psb_clock_gate gate (
+        .clk(clk),
+        .enable(push_entry[entry]),
+        .test_enable(scan_en),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        stored[LOW +: WIDTH] <= incoming[LOW +: WIDTH];
+      end
     end
 
-    assign tag[entry] = stored_tag;
-    assign data[entry] = stored_data;
+    assign tag[entry] = stored[266:256];
+    assign data[entry] = stored[255:0];
   end
 
   assign head_valid = valid[read_pointer];
