@@ -222,7 +222,7 @@ module psb_tb;
                        epi_out_tag, epi_out_data);
     model.observe_error(err_valid === 1'b1, err_code);
 
-    // broadcast: exactly two cycles, dropped by a reset edge on the way
+    // broadcast two-cycle delay
     if (bcast_out_valid !== (bcast_valid_2 && rst_2 && rst_1))
       fail($sformatf("bcast_out_valid is %b in cycle %0d, expected %b",
                      bcast_out_valid, cycle, bcast_valid_2 && rst_2 && rst_1));
@@ -335,7 +335,7 @@ module psb_tb;
     end
   endtask
 
-  // every packet taken, every root out and every error reported
+  // wait for a quiet block
   task automatic wait_quiet(longint limit = 20000);
     longint start = cycle;
     while (!(ingress_idle() && (!source_enabled || source.done()) && model.quiet())) begin
@@ -366,7 +366,7 @@ module psb_tb;
     end
   endtask
 
-  // complete every started tile with fresh partials, then let the slots go idle
+  // complete started tiles
   task automatic finish_slots();
     logic [10:0] missing [$];
     ready_percent = 100;
@@ -397,7 +397,7 @@ module psb_tb;
     return -1;
   endfunction
 
-  // an unused four-slice entry of slots 0 to 3 with the given beat parity
+  // free entry of slots 0 to 3
   task automatic take_entry(int parity, output int entry);
     entry = free_entry(parity);
     if (entry < 0) begin
@@ -638,7 +638,7 @@ module psb_tb;
     last = model.last_departure[slot];
   endtask
 
-  // the last four roots of slot 1 wait on egress while the slot drains and takes a new tile number
+  // config while old roots wait on egress
   task automatic config_while_roots_wait();
     logic [10:0] tags [$];
     logic [255:0] slices [4];
@@ -649,7 +649,7 @@ module psb_tb;
         tags.insert(random.below(tags.size() + 1), beat_tag(1, slice, beat));
     foreach (tags[i])
       send(tags[i], random.lanes());
-    while (model.departed[1] < BEATS - 4)
+    while (model.departed[1] < BEATS - CREDITS)
       step();
     ready_percent = 0;
     wait_ingress_idle();
@@ -674,7 +674,7 @@ module psb_tb;
     start_run();
     junk_inputs = 1;
 
-    // two configs for one idle slot, the later holds
+    // two configs for one idle slot
     send_config(6, 0, 8'h61);
     send_config(6, 1, 8'h62);
     random.entry(slices);
@@ -683,7 +683,7 @@ module psb_tb;
     wait_quiet();
     config_while_roots_wait();
 
-    // a config is applied before the next packet is classified
+    // config seen by the next packet
     send_config(3, 0, 8'h33);
     send(beat_tag(3, 2, 0), random.bits256(), 0, 1);
     send_config(5, 1, 8'h55);
@@ -701,7 +701,7 @@ module psb_tb;
 
   // dropped packets
 
-  // duplicates of partials that wait for a credit in the ordering buffer
+  // repeats of waiting partials
   task automatic duplicates_waiting();
     logic [255:0] slices [4];
     longint at;
@@ -710,9 +710,9 @@ module psb_tb;
       int first = k % 2;
       int delay = 1 + k / 2;
 
-      // four roots from slots 5 to 7 hold every credit
+      // roots from slots 5 to 7 hold every credit
       ready_percent = 0;
-      for (int n = 4 * k; n < 4 * k + 4; n++) begin
+      for (int n = CREDITS * k; n < CREDITS * (k + 1); n++) begin
         random.entry(slices);
         for (int i = 0; i < 4; i++)
           send(beat_tag(5 + n / BEATS, i, n % BEATS), slices[i]);
@@ -733,7 +733,7 @@ module psb_tb;
     end
   endtask
 
-  // one partial of a pair on every slot, repeated long after it was stored
+  // repeats of lone partials
   task automatic duplicates_alone();
     logic [255:0] first [SLOTS];
     logic [255:0] sibling [SLOTS];
@@ -755,7 +755,7 @@ module psb_tb;
     wait_quiet();
   endtask
 
-  // the only partial of a slot waits undecided behind a write-back while a config and a repeat arrive
+  // probe an undecided partial
   task automatic probe_undecided_partial(int offset, int bank);
     logic [255:0] writer [4];
     logic [255:0] target [4];
@@ -780,7 +780,7 @@ module psb_tb;
     step(3);
   endtask
 
-  // every slot stays busy with one entry done and the rest to come
+  // one entry done per slot
   task automatic one_done_each_slot();
     logic [255:0] slices [4];
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -798,7 +798,7 @@ module psb_tb;
     finish_slots();
   endtask
 
-  // every slot stays busy with 31 entries done, for each entry left out
+  // one entry missing per slot
   task automatic one_missing_each_entry();
     logic [10:0] tags [$];
     logic [7:0] tiles [SLOTS];
@@ -840,7 +840,7 @@ module psb_tb;
     start_run();
     junk_inputs = 1;
 
-    // slot 2 must not look idle with one root gone and 31 beats to come
+    // slot 2 busy in mid-tile
     random.entry(kept);
     for (int i = 0; i < 4; i++)
       send(beat_tag(2, i, 0), kept[i], cycle + 2 + 3 * i);
@@ -867,7 +867,7 @@ module psb_tb;
     send_config(1, 1, 8'h12, cycle + 13, 1);
     wait_quiet();
 
-    // errors back to back: one report per cycle, ready stays high
+    // errors back to back
     step(10);
     ready_must_be_high = 1;
     at = cycle + 2;
@@ -940,7 +940,7 @@ module psb_tb;
     start_run();
     junk_inputs = 1;
 
-    // egress held while full tiles arrive on every slot, so nearly every root waits for the search
+    // every entry root-ready at once
     ready_percent = 0;
     for (int slot = 0; slot < SLOTS; slot++)
       for (int beat = 0; beat < BEATS; beat++)
@@ -1037,7 +1037,7 @@ module psb_tb;
     finish_slots();
   endtask
 
-  // a burst of roots in flight, then rst_n low at exactly one edge
+  // burst before a one-edge reset
   task automatic burst_for_reset(longint at);
     logic [255:0] slices [4];
     for (int e = 0; e < 6; e++) begin
@@ -1052,7 +1052,7 @@ module psb_tb;
     wait_ingress_idle();
   endtask
 
-  // the same entries again after the reset, which must find them empty
+  // one-edge reset
   task automatic reset_one_cycle(int offset, bit stalled);
     ready_percent = stalled ? 0 : 100;
     burst_for_reset(cycle + 2);
@@ -1091,12 +1091,12 @@ module psb_tb;
     send(beat_tag(entry / BEATS, slice, entry % BEATS), slices[slice], at);
   endtask
 
-  // a first partial that loses its bank to a pair-sum write-back, sibling gap cycles later
+  // first partial behind a write-back
   task automatic blocked_first_partial(int offset, int gap, int pair, bit starve);
     logic [255:0] writer_data [4];
     logic [255:0] target_data [4];
     logic [255:0] filler [4];
-    int fillers [4];
+    int fillers [CREDITS];
     int writer_pair = random.below(2);
     int writer_parity = random.below(2);
     int bank = writer_pair ^ writer_parity;
@@ -1110,21 +1110,21 @@ module psb_tb;
     take_entry(writer_parity, writer);
     take_entry(pair ^ bank, target);
     if (starve)
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < CREDITS; k++)
         take_entry(k % 2, fillers[k]);
 
-    // four roots hold every credit and a two-slice root waits at the head of the buffer
+    // roots hold every credit and a two-slice root waits at the head of the buffer
     if (starve) begin
       ready_percent = 0;
       at = cycle + 2;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < CREDITS; k++) begin
         random.entry(filler);
         for (int i = 0; i < 4; i++)
           send_entry(fillers[k], filler, i, at + i);
       end
       random.entry(filler);
-      send(beat_tag(4, 0, offset), filler[0], at + 20);
-      send(beat_tag(4, 1, offset), filler[1], at + 21);
+      send(beat_tag(4, 0, offset), filler[0], at + 4 * CREDITS + 4);
+      send(beat_tag(4, 1, offset), filler[1], at + 4 * CREDITS + 5);
       wait_ingress_idle();
       step(16);
     end
@@ -1151,7 +1151,7 @@ module psb_tb;
     wait_entry(target);
   endtask
 
-  // pair p's last partial, then pair q's last partial spacing cycles later
+  // pair sum meets last partial
   task automatic pair_meeting(int spacing, int pair, int parity, bit early, bit stalled);
     logic [255:0] data [4];
     int other = 1 - pair;
@@ -1185,9 +1185,77 @@ module psb_tb;
     wait_entry(entry);
   endtask
 
+  // a root-ready entry issues once, with every credit taken while it becomes ready
+  task automatic root_ready_once(int ready_after);
+    logic [255:0] slices [4];
+    longint at;
+
+    ready_percent = 0;
+    at = cycle + 2;
+    send_config(1, 0, 8'h01, at);
+    for (int beat = 0; beat < CREDITS; beat++) begin
+      random.entry(slices);
+      send(beat_tag(1, 0, beat), slices[0], at + 1 + 2 * beat);
+      send(beat_tag(1, 1, beat), slices[1], at + 2 + 2 * beat);
+    end
+    at = at + 1 + 2 * CREDITS;
+    random.entry(slices);
+    for (int i = 0; i < 4; i++)
+      send(beat_tag(0, i, 0), slices[i], at + i);
+    wait_ingress_idle();
+    step(ready_after);
+    ready_percent = 100;
+    wait_quiet();
+    reset_level = 0;
+    step(2);
+    reset_level = 1;
+    step(3);
+  endtask
+
+  // a config right behind a slot's first beat sees that beat
+  task automatic config_behind_first_beat();
+    logic [255:0] slices [4];
+    longint at = cycle + 2;
+
+    random.entry(slices);
+    send_config(2, 0, 8'h05, at);
+    send(beat_tag(2, 0, 0), slices[0], at + 1);
+    send_config(2, 1, 8'h06, at + 2, 1);
+    send(beat_tag(2, 1, 0), slices[1], at + 3);
+    wait_quiet();
+    finish_slots();
+  endtask
+
+  // after the drain a repeat of a finished beat starts the next tile
+  task automatic repeat_after_drain();
+    logic [10:0] tags [$];
+    longint last;
+
+    send_config(3, 0, 8'h07);
+    for (int beat = 0; beat < BEATS; beat++)
+      for (int slice = 0; slice < 2; slice++)
+        tags.insert(random.below(tags.size() + 1), beat_tag(3, slice, beat));
+    foreach (tags[i])
+      send(tags[i], random.lanes());
+    wait_tile_out(3, last);
+    send(beat_tag(3, 0, 0), random.lanes(), last + 2, 1);
+    send_config(3, 1, 8'h08, last + 3, 1);
+    wait_quiet();
+    finish_slots();
+  endtask
+
   task automatic run_directed();
     start_run();
     watchdog_cycles = 40000;
+
+    for (int wait_cycles = 20; wait_cycles <= 40; wait_cycles += 4)
+      root_ready_once(wait_cycles);
+    config_behind_first_beat();
+    repeat_after_drain();
+    reset_level = 0;
+    step(2);
+    reset_level = 1;
+    step(3);
 
     for (int offset = 0; offset <= 12; offset++)
       for (int gap = 1; gap <= 2; gap++)
@@ -1210,7 +1278,7 @@ module psb_tb;
         pair_meeting(spacing, pair, spacing % 2, pair != 0, 1);
     finish_slots();
 
-    // the same meetings beside random traffic on slots 4 to 7
+    // meetings beside random traffic
     for (int slot = 0; slot < 4; slot++)
       source.slot_allowed[slot] = 0;
     rate_num = 1;
@@ -1225,7 +1293,7 @@ module psb_tb;
     finish_run();
   endtask
 
-  // edge cases from the reference vectors as partial data
+  // reference vectors as partials
 
   task automatic run_fp_edge();
     logic [10:0] tags [$];

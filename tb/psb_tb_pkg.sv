@@ -7,6 +7,7 @@ package psb_tb_pkg;
 
   localparam int SLOTS = 8;
   localparam int BEATS = 32;
+  localparam int CREDITS = 6;
 
   localparam int ERR_BUSY = 1;
   localparam int ERR_SLICE = 2;
@@ -44,7 +45,7 @@ package psb_tb_pkg;
     int exponent_a;
     int exponent_b;
     int distance;
-    int lead;
+    int leading_one;
     int biased;
     int shift;
 
@@ -87,16 +88,16 @@ package psb_tb_pkg;
     else
       sum = wide_a - wide_b;
 
-    // exact zero: +0 unless both operands are -0
+    // exact zero
     if (sum == 0)
       return {a[31] & b[31], 31'b0};
 
-    lead = 63;
-    while (!sum[lead])
-      lead--;
-    biased = lead + exponent_a - 49;
+    leading_one = 63;
+    while (!sum[leading_one])
+      leading_one--;
+    biased = leading_one + exponent_a - 49;
     if (biased >= 1)
-      shift = lead - 23;
+      shift = leading_one - 23;
     else
       shift = 27 - exponent_a;
 
@@ -208,7 +209,7 @@ package psb_tb_pkg;
       return data;
     endfunction
 
-    // four slices of one entry; some lanes cancel exactly or nearly
+    // entry slices, some lanes cancelling
     function void entry(output logic [255:0] slices [4]);
       for (int lane = 0; lane < 8; lane++) begin
         logic [31:0] s [4];
@@ -273,7 +274,7 @@ package psb_tb_pkg;
     return data;
   endfunction
 
-  // reference state of the block, advanced in ingress order
+  // reference state, in ingress order
 
   class psb_scoreboard;
     int idle_margin;
@@ -360,16 +361,16 @@ package psb_tb_pkg;
       return 0;
     endfunction
 
-    // busy for certain: a tile under way, or fewer than 32 roots issued, since at most four wait on egress
+    // busy for certain: a tile under way, or fewer than 32 roots issued, since only CREDITS roots wait on egress
     function bit surely_busy(int slot);
       if (status[slot] == SLOT_ACTIVE)
         return 1;
-      return status[slot] == SLOT_DRAINING && departed[slot] + 4 < BEATS;
+      return status[slot] == SLOT_DRAINING && departed[slot] + CREDITS < BEATS;
     endfunction
 
     // still busy for certain after one more root leaves
     function bit probe_ok(int slot);
-      return status[slot] == SLOT_DRAINING && departed[slot] + 5 < BEATS;
+      return status[slot] == SLOT_DRAINING && departed[slot] + CREDITS + 1 < BEATS;
     endfunction
 
     // a slot whose last roots are known to have issued and drained while they wait on egress
@@ -641,7 +642,7 @@ package psb_tb_pkg;
       tiles_started++;
     endfunction
 
-    // a packet that the model must reject, or 0 when none is certain
+    // certain error packet
     function bit make_error(output packet_t packet);
       int pick;
       int kind = random.below(3);
