@@ -1,0 +1,162 @@
+source flow/psb/setup.tcl
+source flow/psb/common.tcl
+set_thread_count $threads
+
+read_db $build_dir/place/$design.odb
+set block [ord::get_db_block]
+
+# both corners
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock M4-M7
+
+# the tree runs on M4 and M5 at about 20 ohm/um, where the platform prices every clock wire at 51
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# left on the net, the SRAMs would get a macro tree of their own, far ahead of the registers
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $clock_net} {
+    error "[$inst getName] is clocked by [[$pin getNet] getName], not by clk"
+  }
+  $pin disconnect
+  lappend sram_clock_pins $pin
+}
+
+# tree
+# RVT buffers only, since the tree never rests and its leakage counts in every copy of the block. Skew is
+# held to 30 ps, the distance that a port register may stand from the mean arrival. A slew of 75 ps at the
+# slow corner reads about 52 ps at typical, under the limit of 60, and takes a third fewer buffers than 60
+# would. Only the root levels get double spacing, because the leaf nets are many and short and the strips
+# already carry the broadcast bus.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_R \
+  -tree_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -max_skew 30 \
+  -max_slew 75 \
+  -apply_ndr root_only \
+  -balance_levels
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# SRAM clocks onto the register tree
+# each SRAM gets a buffer of its own, because its 25 fF clock pin would slow a whole branch. The buffer is
+# hung where the SRAM is clocked 80 ps ahead of the registers: that pays for the 50 ps hold of its inputs,
+# and its 218 ps read still ends well after the hold window of the read registers.
+proc rising_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# ungated tree nets, found from the clock port through buffers and inverters
+set tree_nets {}
+set open_nets [list $clock_net]
+while {[llength $open_nets]} {
+  set net [lindex $open_nets 0]
+  set open_nets [lrange $open_nets 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_nets [list $net $driver_pin $driver_x $driver_y]
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set inputs 0
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { incr inputs }
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$inputs == 1 && $output ne "NULL"} { lappend open_nets $output }
+  }
+}
+
+# a micron of wire to the buffer weighs as half a picosecond off the target
+proc best_tree_net {pin_x pin_y target} {
+  set best_cost ""
+  foreach candidate $::tree_nets {
+    lassign $candidate net driver_pin driver_x driver_y
+    set distance [um [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+    set cost [expr {abs([rising_arrival $driver_pin] - $target) + $distance / 2.0}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+# first for an assumed delay through the buffer and its wires, then again for the measured one
+set sram_clock_lead 80.0
+set register_mean [mean_clock_arrival clk slow]
+set sram_buffers {}
+set sram_index 0
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  $pin connect [best_tree_net $pin_x $pin_y [expr {$register_mean - $sram_clock_lead - 40.0}]]
+  set inst [$pin getInst]
+  set side [expr {$pin_x < [[$inst getBBox] xCenter] ? -1.0 : 1.0}]
+  set location [list [expr {[um $pin_x] + $side}] [expr {[um $pin_y] - 1.0}]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$inst getName]/clk] \
+    -location $location -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index]
+  lappend sram_buffers [list $inst [$block findInst [get_full_name $buffer]] $pin_x $pin_y]
+  incr sram_index
+}
+
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach entry $sram_buffers {
+  lassign $entry inst buffer pin_x pin_y
+  set input [$buffer findITerm A]
+  set stage_delay [expr {[rising_arrival [get_pins [$inst getName]/clk]] -
+    [rising_arrival [get_pins [$buffer getName]/A]]}]
+  set net [best_tree_net $pin_x $pin_y [expr {$register_mean - $sram_clock_lead - $stage_delay}]]
+  $input disconnect
+  $input connect $net
+  puts [format "sram clock: %s from %s through %.1f ps" [$inst getName] [$net getName] $stage_delay]
+}
+
+# port budgets from the built tree
+read_sdc $func_sdc
+
+# repair at both corners
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold_margin 5
+detailed_placement
+check_placement
+
+save_stage cts
+
+# reports
+set report_dir $build_dir/cts
+estimate_parasitics -placement
+source scripts/clock_report.tcl
+report_cts -out_file $report_dir/tree.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $report_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $report_dir/hold.rpt
+set summary [open $report_dir/timing.txt w]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+puts $summary [format "design_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+close $summary

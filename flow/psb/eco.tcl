@@ -1,0 +1,134 @@
+source flow/psb/setup.tcl
+source flow/psb/common.tcl
+set_thread_count $threads
+
+read_db $build_dir/route/$design.odb
+set block [ord::get_db_block]
+set eco_dir $build_dir/eco
+file mkdir $eco_dir
+
+# both corners
+define_corners slow fast
+foreach lib $liberty_files {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock M4-M7
+
+# parasitics: sign-off's own, where a run has left them, else the routing stage's
+# an extraction in this session would drop the router's patches from the database
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+  read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+} else {
+  read_spef $build_dir/route/$design.spef
+}
+
+# the port budgets are read after the parasitics, as sign-off reads them, so that they count from the same register
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# pins that the last round of hold repair left behind, one a line
+set hold_pins {}
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+  set listing [open $::env(ECO_HOLD_PINS)]
+  foreach line [split [read $listing] \n] {
+    if {[string trim $line] ne ""} { lappend hold_pins [string trim $line] }
+  }
+  close $listing
+}
+
+# scan_en is held by case analysis in both modes, which hides its nets from the slew check that sign-off still makes
+unset_case_analysis [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+  [sta::max_fanout_violation_count]}]
+set_case_analysis 0 [get_ports scan_en]
+set violations [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical || [llength $hold_pins]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d electrical, %d listed pins" \
+  [worst_slack -max] [worst_slack -min] $electrical [llength $hold_pins]]
+
+if {!$violations} {
+  puts "eco: nothing to repair"
+  save_stage eco
+  file copy -force $build_dir/route/timing.txt $eco_dir/timing.txt
+  exit
+}
+
+# cells as they stand
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# repairs
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+# a hold margin just under zero pads no end that already meets hold, so only the failures are mended
+repair_timing -hold_margin -0.001
+set index 0
+foreach pin $hold_pins {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+    -buffer_name eco_hold_buffer_$index -net_name eco_hold_$index
+  incr index
+}
+
+# only new and resized cells move
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# the wires of every net on a changed cell go, and are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
+    lappend touched $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+puts "eco: [llength $changed] cells changed, [llength $touched] nets rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $eco_dir/antenna.rpt
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage eco
+
+# timing after the round
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $eco_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $eco_dir/hold.rpt
+set summary [open $eco_dir/timing.txt w]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+puts $summary [format "design_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+close $summary
