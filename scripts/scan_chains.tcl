@@ -110,6 +110,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set lib_cell [get_lib_cells -quiet */$master]
       if {[string match SDFH* $master]} {
         dict set cell_kind $master flop
+      } elseif {[string match AND2* $master]} {
+        dict set cell_kind $master hold
       } elseif {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
         dict set cell_kind $master buffer
       } elseif {$lib_cell ne "" && [get_property $lib_cell is_inverter]} {
@@ -125,6 +127,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set invert [expr {!$invert}]
         set walk [linsert $walk 0 [plain_name $inst]]
         set net [pin_net $inst SI]
+      }
+      hold {
+        # the output hold gate: the chain comes in on A, and B must come from scan_en through buffers
+        set enable_net [pin_net $inst B]
+        while {$enable_net ne "NULL" && [llength [$enable_net getBTerms]] == 0} {
+          set enable_driver ""
+          foreach term [$enable_net getITerms] {
+            if {[$term isOutputSignal]} { set enable_driver [$term getInst] }
+          }
+          if {$enable_driver eq "" || ![get_property [get_lib_cells */[[$enable_driver getMaster] getName]] is_buffer]} break
+          set enable_net [pin_net $enable_driver A]
+        }
+        if {$enable_net eq "NULL" || [$block findBTerm scan_en] ni [$enable_net getBTerms]} {
+          fail "chain $chain passes through [plain_name $inst], an AND whose B does not come from scan_en"
+        }
+        set net [pin_net $inst A]
       }
       buffer -
       inverter {

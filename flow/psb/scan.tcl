@@ -57,9 +57,13 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the tie cell that holds a scan output low in the RTL goes, and the port moves onto the last flop's output
-proc end_chain {last name} {
-  set port [[ord::get_db_block] findBTerm $name]
+# the tie cell that holds a scan output low in the RTL goes. The port then takes the last flop's output
+# through an AND with scan_en, so that it stays low in function mode as in the RTL and is never unknown
+# after reset, since the last flop of a chain is usually a datapath flop without reset.
+proc end_chain {last chain} {
+  set block [ord::get_db_block]
+  set name "scan_out\[$chain\]"
+  set port [$block findBTerm $name]
   set old_net [$port getNet]
   if {$old_net ne "NULL"} {
     foreach iterm [$old_net getITerms] {
@@ -72,7 +76,13 @@ proc end_chain {last name} {
     $port disconnect
     odb::dbNet_destroy $old_net
   }
-  $port connect [output_net $last]
+
+  set hold [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_hold_$chain]
+  set port_net [odb::dbNet_create $block scan_out_$chain]
+  [$hold findITerm A] connect [output_net $last]
+  [$hold findITerm B] connect [port_net scan_en]
+  [$hold findITerm Y] connect $port_net
+  $port connect $port_net
 }
 
 proc stitch_scan_chains {chains band order_file} {
@@ -120,8 +130,9 @@ proc stitch_scan_chains {chains band order_file} {
       puts $order "$chain $position [string map {\\ {}} [$inst getName]]"
       incr position
     }
-    end_chain [lindex $walk end] "scan_out\[$chain\]"
+    end_chain [lindex $walk end] $chain
   }
   close $order
+  global_connect
   puts "scan: $count flops in $chains chains"
 }
