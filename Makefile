@@ -60,3 +60,36 @@ $(BUILD)/equiv.inputs: $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(R
   $(FLOW_SETUP) tools/reference.tcl tools/sources.tcl tools/equiv_job.tcl tools/remove_port.tcl
 $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 	$(check_equivalence)
+
+include tools/backend.mk
+include tools/measure.mk
+include tools/sim.mk
+
+.PHONY: test check-model model measure-final signoff ci
+
+# function checks of the sign-off command: lock, design, bench runs and mutants
+test:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-test
+
+check-model:
+	$(PYTHON) model/test_psb_model.py
+	$(PYTHON) model/gen_vectors.py --check
+
+# protocol model check, outside CI
+model:
+	$(MAKE) -C murphi
+
+measure-final: final
+	$(MAKE) -j3 measure MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
+	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
+
+signoff: final views measure-final
+	signoff run signoff/$(DESIGN).toml
+
+ci:
+	@pass=0; fail=0; \
+	for step in check-model test ci-flow; do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
