@@ -1,10 +1,13 @@
 include = "signoff/psb.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/psb"
+
 [files]
-synth = "build/psb/synth/psb.v"
-def = "build/psb/final/psb.def"
-gds = "build/psb/final/psb.gds"
+synth = "$build/synth/psb.v"
+def = "$build/final/psb.def"
+gds = "$build/final/psb.gds"
 
 [[mode]]
 name = "func"
