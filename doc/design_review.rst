@@ -6,7 +6,8 @@ The plan was read against the requirements from three sides before design work
 started: ordinary operation, then limits, errors and mode changes, then the budgets.
 Concrete cases were worked through it step by step and only faults with a failing case
 were kept, and a second reading of the revised plan, in which nothing was run, added R1
-and R2.
+and R2. The rows from F1 on were found later, by the model check, the layout flow and
+the project's reset check, and are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ and R2.
        The sibling becomes the first partial and the waiting beat later reads it. Bank
        accesses issue in decision order, so a read cannot pass a write to the same
        address.
-     - Bench ``directed`` against the model, and the pipeline model check
+     - Bench ``directed``. The model check does not reach this case at its sizes.
    * - D2
      - Egress is held not ready and the ordering buffer fills with two-slice second
        partials waiting for credits. A four-slice pair sum then leaves the adder while
@@ -39,16 +40,17 @@ and R2.
        entry when it issues, and only while two entries are free. Otherwise its sum is
        written back in a bank slot claimed at issue. Root-ready entries are found from
        the scoreboard, so there is no queue to overflow.
-     - Bench ``stall`` for each ``OB_ENTRIES`` value from 4 to 7, and the model check
-       with egress stalled
+     - Bench ``stall`` (``OB_ENTRIES`` 7), and the model check with egress stalled
+       (3 entries)
    * - D3
      - A single egress register gives one credit, held for about six cycles by each
        root. At most 0.167 roots per cycle leave against the 0.1875 needed, and a tile
        takes about 192 cycles instead of 171.
      - Serious
-     - A four-entry egress buffer ahead of the port register gives four credits, taken
-       at root issue and returned at transfer.
-     - Bench ``workload``, ``FIGURE tile_cycles`` at most 171
+     - An egress FIFO ahead of the port register gives credits, taken at root issue
+       and returned at transfer. Four were planned. Six are built, with a five-entry
+       FIFO, because four gave 175.7 cycles per tile under the paced load in a trial.
+     - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171
    * - D4
      - The port-facing flops were reset by the registered copy of ``rst_n``. A
        broadcast beat in the first cycle after release was cleared one cycle late and
@@ -114,6 +116,37 @@ and R2.
      - The egress valids and ``err_valid`` are held in reset while ``rst_n`` or its
        registered copy is low.
      - Bench ``reset``
+   * - F1
+     - An entry is decided as R in cycle *d*, and its clear is written at the end of
+       *d* + 1. The search in *d* + 1 still sees it root-ready and registers it again,
+       so the root issues twice with one tag and takes two credits, with no error.
+     - Serious
+     - Found by the pipeline model. The search leaves out the entry of an R held in G.
+     - Bench ``directed`` (a root-ready entry released from full credits), and the
+       pipeline model check
+   * - F2
+     - A configuration packet for slot 2 is classified in the cycle after the slot's
+       first beat is decided. The beat's present bit is still in G, so the registered
+       scoreboard shows the slot idle and the packet is applied to a busy slot.
+     - Serious
+     - Found by the pipeline model. The idle check sees the G write by bypass, as data
+       beat classification does.
+     - Bench ``directed``, and the pipeline model check
+   * - P1
+     - With one clock gate for each 267-flop skid entry, the gate enable from
+       ``xbar_in_valid`` missed setup by 28 ps at global route, because a gate that
+       large sits early in the clock tree.
+     - Moderate
+     - Each skid entry is gated in groups of at most 64 flops, whose gates are clocked
+       later.
+     - Timing of the flow at global route and at sign-off
+   * - C1
+     - After reset with ``scan_en`` low, ``scan_out`` was unknown, because the last
+       flop of a chain is a datapath flop without reset.
+     - Moderate
+     - Found by the four-state reset check. Each ``scan_out`` bit is the AND of the
+       last flop with ``scan_en``, added when the chains are stitched.
+     - The four-state reset check
 
 The review found the following sound: the bank mapping, bit-exactness in every
 arrival order, the average bank and adder occupancy of 0.56, the uncontended latency,

@@ -134,7 +134,7 @@ Ports
      - 16
      - south
      - ``clk``
-     - Scan chain outputs, tied low in the RTL
+     - Scan chain outputs, 0 while ``scan_en`` is low
 
 
 Packets and tags
@@ -248,11 +248,14 @@ A slot's state follows from the beats it has accepted and the roots it has issue
      - Dropped, code 2 or 3
 
 If the last root of a tile issues in cycle *d*, its done bit is written at the end of
-*d* + 1, the drain runs in cycles *d* + 3 to *d* + 10, and the slot is idle from cycle
-*d* + 11. A packet transferred at the second edge after the one at which the tile's
-last root is transferred on egress, or later, finds the slot idle. An
-idle slot that receives no configuration packet keeps its configuration, and its next
-tile's roots carry the same tile number.
+*d* + 1 and the drain runs in cycles *d* + 3 to *d* + 10. A configuration packet
+classified in cycle *d* + 11 or later is applied, and one classified earlier is
+dropped with code 1. The drain does not wait for egress, so the slot can be idle
+while some of its roots still wait there. A sender that sees all roots of a tile
+leave knows that the slot is idle for a packet transferred at the second edge after
+the one at which the last root is transferred, or later. An idle slot that receives
+no configuration packet keeps its configuration, and its next tile's roots carry the
+same tile number.
 
 
 Error reports
@@ -315,7 +318,9 @@ Broadcast bus
    ``bcast_out_valid`` and ``bcast_out_data`` in cycle *t* + 2 equal
    ``bcast_in_valid`` and ``bcast_in_data`` in cycle *t* for each valid beat. The
    bus has no ready. While ``bcast_out_valid`` is low, ``bcast_out_data`` holds the
-   last valid beat. Bus traffic and crossbar traffic do not affect each other.
+   last beat that reached stage 2. That is the last valid beat, or a beat that was in
+   stage 1 at an edge with ``rst_n`` low, because the stage-2 data flops are gated
+   only by the bus valid. Bus traffic and crossbar traffic do not affect each other.
 
 Sender
    Each slice of each beat of a tile must be sent once. A slot does not become idle
@@ -365,12 +370,11 @@ edge has the same effect at the ports as a longer one.
      - Not reset
      - Not reset
      - As in the handshake rules
-   * - ``err_code``, ``scan_out``
+   * - ``err_code``
      - Not specified
      - Not specified
      - Not specified
-     - ``err_code`` as in the error reports. ``scan_out`` not specified in function
-       mode.
+     - As in the error reports
 
 A transfer on ingress or egress at an edge at which ``rst_n`` is low does not count,
 and the crossbar, the epilogue and the staging buffer share the reset, so neither
@@ -394,7 +398,9 @@ Meetings on one address or resource
    * - Meeting
      - Outcome
    * - Configuration packet after an accepted data beat of the same slot
-     - Dropped with code 1, since the slot is active.
+     - Dropped with code 1, since the slot is active. This holds also for a packet
+       classified in the cycle after the slot's first beat, whose decision is still
+       being written.
    * - Configuration packet for an idle slot, then a data beat for the slot in the
        next cycle
      - The configuration is applied at the end of its classification cycle, and the
@@ -407,13 +413,17 @@ Meetings on one address or resource
      - Applied. Roots already issued keep the tile number they issued with.
    * - Data beat for a draining slot, or for a slot and beat whose root has issued
      - Dropped with code 3, or code 2 if its slice is out of range.
+   * - Repeat of a finished beat after the slot's drain has ended
+     - Accepted as the first beat of the slot's next tile. The slot is busy until
+       that tile is complete.
    * - Two data beats for one slice of one slot and beat
      - The later one is dropped with code 3, wherever the earlier one is in the block.
    * - Two slices of one pair ready for a decision in one cycle, one waiting in the
-       ordering buffer and one at the skid head
-     - The waiting beat is decided first and the other is classified against it. The
-       order inside the pair does not change the root.
-   * - First partial of a pair waiting in the ordering buffer when its sibling arrives
+       ordering buffer and one behind it or at the skid head
+     - The older waiting beat is decided first if it can be, and the other is
+       decided against it. The order inside the pair does not change the root.
+   * - First partial of a pair waiting in the ordering buffer when its sibling is
+       decided
      - The waiting beat has not been decided, so the sibling becomes the first
        partial and is written to the bank. The waiting beat later reads it. The root
        is unchanged.
@@ -436,7 +446,7 @@ Meetings on one address or resource
    * - Two operations claiming one bank cycle or one adder cycle
      - The earlier claim holds. The later candidate waits, and nothing is lost.
    * - Egress stalled against root issue
-     - At most four roots are between issue and transfer. Without a free credit no
+     - At most six roots are between issue and transfer. Without a free credit no
        root issues, two-slice beats that would issue a root wait, and four-slice
        pair adds continue. No root is lost, and ingress is held back only when the
        skid fills.

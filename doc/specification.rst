@@ -30,7 +30,7 @@ interface reference. The tools that run each step are listed in ``tools/``.
    * - Modes
      - ``func`` (943 ps) and ``shift`` (scan shift, 10 ns)
    * - Sizing parameter
-     - ``OB_ENTRIES``, ordering-buffer entries, 6 by default, 4 to 7 accepted
+     - ``OB_ENTRIES``, ordering-buffer entries, 7 (4 to 7 accepted)
    * - Macro
      - ``fakeram_256x64`` (256 words of 64 bits, single port), wrapped by ``psb_sram``
    * - Clock gate
@@ -77,7 +77,11 @@ issued. Errors do not stall the port.
 When the roots of all 32 beats of a slot have issued, the slot drains for 8 cycles
 and then becomes idle. A new tile can then start in the slot, either after a
 configuration packet or with the old configuration, in which case the new tile's
-roots carry the same tile number.
+roots carry the same tile number. The drain counts from the issue of the last root,
+not from its departure, so a slot can go idle and take a configuration packet while
+its last roots still wait in egress. Those roots keep the tile number with which they
+issued. A repeat of a finished beat is a duplicate only until the drain ends. After
+that it is accepted as the first beat of the slot's next tile.
 
 
 Data flow
@@ -131,8 +135,8 @@ pair already holds its sum. The decision is made in cycle *d* = 1.
      - Root add
    * - 12
      - X
-     - Root in the result register, loaded into the egress port register at the end of
-       the cycle
+     - Root in the result register. The egress FIFO is empty, so the root is loaded
+       straight into the port register at the end of the cycle.
    * - 13
      - E
      - Root on ``epi_out_*``, transferred at the end of the cycle
@@ -186,11 +190,16 @@ The ordering buffer has ``OB_ENTRIES`` entries in flops, each with a 256-bit pay
 An entry is FREE, BEAT or SUM. A BEAT entry holds a classified data beat that waits
 for its decision, with its slot, slice and beat. A SUM entry is reserved for the sum of
 a pair add in flight and receives that sum when it leaves the adder. BEAT entries keep
-their age order, and only the oldest (the head) is offered to the decision.
+their age order, and the two oldest (H, the head, and H2) are offered to the decision.
+H and H2 are taken from registered state, so a beat that lands in the buffer is
+offered from the next cycle. The entry of a decided H or H2 is free from the next
+cycle, and in its decision cycle it counts neither for the skid beat nor for a
+reservation.
 
 A beat in the ordering buffer has been classified but not decided, so its pair state
-is unchanged. If its sibling arrives in the meantime, the sibling becomes the first
-partial of the pair and the waiting beat later reads it from the bank as the second.
+is unchanged. If its sibling is decided in the meantime, from the skid or as H2
+behind it, the sibling becomes the first partial of the pair, and the waiting beat
+later reads it from the bank as the second.
 
 The decision
 ------------
@@ -199,8 +208,9 @@ One candidate at most is decided in each cycle. The candidates, in order of prio
 are:
 
 1. R, the registered root-ready candidate,
-2. H, the head of the ordering buffer,
-3. S, the head of the ingress skid pair, if it is a data beat that classifies as
+2. H, the oldest beat in the ordering buffer,
+3. H2, the second-oldest beat in the ordering buffer,
+4. S, the head of the ingress skid pair, if it is a data beat that classifies as
    accepted in this cycle.
 
 The first candidate whose needs are met is decided. In the same cycle, and
@@ -208,6 +218,13 @@ independently, a configuration packet or an erroring data beat at the skid head 
 consumed. An accepted data beat at the skid head that is not decided moves into the
 ordering buffer if a FREE entry that is not reserved exists, and otherwise stays in
 the skid. A beat is classified once, in the cycle in which it leaves the skid.
+
+Every scoreboard write of a decision, and the present bit of a beat moved into the
+ordering buffer, is held in G for one cycle. Classification, the idle check of a
+configuration packet and the decision in the next cycle see it by bypass. Without the
+bypass in the idle check, a configuration packet right behind the first beat of a
+tile would find the slot idle and be applied (finding F2 of the model check). The
+root-ready search and the drain timer read the registered scoreboard.
 
 A beat for slice *i* uses pair *p* = *i* >> 1 with four slices and pair 0 with two
 slices, in bank *b* = *p* XOR *j*\ [0]. The other pair is *q* and lives in bank *b'*.
@@ -238,8 +255,9 @@ A decision made in cycle *d* is one of the following operations.
      - Four slices, pair *p* HELD, credit free, *q* BUSY with its record at age 1 to 6
        holding an ordering-buffer reservation
      - Read bank *b* at *d* + 2, adder at *d* + 4 and *d* + 8
-     - The partner sum goes to its reserved entry instead of the bank. Root to egress
-       at *d* + 11. Entry cleared, done set, credit taken.
+     - The partner sum goes to its reserved entry instead of the bank, and the entry is
+       freed at the end of *d* + 7. Root to egress at *d* + 11. Entry cleared, done
+       set, credit taken.
    * - ADD_WB
      - Four slices, pair *p* HELD, no chain possible
      - Read bank *b* at *d* + 2, adder at *d* + 4, write-back to bank *b* at *d* + 8
@@ -264,10 +282,12 @@ checks read only these records and registered state:
 * a credit is free if the credit counter is above zero.
 
 Write-back and late partner-read slots are claimed at decision time, so no later
-decision can take them. Bank accesses are issued in decision order, and a read
-decided after a write to the same address always falls in a later slot, so no bank
-read passes a write. A candidate whose needs are not met waits. H stays at the head,
-and S moves into the ordering buffer or stays in the skid.
+decision can take them. A pair add whose sum later chains through the ordering buffer
+writes nothing back, but its write-back slot stays counted busy. Bank accesses are
+issued in decision order, and a read decided after a write to the same address
+always falls in a later slot, so no bank read passes a write. A candidate whose needs
+are not met waits. H and H2 stay in the buffer, and S moves into the ordering buffer
+or stays in the skid.
 
 An ADD_WB reserves one FREE ordering-buffer entry (kind SUM) when *q* is EMPTY or
 HELD and at least two entries are FREE, not counting one taken by S in the same cycle.
@@ -284,11 +304,12 @@ back and the entry becomes root-ready.
 Credits
 -------
 
-A root add issues only against an egress credit. The credit counter runs from 0 to 4
-and is 4 after reset. A credit is taken when ROOT, ROOT2, CHAIN_BANK or CHAIN_OB is
-decided, and returned when the root is transferred on egress. Without a credit R is not
-eligible and two-slice second partials wait in the ordering buffer, while four-slice
-pair adds still issue as ADD_WB.
+A root add issues only against an egress credit. There are six credits, one for each
+place in the egress FIFO and the port register, and the counter is 6 after reset. A
+credit is taken when ROOT, ROOT2, CHAIN_BANK or CHAIN_OB is decided, and returned when
+the root is transferred on egress, and it can be taken again in the next cycle.
+Without a credit R is not eligible and two-slice second partials wait in the
+ordering buffer, while four-slice pair adds still issue as ADD_WB.
 
 Root-ready search
 -----------------
@@ -296,9 +317,11 @@ Root-ready search
 An entry is root-ready when its slot has four slices and both pairs are SUM in the
 registered scoreboard. A rotating-priority search over the 256 entries, starting after
 the last issued entry, finds one root-ready entry and registers it as the candidate R
-for the next cycle. There is no queue of roots to overflow. In the cycle after R is
-decided the candidate is discarded, because the registered scoreboard does not yet show
-the cleared entry, so R issues at most every second cycle.
+for the next cycle. There is no queue of roots to overflow. The clear of an entry
+decided as R in cycle *d* is written at the end of *d* + 1, so the search in *d* + 1
+would find the entry again and issue its root twice (finding F1 of the model check).
+The search therefore leaves out the entry of an R held in G. The candidate of the
+cycle after R is decided is also discarded, so R issues at most every second cycle.
 
 Adder
 -----
@@ -314,10 +337,11 @@ the operand registers for a chained root.
 Egress
 ------
 
-The egress buffer is a four-entry FIFO ahead of the port register. A root that finds
-both empty is loaded straight into the port register. Roots enter in the order in
-which they leave the adder, and each carries the tile number that its slot had when
-the root issued. ``epi_out_*`` is driven from the port register and holds while
+The egress buffer is a five-entry FIFO ahead of the port register. A root that finds
+the FIFO empty, and the port register empty or leaving, is loaded straight into the
+port register and can leave in the next cycle. Roots enter in the order in which they
+leave the adder, and each carries the tile number that its slot had when the root
+issued. ``epi_out_*`` is driven from the port register and holds while
 ``epi_out_ready`` is low.
 
 
@@ -334,8 +358,10 @@ must keep the two copies apart because they sit in different strips.
 
 The data flops are clock gated in groups of at most 64, and only by the bus valid.
 Stage 1 is enabled by ``bcast_in_valid`` and stage 2 by its half's stage-1 valid.
-The valid flops are not gated and are reset by ``rst_n``. Data on ``bcast_out_data``
-holds its last value while ``bcast_out_valid`` is low.
+The valid flops are not gated and are reset by ``rst_n``. The stage-2 data flops
+load whenever their half's stage-1 valid is set, even at an edge with ``rst_n`` low,
+so ``bcast_out_data`` holds the last beat that reached stage 2, which may be a beat
+that was dropped by a reset.
 
 
 Clocking and clock gating
@@ -350,7 +376,7 @@ gating is fine grained, with one gate for each of the following:
 * each bank's B0 register group per macro,
 * the operand registers, each adder stage and the result register, per lane pair,
 * each egress entry and the port register,
-* each skid entry,
+* each group of at most 64 flops of a skid entry (five gates per entry),
 * each broadcast group of at most 64 flops, per stage and half.
 
 The ungated flops are valid bits, the G control flops, decision records, credits, the
@@ -361,9 +387,17 @@ Gate enables come from a register through at most two levels of logic, because
 a gate is clocked earlier than its flops. The G stage exists for this reason. An
 enable decided in I1 would need about 17 logic levels and 100 um of wire to the far
 lane channel, which does not fit the 609 ps left at SS. The G data register is
-enabled when a beat is at the skid or ordering-buffer head, not by the decision. The
-broadcast stage-1 gates are the one exception to registered enables. Their enable
-is ``bcast_in_valid`` itself, which arrives 340 ps into the cycle.
+enabled when a beat is at the skid or ordering-buffer head, not by the decision.
+
+Two groups of gates take their enable from a port instead of a register. The
+broadcast stage-1 gates are enabled by ``bcast_in_valid``, which arrives 340 ps into
+the cycle. The skid gates are enabled by ``xbar_in_valid`` and ``xbar_in_ready`` and
+the write pointer, through one AND gate, so no skid flop is clocked while the port is
+quiet. A first version had one gate for each 267-flop skid entry and missed the
+enable by 28 ps at global route, because a gate that large sits early in the clock
+tree. Gates of at most 64 flops sit later in the tree and give the enable that time
+back. The budgets of these ports are given in the integration notes, section Port
+timing.
 
 The clock pins of all gates toggle at idle, so the gates are kept few. One gate per
 scoreboard entry instead of per row would give 256 toggling clock pins instead of
@@ -372,6 +406,49 @@ eight, about 350 fJ per cycle, and bring idle power near 14% of full load agains
 
 The macros' address and write-data pins come from registers that load only on an
 access, and ``ce_in`` is low otherwise.
+
+Clock tree
+----------
+
+The tree is built after placement and uses RVT buffers only (``BUFx4`` to
+``BUFx12``), because it never rests and its leakage counts in every instance of the
+block. The skew target is 30 ps, which is how far a port register may stand from the
+mean arrival on which the port budgets are counted. The slew limit is 75 ps at SS,
+which is about 52 ps at TT and within the limit of 60 ps, and it takes about a third
+fewer buffers than a limit of 60 ps at SS would. Only the root levels get double
+spacing, because the leaf nets are many and short and the strips already carry the
+broadcast bus. The clock routes on M4 to M7, and its wires are estimated as M5 wires
+(about 20 ohm/um) instead of the platform's default of 51 ohm/um for every clock
+wire.
+
+The SRAM clock pins are taken off the clock net while the tree is built, because the
+tree would otherwise give the macros a branch of their own, far ahead of the
+registers. Each macro then gets its own ``BUFx4`` buffer, because its 25 fF clock pin
+would slow a whole branch. The buffer is hung on the tree net at which the macro is
+clocked about 80 ps ahead of the register mean. The lead covers the 50 ps hold time
+of the macro inputs, and the 218 ps read still ends well after the hold window of the
+read registers.
+
+.. list-table:: Clock latency in the first routed run (ps)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Sinks
+     - SS
+     - FF
+   * - Registers
+     - 354 to 391 (mean 369, spread 37)
+     - 179 to 212
+   * - Clock gates
+     - 167 to 317
+     -
+   * - SRAM clock pins
+     - 29 to 91 ahead of the register mean
+     -
+
+The register spread is 7 ps above the skew target, and every register lies within
+22 ps of the mean. A clock gate sits up to 202 ps ahead of the mean, and its enable
+loses that time against the flops that it clocks.
 
 
 Reset
@@ -398,12 +475,18 @@ behaviour cycle by cycle is given in the interface reference.
 Scan
 ====
 
-Every flop is a scan flop (SDFH, whose QN output inverts the chain). There are 16
-chains, stitched by placement after a first global placement, of about 520 flops each
-at the planned flop count. ``scan_en`` is held at 0 in ``func`` and at 1 in
-``shift``, and shift runs at 100 MHz. The scan ports are declared in the RTL, with
-``scan_out`` tied low there, so the port list does not change when the chains are
-stitched. The chains are flushed in a simulation of the netlist.
+Every flop is a scan flop (SDFH, whose QN output inverts the chain). The 10,923
+flops form 16 chains of 682 or 683 flops, stitched by location after a first global
+placement. The flops are divided into 16 columns of equal count from west to east, and
+each column is walked from north to south in bands of 5 um that alternate direction.
+Each ``scan_out`` bit is the AND of the last flop's output with ``scan_en``. It is
+therefore low in function mode, as in the RTL, and never unknown after reset,
+although the last flop of a chain is usually a datapath flop without reset.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, and shift runs at
+100 MHz. The scan ports are declared in the RTL, with ``scan_out`` tied low there, so
+the port list does not change when the chains are stitched. The chains are flushed in
+a simulation of the netlist.
 
 
 Vt
@@ -416,10 +499,12 @@ timing needs them, and SLVT is limited to 25% of cells.
 Power grid
 ==========
 
-Cell rails run on M1 and M2, with straps on M5 and M6. Over the macros the M5 straps
-join the macros' M4 rails. A mesh on M8 and M9 carries power only, and signals route
-on M2 to M7. Static IR drop must stay within 3% on each rail, with 3 mW assumed for
-each macro at full access (24 mW for the eight).
+Cell rails run on M1 and M2, with straps on M5, M6 and M7 and a mesh on M8 and M9.
+M6 and M8 run in the same direction, so M7 straps under the M9 straps carry the mesh
+down to M6. Over the macros the M5 straps join the macros' M4 rails. The
+requirements allow signals on M1 to M7. The router uses M2 to M7, because M1 holds
+the cell rails, and M8 and M9 carry power only. Static IR drop must stay within 3% on
+each rail, with 3 mW assumed for each macro at full access (24 mW for the eight).
 
 
 Floorplan
@@ -432,10 +517,12 @@ macros at 53% starting utilisation. With cell area *A*\ :sub:`c`, macro area
    *A* = (*A*\ :sub:`c` + 8 *A*\ :sub:`m`) / *u*, width *W* = (1.5 *A*)\ :sup:`1/2`,
    height *H* = *W* / 1.5.
 
-A ``fakeram_256x64`` is 16.72 x 42.0 um, or 702 um\ :sup:`2`. With about 7,500
-um\ :sup:`2` of standard cells (egress buffer and G registers included), *A* =
-(7,500 + 5,618) / 0.53 = 24,750 um\ :sup:`2`, which gives a core of about 193 x 129 um.
-The outline is fixed at RTL freeze from the cell area of the first synthesis run.
+A ``fakeram_256x64`` is 16.72 x 42.0 um, or 702.2 um\ :sup:`2`. The floorplan grows
+the core in steps of two rows (0.54 um) in height and 0.81 um in width, so the outline
+stays exactly 3:2 on the site grid, and takes the step count nearest to *A*. The die
+adds a margin of 2.16 um on each side. The plan assumed about 7,500 um\ :sup:`2` of
+standard cells. The outline is fixed at RTL freeze, from the cell area of synthesis at
+that point, as the flow's outline file records it.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -443,21 +530,27 @@ The outline is fixed at RTL freeze from the cell area of the first synthesis run
 
    * - Quantity
      - Planned
-     - First synthesis
-   * - Standard-cell area (um\ :sup:`2`)
+     - RTL freeze
+   * - Standard-cell area at synthesis (um\ :sup:`2`)
      - 7,500
-     -
-   * - Macro area (um\ :sup:`2`)
+     - 6,792.8
+   * - Macro area, 8 x 702.2 (um\ :sup:`2`)
      - 5,618
-     - 5,618
-   * - Core area at 53% (um\ :sup:`2`)
+     - 5,617.9
+   * - Core area (um\ :sup:`2`)
      - 24,750
-     -
-   * - Core outline *W* x *H* (um)
+     - 23,340.1
+   * - Core *W* x *H* (um)
      - 193 x 129
+     - 187.11 x 124.74
+   * - Utilisation
+     - 53%
+     - 53.17%
+   * - Die *W* x *H* (um)
      -
+     - 191.43 x 129.06
 
-.. list-table:: Regions
+.. list-table:: Regions (*y* from the die's south edge)
    :header-rows: 1
    :widths: 18 22 60
 
@@ -465,32 +558,33 @@ The outline is fixed at RTL freeze from the cell area of the first synthesis run
      - Position
      - Contents
    * - North strip
-     - Top, about 43 um
+     - *y* = 87.36 um to the core top at 126.90 um
      - Ingress skid, configuration, scoreboard, ordering buffer, control, north half
        of the bus
    * - Macro row
-     - Middle, 42 um plus halos
+     - *y* = 43.2 to 85.2 um, halos of 2.16 um above and below
      - Four facing pairs. In pair *k*, bank-1 macro *k* is mirrored (pins east), a lane
-       channel of about 10 um follows, then bank-0 macro *k* (pins west). The pairs
-       abut back to back.
+       channel of 10 um follows, then bank-0 macro *k* (pins west). The pairs abut
+       back to back.
    * - Lane channels
      - Between facing macros
-     - B0 address and write-data registers of those two macros
+     - B0 address, enable and write-data registers of those two macros
    * - South strip
-     - Bottom, about 43 um
+     - Core bottom at *y* = 2.16 um to 41.04 um
      - Operand registers and adder lanes 2\ *k* and 2\ *k* + 1 below pair *k*, result
        registers, egress buffer, south half of the bus
 
-The macro row is 4 x (16.72 + 10 + 16.72) = 174 um wide, which leaves about 9.6 um at
-each end. The strips share the remaining height, (129 - 42) / 2 = 43.5 um each less the
-halos. The strips, channels and row ends give about 19,000 um\ :sup:`2` for the
-standard cells, so the local cell density is about 40%.
+The macro row is 4 x (16.72 + 10 + 16.72) = 173.76 um wide. It is centred on a
+2.16 um grid, which puts the macros' M4 pins on tracks and leaves 6.5 um of core at
+the west end and 6.9 um at the east end. The north strip is 39.5 um high and the south
+strip 38.9 um. After the macros and their halos, about 16,600 um\ :sup:`2` remain for
+the standard cells, so the local cell density is about 41%.
 
 The read, add and write-back path runs from a channel down to its lanes and back, on
 the vertical layers M3, M5 and M7. The bus halves cross it at right angles on the
-horizontal layers M4 and M6. A strip of 43 um holds about 896 tracks on M4 (48 nm
-pitch) and 672 on M6 (64 nm pitch), so the 257 wires of one half take about 16% of
-the horizontal tracks on those two layers.
+horizontal layers M4 and M6. The south strip holds about 810 tracks on M4 (48 nm
+pitch) and 607 on M6 (64 nm pitch), so the 256 wires of its half take about 18% of
+the horizontal tracks on those two layers, before the M6 straps.
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -513,10 +607,13 @@ the horizontal tracks on those two layers.
      - 513
      - ``bcast_out_*``, each half within its strip
 
-The stage-1 bus flops sit at the west edge and the stage-2 flops at the east edge, so
-each port path holds a wire and one flop and the stage-to-stage path has the full
-cycle for the crossing. The other data ports are likewise registered next to their
-pins.
+North and south pins are on M5, west and east pins on M4. The stage-1 bus flops sit
+at the west edge and the stage-2 flops at the east edge, so each bus data bit meets
+a wire and one flop at each edge and the stage-to-stage path has the full cycle for
+the crossing.
+The other data ports are also registered next to their pins. The valid inputs and
+``epi_out_ready`` feed more than one flop, as the integration notes list in section
+Port timing.
 
 
 Throughput and latency
@@ -544,16 +641,18 @@ takes 128 / 0.75 = 170.7 cycles, so one tile must finish every 171 cycles, which
      - 1
    * - Egress credits
      - 0.1875 roots, each holding a credit for 9 to 13 cycles
-     - 4 / 13 = 0.31 roots
+     - 6 / 13 = 0.46 roots
    * - Root issue from R
      - Deferred roots only
      - 0.5
 
 Per four-slice entry each bank makes three accesses on average, and the adder makes
 two pair adds and one root add. A deferred root costs each bank one more write-back
-and one more read. Four credits are needed because a single egress register would
-give one credit held for about six cycles, at most 0.167 roots per cycle, and a tile
-would take about 192 cycles.
+and one more read. A single egress register would give one credit held for about six
+cycles, at most 0.167 roots per cycle, and a tile would take about 192 cycles. Four
+credits cover the average demand, but in a trial of the controller with four credits
+and only H offered from the ordering buffer, the paced load took 175.7 cycles per
+tile. With H2 and six credits the same trial gave 170.2, the offered rate.
 
 In a tile sent in random slice order the root adds crowd into the end of the tile,
 and over its last fifth the demand passes one adder operation per cycle. A root that
@@ -564,11 +663,46 @@ is not held back for a root.
 The uncontended latency, from the transfer of the last slice's beat to the transfer
 of its root, follows from the pipeline table. A four-slice root is transferred 13
 cycles after its last beat, against the limit of 14. This holds two adder passes, two
-SRAM reads and the registered ports. The G stage costs one cycle of the margin. The
-operands of the chained root add are registered, which adds one cycle to the 12 that
-the first plan counted. A two-slice root (ROOT2) is transferred 9 cycles after its
-last beat. A root that waits for a credit, an adder slot or the root-ready search is
+SRAM reads and the registered ports. The G stage costs one cycle of the margin, and
+the registered operands of the chained root add cost another. The root must pass
+straight from the adder into the port register, since through the egress FIFO it
+would take 14 cycles. A two-slice root (ROOT2) is transferred 9 cycles after its last
+beat. A root that waits for a credit, an adder slot or the root-ready search is
 contended and is not counted against the limit.
+
+``OB_ENTRIES`` moves area most. It is 7, the accepted size nearest the planned
+50,000 cells. Synthesis gives 44,194 cells at 6 entries, and the sign-off size check
+counts 45,915 at 7. Throughput hardly depends on it. In the controller trial, 4
+entries gave 170.7 cycles per tile under the paced load and 152.9 with a saturating
+source, against 170.2 and 152.2 at 6.
+
+.. list-table:: Throughput and latency, sign-off bench check on the current RTL
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Figure
+     - Run
+     - Measured
+     - Limit
+   * - ``tile_cycles``
+     - ``workload``
+     - 150.9
+     - 171
+   * - ``tile_cycles``
+     - ``paced``
+     - 170.7
+     - 171
+   * - ``latency_cycles``
+     - ``latency``
+     - 13
+     - 14
+
+The paced run is an offered load. The source makes a beat available in three of
+every four cycles and queues it until it is taken, so the source can catch up after
+a stall. The figure therefore cannot fall below the offered rate of 128 / 0.75 =
+170.67 cycles per tile, and it shows that the block keeps up rather than a margin.
+The workload run offers a beat in every cycle and shows the capacity, about 0.85
+beats per cycle.
 
 
 Verification
@@ -577,9 +711,11 @@ Verification
 The reference model in ``model/`` computes each root from its partials in the fixed
 order, with the arithmetic above, and generates the vectors in ``tests/cases/``. The
 self-checking testbench is written from this specification by someone other than the
-RTL author. It compares each root and error report against the model, matching roots
-by tag, and fails on a root that is missing, repeated or wrong. Its runs take less
-than 40 s together.
+RTL author, and its document *Testbench* gives each run in detail. It compares each
+root and error report against its own reference state, matches roots by tag, and
+fails on a root that is missing, repeated or wrong. Its twelve runs take less than
+40 s together and pass on the RTL in the simulator and in Verilator, with the same
+figures.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -589,11 +725,11 @@ than 40 s together.
      - Traffic
      - Checks
    * - ``workload``
-     - Four-slice tiles back to back from four partitions in random order, ingress
-       saturated, egress always ready, bus quiet
+     - Four-slice tiles from four partitions in random order, a beat offered every
+       cycle, egress always ready, bus quiet
      - Prints ``FIGURE tile_cycles``, at most 171. Activity for full-load power.
    * - ``paced``
-     - As ``workload``, paced at three beats in four cycles
+     - As ``workload``, as an offered load of three beats in four cycles
      - Prints ``FIGURE tile_cycles``, at most 171
    * - ``idle``
      - Reset, then no traffic, bus quiet
@@ -605,8 +741,9 @@ than 40 s together.
      - One entry at a time, egress always ready
      - Prints ``FIGURE latency_cycles``, the largest uncontended latency, at most 14
    * - ``two_slice``
-     - Two-slice slots alone and mixed with four-slice slots
-     - Roots against the model
+     - Two-slice slots alone and mixed with four-slice slots, and a configuration
+       applied while the slot's last six roots wait in egress (F3)
+     - Roots against the reference, old tile numbers on the waiting roots
    * - ``errors``
      - Configuration for busy and draining slots, slices out of range, duplicates
        (present, waiting in the ordering buffer, done), and a slot that looks idle in
@@ -614,8 +751,7 @@ than 40 s together.
      - Error codes and timing. The port does not stall, and the rest of the tile keeps
        its tile number.
    * - ``stall``
-     - ``epi_out_ready`` low for long stretches, mixed two- and four-slice slots, each
-       ``OB_ENTRIES`` value from 4 to 7
+     - ``epi_out_ready`` low for long stretches, mixed two- and four-slice slots
      - No root lost or repeated, no deadlock
    * - ``reset``
      - Reset in mid-traffic, for one cycle and for several, then an access on each
@@ -626,27 +762,86 @@ than 40 s together.
      - Random bus traffic beside data traffic
      - Output equals input two cycles later
    * - ``directed``
-     - A first partial blocked by a write-back with its sibling one cycle later, a
-       partner sum leaving the adder at each age against the last partial, two slices
-       of one pair in one cycle, a configuration packet followed by a beat, and each
-       counterexample of the model check
-     - Roots against the model
+     - A first partial blocked by a write-back with its sibling one or two cycles
+       later, a partner sum leaving the adder at each age against the last partial,
+       and the counterexamples F1, F2 and F3 of the model check
+     - Roots and error codes against the reference
    * - ``fp_edge``
      - Zeros, subnormals, infinities, NaNs with any payload, overflow, ties and
        cancellation in all lanes
      - Bit-exact roots against the model
 
 ``FIGURE tile_cycles`` is printed only by ``workload`` and ``paced``, and
-``FIGURE latency_cycles`` only by ``latency``. The power figures are measured at TT
-with the activity of ``workload``, ``idle`` and ``quarter``. Idle standard-cell power
-must stay within 15% of full load and quarter-load power within 40%.
+``FIGURE latency_cycles`` only by ``latency``. The bench runs the design with its
+default ``OB_ENTRIES`` of 7. The power figures are measured at TT with the activity of
+``workload``, ``idle`` and ``quarter``. Idle standard-cell power must stay within 15%
+of full load and quarter-load power within 40%.
+
+Model check
+-----------
 
 The arrival protocol (scoreboard, banks, ordering buffer, adder write-back and egress
-credits) is model-checked in Murphi before the controller RTL is written, with
-``make model``. One model covers the messages, and any message that a state does not
-expect is an error. The other follows the decision pipeline cycle by cycle, with its
-tables and only the stalls and bypasses given here. Both run at the smallest size at
-which requests collide and check ownership, data, order and deadlock.
+credits) was model-checked in Murphi before the controller RTL was written, and
+``make model`` runs the check again outside CI. The message model
+(``psb_messages.m``) takes every event as a message in any order, and a message that a
+state does not expect is an error. The pipeline model (``psb_pipeline.m``) follows the
+decision pipeline cycle by cycle, with its tables and only the stalls and bypasses
+given here. Both check ownership, data, order and deadlock. Their sizes are 2 or 3
+slots of one beat, 3 ordering-buffer entries and 2 credits, and the document *Arrival
+protocol models* gives them in full.
+
+.. list-table:: Model check with the rules of this specification
+   :header-rows: 1
+   :widths: 40 20 15 25
+
+   * - Run
+     - States
+     - Time (s)
+     - Result
+   * - Message model
+     - 6,638,564
+     - 43 to 52
+     - No error
+   * - Pipeline model
+     - 1,997,470
+     - 28 to 36
+     - No error
+   * - Pipeline model, search without the G mask
+     - 1,179,244
+     - 18
+     - Stale root-ready candidate (F1)
+
+.. list-table:: Findings of the model check
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Id
+     - Finding
+     - Outcome
+   * - F1
+     - A root-ready entry was issued twice, because the search in the cycle after R
+       still saw the entry as root-ready.
+     - Fault, fixed in the search (section Root-ready search). Bench ``directed``.
+   * - F2
+     - A configuration packet right behind the first beat of a tile was applied,
+       because its idle check read only the registered scoreboard.
+     - Rule stated in section The decision, which the RTL already followed. Bench
+       ``directed``.
+   * - F3
+     - A slot goes idle while its last roots wait in egress, and a repeat of a
+       finished beat after the drain starts the next tile.
+     - Rules stated in section Slots, configuration and tags. Bench ``two_slice`` and
+       ``directed``.
+
+The models fixed the rules on the G bypass, the search mask, the chained write-back
+slot, the release of a decided H or H2 and of a chain entry, the drain and the
+egress timing, which are given in the sections above. The chained write-back slot was
+also checked freed, and both choices pass. The models leave out the floating-point
+arithmetic, reset, the error port timing, the broadcast bus and the search over 256
+entries. At their sizes, H2 passes H only while H is a two-slice root waiting for a
+credit, and a beat is never decided as the first partial of a pair while its sibling
+waits in the ordering buffer. That case is covered by the bench's ``directed`` run. A
+run with a fourth slot did not finish within 10 minutes.
 
 
 Decisions where the plan was open
@@ -665,8 +860,9 @@ the plan.
   may chain, and only while two entries are FREE.
 * Bank priority is replaced by slots claimed at decision time. Write-backs are claimed
   first because they are decided first, and reads and writes follow decision order.
-* Candidates are decided in the order R, H, S, so root adds go ahead of new partial
-  writes as the plan required.
+* Candidates are decided in the order R, H, H2, S, so root adds go ahead of new
+  partial writes as the plan required. H2 and six credits with a five-entry egress
+  FIFO, instead of four, give the throughput margin.
 * The operands of the chained root add are registered, at the cost of one cycle of
   latency.
 * Each entry has a done bit, and a slot with any done bit is busy. Without it a slot
