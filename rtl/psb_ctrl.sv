@@ -364,7 +364,14 @@ module psb_ctrl #(
   logic decided;
   logic skid_moves;
 
-  assign root_eligible = candidate_valid && !bank_busy_near[0] && !bank_busy_near[1] && !adder_busy && credit;
+  // while a two-slice root waits in the buffer, a found root takes at most every other credit, so
+  // that a slow but live epilogue cannot hold the waiting root back for ever
+  logic root_took_credit;
+  logic buffered_root_waiting;
+
+  assign buffered_root_waiting = (ob_head_valid && head_kind_root) || (ob_head2_valid && head2_kind_root);
+  assign root_eligible = candidate_valid && !bank_busy_near[0] && !bank_busy_near[1] && !adder_busy && credit
+                         && !(root_took_credit && buffered_root_waiting);
   assign head_ready = ob_head_valid && head_eligible;
   assign head2_ready = ob_head2_valid && head2_eligible;
   assign skid_data_beat = skid_valid && !skid_config_packet;
@@ -627,6 +634,14 @@ module psb_ctrl #(
   assign take_head2 = pick_head2;
   assign stage2_load = grant_to_adder;
   assign stage3_load = record_add[2] || record_root2[2] || record_chain_bank[2] || record_chain_ob[2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      root_took_credit <= 1'b0;
+    end else if (take_credit) begin
+      root_took_credit <= pick_root;
+    end
+  end
 
   // six credits, one for each root the egress holds, taken when a root issues and returned when
   // it leaves the port
