@@ -21,6 +21,24 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 estimate_parasitics -placement
 repair_design -case_ports
 
+# a port that meets logic gets a buffer of its own, so that the pin sees one known load or driver
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+  set meets_logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} { set meets_logic 1 }
+  }
+  if {!$meets_logic} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+detailed_placement
+
 # placed timing, slow corner
 set reports $build_dir/place
 set gate_enables {}
