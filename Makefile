@@ -79,7 +79,7 @@ check-model:
 model:
 	$(MAKE) -C murphi
 
-measure-final: final
+measure-final: final views
 	$(MAKE) -j3 measure MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
 	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
