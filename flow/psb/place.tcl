@@ -25,7 +25,7 @@ repair_design -case_ports
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+  if {$net eq "NULL" || [$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} continue
   set meets_logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
