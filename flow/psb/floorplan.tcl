@@ -33,7 +33,11 @@ set width_step [expr {$core_aspect * $height_step}]
 if {abs($width_step / $site_width - round($width_step / $site_width)) > 1e-6} {
   error "a core step of $width_step um is no whole number of sites"
 }
-set steps [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / ($width_step * $height_step)))}]
+set derived_steps [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / ($width_step * $height_step)))}]
+if {$derived_steps != $core_steps} {
+  puts "floorplan: the synthesised area would give $derived_steps steps, the outline stays at the frozen $core_steps"
+}
+set steps $core_steps
 set core_width [expr {$steps * $width_step}]
 set core_height [expr {$steps * $height_step}]
 set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -33,6 +33,9 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 
 # floorplan
 set target_utilisation 0.53
+# outline fixed at RTL freeze: 232 steps of two rows, a core of 187.92 x 125.28 um, from 6,810.5 um2 of
+# synthesised cells and 5,617.9 um2 of macros at 53% (52.8%)
+set core_steps 232
 set core_aspect 1.5
 set die_margin 2.16
 set row_site asap7sc7p5t
