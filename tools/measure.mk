@@ -11,7 +11,7 @@ SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 SCAN_CHAIN_FILE ?= $(BUILD)/place/$(DESIGN)_scan_chains.txt
 RESET_NETLIST ?= $(MEASURE_NETLIST)
 POWER_FROM_NS ?= 20
-OPERAND_FLOPS ?= u_adder.operand_*
+OPERAND_FLOPS ?= u_adder.lane_pair*.stored_*
 
 measure_models := $(MEASURE_DIR)/models/done
 measure_power := $(MEASURE_DIR)/power
