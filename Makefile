@@ -65,11 +65,11 @@ include tools/backend.mk
 include tools/measure.mk
 include tools/sim.mk
 
-.PHONY: test check-model model measure-final signoff ci
+.PHONY: test check-model model measure-final signoff ci readme-picture
 
-# function checks of the sign-off command: lock, design, bench runs and mutants
+# function checks of the sign-off command: lock, design, bench runs, coverage and mutants
 test:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-test
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-test
 
 check-model:
 	$(PYTHON) model/test_psb_model.py
@@ -93,3 +93,7 @@ ci:
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# the README's picture, scaled down from the routed layout's
+readme-picture: $(BUILD)/final/$(DESIGN)_layout.png
+	convert $< -resize 480x -colors 64 doc/images/$(DESIGN)_layout.png

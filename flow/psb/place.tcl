@@ -32,8 +32,10 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} { set meets_logic 1 }
   }
   if {!$meets_logic} continue
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  # timing repair would take the buffer out again where the port's path is tight (xbar_in_valid)
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
   incr port_buffers
 }
 puts "place: $port_buffers port buffers"

@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, in the order they were made. Setup and hold
+slack are at SS and FF with the router's own extraction, unless the row says sign-off. Area is the
+standard-cell area without taps and fill. A record of each run that decided something is listed
+below the table.
+
+=========  ===========================  ===============  ==========  ========  ========  ========  =====  =========
+Run        Source                       Stage reached    WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)
+=========  ===========================  ===============  ==========  ========  ========  ========  =====  =========
+place-1    first RTL, OB_ENTRIES 6      placement        -2.7        -3.3      n/a       n/a       n/a    7,279
+route-1    first RTL, OB_ENTRIES 6      routed, GDS      +23.2 (s)   0         +6.6 (s)  0         0      7,937
+route-2a   ``ea6d78e``                  global route     -28.3       -28.3     +5.1      0         n/a    n/a
+route-2    ``27f6494``                  routed, GDS      +37.7 (s)   0         +5.7 (s)  0         0      8,499
+route-4    ``9ef7aef``                  routed, GDS      see record  0         see record 0        0      8,651
+=========  ===========================  ===============  ==========  ========  ========  ========  =====  =========
+
+(s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
+``845c62a``.
+
+Records
+-------
+
+- ``place-1.rst``: first placement on the data-flow floorplan.
+- ``route-1.rst``: first routed database and the sign-off layout and timing groups on it.
+- ``route-2.rst``: a skid clock gate missed its port-driven enable at global route; the full
+  sign-off run after the fix.
+- ``route-4.rst``: the run after RTL freeze.
+
+``signoff.csv`` holds the figures of the last full sign-off run made with ``--record``.
