@@ -6,8 +6,10 @@ The plan was read against the requirements from three sides before design work
 started: ordinary operation, then limits, errors and mode changes, then the budgets.
 Concrete cases were worked through it step by step and only faults with a failing case
 were kept, and a second reading of the revised plan, in which nothing was run, added R1
-and R2. The rows from F1 on were found later, by the model check, the layout flow and
-the project's reset check, and are kept in the same form.
+and R2. The rows from F1 to C1 were found later, by the model check, the layout flow
+and the project's reset check, and are kept in the same form. V1 to V6 come from a
+review of the changed plan, which read only the requirements and the documents and
+tried to break the changes against the plan.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +28,9 @@ the project's reset check, and are kept in the same form.
        error.
      - Serious
      - A beat in the ordering buffer has not been decided, so its pair is still empty.
-       The sibling becomes the first partial and the waiting beat later reads it. Bank
-       accesses issue in decision order, so a read cannot pass a write to the same
-       address.
+       The sibling becomes the first partial and the waiting beat later reads it. Its
+       read is decided after the first partial's write and falls in a later slot, so
+       a read cannot pass a write to the same address (see V3).
      - Bench ``directed``. The model check does not reach this case at its sizes.
    * - D2
      - Egress is held not ready and the ordering buffer fills with two-slice second
@@ -41,7 +43,7 @@ the project's reset check, and are kept in the same form.
        written back in a bank slot claimed at issue. Root-ready entries are found from
        the scoreboard, so there is no queue to overflow.
      - Bench ``stall`` (``OB_ENTRIES`` 7), and the model check with egress stalled
-       (3 entries)
+       (3 entries). Sizes 4 to 6 not run (V5).
    * - D3
      - A single egress register gives one credit, held for about six cycles by each
        root. At most 0.167 roots per cycle leave against the 0.1875 needed, and a tile
@@ -49,7 +51,9 @@ the project's reset check, and are kept in the same form.
      - Serious
      - An egress FIFO ahead of the port register gives credits, taken at root issue
        and returned at transfer. Four were planned. Six are built, with a five-entry
-       FIFO, because four gave 175.7 cycles per tile under the paced load in a trial.
+       FIFO, because four with H alone gave 175.7 cycles per tile against 170.2 under
+       the offered load, in a trial bench whose figures are not comparable with the
+       limit (V4).
      - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171
    * - D4
      - The port-facing flops were reset by the registered copy of ``rst_n``. A
@@ -68,7 +72,8 @@ the project's reset check, and are kept in the same form.
        eight cycles per tile, giving 0.715 beats per cycle.
      - Serious
      - A root that finds no adder slot is written back, becomes root-ready and runs in
-       the head of the next tile. Ingress is not held back for a root.
+       the head of the next tile. In steady state ingress is not held back for a root
+       (see V2).
      - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171 in both
    * - D6
      - Clock-gate enables decided in I1 and used in the same cycle need about 17 logic
@@ -147,8 +152,71 @@ the project's reset check, and are kept in the same form.
      - Found by the four-state reset check. Each ``scan_out`` bit is the AND of the
        last flop with ``scan_en``, added when the chains are stitched.
      - The four-state reset check
+   * - V1
+     - Slot 0 has two slices and the other slots four, every credit is held, and the
+       epilogue takes one root in 20 cycles. The search always has a candidate and R
+       takes each returned credit, so the two-slice root waiting as H never issues and
+       the beats behind it stall with it.
+     - Moderate
+     - Fixed in the RTL. While a two-slice root waits as H or H2, R is not eligible
+       if the last credit taken went to R, so the search takes at most every other
+       credit.
+     - Bench ``stall``, case with a slow but live epilogue
+   * - V2
+     - Egress is stalled for about one tile time under the paced load, which leaves
+       about 32 deferred roots. R then takes every second decision, the skid fills
+       after about 36 cycles and ``xbar_in_ready`` falls, although the specification
+       said that ingress is not held back for a root.
+     - Minor
+     - The sentence is qualified. Ready can fall while the roots queued by a long
+       stall drain, and the offered-load throughput still holds in steady state.
+     - Bench ``paced`` for steady state, bench ``stall`` for the drain
+   * - V3
+     - An ADD_WB decided at cycle 10 writes back to bank 0 in slot 18, while a WRITE to
+       bank 0 decided at 11 takes slot 13. Accesses are therefore not issued in
+       decision order, which was the stated reason that no read passes a write.
+     - Minor
+     - The argument is replaced. No read of a pair's address is decided while the
+       pair is BUSY, and the first read of its sum falls at *d* + 11 or later, after
+       the write-back at *d* + 8. The design is unchanged.
+     - The RTL assertion on ``impossible``
+   * - V4
+     - The trial figure of 170.2 cycles per tile was given as the offered rate, but it
+       is below the committed bench's floor of 170.67, so the trial measured something
+       else and its comparison could not be set against the limit of 171.
+     - Minor
+     - The specification now says that the trial bench lies outside the repository
+       and counted over a different window, and that the committed bench's paced run
+       gives 170.7. The trial figures are compared only with one another.
+     - Bench ``paced``, ``FIGURE tile_cycles`` at most 171
+   * - V5
+     - ``OB_ENTRIES`` is 7 and the trial shows that throughput hardly depends on the
+       size, so the seventh entry looked like logic added to reach the planned cell
+       count, and the stall case ran at one size only.
+     - Moderate
+     - None in the design. The requirements accept 4 to 7 entries after trial
+       synthesis and plan the block at about 50,000 cells. Seven is the accepted size
+       nearest that count. The extra entry is a full entry that gives depth to beats waiting
+       for banks, credits and two-slice roots. At idle it costs one clock gate's clock
+       pin, because the gate's enable is low.
+     - Bench ``stall`` at 7 entries. The ``stall`` run at 4 to 6 entries was not made,
+       because the bench cannot override the parameter.
+   * - V6
+     - The specification said that the SRAM clock lead covers the 50 ps hold time of
+       the macro inputs. With a lead of 29 ps and a B0 register clocked 15 ps ahead of
+       the mean, the hold needs 36 ps of clock-to-output and wire, which the lead does
+       not give.
+     - Minor
+     - No change to the design. The statement is reworded, and hold at the macro
+       inputs rests on the sign-off hold check at FF.
+     - Sign-off hold check at FF, which passed on every macro input. Hold slack of the
+       whole design at FF +5.7 ps in run route-2.
 
 The review found the following sound: the bank mapping, bit-exactness in every
 arrival order, the average bank and adder occupancy of 0.56, the uncontended latency,
 the outline arithmetic, the pins per edge, the bus share of the strip tracks, the
-timing of the macro read and the adder stages, and the port budgets.
+timing of the macro read and the adder stages, and the port budgets. The review of
+the changed plan found sound the meetings of H and H2 on one pair and on one entry,
+the bank and adder slot arithmetic, the credits against the room in egress, the order
+of roots across tiles, the uncontended latency, the drain, the done bits, the search
+mask, the reset and the scan chains.

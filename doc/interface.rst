@@ -436,7 +436,9 @@ Meetings on one address or resource
    * - Bank read and write to the same address
      - They cannot share a cycle, because a bank makes one access per cycle and all
        slots are claimed at decision time. A read returns the value written by the
-       latest earlier decision for that address.
+       latest earlier decision for that address. Accesses are not issued in decision
+       order, and the reason no read passes a write is given in the specification,
+       section The decision.
    * - A pair sum leaving the adder while the other pair's last partial is at the
        decision
      - The last partial chains to the leaving sum (read from the bank, or from the
@@ -449,7 +451,11 @@ Meetings on one address or resource
      - At most six roots are between issue and transfer. Without a free credit no
        root issues, two-slice beats that would issue a root wait, and four-slice
        pair adds continue. No root is lost, and ingress is held back only when the
-       skid fills.
+       skid fills, which can happen while the roots deferred by a long stall drain.
+       While a two-slice beat that would issue a root waits in the ordering buffer,
+       a root found by the root-ready search takes at most every other credit, so
+       an epilogue that is slow but still takes roots cannot hold the two-slice root
+       back without limit.
    * - Credit taken and returned in one cycle
      - Both take effect.
    * - Order of roots on egress

@@ -219,6 +219,12 @@ consumed. An accepted data beat at the skid head that is not decided moves into 
 ordering buffer if a FREE entry that is not reserved exists, and otherwise stays in
 the skid. A beat is classified once, in the cycle in which it leaves the skid.
 
+While H or H2 is a two-slice beat that would issue a root (ROOT2), R is not eligible
+if the last credit taken went to R. The search then takes at most every other credit.
+Without this rule an epilogue that is slow but still takes roots returns its credits
+one at a time, R takes each of them, and the waiting two-slice root and the beats
+behind it are held back without limit (finding V1 of the design review).
+
 Every scoreboard write of a decision, and the present bit of a beat moved into the
 ordering buffer, is held in G for one cycle. Classification, the idle check of a
 configuration packet and the decision in the next cycle see it by bypass. Without the
@@ -268,8 +274,8 @@ A decision made in cycle *d* is one of the following operations.
      - Root to egress at *d* + 7. Entry cleared, done set, credit taken.
 
 Bank slots are counted as the cycle in which the macro inputs are stable (B0), and
-adder slots as the A1 cycle. An accepted beat cannot find its pair BUSY or SUM, and
-the RTL asserts this.
+adder slots as the A1 cycle. An accepted or waiting beat cannot find its own pair BUSY
+or SUM, and the RTL asserts this on the ``impossible`` output of each beat check.
 
 Each decision is written into a record that travels down a shift register, so that
 the record of a decision made *k* cycles ago is at age *k* (1 to 11). The resource
@@ -283,11 +289,20 @@ checks read only these records and registered state:
 
 Write-back and late partner-read slots are claimed at decision time, so no later
 decision can take them. A pair add whose sum later chains through the ordering buffer
-writes nothing back, but its write-back slot stays counted busy. Bank accesses are
-issued in decision order, and a read decided after a write to the same address
-always falls in a later slot, so no bank read passes a write. A candidate whose needs
-are not met waits. H and H2 stay in the buffer, and S moves into the ordering buffer
-or stays in the skid.
+writes nothing back, but its write-back slot stays counted busy.
+
+Bank accesses are not issued in decision order, since a write-back falls six slots
+after the read of its own decision, and a later write can take a slot in between. A
+bank read still never passes a write to its address. The first partial of a pair is
+written in slot *d* + 2, and the sibling that reads it is decided at *d* + 1 or
+later, so it reads in slot *d* + 3 or later. A pair sum is written back in slot
+*d* + 8 of its pair add. No read of the pair's address is decided while the pair is
+BUSY, and the first read of its sum falls in slot *d* + 11 or later (*d* + 11 for a
+ROOT from the search, *d* + 13 for a CHAIN_BANK at age 7). The assertion on
+``impossible`` carries this property.
+
+A candidate whose needs are not met waits. H and H2 stay in the buffer, and S moves
+into the ordering buffer or stays in the skid.
 
 An ADD_WB reserves one FREE ordering-buffer entry (kind SUM) when *q* is EMPTY or
 HELD and at least two entries are FREE, not counting one taken by S in the same cycle.
@@ -424,10 +439,13 @@ wire.
 The SRAM clock pins are taken off the clock net while the tree is built, because the
 tree would otherwise give the macros a branch of their own, far ahead of the
 registers. Each macro then gets its own ``BUFx4`` buffer, because its 25 fF clock pin
-would slow a whole branch. The buffer is hung on the tree net at which the macro is
-clocked about 80 ps ahead of the register mean. The lead covers the 50 ps hold time
-of the macro inputs, and the 218 ps read still ends well after the hold window of the
-read registers.
+would slow a whole branch. The buffer is hung on a tree net that clocks the macro
+ahead of the register mean, and the 218 ps read still ends well after the hold window
+of the read registers. The lead helps the 50 ps hold time of the macro inputs but does
+not cover it by itself, because it was as small as 29 ps in the first routed run and
+a B0 register can be clocked ahead of the mean as well. Hold at the macro inputs rests
+on the sign-off hold check at FF, which passed on every macro input. In the run record
+route-2 the hold slack of the whole design at FF was +5.7 ps.
 
 .. list-table:: Clock latency in the first routed run (ps)
    :header-rows: 1
@@ -521,8 +539,10 @@ A ``fakeram_256x64`` is 16.72 x 42.0 um, or 702.2 um\ :sup:`2`. The floorplan gr
 the core in steps of two rows (0.54 um) in height and 0.81 um in width, so the outline
 stays exactly 3:2 on the site grid, and takes the step count nearest to *A*. The die
 adds a margin of 2.16 um on each side. The plan assumed about 7,500 um\ :sup:`2` of
-standard cells. The outline is fixed at RTL freeze, from the cell area of synthesis at
-that point, as the flow's outline file records it.
+standard cells. The outline was fixed at RTL freeze from the cell area that synthesis
+gave then, and the flow's settings hold its step count (232) from the freeze on. When
+a later synthesis gives a different area, the floorplan reports the step count that
+area would give and keeps the frozen outline.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -533,22 +553,22 @@ that point, as the flow's outline file records it.
      - RTL freeze
    * - Standard-cell area at synthesis (um\ :sup:`2`)
      - 7,500
-     - 6,792.8
+     - 6,810.5
    * - Macro area, 8 x 702.2 (um\ :sup:`2`)
      - 5,618
      - 5,617.9
    * - Core area (um\ :sup:`2`)
      - 24,750
-     - 23,340.1
+     - 23,542.6
    * - Core *W* x *H* (um)
      - 193 x 129
-     - 187.11 x 124.74
+     - 187.92 x 125.28
    * - Utilisation
      - 53%
-     - 53.17%
+     - 52.8%
    * - Die *W* x *H* (um)
      -
-     - 191.43 x 129.06
+     - 192.24 x 129.60
 
 .. list-table:: Regions (*y* from the die's south edge)
    :header-rows: 1
@@ -558,7 +578,7 @@ that point, as the flow's outline file records it.
      - Position
      - Contents
    * - North strip
-     - *y* = 87.36 um to the core top at 126.90 um
+     - *y* = 87.36 um to the core top at 127.44 um
      - Ingress skid, configuration, scoreboard, ordering buffer, control, north half
        of the bus
    * - Macro row
@@ -576,9 +596,9 @@ that point, as the flow's outline file records it.
 
 The macro row is 4 x (16.72 + 10 + 16.72) = 173.76 um wide. It is centred on a
 2.16 um grid, which puts the macros' M4 pins on tracks and leaves 6.5 um of core at
-the west end and 6.9 um at the east end. The north strip is 39.5 um high and the south
-strip 38.9 um. After the macros and their halos, about 16,600 um\ :sup:`2` remain for
-the standard cells, so the local cell density is about 41%.
+the west end and 7.7 um at the east end. The north strip is 40.1 um high and the south
+strip 38.9 um. After the macros and their halos, about 16,800 um\ :sup:`2` remain for
+the standard cells, so the local cell density is about 40%.
 
 The read, add and write-back path runs from a channel down to its lanes and back, on
 the vertical layers M3, M5 and M7. The bus halves cross it at right angles on the
@@ -650,15 +670,40 @@ Per four-slice entry each bank makes three accesses on average, and the adder ma
 two pair adds and one root add. A deferred root costs each bank one more write-back
 and one more read. A single egress register would give one credit held for about six
 cycles, at most 0.167 roots per cycle, and a tile would take about 192 cycles. Four
-credits cover the average demand, but in a trial of the controller with four credits
-and only H offered from the ordering buffer, the paced load took 175.7 cycles per
-tile. With H2 and six credits the same trial gave 170.2, the offered rate.
+credits cover the average demand. H2 and six credits were chosen from a trial bench of
+the controller, which is not part of the repository. It counted cycles per tile from
+the beats transferred, over a steady-state window that differs from that of the
+committed bench, so its figures compare the versions with one another and are not set
+against the limit of 171. The committed bench's own paced figure is given in the
+table below.
+
+.. list-table:: Controller trial, cycles per tile (trial bench, not comparable with the limit)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Version
+     - Offered load, 0.75 beats per cycle
+     - Saturating source
+   * - Four credits, H only, 6 entries
+     - 175.7
+     - 164.4
+   * - Six credits, H and H2, 6 entries
+     - 170.2
+     - 152.2
+   * - Six credits, H and H2, 4 entries
+     - 170.7
+     - 152.9
 
 In a tile sent in random slice order the root adds crowd into the end of the tile,
 and over its last fifth the demand passes one adder operation per cycle. A root that
 finds no adder slot has its pair sum written back, and the entry becomes root-ready
-and runs in the head of the next tile, which is mostly first-partial writes. Ingress
-is not held back for a root.
+and runs in the head of the next tile, which is mostly first-partial writes. In steady
+state ingress is not held back for a root, and the offered-load throughput holds.
+After a long egress stall it can be held back. The roots deferred during the stall are issued
+from R, at most one in every second cycle, and each takes a decision slot from the
+beats, so the skid can fill and ``xbar_in_ready`` can fall while they drain. A stall
+of about one tile time leaves about 32 such roots, and under the paced load the skid
+fills after about 36 cycles of their drain.
 
 The uncontended latency, from the transfer of the last slice's beat to the transfer
 of its root, follows from the pipeline table. A four-slice root is transferred 13
@@ -670,11 +715,15 @@ would take 14 cycles. A two-slice root (ROOT2) is transferred 9 cycles after its
 beat. A root that waits for a credit, an adder slot or the root-ready search is
 contended and is not counted against the limit.
 
-``OB_ENTRIES`` moves area most. It is 7, the accepted size nearest the planned
-50,000 cells. Synthesis gives 44,194 cells at 6 entries, and the sign-off size check
-counts 45,915 at 7. Throughput hardly depends on it. In the controller trial, 4
-entries gave 170.7 cycles per tile under the paced load and 152.9 with a saturating
-source, against 170.2 and 152.2 at 6.
+``OB_ENTRIES`` moves area most. The requirements accept 4 to 7 entries after trial
+synthesis and plan the block at about 50,000 cells. The size is chosen as the
+accepted one nearest that count. Synthesis gives 44,194 cells at 6 entries, and the sign-off
+size check counts 45,915 at 7, so the size is 7. The seventh entry is a full
+ordering-buffer entry and not padding. Under steady load throughput hardly depends on
+the size (controller trial above), but under back-pressure the extra entry is depth for
+beats that wait for a bank, for a credit or behind a two-slice root. At idle its
+cost is the clock pin of its gate, whose enable is then low, so its flops do not
+toggle.
 
 .. list-table:: Throughput and latency, sign-off bench check on the current RTL
    :header-rows: 1
@@ -751,8 +800,12 @@ figures.
      - Error codes and timing. The port does not stall, and the rest of the tile keeps
        its tile number.
    * - ``stall``
-     - ``epi_out_ready`` low for long stretches, mixed two- and four-slice slots
-     - No root lost or repeated, no deadlock
+     - ``epi_out_ready`` low for long stretches, mixed two- and four-slice slots.
+       Then a slow but live epilogue, ready one cycle in 20, with the root-ready
+       search always holding a candidate while two-slice roots wait in the ordering
+       buffer, and the same with the roles of the slots swapped.
+     - No root lost or repeated, no deadlock. Each waiting root leaves within the
+       number of transfers that the document *Testbench* gives.
    * - ``reset``
      - Reset in mid-traffic, for one cycle and for several, then an access on each
        port in the first cycle allowed after reset
@@ -773,9 +826,10 @@ figures.
 
 ``FIGURE tile_cycles`` is printed only by ``workload`` and ``paced``, and
 ``FIGURE latency_cycles`` only by ``latency``. The bench runs the design with its
-default ``OB_ENTRIES`` of 7. The power figures are measured at TT with the activity of
-``workload``, ``idle`` and ``quarter``. Idle standard-cell power must stay within 15%
-of full load and quarter-load power within 40%.
+default ``OB_ENTRIES`` of 7 and cannot override the parameter, so the ``stall`` run
+was not made at 4, 5 or 6 entries. The power figures are measured at TT with the
+activity of ``workload``, ``idle`` and ``quarter``. Idle standard-cell power must
+stay within 15% of full load and quarter-load power within 40%.
 
 Model check
 -----------
@@ -858,11 +912,14 @@ the plan.
 * A partner sum is read from its bank late, in slot *d* + 6, instead of being read
   early and held in the ordering buffer. Entries are reserved only for pair sums that
   may chain, and only while two entries are FREE.
-* Bank priority is replaced by slots claimed at decision time. Write-backs are claimed
-  first because they are decided first, and reads and writes follow decision order.
+* Bank priority is replaced by slots claimed at decision time. A write-back slot is
+  claimed when its pair add is decided, so no later decision can take it. Reads
+  cannot pass writes for the reason given in section The decision, not because of
+  any order of issue.
 * Candidates are decided in the order R, H, H2, S, so root adds go ahead of new
   partial writes as the plan required. H2 and six credits with a five-entry egress
-  FIFO, instead of four, give the throughput margin.
+  FIFO, instead of four, give the throughput margin. R gives way on alternate
+  credits to a waiting two-slice root, a share that the plan left open.
 * The operands of the chained root add are registered, at the cost of one cycle of
   latency.
 * Each entry has a done bit, and a slot with any done bit is busy. Without it a slot
