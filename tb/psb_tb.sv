@@ -74,6 +74,7 @@ module psb_tb;
   int rate_den;
   int tokens;
   int ready_percent;
+  int ready_period;
   int bcast_percent;
   bit bcast_force;
   bit junk_inputs;
@@ -158,7 +159,9 @@ module psb_tb;
       offered_probe = packet.probe_slot;
     end
 
-    if (ready_percent >= 100)
+    if (ready_period > 0)
+      epi_out_ready = (cycle % ready_period) == 0;
+    else if (ready_percent >= 100)
       epi_out_ready = 1;
     else if (ready_percent <= 0)
       epi_out_ready = 0;
@@ -733,6 +736,65 @@ module psb_tb;
     end
   endtask
 
+  // repeats of partials left undecided behind two two-slice roots that wait for a credit
+  task automatic duplicates_behind_roots();
+    logic [255:0] slices [4];
+    longint at;
+
+    ready_percent = 0;
+    for (int beat = 0; beat < CREDITS; beat++) begin
+      random.entry(slices);
+      for (int i = 0; i < 4; i++)
+        send(beat_tag(7, i, beat), slices[i]);
+    end
+    for (int beat = 10; beat < 12; beat++) begin
+      random.entry(slices);
+      send(beat_tag(3, 0, beat), slices[0]);
+      send(beat_tag(3, 1, beat), slices[1]);
+    end
+    wait_ingress_idle();
+    step(20);
+
+    // a pair sum written back to bank 0 turns each slice away from the skid into the buffer
+    for (int slice = 0; slice < 4; slice++) begin
+      int blocker = 8 + 2 * slice;
+      int target = 16 + 2 * slice + slice / 2;
+      at = cycle + 2;
+      random.entry(slices);
+      send(beat_tag(4, 0, blocker), slices[0], at);
+      send(beat_tag(4, 1, blocker), slices[1], at + 1);
+      send(beat_tag(4, slice, target), random.lanes(), at + 7);
+      send(beat_tag(4, slice, target), random.bits256(), at + 12, 1);
+      wait_ingress_idle();
+      step(6);
+    end
+    ready_percent = 100;
+    wait_quiet();
+  endtask
+
+  // repeats of every slice of every entry while the entry is partly filled
+  task automatic duplicates_every_entry();
+    logic [10:0] rest [$];
+
+    for (int slot = 0; slot < SLOTS; slot++)
+      send_config(slot, 1, 8'(8'hE0 + slot));
+    for (int round = 0; round < 4; round++) begin
+      rest.delete();
+      for (int entry = 0; entry < SLOTS * BEATS; entry++)
+        send(beat_tag(entry / BEATS, (entry + round) % 4, entry % BEATS), random.lanes());
+      for (int entry = 0; entry < SLOTS * BEATS; entry++) begin
+        send(beat_tag(entry / BEATS, (entry + round) % 4, entry % BEATS), random.bits256());
+        for (int slice = 0; slice < 4; slice++)
+          if (slice != (entry + round) % 4)
+            rest.insert(random.below(rest.size() + 1), beat_tag(entry / BEATS, slice, entry % BEATS));
+      end
+      foreach (rest[i])
+        send(rest[i], random.lanes());
+      wait_quiet();
+      wait_slots_idle();
+    end
+  endtask
+
   // repeats of lone partials
   task automatic duplicates_alone();
     logic [255:0] first [SLOTS];
@@ -911,6 +973,7 @@ module psb_tb;
 
     send_config(3, 0, 8'h33);
     duplicates_waiting();
+    duplicates_behind_roots();
     duplicates_alone();
     finish_slots();
     one_done_each_slot();
@@ -922,6 +985,7 @@ module psb_tb;
       for (int bank = 0; bank < 2; bank++)
         probe_undecided_partial(offset, bank);
     one_missing_each_entry();
+    duplicates_every_entry();
 
     // errors mixed into random traffic
     ready_percent = 90;
@@ -932,6 +996,42 @@ module psb_tb;
   endtask
 
   // egress back-pressure
+
+  // one slot's roots must get through a slow epilogue while the other slots keep roots of the
+  // other kind waiting for a credit
+  task automatic slow_epilogue(int slot, bit four, int roots, int limit);
+    logic [255:0] slices [4];
+    int count = four ? 4 : 2;
+
+    send_config(slot, four, 8'(8'hA0 + slot));
+    source.slot_allowed[slot] = 0;
+    ready_period = 20;
+    use_source(21, 7, four ? 100 : 0, 0, 0);
+    step(1000);
+
+    model.limited_slot[slot] = 1;
+    model.transfer_limit = limit;
+    model.transfer_worst = 0;
+    for (int beat = 0; beat < roots; beat++) begin
+      int last = random.below(count);
+      random.entry(slices);
+      for (int i = 0; i < count; i++)
+        if (i != last)
+          send(beat_tag(slot, i, beat), slices[i]);
+      send(beat_tag(slot, last, beat), slices[last], cycle + 40 + random.below(20));
+      wait_entry(slot * BEATS + beat);
+    end
+    $display("roots of slot %0d waited for at most %0d roots to leave, limit %0d", slot, model.transfer_worst, limit);
+    model.transfer_limit = 0;
+    model.limited_slot[slot] = 0;
+
+    source.tiles_total = source.tiles_started;
+    ready_period = 0;
+    ready_percent = 100;
+    wait_source();
+    source.slot_allowed[slot] = 1;
+    finish_slots();
+  endtask
 
   task automatic run_stall();
     logic [10:0] tags [$];
@@ -965,6 +1065,10 @@ module psb_tb;
     end
     ready_percent = 100;
     finish_slots();
+
+    // a slow epilogue, two-slice roots first and then roots from the search
+    slow_epilogue(0, 0, 8, 11);
+    slow_epilogue(7, 1, 4, 11);
     finish_run();
   endtask
 
@@ -1152,7 +1256,7 @@ module psb_tb;
   endtask
 
   // pair sum meets last partial
-  task automatic pair_meeting(int spacing, int pair, int parity, bit early, bit stalled);
+  task automatic pair_meeting(int spacing, int pair, int parity, bit early, bit stalled, bit timed = 0);
     logic [255:0] data [4];
     int other = 1 - pair;
     int p_first = 2 * pair + random.below(2);
@@ -1183,6 +1287,56 @@ module psb_tb;
       ready_percent = 100;
     end
     wait_entry(entry);
+    if (timed && model.root_latency[entry / BEATS][entry % BEATS] != CHAIN_LATENCY)
+      fail($sformatf("root of slot %0d beat %0d took %0d cycles, partner's last partial %0d cycles earlier",
+                     entry / BEATS, entry % BEATS, model.root_latency[entry / BEATS][entry % BEATS], spacing));
+  endtask
+
+  // pair sum meets last partial, both decided from the buffer head one cycle late
+  task automatic chain_from_buffer(int age, int pair);
+    logic [255:0] data [4];
+    logic [255:0] blocker_data [4];
+    logic [255:0] filler_data [4];
+    int other = 1 - pair;
+    int parity = random.below(2);
+    int blocker_pair = random.below(2);
+    int p_first = 2 * pair + random.below(2);
+    int q_first = 2 * other + random.below(2);
+    int entry;
+    int blocker;
+    int fillers [$];
+    longint at;
+
+    // the blocker's pair sum is written back to the bank of the first pair to finish
+    take_entry(parity, entry);
+    take_entry(blocker_pair ^ other ^ parity, blocker);
+    for (int k = 1; k < age; k++) begin
+      int filler;
+      take_entry(random.below(2), filler);
+      fillers.push_back(filler);
+    end
+
+    random.entry(data);
+    random.entry(blocker_data);
+    ready_percent = 100;
+    at = cycle + 2;
+    send_entry(entry, data, p_first, at);
+    send_entry(entry, data, q_first, at + 1);
+    send_entry(blocker, blocker_data, 2 * blocker_pair, at + 2);
+    send_entry(blocker, blocker_data, 2 * blocker_pair + 1, at + 5);
+
+    // the write-back slot turns the other pair's last partial away from the skid, and every beat
+    // right behind it then queues in the buffer for one cycle
+    send_entry(entry, data, 4 * other + 1 - q_first, at + 11);
+    foreach (fillers[k]) begin
+      random.entry(filler_data);
+      send_entry(fillers[k], filler_data, random.below(4), at + 12 + k);
+    end
+    send_entry(entry, data, 4 * pair + 1 - p_first, at + 11 + age);
+    wait_entry(entry);
+    if (model.root_latency[entry / BEATS][entry % BEATS] != CHAIN_LATENCY + 1)
+      fail($sformatf("root of slot %0d beat %0d took %0d cycles from the buffer head, partner %0d cycles ahead",
+                     entry / BEATS, entry % BEATS, model.root_latency[entry / BEATS][entry % BEATS], age));
   endtask
 
   // a root-ready entry issues once, with every credit taken while it becomes ready
@@ -1272,7 +1426,10 @@ module psb_tb;
       for (int pair = 0; pair < 2; pair++)
         for (int parity = 0; parity < 2; parity++)
           for (int early = 0; early < 2; early++)
-            pair_meeting(spacing, pair, parity, early != 0, 0);
+            pair_meeting(spacing, pair, parity, early != 0, 0, 1);
+    for (int age = 1; age <= 6; age++)
+      for (int pair = 0; pair < 2; pair++)
+        chain_from_buffer(age, pair);
     for (int spacing = 1; spacing <= 9; spacing++)
       for (int pair = 0; pair < 2; pair++)
         pair_meeting(spacing, pair, spacing % 2, pair != 0, 1);
@@ -1416,6 +1573,7 @@ module psb_tb;
     rate_num = 1;
     rate_den = 1;
     ready_percent = 100;
+    ready_period = 0;
     watchdog_cycles = 50000;
 
     fork

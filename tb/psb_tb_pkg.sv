@@ -8,6 +8,7 @@ package psb_tb_pkg;
   localparam int SLOTS = 8;
   localparam int BEATS = 32;
   localparam int CREDITS = 6;
+  localparam int CHAIN_LATENCY = 13;
 
   localparam int ERR_BUSY = 1;
   localparam int ERR_SLICE = 2;
@@ -244,6 +245,8 @@ package psb_tb_pkg;
     bit counted;
     longint complete_cycle;
     longint first_valid;
+    int transfers_before;
+    bit limited;
   } expected_root_t;
 
   typedef struct {
@@ -304,6 +307,11 @@ package psb_tb_pkg;
     int latency_worst;
     int latency_best;
     int latency_cases;
+    int root_latency [SLOTS][BEATS];
+
+    int transfer_limit;
+    int transfer_worst;
+    bit limited_slot [SLOTS];
 
     function new();
       now = 0;
@@ -316,8 +324,11 @@ package psb_tb_pkg;
       latency_worst = -1;
       latency_best = 1 << 30;
       latency_cases = 0;
+      transfer_limit = 0;
+      transfer_worst = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         last_departure[slot] = 0;
+        limited_slot[slot] = 0;
         tile_count[slot] = 0;
         status[slot] = SLOT_IDLE;
       end
@@ -432,6 +443,9 @@ package psb_tb_pkg;
         root.counted = 1;
         root.complete_cycle = now;
         root.first_valid = -1;
+        root.transfers_before = roots_out;
+        root.limited = transfer_limit > 0 && limited_slot[slot];
+        root_latency[slot][beat] = -1;
         if (four[slot])
           root.data = lanes_add(lanes_add(partial[slot][beat][0], partial[slot][beat][1]),
                                 lanes_add(partial[slot][beat][2], partial[slot][beat][3]));
@@ -477,6 +491,7 @@ package psb_tb_pkg;
       if (roots[match].first_valid < 0) begin
         int latency = int'(now - roots[match].complete_cycle);
         roots[match].first_valid = now;
+        root_latency[roots[match].slot][tag[4:0]] = latency;
         if (measure_latency) begin
           latency_cases++;
           if (latency > latency_worst)
@@ -495,8 +510,18 @@ package psb_tb_pkg;
                                      tag[12:5], tag[4:0]));
             break;
           end
+        if (roots[match].limited && roots_out + 1 - roots[match].transfers_before > transfer_worst)
+          transfer_worst = roots_out + 1 - roots[match].transfers_before;
         roots.delete(match);
         roots_out++;
+
+        // roots under a bound on the transfers they may wait
+        foreach (roots[i])
+          if (roots[i].limited && roots_out - roots[i].transfers_before >= transfer_limit) begin
+            report_failure($sformatf("root tile %02h beat %0d still waiting after %0d roots left since its last partial",
+                                     roots[i].tag[12:5], roots[i].tag[4:0], transfer_limit));
+            roots[i].limited = 0;
+          end
         if (counted) begin
           departed[slot]++;
           if (departed[slot] == BEATS) begin
