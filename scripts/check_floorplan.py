@@ -359,6 +359,11 @@ def trace_chains(design, chains):
                     output = net_of_output.get((instance, "Y"))
                     if output:
                         queue.append(output)
+                elif instance.startswith("scan_out_hold_") and pin == "A" and re.match(r"AND2", components[instance][0]):
+                    # the hold gate that keeps scan_out low in function mode; its B input is scan_en
+                    output = net_of_output.get((instance, "Y"))
+                    if output:
+                        queue.append(output)
         return stops
 
     traced = []
