@@ -6,15 +6,16 @@ slack are at SS and FF with the router's own extraction, unless the row says sig
 standard-cell area without taps and fill. A record of each run that decided something is listed
 below the table.
 
-=========  ===========================  ===============  ==========  ========  ========  ========  =====  =========
-Run        Source                       Stage reached    WNS (ps)    TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)
-=========  ===========================  ===============  ==========  ========  ========  ========  =====  =========
-place-1    first RTL, OB_ENTRIES 6      placement        -2.7        -3.3      n/a       n/a       n/a    7,279
-route-1    first RTL, OB_ENTRIES 6      routed, GDS      +23.2 (s)   0         +6.6 (s)  0         0      7,937
-route-2a   ``ea6d78e``                  global route     -28.3       -28.3     +5.1      0         n/a    n/a
-route-2    ``27f6494``                  routed, GDS      +37.7 (s)   0         +5.7 (s)  0         0      8,499
-route-4    ``9ef7aef``                  routed, GDS      see record  0         see record 0        0      8,651
-=========  ===========================  ===============  ==========  ========  ========  ========  =====  =========
+========  =======================  =================  =========  ========  =========  ========  ===  ==========
+Run       Source                   Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+========  =======================  =================  =========  ========  =========  ========  ===  ==========
+place-1   first RTL, OB_ENTRIES 6  placement          -2.7       -3.3      n/a        n/a       n/a  7,279
+route-1   first RTL, OB_ENTRIES 6  routed, GDS        +23.2 (s)  0         +6.6 (s)   0         0    7,937
+route-2a  ``ea6d78e``              global route       -28.3      -28.3     +5.1       0         n/a  n/a
+route-2   ``27f6494``              sign-off run       +37.7 (s)  0         +5.7 (s)   0         0    8,499
+route-4   ``9ef7aef``              sign-off, stopped  +11.5      0         +5.1       0         0    8,651
+route-5   ``a250d0a``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
 ``845c62a``.
@@ -26,6 +27,7 @@ Records
 - ``route-1.rst``: first routed database and the sign-off layout and timing groups on it.
 - ``route-2.rst``: a skid clock gate missed its port-driven enable at global route; the full
   sign-off run after the fix.
-- ``route-4.rst``: the run after RTL freeze.
+- ``route-4.rst``: the run after RTL freeze, which lost one port buffer in repair.
+- ``route-5.rst``: the first run that passed the whole sign-off.
 
-``signoff.csv`` holds the figures of the last full sign-off run made with ``--record``.
+``signoff.csv`` holds the figures of run route-5, written by the sign-off command's ``--record``.
