@@ -445,7 +445,9 @@ of the read registers. The lead helps the 50 ps hold time of the macro inputs bu
 not cover it by itself, because it was as small as 29 ps in the first routed run and
 a B0 register can be clocked ahead of the mean as well. Hold at the macro inputs rests
 on the sign-off hold check at FF, which passed on every macro input. In the run record
-route-2 the hold slack of the whole design at FF was +5.7 ps.
+route-2 the hold slack of the whole design at FF was +5.7 ps, and in run route-5 it was +4.0 ps.
+The sign-off run route-5 measured a register clock latency of 376 ps at SS, 74.9 ps of clock
+skew, 42.8 ps of port skew and 51.5 ps of clock slew at TT.
 
 .. list-table:: Clock latency in the first routed run (ps)
    :header-rows: 1
