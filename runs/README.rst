@@ -15,6 +15,7 @@ route-2a  ``ea6d78e``              global route       -28.3      -28.3     +5.1 
 route-2   ``27f6494``              sign-off run       +37.7 (s)  0         +5.7 (s)   0         0    8,499
 route-4   ``9ef7aef``              sign-off, stopped  +11.5      0         +5.1       0         0    8,651
 route-5   ``a250d0a``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+route-6   ``a9ba279``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -28,6 +29,7 @@ Records
 - ``route-2.rst``: a skid clock gate missed its port-driven enable at global route; the full
   sign-off run after the fix.
 - ``route-4.rst``: the run after RTL freeze, which lost one port buffer in repair.
-- ``route-5.rst``: the first run that passed the whole sign-off.
+- ``route-5.rst``: the first run that passed the whole sign-off. Run route-6 is ``make signoff``
+  on a clean checkout of ``a9ba279``, which repeated it (29 passed, record included) in 39 minutes.
 
 ``signoff.csv`` holds the figures of run route-5, written by the sign-off command's ``--record``.

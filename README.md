@@ -40,11 +40,11 @@ command's bench check).
 
 ## Status
 
-The full sign-off run route-5, on the design and flow of commit `a250d0a`, gave **SIGNOFF PASS**
-(28 checks passed, 6 not applicable), and the project's own scripts passed on the same routed
-netlist. That run was made from a build folder of the committed flow (`make final views` and then
-the sign-off command with `--record`); `make signoff` from a clean checkout runs the same steps but
-has not been run end to end in one go. Nothing is pending in `signoff/`. RTL freeze applies from
+`make signoff` on a clean checkout of commit `a9ba279` rebuilt the design to GDS, ran the
+project's own scripts (all passed, with the same figures) and gave **SIGNOFF PASS** (29 checks
+passed, 5 not applicable) in 39 minutes, run route-6. The figures in the table above are from run route-5 on
+commit `a250d0a`, whose design and flow are the same, and which wrote `runs/signoff.csv`; route-6
+matched it within the record check's 2% in every recorded figure. Nothing is pending in `signoff/`. RTL freeze applies from
 commit `85c18f5`, and the die outline is fixed from commit `3c985c4`. Flat timing across a
 hierarchy does not apply, because the block is one flat level.
 
