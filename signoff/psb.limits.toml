@@ -81,3 +81,9 @@ max = 171
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 3:2 core of 187.92 x 125.28 um at 53% starting utilisation, die 192.24 x 129.60 um
+[[goal]]
+figure = "die_area_um2"
+min = 24910
+max = 24920
