@@ -62,6 +62,25 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 	$(check_equivalence)
 
 include tools/backend.mk
+
+# hand-off views against the routed design they came from; nothing is rebuilt, so VIEWS_DIR may name a copy
+VIEWS_DIR ?= $(BUILD)/final
+VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_THREADS ?= 4
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	$(PYTHON) scripts/check_abstract.py --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  || status=1; \
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/check_timing_model.py --views $(VIEWS_DIR) --corner $$corner --out $(VIEWS_CHECK_DIR) \
+	    --threads $(VIEWS_THREADS) --openroad $(OPENROAD) || status=1; \
+	done; \
+	$(PYTHON) scripts/check_netlist_constraints.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK_DIR) || status=1; \
+	exit $$status
+
 include tools/measure.mk
 include tools/sim.mk
 
