@@ -29,6 +29,13 @@ check-floorplan: place
 
 ci-flow: synth place equiv early check-floorplan
 
+# broadcast pins of the west and east edges at the same height, bit for bit; reads a DEF and rebuilds nothing
+ABUTMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+.PHONY: check-abutment
+check-abutment:
+	$(PYTHON) scripts/check_bus_abutment.py --def $(ABUTMENT_DEF)
+
 # stage inputs by content: the stamp is rewritten, and the stage rerun, only when their hash changes
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
