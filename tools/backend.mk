@@ -27,7 +27,8 @@ define finish
 	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(FINAL)/finish_$(1).log
 endef
 
-$(BUILD)/cts.inputs: $(BUILD)/place/$(DESIGN).odb $(BACKEND_SETUP) flow/psb/cts.tcl scripts/clock_report.tcl
+$(BUILD)/cts.inputs: $(BUILD)/place/$(DESIGN).odb $(BACKEND_SETUP) flow/psb/cts.tcl scripts/clock_report.tcl \
+  tools/tools.mk tools/clock_balance.tcl
 $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).def &: $(BUILD)/cts.inputs
 	$(call layout,cts)
 

@@ -33,3 +33,8 @@ define check_equivalence
 	@grep -h Verdict $(BUILD)/equiv/run.log
 	touch $@
 endef
+
+# the router's tree builder skews the tree for setup unless told not to, which takes the port
+# registers off the mean arrival that the port budgets count from
+export CTS_OPTIONS := -no_timing
+export CLOCK_BALANCE := tools/clock_balance.tcl
