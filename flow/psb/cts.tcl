@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
 # held to 30 ps, the distance that a port register may stand from the mean arrival. A slew of 75 ps at the
 # slow corner reads about 52 ps at typical, under the limit of 60, and takes a third fewer buffers than 60
 # would. Only the root levels get double spacing, because the leaf nets are many and short and the strips
-# already carry the broadcast bus.
+# already carry the broadcast bus. Options and a balancing step that only the router's own tree builder
+# has come from its make include.
+set tool_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -tree_buf BUFx12_ASAP7_75t_R \
@@ -46,7 +48,8 @@ clock_tree_synthesis \
   -max_skew 30 \
   -max_slew 75 \
   -apply_ndr root_only \
-  -balance_levels
+  -balance_levels \
+  {*}$tool_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -130,6 +133,10 @@ foreach entry $sram_buffers {
   $input disconnect
   $input connect $net
   puts [format "sram clock: %s from %s through %.1f ps" [$inst getName] [$net getName] $stage_delay]
+}
+
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
+  source $::env(CLOCK_BALANCE)
 }
 
 # port budgets from the built tree
