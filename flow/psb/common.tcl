@@ -17,6 +17,11 @@ proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # instance names keep the netlist's escapes; patterns take brackets literally
 proc find_insts {pattern} {
   set pattern [string map {[ \\[ ] \\]} $pattern]

@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 # first placement, for the chain order
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-stitch_scan_chains $scan_chains $scan_band $scan_chain_file
+stitch_scan_chains $scan_chains $scan_chain_file
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 

@@ -52,11 +52,6 @@ proc replace_scan_flops {} {
   puts "scan: $replaced flops replaced by their SDFH twins"
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # the tie cell that holds a scan output low in the RTL goes. The port then takes the last flop's output
 # through an AND with scan_en, so that it stays low in function mode as in the RTL and is never unknown
 # after reset, since the last flop of a chain is usually a datapath flop without reset.
@@ -85,35 +80,66 @@ proc end_chain {last chain} {
   $port connect $port_net
 }
 
-proc stitch_scan_chains {chains band order_file} {
-  set flops {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend flops [list {*}[centre $inst] $inst]
+# nearest neighbour walk through one clock-gate group, from the point where the last group ended
+proc walk_group {members x y} {
+  set walk {}
+  while {[llength $members]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $members {
+      set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
     }
+    lassign [lindex $members $best] x y inst
+    lappend walk $inst
+    set members [lreplace $members $best $best]
   }
-  set flops [lsort -integer -index 0 $flops]
-  set count [llength $flops]
-  set band [dbu $band]
+  list $walk $x $y
+}
 
+proc stitch_scan_chains {chains order_file} {
+  set block [ord::get_db_block]
+
+  # flops by the net on their clock pin, so by clock-gate group
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$clock_net getName] [list {*}[centre $inst] $inst]
+  }
+
+  # a group at a time, each entered at its flop nearest to where the last one ended, from the south-west corner
+  set sequence {}
+  set x 0
+  set y 0
+  while {[dict size $groups]} {
+    set next ""
+    set next_distance ""
+    dict for {name members} $groups {
+      foreach flop $members {
+        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+        if {$next_distance eq "" || $distance < $next_distance} {
+          set next_distance $distance
+          set next $name
+        }
+      }
+    }
+    lassign [walk_group [dict get $groups $next] $x $y] walk x y
+    lappend sequence {*}$walk
+    dict unset groups $next
+  }
+
+  # the sequence cut into chains of equal length, so that most links join two flops of one group and branch
+  set count [llength $sequence]
   set order [open $order_file w]
   puts $order "chain position instance"
   for {set chain 0} {$chain < $chains} {incr chain} {
-    # columns of equal count, west to east, each walked from north to south in bands that alternate direction
-    set column [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    set rows {}
-    foreach flop $column {
-      lassign $flop x y inst
-      dict lappend rows [expr {$y / $band}] $flop
-    }
-    set walk {}
-    set eastward 1
-    foreach row [lsort -integer -decreasing [dict keys $rows]] {
-      set sorted [lsort -integer -index 0 [dict get $rows $row]]
-      if {!$eastward} { set sorted [lreverse $sorted] }
-      lappend walk {*}[lmap flop $sorted { lindex $flop 2 }]
-      set eastward [expr {!$eastward}]
-    }
+    set walk [lrange $sequence [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
 
     # a chain must not end on a flop whose output is already a port
     for {set last [expr {[llength $walk] - 1}]} {$last >= 0} {incr last -1} {

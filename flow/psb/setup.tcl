@@ -80,5 +80,4 @@ set place_seed 1
 
 # scan
 set scan_chains 16
-set scan_band 5.0
 set scan_chain_file $build_dir/place/psb_scan_chains.txt
