@@ -10,11 +10,11 @@ proc latency_line {corner group pins} {
     set time [rising_latency $pin $corner]
     if {$time ne ""} { lappend times $time }
   }
-  if {![llength $times]} { return [list [format "%-5s %-12s none" $corner $group] {}] }
+  if {![llength $times]} { return [list [format "%-5s %-13s none" $corner $group] {}] }
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set line [format "%-5s %-12s %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f" \
+  set line [format "%-5s %-13s %5d  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f" \
     $corner $group [llength $times] $low $mean $high [expr {$high - $low}]]
   list $line $mean
 }
@@ -31,14 +31,86 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 }
 set gates [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 
-# tree cells
-set tree_cells {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set master [[$driver getInst] getMaster]
-  if {![$master isSequential]} { dict incr tree_cells [$master getName] }
+# port registers by interface: capture registers of the inputs, launch registers of the outputs,
+# found through the logic between them and the port
+proc port_registers {bterm direction} {
+  set found {}
+  set open_nets [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $open_nets]} {
+    set net [lindex $open_nets 0]
+    set open_nets [lrange $open_nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set iterms {}
+    if {$direction eq "in"} {
+      foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend iterms $iterm } }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} { lappend iterms $driver }
+    }
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} continue
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+        if {($direction eq "in" && [$other isOutputSignal]) || ($direction eq "out" && [$other isInputSignal])} {
+          lappend open_nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set interfaces {
+  xbar_in       in  {xbar_in_valid xbar_in_tag* xbar_in_data*}
+  xbar_in_ready out {xbar_in_ready}
+  epi_out       out {epi_out_valid epi_out_tag* epi_out_data*}
+  epi_out_ready in  {epi_out_ready}
+  err           out {err_valid err_code*}
+  bcast_in      in  {bcast_in_valid bcast_in_data*}
+  bcast_out     out {bcast_out_valid bcast_out_data*}
+}
+set clock_pin_names [lmap pin $registers { get_full_name $pin }]
+set port_registers {}
+foreach {interface direction patterns} $interfaces {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names {*}[port_registers $bterm $direction] }
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} $name]]] {
+      if {[get_full_name $pin] in $clock_pin_names} { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { error "no port registers found for $interface" }
+  lappend port_registers $interface $pins
+}
+
+# tree cells, from the clock port through buffers, inverters and clock gates
+set tree_cells [dict create]
+set open_nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+while {[llength $open_nets]} {
+  set net [lindex $open_nets 0]
+  set open_nets [lrange $open_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+    dict incr tree_cells [$master getName]
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend open_nets [$other getNet] }
+    }
+  }
 }
 
 set report [open $report_dir/clock.rpt w]
@@ -47,6 +119,13 @@ foreach corner {slow fast} {
   lassign [latency_line $corner registers $registers] line register_mean
   puts $report $line
   puts $report [lindex [latency_line $corner "clock gates" $gates] 0]
+  foreach {interface pins} $port_registers {
+    lassign [latency_line $corner $interface $pins] line mean
+    set times [lmap pin $pins { rising_latency $pin $corner }]
+    set furthest [tcl::mathfunc::max {*}[lmap time $times { expr {abs($time - $register_mean)} }]]
+    puts $report [format "%s  mean %+5.1f  furthest %5.1f from the register mean" $line \
+      [expr {$mean - $register_mean}] $furthest]
+  }
   foreach pin $macros {
     set time [rising_latency $pin $corner]
     puts $report [format "%-5s %-12s %s  %6.1f  lead %5.1f" $corner sram [get_full_name $pin] $time \
