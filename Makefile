@@ -123,3 +123,26 @@ ci:
 # the README's picture, scaled down from the routed layout's
 readme-picture: $(BUILD)/final/$(DESIGN)_layout.png
 	convert $< -resize 480x -colors 64 doc/images/$(DESIGN)_layout.png
+
+# worst setup at SS and hold at FF for each class of path, one session for each mode and corner
+CLASS_DIR ?= $(BUILD)/final
+CLASS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CLASS_THREADS ?= 1
+CLASS_TIMEOUT ?= 1800
+class_out := $(BUILD)/path-classes
+class_sessions := $(addprefix $(class_out)/,func_SS.tsv func_FF.tsv shift_SS.tsv shift_FF.tsv)
+
+.PHONY: path-classes
+
+path-classes: $(class_sessions)
+	tclsh scripts/path_classes_table.tcl $(class_out)/path_classes.rst $^
+
+$(class_out)/%.tsv: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	PLATFORM_DIR=$(PLATFORM_DIR) CLASS_DIR=$(CLASS_DIR) CLASS_MODE=$(word 1,$(subst _, ,$*)) \
+	  CLASS_CORNER=$(word 2,$(subst _, ,$*)) CLASS_SPEF=$(CLASS_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef \
+	  CLASS_RESULT=$@ CLASS_THREADS=$(CLASS_THREADS) \
+	  timeout $(CLASS_TIMEOUT) openroad -no_init -no_splash -exit scripts/path_classes.tcl > $(@D)/$*.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(@D)/$*.log; rm -f $@; exit 1; }
+	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(@D)/$*.log

@@ -1,0 +1,109 @@
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+if {[llength $argv] < 2} { fail "usage: path_classes_table.tcl TABLE.rst SESSION.tsv ..." }
+set table_file [lindex $argv 0]
+
+# sessions
+set order {}
+foreach file [lrange $argv 1 end] {
+  if {![file readable $file]} { fail "cannot read $file" }
+  set source [open $file]
+  set lines [split [string trimright [read $source] \n] \n]
+  close $source
+  if {![regexp {^session\t(func|shift)\t(SS|FF)\t(setup|hold)$} [lindex $lines 0] -> mode corner check]} {
+    fail "$file does not begin with a session line"
+  }
+  if {[lindex $lines end] ne "end"} { fail "$file is cut short" }
+  foreach line [lrange $lines 1 end-1] {
+    set fields [split $line \t]
+    if {[llength $fields] != 8 || [lindex $fields 0] ne "class"
+        || ![string is double -strict [lindex $fields 3]]
+        || ![string is integer -strict [lindex $fields 6]] || ![string is integer -strict [lindex $fields 7]]} {
+      fail "cannot read the line '$line' of $file"
+    }
+    lassign $fields - key label slack start finish logic cells
+    if {[dict exists $order $key $check]} { fail "class $key has two $check results" }
+    dict set order $key label $label
+    dict set order $key $check [list $slack $start $finish $logic $cells]
+  }
+}
+
+# every class needs setup at SS and hold at FF
+dict for {key entry} $order {
+  foreach check {setup hold} {
+    if {![dict exists $entry $check]} { fail "class [dict get $entry label] has no $check result" }
+  }
+}
+
+proc path_text {result} {
+  lassign $result slack start finish
+  return "``$start`` to ``$finish``"
+}
+
+proc slack_text {result} {
+  format %+.1f [lindex $result 0]
+}
+
+set rows {}
+lappend rows [list Class "Setup slack at SS (ps)" "Worst setup path" "Hold slack at FF (ps)" "Worst hold path" \
+  "Logic levels (cells), setup / hold"]
+foreach key [concat [lsearch -all -inline -not [dict keys $order] design_*] [lsearch -all -inline [dict keys $order] design_*]] {
+  set entry [dict get $order $key]
+  set setup [dict get $entry setup]
+  set hold [dict get $entry hold]
+  lappend rows [list [dict get $entry label] [slack_text $setup] [path_text $setup] [slack_text $hold] [path_text $hold] \
+    "[lindex $setup 3] ([lindex $setup 4]) / [lindex $hold 3] ([lindex $hold 4])"]
+}
+
+set text ".. list-table:: Worst path of each class of path, setup at SS and hold at FF\n"
+append text "   :header-rows: 1\n   :widths: 16 8 29 8 29 10\n\n"
+foreach row $rows {
+  append text "   * - [lindex $row 0]\n"
+  foreach cell [lrange $row 1 end] { append text "     - $cell\n" }
+}
+
+# limiting class, for each check and overall, leaving out the whole-design rows
+proc ranked {order checks} {
+  set found {}
+  dict for {key entry} $order {
+    if {[string match design_* $key]} continue
+    set worst {}
+    foreach check $checks {
+      set slack [lindex [dict get $entry $check] 0]
+      if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack [dict get $entry label] $check] }
+    }
+    lappend found $worst
+  }
+  lsort -real -index 0 $found
+}
+
+append text \n
+foreach {title checks} {"setup at SS" setup "hold at FF" hold "either check" {setup hold}} {
+  lassign [ranked $order $checks] first second
+  if {![llength $second]} { fail "fewer than two classes to rank" }
+  lassign $first slack label check
+  lassign $second next_slack next_label next_check
+  append text [format "Limiting class, %s: %s, %s slack %+.1f ps, %.1f ps below the next, %s (%s slack %+.1f ps).\n\n" \
+    $title $label $check $slack [expr {$next_slack - $slack}] $next_label $next_check $next_slack]
+}
+
+# a worst path of the design outside every class
+foreach check {setup hold} {
+  set class_worst [lindex [ranked $order $check] 0 0]
+  dict for {key entry} $order {
+    if {![string match design_* $key]} continue
+    set result [dict get $entry $check]
+    if {[lindex $result 0] < $class_worst - 0.05} {
+      append text [format "The worst %s path of %s, %+.1f ps from %s, lies in no class.\n\n" \
+        $check [dict get $entry label] [lindex $result 0] [path_text $result]]
+    }
+  }
+}
+
+set target [open $table_file w]
+puts -nonewline $target $text
+close $target
+puts -nonewline $text
