@@ -2,44 +2,229 @@
 Pinyon-PSB integration notes
 =============================
 
-Pinyon-PSB is delivered as a hard block and placed once in each tensor core, 96
-times per chip. The crossbar lies to the north, the epilogue to the south, the staging
-buffer of the operand-broadcast bus to the west and the MMA array to the east. The
-bus neighbours abut the block. Idle power counts 96 times, which is why the clock
-gating inside the block is fine grained.
+Pinyon-PSB is delivered as one flat hard block, ``psb``, and is placed once in each
+tensor core, 96 times per chip. The die is 192.24 x 129.60 um and holds about 59,000
+placed cells and eight ``fakeram_256x64`` macros. The crossbar lies to the north, the
+epilogue to the south, the staging buffer of the operand-broadcast bus to the west
+and the MMA array to the east. The bus neighbours abut the block. Idle power counts
+96 times, which is why the clock gating inside the block is fine grained.
+
+Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power grid.
+The LEF abstract blocks every layer from M1 to M9 over the whole die, so no chip
+signal may be routed over the block and no cell may be placed inside its outline.
+Coordinates in these notes are in micrometres from the die's south-west corner.
+
+
+Pins
+====
+
+Every pin sits on the die edge of its interface, north and south pins on M5 and west
+and east pins on M4. The floorplan script spreads each group of pins evenly over its
+span, and each pin is then set on a routing track (48 nm pitch on M4 and M5), so
+the distance between neighbouring pins varies by a track or two about the mean. An M5
+pin is 0.024 um wide along the edge and 0.084 um deep, and an M4 pin is 0.084 um deep
+and 0.024 um high. The table gives the centre of the first and last pin of each group
+along its edge, as read from the routed DEF. The bits of a bus follow in order from
+bit 0, from west to east on the north and south edges and from south to north on the
+west and east edges.
+
+.. list-table:: Pins by interface (routed DEF, runs route-5 and route-7, which agree)
+   :header-rows: 1
+   :widths: 17 21 8 6 15 15 18
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - First pin (um)
+     - Last pin (um)
+     - Pitch (um)
+   * - Crossbar ingress
+     - ``xbar_in_data[255:0]``
+     - North
+     - M5
+     - *x* = 2.508 (bit 0)
+     - *x* = 189.708 (bit 255)
+     - 0.734 mean, 0.672 to 0.768
+   * - Crossbar ingress control
+     - ``xbar_in_valid``, ``xbar_in_ready``, ``xbar_in_tag[10:0]``
+     - North
+     - M5
+     - *x* = 92.892 (valid)
+     - *x* = 98.892 (tag bit 10)
+     - 0.480 or 0.528
+   * - Error report
+     - ``err_valid``, ``err_code[2:0]``
+     - North
+     - M5
+     - *x* = 99.372 (valid)
+     - *x* = 100.860 (code bit 2)
+     - 0.480 or 0.528
+   * - Epilogue egress
+     - ``epi_out_data[255:0]``
+     - South
+     - M5
+     - *x* = 2.508 (bit 0)
+     - *x* = 189.708 (bit 255)
+     - 0.734 mean, 0.720 or 0.768
+   * - Epilogue egress control
+     - ``epi_out_valid``, ``epi_out_ready``, ``epi_out_tag[12:0]``
+     - South
+     - M5
+     - *x* = 92.604 (valid)
+     - *x* = 99.612 (tag bit 12)
+     - 0.480 or 0.528
+   * - Broadcast in, low half
+     - ``bcast_in_valid``, ``bcast_in_data[255:0]``
+     - West
+     - M4
+     - *y* = 87.420 (valid)
+     - *y* = 127.356 (bit 255)
+     - 0.156 mean, 0.144 or 0.192
+   * - Broadcast in, high half
+     - ``bcast_in_data[511:256]``
+     - West
+     - M4
+     - *y* = 2.220 (bit 256)
+     - *y* = 40.956 (bit 511)
+     - 0.152 mean, 0.144 or 0.192
+   * - Broadcast out
+     - ``bcast_out_valid``, ``bcast_out_data[511:0]``
+     - East
+     - M4
+     - As broadcast in
+     - As broadcast in
+     - As broadcast in
+   * - Clock
+     - ``clk``
+     - North
+     - M5
+     - *x* = 91.356
+     -
+     -
+   * - Reset
+     - ``rst_n``
+     - North
+     - M5
+     - *x* = 91.884
+     -
+     -
+   * - Scan enable
+     - ``scan_en``
+     - North
+     - M5
+     - *x* = 92.364
+     -
+     -
+   * - Scan in
+     - ``scan_in[15:0]``
+     - North
+     - M5
+     - *x* = 8.028 (chain 0)
+     - *x* = 184.188 (chain 15)
+     - 11.744 mean, 11.712 or 11.760
+   * - Scan out
+     - ``scan_out[15:0]``
+     - South
+     - M5
+     - *x* = 8.028 (chain 0)
+     - *x* = 184.188 (chain 15)
+     - 11.744 mean, 11.712 or 11.760
+
+The crossbar and epilogue data run west to east in lane order (lane *k* in bits
+32\ *k* + 31 to 32\ *k*), so bit *k* of the egress lies within one track of bit
+*k* of the ingress. The control pins of the north edge form one group about the
+centre of the edge, in the order ``clk``, ``rst_n``, ``scan_en``, ``xbar_in_valid``,
+``xbar_in_ready``, ``xbar_in_tag[0]`` to ``[10]``, ``err_valid``, ``err_code[0]`` to
+``[2]``, and take the free tracks between the data pins there. The south edge does
+the same with ``epi_out_valid``, ``epi_out_ready`` and ``epi_out_tag[0]`` to
+``[12]``. Each ``scan_in`` bit lies directly above the ``scan_out`` bit of its chain.
+The edges carry 292 pins (north), 287 (south) and 513 each (west and east).
+
+Broadcast abutment
+------------------
+
+The broadcast bus leaves the block at the height at which it enters. For every bit,
+and for the valid, the ``bcast_out`` pin on the east edge is at exactly the *y* of the
+``bcast_in`` pin on the west edge, on the same layer (M4). A neighbour that abuts
+either edge therefore uses one pin list, and two blocks placed side by side connect
+bit for bit by abutment, or by a short straight M4 wire where a gap is left between
+them. The low half and the valid lie beside the north strip and the high half beside
+the south strip, as the specification gives in section Floorplan.
+
+.. list-table:: Broadcast pin heights, west and east alike (routed DEF, runs route-5 and route-7)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Lowest *y* (um)
+     - Highest *y* (um)
+     - Order
+   * - ``bcast_*_valid``
+     - 87.420
+     - 87.420
+     - Below bit 0
+   * - ``bcast_*_data[255:0]``
+     - 87.612 (bit 0)
+     - 127.356 (bit 255)
+     - Rising with the bit number
+   * - ``bcast_*_data[511:256]``
+     - 2.220 (bit 256)
+     - 40.956 (bit 511)
+     - Rising with the bit number
+
+The *y* of every bit is in the LEF abstract. ``make check-abutment`` reads a routed
+DEF (by default the final one) and fails unless each west pin and the east pin of the
+same bit have the same height and layer and each half rises with the bit number. It
+passed on the final DEFs of runs route-5 and route-7.
 
 
 Clock
 =====
 
-``clk`` enters at the centre of the north edge and is the only clock. The block is
-timed at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C, with hold met at FF, using a
-setup uncertainty of 28 ps and a hold uncertainty of 8 ps. The clock tree and all
-clock gates are inside the block, and its insertion delay is given in the Liberty
-models and, for the first routed run, in the specification, section Clock tree. The
-port budgets below are counted from the mean clock arrival at the block's registers,
-so the chip clock tree must balance the block's pin against the neighbours' registers
-using that insertion delay. The clock must run during reset, because the
-reset is synchronous.
+``clk`` is the only clock and enters on the north edge (see Pins). The block is timed
+at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C, with hold met at FF, using a setup
+uncertainty of 28 ps and a hold uncertainty of 8 ps. The clock tree and every clock
+gate are inside the block. The clock must run during reset, because the reset is
+synchronous.
 
+The port budgets below are counted from the mean clock arrival at the block's
+registers. The chip clock tree must therefore balance the block's ``clk`` pin so that
+its registers and those of the neighbours are clocked together, using the insertion
+delay of the table below. Port skew is the largest distance of a port register's
+clock from the mean arrival, and the block meets its budgets with it included.
 
-Reset
-=====
+.. list-table:: Clock insertion and skew (sign-off run route-7)
+   :header-rows: 1
+   :widths: 60 40
 
-``rst_n`` is active low and synchronous to ``clk``. It must come from the same
-synchronized reset as the crossbar, the epilogue and the staging buffer, and reach all
-of them at the same edge, because a transfer at an edge where ``rst_n`` is low counts
-on neither side. The block contains no reset synchronizer. A reset of one edge is
-enough. After release the first ingress transfer can be at the third edge and a
-broadcast beat is taken at the first, as given in the interface reference.
+   * - Figure
+     - Value
+   * - Mean register clock arrival from the ``clk`` pin, SS
+     - 376.6 ps
+   * - Mean register clock arrival from the ``clk`` pin, FF
+     - 199.7 ps
+   * - Clock skew
+     - 45.7 ps
+   * - Port skew
+     - 25.2 ps
+   * - Clock slew at TT, worst
+     - 51.6 ps
+
+A clock gate is clocked well ahead of the register mean, and its enable loses that
+time against the flops that it clocks. The spread of gate and macro clocks is given
+in the specification, section Clock tree.
 
 
 Port timing
 ===========
 
-Each data port is registered next to its pin. The budgets are given as input and
-output delays in the functional mode. What is left inside the block is the period
-less the budget and the setup uncertainty.
+Each data port is registered next to its pin. The budgets are the input and output
+delays of the functional mode, counted from the mean register clock arrival. What is
+left inside the block is the period less the budget and the setup uncertainty. The
+minimum input and output delay is 0 ps for hold. In scan shift every port has
+3,000 ps in each direction. Inputs are characterised with a ``BUFx4_ASAP7_75t_R``
+driver and outputs with a load of 4 fF.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
@@ -94,12 +279,194 @@ feed more, and their paths inside the block must fit the same budgets.
      - Both stage-1 valid flops, and the enables of the eight stage-1 data gates
      - 575, less the lead of a gate's clock for the enables
 
-A clock gate is clocked up to about 200 ps ahead of the register mean (specification,
-section Clock tree), so the gate enables are the tightest of these paths. The
-crossbar budget is the largest because the crossbar sits across the core. The bus
-budgets assume abutment. The minimum input and output delay is 0 ps for hold. In
-scan shift (100 MHz) all ports have 3 ns in each direction. Ports are characterised
-with a ``BUFx4_ASAP7_75t_R`` driver and a load of 4 fF.
+The gate enables are the tightest of these paths. The crossbar budget is the largest
+because the crossbar sits across the core. The bus budgets assume abutment.
+
+Timing models
+-------------
+
+The Liberty models ``psb_slow.lib`` (SS) and ``psb_fast.lib`` (FF) are written from
+the routed block, one corner in a session, with the functional constraints less the
+driving cells, so that no arc carries the delay of an input driver. They contain no
+port budgets. Every input has setup and hold arcs and every output a clock-to-output
+arc, all related to the ``clk`` pin, so each arc includes the block's own clock
+insertion delay. The ``clk`` pin also carries the insertion as its minimum and
+maximum clock tree path. A chip-level run that propagates its clock to the block's
+``clk`` pin and reads the models checks the same paths as the budgets above. With *L*
+the mean register insertion at the corner, *T* the period and *U* the setup
+uncertainty (section Clock gives *L*), an input budget of *D* means that the data may
+reach the pin as late as about *L* + *D* after the edge at ``clk``, and an output
+budget of *D* means that the output settles no later than about *L* + *T* - *U* - *D*
+after that edge. Paths through the macros rest on their typical-only timing view and
+are estimates.
+
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered once inside the
+block (``rst_q``), whose inverse is the internal reset, and the flops that face a port
+are reset by ``rst_n`` itself (``xbar_in_ready``, the skid valids, the egress valids,
+``err_valid`` and the broadcast valids). The block contains no reset synchronizer.
+``rst_n`` must come from the same synchronized reset as the crossbar, the epilogue
+and the staging buffer, and reach all of them at the same edge, because a transfer
+at an edge where ``rst_n`` is low counts on neither side.
+
+A reset of one edge has the same effect at the ports as a longer one. In the cycle
+after an edge at which ``rst_n`` is low, and in the cycle after the first edge at
+which it is sampled high (E0), ``xbar_in_ready``, ``epi_out_valid``, ``err_valid``
+and ``bcast_out_valid`` are 0. The first ingress transfer can be at E2, the second
+edge after E0. A broadcast beat sampled at E0 leaves in the cycle after E1, and a
+beat sampled at an edge with ``rst_n`` low, or still inside the block at such an
+edge, is dropped. The data and tag outputs are not reset. A reset discards every
+accepted partial, every root not yet transferred and every pending error report. The
+interface reference, section Reset, gives each port cycle by cycle.
+
+
+Scan
+====
+
+Every functional flop is a scan flop (SDFH), on 16 chains. Chain *k* runs from
+``scan_in[k]`` on the north edge to ``scan_out[k]`` on the south edge, and
+``scan_en`` is on the north edge beside ``clk`` (see Pins). ``scan_en`` is 1 in shift
+and must be held at 0 in function mode. It is also the test enable of every clock
+gate, so while it is high the gated registers load at each edge and their contents are
+lost. Each ``scan_out`` bit is the AND of the last flop of its chain with ``scan_en``,
+so it is 0 in function mode and never unknown after reset.
+
+Shift runs at 100 MHz (10 ns), with 3,000 ps of input and output delay on every
+port. The flops shift from their inverting QN output, so the data are inverted at
+each flop, and a chain of odd length returns the complement of what was shifted in.
+The chain order is fixed at placement and can be traced in the netlist.
+
+.. list-table:: Chain lengths in flops (placement of runs route-5 and route-7)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Chains
+     - Flops each
+     - Returns
+   * - 0, 4, 8, 12
+     - 682
+     - Input as shifted
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - 683
+     - Complement
+   * - All 16
+     - 10,924 in total
+     -
+
+The spare cells are not on the chains.
+
+
+Power
+=====
+
+The block has cell rails on M1 and M2, straps on M5, M6 and M7 and a mesh on M8 and
+M9 (the specification, section Power grid). The chip grid connects to the VDD and VSS
+straps on M9, which are the block's supply pins in the LEF abstract. They run north to
+south over the whole core, from *y* = 2.151 to 127.449 um, and the M8 straps below
+them run west to east.
+
+.. list-table:: Supply straps of the block
+   :header-rows: 1
+   :widths: 12 12 12 12 16 36
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Spacing (um)
+     - Offset from the core edge (um)
+     - Strap centres (um)
+   * - M9
+     - 1.6
+     - 21.6
+     - 3.2
+     - 4.0
+     - VSS at *x* = 6.16 + 21.6 *i*, VDD at *x* = 10.96 + 21.6 *i*, *i* = 0 to 8
+   * - M8
+     - 1.6
+     - 21.6
+     - 3.2
+     - 6.0
+     - VSS at *y* = 8.16 + 21.6 *j*, VDD at *y* = 12.96 + 21.6 *j*, *j* = 0 to 5
+
+The static IR drop of the block is signed off with the block fed at every crossing of
+its own M9 and M8 straps of a net, 54 points for VDD and 54 for VSS, as the tensor
+core's mesh would feed it. The points are those listed in the sign-off
+configuration's power table. The chip grid should reach each M9 strap at least at
+these heights. A connection at fewer points leaves a longer path inside the block and
+a larger drop than was signed off.
+
+The drop of the tensor core's and the chip's grids up to the M9 straps adds to the
+block's own, so the block's share is held separately. The specification allows the
+block 3% of the supply on each rail, measured from its M9 straps at the workload's
+power at TT, with 3 mW assumed for each of the eight macros at full access. The grids
+above the block must fit their own drop within what the chip's budget leaves after
+this share.
+
+.. list-table:: Static IR drop of the block
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - Worst rail, from the M9 straps
+     - 2.24%
+     - 3%
+     - route-5
+
+The macro power that this drop includes rests on the typical-only macro view and the
+assumed 3 mW for each macro, so the figure is an estimate.
+
+Power figures
+-------------
+
+Power is measured at TT on the routed netlist with the testbench's activity, with the
+broadcast bus quiet. The three load figures are standard cells alone, as the
+requirements count them, and leave the macros out.
+
+.. list-table:: Standard-cell power at TT (run route-5)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power (mW)
+     - Share of full load
+     - Limit
+   * - Idle (reset, no traffic)
+     - 1.81
+     - 8.88%
+     - 15%
+   * - Quarter load (0.1875 beats per cycle)
+     - 6.26
+     - 30.64%
+     - 40%
+   * - Full load (sustained workload)
+     - 20.44
+     - 100%
+     -
+   * - Idle, 96 instances (96 x 1.81)
+     - 173.8
+     -
+     -
+
+.. list-table:: Power with the macros, full load at TT (sign-off run route-5)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Power (mW)
+   * - Block, standard cells and macros
+     - 68.2
+   * - The eight macros
+     - 48.1
+
+The macro figures rest on the typical-only power view of ``fakeram_256x64`` and the
+3 mW for each macro that the specification assumes, so they are estimates. The macros'
+idle power was not measured, so the idle figure of 96 instances leaves it out.
 
 
 Broadcast bus
@@ -107,69 +474,78 @@ Broadcast bus
 
 The 512-bit bus and its valid pass from the west edge to the east edge through two
 register stages inside the block. ``bcast_out_*`` equals ``bcast_in_*`` exactly two
-cycles later, because the MMA array's schedule counts on that latency. Bits 255:0
-enter and leave in the north part of the west and east edges and bits 511:256 in the
-south part. The stage-1 flops sit at the west edge and the stage-2 flops at the east
-edge.
+cycles later, because the MMA array's schedule counts on that latency. The stage-1
+flops sit at the west edge and the stage-2 flops at the east edge.
 
 The data flops are gated only by the bus valid. ``bcast_out_data`` can change while
 ``bcast_out_valid`` is low, when a reset drops a beat in stage 1, so the MMA array
-must qualify the data with the valid. A beat sampled at an edge where ``rst_n`` is
-low, or still inside the block at such an edge, is dropped.
+must qualify the data with the valid.
 
 
-Power
-=====
+Spare cells
+===========
 
-The block has a power grid of M1 and M2 rails, M5, M6 and M7 straps and a mesh on M8
-and M9. The chip grid connects to its VDD and VSS straps on M9, 1.6 um wide at a
-pitch of 21.6 um, which are pin shapes in the LEF abstract. The requirements allow
-signals on M1 to M7. The block routes its signals on M2 to M7, because M1 holds the
-cell rails, and M8 and M9 carry power only, so no chip signal can be routed over it.
-
-Static IR drop inside the block is held to 3% of the supply on each rail, measured
-from its M9 straps, with 3 mW assumed for each of the eight macros. The drop of the
-chip grid up to those straps adds to it and must be budgeted at the chip level.
-
-The power figures are delivered for idle, quarter load and full load at TT, with the
-bus quiet.
-
-
-Scan
-====
-
-Every flop is a scan flop, on 16 chains with inputs ``scan_in`` on the north edge and
-outputs ``scan_out`` on the south edge. The flops output QN, so the data is inverted
-at each flop along a chain. Each ``scan_out`` bit is gated by ``scan_en`` and is 0 in
-function mode. ``scan_en`` is 1 in shift and must be held at 0 in function
-mode. It is also the test enable of all clock gates, so while it is high the gated
-registers load on each edge and their contents are lost. Shift runs at 100 MHz. The
-chain order is fixed at placement and can be traced in the netlist.
+The block carries 13 clusters of spare cells for a metal-only ECO. Each cluster holds
+14 cells (``INVx2`` twice, ``INVx4``, ``NAND2x1`` twice, ``NOR2x1`` twice,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx4``, ``DFFHQNx1`` twice and ``ICGx1``, all
+RVT) and a ``TIELOx1`` tie cell that holds every input low, clock pins included, so
+the spares neither switch nor load the clock tree. They are named
+``spare_<site>_<n>``, with *n* from 0 to 13, and the tie cell ``spare_<site>_tie``.
+There is one cluster in each lane channel (``channel_0`` to ``channel_3``), one
+above and one below each macro pair in the north and south strips (``north_0`` to
+``north_3``, ``south_0`` to ``south_3``) and one at the controller (``control``).
+The spare flops are not scan flops and are on no chain.
 
 
 Hand-off views
 ==============
 
-The Makefile builds all views from a clean checkout.
+All views are built from a clean checkout. ``make final`` builds the routed layout,
+its DEF, GDS and netlist, and ``make views`` builds the rest in the same folder
+(``build/psb/final``). ``make check-views`` compares the views with the routed design
+that they were written from. The release is built from the commit that the README
+names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 18 22 14 46
 
    * - View
+     - File
+     - Target
      - Content
    * - GDS
-     - Full layout with the macros merged
-   * - LEF
-     - Abstract with outline, pins, power straps and blockages up to M9
-   * - Liberty, SS and FF
-     - Timing models of the block at the two sign-off corners
+     - ``psb.gds``
+     - ``make final``
+     - Layout of the standard cells, routing and grid. The eight ``fakeram_256x64``
+       cells are empty, because the kit gives the macro as an abstract only, and are
+       filled from the memory's own layout at the chip level.
+   * - DEF
+     - ``psb.def``
+     - ``make final``
+     - Routed design
    * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
+     - ``psb.v``
+     - ``make final``
+     - Routed Verilog netlist with the scan chains and spare cells, without taps and
+       fill
+   * - LEF
+     - ``psb.lef``
+     - ``make views``
+     - Abstract with outline, pins, the M9 supply pins and obstructions on M1 to M9
    * - SPEF
+     - ``psb.spef``
+     - ``make views``
      - Extracted parasitics of the routed block
+   * - Liberty, SS and FF
+     - ``psb_slow.lib``, ``psb_fast.lib``
+     - ``make views``
+     - Timing models at the two sign-off corners (see Timing models)
    * - SDC
-     - Constraints for ``func`` and for ``shift``
+     - ``psb_func.sdc``, ``psb_shift.sdc``
+     - ``make views``
+     - Constraints of each mode as read on the routed tree, with each port budget
+       counted from the register clock pin nearest the mean arrival
 
 
 What integration must not do
