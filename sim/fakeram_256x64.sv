@@ -1,3 +1,33 @@
+// pins of every macro at its last rising edge, read by the testbench's bank checks
+package fakeram_256x64_pins;
+  localparam int LIMIT = 16;
+
+  int instances = 0;
+  longint edges [LIMIT];
+  logic chip_enable [LIMIT];
+  logic write_enable [LIMIT];
+  logic [7:0] address [LIMIT];
+  logic [63:0] write_data [LIMIT];
+
+  function automatic int enrol();
+    int index = instances;
+    instances++;
+    if (index < LIMIT)
+      edges[index] = 0;
+    return index;
+  endfunction
+
+  function automatic void sample(int index, logic ce, logic we, logic [7:0] addr, logic [63:0] data);
+    if (index < 0 || index >= LIMIT)
+      return;
+    edges[index]++;
+    chip_enable[index] = ce;
+    write_enable[index] = we;
+    address[index] = addr;
+    write_data[index] = data;
+  endfunction
+endpackage
+
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -8,6 +38,13 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+  int          index;
+
+  initial index = fakeram_256x64_pins::enrol();
+
+  always @(posedge clk) begin
+    fakeram_256x64_pins::sample(index, ce_in, we_in, addr_in, wd_in);
+  end
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin

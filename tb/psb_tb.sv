@@ -58,6 +58,7 @@ module psb_tb;
   longint trace_from;
 
   psb_scoreboard model;
+  psb_macro_monitor macros;
   psb_random random;
   psb_random noise;
   psb_tile_source source;
@@ -88,6 +89,7 @@ module psb_tb;
   bit rst_1;
   bit rst_2;
   bit rst_3;
+  bit pins_armed;
   logic bcast_valid_1;
   logic bcast_valid_2;
   logic [511:0] bcast_data_1;
@@ -249,6 +251,13 @@ module psb_tb;
   // the clock's first step from x to 0 counts as a falling edge in four states
   always @(negedge clk) if (cycle != 0) begin
     model.now = cycle;
+
+    // macro pins from the edge after the internal reset has cleared the enables
+    if (pins_armed)
+      macros.observe(cycle, rst_1 && rst_2);
+    else if (cycle >= 2 && !rst_1 && !rst_2)
+      pins_armed = macros.start();
+
     check_ports();
 
     ingress_taken = xbar_in_valid && xbar_in_ready && rst_n;
@@ -495,8 +504,11 @@ module psb_tb;
     ready_percent = 100;
     wait_quiet();
     step(20);
+    macros.finish();
     $display("test %s: %0d cycles, %0d beats and %0d configs taken, %0d roots, %0d errors reported",
              test_name, cycle, model.accepted_beats, model.accepted_configs, model.roots_out, model.errors_out);
+    $display("bank accesses: %0d writes and %0d reads over %0d cycles, %0d of %0d macros placed by the words they wrote",
+             macros.writes / 4, macros.reads / 4, macros.edges_checked, macros.placed, MACROS);
     if (failures != 0 || stopping)
       finish_fail();
     stopping = 1;
@@ -1366,6 +1378,49 @@ module psb_tb;
     step(3);
   endtask
 
+  // With every credit held, two full tiles become root-ready and then leave through the search
+  // alone. Halfway, egress stops again and entries below the search's place become ready, which
+  // it must reach only after going round past entry 255.
+  task automatic search_order();
+    logic [10:0] tags [$];
+
+    ready_percent = 0;
+    for (int slot = 2; slot <= 5; slot += 3)
+      for (int beat = 0; beat < BEATS; beat++)
+        for (int slice = 0; slice < 4; slice++)
+          tags.insert(random.below(tags.size() + 1), beat_tag(slot, slice, beat));
+    foreach (tags[i])
+      send(tags[i], random.lanes());
+    wait_ingress_idle();
+    step(60);
+
+    model.search_first = model.roots_out + CREDITS + 1;
+    model.search_previous = -1;
+    model.search_checked = 0;
+    model.search_only = 1;
+    ready_percent = 100;
+    while (model.roots_out < model.search_first + BEATS + 8)
+      step();
+    ready_percent = 0;
+    step(40);
+
+    tags.delete();
+    for (int beat = 0; beat < 4; beat++)
+      for (int slice = 0; slice < 4; slice++)
+        tags.insert(random.below(tags.size() + 1), beat_tag(1, slice, beat));
+    foreach (tags[i])
+      send(tags[i], random.lanes());
+    wait_ingress_idle();
+    step(60);
+    ready_percent = 100;
+    wait_quiet();
+    model.search_only = 0;
+    $display("search order: %0d roots checked against the rotating order", model.search_checked);
+    if (model.search_checked < 2 * BEATS - 2 * CREDITS)
+      fail($sformatf("search order: only %0d roots came from the search", model.search_checked));
+    finish_slots();
+  endtask
+
   // a config right behind a slot's first beat sees that beat
   task automatic config_behind_first_beat();
     logic [255:0] slices [4];
@@ -1410,6 +1465,7 @@ module psb_tb;
     step(2);
     reset_level = 1;
     step(3);
+    search_order();
 
     for (int offset = 0; offset <= 12; offset++)
       for (int gap = 1; gap <= 2; gap++)
@@ -1516,6 +1572,7 @@ module psb_tb;
     rst_1 = 0;
     rst_2 = 0;
     rst_3 = 0;
+    pins_armed = 0;
     bcast_valid_1 = 0;
     bcast_valid_2 = 0;
     bcast_data_1 = 0;
@@ -1567,6 +1624,7 @@ module psb_tb;
     $display("test %s, clock period %0d ps", test_name, period_ps);
 
     model = new();
+    macros = new(model);
     random = new(seed);
     noise = new(seed ^ 64'h5555);
     source = new(model, random);

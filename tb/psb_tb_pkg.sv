@@ -9,6 +9,7 @@ package psb_tb_pkg;
   localparam int BEATS = 32;
   localparam int CREDITS = 6;
   localparam int CHAIN_LATENCY = 13;
+  localparam int MACROS = 8;
 
   localparam int ERR_BUSY = 1;
   localparam int ERR_SLICE = 2;
@@ -247,6 +248,7 @@ package psb_tb_pkg;
     longint first_valid;
     int transfers_before;
     bit limited;
+    int ready_from;
   } expected_root_t;
 
   typedef struct {
@@ -313,6 +315,12 @@ package psb_tb_pkg;
     int transfer_worst;
     bit limited_slot [SLOTS];
 
+    int waiting [SLOTS][BEATS];
+    bit search_only;
+    int search_first;
+    int search_previous;
+    int search_checked;
+
     function new();
       now = 0;
       idle_margin = 2;
@@ -326,6 +334,10 @@ package psb_tb_pkg;
       latency_cases = 0;
       transfer_limit = 0;
       transfer_worst = 0;
+      search_only = 0;
+      search_first = 0;
+      search_previous = -1;
+      search_checked = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         last_departure[slot] = 0;
         limited_slot[slot] = 0;
@@ -352,6 +364,8 @@ package psb_tb_pkg;
         four[slot] = 1;
         tile[slot] = 8'(slot);
         clear_slot(slot);
+        for (int beat = 0; beat < BEATS; beat++)
+          waiting[slot][beat] = 0;
       end
       roots.delete();
       errors.delete();
@@ -445,6 +459,7 @@ package psb_tb_pkg;
         root.first_valid = -1;
         root.transfers_before = roots_out;
         root.limited = transfer_limit > 0 && limited_slot[slot];
+        root.ready_from = roots_out + CREDITS + 1;
         root_latency[slot][beat] = -1;
         if (four[slot])
           root.data = lanes_add(lanes_add(partial[slot][beat][0], partial[slot][beat][1]),
@@ -452,6 +467,7 @@ package psb_tb_pkg;
         else
           root.data = lanes_add(partial[slot][beat][0], partial[slot][beat][1]);
         roots.push_back(root);
+        waiting[slot][beat]++;
         complete[slot][beat] = 1;
         complete_count[slot]++;
         if (complete_count[slot] == BEATS)
@@ -512,6 +528,9 @@ package psb_tb_pkg;
           end
         if (roots[match].limited && roots_out + 1 - roots[match].transfers_before > transfer_worst)
           transfer_worst = roots_out + 1 - roots[match].transfers_before;
+        if (search_only && roots_out + 1 >= search_first)
+          check_search_order(match);
+        waiting[slot][tag[4:0]]--;
         roots.delete(match);
         roots_out++;
 
@@ -555,6 +574,38 @@ package psb_tb_pkg;
       end
     endfunction
 
+    // Where every root comes from the root-ready search, each one after the first must be the
+    // first root-ready entry after the previous one, counted round from entry 0 after entry 255.
+    // A root completed while every credit was held is ready only for the transfers behind the
+    // CREDITS roots issued before it.
+    function void check_search_order(int match);
+      int entry = roots[match].slot * BEATS + int'(roots[match].tag[4:0]);
+      int expected = -1;
+      int nearest = 1 << 30;
+      if (search_previous >= 0) begin
+        foreach (roots[i])
+          if (roots[i].ready_from <= roots_out + 1) begin
+            int candidate = roots[i].slot * BEATS + int'(roots[i].tag[4:0]);
+            int distance = (candidate - search_previous - 1 + SLOTS * BEATS) % (SLOTS * BEATS);
+            if (distance < nearest) begin
+              nearest = distance;
+              expected = candidate;
+            end
+          end
+        if (expected != entry)
+          report_failure($sformatf("root of slot %0d beat %0d left from the root-ready search after slot %0d beat %0d, where the rotating order gives slot %0d beat %0d",
+                                   entry / BEATS, entry % BEATS, search_previous / BEATS, search_previous % BEATS,
+                                   expected / BEATS, expected % BEATS));
+        search_checked++;
+      end
+      search_previous = entry;
+    endfunction
+
+    // a partial taken and the entry's root not yet transferred
+    function bit entry_live(int slot, int beat);
+      return (present[slot][beat] != 0 && !complete[slot][beat]) || waiting[slot][beat] != 0;
+    endfunction
+
     function bit root_pending(int slot, int beat);
       foreach (roots[i])
         if (roots[i].slot == slot && roots[i].tag[4:0] == 5'(beat))
@@ -564,6 +615,267 @@ package psb_tb_pkg;
 
     function bit quiet();
       return roots.size() == 0 && errors.size() == 0;
+    endfunction
+  endclass
+
+  // macro pins against the traffic
+
+  // Bank b of the specification's mapping holds pair p of beat j where b = p ^ j[0], at address
+  // {slot, beat}, and its macro k holds lanes 2k and 2k + 1. The pins do not name their macro, so
+  // a macro is placed by the first word it writes that only one bank and lane pair can hold.
+  class psb_macro_monitor;
+    psb_scoreboard model;
+
+    int instances;
+    bit started;
+    longint edges_seen [MACROS];
+    int bank [MACROS];
+    int position [MACROS];
+    int placed;
+
+    // a word is written once per partial or pair sum and read once before it is written again
+    bit unread [MACROS][SLOTS * BEATS];
+    int word_tile [MACROS][SLOTS * BEATS];
+    bit word_partial [MACROS][SLOTS * BEATS];
+    bit word_sum [MACROS][SLOTS * BEATS];
+
+    // macro accesses, four to a bank access
+    int writes;
+    int reads;
+    int edges_checked;
+
+    function new(psb_scoreboard scoreboard);
+      model = scoreboard;
+      instances = 0;
+      started = 0;
+      placed = 0;
+      writes = 0;
+      reads = 0;
+      edges_checked = 0;
+      for (int m = 0; m < MACROS; m++) begin
+        edges_seen[m] = 0;
+        bank[m] = -1;
+        position[m] = -1;
+      end
+      forget();
+    endfunction
+
+    // words of a reset are abandoned
+    function void forget();
+      for (int m = 0; m < MACROS; m++)
+        for (int address = 0; address < SLOTS * BEATS; address++) begin
+          unread[m][address] = 0;
+          word_tile[m][address] = -1;
+          word_partial[m][address] = 0;
+          word_sum[m][address] = 0;
+        end
+    endfunction
+
+    function bit start();
+      instances = fakeram_256x64_pins::instances;
+      if (instances != MACROS) begin
+        report_failure($sformatf("%0d macro models enrolled, the block has %0d", instances, MACROS));
+        return 0;
+      end
+      for (int m = 0; m < MACROS; m++)
+        edges_seen[m] = fakeram_256x64_pins::edges[m];
+      started = 1;
+      return 1;
+    endfunction
+
+    // pins of the last rising edge; settled is low while that edge or the one before had rst_n low
+    function void observe(longint cycle, bit settled);
+      logic chip_enable [MACROS];
+      logic write_enable [MACROS];
+      logic [7:0] address [MACROS];
+      logic [63:0] data [MACROS];
+      int enabled = 0;
+
+      edges_checked++;
+
+      for (int m = 0; m < MACROS; m++) begin
+        if (fakeram_256x64_pins::edges[m] != edges_seen[m] + 1)
+          report_failure($sformatf("macro model %0d saw %0d rising edges in cycle %0d, expected one",
+                                   m, fakeram_256x64_pins::edges[m] - edges_seen[m], cycle));
+        edges_seen[m] = fakeram_256x64_pins::edges[m];
+        chip_enable[m] = fakeram_256x64_pins::chip_enable[m];
+        write_enable[m] = fakeram_256x64_pins::write_enable[m];
+        address[m] = fakeram_256x64_pins::address[m];
+        data[m] = fakeram_256x64_pins::write_data[m];
+        if (chip_enable[m] === 1'b1) begin
+          enabled++;
+          if (write_enable[m] !== 1'b0 && write_enable[m] !== 1'b1 || $isunknown(address[m])) begin
+            report_failure($sformatf("macro %0d enabled with an unknown address or write enable in cycle %0d", m, cycle));
+            return;
+          end
+        end else if (chip_enable[m] !== 1'b0) begin
+          report_failure($sformatf("macro %0d has an unknown ce_in in cycle %0d", m, cycle));
+          return;
+        end
+      end
+
+      // the four macros of a bank make one access together
+      for (int m = 0; m < MACROS; m++) begin
+        int alike = 0;
+        if (chip_enable[m] !== 1'b1)
+          continue;
+        for (int n = 0; n < MACROS; n++)
+          if (chip_enable[n] === 1'b1 && write_enable[n] === write_enable[m] && address[n] === address[m])
+            alike++;
+        if (alike != 4 && alike != 8) begin
+          report_failure($sformatf("%0d macros enabled in cycle %0d, and %0d of them with the address and write enable of macro %0d; a bank enables its four together",
+                                   enabled, cycle, alike, m));
+          return;
+        end
+      end
+
+      if (!settled) begin
+        forget();
+        return;
+      end
+
+      for (int m = 0; m < MACROS; m++) begin
+        int slot;
+        int beat;
+        if (chip_enable[m] !== 1'b1)
+          continue;
+        slot = address[m][7:5];
+        beat = address[m][4:0];
+        if (!model.entry_live(slot, beat)) begin
+          report_failure($sformatf("macro %0d enabled in cycle %0d at slot %0d beat %0d, which holds no partial and no waiting root",
+                                   m, cycle, slot, beat));
+          return;
+        end
+        if (write_enable[m]) begin
+          if (unread[m][address[m]]) begin
+            report_failure($sformatf("macro %0d writes slot %0d beat %0d in cycle %0d, and the word written before was never read",
+                                     m, slot, beat, cycle));
+            return;
+          end
+          unread[m][address[m]] = 1;
+          check_word(m, slot, beat, data[m], cycle);
+        end else begin
+          if (!unread[m][address[m]]) begin
+            report_failure($sformatf("macro %0d reads slot %0d beat %0d in cycle %0d, with no word written since its last read",
+                                     m, slot, beat, cycle));
+            return;
+          end
+          unread[m][address[m]] = 0;
+        end
+      end
+      for (int m = 0; m < MACROS; m++)
+        if (chip_enable[m] === 1'b1) begin
+          if (write_enable[m])
+            writes++;
+          else
+            reads++;
+        end
+    endfunction
+
+    // a written word is lanes 2k and 2k + 1 of a partial or pair sum of the entry's pair in this bank
+    function void check_word(int m, int slot, int beat, logic [63:0] word, longint cycle);
+      int address = slot * BEATS + beat;
+      bit four = model.four[slot];
+      int match_bank = -1;
+      int match_position = -1;
+      int hits = 0;
+      int kinds = 0;
+      bit is_sum = 0;
+
+      for (int kind = 0; kind < 6; kind++) begin
+        int pair;
+        bit here;
+        logic [255:0] value;
+        if (kind < 4) begin
+          if (kind >= model.slices(slot) || !model.present[slot][beat][kind])
+            continue;
+          pair = four ? kind / 2 : 0;
+          value = model.partial[slot][beat][kind];
+        end else begin
+          pair = kind - 4;
+          if (!four || model.present[slot][beat][2 * pair +: 2] != 2'b11)
+            continue;
+          value = lanes_add(model.partial[slot][beat][2 * pair], model.partial[slot][beat][2 * pair + 1]);
+        end
+        here = 0;
+        for (int k = 0; k < 4; k++) begin
+          int b = pair ^ (beat & 1);
+          if (value[64 * k +: 64] != word)
+            continue;
+          if (bank[m] >= 0 && (b != bank[m] || k != position[m]))
+            continue;
+          if (hits != 0 && (b != match_bank || k != match_position))
+            match_bank = -2;
+          else begin
+            match_bank = b;
+            match_position = k;
+          end
+          hits++;
+          here = 1;
+        end
+        if (here) begin
+          kinds++;
+          is_sum = kind >= 4;
+        end
+      end
+
+      if (hits == 0) begin
+        string place = "in any bank";
+        if (bank[m] >= 0)
+          place = $sformatf("in bank %0d lanes %0d and %0d, where the macro was placed", bank[m], 2 * position[m], 2 * position[m] + 1);
+        report_failure($sformatf("macro %0d wrote %016h at slot %0d beat %0d in cycle %0d, which is no partial or pair sum of that entry %s",
+                                 m, word, slot, beat, cycle, place));
+        return;
+      end
+
+      // place the macro once one bank and lane pair alone can hold the word
+      if (bank[m] < 0 && match_bank >= 0) begin
+        for (int n = 0; n < MACROS; n++)
+          if (bank[n] == match_bank && position[n] == match_position) begin
+            report_failure($sformatf("macros %0d and %0d both hold bank %0d lanes %0d and %0d",
+                                     n, m, match_bank, 2 * match_position, 2 * match_position + 1));
+            return;
+          end
+        bank[m] = match_bank;
+        position[m] = match_position;
+        placed++;
+      end
+
+      // one partial and then at most one pair sum per word and tile
+      if (kinds != 1)
+        return;
+      if (word_tile[m][address] != model.tile_count[slot]) begin
+        word_tile[m][address] = model.tile_count[slot];
+        word_partial[m][address] = 0;
+        word_sum[m][address] = 0;
+      end
+      if (is_sum ? word_sum[m][address] || !word_partial[m][address] : word_partial[m][address]) begin
+        string what = "partial";
+        if (is_sum)
+          what = "pair sum";
+        report_failure($sformatf("macro %0d wrote a %s at slot %0d beat %0d in cycle %0d, where a word takes one partial and then at most one pair sum per tile",
+                                 m, what, slot, beat, cycle));
+      end
+      if (is_sum)
+        word_sum[m][address] = 1;
+      else
+        word_partial[m][address] = 1;
+    endfunction
+
+    // at the end of a run no word is left unread but those of an entry still being filled
+    function void finish();
+      if (!started) begin
+        report_failure("the macro pins were never checked");
+        return;
+      end
+      for (int m = 0; m < MACROS; m++)
+        for (int address = 0; address < SLOTS * BEATS; address++)
+          if (unread[m][address] && !(model.present[address / BEATS][address % BEATS] != 0
+                                      && !model.complete[address / BEATS][address % BEATS])) begin
+            report_failure($sformatf("macro %0d holds an unread word at slot %0d beat %0d at the end of the run",
+                                     m, address / BEATS, address % BEATS));
+            return;
+          end
     endfunction
   endclass
 
