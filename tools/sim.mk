@@ -1,16 +1,46 @@
 SIM := poppy
 SIM_TEST ?= workload
 SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_BENCH := -f rtl/files.f sim/fakeram_256x64.sv $(SIM_CELLS) tb/psb_tb_pkg.sv tb/psb_tb.sv
+SIM_OB_SIZES ?= 4 5 6
+SIM_OB_TESTS ?= stall errors directed workload
 
-.PHONY: sim sim-lane
+.PHONY: sim sim-lane sim-ob
 
 # one bench run in the four-state simulator (the sign-off command runs the same bench in Verilator)
 sim:
 	@mkdir -p $(BUILD)/sim
-	$(SIM) sim --threads 4 --cache $(BUILD)/sim/cache --top psb_tb -f rtl/files.f sim/fakeram_256x64.sv \
-	  $(SIM_CELLS) tb/psb_tb_pkg.sv tb/psb_tb.sv +test=$(SIM_TEST) +period_ns=0.943
+	$(SIM) sim --threads 4 --cache $(BUILD)/sim/cache --top psb_tb $(SIM_BENCH) +test=$(SIM_TEST) +period_ns=0.943
 
 # the adder lane against the reference model's vectors
 sim-lane:
 	$(SIM) sim $(SIM_CELLS) rtl/psb_clock_gate.sv rtl/psb_fp32_add.sv tb/unit/psb_fp32_add_tb.sv \
 	  --top psb_fp32_add_tb --seed 1
+
+# bench runs at the other accepted ordering-buffer sizes, outside CI
+# -G reaches only a top's own parameters, so a second top sets the size by defparam and prints the
+# value that the design took; a run passes only with that value and a last line BENCH PASS
+sim-ob:
+	@mkdir -p $(BUILD)/sim-ob
+	@rm -f $(BUILD)/sim-ob/results.txt
+	@failed=0; \
+	for size in $(SIM_OB_SIZES); do \
+	  top=$(BUILD)/sim-ob/ob_size_$$size.sv; \
+	  printf 'module psb_ob_size;\n  defparam psb_tb.dut.OB_ENTRIES = %s;\n  initial $$display("OB_ENTRIES %%0d", psb_tb.dut.OB_ENTRIES);\nendmodule\n' \
+	    $$size > $$top; \
+	  for test in $(SIM_OB_TESTS); do \
+	    log=$(BUILD)/sim-ob/ob$$size-$$test.log; \
+	    timeout 1800 $(SIM) sim --threads 4 --cache $(BUILD)/sim/cache --top psb_tb --top psb_ob_size $(SIM_BENCH) $$top \
+	      +test=$$test +period_ns=0.943 > $$log 2>&1; \
+	    if grep -qx "OB_ENTRIES $$size" $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      result=pass; \
+	    else \
+	      result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "OB_ENTRIES $$size $$test $$result" >> $(BUILD)/sim-ob/results.txt; \
+	    grep -hE '^(error|FIGURE|roots of slot|search order|test .*cycles|bank accesses)' $$log | sed 's/^/  /' >> $(BUILD)/sim-ob/results.txt; \
+	  done; \
+	done; \
+	cat $(BUILD)/sim-ob/results.txt; \
+	echo "sim-ob: $$failed failed"; \
+	test $$failed -eq 0
