@@ -31,5 +31,9 @@ Records
 - ``route-4.rst``: the run after RTL freeze, which lost one port buffer in repair.
 - ``route-5.rst``: the first run that passed the whole sign-off. Run route-6 is ``make signoff``
   on a clean checkout of ``a9ba279``, which repeated it (29 passed, record included) in 39 minutes.
+- ``ob-sizes.rst``: the bench's ``stall``, ``errors``, ``directed`` and ``workload`` runs at
+  ordering-buffer sizes 4 to 6. All pass but ``directed`` at 4 entries, where a chained root that
+  needs a reserved buffer entry is found later by the root-ready search, as the reservation rule
+  allows.
 
 ``signoff.csv`` holds the figures of run route-5, written by the sign-off command's ``--record``.
