@@ -56,7 +56,8 @@ $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).spef &: $(BUILD)/abstract.inputs
 	$(call finish,abstract)
 
 # timing models, one corner a session, from the functional constraints
-$(BUILD)/model_slow.inputs $(BUILD)/model_fast.inputs: $(FINAL)/$(DESIGN).odb $(BACKEND_SETUP) flow/psb/finish.tcl
+$(BUILD)/model_slow.inputs $(BUILD)/model_fast.inputs: $(FINAL)/$(DESIGN).odb $(BACKEND_SETUP) flow/psb/finish.tcl \
+  tools/tools.mk tools/timing_model.tcl
 $(FINAL)/$(DESIGN)_%.lib: $(BUILD)/model_%.inputs
 	$(call finish,$*)
 

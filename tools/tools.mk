@@ -38,3 +38,6 @@ endef
 # registers off the mean arrival that the port budgets count from
 export CTS_OPTIONS := -no_timing
 export CLOCK_BALANCE := tools/clock_balance.tcl
+
+# the timing models are written with the router's timer set as the sign-off timer is
+export MODEL_SETUP := tools/timing_model.tcl
