@@ -45,6 +45,9 @@ switch $part {
     close $source
     close $target
 
+    if {[info exists ::env(MODEL_SETUP)] && $::env(MODEL_SETUP) ne ""} {
+      source $::env(MODEL_SETUP)
+    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
     read_sdc $model_sdc
     write_timing_model -library_name ${design}_$part -cell_name $design $final_dir/${design}_$part.lib
