@@ -139,6 +139,69 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
   source $::env(CLOCK_BALANCE)
 }
 
+# spare cells
+# added once the tree stands, so that the builder never sees their flops. Every input, clock pins included,
+# is tied low by the cluster's own tie cell, so the cells neither switch nor load the tree.
+set macro_bottom ""
+set macro_top ""
+foreach inst [concat [find_insts $bank0_macros] [find_insts $bank1_macros]] {
+  set box [$inst getBBox]
+  if {$macro_bottom eq "" || [$box yMin] < $macro_bottom} { set macro_bottom [$box yMin] }
+  if {$macro_top eq "" || [$box yMax] > $macro_top} { set macro_top [$box yMax] }
+}
+set core [$block getCoreArea]
+set spare_sites {}
+for {set k 0} {$k < 4} {incr k} {
+  set west [[lindex [find_insts u_bank1.u_ram$k.macro] 0] getBBox]
+  set east [[lindex [find_insts u_bank0.u_ram$k.macro] 0] getBBox]
+  set x [expr {([$west xMax] + [$east xMin]) / 2}]
+  lappend spare_sites south_$k $x [expr {([$core yMin] + $macro_bottom) / 2}]
+  lappend spare_sites channel_$k $x [expr {($macro_bottom + $macro_top) / 2}]
+  lappend spare_sites north_$k $x [expr {($macro_top + [$core yMax]) / 2}]
+}
+set control_x 0
+set control_y 0
+set control_cells [find_insts u_ctrl.*]
+foreach inst $control_cells {
+  lassign [centre $inst] x y
+  set control_x [expr {$control_x + $x}]
+  set control_y [expr {$control_y + $y}]
+}
+lappend spare_sites control [expr {$control_x / [llength $control_cells]}] [expr {$control_y / [llength $control_cells]}]
+
+set db [ord::get_db]
+foreach {site x y} $spare_sites {
+  set tie [odb::dbInst_create $block [$db findMaster ${spare_tie}_ASAP7_75t_R] spare_${site}_tie]
+  set low [odb::dbNet_create $block spare_${site}_low]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $low }
+  }
+  set cluster [list $tie]
+  set index 0
+  foreach cell $spare_cells {
+    set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_R] spare_${site}_$index]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $low }
+    }
+    lappend cluster $inst
+    incr index
+  }
+
+  # one row of cells centred on the site, for the legaliser to settle
+  set width 0
+  foreach inst $cluster { incr width [[$inst getMaster] getWidth] }
+  set left [expr {round($x - $width / 2)}]
+  foreach inst $cluster {
+    $inst setLocation $left [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr left [[$inst getMaster] getWidth]
+  }
+  $low setDoNotTouch 1
+}
+global_connect
+puts "spares: [expr {[llength $spare_sites] / 3}] clusters of [llength $spare_cells] cells"
+
 # port budgets from the built tree
 read_sdc $func_sdc
 

@@ -81,3 +81,7 @@ set place_seed 1
 # scan
 set scan_chains 16
 set scan_chain_file $build_dir/place/psb_scan_chains.txt
+
+# spare cells, one cluster under each macro pair in both strips, one in each lane channel and one at the controller
+set spare_cells {INVx2 INVx2 INVx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4 DFFHQNx1 DFFHQNx1 ICGx1}
+set spare_tie TIELOx1
