@@ -69,6 +69,8 @@ set count_cell 0
 set count_slvt 0
 set count_lvt 0
 set count_gate 0
+set count_spare 0
+set spare_area 0.0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -95,6 +97,10 @@ foreach inst [$block getInsts] {
   }
   incr count_cell
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr count_spare
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[dict exists $buffer_masters $name]} { incr count_buffer }
   if {[string match *_SL $name]} {
     incr count_slvt
@@ -113,6 +119,8 @@ figure taps $count_tap
 figure fill_cells $count_fill
 figure macros $count_macro
 figure clock_gates $count_gate
+figure spare_cells $count_spare
+figure spare_area_um2 [format %.2f $spare_area]
 figure cell_area_um2 [format %.2f $cell_area]
 figure tap_area_um2 [format %.2f $tap_area]
 figure macro_area_um2 [format %.2f $macro_area]
@@ -122,9 +130,15 @@ figure macro_area_um2 [format %.2f $macro_area]
 set flop_count 0
 set gated 0
 set ungated {}
+# spare flops have their clock tied low and count as neither
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set term [sta::sta_to_db_pin $pin]
   if {[[[$term getInst] getMaster] isBlock]} continue
+  if {[string match spare_* [[$term getInst] getName]]} {
+    incr spare_flops
+    continue
+  }
   incr flop_count
   set net [$term getNet]
   set source_kind none
@@ -167,6 +181,7 @@ set gated_pct [expr {100.0 * $gated / $flop_count}]
 figure flops $flop_count
 figure gated_flops $gated
 figure gated_flop_pct [format %.2f $gated_pct]
+figure spare_flops $spare_flops
 dict for {kind count} $ungated {
   puts "ungated flops clocked from $kind: $count"
 }

@@ -65,11 +65,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# every flop must be a scan flop
+# every flop must be a scan flop, except the spare cells kept for a metal-only change
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_* [plain_name $inst]]} continue
   if {![string match SDFH* [$master getName]]} {
     fail "[plain_name $inst] is a [$master getName], not a scan flop"
   }
