@@ -495,10 +495,15 @@ behaviour cycle by cycle is given in the interface reference.
 Scan
 ====
 
-Every flop is a scan flop (SDFH, whose QN output inverts the chain). The 10,923
-flops form 16 chains of 682 or 683 flops, stitched by location after a first global
-placement. The flops are divided into 16 columns of equal count from west to east, and
-each column is walked from north to south in bands of 5 um that alternate direction.
+Every flop of the function is a scan flop (SDFH, whose QN output inverts the chain).
+The spare flops are not on a chain. The 10,924 flops form 16 chains of 682 or 683
+flops, stitched after a first global placement. The flops are taken one clock-gate
+group after another, and the ungated flops as one more group. Each group is entered at
+its flop nearest to where the last group ended and walked nearest neighbour first, and
+the whole sequence is cut into 16 chains of equal length. Most links then join two
+flops on one branch of the tree, which need no hold buffer. The first layouts walked
+columns of the die in bands of 5 um instead, so most links joined two gate groups, and
+about 3,900 of the 6,373 hold buffers of run route-5 sat on scan links.
 Each ``scan_out`` bit is the AND of the last flop's output with ``scan_en``. It is
 therefore low in function mode, as in the RTL, and never unknown after reset,
 although the last flop of a chain is usually a datapath flop without reset.
@@ -508,6 +513,58 @@ although the last flop of a chain is usually a datapath flop without reset.
 the port list does not change when the chains are stitched. The chains are flushed in
 a simulation of the netlist.
 
+
+Spare cells
+===========
+
+The block is placed 96 times, so a fix after tape-out changes metal only, and its
+gates must already stand near the logic that it changes. The likely fixes are in
+control: a missed term in a decision, a credit or a valid. Such a fix needs a few
+gates, an inverter, sometimes a flop for a delayed term and at most one clock gate for
+a new enable. One cluster holds the cells below, with all inputs, clock pins included,
+tied low by the cluster's own ``TIELOx1``, so the cells neither switch nor load the
+clock tree.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - 0.204
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 0.350
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1, 1, 1
+     - 0.467
+   * - ``BUFx4``
+     - 1
+     - 0.102
+   * - ``DFFHQNx1``
+     - 2
+     - 0.583
+   * - ``ICGx1``
+     - 1
+     - 0.262
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+   * - Cluster
+     - 15
+     - 2.012
+
+A cluster stands under each macro pair in the north and the south strip, in each lane
+channel and at the centre of the controller's cells, 13 in all, so every cell of the
+block lies within about 40 um of one. The 195 cells take 26.2 um\ :sup:`2`, 0.3% of
+the standard-cell area. They are added by the clock-tree step once the tree is built,
+found by query from the macros and the controller, and kept from repair. The
+spare flops are plain ``DFFHQN`` flops on no scan chain, and the project's own counts
+of gated flops and scan flops leave them out. The instances are named
+``spare_SITE_N``, with sites ``south_K``, ``channel_K``, ``north_K`` and ``control``.
 
 Vt
 ==
