@@ -109,8 +109,10 @@ measure-final: final views
 	$(MAKE) -j3 measure MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
 	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
+# SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
+SIGNOFF_OPTIONS ?=
 signoff: final views measure-final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
 
 ci:
 	@pass=0; fail=0; \
