@@ -111,8 +111,9 @@ measure-final: final views
 
 # SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
 SIGNOFF_OPTIONS ?=
-signoff: final views measure-final
+signoff: final views measure-final check-views check-abutment
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
+	$(MAKE) -j4 path-classes
 
 ci:
 	@pass=0; fail=0; \
