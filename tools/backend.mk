@@ -9,7 +9,7 @@ export ECO_PARASITICS ECO_HOLD_PINS
 FINAL := $(BUILD)/final
 BACKEND_SETUP := $(FLOW_SETUP) constraints/psb_func.sdc
 
-.PHONY: cts route eco final views picture
+.PHONY: cts route eco final views picture clock-report
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
@@ -18,6 +18,7 @@ final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
 views: $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib \
   $(FINAL)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN)_shift.sdc
 picture: $(FINAL)/$(DESIGN)_layout.png
+clock-report: $(FINAL)/clock.rpt
 
 # $(call finish,PART) runs one part of flow/psb/finish.tcl in a session of its own
 define finish
@@ -60,6 +61,11 @@ $(BUILD)/model_slow.inputs $(BUILD)/model_fast.inputs: $(FINAL)/$(DESIGN).odb $(
   tools/tools.mk tools/timing_model.tcl
 $(FINAL)/$(DESIGN)_%.lib: $(BUILD)/model_%.inputs
 	$(call finish,$*)
+
+# latency of the routed tree and of the port registers by interface
+$(BUILD)/clocks.inputs: $(FINAL)/$(DESIGN).odb $(BACKEND_SETUP) flow/psb/finish.tcl scripts/clock_report.tcl
+$(FINAL)/clock.rpt: $(BUILD)/clocks.inputs
+	$(call finish,clocks)
 
 # constraints by mode, as read on the routed tree
 $(BUILD)/constraints_func.inputs $(BUILD)/constraints_shift.inputs: $(FINAL)/$(DESIGN).odb $(FLOW_SETUP) flow/psb/finish.tcl
