@@ -111,7 +111,7 @@ measure-final: final views
 
 # SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
 SIGNOFF_OPTIONS ?=
-signoff: final views measure-final check-views check-abutment
+signoff: final views clock-report measure-final check-views check-abutment
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) -j4 path-classes
 

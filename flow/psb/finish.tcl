@@ -2,7 +2,8 @@ source flow/psb/setup.tcl
 source flow/psb/common.tcl
 set_thread_count $threads
 
-# one part a session: the layout, its abstract, a timing model for slow or fast, or the constraints of func or shift
+# one part a session: the layout, its abstract, a timing model for slow or fast, the clock report, or the
+# constraints of func or shift
 set part $::env(FINISH_PART)
 set final_dir $build_dir/final
 file mkdir $final_dir
@@ -52,6 +53,18 @@ switch $part {
     read_sdc $model_sdc
     write_timing_model -library_name ${design}_$part -cell_name $design $final_dir/${design}_$part.lib
   }
+  clocks {
+    # clock latency of the routed tree, and of the port registers by interface, at both corners
+    define_corners slow fast
+    foreach lib $liberty_files {
+      read_liberty -corner slow $lib
+      read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    read_sdc $func_sdc
+    set report_dir $final_dir
+    source scripts/clock_report.tcl
+  }
   func - shift {
     foreach lib $liberty_files { read_liberty $lib }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
@@ -59,6 +72,6 @@ switch $part {
     write_sdc -digits 2 $final_dir/${design}_$part.sdc
   }
   default {
-    error "FINISH_PART is $part, not layout, abstract, slow, fast, func or shift"
+    error "FINISH_PART is $part, not layout, abstract, slow, fast, clocks, func or shift"
   }
 }
