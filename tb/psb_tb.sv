@@ -1378,17 +1378,31 @@ module psb_tb;
     step(3);
   endtask
 
-  // With every credit held, two full tiles become root-ready and then leave through the search
-  // alone. Halfway, egress stops again and entries below the search's place become ready, which
-  // it must reach only after going round past entry 255.
+  // Slot 2's tile takes every credit, and the entries of slots 6 and 7 sent behind it become
+  // root-ready and leave through the search alone. Slot 6 lacks beat 4 and slot 7 has only beats
+  // 16 to 31, so the search must step over a missing entry and into the last group of sixteen.
+  // Halfway, egress stops again and entries of slot 1 below the search's place become ready,
+  // which it must reach only after going round past entry 255.
   task automatic search_order();
     logic [10:0] tags [$];
 
     ready_percent = 0;
-    for (int slot = 2; slot <= 5; slot += 3)
-      for (int beat = 0; beat < BEATS; beat++)
-        for (int slice = 0; slice < 4; slice++)
-          tags.insert(random.below(tags.size() + 1), beat_tag(slot, slice, beat));
+    for (int beat = 0; beat < BEATS; beat++)
+      for (int slice = 0; slice < 4; slice++)
+        tags.insert(random.below(tags.size() + 1), beat_tag(2, slice, beat));
+    foreach (tags[i])
+      send(tags[i], random.lanes());
+    wait_ingress_idle();
+    step(30);
+
+    tags.delete();
+    for (int beat = 0; beat < BEATS; beat++)
+      for (int slice = 0; slice < 4; slice++) begin
+        if (beat != 4)
+          tags.insert(random.below(tags.size() + 1), beat_tag(6, slice, beat));
+        if (beat >= BEATS / 2)
+          tags.insert(random.below(tags.size() + 1), beat_tag(7, slice, beat));
+      end
     foreach (tags[i])
       send(tags[i], random.lanes());
     wait_ingress_idle();
@@ -1416,7 +1430,7 @@ module psb_tb;
     wait_quiet();
     model.search_only = 0;
     $display("search order: %0d roots checked against the rotating order", model.search_checked);
-    if (model.search_checked < 2 * BEATS - 2 * CREDITS)
+    if (model.search_checked < 2 * BEATS)
       fail($sformatf("search order: only %0d roots came from the search", model.search_checked));
     finish_slots();
   endtask
