@@ -40,6 +40,64 @@ if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
   close $listing
 }
 
+# leakage recovery
+# the balanced tree lends no time to setup, so repair reached for SLVT and LVT cells that the routed
+# design no longer needs. A cell with setup slack to spare takes the next slower flavour, which shares
+# its layout, so no wire moves. A swap that leaves its cell under the margin is taken back.
+proc output_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { error "no timing pin for [$inst getName]" }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set db [ord::get_db]
+foreach {from to} {SL L L R} {
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_$from $name] || [$inst isDoNotTouch] || [drives_clock $inst]} continue
+    set slack [output_slack $inst]
+    if {$slack eq "" || $slack < $recovery_slack} continue
+    set twin [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$to]]
+    if {$twin eq "NULL"} continue
+    lappend swapped [list $inst [$inst getMaster]]
+    $inst swapMaster $twin
+  }
+  set tried [llength $swapped]
+  for {set round 0} {$round < 8} {incr round} {
+    set kept {}
+    foreach entry $swapped {
+      lassign $entry inst master
+      set slack [output_slack $inst]
+      if {$slack ne "" && $slack < $recovery_margin} {
+        $inst swapMaster $master
+      } else {
+        lappend kept $entry
+      }
+    }
+    set back [expr {[llength $swapped] - [llength $kept]}]
+    set swapped $kept
+    if {$back == 0} break
+  }
+  puts [format "eco: %d of %d cells from %s to %s, setup %.1f ps" [llength $swapped] $tried $from $to [worst_slack -max]]
+}
+
 # scan_en is held by case analysis in both modes, which hides its nets from the slew check that sign-off still makes
 unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
@@ -52,7 +110,13 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d electrical, %d listed pins" \
 if {!$violations} {
   puts "eco: nothing to repair"
   save_stage eco
-  file copy -force $build_dir/route/timing.txt $eco_dir/timing.txt
+  set summary [open $eco_dir/timing.txt w]
+  puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+  puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+  puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+  puts $summary [format "design_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+  close $summary
   exit
 }
 
