@@ -427,14 +427,92 @@ Clock tree
 
 The tree is built after placement and uses RVT buffers only (``BUFx4`` to
 ``BUFx12``), because it never rests and its leakage counts in every instance of the
-block. The skew target is 30 ps, which is how far a port register may stand from the
-mean arrival on which the port budgets are counted. The slew limit is 75 ps at SS,
-which is about 52 ps at TT and within the limit of 60 ps, and it takes about a third
-fewer buffers than a limit of 60 ps at SS would. Only the root levels get double
-spacing, because the leaf nets are many and short and the strips already carry the
-broadcast bus. The clock routes on M4 to M7, and its wires are estimated as M5 wires
-(about 20 ohm/um) instead of the platform's default of 51 ohm/um for every clock
-wire.
+block. The slew limit is 75 ps at SS, which is about 52 ps at TT and within the limit
+of 60 ps, and it takes about a third fewer buffers than a limit of 60 ps at SS would.
+Only the root levels get double spacing, because the leaf nets are many and short and
+the strips already carry the broadcast bus. The clock routes on M4 to M7, and its
+wires are estimated as M5 wires (about 20 ohm/um) instead of the platform's default
+of 51 ohm/um for every clock wire.
+
+The port budgets count from the mean clock arrival at the registers, so a port
+register that is clocked late or early loses that time from its budget. The skew
+target is therefore set on the port registers: each must lie within 30 ps of the
+register mean at every corner. The tree is built for skew alone, without skew on
+purpose for setup, and one pass of the router's tree repair then evens out the
+branches behind the clock gates on the placed tree. A tree built for timing, as in
+run route-5, offset whole gated branches by up to 38 ps, and put a skid register
+42.8 ps after the mean.
+
+The spread over all registers is wider than 30 ps, because the branches behind the
+clock gates still land up to 25 ps either side of the mean. The figure held for the
+whole tree is 47 ps at SS. It bears only on paths inside the block, which are timed
+with it at sign-off, and not on the port budgets.
+
+.. list-table:: Attempts at the skew target (SS, sign-off extraction unless noted)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tree
+     - Register spread (ps)
+     - Port registers from the mean (ps)
+     - Run
+   * - Built for timing (skew on purpose)
+     - 74.9
+     - 42.8
+     - route-5
+   * - Built for skew, placed tree repaired once
+     - 45.7
+     - 25.2
+     - route-7a
+   * - As above, repaired again on the global routes
+     - 50.3 (router's extraction)
+     - not measured
+     - route-7b
+   * - As above, each clock gate moved to the tree net that centres its group
+     - 61.0 (placed tree)
+     - not measured
+     - trial on the placed tree
+
+The second row is the flow. The repair on the global routes judges skew including the
+clock-gate pins, which are early by design, so it made the register spread wider. The
+gate-by-gate trial found too few tree nets near each gate to choose from.
+
+.. list-table:: Port registers from the register mean, run route-7 (ps, router's extraction)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - SS
+     - FF
+     - Budget left of the 30 ps
+   * - Crossbar inputs (538 registers)
+     - 24.6
+     - 21.5
+     - 5.4
+   * - ``xbar_in_ready``
+     - 1.4
+     - 7.9
+     - 22.1
+   * - Epilogue outputs
+     - 10.3
+     - 4.1
+     - 19.7
+   * - ``epi_out_ready``
+     - 12.7
+     - 5.2
+     - 17.3
+   * - Error report
+     - 2.2
+     - 8.6
+     - 21.4
+   * - Broadcast inputs
+     - 20.7
+     - 6.1
+     - 9.3
+   * - Broadcast outputs
+     - 20.6
+     - 7.1
+     - 9.4
 
 The SRAM clock pins are taken off the clock net while the tree is built, because the
 tree would otherwise give the macros a branch of their own, far ahead of the
@@ -442,33 +520,14 @@ registers. Each macro then gets its own ``BUFx4`` buffer, because its 25 fF cloc
 would slow a whole branch. The buffer is hung on a tree net that clocks the macro
 ahead of the register mean, and the 218 ps read still ends well after the hold window
 of the read registers. The lead helps the 50 ps hold time of the macro inputs but does
-not cover it by itself, because it was as small as 29 ps in the first routed run and
-a B0 register can be clocked ahead of the mean as well. Hold at the macro inputs rests
-on the sign-off hold check at FF, which passed on every macro input. In the run record
-route-2 the hold slack of the whole design at FF was +5.7 ps, and in run route-5 it was +4.0 ps.
-The sign-off run route-5 measured a register clock latency of 376 ps at SS, 74.9 ps of clock
-skew, 42.8 ps of port skew and 51.5 ps of clock slew at TT.
+not cover it by itself, because it was as small as 26 ps in run route-7 and a B0
+register can be clocked ahead of the mean as well. Hold at the macro inputs rests on
+the sign-off hold check at FF, which passed on every macro input. ``make clock-report``
+writes the latency of the routed tree, of the clock gates, of each interface's port
+registers and of each SRAM clock pin at SS and FF to ``final/clock.rpt``.
 
-.. list-table:: Clock latency in the first routed run (ps)
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Sinks
-     - SS
-     - FF
-   * - Registers
-     - 354 to 391 (mean 369, spread 37)
-     - 179 to 212
-   * - Clock gates
-     - 167 to 317
-     -
-   * - SRAM clock pins
-     - 29 to 91 ahead of the register mean
-     -
-
-The register spread is 7 ps above the skew target, and every register lies within
-22 ps of the mean. A clock gate sits up to 202 ps ahead of the mean, and its enable
-loses that time against the flops that it clocks.
+A clock gate sits up to about 210 ps ahead of the register mean, and its enable loses
+that time against the flops that it clocks.
 
 
 Reset
@@ -570,7 +629,14 @@ Vt
 ==
 
 Flops, clock gates and the clock tree use RVT. LVT and SLVT cells are used only where
-timing needs them, and SLVT is limited to 25% of cells.
+timing needs them, and SLVT is limited to 25% of cells. Repair before routing works on
+estimates and leaves faster cells than the routed design needs, and the tree built for
+skew lends setup no time. The ECO step therefore gives every cell with at least 30 ps of
+setup slack at SS the next slower flavour (SLVT to LVT, LVT to RVT) and takes the swap
+back where the cell's slack falls under 20 ps. The sign-off timer reads 5 to 8 ps less
+setup slack than the router, so the margin leaves about 12 ps at sign-off. The flavours
+of a cell share their layout, so no wire moves. In run route-7 this took the SLVT share
+from 10.6% to 1.7% and the leakage at idle from 0.096 to 0.029 mW at TT.
 
 
 Power grid
