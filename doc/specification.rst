@@ -907,10 +907,12 @@ figures.
      - Prints ``FIGURE tile_cycles``, at most 171
    * - ``idle``
      - Reset, then no traffic, bus quiet
-     - Activity for idle power. Adder operand toggle count, which must be zero.
+     - Activity for idle power. Adder operand toggle count, which must be zero. No
+       macro enabled.
    * - ``quarter``
      - Four-slice tiles at 0.1875 beats per cycle, bus quiet
-     - Activity for quarter-load power. Adder operand toggle count.
+     - Activity for quarter-load power. Adder operand toggle count. Macro pins
+       against the traffic.
    * - ``latency``
      - One entry at a time, egress always ready
      - Prints ``FIGURE latency_cycles``, the largest uncontended latency, at most 14
@@ -942,17 +944,26 @@ figures.
    * - ``directed``
      - A first partial blocked by a write-back with its sibling one or two cycles
        later, a partner sum leaving the adder at each age against the last partial,
-       and the counterexamples F1, F2 and F3 of the model check
-     - Roots and error codes against the reference
+       the counterexamples F1, F2 and F3 of the model check, and a phase in which
+       every root comes from the root-ready search
+     - Roots and error codes against the reference. In the search phase, the order
+       of roots on egress against the rotating priority.
    * - ``fp_edge``
      - Zeros, subnormals, infinities, NaNs with any payload, overflow, ties and
        cancellation in all lanes
      - Bit-exact roots against the model
 
 ``FIGURE tile_cycles`` is printed only by ``workload`` and ``paced``, and
-``FIGURE latency_cycles`` only by ``latency``. The bench runs the design with its
-default ``OB_ENTRIES`` of 7 and cannot override the parameter, so the ``stall`` run
-was not made at 4, 5 or 6 entries. The power figures are measured at TT with the
+``FIGURE latency_cycles`` only by ``latency``. Every run checks the macro pins
+against the traffic: a bank's four macros are enabled together, only at an entry
+that holds a partial or a waiting root, each written word is a partial or pair sum of
+that entry in the bank that the mapping gives, and each word is read exactly once per
+write. The sign-off bench check runs the default ``OB_ENTRIES`` of 7. ``make sim-ob``
+runs ``stall``, ``errors``, ``directed`` and ``workload`` at 4, 5 and 6 entries in the
+four-state simulator (run record ob-sizes). All pass except ``directed`` at 4 entries,
+whose chain-from-buffer case expects a reserved entry that the reservation rule does
+not give at that size, so that root leaves through the root-ready search after 19
+cycles instead of 14. The power figures are measured at TT with the
 activity of ``workload``, ``idle`` and ``quarter``. Idle standard-cell power must
 stay within 15% of full load and quarter-load power within 40%.
 

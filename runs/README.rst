@@ -16,6 +16,9 @@ route-2   ``27f6494``              sign-off run       +37.7 (s)  0         +5.7 
 route-4   ``9ef7aef``              sign-off, stopped  +11.5      0         +5.1       0         0    8,651
 route-5   ``a250d0a``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
 route-6   ``a9ba279``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+route-7a  ``a42cc5f`` + tree       sign-off, partial  +15.5 (s)  0         +9.1 (s)   0         n/a  n/a
+route-7b  route-7a + repair        routed             +30.8      0         +7.1       0         n/a  8,402
+route-7   ``ee0d084``              sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -31,6 +34,9 @@ Records
 - ``route-4.rst``: the run after RTL freeze, which lost one port buffer in repair.
 - ``route-5.rst``: the first run that passed the whole sign-off. Run route-6 is ``make signoff``
   on a clean checkout of ``a9ba279``, which repeated it (29 passed, record included) in 39 minutes.
+- ``route-7.rst``: the clock tree built for skew (route-7a), a second tree repair on the global
+  routes that was dropped (route-7b), scan chains by clock-gate group, spare cells (route-7), and
+  the leakage recovery that followed.
 - ``ob-sizes.rst``: the bench's ``stall``, ``errors``, ``directed`` and ``workload`` runs at
   ordering-buffer sizes 4 to 6. All pass but ``directed`` at 4 entries, where a chained root that
   needs a reserved buffer entry is found later by the root-ready search, as the reservation rule
