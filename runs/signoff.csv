@@ -1,15 +1,15 @@
 name,figure,value
 psb,bench_latency_cycles,13
 psb,bench_tile_cycles,150.9
-psb,cell_area_um2,8676.09
+psb,cell_area_um2,8392.09
 psb,core_area_um2,23542.6
 psb,die_area_um2,24914.3
 psb,excepted_endpoints,0
 psb,exceptions,2
-psb,hold_slack_ns,0.003958
+psb,hold_slack_ns,0.008562
 psb,period_ns,0.943
-psb,power_mw,68.2013
-psb,setup_slack_ns,0.011369
+psb,power_mw,67.5521
+psb,setup_slack_ns,0.020532
 psb,synth_cells,46530
 psb,timed_endpoints,46618
-psb,wire_length_um,617755
+psb,wire_length_um,617736
