@@ -3,7 +3,7 @@ Pinyon-PSB integration notes
 =============================
 
 Pinyon-PSB is delivered as one flat hard block, ``psb``, and is placed once in each
-tensor core, 96 times per chip. The die is 192.24 x 129.60 um and holds about 59,000
+tensor core, 96 times per chip. The die is 192.24 x 129.60 um and holds about 55,400
 placed cells and eight ``fakeram_256x64`` macros. The crossbar lies to the north, the
 epilogue to the south, the staging buffer of the operand-broadcast bus to the west
 and the MMA array to the east. The bus neighbours abut the block. Idle power counts
@@ -28,7 +28,7 @@ along its edge, as read from the routed DEF. The bits of a bus follow in order f
 bit 0, from west to east on the north and south edges and from south to north on the
 west and east edges.
 
-.. list-table:: Pins by interface (routed DEF, runs route-5 and route-7, which agree)
+.. list-table:: Pins by interface (routed DEF, runs route-5 and route-8, which agree)
    :header-rows: 1
    :widths: 17 21 8 6 15 15 18
 
@@ -152,7 +152,7 @@ bit for bit by abutment, or by a short straight M4 wire where a gap is left betw
 them. The low half and the valid lie beside the north strip and the high half beside
 the south strip, as the specification gives in section Floorplan.
 
-.. list-table:: Broadcast pin heights, west and east alike (routed DEF, runs route-5 and route-7)
+.. list-table:: Broadcast pin heights, west and east alike (routed DEF, runs route-5 and route-8)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -176,7 +176,7 @@ the south strip, as the specification gives in section Floorplan.
 The *y* of every bit is in the LEF abstract. ``make check-abutment`` reads a routed
 DEF (by default the final one) and fails unless each west pin and the east pin of the
 same bit have the same height and layer and each half rises with the bit number. It
-passed on the final DEFs of runs route-5 and route-7.
+passed on the final DEFs of runs route-5 and route-8.
 
 
 Clock
@@ -194,22 +194,22 @@ its registers and those of the neighbours are clocked together, using the insert
 delay of the table below. Port skew is the largest distance of a port register's
 clock from the mean arrival, and the block meets its budgets with it included.
 
-.. list-table:: Clock insertion and skew (sign-off run route-7)
+.. list-table:: Clock insertion and skew (sign-off run route-8)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Mean register clock arrival from the ``clk`` pin, SS
-     - 376.6 ps
+     - 379.2 ps
    * - Mean register clock arrival from the ``clk`` pin, FF
-     - 199.7 ps
-   * - Clock skew
-     - 45.7 ps
-   * - Port skew
-     - 25.2 ps
+     - 201.2 ps
+   * - Clock skew (spread over all registers)
+     - 46.6 ps
+   * - Port skew (furthest port register from the mean)
+     - 26.5 ps
    * - Clock slew at TT, worst
-     - 51.6 ps
+     - 51.8 ps
 
 A clock gate is clocked well ahead of the register mean, and its enable loses that
 time against the flops that it clocks. The spread of gate and macro clocks is given
@@ -339,7 +339,7 @@ port. The flops shift from their inverting QN output, so the data are inverted a
 each flop, and a chain of odd length returns the complement of what was shifted in.
 The chain order is fixed at placement and can be traced in the netlist.
 
-.. list-table:: Chain lengths in flops (placement of runs route-5 and route-7)
+.. list-table:: Chain lengths in flops (placement of runs route-5 and route-8)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -414,9 +414,9 @@ this share.
      - Limit
      - Run
    * - Worst rail, from the M9 straps
-     - 2.24%
+     - 2.09%
      - 3%
-     - route-5
+     - route-8
 
 The macro power that this drop includes rests on the typical-only macro view and the
 assumed 3 mW for each macro, so the figure is an estimate.
@@ -428,7 +428,7 @@ Power is measured at TT on the routed netlist with the testbench's activity, wit
 broadcast bus quiet. The three load figures are standard cells alone, as the
 requirements count them, and leave the macros out.
 
-.. list-table:: Standard-cell power at TT (run route-5)
+.. list-table:: Standard-cell power at TT (run route-8)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -437,30 +437,30 @@ requirements count them, and leave the macros out.
      - Share of full load
      - Limit
    * - Idle (reset, no traffic)
-     - 1.81
-     - 8.88%
+     - 1.78
+     - 8.99%
      - 15%
    * - Quarter load (0.1875 beats per cycle)
-     - 6.26
-     - 30.64%
+     - 6.10
+     - 30.81%
      - 40%
    * - Full load (sustained workload)
-     - 20.44
+     - 19.79
      - 100%
      -
-   * - Idle, 96 instances (96 x 1.81)
-     - 173.8
+   * - Idle, 96 instances (96 x 1.78)
+     - 170.9
      -
      -
 
-.. list-table:: Power with the macros, full load at TT (sign-off run route-5)
+.. list-table:: Power with the macros, full load at TT (sign-off run route-8)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Power (mW)
    * - Block, standard cells and macros
-     - 68.2
+     - 67.6
    * - The eight macros
      - 48.1
 

@@ -477,7 +477,7 @@ The second row is the flow. The repair on the global routes judges skew includin
 clock-gate pins, which are early by design, so it made the register spread wider. The
 gate-by-gate trial found too few tree nets near each gate to choose from.
 
-.. list-table:: Port registers from the register mean, run route-7 (ps, router's extraction)
+.. list-table:: Port registers from the register mean, runs route-7 and route-8 (ps, router's extraction)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -562,7 +562,9 @@ its flop nearest to where the last group ended and walked nearest neighbour firs
 the whole sequence is cut into 16 chains of equal length. Most links then join two
 flops on one branch of the tree, which need no hold buffer. The first layouts walked
 columns of the die in bands of 5 um instead, so most links joined two gate groups, and
-about 3,900 of the 6,373 hold buffers of run route-5 sat on scan links.
+about 3,900 of the 6,373 hold buffers of run route-5 sat on scan links. Run route-8
+has 2,245 hold buffers, 141 of them on scan links, and most of the rest on the
+crossbar and broadcast input paths, whose hold budget is 0 ps.
 Each ``scan_out`` bit is the AND of the last flop's output with ``scan_en``. It is
 therefore low in function mode, as in the RTL, and never unknown after reset,
 although the last flop of a chain is usually a datapath flop without reset.
