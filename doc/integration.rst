@@ -224,7 +224,11 @@ delays of the functional mode, counted from the mean register clock arrival. Wha
 left inside the block is the period less the budget and the setup uncertainty. The
 minimum input and output delay is 0 ps for hold. In scan shift every port has
 3,000 ps in each direction. Inputs are characterised with a ``BUFx4_ASAP7_75t_R``
-driver and outputs with a load of 4 fF.
+driver and outputs with a load of 4 fF. The worst setup and hold path of each class of
+path, port paths among them, is tabled in the run record route-8, section Worst path
+by class. In that run the tightest port paths were ``epi_out_ready`` and
+``xbar_in_valid`` into the skid clock gates at +23.6 and +23.7 ps of setup at SS, and
+the broadcast and crossbar data inputs at +11.5 and +12.2 ps of hold at FF.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
