@@ -19,6 +19,8 @@ route-6   ``a9ba279``              SIGNOFF PASS       +11.4 (s)  0         +4.0 
 route-7a  ``a42cc5f`` + tree       sign-off, partial  +15.5 (s)  0         +9.1 (s)   0         n/a  n/a
 route-7b  route-7a + repair        routed             +30.8      0         +7.1       0         n/a  8,402
 route-7   ``ee0d084``              sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
+route-8   ``396f85e``              SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+route-8r  ``ef774e6``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -37,9 +39,12 @@ Records
 - ``route-7.rst``: the clock tree built for skew (route-7a), a second tree repair on the global
   routes that was dropped (route-7b), scan chains by clock-gate group, spare cells (route-7), and
   the leakage recovery that followed.
+- ``route-8.rst``: ``make signoff`` on a clean checkout of ``396f85e``, which closed the changes of
+  route-7 and wrote ``signoff.csv``, the release run route-8r on the same build, and the worst path
+  of each class of path.
 - ``ob-sizes.rst``: the bench's ``stall``, ``errors``, ``directed`` and ``workload`` runs at
   ordering-buffer sizes 4 to 6. All pass but ``directed`` at 4 entries, where a chained root that
   needs a reserved buffer entry is found later by the root-ready search, as the reservation rule
   allows.
 
-``signoff.csv`` holds the figures of run route-5, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of run route-8, written by the sign-off command's ``--record``.
