@@ -39,23 +39,23 @@ extraction) against 44.2 ps without it. A fourth trial, on the placed tree only,
 clock gate to the tree net that would centre its group; it found too few nets near each gate
 and widened the spread to 61 ps. route-7 (tB) is route-7a with the 13 spare clusters.
 
-===========================  ==========  ==========  ==========
-Figure                       route-5     route-7a    route-7
-===========================  ==========  ==========  ==========
-setup slack, func, SS        +11.4 ps    +15.5 ps    +24.6 ps
-hold slack, FF               +4.0 ps     +9.1 ps     +8.6 ps
-register spread, SS          74.9 ps     45.7 ps     46.6 ps
-port registers, SS           42.8 ps     25.2 ps     26.5 ps
-clock latency, SS            376 ps      377 ps      379 ps
-hold buffers                 6,373       2,204       2,245
-  of which on scan links     about 3,900 136         141
-hold-buffer area             511 um2                 185 um2
-standard-cell area           8,676 um2               8,392 um2
-placed cells                 59,117                  55,414
-SLVT cells                   7.30%                   10.60%
-leakage, TT (sign-off)       1.088 mW                1.109 mW
-idle power, TT (own)         1.81 mW                 1.85 mW
-===========================  ==========  ==========  ==========
+===========================  ============  ============  ============
+Figure                       route-5       route-7a      route-7
+===========================  ============  ============  ============
+setup slack, func, SS        +11.4 ps      +15.5 ps      +24.6 ps
+hold slack, FF               +4.0 ps       +9.1 ps       +8.6 ps
+register spread, SS          74.9 ps       45.7 ps       46.6 ps
+port registers, SS           42.8 ps       25.2 ps       26.5 ps
+clock latency, SS            376 ps        377 ps        379 ps
+hold buffers                 6,373         2,204         2,245
+  of which on scan links     about 3,900   136           141
+hold-buffer area             511 um2                     185 um2
+standard-cell area           8,676 um2                   8,392 um2
+placed cells                 59,117                      55,414
+SLVT cells                   7.30%                       10.60%
+leakage, TT (sign-off)       1.088 mW                    1.109 mW
+idle power, TT (own)         1.81 mW                     1.85 mW
+===========================  ============  ============  ============
 
 Route-7 passed every check that it ran: size, structure, placement, grid, crossings, macros,
 equiv, lvs, electrical, parasitics, slack, corners, routing, rtl, power, drc, ir, exceptions,

@@ -1,5 +1,5 @@
 route-8: sign-off of the closure at the fixed outline, and the release run
-=========================================================================
+==========================================================================
 
 Run route-8 is ``make signoff SIGNOFF_OPTIONS=--record THREADS=8`` on a clean checkout of commit
 ``396f85e``, with ``build`` a link to an empty folder. It rebuilt the design from synthesis to
@@ -50,22 +50,22 @@ power (workload, TT, sign-off)   68.2 mW         67.6 mW
 
 The project's own measurements in the same run, with standard cells alone at TT:
 
-==================================  ============  ============  ==========
-Figure                              route-5       route-8       Limit
-==================================  ============  ============  ==========
-power, test=workload                20.44 mW      19.79 mW
-power, test=idle                    1.81 mW       1.78 mW
-  of which leakage                  0.070 mW      0.029 mW
-idle / workload                     8.88%         8.99%         15%
-power, test=quarter                 6.26 mW       6.10 mW
-quarter / workload                  30.64%        30.81%        40%
-operand toggles, idle / quarter     0 / 114,075   0 / 114,074   0 at idle
-flops behind clock gates            94.42%        94.42%        90%
-SLVT cells                          7.30%         1.73%         25%
-spare cells                                       195, 26.2 um2
-scan flush, 16 chains               pass          pass
-four-state reset check              pass          pass
-==================================  ============  ============  ==========
+==================================  ==============  ==============  ==========
+Figure                              route-5         route-8         Limit
+==================================  ==============  ==============  ==========
+power, test=workload                20.44 mW        19.79 mW
+power, test=idle                    1.81 mW         1.78 mW
+  of which leakage                  0.070 mW        0.029 mW
+idle / workload                     8.88%           8.99%           15%
+power, test=quarter                 6.26 mW         6.10 mW
+quarter / workload                  30.64%          30.81%          40%
+operand toggles, idle / quarter     0 / 114,075     0 / 114,074     0 at idle
+flops behind clock gates            94.42%          94.42%          90%
+SLVT cells                          7.30%           1.73%           25%
+spare cells                                         195, 26.2 um2
+scan flush, 16 chains               pass            pass
+four-state reset check              pass            pass
+==================================  ==============  ==============  ==========
 
 The idle share rose by 0.11 points although idle power fell, because the full-load figure fell
 further. The view checks passed on the built views: the LEF abstract 42 of 42 items, each timing
