@@ -197,7 +197,7 @@ bit of its tag.
 The root of beat *j* of a slot is (s0 + s1) + (s2 + s3) with four slices and
 s0 + s1 with two, lane by lane, where s\ *k* is the partial of slice *k*. Each
 addition is IEEE 754 binary32 with round to nearest even and subnormals kept. Every
-NaN result is 0x7FC00000, exact cancellation gives +0, and (-0) + (-0) gives -0. The
+NaN result is 0xFFC00000 (sign bit set), exact cancellation gives +0, and (-0) + (-0) gives -0. The
 result does not depend on the arrival order.
 
 

@@ -48,7 +48,8 @@ The root of beat *j* of a slot is computed lane by lane. With four slices it is
 partial of slice *k*. Every addition is an IEEE 754 binary32 addition with round to
 nearest even. Subnormal operands and results are kept, without flushing. Every NaN
 result, including one from a NaN operand or from the sum of opposite infinities, is
-the canonical quiet NaN 0x7FC00000. The sum of two operands that cancel exactly is +0,
+the canonical quiet NaN 0xFFC00000, a quiet NaN with the sign bit set and no payload,
+so that roots match a host reference whose default NaN has that encoding. The sum of two operands that cancel exactly is +0,
 and (-0) + (-0) is -0. No exception flags are produced.
 
 Addition under these rules is commutative, including the NaN case, because the NaN
