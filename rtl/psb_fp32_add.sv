@@ -173,7 +173,7 @@ module psb_fp32_add (
 
   always_comb begin
     if (stage2_nan) begin
-      result = 32'h7fc0_0000;
+      result = 32'hffc0_0000;
     end else if (stage2_infinite) begin
       result = {stage2_sign, 8'hff, 23'd0};
     end else begin
