@@ -206,6 +206,20 @@ def root_edges(rng):
             quad[position] = (QUIET_NAN, 0xFFC00000, 0x7F800001, 0xFFFFFFFF)[position]
             quads.append(tuple(quad))
 
+    # a NaN of each sign and kind alone in its pair, at every position, in two beats of either parity
+    nans = (QUIET_NAN, 0xFFC00001, 0x7F800001, 0xFFA00000)
+    for others, positions in (((ONE, 0xC0000000, 0x40400000, 0xBF000000), range(4)),
+                              ((0xBF800000, 0x40000000, 0xC0400000, 0x3F000000), range(3, -1, -1))):
+        for position in positions:
+            for nan in nans:
+                quad = list(others)
+                quad[position] = nan
+                quads.append(tuple(quad))
+
+    # opposite infinities meeting in the second pass, one from overflow and one from an operand
+    quads += [(MAX, MAX, MINUS_INF, ONE), (negate(MAX), negate(MAX), PLUS_INF, ONE),
+              (PLUS_INF, ONE, negate(MAX), negate(MAX)), (MINUS_INF, ONE, MAX, MAX)]
+
     # pair sums that overflow before they cancel
     big = [MAX, negate(MAX), 0x7F000000, 0xFF000000]
     quads += [(a, b, c, d) for a in big for b in big for c in big for d in big]

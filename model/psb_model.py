@@ -1,6 +1,6 @@
 from collections import namedtuple
 
-CANONICAL_NAN = 0x7FC00000
+CANONICAL_NAN = 0xFFC00000
 INFINITY = 0x7F800000
 
 SLOTS = 8

@@ -4,10 +4,11 @@ import struct
 import sys
 
 import gen_vectors
-from psb_model import (ACCEPTED, BEATS, CANONICAL_NAN, ERROR_BUSY, ERROR_DUPLICATE, ERROR_SLICE,
-                       LANES, Packet, PartialSumBuffer, fp32_add, root2, root4)
+from psb_model import (ACCEPTED, BEATS, ERROR_BUSY, ERROR_DUPLICATE, ERROR_SLICE, LANES, Packet,
+                       PartialSumBuffer, fp32_add, root2, root4)
 
-NAN = CANONICAL_NAN
+# canonical quiet NaN, sign bit set
+NAN = 0xFFC00000
 PLUS_INF = 0x7F800000
 MINUS_INF = 0xFF800000
 MAX = 0x7F7FFFFF
@@ -107,6 +108,8 @@ HAND_CASES = [
     (0xFFFFFFFF, PLUS_INF, NAN),
     (0x3F800000, 0xFFC00001, NAN),
     (MINUS_INF, 0x7FA00000, NAN),
+    (0xFF800001, 0x3F800000, NAN),
+    (0xFFC00000, MINUS_INF, NAN),
 
     # overflow
     (MAX, MAX, PLUS_INF),
@@ -157,6 +160,9 @@ def test_root_order():
     assert root4(0x3F800000, 0x33800000, 0x33800000, 0x00000000) == 0x3F800000
     assert root4(0x3F800000, 0x00000000, 0x33800000, 0x33800000) == 0x3F800001
     assert root4(MAX, MAX, 0xFF7FFFFF, 0xFF7FFFFF) == NAN
+    assert root4(PLUS_INF, 0x3F800000, MINUS_INF, 0x3F800000) == NAN
+    assert root4(0x3F800000, 0x7F800001, 0x3F800000, 0x3F800000) == NAN
+    assert root2(MINUS_INF, PLUS_INF) == NAN
     assert root4(0x80000000, 0x80000000, 0x80000000, 0x80000000) == 0x80000000
     assert root4(0x80000000, 0x80000000, 0x80000000, 0x00000000) == 0x00000000
     assert root2(0x3F800000, 0x33800000) == 0x3F800000
@@ -231,6 +237,15 @@ def test_drain_delay():
     assert buffer.take(Packet(0, 0, 0, 4, lanes_of(rng))) == (ERROR_DUPLICATE, None)
     assert buffer.take(config) == (ACCEPTED, None)
     assert buffer.slices(0) == 4 and buffer.tile[0] == 9
+
+
+def test_vector_nans():
+    for text in gen_vectors.contents().values():
+        for line in text.splitlines()[2:]:
+            words = [int(line[k:k + 8], 16) for k in range(0, len(line), 8)]
+            results = words[2:] if len(words) == 3 else words[4:]
+            nans = [value for value in results if value & 0x7FFFFFFF > PLUS_INF]
+            assert nans.count(NAN) == len(nans), line
 
 
 def test_vectors_current():
