@@ -68,6 +68,26 @@ $(BUILD)/equiv.inputs: $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(R
 $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 	$(check_equivalence)
 
+# Release 1.1 is release 1.0's routed layout with a metal-only change. Release 1.0 is rebuilt from its own
+# commit, with the thread count that it was built with, and must give the DEF that it gave then.
+BASE_COMMIT := 396f85e
+BASE_DEF_SHA256 := 8ee1cbe07c194e5acf905e106a40f08091c44d287be2829af3effae519f67da6
+BASE_DIR := build/release-1.0
+BASE_BUILD := $(BASE_DIR)/build/$(DESIGN)
+LAYOUT_STAGE := metal_eco
+export BASE_BUILD LAYOUT_STAGE
+
+.PHONY: base
+base: $(BASE_BUILD)/final/$(DESIGN).odb
+
+$(BASE_BUILD)/final/$(DESIGN).odb $(BASE_BUILD)/final/$(DESIGN).def &: FORCE
+	@if [ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) \
+	  && echo $(BASE_COMMIT) > $(BASE_DIR)/commit; fi
+	$(MAKE) -C $(BASE_DIR) final THREADS=8 BUILD=build/$(DESIGN) RTL_LIST=rtl/files.f
+	@echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/final/$(DESIGN).def" | sha256sum --check \
+	  || { echo "release 1.0 rebuilt to another DEF than $(BASE_DEF_SHA256)"; exit 1; }
+
 include tools/backend.mk
 
 # hand-off views against the routed design they came from; nothing is rebuilt, so VIEWS_DIR may name a copy
@@ -111,7 +131,7 @@ measure-final: final views
 
 # SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
 SIGNOFF_OPTIONS ?=
-signoff: final views clock-report measure-final check-views check-abutment
+signoff: synth final views clock-report measure-final check-views check-abutment
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) -j4 path-classes
 

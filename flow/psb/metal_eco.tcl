@@ -1,0 +1,208 @@
+source flow/psb/setup.tcl
+source flow/psb/common.tcl
+set_thread_count $threads
+
+# release 1.1 in metal only, on the routed database of release 1.0: every NaN result carries the sign bit.
+# The edit step reconnects spare cells and clears the wires of the nets that it touches, a scratch session
+# routes those nets alone (flow/psb/metal_eco_route.tcl), and the load step reads the spliced result back.
+set step $::env(METAL_ECO_STEP)
+set base_build $::env(BASE_BUILD)
+set eco_dir $build_dir/metal_eco
+file mkdir $eco_dir
+
+proc find_one {pattern} {
+  set found [find_insts $pattern]
+  if {[llength $found] != 1} { error "metal eco: [llength $found] instances match $pattern" }
+  return [lindex $found 0]
+}
+
+proc output_net {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  if {[llength $nets] != 1} { error "metal eco: [$inst getName] drives [llength $nets] nets" }
+  return [lindex $nets 0]
+}
+
+# layers that a net's wires and vias use
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $layers }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        foreach box [$via getBoxes] { lappend layers [[$box getTechLayer] getName] }
+      } else {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+switch $step {
+  edit {
+    read_db $base_build/final/$design.odb
+    set block [ord::get_db_block]
+
+    # The sign bit of the result register took sign and not nan (a NOR of sign's QN and nan), and now takes
+    # sign or nan. Both stage-2 registers keep their value and bring out QN, so a NAND2 of the two QN nets
+    # gives the new bit. The old gate stays in place, driving nothing.
+    set lanes {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set register [find_one "u_adder.u_lane$lane.sum\[31\]*"]
+      set nan [find_one "u_adder.u_lane$lane.stage2_nan*"]
+      set sign [find_one "u_adder.u_lane$lane.stage2_sign*"]
+      foreach inst [list $nan $sign] {
+        if {[$inst findITerm QN] eq "NULL" || [$inst findITerm Q] ne "NULL"} {
+          error "metal eco: [$inst getName] ([[$inst getMaster] getName]) has no lone QN output"
+        }
+      }
+      set x 0
+      set y 0
+      foreach inst [list $register $nan $sign] {
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx / 3.0}]
+        set y [expr {$y + $cy / 3.0}]
+      }
+      lappend lanes [list $lane $register [[$nan findITerm QN] getNet] [[$sign findITerm QN] getNet] $x $y]
+    }
+
+    # free spare NAND2 cells: every input still on its cluster's tie net. A cluster whose tie net already
+    # climbs above M4 is passed over, since reconnecting one of its cells reroutes that net and would
+    # change the held layers.
+    set spares {}
+    foreach inst [find_insts spare_*] {
+      if {[[$inst getMaster] getName] ne "NAND2x1_ASAP7_75t_R"} continue
+      set tie [[$inst findITerm A] getNet]
+      if {$tie eq "NULL" || ![string match spare_*_low [$tie getName]] || [[$inst findITerm B] getNet] ne $tie} continue
+      set high [lsearch -all -inline -regexp [wire_layers $tie] {^(M[5-9]|V[4-9])$}]
+      if {[llength $high] > 0} {
+        puts "metal eco: [$inst getName] passed over, its tie net [$tie getName] uses [join $high {, }]"
+        continue
+      }
+      lappend spares $inst
+    }
+
+    # nearest pairs first, so that each lane takes the nearest spare that no nearer lane took
+    set pairs {}
+    foreach entry $lanes {
+      lassign $entry lane register nan_net sign_net x y
+      foreach spare $spares {
+        lassign [centre $spare] sx sy
+        lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $lane [$spare getName]]
+      }
+    }
+    set chosen {}
+    set taken {}
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance lane spare_name
+      if {[dict exists $chosen $lane] || $spare_name in $taken} continue
+      dict set chosen $lane [list $spare_name $distance]
+      lappend taken $spare_name
+    }
+
+    # reconnect
+    # On release 1.0 this gives lanes 0 and 1 the two NAND2 cells of spare_south_0, lanes 2 and 3 those of
+    # spare_south_1, lanes 4 and 5 those of spare_south_2 and lanes 6 and 7 those of spare_south_3, 8 to 35 um
+    # from their registers. Lanes 5 and 7 would otherwise have taken spare_channel_3_3, whose tie net reaches
+    # M7. 174 of the 182 spare logic cells stay free.
+    set touched {}
+    set record [open $eco_dir/spares.txt w]
+    puts $record "lane spare distance_um old_net new_net"
+    foreach entry $lanes {
+      lassign $entry lane register nan_net sign_net
+      lassign [dict get $chosen $lane] spare_name distance
+      set spare [$block findInst $spare_name]
+      set tie [[$spare findITerm A] getNet]
+      set old_net [[$register findITerm D] getNet]
+      set new_net [odb::dbNet_create $block eco_nan_sign_$lane]
+
+      $spare setDoNotTouch 0
+      $tie setDoNotTouch 0
+      [$spare findITerm A] disconnect
+      [$spare findITerm A] connect $nan_net
+      [$spare findITerm B] disconnect
+      [$spare findITerm B] connect $sign_net
+      [$spare findITerm Y] connect $new_net
+      $spare setDoNotTouch 1
+      $tie setDoNotTouch 1
+      [$register findITerm D] disconnect
+      [$register findITerm D] connect $new_net
+
+      foreach net [list $nan_net $sign_net $tie $old_net $new_net] {
+        if {$net ni $touched} { lappend touched $net }
+      }
+      puts $record [format "%d %s %.1f %s %s" $lane $spare_name [um $distance] [$old_net getName] [$new_net getName]]
+    }
+    set free 0
+    foreach inst [find_insts spare_*] {
+      set used 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![string match spare_*_low [$net getName]]} { set used 1 }
+      }
+      if {!$used && ![string match *_tie [$inst getName]]} { incr free }
+    }
+    puts $record "spare cells left: $free"
+    close $record
+
+    # the touched nets lose their wires and are routed again in the scratch session; the old sign-bit nets
+    # keep only their driver and need none
+    set listing [open $eco_dir/touched_nets.txt w]
+    foreach net $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts $listing [$net getName]
+    }
+    close $listing
+    puts "metal eco: [llength $lanes] spare NAND2 cells reconnected, [llength $touched] nets cleared, $free spare cells left"
+
+    write_db $eco_dir/edited.odb
+    write_def $eco_dir/edited.def
+  }
+  load {
+    foreach lef $lef_files { read_lef $lef }
+    read_def $eco_dir/$design.spliced.def
+    set block [ord::get_db_block]
+
+    # timing at both corners before the hand-off views are made
+    define_corners slow fast
+    foreach lib $liberty_files {
+      read_liberty -corner slow $lib
+      read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+
+    set changed [get_nets eco_nan_sign_*]
+    report_checks -path_delay max -corner slow -through $changed -group_path_count 8 \
+      -format full_clock_expanded > $eco_dir/changed_setup.rpt
+    report_checks -path_delay min -corner fast -through $changed -group_path_count 8 \
+      -format full_clock_expanded > $eco_dir/changed_hold.rpt
+    report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $eco_dir/setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $eco_dir/hold.rpt
+    set summary [open $eco_dir/timing.txt w]
+    puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+    puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+    close $summary
+    if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+      error "metal eco: setup [worst_slack -max] ps, hold [worst_slack -min] ps after the change"
+    }
+
+    save_stage metal_eco
+  }
+  default {
+    error "METAL_ECO_STEP is $step, not edit or load"
+  }
+}
