@@ -1268,7 +1268,8 @@ module psb_tb;
   endtask
 
   // pair sum meets last partial
-  task automatic pair_meeting(int spacing, int pair, int parity, bit early, bit stalled, bit timed = 0);
+  task automatic pair_meeting(int spacing, int pair, int parity, bit early, bit stalled, bit timed = 0,
+                              bit infinities = 0);
     logic [255:0] data [4];
     int other = 1 - pair;
     int p_first = 2 * pair + random.below(2);
@@ -1277,7 +1278,10 @@ module psb_tb;
     longint at;
 
     take_entry(parity, entry);
-    random.entry(data);
+    if (infinities)
+      infinity_entry(data);
+    else
+      random.entry(data);
     ready_percent = stalled ? 0 : 100;
     at = cycle + 2;
     if (early) begin
@@ -1468,6 +1472,8 @@ module psb_tb;
   endtask
 
   task automatic run_directed();
+    logic [255:0] slices [4];
+
     start_run();
     watchdog_cycles = 40000;
 
@@ -1516,6 +1522,19 @@ module psb_tb;
         for (int parity = 0; parity < 2; parity++)
           pair_meeting(spacing, pair, parity, random.chance(50), 0);
     wait_source();
+    finish_slots();
+
+    // NaN roots from opposite infinities, chained and with two slices
+    for (int pair = 0; pair < 2; pair++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int early = 0; early < 2; early++)
+          pair_meeting(3, pair, parity, early != 0, 0, 1, 1);
+    infinity_entry(slices);
+    send_config(5, 0, 8'h46);
+    for (int beat = 0; beat < 2; beat++) begin
+      send(beat_tag(5, beat, beat), slices[beat]);
+      send(beat_tag(5, 1 - beat, beat), slices[1 - beat]);
+    end
     finish_slots();
     finish_run();
   endtask

@@ -2,7 +2,7 @@ package psb_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam logic [31:0] CANONICAL_NAN = 32'h7FC0_0000;
+  localparam logic [31:0] CANONICAL_NAN = 32'hFFC0_0000;
   localparam logic [31:0] POSITIVE_INF = 32'h7F80_0000;
 
   localparam int SLOTS = 8;
@@ -229,6 +229,28 @@ package psb_tb_pkg;
       end
     endfunction
   endclass
+
+  // opposite infinities meeting in either pass, from operands and from overflow
+  function automatic void infinity_entry(output logic [255:0] slices [4]);
+    localparam logic [31:0] NEGATIVE_INF = 32'hFF80_0000;
+    localparam logic [31:0] POSITIVE_MAX = 32'h7F7F_FFFF;
+    localparam logic [31:0] NEGATIVE_MAX = 32'hFF7F_FFFF;
+    localparam logic [31:0] ONE = 32'h3F80_0000;
+    localparam logic [31:0] TWO = 32'h4000_0000;
+    logic [31:0] lanes [8][4] = '{
+      '{POSITIVE_INF, NEGATIVE_INF, ONE, TWO},
+      '{NEGATIVE_INF, POSITIVE_INF, ONE, TWO},
+      '{ONE, TWO, POSITIVE_INF, NEGATIVE_INF},
+      '{ONE, TWO, NEGATIVE_INF, POSITIVE_INF},
+      '{POSITIVE_MAX, POSITIVE_MAX, NEGATIVE_MAX, NEGATIVE_MAX},
+      '{NEGATIVE_MAX, NEGATIVE_MAX, POSITIVE_INF, ONE},
+      '{POSITIVE_INF, ONE, NEGATIVE_MAX, NEGATIVE_MAX},
+      '{NEGATIVE_INF, TWO, POSITIVE_INF, ONE}
+    };
+    for (int lane = 0; lane < 8; lane++)
+      for (int i = 0; i < 4; i++)
+        slices[i][32*lane +: 32] = lanes[lane][i];
+  endfunction
 
   typedef struct {
     logic [10:0] tag;
