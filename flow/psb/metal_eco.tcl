@@ -49,24 +49,96 @@ proc wire_layers {net} {
   return [lsort -unique $layers]
 }
 
+proc held_layers {net} {
+  lsearch -all -inline -regexp [wire_layers $net] {^(M[5-9]|V[4-9]|Pad)$}
+}
+
+# the net that carries a register's complement: its QN net, or failing that the output of an inverter
+# on its true value, with a flag that asks for a spare inverter
+proc inverted_source {register} {
+  if {[$register findITerm QN] eq "NULL" || [$register findITerm Q] ne "NULL"} {
+    error "metal eco: [$register getName] ([[$register getMaster] getName]) has no lone QN output"
+  }
+  set qn [[$register findITerm QN] getNet]
+  if {[llength [held_layers $qn]] == 0} { return [list $qn 0] }
+  foreach iterm [$qn getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
+    set true_net [output_net $inst]
+    if {[llength [held_layers $true_net]] == 0} {
+      puts "metal eco: [$qn getName] uses [join [held_layers $qn] {, }], [$register getName] is taken from [$true_net getName]"
+      return [list $true_net 1]
+    }
+  }
+  error "metal eco: [$qn getName] uses the held layers and drives no inverter below them"
+}
+
+proc nearest_pairs {lanes spares} {
+  set pairs {}
+  foreach entry $lanes {
+    lassign $entry lane register nan_source sign_source x y
+    foreach spare $spares {
+      lassign [centre $spare] sx sy
+      lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $lane [$spare getName]]
+    }
+  }
+  set chosen {}
+  set taken {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance lane spare_name
+    if {[dict exists $chosen $lane] || $spare_name in $taken} continue
+    dict set chosen $lane [list $spare_name $distance]
+    lappend taken $spare_name
+  }
+  return $chosen
+}
+
+proc nearest_free {spares target} {
+  lassign [centre $target] x y
+  set ranked {}
+  foreach spare $spares {
+    lassign [centre $spare] sx sy
+    lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $spare]
+  }
+  if {[llength $ranked] == 0} { error "metal eco: no free spare inverter" }
+  return [lindex [lsort -real -index 0 $ranked] 0 1]
+}
+
+# a spare cell's pins leave its tie net for the nets given; returns every net touched
+proc reconnect {spare pins} {
+  set touched {}
+  $spare setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$spare findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch 1
+      lappend touched $old
+    }
+    $iterm connect $net
+    lappend touched $net
+  }
+  $spare setDoNotTouch 1
+  return $touched
+}
+
 switch $step {
   edit {
     read_db $base_build/final/$design.odb
     set block [ord::get_db_block]
 
-    # The sign bit of the result register took sign and not nan (a NOR of sign's QN and nan), and now takes
+    # The sign bit of the result register took sign and not nan (a NOR2 of sign's QN and nan), and now takes
     # sign or nan. Both stage-2 registers keep their value and bring out QN, so a NAND2 of the two QN nets
-    # gives the new bit. The old gate stays in place, driving nothing.
+    # gives the new bit. Where a QN net already has wires on the held layers, which a new route would lose,
+    # the bit is taken from an inverter that the QN net drives, through a spare inverter. The old gate stays
+    # in place, driving nothing.
     set lanes {}
     for {set lane 0} {$lane < 8} {incr lane} {
       set register [find_one "u_adder.u_lane$lane.sum\[31\]*"]
       set nan [find_one "u_adder.u_lane$lane.stage2_nan*"]
       set sign [find_one "u_adder.u_lane$lane.stage2_sign*"]
-      foreach inst [list $nan $sign] {
-        if {[$inst findITerm QN] eq "NULL" || [$inst findITerm Q] ne "NULL"} {
-          error "metal eco: [$inst getName] ([[$inst getMaster] getName]) has no lone QN output"
-        }
-      }
       set x 0
       set y 0
       foreach inst [list $register $nan $sign] {
@@ -74,76 +146,73 @@ switch $step {
         set x [expr {$x + $cx / 3.0}]
         set y [expr {$y + $cy / 3.0}]
       }
-      lappend lanes [list $lane $register [[$nan findITerm QN] getNet] [[$sign findITerm QN] getNet] $x $y]
+      lappend lanes [list $lane $register [inverted_source $nan] [inverted_source $sign] $x $y]
     }
 
-    # free spare NAND2 cells: every input still on its cluster's tie net. A cluster whose tie net already
-    # climbs above M4 is passed over, since reconnecting one of its cells reroutes that net and would
-    # change the held layers.
-    set spares {}
+    # free spare cells, every input still on its cluster's tie net. A cluster whose tie net already climbs
+    # to the held layers is passed over, since reconnecting one of its cells reroutes that net.
+    set nands {}
+    set inverters {}
     foreach inst [find_insts spare_*] {
-      if {[[$inst getMaster] getName] ne "NAND2x1_ASAP7_75t_R"} continue
+      set master [[$inst getMaster] getName]
+      if {$master ni {NAND2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx4_ASAP7_75t_R}} continue
       set tie [[$inst findITerm A] getNet]
-      if {$tie eq "NULL" || ![string match spare_*_low [$tie getName]] || [[$inst findITerm B] getNet] ne $tie} continue
-      set high [lsearch -all -inline -regexp [wire_layers $tie] {^(M[5-9]|V[4-9])$}]
-      if {[llength $high] > 0} {
-        puts "metal eco: [$inst getName] passed over, its tie net [$tie getName] uses [join $high {, }]"
+      if {$tie eq "NULL" || ![string match spare_*_low [$tie getName]]} continue
+      if {[llength [held_layers $tie]] > 0} {
+        puts "metal eco: [$inst getName] passed over, its tie net [$tie getName] uses [join [held_layers $tie] {, }]"
         continue
       }
-      lappend spares $inst
-    }
-
-    # nearest pairs first, so that each lane takes the nearest spare that no nearer lane took
-    set pairs {}
-    foreach entry $lanes {
-      lassign $entry lane register nan_net sign_net x y
-      foreach spare $spares {
-        lassign [centre $spare] sx sy
-        lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $lane [$spare getName]]
+      if {[string match NAND2* $master]} {
+        if {[[$inst findITerm B] getNet] eq $tie} { lappend nands $inst }
+      } else {
+        lappend inverters $inst
       }
     }
-    set chosen {}
-    set taken {}
-    foreach pair [lsort -real -index 0 $pairs] {
-      lassign $pair distance lane spare_name
-      if {[dict exists $chosen $lane] || $spare_name in $taken} continue
-      dict set chosen $lane [list $spare_name $distance]
-      lappend taken $spare_name
-    }
+
+    # nearest pairs first, so that each lane takes the nearest NAND2 that no nearer lane took
+    set chosen [nearest_pairs $lanes $nands]
+    set touched {}
+    set record [open $eco_dir/spares.txt w]
+    puts $record "lane cell spare distance_um input_nets output_net"
 
     # reconnect
     # On release 1.0 this gives lanes 0 and 1 the two NAND2 cells of spare_south_0, lanes 2 and 3 those of
     # spare_south_1, lanes 4 and 5 those of spare_south_2 and lanes 6 and 7 those of spare_south_3, 8 to 35 um
     # from their registers. Lanes 5 and 7 would otherwise have taken spare_channel_3_3, whose tie net reaches
-    # M7. 174 of the 182 spare logic cells stay free.
-    set touched {}
-    set record [open $eco_dir/spares.txt w]
-    puts $record "lane spare distance_um old_net new_net"
+    # M7. Lane 1's nan QN net climbs to M5, so lane 1 takes nan from its inverter through spare_south_0_2 (INVx4).
+    # 173 of the 182 spare logic cells stay free.
     foreach entry $lanes {
-      lassign $entry lane register nan_net sign_net
-      lassign [dict get $chosen $lane] spare_name distance
-      set spare [$block findInst $spare_name]
-      set tie [[$spare findITerm A] getNet]
+      lassign $entry lane register nan_source sign_source
+      lassign [dict get $chosen $lane] nand_name distance
+      set nand [$block findInst $nand_name]
+      set inputs {}
+      foreach source [list $nan_source $sign_source] kind {nan sign} {
+        lassign $source net inverted
+        if {$inverted} {
+          set inverter [nearest_free $inverters $nand]
+          set inverters [lsearch -all -inline -not -exact $inverters $inverter]
+          set restored [odb::dbNet_create $block eco_${kind}_qn_$lane]
+          lappend touched {*}[reconnect $inverter [list A $net Y $restored]]
+          lassign [centre $inverter] ix iy
+          lassign [centre $nand] nx ny
+          puts $record [format "%d INV %s %.1f %s %s" $lane [$inverter getName] \
+            [um [expr {abs($ix - $nx) + abs($iy - $ny)}]] [$net getName] [$restored getName]]
+          set net $restored
+        }
+        lappend inputs $net
+      }
+
       set old_net [[$register findITerm D] getNet]
       set new_net [odb::dbNet_create $block eco_nan_sign_$lane]
-
-      $spare setDoNotTouch 0
-      $tie setDoNotTouch 0
-      [$spare findITerm A] disconnect
-      [$spare findITerm A] connect $nan_net
-      [$spare findITerm B] disconnect
-      [$spare findITerm B] connect $sign_net
-      [$spare findITerm Y] connect $new_net
-      $spare setDoNotTouch 1
-      $tie setDoNotTouch 1
+      lappend touched {*}[reconnect $nand [list A [lindex $inputs 0] B [lindex $inputs 1] Y $new_net]]
       [$register findITerm D] disconnect
       [$register findITerm D] connect $new_net
-
-      foreach net [list $nan_net $sign_net $tie $old_net $new_net] {
-        if {$net ni $touched} { lappend touched $net }
-      }
-      puts $record [format "%d %s %.1f %s %s" $lane $spare_name [um $distance] [$old_net getName] [$new_net getName]]
+      lappend touched $old_net
+      puts $record [format "%d NAND2 %s %.1f %s,%s %s" $lane $nand_name [um $distance] \
+        [[lindex $inputs 0] getName] [[lindex $inputs 1] getName] [$new_net getName]]
     }
+    set touched [lsort -unique $touched]
+
     set free 0
     foreach inst [find_insts spare_*] {
       set used 0
@@ -165,7 +234,7 @@ switch $step {
       puts $listing [$net getName]
     }
     close $listing
-    puts "metal eco: [llength $lanes] spare NAND2 cells reconnected, [llength $touched] nets cleared, $free spare cells left"
+    puts "metal eco: [llength $lanes] lanes changed, [llength $touched] nets cleared, $free spare cells left"
 
     write_db $eco_dir/edited.odb
     write_def $eco_dir/edited.def
