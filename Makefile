@@ -147,6 +147,14 @@ ci:
 readme-picture: $(BUILD)/final/$(DESIGN)_layout.png
 	convert $< -resize 480x -colors 64 doc/images/$(DESIGN)_layout.png
 
+# the nets of the metal-only change over the routed layout, whole and the south strip
+.PHONY: eco-picture
+eco-picture: $(FINAL)/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_NETS=$(BUILD)/metal_eco/touched_nets.txt \
+	  PICTURE_PNG=$(FINAL)/$(DESIGN)_eco.png $(OPENROAD) -no_splash -exit scripts/eco_picture.tcl \
+	  > $(FINAL)/eco_picture.log 2>&1 || { tail -n 20 $(FINAL)/eco_picture.log; exit 1; }
+	convert $(FINAL)/$(DESIGN)_eco_south.png -resize 1600x -colors 64 doc/images/$(DESIGN)_eco_south.png
+
 # worst setup at SS and hold at FF for each class of path, one session for each mode and corner
 CLASS_DIR ?= $(BUILD)/final
 CLASS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
