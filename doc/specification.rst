@@ -628,6 +628,58 @@ spare flops are plain ``DFFHQN`` flops on no scan chain, and the project's own c
 of gated flops and scan flops leave them out. The instances are named
 ``spare_SITE_N``, with sites ``south_K``, ``channel_K``, ``north_K`` and ``control``.
 
+Metal-only changes
+------------------
+
+Release 1.1 gives every NaN result the sign bit (section Arithmetic) on the routed
+layout of release 1.0, with its cells, fill and taps where they were. Release 1.0 is
+rebuilt from its own commit, and its DEF must match the one that it gave then. The
+sign bit of a lane's result register took ``stage2_sign`` and not ``stage2_nan`` through
+a ``NOR2``, and now takes ``stage2_sign`` or ``stage2_nan``. Both stage-2 registers bring
+out QN, so a ``NAND2`` of their QN nets gives the new bit, and the ``NOR2`` stays in
+place, driving nothing.
+
+The change stage finds the three registers of each lane by name and takes the nearest
+free spare ``NAND2x1``, nearest pairs first. Every net that the change touches loses
+its wires and is routed again on M2 to M4, so no touched net may already have wires
+on V4 or above. A cluster whose tie net climbs that high is passed over, which rules
+out ``channel_0`` and ``channel_3``, whose tie nets reach M6 and M7. Where a QN net
+climbs that high, the register's complement is taken instead from the inverter that
+the QN net already drives, through a spare inverter. Lane 1's ``stage2_nan`` QN net has
+a via to M5, so lane 1 takes ``stage2_nan`` from its inverter through
+``spare_south_0_2`` (``INVx4``). The touched nets (eight new sign-bit nets, one new
+inverter net, the QN and inverter nets that gain a load, the eight old sign-bit nets
+and four tie nets, 37 in all) are routed in a scratch session in which every other net
+is held as fixed shapes, and only their wiring is spliced back. Every layer from V4 up
+is therefore unchanged, and the change costs the masks of M1 to M4 and V1 to V3. The
+sign-off configuration states these layers, the cells, pins, ports, outline and clock
+tree as frozen against the rebuilt release 1.0 layout.
+
+.. list-table:: Spare cells of release 1.1
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Lanes
+     - Spare cells
+     - Distance from the centre of the three registers (um)
+   * - 0, 1
+     - ``spare_south_0_3``, ``spare_south_0_4``
+     - 16.6, 7.8
+   * - 2, 3
+     - ``spare_south_1_3``, ``spare_south_1_4``
+     - 7.7, 21.1
+   * - 4, 5
+     - ``spare_south_2_3``, ``spare_south_2_4``
+     - 11.0, 34.5
+   * - 6, 7
+     - ``spare_south_3_3``, ``spare_south_3_4``
+     - 12.8, 32.0
+
+Lanes 5 and 7 would otherwise have taken ``spare_channel_3_3``, 29 and 26 um away. No
+spare ``NAND2x1`` is left in the four south clusters, and 173 of the 182 spare logic
+cells remain: 18 ``NAND2x1`` in the other nine clusters, 12 ``INVx4``, and every other
+kind as in the table above.
+
 Vt
 ==
 
