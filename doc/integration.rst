@@ -552,6 +552,26 @@ names.
        counted from the register clock pin nearest the mean arrival
 
 
+Changes in release 1.1
+======================
+
+Release 1.1 changes only the encoding of NaN roots. Every NaN root on
+``epi_out_data`` is now the quiet NaN 0xFFC00000, with the sign bit set, where
+release 1.0 gave 0x7FC00000. This holds for a NaN partial and for opposite infinities
+in either add of a four-slice root or in a two-slice root. A consumer that tests a
+root for NaN by its exponent and fraction sees no difference, and roots now match a
+host reference whose default NaN carries the sign bit. Every other root is the same
+bit for bit.
+
+The ports, handshakes, latency, throughput, error reports and the broadcast bus are
+unchanged. The change is made in metal only on the routed layout of release 1.0, so
+the outline and the pins stay where they were. The hand-off views have the same form,
+and the timing and power views differ from those of release 1.0 only in the figures
+of the new build. The testbench checks every NaN root against 0xFFC00000 bit for bit,
+and its ``fp_edge`` and ``directed`` runs fail on the adder of release 1.0 (run
+record bench-1.1).
+
+
 What integration must not do
 ============================
 
