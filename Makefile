@@ -127,7 +127,8 @@ model:
 
 measure-final: final views
 	$(MAKE) -j3 measure MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
-	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
+	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
+	  SCAN_CHAIN_FILE=$(BASE_BUILD)/place/$(DESIGN)_scan_chains.txt
 
 # SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
 SIGNOFF_OPTIONS ?=
