@@ -1355,6 +1355,101 @@ module psb_tb;
                      entry / BEATS, entry % BEATS, model.root_latency[entry / BEATS][entry % BEATS], age));
   endtask
 
+  // Last partial decided as H2 and chained through the ordering buffer. Write-backs of three
+  // blocker pair adds hold the other pair's last partial and a first partial behind it in the
+  // buffer. The first is then decided as an add with a reservation, the last partial lands
+  // behind the held first partial, and it chains from H2 one cycle after landing.
+  task automatic chain_ob_from_second(int pair, int parity);
+    logic [255:0] data [4];
+    int other = 1 - pair;
+    int held_bank = other ^ parity;
+    int p_first = 2 * pair + random.below(2);
+    int q_first = 2 * other + random.below(2);
+    int held_pair = random.below(2);
+    int blocker_pairs [3];
+    int blockers [3];
+    int entry;
+    int held;
+    longint at;
+
+    take_entry(parity, entry);
+    for (int k = 0; k < 3; k++) begin
+      blocker_pairs[k] = random.below(2);
+      take_entry(blocker_pairs[k] ^ held_bank, blockers[k]);
+    end
+    take_entry(held_pair ^ held_bank, held);
+
+    random.entry(data);
+    ready_percent = 100;
+    at = cycle + 2;
+    send_entry(entry, data, p_first, at);
+    send_entry(entry, data, q_first, at + 1);
+    for (int k = 0; k < 3; k++)
+      send(beat_tag(blockers[k] / BEATS, 2 * blocker_pairs[k], blockers[k] % BEATS), random.lanes(), at + 2 + k);
+
+    // write-backs to the other pair's bank in the slots of the decisions 1, 2 and 4 cycles
+    // after its last partial
+    send(beat_tag(blockers[0] / BEATS, 2 * blocker_pairs[0] + 1, blockers[0] % BEATS), random.lanes(), at + 6);
+    send(beat_tag(blockers[1] / BEATS, 2 * blocker_pairs[1] + 1, blockers[1] % BEATS), random.lanes(), at + 7);
+    send(beat_tag(blockers[2] / BEATS, 2 * blocker_pairs[2] + 1, blockers[2] % BEATS), random.lanes(), at + 9);
+    send_entry(entry, data, 4 * other + 1 - q_first, at + 12);
+    send(beat_tag(held / BEATS, 2 * held_pair, held % BEATS), random.lanes(), at + 13);
+    send_entry(entry, data, 4 * pair + 1 - p_first, at + 14);
+    wait_entry(entry);
+    if (model.root_latency[entry / BEATS][entry % BEATS] != CHAIN_LATENCY + 1)
+      fail($sformatf("root of slot %0d beat %0d took %0d cycles, chained from the second buffered beat",
+                     entry / BEATS, entry % BEATS, model.root_latency[entry / BEATS][entry % BEATS]));
+  endtask
+
+  // Last partial decided as H2 and chained through a bank read of the partner sum, whose add is
+  // seven cycles old. A first partial ahead of it in the buffer is held by two write-backs and
+  // the other pair's own, and a chained root of a third entry keeps the adder from the last
+  // partial while it waits in the skid, so that it lands behind the held beat.
+  task automatic chain_bank_from_second(int pair, int parity);
+    logic [255:0] data [4];
+    logic [255:0] chained_data [4];
+    int other = 1 - pair;
+    int held_bank = other ^ parity;
+    int p_first = 2 * pair + random.below(2);
+    int q_first = 2 * other + random.below(2);
+    int blocker_pair = random.below(2);
+    int chained_parity = random.below(2);
+    int chained_pair = held_bank ^ chained_parity;
+    int held_pair = random.below(2);
+    int entry;
+    int blocker;
+    int chained;
+    int held;
+    longint at;
+
+    take_entry(parity, entry);
+    take_entry(blocker_pair ^ held_bank, blocker);
+    take_entry(chained_parity, chained);
+    take_entry(held_pair ^ held_bank, held);
+
+    random.entry(data);
+    random.entry(chained_data);
+    ready_percent = 100;
+    at = cycle + 2;
+    send_entry(entry, data, p_first, at);
+    send_entry(entry, data, q_first, at + 1);
+    send(beat_tag(blocker / BEATS, 2 * blocker_pair, blocker % BEATS), random.lanes(), at + 2);
+    send_entry(chained, chained_data, 2 * chained_pair, at + 3);
+    send_entry(chained, chained_data, 2 - 2 * chained_pair, at + 4);
+
+    // blocker add, the other pair's add, then the third entry's add and its chained root
+    send(beat_tag(blocker / BEATS, 2 * blocker_pair + 1, blocker % BEATS), random.lanes(), at + 9);
+    send_entry(entry, data, 4 * other + 1 - q_first, at + 10);
+    send_entry(chained, chained_data, 2 * chained_pair + 1, at + 11);
+    send_entry(chained, chained_data, 3 - 2 * chained_pair, at + 12);
+    send(beat_tag(held / BEATS, 2 * held_pair, held % BEATS), random.lanes(), at + 15);
+    send_entry(entry, data, 4 * pair + 1 - p_first, at + 16);
+    wait_entry(entry);
+    if (model.root_latency[entry / BEATS][entry % BEATS] != CHAIN_LATENCY + 1)
+      fail($sformatf("root of slot %0d beat %0d took %0d cycles, chained from the second buffered beat",
+                     entry / BEATS, entry % BEATS, model.root_latency[entry / BEATS][entry % BEATS]));
+  endtask
+
   // a root-ready entry issues once, with every credit taken while it becomes ready
   task automatic root_ready_once(int ready_after);
     logic [255:0] slices [4];
@@ -1404,7 +1499,7 @@ module psb_tb;
       for (int slice = 0; slice < 4; slice++) begin
         if (beat != 4)
           tags.insert(random.below(tags.size() + 1), beat_tag(6, slice, beat));
-        if (beat >= BEATS / 2)
+        if (beat >= BEATS / 2 && beat != BEATS - 1)
           tags.insert(random.below(tags.size() + 1), beat_tag(7, slice, beat));
       end
     foreach (tags[i])
@@ -1506,6 +1601,11 @@ module psb_tb;
     for (int age = 1; age <= 6; age++)
       for (int pair = 0; pair < 2; pair++)
         chain_from_buffer(age, pair);
+    for (int pair = 0; pair < 2; pair++)
+      for (int parity = 0; parity < 2; parity++) begin
+        chain_ob_from_second(pair, parity);
+        chain_bank_from_second(pair, parity);
+      end
     for (int spacing = 1; spacing <= 9; spacing++)
       for (int pair = 0; pair < 2; pair++)
         pair_meeting(spacing, pair, spacing % 2, pair != 0, 1);
