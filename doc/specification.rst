@@ -650,10 +650,14 @@ a via to M5, so lane 1 takes ``stage2_nan`` from its inverter through
 ``spare_south_0_2`` (``INVx4``). The touched nets (eight new sign-bit nets, one new
 inverter net, the QN and inverter nets that gain a load, the eight old sign-bit nets
 and four tie nets, 37 in all) are routed in a scratch session in which every other net
-is held as fixed shapes, and only their wiring is spliced back. Every layer from V4 up
-is therefore unchanged, and the change costs the masks of M1 to M4 and V1 to V3. The
-sign-off configuration states these layers, the cells, pins, ports, outline and clock
-tree as frozen against the rebuilt release 1.0 layout.
+is held as fixed shapes, and only their wiring is spliced back. The router sees the
+held wires there as loose rectangles without line ends, so the spliced layout is
+checked around every routed net, and each marker on one becomes a keep-out on its
+layer for the next round. Release 1.1 needed four rounds, after an end-of-line marker
+on M4 at each of three places. Every layer from V4 up is unchanged, and the change
+costs the masks of M1 to M4 and V1 to V3. The sign-off configuration states these
+layers, the cells, pins, ports, outline and clock tree as frozen against the rebuilt
+release 1.0 layout.
 
 .. list-table:: Spare cells of release 1.1
    :header-rows: 1
@@ -1000,7 +1004,9 @@ figures.
      - A first partial blocked by a write-back with its sibling one or two cycles
        later, a partner sum leaving the adder at each age against the last partial,
        the counterexamples F1, F2 and F3 of the model check, and a phase in which
-       every root comes from the root-ready search
+       every root comes from the root-ready search, a last partial chained from the
+       second buffered beat, and chained and two-slice roots of opposite infinities in
+       either pass
      - Roots and error codes against the reference. In the search phase, the order
        of roots on egress against the rotating priority.
    * - ``fp_edge``

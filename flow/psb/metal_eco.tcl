@@ -239,6 +239,57 @@ switch $step {
     write_db $eco_dir/edited.odb
     write_def $eco_dir/edited.def
   }
+  check {
+    # The scratch session sees the held wires as loose rectangles, with no line ends, so its router can leave
+    # an end-of-line spacing to a held wire short. The spliced layout is checked around every routed net,
+    # and each marker on one becomes a keep-out on its layer for the next scratch route.
+    foreach lef $lef_files { read_lef $lef }
+    read_def $eco_dir/$design.spliced.def
+    set block [ord::get_db_block]
+    set listing [open $eco_dir/touched_nets.txt]
+    set touched [split [string trim [read $listing]] \n]
+    close $listing
+
+    set margin [dbu 1.0]
+    set markers {}
+    foreach name $touched {
+      set wire [[$block findNet $name] getWire]
+      if {$wire eq "NULL"} continue
+      set box [$wire getBBox]
+      set report $eco_dir/check_$name.rpt
+      drt::check_drc -box [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]] -output_file $report
+      set text [read [set handle [open $report]]]
+      close $handle
+      foreach marker [lrange [split [string map {"violation type: " \x01} $text] \x01] 1 end] {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+          -> x1 y1 x2 y2 layer]} {
+          error "metal eco: unparsed marker in $report: $marker"
+        }
+        set nets [regexp -all -inline {net:(\S+)} $marker]
+        set on_touched 0
+        foreach {match net} $nets {
+          if {$net in $touched} { set on_touched 1 }
+        }
+        if {$on_touched} {
+          lappend markers [list $layer $x1 $y1 $x2 $y2 [string trim [lindex [split $marker \n] 0]]]
+        }
+      }
+    }
+    set markers [lsort -unique $markers]
+
+    set keepouts [open $eco_dir/keepouts.txt a]
+    foreach marker $markers {
+      lassign $marker layer x1 y1 x2 y2 rule
+      puts "metal eco check: $rule on $layer at $x1 $y1"
+      puts $keepouts [list $layer [expr {$x1 - 0.1}] [expr {$y1 - 0.1}] [expr {$x2 + 0.1}] [expr {$y2 + 0.1}]]
+    }
+    close $keepouts
+    set summary [open $eco_dir/check.txt w]
+    puts $summary [llength $markers]
+    close $summary
+    puts "metal eco check: [llength $markers] markers on routed nets"
+  }
   load {
     foreach lef $lef_files { read_lef $lef }
     read_def $eco_dir/$design.spliced.def
@@ -272,6 +323,6 @@ switch $step {
     save_stage metal_eco
   }
   default {
-    error "METAL_ECO_STEP is $step, not edit or load"
+    error "METAL_ECO_STEP is $step, not edit, check or load"
   }
 }

@@ -53,6 +53,17 @@ foreach net [$block getNets] {
 }
 puts "metal eco route: $held nets held as $shapes special shapes, [llength $touched] nets to route"
 
+# keep-outs from the check of an earlier round, in microns
+if {[file exists $eco_dir/keepouts.txt]} {
+  set listing [open $eco_dir/keepouts.txt]
+  foreach line [split [string trim [read $listing]] \n] {
+    if {$line eq ""} continue
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  }
+  close $listing
+}
+
 # route the touched nets on M2 to M4, with M1 for pin access
 set_routing_layers -signal M2-M4
 global_route -guide_file $eco_dir/route.guide -verbose
