@@ -51,11 +51,20 @@ $(BUILD)/metal_eco/$(DESIGN).odb $(BUILD)/metal_eco/$(DESIGN).def &: $(BUILD)/me
 	@mkdir -p $(BUILD)/metal_eco
 	METAL_ECO_STEP=edit $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco.tcl > $(BUILD)/metal_eco/edit.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/metal_eco/edit.log; exit 1; }
-	$(PNR) $(PNR_OPTIONS) flow/psb/metal_eco_route.tcl > $(BUILD)/metal_eco/route.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/metal_eco/route.log; exit 1; }
-	$(PYTHON) scripts/splice_def.py --into $(BUILD)/metal_eco/edited.def --routed $(BUILD)/metal_eco/routed.def \
-	  --nets $(BUILD)/metal_eco/touched_nets.txt --drc $(BUILD)/metal_eco/route_drc.rpt \
-	  --out $(BUILD)/metal_eco/$(DESIGN).spliced.def
+	rm -f $(BUILD)/metal_eco/keepouts.txt
+	@for round in 1 2 3 4 5 6 7 8; do \
+	  echo "metal eco: scratch route, round $$round"; \
+	  $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco_route.tcl > $(BUILD)/metal_eco/route_$$round.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/metal_eco/route_$$round.log; exit 1; }; \
+	  $(PYTHON) scripts/splice_def.py --into $(BUILD)/metal_eco/edited.def --routed $(BUILD)/metal_eco/routed.def \
+	    --nets $(BUILD)/metal_eco/touched_nets.txt --drc $(BUILD)/metal_eco/route_drc.rpt \
+	    --out $(BUILD)/metal_eco/$(DESIGN).spliced.def || exit 1; \
+	  METAL_ECO_STEP=check $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco.tcl > $(BUILD)/metal_eco/check_$$round.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/metal_eco/check_$$round.log; exit 1; }; \
+	  grep '^metal eco check' $(BUILD)/metal_eco/check_$$round.log; \
+	  if [ "$$(cat $(BUILD)/metal_eco/check.txt)" = 0 ]; then break; fi; \
+	done; \
+	test "$$(cat $(BUILD)/metal_eco/check.txt)" = 0 || { echo "metal eco: markers left after eight rounds"; exit 1; }
 	METAL_ECO_STEP=load $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco.tcl > $(BUILD)/metal_eco/load.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/metal_eco/load.log; exit 1; }
 	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/metal_eco/load.log
