@@ -6,10 +6,10 @@ psb,core_area_um2,23542.6
 psb,die_area_um2,24914.3
 psb,excepted_endpoints,0
 psb,exceptions,2
-psb,hold_slack_ns,0.008562
+psb,hold_slack_ns,0.008555
 psb,period_ns,0.943
-psb,power_mw,67.5521
-psb,setup_slack_ns,0.020532
-psb,synth_cells,46530
+psb,power_mw,67.5591
+psb,setup_slack_ns,0.020512
+psb,synth_cells,46420
 psb,timed_endpoints,46618
-psb,wire_length_um,617736
+psb,wire_length_um,618156
