@@ -571,6 +571,10 @@ of the new build. The testbench checks every NaN root against 0xFFC00000 bit for
 and its ``fp_edge`` and ``directed`` runs fail on the adder of release 1.0 (run
 record bench-1.1).
 
+The figures in these notes come from run route-8 of release 1.0. Run eco-1 of release
+1.1 repeats them within 0.1 ps of setup and hold slack at SS and FF and 0.01 mW of
+power, with the same clock insertion, skew and IR drop (run record eco-1).
+
 
 What integration must not do
 ============================

@@ -21,6 +21,8 @@ route-7b  route-7a + repair        routed             +30.8      0         +7.1 
 route-7   ``ee0d084``              sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
 route-8   ``396f85e``              SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
 route-8r  ``ef774e6``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+eco-1     ``57a09c0``, metal only  SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+eco-1r    ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -47,4 +49,11 @@ Records
   needs a reserved buffer entry is found later by the root-ready search, as the reservation rule
   allows.
 
-``signoff.csv`` holds the figures of run route-8, written by the sign-off command's ``--record``.
+- ``bench-1.1.rst``: the canonical NaN 0xFFC00000 in the model, the vectors and the bench, the
+  first failing cases on release 1.0's adder, the function checks and the mutant draws with seeds
+  2 and 3.
+- ``eco-1.rst``: release 1.1, the NaN sign change in metal only on the rebuilt release 1.0 layout,
+  signed off with the frozen check on a clean checkout of ``57a09c0``, the release run eco-1r, and
+  the DRC draws with seeds 2 and 3.
+
+``signoff.csv`` holds the figures of run eco-1, written by the sign-off command's ``--record``.
