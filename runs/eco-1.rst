@@ -26,8 +26,9 @@ its own ``make final`` with 8 threads. Its final DEF matched release 1.0's::
 The GDS carries the date of its writing and was not compared. The same DEF, built earlier in this
 session in the working copy, was timed by the sign-off command with release 1.0's own
 configuration (``--only timing,placement``): setup +20.532 ps at SS, hold +8.562 ps at FF, cell area
-8,392.1 um2, die 24,914 um2, as in run route-8. Placed cells were not counted separately; the DEF
-is byte for byte route-8's, so its 55,414 cells are too.
+8,392.1 um2, die 24,914 um2, as in run route-8. Its placed cells were not counted on their own;
+the DEF is byte for byte route-8's, and the cell count of release 1.1, whose cells the frozen
+check finds unchanged, is route-8's 55,414.
 
 The change
 ----------
@@ -164,6 +165,7 @@ IR drop, worst rail                 2.09%               2.09%               3%
 DRC beyond stock / router           0 / 0               0 / 0               0
 mutants, all / control              100% / 100%         100% / 100%         85% / 70%
 synthesised cells (files.synth)     46,530              46,420
+placed cells, own count             55,414              55,414
 standard-cell area                  8,392.1 um2         8,392.1 um2
 die area                            24,914 um2          24,914 um2          goal
 wire length (sign-off)              617,736 um          618,156 um
