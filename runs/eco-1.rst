@@ -327,6 +327,21 @@ The south strip with the routed nets of the change (``make eco-picture``): the n
 in one colour, the stage-2 and tie nets that were routed again in another, and the reconnected
 spare cells in a third, in the four south clusters between the lane pairs.
 
+Checks seen to fail
+-------------------
+
+The project's own checks of the change were each seen to fail once:
+
+- ``make base`` with a wrong ``BASE_DEF_SHA256`` on the command line stops after the rebuild::
+
+      build/release-1.0/build/psb/final/psb.def: FAILED
+      release 1.0 rebuilt to another DEF than 0000000000000000000000000000000000000000000000000000000000000000
+
+- ``scripts/splice_def.py`` on a router report edited so that one marker names a routed net
+  exits 1 with ``1 router markers on routed nets, the first: Corner Spacing srcs: net:_010837_ ...``.
+- The check step of the change found the markers of rounds 1 to 3 above, and with three rounds
+  allowed, as first written, the stage stopped with ``metal eco: markers left after three rounds``.
+
 Not done
 --------
 
