@@ -170,9 +170,36 @@ Mutant 99 sets ``a3_valid`` in reset, so that the result register loads during r
 mutant 103 loads the adder operands in every cycle. In both the result register changes only in
 cycles in which nothing reads it, and only power and the idle operand toggles could differ.
 
+A second attempt sought checks for mutants 99 and 103 and found none that the bench may make.
+Copies of ``rtl/`` with each mutation put in by hand ran ``idle``, ``quarter`` and ``workload``
+in Verilator from zero and from random starts, and every run gave ``BENCH PASS``: neither mutant
+shows at the ports or the macro pins. A check of the adder's registers would have to reach inside
+the design, which the sign-off command's design check refuses (tried on a copy of the repository,
+``fail bench/inside: 1 places where the bench reaches inside the design: tb/psb_tb.sv:50
+dut.u_adder``, and the same for a ``bind``). A scratch probe inside the design, not kept, counted
+the cycles in which a lane pair's operand registers or the adder's ``sum`` changed value after
+reset:
+
+========================  ==============  ==============  ==================================
+Run, operand / ``sum``    RTL             Mutant 99       Mutant 103, assertions off
+========================  ==============  ==============  ==================================
+``idle``, random start    0 / 0           0 / 0           1 per pair / 1
+``quarter``               480 / 480       480 / 480       953 to 1133 per pair / 954 to 1134
+``workload``              2688 / 2688     2688 / 2688     about 4154 to 4264
+========================  ==============  ==============  ==================================
+
+Mutant 99 changes no register value at all, since the load in reset stores what the stage
+registers already give, and only the result clock gate pulses once more. Mutant 103 trips the
+RTL's own assertion ``one_adder_issue`` in ``psb_ctrl`` (``Assertion failed in
+psb_tb.dut.u_ctrl.one_adder_issue`` in ``quarter`` on the hand-made copy), but the draw simulates
+the design as synthesis reads it, whose mutated netlist holds no assertions, so the draw's run ends
+normally. Both stay listed as survivors. The review draws repeated on the final bench gave the
+same survivors: 7 and 99 with seed 2, 103 with seed 3.
+
 Not run
 -------
 
 The gate-level bench runs (``gatesim``) were not made, and no netlist of release 1.1 was
-simulated. The survivors 7, 99 and 103 rest on reading the RTL and were not proved, and
-the operand toggle measurement was not run on mutant 103.
+simulated. The survivors 7, 99 and 103 rest on reading the RTL and the runs above and were not
+proved, and the project's operand toggle measurement, which reads a netlist, was not run on a
+netlist of mutant 103.
