@@ -72,10 +72,13 @@ sign-off with the frozen check; and the sampled checks drawn again with two othe
 
 Open:
 
-- Three mutants of the review draws with seeds 2 and 3 survive (run record bench-1.1). From reading
-  the RTL, mutant 7 changes the infinity flag only where the operand is already a NaN, and mutants
-  99 and 103 make the adder's result register load in cycles where nothing reads it, so none shows
-  at the ports. This is not proved. The default draw of the sign-off run has no survivor.
+- Three mutants of the review draws with seeds 2 and 3 survive (run record bench-1.1). Mutant 7
+  changes lane 5's infinity flag only where the operand is already a NaN. Mutants 99 and 103 make
+  the adder's registers load in cycles where no add was issued; hand-made copies of both passed
+  `idle`, `quarter` and `workload` from zero and random starts, so neither shows at the ports or
+  the macro pins, and a bench check of the adder's registers would reach inside the design, which
+  the sign-off command's design check refuses. None of the three is proved equivalent. The default
+  draw of the sign-off run has no survivor.
 - The register spread over the whole tree is 46.6 ps, wider than the 30 ps that the port
   registers keep, because the branches behind some clock gates land up to 25 ps either side of the
   mean. Two further attempts made it wider (run route-7b and the trial in `runs/route-7.rst`). It
