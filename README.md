@@ -11,7 +11,7 @@ operand isolation, and it is instantiated 96 times per chip.
 Release 1.1 gives every NaN root the sign bit (0xFFC00000 in place of 0x7FC00000), so that roots
 match a host reference whose default NaN has that encoding. It is made in metal only on the routed
 layout of release 1.0: eight spare `NAND2x1` cells and one spare inverter take over the sign bit of
-the eight adder lanes' result registers, and the new wiring lies on M1 to M4 and V1 to V3. Cells,
+the eight adder lanes' result registers, and the new wiring lies on M2 to M4 and V1 to V3. Cells,
 fill, taps, pins, outline, clock tree and every layer from V4 up are those of release 1.0.
 
 <img src="doc/images/psb_layout.png" width="480" alt="routed layout of psb">
