@@ -1,6 +1,9 @@
 set idle_max_pct 15.0
 set quarter_max_pct 40.0
 
+# release 1.2 bounds: half of release 1.1's idle power, and at most 2% over its workload and quarter figures
+set max_mw {idle 0.89 workload 20.20 quarter 6.22}
+
 proc fail {message} {
   puts "FAIL $message"
   exit 1
@@ -40,6 +43,12 @@ if {$idle_pct > $idle_max_pct} {
 if {$quarter_pct > $quarter_max_pct} {
   puts [format "FAIL quarter-load power is %.2f%% of full load, above %.0f%%" $quarter_pct $quarter_max_pct]
   incr misses
+}
+dict for {run bound} $max_mw {
+  if {[dict get $power $run] > $bound} {
+    puts [format "FAIL test=%s draws %s mW, above %.2f mW" $run [dict get $power $run] $bound]
+    incr misses
+  }
 }
 if {$misses} { exit 1 }
 puts "POWER PASS"
