@@ -9,12 +9,11 @@ export ECO_PARASITICS ECO_HOLD_PINS
 FINAL := $(BUILD)/final
 BACKEND_SETUP := $(FLOW_SETUP) constraints/psb_func.sdc
 
-.PHONY: cts route eco metal-eco final views picture clock-report
+.PHONY: cts route eco final views picture clock-report
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
-metal-eco: $(BUILD)/metal_eco/$(DESIGN).odb
 final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
 views: $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).spef $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib \
   $(FINAL)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN)_shift.sdc
@@ -43,33 +42,7 @@ $(BUILD)/eco.inputs: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).spef 
 $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).def &: $(BUILD)/eco.inputs
 	$(call layout,eco)
 
-# the metal-only change on release 1.0: edit, route the touched nets alone in a scratch session, splice
-# their wiring into the edited layout, and read it back with a timing check
-$(BUILD)/metal_eco.inputs: $(BASE_BUILD)/final/$(DESIGN).odb $(BACKEND_SETUP) flow/psb/metal_eco.tcl \
-  flow/psb/metal_eco_route.tcl scripts/splice_def.py
-$(BUILD)/metal_eco/$(DESIGN).odb $(BUILD)/metal_eco/$(DESIGN).def &: $(BUILD)/metal_eco.inputs
-	@mkdir -p $(BUILD)/metal_eco
-	METAL_ECO_STEP=edit $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco.tcl > $(BUILD)/metal_eco/edit.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/metal_eco/edit.log; exit 1; }
-	rm -f $(BUILD)/metal_eco/keepouts.txt
-	@for round in 1 2 3 4 5 6 7 8; do \
-	  echo "metal eco: scratch route, round $$round"; \
-	  $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco_route.tcl > $(BUILD)/metal_eco/route_$$round.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/metal_eco/route_$$round.log; exit 1; }; \
-	  $(PYTHON) scripts/splice_def.py --into $(BUILD)/metal_eco/edited.def --routed $(BUILD)/metal_eco/routed.def \
-	    --nets $(BUILD)/metal_eco/touched_nets.txt --drc $(BUILD)/metal_eco/route_drc.rpt \
-	    --out $(BUILD)/metal_eco/$(DESIGN).spliced.def || exit 1; \
-	  METAL_ECO_STEP=check $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco.tcl > $(BUILD)/metal_eco/check_$$round.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/metal_eco/check_$$round.log; exit 1; }; \
-	  grep '^metal eco check' $(BUILD)/metal_eco/check_$$round.log; \
-	  if [ "$$(cat $(BUILD)/metal_eco/check.txt)" = 0 ]; then break; fi; \
-	done; \
-	test "$$(cat $(BUILD)/metal_eco/check.txt)" = 0 || { echo "metal eco: markers left after eight rounds"; exit 1; }
-	METAL_ECO_STEP=load $(PNR) $(PNR_OPTIONS) flow/psb/metal_eco.tcl > $(BUILD)/metal_eco/load.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/metal_eco/load.log; exit 1; }
-	@! grep -E '$(UNMATCHED_CONSTRAINT)' $(BUILD)/metal_eco/load.log
-
-$(BUILD)/final.inputs: $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).odb $(FLOW_SETUP) flow/psb/finish.tcl
+$(BUILD)/final.inputs: $(BUILD)/eco/$(DESIGN).odb $(FLOW_SETUP) flow/psb/finish.tcl
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(BUILD)/final.inputs
 	$(call finish,layout)
 
