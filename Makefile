@@ -68,25 +68,29 @@ $(BUILD)/equiv.inputs: $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(R
 $(BUILD)/equiv/passed: $(BUILD)/equiv.inputs
 	$(check_equivalence)
 
-# Release 1.1 is release 1.0's routed layout with a metal-only change. Release 1.0 is rebuilt from its own
-# commit, with the thread count that it was built with, and must give the DEF that it gave then.
-BASE_COMMIT := 396f85e
-BASE_DEF_SHA256 := 8ee1cbe07c194e5acf905e106a40f08091c44d287be2829af3effae519f67da6
-BASE_DIR := build/release-1.0
-BASE_BUILD := $(BASE_DIR)/build/$(DESIGN)
-LAYOUT_STAGE := metal_eco
-export BASE_BUILD LAYOUT_STAGE
+# Release 1.1 is rebuilt from its own commit: release 1.0 from 396f85e, then the metal-only change of
+# 57a09c0, each with the thread count that it was built with. Its final DEF is the start of the frozen check
+# and must be the one that run eco-1 gave.
+RELEASE_11_COMMIT := 57a09c0
+RELEASE_10_COMMIT := 396f85e
+RELEASE_11_DEF_SHA256 := 2dd06e2d89f4038318a36421ad3e21fabd0902c11ca4dbb15585b6bd0b5b759d
+RELEASE_11_DIR := build/release-1.1
+RELEASE_11_DEF := $(RELEASE_11_DIR)/build/$(DESIGN)/final/$(DESIGN).def
 
-.PHONY: base
-base: $(BASE_BUILD)/final/$(DESIGN).odb
+.PHONY: release-1.1
+release-1.1: $(RELEASE_11_DEF)
 
-$(BASE_BUILD)/final/$(DESIGN).odb $(BASE_BUILD)/final/$(DESIGN).def &: FORCE
-	@if [ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) \
-	  && echo $(BASE_COMMIT) > $(BASE_DIR)/commit; fi
-	$(MAKE) -C $(BASE_DIR) final THREADS=8 BUILD=build/$(DESIGN) RTL_LIST=rtl/files.f
-	@echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/final/$(DESIGN).def" | sha256sum --check \
-	  || { echo "release 1.0 rebuilt to another DEF than $(BASE_DEF_SHA256)"; exit 1; }
+# release 1.1's own make extracts release 1.0 only from a git checkout, so it is extracted here ahead of it
+$(RELEASE_11_DEF): FORCE
+	@if [ "$$(cat $(RELEASE_11_DIR)/commit 2>/dev/null)" != "$(RELEASE_11_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_11_DIR) && mkdir -p $(RELEASE_11_DIR)/build/release-1.0 \
+	  && git archive $(RELEASE_11_COMMIT) | tar -x -C $(RELEASE_11_DIR) \
+	  && git archive $(RELEASE_10_COMMIT) | tar -x -C $(RELEASE_11_DIR)/build/release-1.0 \
+	  && echo $(RELEASE_10_COMMIT) > $(RELEASE_11_DIR)/build/release-1.0/commit \
+	  && echo $(RELEASE_11_COMMIT) > $(RELEASE_11_DIR)/commit; fi
+	$(MAKE) -C $(RELEASE_11_DIR) final THREADS=8 BUILD=build/$(DESIGN) RTL_LIST=rtl/files.f
+	@echo "$(RELEASE_11_DEF_SHA256)  $@" | sha256sum --check \
+	  || { echo "release 1.1 rebuilt to another DEF than $(RELEASE_11_DEF_SHA256)"; exit 1; }
 
 include tools/backend.mk
 
@@ -127,12 +131,11 @@ model:
 
 measure-final: final views
 	$(MAKE) -j3 measure MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
-	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v \
-	  SCAN_CHAIN_FILE=$(BASE_BUILD)/place/$(DESIGN)_scan_chains.txt
+	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
 # SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
 SIGNOFF_OPTIONS ?=
-signoff: synth final views clock-report measure-final check-views check-abutment
+signoff: synth release-1.1 final views clock-report measure-final check-views check-abutment
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) -j4 path-classes
 
@@ -147,14 +150,6 @@ ci:
 # the README's picture, scaled down from the routed layout's
 readme-picture: $(BUILD)/final/$(DESIGN)_layout.png
 	convert $< -resize 480x -colors 64 doc/images/$(DESIGN)_layout.png
-
-# the nets of the metal-only change over the routed layout, whole and the south strip
-.PHONY: eco-picture
-eco-picture: $(FINAL)/$(DESIGN).def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_NETS=$(BUILD)/metal_eco/touched_nets.txt \
-	  PICTURE_PNG=$(FINAL)/$(DESIGN)_eco.png $(OPENROAD) -no_splash -exit scripts/eco_picture.tcl \
-	  > $(FINAL)/eco_picture.log 2>&1 || { tail -n 20 $(FINAL)/eco_picture.log; exit 1; }
-	convert $(FINAL)/$(DESIGN)_eco_south.png -resize 1600x -colors 64 doc/images/$(DESIGN)_eco_south.png
 
 # worst setup at SS and hold at FF for each class of path, one session for each mode and corner
 CLASS_DIR ?= $(BUILD)/final

@@ -8,7 +8,7 @@ set part $::env(FINISH_PART)
 set final_dir $build_dir/final
 file mkdir $final_dir
 if {$part eq "layout"} {
-  read_db $build_dir/$::env(LAYOUT_STAGE)/$design.odb
+  read_db $build_dir/eco/$design.odb
 } else {
   read_db $final_dir/$design.odb
 }
