@@ -230,3 +230,7 @@ puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $summary [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 puts $summary [format "design_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
 close $summary
+
+# netlist and estimated parasitics, for judging idle power before routing
+write_verilog -remove_cells [list $tap_cell] $report_dir/$design.v
+estimate_parasitics -placement -spef_file $report_dir/$design.spef
