@@ -220,3 +220,135 @@ the changed plan found sound the meetings of H and H2 on one pair and on one ent
 the bank and adder slot arithmetic, the credits against the room in egress, the order
 of roots across tiles, the uncontended latency, the drain, the done bits, the search
 mask, the reset and the scan chains.
+
+
+Release 1.2: activity gate
+--------------------------
+
+The plan for release 1.2, which halves idle power with an activity gate on the trunk
+of the clock tree (specification, section Power), was first read against the
+requirements and the release 1.1 records for faults at the budgets, at mode changes
+and against the rules (P1 to P5). The changed plan, with a draft of its RTL and the
+reports of its first placed tree, was then reviewed by a reader with no part in it,
+who worked a wake at each interface, a reset during a wake, scan, the state behind the
+closed gate, the enable budget and the power figures through it (R1 to R7). The
+reader ran nothing and read the tree-stage reports and power logs that existed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A second-level gate over the skid or broadcast stage-1 gates. Their enables come
+       from ``xbar_in_valid`` and ``bcast_in_valid`` with +24.0 and +62.7 ps at SS, and
+       a single gate over 267 skid flops missed by 28.3 ps in an early run. A
+       registered wake would see the valid one edge late, lose the beat of cycle 0 and
+       break the bus's two-cycle latency.
+     - Serious
+     - The port-enabled gates and the flops that sample a port or ``rst_n`` stay on
+       the trunk. The activity gate takes only registered terms, each set an edge
+       before the logic behind it needs a clock. The broadcast flops keep their own
+       gates.
+     - Bench ``idle``, ``latency``, ``bcast`` and ``reset`` on the RTL and the routed
+       netlist; the activity gate's enable in the path-class table at SS
+   * - P2
+     - Part of idle power cannot be recovered: the eight SRAM clock pins and their
+       buffers, the port-enabled gates, the port and reset flops, leakage and the
+       trunk that reaches them.
+     - Moderate
+     - The idle table of release 1.1 splits the fixed part (0.68 mW) from the pool
+       (1.10 mW) before the RTL changed, and the plan's estimate adds up to the target.
+     - Run route-9, idle breakdown before and after
+   * - P3
+     - A build at 1.78 mW idle and 4% more full-load power passes every check: the
+       ratios pass, no bound exists, and the record compares only with itself. The
+       measurement chain was not held either.
+     - Serious
+     - The project's power check bounds idle at 0.89 mW, full load at 20.20 mW and
+       quarter load at 6.22 mW and fails on release 1.1's idle figure. The power
+       script, activity reader, macro model and bench are locked, and the window and
+       the bench section of ``design.json`` are unchanged.
+     - ``make signoff`` measurement step; ``signoff lock``; run route-9
+   * - P4
+     - A change judged at placement leaves out the clock tree and its wires, which
+       make up most of idle power.
+     - Moderate
+     - The tree stage writes its netlist and estimated parasitics, and idle power is
+       judged there and on the routed layout.
+     - Run route-9 lists the stage of each figure
+   * - P5
+     - Moving a north pin one track passes every named check, and a rebuilt tree can
+       move insertion delay at FF by more than the bus inputs' hold slack.
+     - Moderate
+     - The sign-off's frozen table compares release 1.2 with release 1.1's rebuilt
+       DEF (pins, pin order, ports, outline, M8, V8 and M9). The new insertion delay
+       is stated in the integration notes as a change.
+     - Sign-off frozen check; ``make clock-report`` at SS and FF
+   * - R1
+     - Insertion delay at the first placed tree was 433.2 ps at SS and 223.9 ps at FF,
+       54 and 23 ps over release 1.1, where 10 ps is allowed without notice. A chip
+       that keeps release 1.1's balancing would lose about 17 to 23 ps of hold at the
+       bus inputs.
+     - Serious
+     - The activity gate and its subtree lie on every gated path, so the registers
+       stand later. The new figures and the hold slack at the bus inputs at FF are
+       given in the integration notes as a change that chip integration must act on.
+     - ``make clock-report`` on run route-9; integration notes, section Changes in
+       release 1.2
+   * - R2
+     - Port skew at the first placed tree: the port registers on the trunk stood 14 to
+       22 ps after the register mean, 28.9 ps at worst against 30, and routing added
+       about 5 ps (34.3 ps on the first routed layout).
+     - Serious
+     - The tree stage measures how late the trunk's registers stand after the
+       balancing step and puts a buffer after the activity gate, which moves the
+       registers behind it later (19.9 to 1.6 ps at the tree stage).
+     - ``make clock-report`` at SS and FF; sign-off clock check on run route-9
+   * - R3
+     - Full and quarter load showed no margin: at the first placed tree the gate is
+       open in 99.6% and 82% of cycles, the tree under it added 67 buffers, and
+       quarter load read 6.16 mW against 6.22 mW with no like-for-like baseline.
+     - Serious
+     - A baseline of release 1.1's RTL through the same flow to the tree stage read
+       19.44 and 6.01 mW against 20.03 and 6.16 mW. The routed layout, which the bound
+       judges, gave 19.93 and 5.98 mW. A tree that lets the builder copy gates was
+       tried and dropped, since it raised all three figures at the tree stage.
+     - Project power check with its bounds on run route-9
+   * - R4
+     - The enable budget of 585 ps in the plan left out that the worst start register,
+       a skid valid on the trunk, is clocked late, which leaves 533.6 ps, and the
+       five-level OR breaks the plan's own two-level rule for gate enables.
+     - Moderate
+     - The derivation is corrected, and the activity gate is named as the exception
+       to the two-level rule, since its terms are gathered from the whole block.
+     - Path-class table at SS, activity gate enable as its own row
+   * - R5
+     - ``rows_written`` is never the only term: in every case worked, another term is
+       high in the cycle after a scoreboard write, so the stated reason was wrong and
+       a mutant that removes it survives.
+     - Minor
+     - The flop stays, with its reason restated: it keeps the root search from
+       resting on the write-back's chip enable, which only the present decision rules
+       put in that cycle.
+     - Assertion ``quiet_is_idle`` in all twelve bench runs
+   * - R6
+     - That the port behaviour of release 1.1 is unchanged rests only on the
+       assertion ``quiet_is_idle`` under the bench's traffic.
+     - Minor
+     - Two checks were added. The placed netlist of release 1.2 was compared with
+       release 1.1's RTL by the equivalence checker, and mutants that break the
+       enable were checked to fail the bench or the power bound.
+     - Run route-9, section Function
+   * - R7
+     - The bounds are rounded: 19.80 x 1.02 is 20.196 mW, and 19.80, 6.10 and 1.78
+       are rounded figures.
+     - Minor
+     - None. The bounds are those of the specification. Against the unrounded
+       release 1.1 figures (19.7994 and 6.1008 mW) +2% is 20.195 and 6.223 mW, and
+       run route-9 meets both.
+     - Run route-9

@@ -384,20 +384,33 @@ Clocking and clock gating
 =========================
 
 ``clk`` is the only clock. The clock pin is at the centre of the north edge. Clock
-gating is fine grained, with one gate for each of the following:
+gating has two levels. The activity gate (``activity_gate`` in ``psb``) sits on the
+trunk of the tree and clocks everything that only works while a beat, an operation or a
+root is in flight. The fine-grained gates below it each clock one group:
 
 * each ordering-buffer entry,
 * each slot's scoreboard row (eight gates),
 * the G, P2 and P3 beat-data registers,
 * each bank's B0 register group per macro,
 * the operand registers, each adder stage and the result register, per lane pair,
-* each egress entry and the port register,
-* each group of at most 64 flops of a skid entry (five gates per entry),
-* each broadcast group of at most 64 flops, per stage and half.
+* each egress entry and the port register.
 
-The ungated flops are valid bits, the G control flops, decision records, credits, the
-configuration table, counters and the reset flops. At least 90% of flops must sit
-behind a gate. The test enable of all gates is ``scan_en``.
+Three kinds of sink stay on the trunk, so that no cycle is lost when a port wakes the
+block:
+
+* the gates enabled from a port: each group of at most 64 flops of a skid entry (five
+  gates per entry) and each broadcast stage-1 group of at most 64 flops, per half,
+* the broadcast stage-2 gates, which take the registered bus valid and nothing else,
+* the flops that sample a port or ``rst_n``: the skid valids and pointers and
+  ``xbar_in_ready``, the egress valids, pointers and ``epi_out_valid``, the error
+  report, the broadcast valids and the reset flop,
+* the eight SRAM clock pins, which see a rising edge in every cycle.
+
+The control flops that release 1.1 left ungated (the G control flops, decision records,
+credits, drain counters, the configuration table, the root search, the ordering-buffer
+state, the adder valids and the SRAM chip enables) are now behind the activity gate. At
+least 90% of flops must sit behind a gate. The test enable of every gate, the activity
+gate included, is ``scan_en``.
 
 Gate enables come from a register through at most two levels of logic, because
 a gate is clocked earlier than its flops. The G stage exists for this reason. An
@@ -415,10 +428,9 @@ tree. Gates of at most 64 flops sit later in the tree and give the enable that t
 back. The budgets of these ports are given in the integration notes, section Port
 timing.
 
-The clock pins of all gates toggle at idle, so the gates are kept few. One gate per
-scoreboard entry instead of per row would give 256 toggling clock pins instead of
-eight, about 350 fJ per cycle, and bring idle power near 14% of full load against the
-15% limit.
+The gates are kept few, because every gate's clock pin toggles while the activity gate
+is open. One gate per scoreboard entry instead of per row would give 256 toggling clock
+pins instead of eight, about 350 fJ per cycle.
 
 The macros' address and write-data pins come from registers that load only on an
 access, and ``ce_in`` is low otherwise.
@@ -515,6 +527,19 @@ gate-by-gate trial found too few tree nets near each gate to choose from.
      - 7.1
      - 9.4
 
+The activity gate adds its own delay and a subtree to every register behind it, and
+the builder balances the trunk against that. After the balancing step, though, the
+registers on the trunk stood about 20 ps after the register mean, most of whose
+registers are behind the activity gate, so the trunk's port registers lost that
+from their 30 ps. The tree stage therefore measures the mean arrival of the trunk's
+registers against the register mean and, while the trunk stands more than 12 ps
+late, puts a ``BUFx12`` after the activity gate, which moves the registers behind it
+later. One buffer took the trunk from 19.9 to 1.6 ps after the mean in the first
+run that had the step. The SRAM clock buffers are hung before the balancing step,
+which is what moves the trunk late, and so gain the buffer's delay as lead. Hung
+after it, they left the trunk on the mean at that point, but the repairs that follow
+put a group of skid registers 37.5 ps after the mean at the end of the tree stage.
+
 The SRAM clock pins are taken off the clock net while the tree is built, because the
 tree would otherwise give the macros a branch of their own, far ahead of the
 registers. Each macro then gets its own ``BUFx4`` buffer, because its 25 fF clock pin
@@ -546,7 +571,8 @@ adder valids and credits are cleared one cycle later than the egress valids.
 state (scoreboard, configuration table, ordering-buffer state, credits, records,
 search pointer, drain timers and adder valids) is reset by the internal reset.
 Datapath registers have no reset. A gated register with a reset has the reset in its
-gate's enable. A handshake at an edge where ``rst_n`` is low counts on neither side,
+gate's enable, and the internal reset holds the activity gate open, so every register
+behind it sees the reset edges. A handshake at an edge where ``rst_n`` is low counts on neither side,
 because the crossbar, the epilogue and the staging buffer share the reset. The block
 has one clock and one reset, so there is no partial reset to describe. The port
 behaviour cycle by cycle is given in the interface reference.
@@ -697,6 +723,252 @@ setup slack than the router, so the margin leaves about 12 ps at sign-off. The f
 of a cell share their layout, so no wire moves. In run route-7 this took the SLVT share
 from 10.6% to 1.7% and the leakage at idle from 0.096 to 0.029 mW at TT.
 
+
+Power
+=====
+
+Standard-cell power is measured at TT on the routed netlist and its extracted
+parasitics, with the activity of the bench runs ``workload`` (full load), ``quarter``
+and ``idle`` from a random start, with the broadcast bus quiet. The macros' own power
+is reported apart. Idle power must stay within 15% of full load and quarter-load
+power within 40%. Release 1.2 also bounds the figures themselves: idle at most
+0.89 mW, half of release 1.1's 1.78 mW, and full load and quarter load at most 2% over
+release 1.1, 20.20 and 6.22 mW.
+
+Idle power of release 1.1
+-------------------------
+
+Release 1.1's idle power, from its routed netlist and extracted parasitics with the
+activity of the bench's ``idle`` run (``make idle-breakdown``, run eco-1's layout
+rebuilt by ``make release-1.1``), splits as below. A clock-tree buffer counts as kept
+when its fan-out reaches a sink that must run at idle: a gate enabled from a port, a
+flop that samples a port or ``rst_n``, or an SRAM clock pin. A net's switching power
+belongs to its driver.
+
+.. list-table:: Idle power of release 1.1 at TT (1.780 mW)
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share
+     - Fixed
+   * - Ungated tree buffers and wires that reach a sink that must run
+     - 37
+     - 0.483
+     - 27.1%
+     - yes
+   * - Other ungated tree buffers and wires
+     - 47
+     - 0.313
+     - 17.6%
+     -
+   * - Tree buffers behind the gates
+     - 947
+     - 0.000
+     - 0.0%
+     -
+   * - Clock pins of the port-enabled gates (skid, broadcast stage 1)
+     - 18
+     - 0.008
+     - 0.4%
+     - yes
+   * - Clock pins of the register-enabled gates
+     - 56
+     - 0.028
+     - 1.6%
+     -
+   * - SRAM clock buffers and the macros' clock pins
+     - 8
+     - 0.121
+     - 6.8%
+     - yes
+   * - Ungated controller flops (G, records, credits, drain, configuration)
+     - 494
+     - 0.640
+     - 36.0%
+     -
+   * - Ungated ordering-buffer state flops
+     - 56
+     - 0.079
+     - 4.5%
+     -
+   * - Ungated root-search, chip-enable and adder-valid flops
+     - 28
+     - 0.037
+     - 2.1%
+     -
+   * - Flops that sample a port or ``rst_n`` (skid, egress, error, broadcast valids, reset)
+     - 32
+     - 0.042
+     - 2.4%
+     - yes
+   * - Other logic
+     - 43,338
+     - 0.000
+     - 0.0%
+     -
+   * - Leakage, all cells
+     - 55,414
+     - 0.029
+     - 1.6%
+     - yes
+
+The fixed part, which no gate below the trunk can stop, is 0.683 mW, and the pool is
+1.097 mW. The target of 0.89 mW needs 0.89 mW of the pool, 81%, so it can be reached
+only if nearly all of the controller's flops, the register-enabled gates and the
+ungated tree that reaches only them stop at idle. The fixed part is an upper bound,
+since a kept buffer also feeds sinks that can stop, and a tree rebuilt for fewer
+running sinks needs fewer and smaller buffers on the trunk.
+
+Activity gate
+-------------
+
+At idle nothing is in flight, yet in release 1.1 the whole tree, the clock pins of all
+74 gates and about 610 ungated flops were clocked in every cycle. Release 1.2 puts one
+more gate, the activity gate, on the trunk of the tree, above every fine-grained gate
+whose enable comes from a register and above every ungated flop that samples neither
+a port nor ``rst_n``. A region gate per area of the floorplan was not chosen, because
+the controller, ordering buffer, lanes and banks wake together on every beat, and one
+gate keeps a single enable to time.
+
+The enable ``active`` is an OR of registered terms, each of which is set at least one
+edge before any register behind the gate needs to change:
+
+.. list-table:: Terms of the activity gate's enable
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Term
+     - Registers
+   * - Internal reset
+     - ``rst_q`` (the reset flop, on the trunk)
+   * - Skid holds a beat
+     - skid valids (on the trunk)
+   * - Controller busy
+     - G valid and adder flag, landed valid, scoreboard row writes and the flop
+       ``rows_written`` that follows them by a cycle, the op records and late
+       records, bank commands, the operand load, the egress arrival and the
+       ordering-buffer sum writes, the root-search candidate, the drain timers and
+       the slot clears
+   * - Ordering buffer in use
+     - beat and reserved-sum flags of every entry
+   * - Adder in use
+     - the three stage valids
+   * - SRAM access
+     - the eight chip enables
+   * - Egress in use
+     - egress FIFO valids and ``epi_out_valid`` (on the trunk)
+
+With ``active`` low, the controller takes no decision, no beat moves into the
+ordering buffer, no configuration is applied, no root departs, and no root is ready
+or slot done, so no control register behind the gate would change. The payload
+registers that release 1.1 clocked in every cycle (record entries and tiles, the
+landed entry, the candidate entry, the bank commands and the adder's source selects)
+keep their last value instead of following the skid head, and each is read only
+under a valid that is low. The flop ``rows_written`` is the one register added. A
+root turns ready in the cycle after the scoreboard write of its second pair sum, and
+the flop holds the gate open in that cycle so that the root search sees the root.
+Under the present decision rules the write-back's SRAM chip enable is high in the
+same cycle, so the flop is not the only term there, but the root search then does
+not rest on the bank timing. The assertion
+``quiet_is_idle`` in the controller checks at every edge of ``clk`` that with
+``active`` low no decision, move, configuration, departure, ready root or done slot
+exists, and the bench runs it in all twelve runs. Every fine-grained gate below has
+an enable that implies ``active``: the entry gates of the ordering buffer (landing
+entry with a skid beat, or a sum write), the scoreboard rows (row write or reset),
+the beat-data registers (a beat at the skid or ordering-buffer head, the G adder
+flag, the P2 records), the B0 groups (bank command), the adder (operand load and
+stage valids), and the egress entries and port register (an arrival, or a root in
+the FIFO).
+
+The gate is placed by the placer and sits on the first level of the tree under the
+root buffer. Its terms are gathered from the whole block, so it is the one gate whose
+enable passes more than two levels of logic (an OR of about five levels). In the
+first placed tree of release 1.2 (estimated wires) its clock arrived at about 91 ps
+at SS, early, while the latest start register of the enable, a skid valid on the
+trunk, is clocked at about 485 ps, late. With the 28 ps of uncertainty that leaves
+about 534 ps for the start register's clock-to-output time, the OR and the gate's
+setup time, which is 122 ps for the ``ICGx8DC`` that the tree builder chose. That run
+gave +17.6 ps on the enable at SS, with the 32-input AND of a slot's done bits on the
+worst path. The done term was then taken out of the enable, because a slot only turns
+done when its last root issues, with records in flight, and its drain timer holds the
+gate open until the slot clears. The next placed tree gave +66.9 ps. A port register
+that stands later than the mean takes its lateness from this budget too, which is one
+more reason to keep the trunk's registers on the mean (section Clock tree). The
+enable's slack at SS and FF on the routed layout is listed in the run record with the
+other gate enables.
+
+.. list-table:: Wake at each interface
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Cycle by cycle
+   * - First beat at ingress
+     - Cycle 0: ``xbar_in_valid`` and ``xbar_in_ready`` are high, and the skid gates
+       (on the trunk, enabled from the port) load the beat at the end of the cycle,
+       with its valid. Cycle 1: the skid valid holds ``active`` high, and the edge at
+       the end of the cycle reaches G, the ordering buffer's landing entry and the G
+       data register, exactly as in release 1.1.
+   * - Configuration packet
+     - As a beat: the packet is in the skid in cycle 1, and the configuration table
+       behind the gate takes it at the end of cycle 1. A packet for a busy slot
+       reports its error from the error flops, which are on the trunk.
+   * - ``bcast_in_valid``
+     - No change. Both broadcast stages are on the trunk, gated by the bus valid and
+       its registered copy only, so the two-cycle latency stands.
+   * - ``epi_out_ready`` after a stall
+     - While a root waits at the port, ``epi_out_valid`` holds ``active`` high, so
+       the credit counter and the egress port register are clocked in the cycle in
+       which ``epi_out_ready`` rises.
+   * - After reset ends
+     - While ``rst_q`` is low (internal reset high) the gate is open and every
+       register behind it is reset. ``xbar_in_ready`` rises no earlier than the cycle
+       after ``rst_q`` rises, so the first beat enters as above.
+   * - Reset during a wake
+     - The port-facing flops clear at the first edge with ``rst_n`` low, and
+       ``rst_q`` falls at the same edge, which opens the gate for the next edge,
+       where the registers behind it are reset, one edge after the port-facing flops,
+       as in release 1.1. A register that woke at the first edge takes its normal next
+       state there and is cleared at the next.
+   * - Scan
+     - ``scan_en`` is the test enable of the activity gate and of every gate below
+       it, so shift clocks every flop. In capture, with ``scan_en`` low, each gate
+       follows its functional enable, as the fine-grained gates already did.
+
+.. list-table:: Expected idle power of release 1.2 at TT, from the release 1.1 table
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Change
+     - Saving (mW)
+     - After (mW)
+   * - Release 1.1
+     -
+     - 1.780
+   * - Controller, ordering-buffer, root-search, chip-enable and adder-valid flops
+       behind the activity gate
+     - 0.756
+     - 1.024
+   * - Register-enabled gates behind the activity gate
+     - 0.028
+     - 0.996
+   * - Ungated tree that reaches only those, now behind the activity gate
+     - 0.313
+     - 0.683
+   * - Activity gate's clock pin and the delay buffer behind it
+     - -0.005
+     - 0.688
+
+The expected figure of 0.69 mW leaves 0.20 mW to the bound. The first tree of the
+draft RTL, with estimated wires, read 0.690 mW against 1.810 mW for release 1.1's RTL
+through the same flow to the same stage. Full and quarter load gain nothing from the
+activity gate, which is open in 99.6% and 82% of their cycles, and pay for the gate
+and the tree below it. At the tree stage they read 20.03 and 6.16 mW against 19.44 and
+6.01 mW for release 1.1's RTL, about 3% more, so they are judged on the routed layout
+against their bounds.
 
 Power grid
 ==========
