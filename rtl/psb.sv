@@ -26,6 +26,7 @@ module psb #(
   assign scan_out = 16'd0;
 
   logic reset;
+  logic skid_nonempty;
 
   psb_reset u_reset (
     .clk(clk),
@@ -33,11 +34,31 @@ module psb #(
     .reset(reset)
   );
 
+  // activity gate
+  // everything but the port-facing flops, the port-enabled gates, the broadcast stages and the SRAM
+  // clocks sits behind it. Its enable comes from registers only, each set a cycle before the logic
+  // behind it needs a clock edge, so no cycle is lost when the block wakes.
+  logic active;
+  logic active_clk;
+  logic ctrl_busy;
+  logic ob_busy;
+  logic adder_busy;
+  logic [1:0] bank_busy;
+  logic egress_busy;
+
+  assign active = reset || skid_nonempty || ctrl_busy || ob_busy || adder_busy || (bank_busy != 2'b00) || egress_busy;
+
+  psb_clock_gate activity_gate (
+    .clk(clk),
+    .enable(active),
+    .test_enable(scan_en),
+    .gated_clk(active_clk)
+  );
+
   // ingress
   logic         skid_valid;
   logic [10:0]  skid_tag;
   logic [255:0] skid_data;
-  logic         skid_nonempty;
   logic         skid_pop;
 
   psb_ingress u_ingress (
@@ -98,6 +119,9 @@ module psb #(
     .OB_ENTRIES(OB_ENTRIES)
   ) u_ctrl (
     .clk(clk),
+    .active_clk(active_clk),
+    .active(active),
+    .busy(ctrl_busy),
     .rst_n(rst_n),
     .reset(reset),
     .scan_en(scan_en),
@@ -150,7 +174,8 @@ module psb #(
   psb_ob #(
     .OB_ENTRIES(OB_ENTRIES)
   ) u_ob (
-    .clk(clk),
+    .clk(active_clk),
+    .busy(ob_busy),
     .reset(reset),
     .scan_en(scan_en),
     .skid_nonempty(skid_nonempty),
@@ -182,7 +207,7 @@ module psb #(
   logic [255:0] stage3_data;
 
   psb_beat_pipe u_beat_pipe (
-    .clk(clk),
+    .clk(active_clk),
     .scan_en(scan_en),
     .grant_load(grant_load),
     .take_head(take_head),
@@ -201,7 +226,9 @@ module psb #(
   logic [255:0] bank1_data;
 
   psb_bank u_bank0 (
-    .clk(clk),
+    .clk(active_clk),
+    .sram_clk(clk),
+    .busy(bank_busy[0]),
     .reset(reset),
     .scan_en(scan_en),
     .load(bank_load[0]),
@@ -214,7 +241,9 @@ module psb #(
   );
 
   psb_bank u_bank1 (
-    .clk(clk),
+    .clk(active_clk),
+    .sram_clk(clk),
+    .busy(bank_busy[1]),
     .reset(reset),
     .scan_en(scan_en),
     .load(bank_load[1]),
@@ -228,7 +257,8 @@ module psb #(
 
   // adder
   psb_adder u_adder (
-    .clk(clk),
+    .clk(active_clk),
+    .busy(adder_busy),
     .reset(reset),
     .scan_en(scan_en),
     .operand_load(operand_load),
@@ -246,6 +276,8 @@ module psb #(
   // egress
   psb_egress u_egress (
     .clk(clk),
+    .active_clk(active_clk),
+    .busy(egress_busy),
     .rst_n(rst_n),
     .reset(reset),
     .scan_en(scan_en),

@@ -1,5 +1,6 @@
 module psb_adder (
   input  logic         clk,
+  output logic         busy,
   input  logic         reset,
   input  logic         scan_en,
   input  logic         operand_load,
@@ -38,6 +39,8 @@ module psb_adder (
       a3_valid <= a2_valid;
     end
   end
+
+  assign busy = a1_valid || a2_valid || a3_valid;
 
   // operand sources
   always_comb begin

@@ -1,5 +1,7 @@
 module psb_bank (
   input  logic         clk,
+  input  logic         sram_clk,
+  output logic         busy,
   input  logic         reset,
   input  logic         scan_en,
   input  logic         load,
@@ -27,7 +29,7 @@ module psb_bank (
       .gated_clk(macro_clk)
     );
 
-    // chip enable stays ungated so that it falls in the cycle after an access
+    // chip enable has no gate of its own, so that it falls in the cycle after an access
     always_ff @(posedge clk) begin
       if (reset) begin
         chip_enable[macro] <= 1'b0;
@@ -51,9 +53,11 @@ module psb_bank (
     assign write_data[macro] = stored_data;
   end
 
+  assign busy = chip_enable[0] || chip_enable[1] || chip_enable[2] || chip_enable[3];
+
   // macro k holds lanes 2k and 2k+1
   psb_sram u_ram0 (
-    .clk(clk),
+    .clk(sram_clk),
     .ce(chip_enable[0]),
     .we(write_enable[0]),
     .addr(macro_address[0]),
@@ -62,7 +66,7 @@ module psb_bank (
   );
 
   psb_sram u_ram1 (
-    .clk(clk),
+    .clk(sram_clk),
     .ce(chip_enable[1]),
     .we(write_enable[1]),
     .addr(macro_address[1]),
@@ -71,7 +75,7 @@ module psb_bank (
   );
 
   psb_sram u_ram2 (
-    .clk(clk),
+    .clk(sram_clk),
     .ce(chip_enable[2]),
     .we(write_enable[2]),
     .addr(macro_address[2]),
@@ -80,7 +84,7 @@ module psb_bank (
   );
 
   psb_sram u_ram3 (
-    .clk(clk),
+    .clk(sram_clk),
     .ce(chip_enable[3]),
     .we(write_enable[3]),
     .addr(macro_address[3]),

@@ -2,6 +2,9 @@ module psb_ctrl #(
   parameter int OB_ENTRIES = 6
 ) (
   input  logic                  clk,
+  input  logic                  active_clk,
+  input  logic                  active,
+  output logic                  busy,
   input  logic                  rst_n,
   input  logic                  reset,
   input  logic                  scan_en,
@@ -130,7 +133,7 @@ module psb_ctrl #(
   assign sum_valid = record_add[7] && !record_chained[7];
 
   psb_scoreboard u_scoreboard (
-    .clk(clk),
+    .clk(active_clk),
     .reset(reset),
     .scan_en(scan_en),
     .row_write(row_write),
@@ -166,7 +169,7 @@ module psb_ctrl #(
   logic [7:0] candidate_entry;
 
   psb_root_search u_root_search (
-    .clk(clk),
+    .clk(active_clk),
     .reset(reset),
     .root_ready(root_ready),
     .issued(record_root[1]),
@@ -491,7 +494,7 @@ module psb_ctrl #(
   end
 
   // G stage and records
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       grant_valid <= 1'b0;
       grant_write <= 1'b0;
@@ -549,7 +552,7 @@ module psb_ctrl #(
   end
 
   // record payload
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     record_entry[1] <= decision_entry;
     record_pair[1] <= beat_pair && !pick_root;
     record_bank[1] <= beat_bank;
@@ -570,7 +573,7 @@ module psb_ctrl #(
   end
 
   // bank commands for the slot after next
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       bank_load <= 2'b00;
     end else begin
@@ -578,7 +581,7 @@ module psb_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     for (int x = 0; x < 2; x++) begin
       bank_write[x] <= write_back[x] || (new_write && (beat_bank == 1'(x)));
       bank_use_sum[x] <= write_back[x];
@@ -602,7 +605,7 @@ module psb_ctrl #(
   end
 
   // adder, egress and buffer commands for the next cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       operand_load <= 1'b0;
       arrive <= 1'b0;
@@ -614,7 +617,7 @@ module psb_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     a_from_bank0 <= record_root[2];
     a_from_sum <= chain_pass;
     b_from_bank1 <= chain_pass ? (record_chain_bank[6] && !record_bank[6]) : (record_root[2] || record_bank[2]);
@@ -635,7 +638,7 @@ module psb_ctrl #(
   assign stage2_load = grant_to_adder;
   assign stage3_load = record_add[2] || record_root2[2] || record_chain_bank[2] || record_chain_ob[2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       root_took_credit <= 1'b0;
     end else if (take_credit) begin
@@ -645,7 +648,7 @@ module psb_ctrl #(
 
   // six credits, one for each root the egress holds, taken when a root issues and returned when
   // it leaves the port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       credits <= 3'd6;
     end else begin
@@ -654,7 +657,7 @@ module psb_ctrl #(
   end
 
   // drain timers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       drain_count <= '0;
       clearing <= 8'd0;
@@ -670,8 +673,41 @@ module psb_ctrl #(
     end
   end
 
+  // a root can turn ready in the cycle after a scoreboard write, with nothing else in flight, so the
+  // activity gate stays open one more cycle for the root search to see it
+  logic rows_written;
+
+  always_ff @(posedge active_clk) begin
+    if (reset) begin
+      rows_written <= 1'b0;
+    end else begin
+      rows_written <= row_write != 8'd0;
+    end
+  end
+
+  // work in flight
+  assign busy = grant_valid
+             || grant_to_adder
+             || landed_valid
+             || (row_write != 8'd0)
+             || rows_written
+             || (record_add != '0)
+             || (record_root2 != '0)
+             || (record_chain_bank != '0)
+             || (record_chain_ob != '0)
+             || (record_root != '0)
+             || (record_chained != '0)
+             || (late_valid != '0)
+             || (bank_load != 2'b00)
+             || operand_load
+             || arrive
+             || (ob_sum_write != '0)
+             || candidate_valid
+             || (drain_count != '0)
+             || (clearing != 8'd0);
+
   // configuration table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (reset) begin
       four_slices <= 8'hff;
       for (int slot = 0; slot < 8; slot++) begin
@@ -722,6 +758,8 @@ module psb_ctrl #(
   one_arrival: assert property (@(posedge clk) disable iff (reset) !arrivals_clash);
   credit_taken_exists: assert property (@(posedge clk) disable iff (reset) take_credit |-> credit);
   credits_in_range: assert property (@(posedge clk) disable iff (reset) credits <= 3'd6);
+  // with the activity gate shut, no register behind it may need to change
+  quiet_is_idle: assert property (@(posedge clk) disable iff (reset) !active |-> !decided && !skid_moves && !config_apply && !depart && (root_ready == '0) && (slot_done == 8'd0) && (record_reserve == '0) && (record_link == '0));
   chain_has_partner: assert property (@(posedge clk) disable iff (reset) new_chain_ob |-> (chain_mark != 6'd0) && ((chain_mark & (chain_mark - 6'd1)) == 6'd0));
 
 endmodule

@@ -1,5 +1,7 @@
 module psb_egress (
   input  logic         clk,
+  input  logic         active_clk,
+  output logic         busy,
   input  logic         rst_n,
   input  logic         reset,
   input  logic         scan_en,
@@ -39,6 +41,7 @@ module psb_egress (
   assign load_port = take_fifo || take_arrival;
   assign push = arrive && !take_arrival;
   assign depart = out_valid && out_ready;
+  assign busy = !fifo_empty || out_valid;
 
   // buffer state
   always_ff @(posedge clk) begin
@@ -65,7 +68,7 @@ module psb_egress (
     logic entry_clk;
 
     psb_clock_gate gate (
-      .clk(clk),
+      .clk(active_clk),
       .enable(arrive && write_pointer[entry]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -100,7 +103,7 @@ module psb_egress (
   logic port_clk;
 
   psb_clock_gate port_gate (
-    .clk(clk),
+    .clk(active_clk),
     .enable(arrive || !fifo_empty),
     .test_enable(scan_en),
     .gated_clk(port_clk)

@@ -2,6 +2,7 @@ module psb_ob #(
   parameter int OB_ENTRIES = 6
 ) (
   input  logic                  clk,
+  output logic                  busy,
   input  logic                  reset,
   input  logic                  scan_en,
   input  logic                  skid_nonempty,
@@ -63,6 +64,7 @@ module psb_ob #(
   int                    free_count;
 
   assign free = ~(holds_beat | holds_sum);
+  assign busy = (holds_beat | holds_sum) != '0;
   assign landing_valid = landing != '0;
   assign head_valid = head != '0;
   assign head2_valid = head2 != '0;
