@@ -24,9 +24,9 @@ kit_models := $(PLATFORM_DIR)/verilog/stdcell
 measure_env := PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_SPEF=$(MEASURE_SPEF) \
   MEASURE_SDC=$(MEASURE_SDC) POWER_DIR=$(measure_power) POWER_FROM_NS=$(POWER_FROM_NS) OPERAND_FLOPS='$(OPERAND_FLOPS)'
 
-.PHONY: measure measure-cells measure-power measure-toggles measure-scan measure-reset
+.PHONY: measure measure-cells measure-power measure-toggles measure-scan measure-reset idle-breakdown
 
-measure: measure-cells measure-power measure-toggles measure-scan measure-reset
+measure: measure-cells measure-power measure-toggles measure-scan measure-reset idle-breakdown
 
 # cell models
 # the kit has RVT models only, so the LVT and SLVT cells get renamed copies of them
@@ -77,6 +77,16 @@ measure-toggles: $(measure_power)/idle.saif $(measure_power)/quarter.saif
 	$(measure_env) $(measure_sta) scripts/count_toggles.tcl > $(measure_power)/toggles.log 2>&1 \
 	  || { grep -E '^(run|FIGURE|FAIL|Error)' $(measure_power)/toggles.log; exit 1; }
 	grep -E '^([0-9]|run|FIGURE|TOGGLES)' $(measure_power)/toggles.log
+
+# idle power by clock-tree group, against the idle figure
+$(MEASURE_DIR)/idle_breakdown.txt: $(measure_power)/idle.saif $(MEASURE_SDC) $(MEASURE_SPEF) scripts/idle_breakdown.tcl \
+  scripts/saif_activity.tcl
+	$(measure_env) POWER_RUN=idle $(measure_sta) scripts/idle_breakdown.tcl > $(MEASURE_DIR)/idle_breakdown.log 2>&1 \
+	  || { grep -E '^(run|GROUP|TOTAL|FIGURE|unclassed|FAIL|Error)' $(MEASURE_DIR)/idle_breakdown.log; exit 1; }
+	grep -E '^(idle|run|GROUP|TOTAL|macros|[0-9]+ |FIGURE|BREAKDOWN)' $(MEASURE_DIR)/idle_breakdown.log > $@
+
+idle-breakdown: $(MEASURE_DIR)/idle_breakdown.txt
+	cat $<
 
 # scan flush at the shift clock
 $(measure_scan)/chains.hex: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
