@@ -21,23 +21,35 @@ global_placement -timing_driven -incremental -density $place_density -random_see
 estimate_parasitics -placement
 repair_design -case_ports
 
-# a port that meets logic gets a buffer of its own, so that the pin sees one known load or driver
+# a port that meets logic gets a buffer of its own, so that the pin sees one known load or driver.
+# Timing repair would take the buffer out again, or hang logic on the port's own net beside it, where the
+# port's path is tight (xbar_in_valid), so both the buffer and the net from the pin stay untouched. An
+# input that meets only inverters keeps them, untouched too, since repair would merge them into logic.
 set port_buffers 0
+set port_inverters 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} continue
   set meets_logic 0
+  set inverters {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} { set meets_logic 1 }
+    if {[$iterm isInputSignal] && [string match INV* [$master getName]]} { lappend inverters [$iterm getInst] }
   }
-  if {!$meets_logic} continue
-  # timing repair would take the buffer out again where the port's path is tight (xbar_in_valid)
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
-    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
-  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
-  incr port_buffers
+  if {$meets_logic} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr port_buffers
+  } elseif {[$bterm getIoType] eq "INPUT" && [llength $inverters]} {
+    foreach inst $inverters { $inst setDoNotTouch 1 }
+    $net setDoNotTouch 1
+    incr port_inverters
+  }
 }
+puts "place: $port_inverters inputs keep their inverters"
 puts "place: $port_buffers port buffers"
 detailed_placement
 
