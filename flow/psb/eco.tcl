@@ -30,6 +30,51 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
+# port registers on the mean
+# how far the trunk's port registers stand from the register mean after routing differs from the tree
+# stage's estimate by up to 15 ps either way, so the buffer after the activity gate is sized again here
+# for the smallest distance of any port register from the mean at either corner
+set report_dir $eco_dir
+source scripts/clock_report.tcl
+file rename -force $eco_dir/clock.rpt $eco_dir/clock_before.rpt
+
+proc worst_port_distance {} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set register_mean [lindex [latency_line $corner registers $::registers] 1]
+    foreach {interface pins} $::port_registers {
+      foreach pin $pins {
+        set time [rising_latency $pin $corner]
+        if {$time ne "" && abs($time - $register_mean) > $worst} { set worst [expr {abs($time - $register_mean)}] }
+      }
+    }
+  }
+  return $worst
+}
+
+set tree_changed 0
+set delay_buffer NULL
+foreach inst [$block getInsts] {
+  if {[string match activity_delay* [$inst getName]]} { set delay_buffer $inst }
+}
+if {$delay_buffer ne "NULL"} {
+  set first_size [[$delay_buffer getMaster] getName]
+  set best_size $first_size
+  set best_distance ""
+  foreach size {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+    $delay_buffer swapMaster [[ord::get_db] findMaster $size]
+    set distance [worst_port_distance]
+    puts [format "eco: %s after the activity gate, port registers up to %.1f ps from the mean" $size $distance]
+    if {$best_distance eq "" || $distance < $best_distance - 0.5 || ($size eq $first_size && $distance < $best_distance + 0.5)} {
+      set best_size $size
+      set best_distance $distance
+    }
+  }
+  $delay_buffer swapMaster [[ord::get_db] findMaster $best_size]
+  set tree_changed [expr {$best_size ne $first_size}]
+  puts [format "eco: %s kept after the activity gate (%s at the tree stage)" $best_size $first_size]
+}
+
 # pins that the last round of hold repair left behind, one a line
 set hold_pins {}
 if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
@@ -103,7 +148,7 @@ unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
-set violations [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical || [llength $hold_pins]}]
+set violations [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical || [llength $hold_pins] || $tree_changed}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d electrical, %d listed pins" \
   [worst_slack -max] [worst_slack -min] $electrical [llength $hold_pins]]
 
@@ -124,6 +169,9 @@ if {!$violations} {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {$tree_changed} {
+  dict unset masters [$delay_buffer getName]
 }
 
 remove_fillers
