@@ -176,6 +176,9 @@ if {$mode eq "func"} {
   lappend classes control "Controller, register to register" \
     [list [list -from $register_clocks -to [pins_named $control D]]]
   lappend classes gates "Clock-gate enables from registers" [list [list -from $register_clocks -to $gate_enables]]
+  set activity_gate [get_cells -quiet -filter "ref_name =~ ICG*" activity_gate*]
+  if {[llength $activity_gate] != 1} { fail "[llength $activity_gate] activity gates in $netlist" }
+  lappend classes activity "Activity gate enable" [list [list -to [pins_named $activity_gate ENA]]]
   lappend classes macro_in "Macro inputs" [list [list -to [pins_named $macros addr_in* wd_in* ce_in we_in]]]
   lappend classes macro_out "Macro outputs to read registers" \
     [list [list -through [pins_named $macros rd_out*] -to $register_data]]
