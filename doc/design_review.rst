@@ -340,9 +340,12 @@ reader ran nothing and read the tree-stage reports and power logs that existed.
      - That the port behaviour of release 1.1 is unchanged rests only on the
        assertion ``quiet_is_idle`` under the bench's traffic.
      - Minor
-     - Two checks were added. The placed netlist of release 1.2 was compared with
-       release 1.1's RTL by the equivalence checker, and mutants that break the
-       enable were checked to fail the bench or the power bound.
+     - Open. The placed netlist of release 1.2 was compared with release 1.1's RTL by
+       the equivalence checker from reset, which ended undecided after 1,420 s (no
+       relation between the registers found, no difference at a port found). The
+       claim rests on the assertion, the twelve bench runs on the RTL and the routed
+       netlist, and the RTL check of each netlist against release 1.2's own RTL. No
+       k-induction proof of the assertion was run.
      - Run route-9, section Function
    * - R7
      - The bounds are rounded: 19.80 x 1.02 is 20.196 mW, and 19.80, 6.10 and 1.78

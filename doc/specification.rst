@@ -530,15 +530,20 @@ gate-by-gate trial found too few tree nets near each gate to choose from.
 The activity gate adds its own delay and a subtree to every register behind it, and
 the builder balances the trunk against that. After the balancing step, though, the
 registers on the trunk stood about 20 ps after the register mean, most of whose
-registers are behind the activity gate, so the trunk's port registers lost that
-from their 30 ps. The tree stage therefore measures the mean arrival of the trunk's
-registers against the register mean and, while the trunk stands more than 12 ps
-late, puts a ``BUFx12`` after the activity gate, which moves the registers behind it
-later. One buffer took the trunk from 19.9 to 1.6 ps after the mean in the first
-run that had the step. The SRAM clock buffers are hung before the balancing step,
-which is what moves the trunk late, and so gain the buffer's delay as lead. Hung
-after it, they left the trunk on the mean at that point, but the repairs that follow
-put a group of skid registers 37.5 ps after the mean at the end of the tree stage.
+registers are behind the activity gate, so the trunk's port registers lost that from
+their 30 ps. A buffer after the activity gate moves the registers behind it later by
+an amount that its size sets. The tree stage measures the mean arrival of the trunk's
+registers against the register mean for a ``BUFx4``, ``BUFx6f``, ``BUFx8`` and
+``BUFx12`` there and keeps the size that puts the trunk nearest 8 ps early. Routing
+then moved the port registers against the mean by up to 15 ps in either direction
+between runs, so the ECO stage sizes the buffer again on the routed parasitics, for
+the smallest distance of any port register from the mean at SS and FF, and routes
+its nets again. In the trial of run route-9 the tree stage kept a ``BUFx8``, which left
+a skid register 29.0 ps from the mean after routing, and the ECO stage took a
+``BUFx12``, which gave 22.6 ps. The SRAM clock buffers are hung before the balancing
+step and gain the buffer's delay as lead. Hung after it, they left the trunk on the
+mean at that point, but the repairs that follow put a group of skid registers 37.5 ps
+after the mean at the end of the tree stage.
 
 The SRAM clock pins are taken off the clock net while the tree is built, because the
 tree would otherwise give the macros a branch of their own, far ahead of the
