@@ -1,15 +1,15 @@
 name,figure,value
 psb,bench_latency_cycles,13
 psb,bench_tile_cycles,150.9
-psb,cell_area_um2,8392.09
+psb,cell_area_um2,8428.45
 psb,core_area_um2,23542.6
 psb,die_area_um2,24914.3
 psb,excepted_endpoints,0
 psb,exceptions,2
-psb,hold_slack_ns,0.008555
+psb,hold_slack_ns,0.003138
 psb,period_ns,0.943
-psb,power_mw,67.5591
-psb,setup_slack_ns,0.020512
-psb,synth_cells,46420
-psb,timed_endpoints,46618
-psb,wire_length_um,618156
+psb,power_mw,67.5676
+psb,setup_slack_ns,0.0131
+psb,synth_cells,46656
+psb,timed_endpoints,46632
+psb,wire_length_um,593486
