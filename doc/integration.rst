@@ -13,6 +13,8 @@ Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power g
 The LEF abstract blocks every layer from M1 to M9 over the whole die, so no chip
 signal may be routed over the block and no cell may be placed inside its outline.
 Coordinates in these notes are in micrometres from the die's south-west corner.
+The figures in these notes are those of release 1.2, run route-9, unless a section
+names another run.
 
 
 Pins
@@ -176,7 +178,7 @@ the south strip, as the specification gives in section Floorplan.
 The *y* of every bit is in the LEF abstract. ``make check-abutment`` reads a routed
 DEF (by default the final one) and fails unless each west pin and the east pin of the
 same bit have the same height and layer and each half rises with the bit number. It
-passed on the final DEFs of runs route-5 and route-8.
+passed on the final DEFs of runs route-5, route-8 and route-9.
 
 
 Clock
@@ -194,22 +196,25 @@ its registers and those of the neighbours are clocked together, using the insert
 delay of the table below. Port skew is the largest distance of a port register's
 clock from the mean arrival, and the block meets its budgets with it included.
 
-.. list-table:: Clock insertion and skew (sign-off run route-8)
+.. list-table:: Clock insertion and skew (run route-9)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Mean register clock arrival from the ``clk`` pin, SS
-     - 379.2 ps
+     - 442.3 ps
    * - Mean register clock arrival from the ``clk`` pin, FF
-     - 201.2 ps
-   * - Clock skew (spread over all registers)
-     - 46.6 ps
-   * - Port skew (furthest port register from the mean)
-     - 26.5 ps
+     - 230.6 ps
+   * - Clock skew (spread over all registers, sign-off)
+     - 51.5 ps
+   * - Port skew (furthest port register from the mean, sign-off)
+     - 24.2 ps
    * - Clock slew at TT, worst
-     - 51.8 ps
+     - 49.4 ps
+
+The insertion figures are those of ``make clock-report`` on the routed block. Release
+1.1 had 379.2 and 201.2 ps (section Changes in release 1.2).
 
 A clock gate is clocked well ahead of the register mean, and its enable loses that
 time against the flops that it clocks. The spread of gate and macro clocks is given
@@ -225,10 +230,11 @@ left inside the block is the period less the budget and the setup uncertainty. T
 minimum input and output delay is 0 ps for hold. In scan shift every port has
 3,000 ps in each direction. Inputs are characterised with a ``BUFx4_ASAP7_75t_R``
 driver and outputs with a load of 4 fF. The worst setup and hold path of each class of
-path, port paths among them, is tabled in the run record route-8, section Worst path
-by class. In that run the tightest port paths were ``epi_out_ready`` and
-``xbar_in_valid`` into the skid clock gates at +23.6 and +23.7 ps of setup at SS, and
-the broadcast and crossbar data inputs at +11.5 and +12.2 ps of hold at FF.
+path, port paths among them, is tabled in the run record route-9, section Worst path
+of each class. In that run the tightest port paths were ``xbar_in_valid`` into the skid
+clock gates at +13.1 ps and ``epi_out_ready`` into the port register at +35.9 ps of
+setup at SS, and the crossbar and broadcast data inputs at +4.2 and +11.9 ps of hold at
+FF.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
@@ -343,21 +349,21 @@ port. The flops shift from their inverting QN output, so the data are inverted a
 each flop, and a chain of odd length returns the complement of what was shifted in.
 The chain order is fixed at placement and can be traced in the netlist.
 
-.. list-table:: Chain lengths in flops (placement of runs route-5 and route-8)
+.. list-table:: Chain lengths in flops (placement of run route-9)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Chains
      - Flops each
      - Returns
-   * - 0, 4, 8, 12
+   * - 0
      - 682
      - Input as shifted
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+   * - 1 to 15
      - 683
      - Complement
    * - All 16
-     - 10,924 in total
+     - 10,927 in total
      -
 
 The spare cells are not on the chains.
@@ -418,9 +424,9 @@ this share.
      - Limit
      - Run
    * - Worst rail, from the M9 straps
-     - 2.09%
+     - 2.13%
      - 3%
-     - route-8
+     - route-9
 
 The macro power that this drop includes rests on the typical-only macro view and the
 assumed 3 mW for each macro, so the figure is an estimate.
@@ -432,7 +438,7 @@ Power is measured at TT on the routed netlist with the testbench's activity, wit
 broadcast bus quiet. The three load figures are standard cells alone, as the
 requirements count them, and leave the macros out.
 
-.. list-table:: Standard-cell power at TT (run route-8)
+.. list-table:: Standard-cell power at TT (run route-9)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -441,23 +447,23 @@ requirements count them, and leave the macros out.
      - Share of full load
      - Limit
    * - Idle (reset, no traffic)
-     - 1.78
-     - 8.99%
-     - 15%
+     - 0.509
+     - 2.57%
+     - 15%, and 0.89 mW
    * - Quarter load (0.1875 beats per cycle)
-     - 6.10
-     - 30.81%
-     - 40%
+     - 5.987
+     - 30.26%
+     - 40%, and 6.22 mW
    * - Full load (sustained workload)
-     - 19.79
+     - 19.783
      - 100%
-     -
-   * - Idle, 96 instances (96 x 1.78)
-     - 170.9
+     - 20.20 mW
+   * - Idle, 96 instances (96 x 0.509)
+     - 48.9
      -
      -
 
-.. list-table:: Power with the macros, full load at TT (sign-off run route-8)
+.. list-table:: Power with the macros, full load at TT (sign-off run route-9)
    :header-rows: 1
    :widths: 60 40
 
@@ -571,9 +577,61 @@ of the new build. The testbench checks every NaN root against 0xFFC00000 bit for
 and its ``fp_edge`` and ``directed`` runs fail on the adder of release 1.0 (run
 record bench-1.1).
 
-The figures in these notes come from run route-8 of release 1.0. Run eco-1 of release
-1.1 repeats them within 0.1 ps of setup and hold slack at SS and FF and 0.01 mW of
-power, with the same clock insertion, skew and IR drop (run record eco-1).
+Run eco-1 of release 1.1 repeated the figures of run route-8 of release 1.0 within
+0.1 ps of setup and hold slack at SS and FF and 0.01 mW of power, with the same clock
+insertion, skew and IR drop (run record eco-1).
+
+
+Changes in release 1.2
+======================
+
+Release 1.2 cuts the block's idle power to 0.51 mW, from 1.78 mW, by an activity gate
+on the trunk of its clock tree that stops the controller, the ordering buffer, the
+banks' registers, the adder and the egress entries while nothing is in flight
+(specification, section Power). The function at the ports, the latency, the
+throughput, the ports, the pins of the LEF abstract (name, layer, place and order),
+the outline and the M8 and M9 power mesh are those of release 1.1, which the sign-off
+run checks against release 1.1's rebuilt layout.
+
+Two figures change that chip integration must act on:
+
+* The clock insertion delay grows, because every register behind the activity gate
+  has the gate and a buffer more on its clock path. The mean register clock arrival
+  from the ``clk`` pin is 442.3 ps at SS and 230.6 ps at FF, against 379.2 and
+  201.2 ps in release 1.1. The chip clock tree must balance the block's ``clk`` pin to
+  the new figures. A chip that kept release 1.1's balance would clock the block's
+  registers 29.4 ps late at FF against its neighbours, and the bus inputs, whose
+  hold slack at FF is +11.9 ps with the new insertion counted, would lose that
+  much.
+* The power figures below replace those of release 1.1.
+
+.. list-table:: Power of release 1.2 against release 1.1, standard cells at TT (run route-9)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+     - Bound (mW)
+   * - Idle
+     - 1.780
+     - 0.509
+     - 0.89
+   * - Quarter load
+     - 6.101
+     - 5.987
+     - 6.22
+   * - Full load
+     - 19.799
+     - 19.783
+     - 20.20
+   * - Idle, 96 instances
+     - 170.9
+     - 48.9
+     -
+
+The timing models of release 1.2 carry the new insertion in their arcs and in the
+``clk`` pin's clock tree path, so a chip run that reads them sees the change.
 
 
 What integration must not do

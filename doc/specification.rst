@@ -458,7 +458,7 @@ run route-5, offset whole gated branches by up to 38 ps, and put a skid register
 
 The spread over all registers is wider than 30 ps, because the branches behind the
 clock gates still land up to 25 ps either side of the mean. The figure held for the
-whole tree is 47 ps at SS. It bears only on paths inside the block, which are timed
+whole tree is 51.5 ps at SS in release 1.2 (47 ps in release 1.1). It bears only on paths inside the block, which are timed
 with it at sign-off, and not on the port budgets.
 
 .. list-table:: Attempts at the skew target (SS, sign-off extraction unless noted)
@@ -587,9 +587,10 @@ Scan
 ====
 
 Every flop of the function is a scan flop (SDFH, whose QN output inverts the chain).
-The spare flops are not on a chain. The 10,924 flops form 16 chains of 682 or 683
+The spare flops are not on a chain. The 10,927 flops form 16 chains of 682 or 683
 flops, stitched after a first global placement. The flops are taken one clock-gate
-group after another, and the ungated flops as one more group. Each group is entered at
+group after another, and the flops directly on the trunk or behind the activity gate
+as groups of their own. Each group is entered at
 its flop nearest to where the last group ended and walked nearest neighbour first, and
 the whole sequence is cut into 16 chains of equal length. Most links then join two
 flops on one branch of the tree, which need no hold buffer. The first layouts walked

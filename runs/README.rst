@@ -23,6 +23,9 @@ route-8   ``396f85e``              SIGNOFF PASS       +20.5 (s)  0         +8.6 
 route-8r  ``ef774e6``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
 eco-1     ``57a09c0``, metal only  SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
 eco-1r    ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+route-9a  first gated RTL          routed             +9.9       0         +4.9       0         0    n/a
+route-9   ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-9r  ``e791bce``, release     running            +13.1 (s)  0         +3.1 (s)   0         0    8,428
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -57,3 +60,8 @@ Records
   the DRC draws with seeds 2 and 3.
 
 ``signoff.csv`` holds the figures of run eco-1, written by the sign-off command's ``--record``.
+- ``route-9.rst``: release 1.2, an activity gate on the trunk of the clock tree. Idle power by
+  group before and after, the tree-stage comparison that judged it, the buffer that centres the
+  port registers, the port-buffer fix, ``make signoff`` on a clean checkout of ``4217261`` and
+  the release run route-9r. Route-9a is the first routed layout of the RTL, whose port register
+  stood 34.3 ps from the mean.
