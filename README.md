@@ -110,8 +110,11 @@ Open:
 - The macros have a typical-only timing view, so paths through them and their power are estimates
   with a 10% derate.
 - The DRC deck runs on 52 of the die's 260 windows in each draw; one draw was made on release 1.2.
-- Survivors 7, 99 and 103 of release 1.1's review draws with seeds 2 and 3 were not drawn again on
-  release 1.2's RTL.
+- The draws with seeds 2 and 3 on release 1.2's RTL pass the bars and leave survivors 7, 90, 91,
+  92 and 103, and 9, 11, 103 and 109 (`runs/route-9.rst`): busy terms of the activity gate stuck or
+  inverted, which change power or cycles that the bench never reaches, lane 5's infinity flag for
+  a NaN operand, and a first-pass select that release 1.1's draw also left. None is proved
+  equivalent.
 
 ## Release 1.1
 
