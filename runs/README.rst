@@ -25,7 +25,7 @@ eco-1     ``57a09c0``, metal only  SIGNOFF PASS       +20.5 (s)  0         +8.6 
 eco-1r    ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
 route-9a  first gated RTL          routed             +9.9       0         +4.9       0         0    n/a
 route-9   ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-9r  ``e791bce``, release     running            +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-9r  ``e791bce``, release     SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as

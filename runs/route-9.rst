@@ -34,7 +34,14 @@ commit had the open item in ``signoff/pending`` beside the locked ``tb/pending``
 The item was moved into ``tb/pending``, narrowed from the lock's row ``*`` (``e791bce``), and
 the release run route-9r was made on that commit::
 
-    (started on e791bce; its lines are added here when it ends)
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 808 s
+    PASS  clocks       10 of 10 items passed, 3256 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars passed with the open item of the project's own view check in
+``tb/pending``, which names no check of the sign-off command.
 
 Cause and change
 ----------------

@@ -71,7 +71,8 @@ synthesis to GDS and views, and gave **SIGNOFF PASS** (29 checks passed, the fro
 steps were run by hand in the same checkout: `make check-abutment` passed, and the sign-off command and
 the path-class table were run as `make signoff` runs them. The project's measurements passed, the
 power bounds among them. The record is commit `6987113`. The release run, `signoff run
-signoff/psb.toml --release` on the same build at commit `e791bce`, is run route-9r (`runs/route-9.rst`).
+signoff/psb.toml --release` on the same build at commit `e791bce`, also gave **SIGNOFF PASS** (30
+checks passed, the record among them), run route-9r (`runs/route-9.rst`).
 The worst path of each class of path is tabled in `runs/route-9.rst`.
 
 Closed in release 1.2: the idle breakdown and the plan in the specification, with its review
