@@ -58,10 +58,10 @@ Records
 - ``eco-1.rst``: release 1.1, the NaN sign change in metal only on the rebuilt release 1.0 layout,
   signed off with the frozen check on a clean checkout of ``57a09c0``, the release run eco-1r, and
   the DRC draws with seeds 2 and 3.
-
-``signoff.csv`` holds the figures of run eco-1, written by the sign-off command's ``--record``.
 - ``route-9.rst``: release 1.2, an activity gate on the trunk of the clock tree. Idle power by
   group before and after, the tree-stage comparison that judged it, the buffer that centres the
   port registers, the port-buffer fix, ``make signoff`` on a clean checkout of ``4217261`` and
   the release run route-9r. Route-9a is the first routed layout of the RTL, whose port register
   stood 34.3 ps from the mean.
+
+``signoff.csv`` holds the figures of run route-9, written by the sign-off command's ``--record``.
