@@ -36,11 +36,12 @@ ABUTMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
 check-abutment:
 	$(PYTHON) scripts/check_bus_abutment.py --def $(ABUTMENT_DEF)
 
-# stage inputs by content: the stamp is rewritten, and the stage rerun, only when their hash changes
+# stage inputs by content: the stamp is rewritten, and the stage rerun, only when their hash changes; each
+# writer has a file of its own, since the steps of make signoff read the same stamps side by side
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(BUILD)/synth.inputs: $(RTL_LIST) $(RTL_FILES) constraints/psb_func.sdc $(FLOW_SETUP) \
   tools/synth.tcl tools/sources.tcl
@@ -92,6 +93,25 @@ $(RELEASE_11_DEF): FORCE
 	@echo "$(RELEASE_11_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.1 rebuilt to another DEF than $(RELEASE_11_DEF_SHA256)"; exit 1; }
 
+# Release 1.2 is rebuilt from its own commit with the thread count that it was built with. Release 1.2.1
+# changes no layout, so this build's final DEF must be the same file, and the frozen check starts from it.
+RELEASE_12_COMMIT := 4217261
+RELEASE_12_DEF_SHA256 := 1a67422d9546b88eca67bb67eca781f31895fa7767c99a058e2b4bd1ca79ecdc
+RELEASE_12_DIR := build/release-1.2
+RELEASE_12_DEF := $(RELEASE_12_DIR)/build/$(DESIGN)/final/$(DESIGN).def
+
+.PHONY: release-1.2
+release-1.2: $(RELEASE_12_DEF)
+
+$(RELEASE_12_DEF): FORCE
+	@if [ "$$(cat $(RELEASE_12_DIR)/commit 2>/dev/null)" != "$(RELEASE_12_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_12_DIR) && mkdir -p $(RELEASE_12_DIR) \
+	  && git archive $(RELEASE_12_COMMIT) | tar -x -C $(RELEASE_12_DIR) \
+	  && echo $(RELEASE_12_COMMIT) > $(RELEASE_12_DIR)/commit; fi
+	$(MAKE) -C $(RELEASE_12_DIR) final THREADS=8 BUILD=build/$(DESIGN) RTL_LIST=rtl/files.f
+	@echo "$(RELEASE_12_DEF_SHA256)  $@" | sha256sum --check \
+	  || { echo "release 1.2 rebuilt to another DEF than $(RELEASE_12_DEF_SHA256)"; exit 1; }
+
 include tools/backend.mk
 
 # hand-off views against the routed design they came from; nothing is rebuilt, so VIEWS_DIR may name a copy
@@ -130,13 +150,51 @@ model:
 	$(MAKE) -C murphi
 
 measure-final: final views
-	$(MAKE) -j3 measure MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
-	  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
+	$(MAKE) -j3 measure $(measure_final)
 
-# SIGNOFF_OPTIONS takes --record or --release for the run that closes a change
+measure_final := MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
+  MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
+
+# release 1.2.1 changes no layout, so its final DEF must be release 1.2's
+.PHONY: check-unchanged
+check-unchanged:
+	@echo "$(RELEASE_12_DEF_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum --check \
+	  || { echo "the final DEF is not release 1.2's ($(RELEASE_12_DEF_SHA256))"; exit 1; }
+
+# Every step of the sign-off runs, also after another has failed, and the last line names the failed ones.
+# The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
-signoff: synth release-1.1 final views clock-report measure-final check-views check-abutment
+SIGNOFF_BUILDS := release-1.2 views
+SIGNOFF_STEPS := signoff-command measurements check-views clock-report check-unchanged check-abutment path-class-table
+step_dir := build/signoff-steps
+step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
+
+.PHONY: signoff signoff-command measurements path-class-table
+signoff:
+	@rm -rf $(step_dir) && mkdir -p $(step_dir)
+	@$(if $(SIGNOFF_BUILDS),$(MAKE) --no-print-directory -j2 $(call step_done,$(SIGNOFF_BUILDS)))
+	@$(if $(SIGNOFF_STEPS),$(MAKE) --no-print-directory -j4 $(call step_done,$(SIGNOFF_STEPS)))
+	@failed=$$(for step in $(SIGNOFF_BUILDS) $(SIGNOFF_STEPS); do \
+	  test -f $(step_dir)/$$step.passed || echo $$step; done | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed(logs in $(step_dir))"; exit 1; fi; \
+	echo "make signoff: all $(words $(SIGNOFF_BUILDS) $(SIGNOFF_STEPS)) steps passed"
+
+$(step_dir)/%.done:
+	@echo "make signoff: $* started $$(date +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* > $(step_dir)/$*.log 2>&1; then touch $(step_dir)/$*.passed; result=passed; \
+	  else result=FAILED; tail -n 5 $(step_dir)/$*.log; fi; \
+	  echo "make signoff: $* $$result $$(date +%H:%M:%S)"
+	@touch $@
+
+$(step_dir)/path-class-table.done: $(step_dir)/signoff-command.done
+
+signoff-command:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
+
+measurements:
+	$(MAKE) -j3 measure $(measure_final)
+
+path-class-table:
 	$(MAKE) -j4 path-classes
 
 ci:
