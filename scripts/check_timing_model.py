@@ -90,7 +90,10 @@ def read_liberty(path):
                 raise SyntaxError(f'line {line}: {name} followed by {tokens[index][1]!r}')
 
     top = Group('file', [], 0)
-    body(top)
+    try:
+        body(top)
+    except IndexError:
+        raise SyntaxError('the file ends inside a group or attribute')
     if index != len(tokens):
         raise SyntaxError(f'line {tokens[index][2]}: unexpected {tokens[index][1]!r}')
     libraries = top.children('library')
