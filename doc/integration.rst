@@ -310,6 +310,50 @@ budget of *D* means that the output settles no later than about *L* + *T* - *U* 
 after that edge. Paths through the macros rest on their typical-only timing view and
 are estimates.
 
+Five setup arcs of the models are pessimistic against the routed timing, by more than
+the 0.5 ps or 1% that ``make check-views`` allows. The router's model writer gives them,
+and its own timer agrees with the sign-off timer on the same paths to 0.05 ps, so a
+chip-level run that reads the models sees these setup requirements a little larger than
+flat timing of the block would.
+
+.. list-table:: Setup arcs that the models overstate (release 1.2 layout)
+   :header-rows: 1
+   :widths: 26 12 20 20 22
+
+   * - Arc
+     - Corner
+     - Model (ps)
+     - Routed (ps)
+     - Pessimism (ps)
+   * - ``xbar_in_valid`` rise
+     - SS
+     - -11.43
+     - -12.51
+     - 1.08
+   * - ``xbar_in_valid`` fall
+     - SS
+     - -30.87
+     - -31.42
+     - 0.55
+   * - ``epi_out_ready`` rise
+     - SS
+     - 63.15
+     - 59.38
+     - 3.77
+   * - ``epi_out_ready`` fall
+     - SS
+     - 56.69
+     - 54.77
+     - 1.92
+   * - ``epi_out_ready`` fall
+     - FF
+     - 27.02
+     - 25.95
+     - 1.07
+
+The values are those at zero input and clock slew. Every other arc, hold and
+clock-to-output included, agrees with the routed timing within the tolerance.
+
 
 Reset
 =====
@@ -632,6 +676,18 @@ Two figures change that chip integration must act on:
 
 The timing models of release 1.2 carry the new insertion in their arcs and in the
 ``clk`` pin's clock tree path, so a chip run that reads them sees the change.
+
+
+Changes in release 1.2.1
+========================
+
+Release 1.2.1 changes no layout. Its routed database, GDS, LEF, SPEF and netlist are
+those of release 1.2, and its final DEF is release 1.2's byte for byte (SHA-256
+``1a67422d9546b88eca67bb67eca781f31895fa7767c99a058e2b4bd1ca79ecdc``), so every
+figure of these notes stands. The Liberty models are written as before, and the five
+setup arcs that they overstate are now listed with their size (section Port timing,
+Timing models). The release adds checks of the activity gate to the testbench and an
+equivalence run against release 1.1, which change nothing that integration sees.
 
 
 What integration must not do

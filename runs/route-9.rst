@@ -394,7 +394,9 @@ by ``signoff lock`` in this run. The measurement settings and the bench section 
     +measure: measure-cells measure-power measure-toggles measure-scan measure-reset idle-breakdown
     (and the new idle-breakdown rule)
 
-``tb/pending`` is the lock's list of one row ``*``. The power window (``POWER_FROM_NS`` 20),
+``tb/pending`` is the lock's list of one row ``*`` in run route-9, and held the narrowed
+row of the view check in run route-9r. Release 1.2.1 keeps its open items in
+``signoff/pending`` and has no ``tb/pending`` (run route-10). The power window (``POWER_FROM_NS`` 20),
 the random start (``-initreg random:1``) and the bus-quiet check are unchanged.
 
 Not run or not met
