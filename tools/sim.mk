@@ -44,3 +44,40 @@ sim-ob:
 	cat $(BUILD)/sim-ob/results.txt; \
 	echo "sim-ob: $$failed failed"; \
 	test $$failed -eq 0
+
+# every bench run on the RTL beside a second copy whose activity gate is held open; the list of
+# registers behind the gate is generated again and must equal the committed one
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+LOCKSTEP_RTL ?= rtl/files.f
+LOCKSTEP_BENCH ?= tb/psb_tb_pkg.sv tb/psb_tb.sv
+LOCKSTEP_TESTS ?= workload paced idle quarter latency two_slice errors stall reset bcast directed fp_edge
+LOCKSTEP_ARGS ?=
+
+.PHONY: lockstep
+
+lockstep:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@rm -f $(LOCKSTEP_DIR)/results.txt
+	$(PYTHON) scripts/gated_registers.py --files $(LOCKSTEP_RTL) --work $(LOCKSTEP_DIR)/gated \
+	  --out $(LOCKSTEP_DIR)/gated/psb_gated_registers.svh
+	@diff -I '^// generated' tb/psb_gated_registers.svh $(LOCKSTEP_DIR)/gated/psb_gated_registers.svh > /dev/null || \
+	  { echo "lockstep: tb/psb_gated_registers.svh is not the list of $(LOCKSTEP_RTL)"; exit 1; }
+	@failed=""; \
+	for test in $(LOCKSTEP_TESTS); do \
+	  log=$(LOCKSTEP_DIR)/$$test.log; \
+	  timeout 1800 $(SIM) sim --threads 4 --cache $(LOCKSTEP_DIR)/cache --top psb_tb --top psb_lockstep \
+	    -f $(LOCKSTEP_RTL) sim/fakeram_256x64.sv $(SIM_CELLS) $(LOCKSTEP_BENCH) tb/psb_lockstep.sv \
+	    +test=$$test +period_ns=0.943 $(LOCKSTEP_ARGS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(tail -n 1 $$log)" = "LOCKSTEP PASS" ] \
+	     && ! grep -q "assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$test"; \
+	  fi; \
+	  echo "$$test $$result" >> $(LOCKSTEP_DIR)/results.txt; \
+	  grep -hE '^(lockstep|error|ERROR|BENCH)' $$log | sed 's/^/  /' >> $(LOCKSTEP_DIR)/results.txt; \
+	done; \
+	cat $(LOCKSTEP_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "lockstep: failed:$$failed"; exit 1; fi; \
+	echo "lockstep: all runs passed"
