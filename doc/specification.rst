@@ -976,6 +976,87 @@ and the tree below it. At the tree stage they read 20.03 and 6.16 mW against 19.
 6.01 mW for release 1.1's RTL, about 3% more, so they are judged on the routed layout
 against their bounds.
 
+The gate may shut only in cycles in which no register behind it would change. Release
+1.2 keeps this rule for every control and datapath register behind the gate, but not
+for the payload registers named above. With the gate open they would load from the
+stale skid head or from the records behind them, and with the gate shut they keep
+their last value. The registers concerned are ``landed_entry``, ``landed_present``,
+``record_entry``, ``record_tile``, ``record_pair``, ``record_bank``, ``late_beat``,
+``late_tile``, ``bank0_address``, ``bank1_address``, ``bank_write``, ``arrive_tag``,
+``a_from_sum``, ``b_from_bank1`` and ``b_from_ob``, all in the controller. Each is
+read only under a valid that is low, and no output and no other register differs as a
+result, but the lockstep check below reports them in all twelve bench runs, so the
+check is a listed miss of release 1.2.
+
+The ports are quiet in a cycle in which ``rst_n`` is high, ``epi_out_valid`` and
+``err_valid`` are low and no packet is transferred on ``xbar_in_*``. A cycle in which
+the ports are not quiet is a transfer at a port. A root waiting on egress counts as a
+transfer, and the broadcast bus does not count, because both its stages are on the
+trunk. While the ports stay quiet, the gate is shut in every cycle that lies at least
+N = 12 cycles after both the last transfer at a port and the last decision, and it
+stays shut until the next transfer. N follows from the last cycle in which each kind
+of work holds the gate open:
+
+.. list-table:: Last cycle with the gate open, ports quiet from then on
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Last event
+     - Gate open up to
+     - Term that holds it
+   * - WRITE decided in cycle *d*
+     - *d* + 2
+     - SRAM chip enable of the write
+   * - ADD_WB decided in cycle *d*
+     - *d* + 8
+     - SRAM chip enable of the write-back
+   * - ROOT or ROOT2 decided in cycle *d*
+     - *d* + 7
+     - adder and ``arrive``. The root is valid on egress in *d* + 8.
+   * - CHAIN_BANK or CHAIN_OB decided in cycle *d*
+     - *d* + 11
+     - late records and ``arrive``. The root is valid on egress in *d* + 12.
+   * - Last root of a slot transferred in cycle *t*
+     - *t* + 3
+     - drain timer and the row write that clears the slot
+   * - Configuration or erroring packet taken in cycle *t*
+     - *t* + 1
+     - skid valid
+   * - ``rst_n`` low in cycle *t*
+     - *t* + 1
+     - ``rst_q``
+
+A root-ready entry found by the search is issued as a ROOT, which is a new decision.
+A beat waits in the ordering buffer only while an operation is in flight or a root
+holds a credit, so it is decided within the times above or a root reaches egress
+first. The chained roots give the largest time, 11 cycles, which the ``latency``,
+``two_slice``, ``errors`` and ``directed`` runs reach.
+
+The target ``make lockstep`` checks the gate in all twelve bench runs in the
+simulator. Beside the bench's ``dut`` it places a second ``psb`` whose ``active`` is
+forced high, driven by the same inputs. In every cycle the two must agree at every
+output port, and in every cycle in which the gate of ``dut`` is shut, and the one
+after it, every register behind the gate must hold the same value in both. The list
+of these registers is generated from the RTL by ``scripts/gated_registers.py``. It
+takes every register, array element and clock gate whose clock passes
+``activity_gate``, including those behind the gates below it, and the target fails if
+the committed list differs from a fresh one. The same run checks the idle rule above
+with N = 12, in ``idle`` and after every drain of the other runs, and prints the
+cycles in which the gate was open. In ``idle`` it is open in 5 of 3028 cycles, all of
+them before the internal reset ends. The run also asserts these properties of
+``dut``:
+
+* every clock gate below the activity gate has its enable low while the gate is shut,
+* a beat waits in the ordering buffer only in a cycle with a decision, an op record or
+  late record in flight, or a credit taken,
+* an SRAM chip enable is never the only term of ``active``,
+* a root turns ready only in a cycle with an SRAM chip enable high, as stated above
+  for ``rows_written``.
+
+No assertion fails in the twelve runs, and the outputs agree in every cycle. The
+lockstep check is not part of the sign-off bench, because it reads inside ``dut`` and
+the netlists have no such hierarchy.
+
 Power grid
 ==========
 
