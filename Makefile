@@ -40,8 +40,7 @@ check-abutment:
 # writer has a file of its own, since the steps of make signoff read the same stamps side by side
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(BUILD)/synth.inputs: $(RTL_LIST) $(RTL_FILES) constraints/psb_func.sdc $(FLOW_SETUP) \
   tools/synth.tcl tools/sources.tcl
@@ -112,6 +111,15 @@ $(RELEASE_12_DEF): FORCE
 	@echo "$(RELEASE_12_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.2 rebuilt to another DEF than $(RELEASE_12_DEF_SHA256)"; exit 1; }
 
+# release 1.2 with its activity gate held open against release 1.1, which is taken from its commit
+.PHONY: equiv-release
+equiv-release: $(RELEASE_EQUIV)/passed
+
+$(BUILD)/equiv-release.inputs: $(RTL_LIST) $(RTL_FILES) $(FLOW_SETUP) tools/equiv_release.tcl tools/equiv_gate.tcl \
+  tools/equiv_release_job.tcl tools/equiv_job.tcl tools/added_registers.tcl tools/sources.tcl
+$(RELEASE_EQUIV)/passed: $(BUILD)/equiv-release.inputs
+	$(check_release_equivalence)
+
 include tools/backend.mk
 
 # hand-off views against the routed design they came from; nothing is rebuilt, so VIEWS_DIR may name a copy
@@ -165,7 +173,7 @@ check-unchanged:
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_BUILDS := release-1.2 views
-SIGNOFF_STEPS := signoff-command measurements check-views clock-report check-unchanged check-abutment path-class-table
+SIGNOFF_STEPS := signoff-command measurements check-views lockstep equiv-release clock-report check-unchanged check-abutment path-class-table
 step_dir := build/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
 
