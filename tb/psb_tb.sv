@@ -1566,11 +1566,113 @@ module psb_tb;
     finish_slots();
   endtask
 
+  // A packet for a slot in each cycle of its drain. The tile's last partial is taken into a quiet
+  // block, so its root issues in the next cycle and the drain's cycles follow from that transfer.
+  task automatic drain_probe(int slot, bit four, int delay, bit config_probe);
+    logic [10:0] tags [$];
+    int count = four ? 4 : 2;
+    int last_beat = random.below(BEATS);
+    int last_slice = random.below(count);
+    longint at;
+
+    send_config(slot, four, 8'(8'hD0 + delay));
+    for (int beat = 0; beat < BEATS; beat++)
+      for (int slice = 0; slice < count; slice++)
+        if (beat != last_beat || slice != last_slice)
+          tags.insert(random.below(tags.size() + 1), beat_tag(slot, slice, beat));
+    foreach (tags[i])
+      send(tags[i], random.lanes());
+    wait_quiet();
+    step(16);
+
+    model.drain_timed[slot] = 1;
+    at = cycle + 2;
+    send(beat_tag(slot, last_slice, last_beat), random.lanes(), at);
+    if (config_probe)
+      send_config(slot, !four, 8'(8'hE0 + delay), at + delay, 1);
+    else
+      send(beat_tag(slot, random.below(count), random.below(BEATS)), random.lanes(), at + delay, 1);
+    wait_ingress_idle();
+    step(16);
+    model.drain_timed[slot] = 0;
+    finish_slots();
+  endtask
+
+  // Six roots hold every credit on a stalled egress, and a two-slice last partial waits in the
+  // ordering buffer with nothing else in flight. The first transfer returns a credit, so the
+  // waiting root is decided in the next cycle and is valid eight cycles after that.
+  task automatic root_waits_for_credit(int hold);
+    logic [255:0] slices [4];
+    int base = random.below(BEATS - CREDITS);
+    int beat = base + CREDITS;
+    int transfers;
+    longint at;
+    longint first;
+
+    ready_percent = 0;
+    send_config(5, 0, 8'(8'h50 + hold));
+    for (int k = 0; k < CREDITS; k++) begin
+      random.entry(slices);
+      send(beat_tag(5, 0, base + k), slices[0]);
+      send(beat_tag(5, 1, base + k), slices[1]);
+    end
+    wait_ingress_idle();
+    step(20);
+
+    random.entry(slices);
+    at = cycle + 2;
+    send(beat_tag(5, 1, beat), slices[1], at);
+    send(beat_tag(5, 0, beat), slices[0], at + 4);
+    wait_ingress_idle();
+    step(hold);
+
+    transfers = model.roots_out;
+    ready_percent = 100;
+    while (model.roots_out == transfers)
+      step();
+    first = model.last_transfer;
+    wait_entry(5 * BEATS + beat);
+    if (at + 4 + model.root_latency[5][beat] != first + ROOT2_LATENCY)
+      fail($sformatf("root of slot 5 beat %0d valid in cycle %0d, waiting %0d cycles for a credit that returned in cycle %0d",
+                     beat, at + 4 + model.root_latency[5][beat], hold, first));
+    finish_slots();
+  endtask
+
+  // A chained root whose second pass is the only work in flight, with a first partial of another
+  // entry arriving in each cycle of that pass and after it.
+  task automatic wake_behind_root(int gap);
+    logic [255:0] data [4];
+    int parity = random.below(2);
+    int pair = random.below(2);
+    int other = 1 - pair;
+    int entry;
+    int visitor;
+    longint at;
+
+    take_entry(parity, entry);
+    take_entry(random.below(2), visitor);
+    random.entry(data);
+    ready_percent = 100;
+    at = cycle + 2;
+    send_entry(entry, data, 2 * other, at);
+    send_entry(entry, data, 2 * other + 1, at + 1);
+    send_entry(entry, data, 2 * pair, at + 14);
+    send_entry(entry, data, 2 * pair + 1, at + 15);
+    send(beat_tag(visitor / BEATS, random.below(4), visitor % BEATS), random.lanes(), at + 15 + gap);
+    while (direct.size() != 0)
+      step();
+    wait_entry(entry);
+    if (model.root_latency[entry / BEATS][entry % BEATS] != CHAIN_LATENCY)
+      fail($sformatf("root of slot %0d beat %0d took %0d cycles with a first partial %0d cycles behind its last",
+                     entry / BEATS, entry % BEATS, model.root_latency[entry / BEATS][entry % BEATS], gap));
+    step(20);
+  endtask
+
   task automatic run_directed();
     logic [255:0] slices [4];
 
     start_run();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 120000;
 
     for (int wait_cycles = 20; wait_cycles <= 40; wait_cycles += 4)
       root_ready_once(wait_cycles);
@@ -1593,7 +1695,7 @@ module psb_tb;
       blocked_first_partial(offset, 1, offset % 2, 1);
     finish_slots();
 
-    for (int spacing = 1; spacing <= 9; spacing++)
+    for (int spacing = 1; spacing <= 14; spacing++)
       for (int pair = 0; pair < 2; pair++)
         for (int parity = 0; parity < 2; parity++)
           for (int early = 0; early < 2; early++)
@@ -1636,6 +1738,20 @@ module psb_tb;
       send(beat_tag(5, 1 - beat, beat), slices[1 - beat]);
     end
     finish_slots();
+
+    // work held by one part of the block, then the drain at every count
+    for (int hold = 0; hold <= 24; hold += 6)
+      root_waits_for_credit(hold);
+    for (int gap = 1; gap <= 14; gap++)
+      wake_behind_root(gap);
+    finish_slots();
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int delay = 1; delay <= 12; delay++) begin
+        drain_probe(slot, 0, delay, 1);
+        drain_probe(slot, 0, delay, 0);
+      end
+    for (int delay = 1; delay <= 12; delay++)
+      drain_probe(delay % SLOTS, 1, delay, delay % 2);
     finish_run();
   endtask
 
@@ -1670,6 +1786,40 @@ module psb_tb;
       wait_quiet(40000);
       wait_slots_idle();
     end
+
+    // a NaN with a single payload bit against an infinity, in every lane, in either operand place
+    for (int index = 0; index < NAN_CASES; index++)
+      for (int order = 0; order < 2; order++) begin
+        int entry = 2 * index + order;
+        logic [255:0] slices [4];
+        for (int lane = 0; lane < 8; lane++) begin
+          int combination = (index + lane) % NAN_CASES;
+          slices[0][32*lane +: 32] = nan_with_bit(combination);
+          slices[1][32*lane +: 32] = infinity_for(combination);
+        end
+        send(beat_tag(entry / BEATS, order, entry % BEATS), slices[order]);
+        send(beat_tag(entry / BEATS, 1 - order, entry % BEATS), slices[1 - order]);
+      end
+    wait_quiet();
+    finish_slots();
+
+    // the same in the root add of four slices, where the NaN is the canonical one from a pair add
+    send_config(7, 1, 8'h8F);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      logic [255:0] slices [4];
+      int nan_pair = beat % 2;
+      for (int lane = 0; lane < 8; lane++) begin
+        int combination = (beat * 3 + lane) % NAN_CASES;
+        slices[2 * nan_pair][32*lane +: 32] = nan_with_bit(combination);
+        slices[2 * nan_pair + 1][32*lane +: 32] = random.value() & 32'h7F7F_FFFF;
+        slices[2 - 2 * nan_pair][32*lane +: 32] = infinity_for(combination);
+        slices[3 - 2 * nan_pair][32*lane +: 32] = 32'h3F80_0000;
+      end
+      for (int k = 0; k < 4; k++)
+        send(beat_tag(7, (k + 2 * (beat / 2 % 2)) % 4, beat), slices[(k + 2 * (beat / 2 % 2)) % 4]);
+    end
+    wait_quiet();
+    finish_slots();
     finish_run();
   endtask
 

@@ -9,6 +9,11 @@ package psb_tb_pkg;
   localparam int BEATS = 32;
   localparam int CREDITS = 6;
   localparam int CHAIN_LATENCY = 13;
+  localparam int ROOT2_LATENCY = 9;
+
+  // A slot whose last partial is taken into a quiet block issues its last root in the next cycle,
+  // so a packet taken this many cycles after that partial, or later, is classified after the drain.
+  localparam int DRAIN_IDLE_AFTER = 11;
   localparam int MACROS = 8;
 
   localparam int ERR_BUSY = 1;
@@ -252,6 +257,17 @@ package psb_tb_pkg;
         slices[i][32*lane +: 32] = lanes[lane][i];
   endfunction
 
+  // NaNs with one payload bit set, of either sign, against infinities of either sign
+  localparam int NAN_CASES = 92;
+
+  function automatic logic [31:0] nan_with_bit(int combination);
+    return {1'(combination / 23 % 2), 8'hFF, 23'(1) << (combination % 23)};
+  endfunction
+
+  function automatic logic [31:0] infinity_for(int combination);
+    return {1'(combination / 46), 8'hFF, 23'd0};
+  endfunction
+
   typedef struct {
     logic [10:0] tag;
     logic [255:0] data;
@@ -338,6 +354,9 @@ package psb_tb_pkg;
     bit limited_slot [SLOTS];
 
     int waiting [SLOTS][BEATS];
+    longint last_transfer;
+    bit drain_timed [SLOTS];
+    longint idle_from [SLOTS];
     bit search_only;
     int search_first;
     int search_previous;
@@ -360,7 +379,10 @@ package psb_tb_pkg;
       search_first = 0;
       search_previous = -1;
       search_checked = 0;
+      last_transfer = -1;
       for (int slot = 0; slot < SLOTS; slot++) begin
+        drain_timed[slot] = 0;
+        idle_from[slot] = -1;
         last_departure[slot] = 0;
         limited_slot[slot] = 0;
         tile_count[slot] = 0;
@@ -373,6 +395,7 @@ package psb_tb_pkg;
       if (status[slot] != SLOT_IDLE)
         tile_count[slot]++;
       status[slot] = SLOT_IDLE;
+      idle_from[slot] = -1;
       complete_count[slot] = 0;
       departed[slot] = 0;
       for (int beat = 0; beat < BEATS; beat++) begin
@@ -405,12 +428,18 @@ package psb_tb_pkg;
         clear_slot(slot);
         return 1;
       end
+      if (status[slot] == SLOT_DRAINING && idle_from[slot] >= 0 && now >= idle_from[slot]) begin
+        declare_idle(slot);
+        return 1;
+      end
       return 0;
     endfunction
 
     // busy for certain: a tile under way, or fewer than 32 roots issued, since only CREDITS roots wait on egress
     function bit surely_busy(int slot);
       if (status[slot] == SLOT_ACTIVE)
+        return 1;
+      if (status[slot] == SLOT_DRAINING && idle_from[slot] >= 0 && now < idle_from[slot])
         return 1;
       return status[slot] == SLOT_DRAINING && departed[slot] + CREDITS < BEATS;
     endfunction
@@ -492,8 +521,11 @@ package psb_tb_pkg;
         waiting[slot][beat]++;
         complete[slot][beat] = 1;
         complete_count[slot]++;
-        if (complete_count[slot] == BEATS)
+        if (complete_count[slot] == BEATS) begin
           status[slot] = SLOT_DRAINING;
+          if (drain_timed[slot])
+            idle_from[slot] = now + DRAIN_IDLE_AFTER;
+        end
       end
     endfunction
 
@@ -555,6 +587,7 @@ package psb_tb_pkg;
         waiting[slot][tag[4:0]]--;
         roots.delete(match);
         roots_out++;
+        last_transfer = now;
 
         // roots under a bound on the transfers they may wait
         foreach (roots[i])
