@@ -1029,7 +1029,10 @@ of work holds the gate open:
 A root-ready entry found by the search is issued as a ROOT, which is a new decision.
 A beat waits in the ordering buffer only while an operation is in flight or a root
 holds a credit, so it is decided within the times above or a root reaches egress
-first. The chained roots give the largest time, 11 cycles, which the ``latency``,
+first. The adder's stage valids are set only while the op record or late record of
+the same operation is in flight, so the adder term is never the only one, and an
+SRAM chip enable is never the only one either. The drain timer takes only the values
+0 to 8. The chained roots give the largest time, 11 cycles, which the ``latency``,
 ``two_slice``, ``errors`` and ``directed`` runs reach.
 
 The target ``make lockstep`` checks the gate in all twelve bench runs in the
@@ -1365,12 +1368,18 @@ figures.
        the counterexamples F1, F2 and F3 of the model check, and a phase in which
        every root comes from the root-ready search, a last partial chained from the
        second buffered beat, and chained and two-slice roots of opposite infinities in
-       either pass
+       either pass. A last partial that waits in the ordering buffer for a credit
+       while six roots hold every credit, a beat that arrives 1 to 14 cycles behind a
+       chained root, pair meetings at spacings up to 14, and a configuration or a
+       repeated beat in every cycle of a slot's drain
      - Roots and error codes against the reference. In the search phase, the order
-       of roots on egress against the rotating priority.
+       of roots on egress against the rotating priority. The cycle of the waiting
+       root after the credit returns, the chained root's 13 cycles, and the error code
+       or the configuration's effect in each cycle of the drain.
    * - ``fp_edge``
      - Zeros, subnormals, infinities, NaNs with any payload, overflow, ties and
-       cancellation in all lanes
+       cancellation in all lanes, and a NaN with a single payload bit against an
+       infinity of either sign in every lane and both operand places
      - Bit-exact roots against the model
 
 ``FIGURE tile_cycles`` is printed only by ``workload`` and ``paced``, and
