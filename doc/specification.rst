@@ -1053,6 +1053,7 @@ them before the internal reset ends. The run also asserts these properties of
 * a beat waits in the ordering buffer only in a cycle with a decision, an op record or
   late record in flight, or a credit taken,
 * an SRAM chip enable is never the only term of ``active``,
+* the adder's busy term is never the only term of ``active``,
 * a root turns ready only in a cycle with an SRAM chip enable high, as stated above
   for ``rows_written``.
 

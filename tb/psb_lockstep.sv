@@ -179,6 +179,11 @@ module psb_lockstep;
     if (psb_tb.dut.bank_busy != 2'b00 && !others)
       fail("access", $sformatf("an SRAM access alone holds the activity gate open in cycle %0d", cycle));
 
+    others = psb_tb.dut.reset || psb_tb.dut.skid_nonempty || psb_tb.dut.ctrl_busy || psb_tb.dut.ob_busy
+             || psb_tb.dut.bank_busy != 2'b00 || psb_tb.dut.egress_busy;
+    if (psb_tb.dut.adder_busy && !others)
+      fail("adder", $sformatf("an operation in the adder alone holds the activity gate open in cycle %0d", cycle));
+
     if ((psb_tb.dut.u_ctrl.root_ready & ~ready_before) != '0 && psb_tb.dut.bank_busy == 2'b00)
       fail("ready", $sformatf("a root turns ready in cycle %0d without an SRAM access", cycle));
     ready_before = psb_tb.dut.u_ctrl.root_ready;
