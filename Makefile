@@ -172,12 +172,15 @@ check-unchanged:
 # Every step of the sign-off runs, also after another has failed, and the last line names the failed ones.
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_BUILDS := release-1.2 views
+SIGNOFF_BUILDS := release-1.2 final-views
 SIGNOFF_STEPS := signoff-command measurements check-views lockstep equiv-release clock-report check-unchanged check-abutment path-class-table
 step_dir := build/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
 
-.PHONY: signoff signoff-command measurements path-class-table
+.PHONY: signoff signoff-command measurements path-class-table final-views
+# the design's layout with its GDS, and the views, in one make so that no stage is built twice at once
+final-views: final views
+
 signoff:
 	@rm -rf $(step_dir) && mkdir -p $(step_dir)
 	@$(if $(SIGNOFF_BUILDS),$(MAKE) --no-print-directory -j2 $(call step_done,$(SIGNOFF_BUILDS)))
