@@ -14,7 +14,8 @@ The LEF abstract blocks every layer from M1 to M9 over the whole die, so no chip
 signal may be routed over the block and no cell may be placed inside its outline.
 Coordinates in these notes are in micrometres from the die's south-west corner.
 The figures in these notes are those of release 1.2, run route-9, unless a section
-names another run.
+names another run. Release 1.2.1 has the same layout and views, rebuilt byte for byte in
+run route-10, which found the same figures.
 
 
 Pins

@@ -26,6 +26,7 @@ eco-1r    ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 
 route-9a  first gated RTL          routed             +9.9       0         +4.9       0         0    n/a
 route-9   ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
 route-9r  ``e791bce``, release     SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-10  ``b8a0ef7``              SIGNOFF OPEN       +13.1 (s)  0         +3.1 (s)   0         0    8,428
 ========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -63,5 +64,12 @@ Records
   port registers, the port-buffer fix, ``make signoff`` on a clean checkout of ``4217261`` and
   the release run route-9r. Route-9a is the first routed layout of the RTL, whose port register
   stood 34.3 ps from the mean.
+- ``route-10.rst``: release 1.2.1, the same layout rebuilt byte for byte. The cause of the five
+  model arcs that read more setup than the routed timing, sought side by side on the worst arc,
+  every step of ``make signoff`` on a clean checkout of ``b8a0ef7`` (SIGNOFF OPEN on the frozen
+  check's tool row; the view check and the lockstep failed), the lockstep and idle checks, the
+  equivalence with release 1.1, and the three mutant draws with the survivors run through the
+  lockstep.
 
-``signoff.csv`` holds the figures of run route-9, written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of run route-9, written by the sign-off command's ``--record``;
+run route-10 wrote the same figures.

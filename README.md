@@ -8,31 +8,38 @@ through it in exactly two cycles. It is one flat ASAP7 block of about 55,400 pla
 `fakeram_256x64` macros, clocked at 1.06 GHz (943 ps at SS), with fine-grained clock gating and
 operand isolation, and it is instantiated 96 times per chip.
 
-Release 1.2 halves the block's idle power and more: an activity gate on the trunk of the clock
-tree stops the controller, the ordering buffer, the banks' registers, the adder and the egress
-entries, and the tree that reaches them, whenever nothing is in flight. Idle standard-cell power at
-TT falls from 1.78 to 0.509 mW (48.9 mW for 96 instances, against 171 mW). An integrator sees
-two changes: the power figures, and a clock insertion delay of 442.3 ps at SS and 230.6 ps at FF, up
-from 379.2 and 201.2 ps, to which the chip clock tree must balance the block
-(`doc/integration.rst`, section Changes in release 1.2). The function at the ports, the ports and
-pins, the outline and the M8/M9 power mesh are those of release 1.1.
+Release 1.2.1 changes no layout. Its routed database, GDS, LEF, SPEF, netlist and timing models
+are those of release 1.2, whose final DEF it rebuilds byte for byte (SHA-256
+`1a67422d9546b88eca67bb67eca781f31895fa7767c99a058e2b4bd1ca79ecdc`), so every layout, timing and
+power figure of release 1.2 stands. It adds checks: a lockstep run of the testbench beside a copy
+of the block whose activity gate is held open, the gate's idle rule, directed cases for each term of
+the gate's enable, and a proof that release 1.2 with the gate held open equals release 1.1. It traces
+the five model arcs that read more setup than the routed timing to the router's model writer, and
+lists them with their size in the integration notes. `make signoff` now runs every step and names those that fail.
+
+Release 1.2 cut the block's idle power to 0.509 mW at TT from 1.78 mW (48.9 mW for 96 instances,
+against 171 mW) with an activity gate on the trunk of the clock tree, which stops the controller,
+the ordering buffer, the banks' registers, the adder and the egress entries whenever nothing is in
+flight. An integrator saw two changes then: the power figures, and a clock insertion delay of
+442.3 ps at SS and 230.6 ps at FF, up from 379.2 and 201.2 ps, to which the chip clock tree must
+balance the block (`doc/integration.rst`, section Changes in release 1.2). The function at the
+ports, the ports and pins, the outline and the M8/M9 power mesh are those of release 1.1.
 
 <img src="doc/images/psb_layout.png" width="480" alt="routed layout of psb">
 
-The routed layout of release 1.2 (run route-9): crossbar pins on the north edge, epilogue on the
-south edge, the bus halves on the west and east edges, and the row of four facing macro pairs with
-their lane channels in the middle.
+The routed layout of release 1.2 and 1.2.1 (run route-9; run route-10's DEF is the same file):
+crossbar pins on the north edge, epilogue on the south edge, the bus halves on the west and east
+edges, and the row of four facing macro pairs with their lane channels in the middle.
 
 ## Targets and results
 
-Figures come from run route-9, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of
-commit `4217261` (sign-off), the project's own measurement scripts that the same run made on the
-routed netlist (own), and the bench (bench, run by the sign-off command's bench check). The release
-run route-9r on the same build, after the record commit `6987113` and commit `e791bce`, which moved
-the open item into the one pending list that the sign-off command takes, repeated the sign-off with
-the release bars.
+Figures come from run route-10, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of
+commit `b8a0ef7` (sign-off), the project's own measurement scripts that the same run made on the
+routed netlist (own), and the bench (bench, run by the sign-off command's bench check). Release
+1.2.1 rebuilds release 1.2's layout byte for byte, so its layout, timing and power figures are
+those of release 1.2 (run route-9), which run route-10 measured again and found unchanged.
 
-| Target | Limit | Release 1.1 (eco-1) | Release 1.2 (route-9) | Source |
+| Target | Limit | Release 1.1 (eco-1) | Release 1.2.1 (route-10) | Source |
 | --- | --- | --- | --- | --- |
 | Idle standard-cell power at TT | <= 0.89 mW (half of release 1.1) | 1.780 mW | 0.509 mW | own, `scripts/report_power.tcl` |
 | Full-load power at TT | <= 20.20 mW (release 1.1 + 2%) | 19.799 mW | 19.783 mW | own |
@@ -43,18 +50,23 @@ the release bars.
 | Clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | +20.5 ps | +13.1 ps (shift +6,434 ps) | sign-off |
 | Hold at FF | slack >= 0 | +8.6 ps | +4.2 ps at FF (+3.1 ps at SS, the worst corner) | sign-off |
 | Port registers from the register mean | <= 30 ps (specification) | 26.5 ps | 24.2 ps | sign-off |
-| Clock insertion, SS / FF | within 10 ps of release 1.1, or stated | 379.2 / 201.2 ps | 442.3 / 230.6 ps, stated as a change | sign-off (mean register clock arrival) |
+| Clock insertion, SS / FF | within 10 ps of release 1.1, or stated | 379.2 / 201.2 ps | 442.3 / 230.6 ps, stated as a change in release 1.2 | sign-off (mean register clock arrival) |
 | Sustained four-slice throughput | <= 171 cycles per tile | 150.9 / 170.7 | 150.9 (workload), 170.7 (paced) | bench |
 | Latency, last slice to merged beat | <= 14 cycles | 13 | 13 (four slices), 9 (two slices) | bench |
 | Static IR drop per rail | <= 3% | 2.09% | 2.13% | sign-off |
 | SLVT share of cells | <= 25% | 1.73% | 2.04% | own, `scripts/report_cells.tcl` |
 | Flops behind clock gates | >= 90% | 94.42% | 99.73% | own, `scripts/report_cells.tcl` |
 | Outline, die area | 3:2 at 53%, 24,910 to 24,920 um2 | 24,914 um2 | 24,914 um2 (192.24 x 129.60 um) | sign-off goals |
-| Drop-in for release 1.1 | pins, pin order, ports, outline, M8/V8/M9 unchanged | | unchanged | sign-off frozen check |
+| Layout of release 1.2 unchanged | every cell, wire and via | | final DEF SHA-256 equal to release 1.2's; the sign-off frozen check stops on an identical start (open, tool) | own, `make check-unchanged` |
+| Drop-in for release 1.1 | pins, pin order, ports, outline, M8/V8/M9 unchanged | | unchanged (release 1.2's frozen check, run route-9) | sign-off frozen check |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off routing check |
 | Scan | full scan, 16 chains | flush passes | 10,927 flops in 16 chains of 682 or 683, flush passes | own, `scripts/scan_flush_tb.sv` |
 | Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
 | Routing, DRC, LVS | clean | clean | 0 router violations, 0 DRC markers beyond a stock block, LVS passes | sign-off |
+| Timing models against the routed timing | 0.5 ps or 1% | | 197 of 202 arcs agree; 5 setup arcs 0.55 to 3.77 ps pessimistic (open) | own, `make check-views` |
+| Activity gate: outputs and registers with the gate held open | equal in every cycle | | outputs equal in all 12 runs; 15 controller payload registers differ (open) | own, `make lockstep` |
+| Activity gate: idle rule | shut within 12 cycles | | at most 11 cycles; `idle` open 5 of 3028 cycles, all in reset | own, `make lockstep` |
+| Equivalence with release 1.1, gate held open | decided | undecided (route-9) | equivalent (4 proofs) | own, `make equiv-release` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 26 of 30 and 19 of 20 caught (survivors listed below) | sign-off |
 
 The block has 55,560 placed cells (8,428 um2, 60.1% of the core with the macros). At idle it draws
@@ -64,58 +76,73 @@ eight SRAM clock pins). The macros' timing and power rest on a typical-only view
 
 ## Status
 
-Run route-9, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit `4217261`,
-rebuilt release 1.1 from its commits to eco-1's DEF for the frozen check, built release 1.2 from
-synthesis to GDS and views, and gave **SIGNOFF PASS** (29 checks passed, the frozen check among them,
-5 not applicable). `make signoff` itself stopped at `make check-views` (see Open), so the rest of its
-steps were run by hand in the same checkout: `make check-abutment` passed, and the sign-off command and
-the path-class table were run as `make signoff` runs them. The project's measurements passed, the
-power bounds among them. The record is commit `6987113`. The release run, `signoff run
-signoff/psb.toml --release` on the same build at commit `e791bce`, also gave **SIGNOFF PASS** (30
-checks passed, the record among them), run route-9r (`runs/route-9.rst`).
-The worst path of each class of path is tabled in `runs/route-9.rst`.
+Run route-10, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit `b8a0ef7`,
+rebuilt release 1.2 to its final DEF (`make release-1.2`), built release 1.2.1 from synthesis to
+GDS and views, and ran every step of `make signoff`. The sign-off command gave **SIGNOFF OPEN**
+(27 checks passed, the frozen check open; see below), and `make signoff` ended with `failed:
+check-views lockstep`, the first two open items below. The project's measurements passed with
+release 1.2's bounds, and `make check-abutment`, `make check-unchanged`, `make equiv-release` and
+the path-class table passed. The clean checkout lay outside the project's folder, so the sign-off
+command did not compare the lock in this run. The run is recorded in `runs/route-10.rst`.
 
-Closed in release 1.2: the idle breakdown and the plan in the specification, with its review
-(`doc/design_review.rst`, P1 to P5 and R1 to R7); the activity gate in the RTL; the new layout at the
-fixed outline, pins and mesh; the bounds in the project's power check; release 1.1 rebuilt by
-`make release-1.1`; and the integration notes' new figures.
+Closed in release 1.2.1: `make signoff` runs every step and names the failed ones; `make
+release-1.2` rebuilds release 1.2 to its DEF's SHA-256, and release 1.2.1's final DEF has that
+SHA-256 (`make check-unchanged`); the open items are in `signoff/pending` again; the lockstep
+check with its idle rule and the assertions on the states that the specification rules out;
+directed cases for each term of the activity gate, the drain timer at every count and NaN against
+infinity in every lane; and a decided proof that release 1.2's RTL with the gate held open equals
+release 1.1's.
 
 Open:
 
 - `make check-views` fails on 5 of 202 arcs: the Liberty models read 0.55 to 3.77 ps more setup than
-  the routed timing on `xbar_in_valid` and `epi_out_ready` at SS and on `epi_out_ready` at FF, over
-  the check's tolerance of 0.5 ps or 1%. Every difference is pessimistic. The cause was not found;
-  the row stands in `tb/pending`.
-- The clock insertion delay grew by 63.1 ps at SS and 29.4 ps at FF, beyond the 10 ps that needs no
-  notice. It is stated as a change for chip integration, which must balance the block's clock pin
-  to it.
-- Five mutants of the sign-off run's draw survive (26 of 30 and 19 of 20 are caught, the bars are 26
-  and 14). Mutants 6, 13 and 19 only hold the activity gate open in more cycles (a bank's or the
-  adder's busy term stuck or inverted, a row write stuck on), which costs power and changes no
-  port; the bench does not measure power. Mutant 10 inverts the ordering buffer's busy term, which
-  would shut the gate with a beat waiting and nothing else in flight, a cycle that the bench never
-  reaches. Mutant 108 sticks bit 3 of a drain timer's decrement, which never matters because the
-  timer counts down from 8; it was not proved equivalent. The bench is locked for this release, so
-  none of them gets a new check.
-- That the port behaviour of release 1.1 is unchanged rests on the bench, the assertion
-  `quiet_is_idle` and the RTL and equivalence checks against release 1.2's own RTL. An equivalence
-  run of release 1.2's netlist against release 1.1's RTL ended undecided after 1,420 s.
+  the routed timing on `xbar_in_valid` (SS) and `epi_out_ready` (SS, and fall at FF), over the
+  check's tolerance of 0.5 ps or 1%. Every difference is pessimistic, and the integration notes
+  (section Timing models) list the five arcs with their size. The difference lies in the router's
+  model writer: the same tool's timer agrees with the sign-off timer to 0.05 ps on these paths, and
+  neither the parasitics, the derates, the joint-input setting, the index slews, the constraints
+  the model is written from, nor the writer's settings remove it (`runs/route-10.rst`). Row
+  `check-views` of `signoff/pending`.
+- `make lockstep` fails in all twelve runs on 15 payload registers of the controller, which the
+  activity gate lets keep their value where the copy with the gate held open loads them from the
+  stale skid head or the records behind them. Outputs agree in every cycle, every other register
+  behind the gate agrees, and the idle rule and the state assertions hold. Keeping the
+  specification's rule for these registers needs an RTL change, which this release does not make.
+  Row `lockstep` of `signoff/pending`.
+- The sign-off command's frozen check against release 1.2 cannot run, since it stops when the final
+  layout equals its start, which is what this release must show (`tool:` row `psb:frozen` of
+  `signoff/pending`). `make check-unchanged` stands in for it.
+- Mutant survivors: of the thirteen distinct survivors of the three draws, nine (6, 9, 10, 11,
+  13/90, 19, 109 and 103 of seed 3) fail the lockstep target's idle rule, which the sign-off
+  command's mutant check does not run. Mutants 91 and 92 drop the adder or bank term, which the
+  specification shows is never the only term set, and the lockstep assertions for those states hold
+  in every run; 103 of seed 2 keeps the gate open one more cycle after each reset, within the rule;
+  7 sets lane 5's infinity flag only for a NaN operand, whose NaN flag already decides the sum; 108
+  clears a timer bit that is never set. Equivalence runs of 7 and 108 against the RTL ended
+  undecided at 1,800 s.
+- The clock insertion delay of release 1.2 (442.3 ps at SS, 230.6 ps at FF) is 63.1 and 29.4 ps over
+  release 1.1's, beyond the 10 ps that needs no notice; it is stated as a change for chip
+  integration.
 - The register spread over the whole tree is 51.5 ps at SS (46.6 ps in release 1.1), wider than the
   30 ps that the port registers keep. It bears only on paths inside the block, which sign-off times
   with it.
 - At `OB_ENTRIES` 4 the bench's `directed` run fails one case: a chained root that needs a reserved
   ordering-buffer entry leaves through the root-ready search after 19 cycles instead of the 14 that
-  the case expects, because the reservation rule gives no entry at that size (`runs/ob-sizes.rst`).
+  the case expects, because the reservation rule gives no entry at that size (`runs/ob-sizes.rst`, with release 1.2's bench; the cases added in release 1.2.1 were not run at other sizes).
   Sizes 5 and 6 pass `stall`, `errors`, `directed` and `workload`; the other bench runs and any
   netlist run were not made at sizes 4 to 6, and the sign-off command's bench runs size 7 only.
 - The macros have a typical-only timing view, so paths through them and their power are estimates
   with a 10% derate.
-- The DRC deck runs on 52 of the die's 260 windows in each draw; one draw was made on release 1.2.
-- The draws with seeds 2 and 3 on release 1.2's RTL pass the bars and leave survivors 7, 90, 91,
-  92 and 103, and 9, 11, 103 and 109 (`runs/route-9.rst`): busy terms of the activity gate stuck or
-  inverted, which change power or cycles that the bench never reaches, lane 5's infinity flag for
-  a NaN operand, and a first-pass select that release 1.1's draw also left. None is proved
-  equivalent.
+- The DRC deck runs on 52 of the die's 260 windows in each draw.
+
+## Release 1.2
+
+Release 1.2 is commit `4217261`, with its record commit `6987113`, runs route-9 and route-9r
+(`runs/route-9.rst`). It gave the activity gate and its idle power of 0.509 mW, setup +13.1 ps at SS,
+hold +3.1 ps at the worst corner, port registers within 24.2 ps of the mean, and SIGNOFF PASS in
+both runs, with the frozen check against release 1.1's pins, pin order, ports, outline and M8/V8/M9.
+`make release-1.2` rebuilds it into `build/release-1.2` from `git archive` of its commit; the build
+fails unless its final DEF has the SHA-256 above.
 
 ## Release 1.1
 
@@ -145,10 +172,14 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make test` | The sign-off command's function checks alone. |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, in `build/psb`. |
 | `make release-1.1` | Release 1.1 rebuilt from its commits to its routed layout, in `build/release-1.1`, checked against eco-1's DEF. |
+| `make release-1.2` | Release 1.2 rebuilt from commit `4217261` to its routed layout, in `build/release-1.2`, checked against its final DEF's SHA-256. |
 | `make final views` | GDS and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode). |
 | `make cts route eco` | Clock tree, routing and ECO stages alone. |
 | `make idle-breakdown` | Idle power split into groups (clock tree, gates, SRAM clocks, ungated flops, leakage), after `make measure-power`. |
-| `make signoff` | Everything from a clean checkout: release 1.1 for the frozen check, the design from synthesis to GDS and views, the project's measurements, the view checks, a full run of the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`) and the path-class table. |
+| `make signoff` | Everything from a clean checkout: release 1.2 for the frozen check and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the release equivalence, the clock report, `check-unchanged`, `check-abutment` and the path-class table, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/signoff-steps`. |
+| `make lockstep` | The twelve bench runs in the four-state simulator beside a copy of the block whose activity gate is held open: outputs and the registers behind the gate compared, the idle rule and the gate's assertions checked. |
+| `make equiv-release` | Release 1.2's RTL with its activity gate held open proved equal to release 1.1's, in four decided proofs. |
+| `make check-unchanged` | The final DEF's SHA-256 against release 1.2's. |
 | `make check-views` | The LEF abstract, the Liberty models at SS and FF, the netlist and both SDCs against the routed design. |
 | `make clock-report` | Clock latency of the routed tree and of the port registers of each interface. |
 | `make path-classes` | Worst setup and hold path of each class of path, from a sign-off run's parasitics. |
