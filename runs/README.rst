@@ -6,28 +6,29 @@ slack are at SS and FF with the router's own extraction, unless the row says sig
 standard-cell area without taps and fill. A record of each run that decided something is listed
 below the table.
 
-========  =======================  =================  =========  ========  =========  ========  ===  ==========
-Run       Source                   Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-========  =======================  =================  =========  ========  =========  ========  ===  ==========
-place-1   first RTL, OB_ENTRIES 6  placement          -2.7       -3.3      n/a        n/a       n/a  7,279
-route-1   first RTL, OB_ENTRIES 6  routed, GDS        +23.2 (s)  0         +6.6 (s)   0         0    7,937
-route-2a  ``ea6d78e``              global route       -28.3      -28.3     +5.1       0         n/a  n/a
-route-2   ``27f6494``              sign-off run       +37.7 (s)  0         +5.7 (s)   0         0    8,499
-route-4   ``9ef7aef``              sign-off, stopped  +11.5      0         +5.1       0         0    8,651
-route-5   ``a250d0a``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
-route-6   ``a9ba279``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
-route-7a  ``a42cc5f`` + tree       sign-off, partial  +15.5 (s)  0         +9.1 (s)   0         n/a  n/a
-route-7b  route-7a + repair        routed             +30.8      0         +7.1       0         n/a  8,402
-route-7   ``ee0d084``              sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
-route-8   ``396f85e``              SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-route-8r  ``ef774e6``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-eco-1     ``57a09c0``, metal only  SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-eco-1r    ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-route-9a  first gated RTL          routed             +9.9       0         +4.9       0         0    n/a
-route-9   ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-9r  ``e791bce``, release     SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-10  ``b8a0ef7``              SIGNOFF OPEN       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-========  =======================  =================  =========  ========  =========  ========  ===  ==========
+=========  =======================  =================  =========  ========  =========  ========  ===  ==========
+Run        Source                   Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+=========  =======================  =================  =========  ========  =========  ========  ===  ==========
+place-1    first RTL, OB_ENTRIES 6  placement          -2.7       -3.3      n/a        n/a       n/a  7,279
+route-1    first RTL, OB_ENTRIES 6  routed, GDS        +23.2 (s)  0         +6.6 (s)   0         0    7,937
+route-2a   ``ea6d78e``              global route       -28.3      -28.3     +5.1       0         n/a  n/a
+route-2    ``27f6494``              sign-off run       +37.7 (s)  0         +5.7 (s)   0         0    8,499
+route-4    ``9ef7aef``              sign-off, stopped  +11.5      0         +5.1       0         0    8,651
+route-5    ``a250d0a``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+route-6    ``a9ba279``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+route-7a   ``a42cc5f`` + tree       sign-off, partial  +15.5 (s)  0         +9.1 (s)   0         n/a  n/a
+route-7b   route-7a + repair        routed             +30.8      0         +7.1       0         n/a  8,402
+route-7    ``ee0d084``              sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
+route-8    ``396f85e``              SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+route-8r   ``ef774e6``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+eco-1      ``57a09c0``, metal only  SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+eco-1r     ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+route-9a   first gated RTL          routed             +9.9       0         +4.9       0         0    n/a
+route-9    ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-9r   ``e791bce``, release     SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-10   ``b8a0ef7``              SIGNOFF OPEN       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-10r  ``0df96e0``, release     SIGNOFF FAIL       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+=========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
 ``845c62a``.
@@ -67,7 +68,8 @@ Records
 - ``route-10.rst``: release 1.2.1, the same layout rebuilt byte for byte. The cause of the five
   model arcs that read more setup than the routed timing, sought side by side on the worst arc,
   every step of ``make signoff`` on a clean checkout of ``b8a0ef7`` (SIGNOFF OPEN on the frozen
-  check's tool row; the view check and the lockstep failed), the lockstep and idle checks, the
+  check's tool row; the view check and the lockstep failed) and its release run route-10r (SIGNOFF
+  FAIL on the frozen check alone), the lockstep and idle checks, the
   equivalence with release 1.1, and the three mutant draws with the survivors run through the
   lockstep.
 

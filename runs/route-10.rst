@@ -399,6 +399,25 @@ whatever the infinity flags are, so it changes no sum. Mutant 108 clears bit 3 o
 that never has it set, since the timer counts down from 8. Both stay listed with this reasoning,
 which no decided run supports.
 
+Release run route-10r
+---------------------
+
+``signoff run signoff/psb.toml --release`` on the same build, from a checkout of the record commit
+``0df96e0`` with the lock beside it, took 46 minutes. Every check passed but the frozen check, which
+the release bars do not let stand open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    ERROR frozen       0 of 1 items passed, 32 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  slack        36 of 36 items passed, ...
+    PASS  clocks       10 of 10 items passed, 2717 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL psb (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+So release 1.2.1 is not signed off by the release bars: its one failing check is the frozen check
+that cannot run on an unchanged layout. The lock and the record (the 16 figures of
+``runs/signoff.csv`` against this build) passed.
+
 Not run or not met
 ------------------
 
@@ -411,7 +430,9 @@ Not run or not met
 * The frozen check against release 1.2 does not run on an unchanged layout (``tool:`` row
   ``psb:frozen``); ``make check-unchanged`` compares the DEFs' SHA-256 instead. With signoff 1.6d
   it stops in the same way, also when its start is another file with the same content.
-* The lock was not compared in this run, since the checkout had no lock beside it.
+* The lock was not compared in run route-10, since the checkout had no lock beside it; the
+  release run route-10r compared it.
+* The release run route-10r fails on the frozen check alone.
 * Mutants 7, 91, 92, 108 and 103 of seed 2 are neither caught nor proved equivalent (section Mutant
   draws).
 * The draws with seeds 2 and 3, the survivors' lockstep runs and their equivalence runs were run

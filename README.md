@@ -22,7 +22,7 @@ against 171 mW) with an activity gate on the trunk of the clock tree, which stop
 the ordering buffer, the banks' registers, the adder and the egress entries whenever nothing is in
 flight. An integrator saw two changes then: the power figures, and a clock insertion delay of
 442.3 ps at SS and 230.6 ps at FF, up from 379.2 and 201.2 ps, to which the chip clock tree must
-balance the block (`doc/integration.rst`, section Changes in release 1.2). The function at the
+balance the block (integration notes, section Changes in release 1.2). The function at the
 ports, the ports and pins, the outline and the M8/M9 power mesh are those of release 1.1.
 
 <img src="doc/images/psb_layout.png" width="480" alt="routed layout of psb">
@@ -83,7 +83,11 @@ GDS and views, and ran every step of `make signoff`. The sign-off command gave *
 check-views lockstep`, the first two open items below. The project's measurements passed with
 release 1.2's bounds, and `make check-abutment`, `make check-unchanged`, `make equiv-release` and
 the path-class table passed. The clean checkout lay outside the project's folder, so the sign-off
-command did not compare the lock in this run. The run is recorded in `runs/route-10.rst`.
+command did not compare the lock in this run. The release run route-10r, `signoff run
+signoff/psb.toml --release` on the same build at the record commit `0df96e0`, gave **SIGNOFF
+FAIL**: 29 checks passed, the lock and the record among them, and the frozen check failed, since
+the release bars let no item stand open. Release 1.2.1 is therefore not signed off. Its run
+record is route-10 in `runs/`.
 
 Closed in release 1.2.1: `make signoff` runs every step and names the failed ones; `make
 release-1.2` rebuilds release 1.2 to its DEF's SHA-256, and release 1.2.1's final DEF has that
@@ -101,7 +105,7 @@ Open:
   (section Timing models) list the five arcs with their size. The difference lies in the router's
   model writer: the same tool's timer agrees with the sign-off timer to 0.05 ps on these paths, and
   neither the parasitics, the derates, the joint-input setting, the index slews, the constraints
-  the model is written from, nor the writer's settings remove it (`runs/route-10.rst`). Row
+  the model is written from, nor the writer's settings remove it (run record route-10). Row
   `check-views` of `signoff/pending`.
 - `make lockstep` fails in all twelve runs on 15 payload registers of the controller, which the
   activity gate lets keep their value where the copy with the gate held open loads them from the
@@ -128,7 +132,7 @@ Open:
   with it.
 - At `OB_ENTRIES` 4 the bench's `directed` run fails one case: a chained root that needs a reserved
   ordering-buffer entry leaves through the root-ready search after 19 cycles instead of the 14 that
-  the case expects, because the reservation rule gives no entry at that size (`runs/ob-sizes.rst`, with release 1.2's bench; the cases added in release 1.2.1 were not run at other sizes).
+  the case expects, because the reservation rule gives no entry at that size (run record ob-sizes, with release 1.2's bench; the cases added in release 1.2.1 were not run at other sizes).
   Sizes 5 and 6 pass `stall`, `errors`, `directed` and `workload`; the other bench runs and any
   netlist run were not made at sizes 4 to 6, and the sign-off command's bench runs size 7 only.
 - The macros have a typical-only timing view, so paths through them and their power are estimates
@@ -138,7 +142,7 @@ Open:
 ## Release 1.2
 
 Release 1.2 is commit `4217261`, with its record commit `6987113`, runs route-9 and route-9r
-(`runs/route-9.rst`). It gave the activity gate and its idle power of 0.509 mW, setup +13.1 ps at SS,
+(run record route-9). It gave the activity gate and its idle power of 0.509 mW, setup +13.1 ps at SS,
 hold +3.1 ps at the worst corner, port registers within 24.2 ps of the mean, and SIGNOFF PASS in
 both runs, with the frozen check against release 1.1's pins, pin order, ports, outline and M8/V8/M9.
 `make release-1.2` rebuilds it into `build/release-1.2` from `git archive` of its commit; the build
@@ -147,7 +151,7 @@ fails unless its final DEF has the SHA-256 above.
 ## Release 1.1
 
 Release 1.1 is commit `57a09c0`, with its record commit `7c8ad53`, runs eco-1 and eco-1r
-(`runs/eco-1.rst`). It gave every NaN root the sign bit (0xFFC00000), made in metal only on the
+(run record eco-1). It gave every NaN root the sign bit (0xFFC00000), made in metal only on the
 routed layout of release 1.0, and kept release 1.0's figures: setup +20.5 ps at SS, hold +8.6 ps at
 FF, idle 1.78 mW. `make release-1.1` rebuilds it into `build/release-1.1` from `git archive` of its
 commit and of release 1.0's, which needs a clone with history; the build fails unless its final
@@ -156,7 +160,7 @@ DEF has eco-1's SHA-256, 2dd06e2d89f4038318a36421ad3e21fabd0902c11ca4dbb15585b6b
 ## Release 1.0
 
 Release 1.0 is commit `396f85e`, with its record commit `ef774e6`, runs route-8 and route-8r
-(`runs/route-8.rst`). It gave setup +20.5 ps at SS, hold +8.6 ps at FF, IR drop 2.09%, 55,414
+(run record route-8). It gave setup +20.5 ps at SS, hold +8.6 ps at FF, IR drop 2.09%, 55,414
 placed cells and 8,392 um2, port registers within 26.5 ps of the mean and an idle share of 8.99%.
 Release 1.1's rebuild makes it first, and checks its DEF against release 1.0's.
 
