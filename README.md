@@ -15,7 +15,8 @@ power figure of release 1.2 stands. It adds checks: a lockstep run of the testbe
 of the block whose activity gate is held open, the gate's idle rule, directed cases for each term of
 the gate's enable, and a proof that release 1.2 with the gate held open equals release 1.1. It traces
 the five model arcs that read more setup than the routed timing to the router's model writer, and
-lists them with their size in the integration notes. `make signoff` now runs every step and names those that fail.
+lists them with their size in the integration notes. `make signoff` now runs every step and names
+those that fail.
 
 Release 1.2 cut the block's idle power to 0.509 mW at TT from 1.78 mW (48.9 mW for 96 instances,
 against 171 mW) with an activity gate on the trunk of the clock tree, which stops the controller,
@@ -132,8 +133,9 @@ Open:
   with it.
 - At `OB_ENTRIES` 4 the bench's `directed` run fails one case: a chained root that needs a reserved
   ordering-buffer entry leaves through the root-ready search after 19 cycles instead of the 14 that
-  the case expects, because the reservation rule gives no entry at that size (run record ob-sizes, with release 1.2's bench; the cases added in release 1.2.1 were not run at other sizes).
-  Sizes 5 and 6 pass `stall`, `errors`, `directed` and `workload`; the other bench runs and any
+  the case expects, because the reservation rule gives no entry at that size (run record ob-sizes,
+  with release 1.2's bench; the cases added in release 1.2.1 were not run at other sizes). Sizes 5
+  and 6 pass `stall`, `errors`, `directed` and `workload`; the other bench runs and any
   netlist run were not made at sizes 4 to 6, and the sign-off command's bench runs size 7 only.
 - The macros have a typical-only timing view, so paths through them and their power are estimates
   with a 10% derate.
