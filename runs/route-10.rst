@@ -136,7 +136,9 @@ The constraints that the models are written from are not the cause either. The m
 reads the functional SDC without its driving cells; written again without the clock uncertainty,
 without the output load, or with the port budgets counted from the clock edge instead of a
 reference register, the model changes only in its minimum period (937.65 ps against 909.65 ps
-without the 28 ps of uncertainty), and the five arcs keep their values. With a false path from
+without the 28 ps of uncertainty), and the five arcs keep their values. Without the case analysis
+on ``scan_en`` the model's two ``epi_out_ready`` setup arcs stay at 63.15 and 56.69 ps, and the
+timer's at 59.43 and 54.79 ps. With a false path from
 ``epi_out_ready`` to each of its 287 other endpoints, so that only ``u_egress.out_data[83]``
 remains, the writer still gives 63.15 ps against the timer's 59.43 ps in the same session, so
 the difference lies on that one register's path. With a false path to all 288 endpoints the timer
