@@ -3,7 +3,7 @@ SIM_TEST ?= workload
 SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_BENCH := -f rtl/files.f sim/fakeram_256x64.sv $(SIM_CELLS) tb/psb_tb_pkg.sv tb/psb_tb.sv
 SIM_OB_SIZES ?= 4 5 6
-SIM_OB_TESTS ?= stall errors directed workload
+SIM_OB_TESTS ?= workload paced idle quarter latency two_slice errors stall reset bcast directed fp_edge
 
 .PHONY: sim sim-lane sim-ob
 
@@ -17,7 +17,7 @@ sim-lane:
 	$(SIM) sim $(SIM_CELLS) rtl/psb_clock_gate.sv rtl/psb_fp32_add.sv tb/unit/psb_fp32_add_tb.sv \
 	  --top psb_fp32_add_tb --seed 1
 
-# bench runs at the other accepted ordering-buffer sizes, outside CI
+# every bench run at the other accepted ordering-buffer sizes, outside CI
 # -G reaches only a top's own parameters, so a second top sets the size by defparam and prints the
 # value that the design took; a run passes only with that value and a last line BENCH PASS
 sim-ob:
