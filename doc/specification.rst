@@ -1389,11 +1389,11 @@ against the traffic: a bank's four macros are enabled together, only at an entry
 that holds a partial or a waiting root, each written word is a partial or pair sum of
 that entry in the bank that the mapping gives, and each word is read exactly once per
 write. The sign-off bench check runs the default ``OB_ENTRIES`` of 7. ``make sim-ob``
-runs ``stall``, ``errors``, ``directed`` and ``workload`` at 4, 5 and 6 entries in the
-four-state simulator (run record ob-sizes). All pass except ``directed`` at 4 entries,
-whose chain-from-buffer case expects a reserved entry that the reservation rule does
-not give at that size, so that root leaves through the root-ready search after 19
-cycles instead of 14. The power figures are measured at TT with the
+makes every run at 4, 5 and 6 entries in the four-state simulator (run record
+ob-sizes-2). All pass except ``directed``: its chain-from-buffer cases expect a reserved
+entry that the reservation rule does not give below 7 entries (from the buffer head at 4
+entries, from the second-oldest buffered beat at 4, 5 and 6), so that those roots leave
+through the root-ready search after 19 cycles instead of 14. The power figures are measured at TT with the
 activity of ``workload``, ``idle`` and ``quarter``. Idle standard-cell power must
 stay within 15% of full load and quarter-load power within 40%.
 

@@ -53,6 +53,9 @@ Records
   ordering-buffer sizes 4 to 6. All pass but ``directed`` at 4 entries, where a chained root that
   needs a reserved buffer entry is found later by the root-ready search, as the reservation rule
   allows.
+- ``ob-sizes-2.rst``: all twelve bench runs at sizes 4 to 7 with release 1.2.1's bench. All pass
+  but ``directed`` at 4, 5 and 6 entries, where chained roots that need a reserved buffer entry
+  are found later by the root-ready search, as the reservation rule allows.
 
 - ``bench-1.1.rst``: the canonical NaN 0xFFC00000 in the model, the vectors and the bench, the
   first failing cases on release 1.0's adder, the function checks and the mutant draws with seeds

@@ -131,12 +131,13 @@ Open:
 - The register spread over the whole tree is 51.5 ps at SS (46.6 ps in release 1.1), wider than the
   30 ps that the port registers keep. It bears only on paths inside the block, which sign-off times
   with it.
-- At `OB_ENTRIES` 4 the bench's `directed` run fails one case: a chained root that needs a reserved
-  ordering-buffer entry leaves through the root-ready search after 19 cycles instead of the 14 that
-  the case expects, because the reservation rule gives no entry at that size (run record ob-sizes,
-  with release 1.2's bench; the cases added in release 1.2.1 were not run at other sizes). Sizes 5
-  and 6 pass `stall`, `errors`, `directed` and `workload`; the other bench runs and any
-  netlist run were not made at sizes 4 to 6, and the sign-off command's bench runs size 7 only.
+- Below the built size of 7 ordering-buffer entries the bench's `directed` run fails: at 4 entries
+  a root chained through a reserved entry from the buffer head, and at 4, 5 and 6 entries one
+  chained from the second-oldest buffered beat (a case added in release 1.2.1), leave through the
+  root-ready search after 19 cycles instead of the 14 that the cases expect, because the
+  reservation rule (two free entries besides the skid beat's) gives no entry there (run record
+  ob-sizes-2). The other eleven bench runs pass at 4, 5 and 6 entries; the lockstep check and
+  netlist runs were not made at these sizes, and the sign-off command's bench runs size 7 only.
 - The macros have a typical-only timing view, so paths through them and their power are estimates
   with a 10% derate.
 - The DRC deck runs on 52 of the die's 260 windows in each draw.
@@ -189,7 +190,7 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make check-views` | The LEF abstract, the Liberty models at SS and FF, the netlist and both SDCs against the routed design. |
 | `make clock-report` | Clock latency of the routed tree and of the port registers of each interface. |
 | `make path-classes` | Worst setup and hold path of each class of path, from a sign-off run's parasitics. |
-| `make sim-ob` | The bench at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
+| `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
 
