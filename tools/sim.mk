@@ -81,3 +81,22 @@ lockstep:
 	cat $(LOCKSTEP_DIR)/results.txt; \
 	if [ -n "$$failed" ]; then echo "lockstep: failed:$$failed"; exit 1; fi; \
 	echo "lockstep: all runs passed"
+
+# the lockstep check and synthesis on a copy of the RTL with the trial change of run record
+# lockstep-trial applied (payload registers of the controller load only while it is busy, decides
+# or lands a beat); the RTL itself is not changed
+LOCKSTEP_TRIAL_DIR ?= $(BUILD)/lockstep-trial
+LOCKSTEP_TRIAL_PATCH := runs/lockstep-trial.patch
+
+.PHONY: lockstep-trial
+
+lockstep-trial:
+	rm -rf $(LOCKSTEP_TRIAL_DIR)
+	mkdir -p $(LOCKSTEP_TRIAL_DIR)
+	cp -r rtl $(LOCKSTEP_TRIAL_DIR)/rtl
+	patch -s -p1 -d $(LOCKSTEP_TRIAL_DIR) < $(LOCKSTEP_TRIAL_PATCH)
+	sed 's@^rtl/@$(LOCKSTEP_TRIAL_DIR)/rtl/@' rtl/files.f > $(LOCKSTEP_TRIAL_DIR)/files.f
+	$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$(LOCKSTEP_TRIAL_DIR)/files.f LOCKSTEP_DIR=$(LOCKSTEP_TRIAL_DIR)/lockstep
+	$(MAKE) --no-print-directory synth RTL_LIST=$(LOCKSTEP_TRIAL_DIR)/files.f BUILD=$(LOCKSTEP_TRIAL_DIR)/psb
+	@echo "lockstep-trial: synthesis of the trial: $$(head -n 1 $(LOCKSTEP_TRIAL_DIR)/psb/synth/area.rpt), \
+	$$(awk '/ cells$$/ {print $$1}' $(LOCKSTEP_TRIAL_DIR)/psb/synth/cells.rpt) cells"
