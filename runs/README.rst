@@ -56,6 +56,9 @@ Records
 - ``ob-sizes-2.rst``: all twelve bench runs at sizes 4 to 7 with release 1.2.1's bench. All pass
   but ``directed`` at 4, 5 and 6 entries, where chained roots that need a reserved buffer entry
   are found later by the root-ready search, as the reservation rule allows.
+- ``lockstep-trial.rst``: a trial change on a copy of the RTL, whose controller payload registers
+  load only while it is busy, decides or lands a beat; the lockstep check then passes all twelve
+  runs, for 0.23% more synthesised area.
 
 - ``bench-1.1.rst``: the canonical NaN 0xFFC00000 in the model, the vectors and the bench, the
   first failing cases on release 1.0's adder, the function checks and the mutant draws with seeds

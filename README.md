@@ -113,7 +113,10 @@ Open:
   stale skid head or the records behind them. Outputs agree in every cycle, every other register
   behind the gate agrees, and the idle rule and the state assertions hold. Keeping the
   specification's rule for these registers needs an RTL change, which this release does not make.
-  Row `lockstep` of `signoff/pending`.
+  A trial change on a copy of the RTL, which loads the controller's payload registers only while
+  it is busy, decides or lands a beat, passes the whole lockstep check in all twelve runs with the
+  gate opening in the same cycles, for 0.23% more synthesised area (run record lockstep-trial,
+  `make lockstep-trial`); it was not taken through layout. Row `lockstep` of `signoff/pending`.
 - The sign-off command's frozen check against release 1.2 cannot run, since it stops when the final
   layout equals its start, which is what this release must show (`tool:` row `psb:frozen` of
   `signoff/pending`). `make check-unchanged` stands in for it.
@@ -190,6 +193,7 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make check-views` | The LEF abstract, the Liberty models at SS and FF, the netlist and both SDCs against the routed design. |
 | `make clock-report` | Clock latency of the routed tree and of the port registers of each interface. |
 | `make path-classes` | Worst setup and hold path of each class of path, from a sign-off run's parasitics. |
+| `make lockstep-trial` | The lockstep check and synthesis on a build-folder copy of the RTL with the trial change of run record lockstep-trial applied (outside CI). |
 | `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
