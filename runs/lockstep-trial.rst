@@ -65,9 +65,40 @@ um2 for the unchanged RTL (``make synth BUILD=build/psb/synth-base`` on the same
 more area, the same 10,927 flip-flops and 75 clock gates. The synthesis tool implements the new
 enables as hold paths in logic and adds no clock gate.
 
+Through the flow
+----------------
+
+The trial was then given to the flow unchanged, in its own build folder, with 8 threads::
+
+    make final views THREADS=8 RTL_LIST=build/psb/lockstep-trial/files.f BUILD=build/psb/lockstep-trial/psb
+
+Floorplan, placement and the clock tree ran (utilisation 59.9% after the tree, against 59.0% in
+release 1.2's build), and the route stage stopped at its own check after global routing, as it
+does when the global routes miss setup: 65 endpoints at -29.5 ps at worst, against +9.35 ps for
+release 1.2 at the same stage. The worst paths run from ``xbar_in_valid`` to the enables of the
+skid entries' clock gates in ``u_ingress``, which the trial does not change. The data reach the
+enable at almost the same time in both builds (1,108.4 ps in the trial, 1,110.3 ps in release
+1.2): the port reference register's clock, from which the port's budget counts, arrives 43 ps
+earlier in the trial (483.1 against 526.0 ps), and the path from the port is 41 ps longer (155.4
+against 114.3 ps). The capture side differs more. The skid gates' clock arrives at 241.5 ps in the trial against 327.8 ps in
+release 1.2, so 242 ps before the reference register's instead of 198 ps, and the smaller gate
+that the trial's repair left there (ICGx2 against ICGx6p67DC, 77.5 against 123.1 ps of setup)
+makes up only part of it::
+
+    trial:       483.05  clock network delay (propagated)     (launch, port reference)
+                 241.46  clock network delay (propagated)     (capture, u_ingress.entries[0].groups[3].gate.gate)
+                 -29.50  slack (VIOLATED)
+    release 1.2: 526.03  clock network delay (propagated)
+                 327.76  clock network delay (propagated)     (u_ingress.entries[0].groups[0].gate.gate)
+                   9.35  slack (MET)
+
+So the trial's netlist needs the clock-tree and port-budget closure that release 1.2's layout got
+before its timing, power and idle power can be known. That is layout work for a release that
+takes the change; it was not done here.
+
 Not run
 -------
 
-The trial was not taken through layout, so its timing, power, idle power and the sign-off checks
-are not known; nor were the sign-off command's bench and mutant checks, the Verilator bench or an
-equivalence run against the RTL made on it. The release's RTL and layout are unchanged.
+The trial was not routed, so its timing, power, idle power and the sign-off checks are not known;
+nor were the sign-off command's bench and mutant checks, the Verilator bench or an equivalence run
+against the RTL made on it. The release's RTL and layout are unchanged.

@@ -65,7 +65,7 @@ those of release 1.2 (run route-9), which run route-10 measured again and found 
 | Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
 | Routing, DRC, LVS | clean | clean | 0 router violations, 0 DRC markers beyond a stock block, LVS passes | sign-off |
 | Timing models against the routed timing | 0.5 ps or 1% | | 197 of 202 arcs agree; 5 setup arcs 0.55 to 3.77 ps pessimistic (open) | own, `make check-views` |
-| Activity gate: outputs and registers with the gate held open | equal in every cycle | | outputs equal in all 12 runs; 15 controller payload registers differ (open) | own, `make lockstep` |
+| Activity gate: outputs and registers with the gate held open | equal in every cycle | | outputs equal in all 12 runs; 15 controller payload registers differ (open; a trial RTL change meets it, run lockstep-trial) | own, `make lockstep` |
 | Activity gate: idle rule | shut within 12 cycles | | at most 11 cycles; `idle` open 5 of 3028 cycles, all in reset | own, `make lockstep` |
 | Equivalence with release 1.1, gate held open | decided | undecided (route-9) | equivalent (4 proofs) | own, `make equiv-release` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 26 of 30 and 19 of 20 caught (survivors listed below) | sign-off |
@@ -116,7 +116,9 @@ Open:
   A trial change on a copy of the RTL, which loads the controller's payload registers only while
   it is busy, decides or lands a beat, passes the whole lockstep check in all twelve runs with the
   gate opening in the same cycles, for 0.23% more synthesised area (run record lockstep-trial,
-  `make lockstep-trial`); it was not taken through layout. Row `lockstep` of `signoff/pending`.
+  `make lockstep-trial`). Given to the flow unchanged, its layout stopped at global route with
+  setup -29.5 ps on the skid gates' enables, whose clock the new tree placed 44 ps earlier against
+  the port reference; it needs the closure work of a release that takes the change. Row `lockstep` of `signoff/pending`.
 - The sign-off command's frozen check against release 1.2 cannot run, since it stops when the final
   layout equals its start, which is what this release must show (`tool:` row `psb:frozen` of
   `signoff/pending`). `make check-unchanged` stands in for it.
