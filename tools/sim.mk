@@ -100,3 +100,21 @@ lockstep-trial:
 	$(MAKE) --no-print-directory synth RTL_LIST=$(LOCKSTEP_TRIAL_DIR)/files.f BUILD=$(LOCKSTEP_TRIAL_DIR)/psb
 	@echo "lockstep-trial: synthesis of the trial: $$(head -n 1 $(LOCKSTEP_TRIAL_DIR)/psb/synth/area.rpt), \
 	$$(awk '/ cells$$/ {print $$1}' $(LOCKSTEP_TRIAL_DIR)/psb/synth/cells.rpt) cells"
+
+# the lockstep check on a copy of the RTL for each mutant survivor of the three draws, beside the
+# unchanged RTL; the table names what each survivor fails beyond the unchanged RTL's failures
+SURVIVORS_DIR ?= $(BUILD)/lockstep-survivors
+SURVIVORS_JOBS ?= 3
+
+.PHONY: lockstep-survivors
+
+lockstep-survivors:
+	rm -rf $(SURVIVORS_DIR)
+	mkdir -p $(SURVIVORS_DIR)
+	$(PYTHON) scripts/survivor_copies.py --out $(SURVIVORS_DIR)
+	(echo base; $(PYTHON) scripts/survivor_copies.py --list) | xargs -P $(SURVIVORS_JOBS) -I NAME sh -c \
+	  'if [ NAME = base ]; then rtl=$(LOCKSTEP_RTL); else rtl=$(SURVIVORS_DIR)/NAME/files.f; fi; \
+	   $(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$$rtl LOCKSTEP_DIR=$(SURVIVORS_DIR)/NAME/out \
+	     > $(SURVIVORS_DIR)/NAME.log 2>&1; echo "NAME: make lockstep exit $$?"'
+	$(PYTHON) tools/survivor_summary.py --base $(SURVIVORS_DIR)/base/out --survivors $(SURVIVORS_DIR) \
+	  --out $(SURVIVORS_DIR)/summary.txt
