@@ -59,6 +59,8 @@ Records
 - ``lockstep-trial.rst``: a trial change on a copy of the RTL, whose controller payload registers
   load only while it is busy, decides or lands a beat; the lockstep check then passes all twelve
   runs, for 0.23% more synthesised area.
+- ``lockstep-survivors.rst``: the mutant survivors of the three draws through the lockstep check
+  from committed files; nine of thirteen are caught, 103 of seed 2 newly by the adder check.
 
 - ``bench-1.1.rst``: the canonical NaN 0xFFC00000 in the model, the vectors and the bench, the
   first failing cases on release 1.0's adder, the function checks and the mutant draws with seeds

@@ -123,13 +123,13 @@ Open:
   layout equals its start, which is what this release must show (`tool:` row `psb:frozen` of
   `signoff/pending`). `make check-unchanged` stands in for it.
 - Mutant survivors: of the thirteen distinct survivors of the three draws, nine (6, 9, 10, 11,
-  13/90, 19, 109 and 103 of seed 3) fail the lockstep target's idle rule, which the sign-off
-  command's mutant check does not run. Mutants 91 and 92 drop the adder or bank term, which the
-  specification shows is never the only term set, and the lockstep assertions for those states hold
-  in every run; 103 of seed 2 keeps the gate open one more cycle after each reset, within the rule;
-  7 sets lane 5's infinity flag only for a NaN operand, whose NaN flag already decides the sum; 108
-  clears a timer bit that is never set. Equivalence runs of 7 and 108 against the RTL ended
-  undecided at 1,800 s.
+  13/90, 19, 109, and 103 of seeds 2 and 3) fail the lockstep target's idle rule or its check that
+  the adder never holds the gate open alone, which the sign-off command's mutant check does not
+  run (`make lockstep-survivors`, run record lockstep-survivors). Mutants 91 and 92 drop the adder
+  or bank term, which the specification shows is never the only term set, and the lockstep checks
+  for those states hold in every run; 7 sets lane 5's infinity flag only for a NaN operand, whose
+  NaN flag already decides the sum; 108 clears a timer bit that is never set. Equivalence runs of 7
+  and 108 against the RTL ended undecided at 1,800 s.
 - The clock insertion delay of release 1.2 (442.3 ps at SS, 230.6 ps at FF) is 63.1 and 29.4 ps over
   release 1.1's, beyond the 10 ps that needs no notice; it is stated as a change for chip
   integration.
