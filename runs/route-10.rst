@@ -377,9 +377,11 @@ once.
      - bit 21 of ``b`` read as 0 in lane 5's infinity test
      - not run: no register behind the gate or port can differ (see below)
 
-So nine of the thirteen distinct survivors are caught by the lockstep target's idle rule, which the
-unchanged RTL meets. The sign-off command's mutant check runs only the bench, which does not read
-inside the design, so its figures stay as above. Mutants 91 and 92 drop a term that the
+So nine of the draws' mutants, eight of the thirteen distinct survivors (13 and 90 being one), are
+caught by the lockstep target's idle rule, which the unchanged RTL meets; this record first said
+nine distinct survivors. Run record lockstep-survivors repeats these runs from committed files.
+The sign-off command's mutant check runs only the bench, which does not read inside the design,
+so its figures stay as above. Mutants 91 and 92 drop a term that the
 specification shows is never the only one set (section Activity gate), and the lockstep
 assertions that the SRAM and adder terms never stand alone held in every run of the unchanged RTL;
 103 of seed 2 keeps the gate open for one cycle after each reset, which the idle rule allows.
