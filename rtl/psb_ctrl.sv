@@ -493,6 +493,30 @@ module psb_ctrl #(
     end
   end
 
+  // payload load conditions
+  // The activity gate may shut only in cycles in which no register behind it would change, so the
+  // controller's payload registers hold unless their group can take a value that is read later. Each
+  // group loads under the earliest registered term that covers its loads, so that no decision term
+  // lengthens a path:
+  // - may_decide: a decision needs the root candidate, a buffered head or the skid head, and a beat
+  //   can land only from the skid head; it covers the decision's records (age 1) and the landed beat
+  // - busy: every later record, the late records, the arrival tag and the operand selects are read
+  //   only under a valid bit of the records, which busy holds
+  // - the bank commands load from a decision or from the records, so under either term
+  // Each term is one that the activity gate's enable holds, so none of these registers loads while
+  // the gate is shut.
+  logic may_decide;
+  logic load_first;
+  logic load_landed;
+  logic load_records;
+  logic load_bank;
+
+  assign may_decide = candidate_valid || ob_head_valid || ob_head2_valid || skid_valid;
+  assign load_first = may_decide;
+  assign load_landed = skid_valid;
+  assign load_records = busy;
+  assign load_bank = busy || may_decide;
+
   // G stage and records
   always_ff @(posedge active_clk) begin
     if (reset) begin
@@ -519,8 +543,10 @@ module psb_ctrl #(
       grant_present <= pick_beat ? (4'b0001 << beat_slice) : 4'b0000;
       grant_to_adder <= new_to_adder;
       landed_valid <= skid_moves;
-      landed_entry <= skid_entry;
-      landed_present <= 4'b0001 << skid_slice;
+      if (load_landed) begin
+        landed_entry <= skid_entry;
+        landed_present <= 4'b0001 << skid_slice;
+      end
       row_write <= (decided ? (8'd1 << decision_entry[7:5]) : 8'd0)
                  | (skid_moves ? (8'd1 << skid_slot) : 8'd0)
                  | (sum_next ? (8'd1 << record_entry[6][7:5]) : 8'd0)
@@ -553,22 +579,26 @@ module psb_ctrl #(
 
   // record payload
   always_ff @(posedge active_clk) begin
-    record_entry[1] <= decision_entry;
-    record_pair[1] <= beat_pair && !pick_root;
-    record_bank[1] <= beat_bank;
-    record_tile[1] <= decision_tile;
-    for (int age = 2; age <= 7; age++) begin
-      record_entry[age] <= record_entry[age - 1];
-      record_pair[age] <= record_pair[age - 1];
-      record_bank[age] <= record_bank[age - 1];
-      record_tile[age] <= record_tile[age - 1];
+    if (load_first) begin
+      record_entry[1] <= decision_entry;
+      record_pair[1] <= beat_pair && !pick_root;
+      record_bank[1] <= beat_bank;
+      record_tile[1] <= decision_tile;
     end
+    if (load_records) begin
+      for (int age = 2; age <= 7; age++) begin
+        record_entry[age] <= record_entry[age - 1];
+        record_pair[age] <= record_pair[age - 1];
+        record_bank[age] <= record_bank[age - 1];
+        record_tile[age] <= record_tile[age - 1];
+      end
 
-    late_beat[8] <= record_entry[7][4:0];
-    late_tile[8] <= record_tile[7];
-    for (int age = 9; age <= 10; age++) begin
-      late_beat[age] <= late_beat[age - 1];
-      late_tile[age] <= late_tile[age - 1];
+      late_beat[8] <= record_entry[7][4:0];
+      late_tile[8] <= record_tile[7];
+      for (int age = 9; age <= 10; age++) begin
+        late_beat[age] <= late_beat[age - 1];
+        late_tile[age] <= late_tile[age - 1];
+      end
     end
   end
 
@@ -582,25 +612,27 @@ module psb_ctrl #(
   end
 
   always_ff @(posedge active_clk) begin
-    for (int x = 0; x < 2; x++) begin
-      bank_write[x] <= write_back[x] || (new_write && (beat_bank == 1'(x)));
-      bank_use_sum[x] <= write_back[x];
-    end
+    if (load_bank) begin
+      for (int x = 0; x < 2; x++) begin
+        bank_write[x] <= write_back[x] || (new_write && (beat_bank == 1'(x)));
+        bank_use_sum[x] <= write_back[x];
+      end
 
-    if (write_back[0]) begin
-      bank0_address <= record_entry[6];
-    end else if (partner_read[0]) begin
-      bank0_address <= record_entry[4];
-    end else begin
-      bank0_address <= decision_entry;
-    end
+      if (write_back[0]) begin
+        bank0_address <= record_entry[6];
+      end else if (partner_read[0]) begin
+        bank0_address <= record_entry[4];
+      end else begin
+        bank0_address <= decision_entry;
+      end
 
-    if (write_back[1]) begin
-      bank1_address <= record_entry[6];
-    end else if (partner_read[1]) begin
-      bank1_address <= record_entry[4];
-    end else begin
-      bank1_address <= decision_entry;
+      if (write_back[1]) begin
+        bank1_address <= record_entry[6];
+      end else if (partner_read[1]) begin
+        bank1_address <= record_entry[4];
+      end else begin
+        bank1_address <= decision_entry;
+      end
     end
   end
 
@@ -618,14 +650,16 @@ module psb_ctrl #(
   end
 
   always_ff @(posedge active_clk) begin
-    a_from_bank0 <= record_root[2];
-    a_from_sum <= chain_pass;
-    b_from_bank1 <= chain_pass ? (record_chain_bank[6] && !record_bank[6]) : (record_root[2] || record_bank[2]);
-    b_from_ob <= record_chain_ob[6];
-    if (late_valid[10]) begin
-      arrive_tag <= {late_tile[10], late_beat[10]};
-    end else begin
-      arrive_tag <= {record_tile[6], record_entry[6][4:0]};
+    if (load_records) begin
+      a_from_bank0 <= record_root[2];
+      a_from_sum <= chain_pass;
+      b_from_bank1 <= chain_pass ? (record_chain_bank[6] && !record_bank[6]) : (record_root[2] || record_bank[2]);
+      b_from_ob <= record_chain_ob[6];
+      if (late_valid[10]) begin
+        arrive_tag <= {late_tile[10], late_beat[10]};
+      end else begin
+        arrive_tag <= {record_tile[6], record_entry[6][4:0]};
+      end
     end
   end
 
@@ -760,6 +794,12 @@ module psb_ctrl #(
   credits_in_range: assert property (@(posedge clk) disable iff (reset) credits <= 3'd6);
   // with the activity gate shut, no register behind it may need to change
   quiet_is_idle: assert property (@(posedge clk) disable iff (reset) !active |-> !decided && !skid_moves && !config_apply && !depart && (root_ready == '0) && (slot_done == 8'd0) && (record_reserve == '0) && (record_link == '0));
+  // the payload load conditions cover every load that is read later, and hold while the gate is shut
+  decision_may_decide: assert property (@(posedge clk) disable iff (reset) decided |-> may_decide);
+  landing_from_skid: assert property (@(posedge clk) disable iff (reset) skid_moves |-> load_landed);
+  bank_command_loads: assert property (@(posedge clk) disable iff (reset) (decision_access | write_back | partner_read) != 2'b00 |-> load_bank);
+  records_load: assert property (@(posedge clk) disable iff (reset) ((record_add | record_root2 | record_chain_bank | record_chain_ob | record_root) != '0) || (late_valid != '0) |-> load_records);
+  payload_loads_when_active: assert property (@(posedge clk) disable iff (reset) load_first || load_landed || load_records || load_bank |-> active);
   chain_has_partner: assert property (@(posedge clk) disable iff (reset) new_chain_ob |-> (chain_mark != 6'd0) && ((chain_mark & (chain_mark - 6'd1)) == 6'd0));
 
 endmodule
