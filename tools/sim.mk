@@ -118,3 +118,65 @@ lockstep-survivors:
 	     > $(SURVIVORS_DIR)/NAME.log 2>&1; echo "NAME: make lockstep exit $$?"'
 	$(PYTHON) tools/survivor_summary.py --base $(SURVIVORS_DIR)/base/out --survivors $(SURVIVORS_DIR) \
 	  --out $(SURVIVORS_DIR)/summary.txt
+
+# every bench run on the RTL beside release 1.2's RTL, whose modules are renamed so that both
+# elaborate in one simulation; every output port must agree in every cycle after the first reset edge
+CROSS_RELEASE_DIR ?= $(BUILD)/cross-release
+CROSS_RELEASE_RTL ?= rtl/files.f
+CROSS_RELEASE_BASE ?= 4217261
+CROSS_RELEASE_BENCH ?= tb/psb_tb_pkg.sv tb/psb_tb.sv
+CROSS_RELEASE_TESTS ?= $(LOCKSTEP_TESTS)
+CROSS_RELEASE_ARGS ?=
+CROSS_RELEASE_COPY := $(CROSS_RELEASE_DIR)/r12
+
+.PHONY: cross-release cross-release-fault
+
+cross-release:
+	rm -rf $(CROSS_RELEASE_COPY)
+	mkdir -p $(CROSS_RELEASE_COPY)
+	git archive $(CROSS_RELEASE_BASE) rtl | tar -x -C $(CROSS_RELEASE_COPY)
+	grep -hoE '^module [a-z0-9_]+' $(CROSS_RELEASE_COPY)/rtl/*.sv | awk '{print $$2}' > $(CROSS_RELEASE_COPY)/modules.txt
+	sed -i -E 's/^module ([a-z0-9_]+)/module r12_\1/; s/^(\s*)(psb[a-z0-9_]*)(\s+(#|[a-z_][a-z0-9_]*\s*\())/\1r12_\2\3/' \
+	  $(CROSS_RELEASE_COPY)/rtl/*.sv
+	@! grep -nwF -f $(CROSS_RELEASE_COPY)/modules.txt $(CROSS_RELEASE_COPY)/rtl/*.sv || \
+	  { echo "cross-release: a module of release 1.2 keeps its name"; exit 1; }
+	sed 's@^rtl/@$(CROSS_RELEASE_COPY)/rtl/@' $(CROSS_RELEASE_COPY)/rtl/files.f > $(CROSS_RELEASE_COPY)/files.f
+	@rm -f $(CROSS_RELEASE_DIR)/results.txt
+	@failed=""; \
+	for test in $(CROSS_RELEASE_TESTS); do \
+	  log=$(CROSS_RELEASE_DIR)/$$test.log; \
+	  timeout 1800 $(SIM) sim --threads 4 --build-threads 4 --cache $(CROSS_RELEASE_DIR)/cache \
+	    --top psb_tb --top psb_cross_release \
+	    -f $(CROSS_RELEASE_RTL) -f $(CROSS_RELEASE_COPY)/files.f sim/fakeram_256x64.sv $(SIM_CELLS) \
+	    $(CROSS_RELEASE_BENCH) tb/psb_cross_release.sv \
+	    +test=$$test +period_ns=0.943 $(CROSS_RELEASE_ARGS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(tail -n 1 $$log)" = "CROSS-RELEASE PASS" ] \
+	     && ! grep -q "assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$test"; \
+	  fi; \
+	  echo "$$test $$result" >> $(CROSS_RELEASE_DIR)/results.txt; \
+	  grep -hE '^(cross-release|CROSS-RELEASE|error|ERROR|BENCH)' $$log | sed 's/^/  /' >> $(CROSS_RELEASE_DIR)/results.txt; \
+	done; \
+	cat $(CROSS_RELEASE_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "cross-release: failed:$$failed"; exit 1; fi; \
+	echo "cross-release: all runs passed"
+
+# the same check on a copy of the RTL whose err_code bit 0 is inverted while err_valid is low, which
+# the bench does not read; every run must fail
+CROSS_RELEASE_FAULT_DIR ?= $(BUILD)/cross-release-fault
+
+cross-release-fault:
+	rm -rf $(CROSS_RELEASE_FAULT_DIR)/rtl
+	mkdir -p $(CROSS_RELEASE_FAULT_DIR)
+	cp -r rtl $(CROSS_RELEASE_FAULT_DIR)/rtl
+	sed -i -e 's/\.err_code(err_code)/.err_code(ctrl_err_code)/' \
+	  -e 's/^  assign scan_out = 16.d0;/&\n  logic [2:0] ctrl_err_code;\n  assign err_code = {ctrl_err_code[2:1], ctrl_err_code[0] ^ !err_valid};/' \
+	  $(CROSS_RELEASE_FAULT_DIR)/rtl/psb.sv
+	@test $$(grep -c ctrl_err_code $(CROSS_RELEASE_FAULT_DIR)/rtl/psb.sv) -eq 3 || \
+	  { echo "cross-release-fault: the change to err_code was not made"; exit 1; }
+	sed 's@^rtl/@$(CROSS_RELEASE_FAULT_DIR)/rtl/@' rtl/files.f > $(CROSS_RELEASE_FAULT_DIR)/files.f
+	$(MAKE) --no-print-directory cross-release CROSS_RELEASE_RTL=$(CROSS_RELEASE_FAULT_DIR)/files.f \
+	  CROSS_RELEASE_DIR=$(CROSS_RELEASE_FAULT_DIR)
