@@ -61,6 +61,8 @@ Records
   runs, for 0.23% more synthesised area.
 - ``lockstep-survivors.rst``: the mutant survivors of the three draws through the lockstep check
   from committed files; nine of thirteen are caught, 103 of seed 2 newly by the adder check.
+- ``cross-release.rst``: release 1.3's RTL beside release 1.2's in all twelve bench runs, every
+  output port compared in every cycle; all agree, and a copy with one output changed fails.
 
 - ``bench-1.1.rst``: the canonical NaN 0xFFC00000 in the model, the vectors and the bench, the
   first failing cases on release 1.0's adder, the function checks and the mutant draws with seeds
