@@ -33,3 +33,14 @@ proc find_insts {pattern} {
   }
   return $found
 }
+
+# every endpoint that misses setup at the slow corner, worst first, one a line
+proc write_failing_endpoints {file} {
+  set listing [open $file w]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    puts $listing [format "%.2f\t%s\t%s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $listing
+}

@@ -34,6 +34,7 @@ write_db $route_dir/${design}_global.odb
 # repair on global routes
 # scan_en is held by case analysis in both modes, which hides its nets from the slew check that sign-off still makes
 estimate_parasitics -global_routing
+write_failing_endpoints $route_dir/global_failing_before.tsv
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -58,6 +59,7 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 report_checks -path_delay max -corner slow -group_path_count 10 > $route_dir/global_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 > $route_dir/global_hold.rpt
+write_failing_endpoints $route_dir/global_failing.tsv
 
 # detailed routing takes most of the run, so it starts only near closure
 if {$setup_slack < -20.0 || $hold_slack < -10.0} {
