@@ -63,6 +63,9 @@ Records
   from committed files; nine of thirteen are caught, 103 of seed 2 newly by the adder check.
 - ``cross-release.rst``: release 1.3's RTL beside release 1.2's in all twelve bench runs, every
   output port compared in every cycle; all agree, and a copy with one output changed fails.
+- ``survivors-1.3.rst``: the survivors of the three mutant draws on release 1.3 through the
+  lockstep check; eight of twelve are caught, 19 and 104 of seed 3 now also by register
+  differences, and 7, 91, 92 and 109 stay listed with their reasoning.
 
 - ``bench-1.1.rst``: the canonical NaN 0xFFC00000 in the model, the vectors and the bench, the
   first failing cases on release 1.0's adder, the function checks and the mutant draws with seeds

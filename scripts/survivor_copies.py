@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Copies of rtl/ with one mutant survivor each, for the lockstep check.
 
-The survivors are those of the sign-off command's three mutant draws (its default and --seed 2
-and 3), each written here as the source change that the draw's report describes. A change that
+The survivors are those of the sign-off command's three mutant draws on release 1.3 (its default
+and --seed 2 and 3), each written here as the source change that the draw's report describes. A change that
 the report places in one instance of a module (u_bank1, u_adder.u_lane5) is made in a renamed
 copy of the module that only that instance uses, so the other instances keep the unchanged RTL.
 
@@ -43,7 +43,7 @@ SURVIVORS = {
               "u_ctrl.row_write: clearing_next[6] stuck at 1",
               "psb_ctrl.sv", "                 | clearing_next;",
               "                 | {clearing_next[7], 1'b1, clearing_next[5:0]};", None),
-    "d1_108": ("default 108",
+    "d1_109": ("default 109",
                "u_ctrl.drain_count: bit 3 of 'drain_count[slot] - 4'd1' stuck at 0",
                "psb_ctrl.sv", "drain_count[slot] <= drain_count[slot] - 4'd1;",
                "drain_count[slot] <= (drain_count[slot] - 4'd1) & 4'b0111;", None),
@@ -59,19 +59,16 @@ SURVIVORS = {
     "s2_92": ("seed 2 92",
               "u_ctrl.active: 'bank_busy != 2'b00' stuck at 0",
               "psb.sv", "|| (bank_busy != 2'b00) ||", "|| 1'b0 ||", None),
-    "s2_103": ("seed 2 103",
+    "s2_104": ("seed 2 104",
                "u_adder.a3_valid: reset value inverted",
                "psb_adder.sv", "      a3_valid <= 1'b0;", "      a3_valid <= 1'b1;", None),
     "s3_11": ("seed 3 11",
               "u_adder.busy: a2_valid inverted",
               "psb_adder.sv", "assign busy = a1_valid || a2_valid || a3_valid;",
               "assign busy = a1_valid || !a2_valid || a3_valid;", None),
-    "s3_103": ("seed 3 103",
+    "s3_104": ("seed 3 104",
                "u_ctrl.first_pass: record_add[2] stuck at 1",
                "psb_ctrl.sv", "assign first_pass = record_add[2] ||", "assign first_pass = 1'b1 ||", None),
-    "s3_109": ("seed 3 109",
-               "u_ctrl.busy: 'late_valid != '0' stuck at 1",
-               "psb_ctrl.sv", "             || (late_valid != '0)", "             || 1'b1", None),
 }
 
 
