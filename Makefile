@@ -92,8 +92,8 @@ $(RELEASE_11_DEF): FORCE
 	@echo "$(RELEASE_11_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.1 rebuilt to another DEF than $(RELEASE_11_DEF_SHA256)"; exit 1; }
 
-# Release 1.2 is rebuilt from its own commit with the thread count that it was built with. Release 1.2.1
-# changes no layout, so this build's final DEF must be the same file, and the frozen check starts from it.
+# Release 1.2 is rebuilt from its own commit with the thread count that it was built with. Its final DEF is
+# the start of release 1.3's frozen check, which keeps its pins, outline and supply mesh.
 RELEASE_12_COMMIT := 4217261
 RELEASE_12_DEF_SHA256 := 1a67422d9546b88eca67bb67eca781f31895fa7767c99a058e2b4bd1ca79ecdc
 RELEASE_12_DIR := build/release-1.2
@@ -111,7 +111,8 @@ $(RELEASE_12_DEF): FORCE
 	@echo "$(RELEASE_12_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.2 rebuilt to another DEF than $(RELEASE_12_DEF_SHA256)"; exit 1; }
 
-# release 1.2 with its activity gate held open against release 1.1, which is taken from its commit
+# release 1.3 with its activity gate held open and its payload loads held at 1 against release 1.1, which is
+# taken from its commit
 .PHONY: equiv-release
 equiv-release: $(RELEASE_EQUIV)/passed
 
@@ -163,7 +164,7 @@ measure-final: final views
 measure_final := MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
   MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
-# release 1.2.1 changes no layout, so its final DEF must be release 1.2's
+# release 1.2.1's check: it changed no layout, so its final DEF had to be release 1.2's; a new layout fails it
 .PHONY: check-unchanged
 check-unchanged:
 	@echo "$(RELEASE_12_DEF_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum --check \
@@ -173,7 +174,7 @@ check-unchanged:
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_BUILDS := release-1.2 final-views
-SIGNOFF_STEPS := signoff-command measurements check-views lockstep equiv-release clock-report check-unchanged check-abutment path-class-table
+SIGNOFF_STEPS := signoff-command measurements check-views lockstep cross-release equiv-release clock-report check-abutment path-class-table
 step_dir := build/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
 
@@ -206,7 +207,7 @@ measurements:
 	$(MAKE) -j3 measure $(measure_final)
 
 path-class-table:
-	$(MAKE) -j4 path-classes
+	$(MAKE) -j6 path-classes
 
 ci:
 	@pass=0; fail=0; \
@@ -220,24 +221,28 @@ ci:
 readme-picture: $(BUILD)/final/$(DESIGN)_layout.png
 	convert $< -resize 480x -colors 64 doc/images/$(DESIGN)_layout.png
 
-# worst setup at SS and hold at FF for each class of path, one session for each mode and corner
+# worst setup at SS and hold at SS and FF for each class of path, one session for each mode, corner and check;
+# register-to-register hold must keep the block's own margin (specification, section Timing margins)
 CLASS_DIR ?= $(BUILD)/final
 CLASS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 CLASS_THREADS ?= 1
 CLASS_TIMEOUT ?= 1800
+CLASS_HOLD_MARGIN ?= 6.0
 class_out := $(BUILD)/path-classes
-class_sessions := $(addprefix $(class_out)/,func_SS.tsv func_FF.tsv shift_SS.tsv shift_FF.tsv)
+class_sessions := $(addprefix $(class_out)/,func_SS_setup.tsv func_SS_hold.tsv func_FF_hold.tsv \
+  shift_SS_setup.tsv shift_SS_hold.tsv shift_FF_hold.tsv)
 
 .PHONY: path-classes
 
 path-classes: $(class_sessions)
-	tclsh scripts/path_classes_table.tcl $(class_out)/path_classes.rst $^
+	tclsh scripts/path_classes_table.tcl -hold_margin $(CLASS_HOLD_MARGIN) $(class_out)/path_classes.rst $^
 
 $(class_out)/%.tsv: FORCE
 	@mkdir -p $(@D)
 	rm -f $@
 	PLATFORM_DIR=$(PLATFORM_DIR) CLASS_DIR=$(CLASS_DIR) CLASS_MODE=$(word 1,$(subst _, ,$*)) \
-	  CLASS_CORNER=$(word 2,$(subst _, ,$*)) CLASS_SPEF=$(CLASS_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef \
+	  CLASS_CORNER=$(word 2,$(subst _, ,$*)) CLASS_CHECK=$(word 3,$(subst _, ,$*)) \
+	  CLASS_SPEF=$(CLASS_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef \
 	  CLASS_RESULT=$@ CLASS_THREADS=$(CLASS_THREADS) \
 	  timeout $(CLASS_TIMEOUT) openroad -no_init -no_splash -exit scripts/path_classes.tcl > $(@D)/$*.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(@D)/$*.log; rm -f $@; exit 1; }

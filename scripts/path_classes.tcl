@@ -12,8 +12,10 @@ proc fail {message} {
 
 if {$mode ni {func shift}} { fail "CLASS_MODE is $mode, not func or shift" }
 if {$corner ni {SS FF}} { fail "CLASS_CORNER is $corner, not SS or FF" }
-set check [expr {$corner eq "SS" ? "setup" : "hold"}]
-set side [expr {$corner eq "SS" ? "max" : "min"}]
+set check [expr {[info exists ::env(CLASS_CHECK)] && $::env(CLASS_CHECK) ne "" ? $::env(CLASS_CHECK) :
+  ($corner eq "SS" ? "setup" : "hold")}]
+if {$check ni {setup hold}} { fail "CLASS_CHECK is $check, not setup or hold" }
+set side [expr {$check eq "setup" ? "max" : "min"}]
 
 source flow/psb/setup.tcl
 set_thread_count $class_threads
@@ -159,6 +161,11 @@ set gate_enables [pins_named $gates ENA]
 
 # classes: key, label and the queries whose worst path is the class's
 set classes {}
+
+# register to register, scan included: flops, clock gates and macros at both ends, no port
+set internal_starts [concat $register_clocks [pins_named $macros clk]]
+set internal_ends [concat $register_data [pins_named $registers SI] $gate_enables \
+  [pins_named $macros addr_in* wd_in* ce_in we_in]]
 if {$mode eq "func"} {
   set xbar_inputs [ports_named xbar_in_valid xbar_in_tag* xbar_in_data*]
   lappend classes xbar_registers "Crossbar inputs to registers" [list [list -from $xbar_inputs -to $register_data]]
@@ -184,12 +191,14 @@ if {$mode eq "func"} {
     [list [list -through [pins_named $macros rd_out*] -to $register_data]]
   set lanes [flops_named u_adder.*]
   lappend classes adder "Adder lanes" [list [list -from [pins_named $lanes CLK] -to [pins_named $lanes D]]]
+  lappend classes internal_func "Register to register, func" [list [list -from $internal_starts -to $internal_ends]]
   lappend classes design_func "Whole design, func" [list {}]
 } else {
   lappend classes scan "Scan shift" [list \
     [list -to [pins_named $registers SI]] \
     [list -from [ports_named scan_in*]] \
     [list -to [ports_named scan_out*]]]
+  lappend classes internal_shift "Register to register, shift" [list [list -from $internal_starts -to $internal_ends]]
   lappend classes design_shift "Whole design, shift" [list {}]
 }
 

@@ -3,7 +3,11 @@ proc fail {message} {
   exit 1
 }
 
-if {[llength $argv] < 2} { fail "usage: path_classes_table.tcl TABLE.rst SESSION.tsv ..." }
+if {[llength $argv] < 4 || [lindex $argv 0] ne "-hold_margin" || ![string is double -strict [lindex $argv 1]]} {
+  fail "usage: path_classes_table.tcl -hold_margin PS TABLE.rst SESSION.tsv ..."
+}
+set hold_margin [lindex $argv 1]
+set argv [lrange $argv 2 end]
 set table_file [lindex $argv 0]
 
 # sessions
@@ -25,16 +29,18 @@ foreach file [lrange $argv 1 end] {
       fail "cannot read the line '$line' of $file"
     }
     lassign $fields - key label slack start finish logic cells
-    if {[dict exists $order $key $check]} { fail "class $key has two $check results" }
+    set result_key ${check}_$corner
+    if {$result_key ni {setup_SS hold_SS hold_FF}} { fail "$file holds $check at $corner, which the table does not use" }
+    if {[dict exists $order $key $result_key]} { fail "class $key has two $check results at $corner" }
     dict set order $key label $label
-    dict set order $key $check [list $slack $start $finish $logic $cells]
+    dict set order $key $result_key [list $slack $start $finish $logic $cells]
   }
 }
 
-# every class needs setup at SS and hold at FF
+# every class needs setup at SS and hold at SS and FF
 dict for {key entry} $order {
-  foreach check {setup hold} {
-    if {![dict exists $entry $check]} { fail "class [dict get $entry label] has no $check result" }
+  foreach result_key {setup_SS hold_SS hold_FF} {
+    if {![dict exists $entry $result_key]} { fail "class [dict get $entry label] has no result for $result_key" }
   }
 }
 
@@ -48,18 +54,20 @@ proc slack_text {result} {
 }
 
 set rows {}
-lappend rows [list Class "Setup slack at SS (ps)" "Worst setup path" "Hold slack at FF (ps)" "Worst hold path" \
-  "Logic levels (cells), setup / hold"]
-foreach key [concat [lsearch -all -inline -not [dict keys $order] design_*] [lsearch -all -inline [dict keys $order] design_*]] {
+lappend rows [list Class "Setup slack at SS (ps)" "Worst setup path" "Hold slack at SS (ps)" "Hold slack at FF (ps)" \
+  "Worst hold path at FF" "Logic levels (cells), setup / hold at FF"]
+set design_keys [lsearch -all -inline [dict keys $order] design_*]
+foreach key [concat [lsearch -all -inline -not [dict keys $order] design_*] $design_keys] {
   set entry [dict get $order $key]
-  set setup [dict get $entry setup]
-  set hold [dict get $entry hold]
-  lappend rows [list [dict get $entry label] [slack_text $setup] [path_text $setup] [slack_text $hold] [path_text $hold] \
-    "[lindex $setup 3] ([lindex $setup 4]) / [lindex $hold 3] ([lindex $hold 4])"]
+  set setup [dict get $entry setup_SS]
+  set slow_hold [dict get $entry hold_SS]
+  set hold [dict get $entry hold_FF]
+  lappend rows [list [dict get $entry label] [slack_text $setup] [path_text $setup] [slack_text $slow_hold] \
+    [slack_text $hold] [path_text $hold] "[lindex $setup 3] ([lindex $setup 4]) / [lindex $hold 3] ([lindex $hold 4])"]
 }
 
-set text ".. list-table:: Worst path of each class of path, setup at SS and hold at FF\n"
-append text "   :header-rows: 1\n   :widths: 16 8 29 8 29 10\n\n"
+set text ".. list-table:: Worst path of each class of path, setup at SS and hold at SS and FF\n"
+append text "   :header-rows: 1\n   :widths: 15 8 26 8 8 26 9\n\n"
 foreach row $rows {
   append text "   * - [lindex $row 0]\n"
   foreach cell [lrange $row 1 end] { append text "     - $cell\n" }
@@ -73,7 +81,8 @@ proc ranked {order checks} {
     set worst {}
     foreach check $checks {
       set slack [lindex [dict get $entry $check] 0]
-      if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack [dict get $entry label] $check] }
+      set check_text [string map {_SS " at SS" _FF " at FF"} $check]
+      if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack [dict get $entry label] $check_text] }
     }
     lappend found $worst
   }
@@ -81,7 +90,8 @@ proc ranked {order checks} {
 }
 
 append text \n
-foreach {title checks} {"setup at SS" setup "hold at FF" hold "either check" {setup hold}} {
+foreach {title checks} {"setup at SS" setup_SS "hold at SS" hold_SS "hold at FF" hold_FF
+    "any check" {setup_SS hold_SS hold_FF}} {
   lassign [ranked $order $checks] first second
   if {![llength $second]} { fail "fewer than two classes to rank" }
   lassign $first slack label check
@@ -91,19 +101,37 @@ foreach {title checks} {"setup at SS" setup "hold at FF" hold "either check" {se
 }
 
 # a worst path of the design outside every class
-foreach check {setup hold} {
+foreach check {setup_SS hold_SS hold_FF} {
   set class_worst [lindex [ranked $order $check] 0 0]
   dict for {key entry} $order {
     if {![string match design_* $key]} continue
     set result [dict get $entry $check]
     if {[lindex $result 0] < $class_worst - 0.05} {
       append text [format "The worst %s path of %s, %+.1f ps from %s, lies in no class.\n\n" \
-        $check [dict get $entry label] [lindex $result 0] [path_text $result]]
+        [string map {_SS " at SS" _FF " at FF"} $check] [dict get $entry label] [lindex $result 0] [path_text $result]]
     }
   }
+}
+
+# the block's own hold margin on register-to-register paths, in both modes and at both corners
+set margin_misses {}
+foreach key {internal_func internal_shift} {
+  if {![dict exists $order $key]} { fail "no class $key among the sessions" }
+  foreach check {hold_SS hold_FF} {
+    set slack [lindex [dict get $order $key $check] 0]
+    if {$slack < $hold_margin} {
+      lappend margin_misses [format "%s %s %+.1f ps" [dict get $order $key label] [string map {_SS " at SS" _FF " at FF"} $check] $slack]
+    }
+  }
+}
+if {[llength $margin_misses]} {
+  append text [format "Register-to-register hold is under the margin of %+.1f ps: %s.\n\n" $hold_margin [join $margin_misses ", "]]
+} else {
+  append text [format "Register-to-register hold meets the margin of %+.1f ps in both modes at SS and FF.\n\n" $hold_margin]
 }
 
 set target [open $table_file w]
 puts -nonewline $target $text
 close $target
 puts -nonewline $text
+if {[llength $margin_misses]} { fail "register-to-register hold under $hold_margin ps" }
