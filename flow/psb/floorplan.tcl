@@ -206,6 +206,15 @@ proc make_region {name left bottom right top members} {
   puts [format "region %s: %d cells in %.1f x %.1f um" $name [llength $members] [expr {$right - $left}] [expr {$top - $bottom}]]
 }
 
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
 proc standard_cells {patterns} {
   set found {}
   foreach pattern $patterns {
@@ -276,6 +285,13 @@ for {set k 0} {$k < 4} {incr k} {
   make_region lanes_$k [expr {$pair_left + $lane_gap / 2}] [expr {$south_top - $lane_height}] \
     [expr {$pair_left + $pair_width - $lane_gap / 2}] $south_top $lanes
 }
+
+# ingress skid in a band under the crossbar pins
+# each skid register then sits next to its data pin, and the ten skid gates lie along the north edge, so that
+# their enables from xbar_in_valid run along the edge and not down into the macro row and the south strip
+set skid [with_fanin [standard_cells $skid_cells]]
+set skid_bottom [expr {$core_top - $row_height * ceil([cell_area $skid] / $skid_density / ($core_right - $core_left) / $row_height)}]
+make_region skid $core_left $skid_bottom $core_right $core_top $skid
 
 save_stage floorplan
 

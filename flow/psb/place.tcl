@@ -44,7 +44,16 @@ foreach bterm [$block getBTerms] {
     $net setDoNotTouch 1
     incr port_buffers
   } elseif {[$bterm getIoType] eq "INPUT" && [llength $inverters]} {
-    foreach inst $inverters { $inst setDoNotTouch 1 }
+    # the inverters go next to the pin, since the placer left some of them across the block from it, where
+    # the port's own driver could not meet the slew limit over the wire
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[[lindex $inverters 0] getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[[lindex $inverters 0] getMaster] getHeight])}]
+    foreach inst $inverters {
+      $inst setLocation $x $y
+      $inst setDoNotTouch 1
+    }
     $net setDoNotTouch 1
     incr port_inverters
   }

@@ -62,6 +62,8 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set lane_density 0.6
 set lane_gap 2.16
+set skid_cells {u_ingress.entries*}
+set skid_density 0.6
 
 # power grid
 set rail_width 0.018
