@@ -96,6 +96,21 @@ foreach {interface direction patterns} $interfaces {
   lappend port_registers $interface $pins
 }
 
+# port register furthest from the register mean at either corner
+proc worst_port_distance {} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set register_mean [lindex [latency_line $corner registers $::registers] 1]
+    foreach {interface pins} $::port_registers {
+      foreach pin $pins {
+        set time [rising_latency $pin $corner]
+        if {$time ne "" && abs($time - $register_mean) > $worst} { set worst [expr {abs($time - $register_mean)}] }
+      }
+    }
+  }
+  return $worst
+}
+
 # tree cells, from the clock port through buffers, inverters and clock gates
 set tree_cells [dict create]
 set open_nets [list [[[ord::get_db_block] findBTerm clk] getNet]]

@@ -140,85 +140,65 @@ if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) ne ""} {
 }
 
 # activity gate delay
-# after the balancing step the registers on the trunk stand about 20 ps later than the registers behind
-# the activity gate, which are most of them, so the port registers on the trunk stand off the register
-# mean. A buffer after the gate moves the registers behind it later, by an amount that its size sets.
-# The routed tree puts the trunk about 5 ps later than this estimate, and a skid group up to 25 ps later
-# than the trunk's mean, so the size is chosen for a trunk 8 ps early. The SRAMs gain the same lead.
-proc activity_registers {gate_net} {
-  set found {}
-  set open_nets [list $gate_net]
-  while {[llength $open_nets]} {
-    set net [lindex $open_nets 0]
-    set open_nets [lrange $open_nets 1 end]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set inst [$load getInst]
-      set output NULL
-      set inputs 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-        if {[$iterm isInputSignal]} { incr inputs }
-      }
-      if {[string match ICG* [[$inst getMaster] getName]] || ($inputs == 1 && $output ne "NULL")} {
-        if {$output ne "NULL"} { lappend open_nets $output }
-      } elseif {[[$inst getMaster] isSequential]} {
-        dict set found [$inst getName] 1
-      }
-    }
-  }
-  return $found
+# the port registers sit on the trunk, and the balancing step leaves them off the mean of the registers
+# behind the activity gate, which are most of them, by an amount that changes with the placement: 20 ps
+# late in release 1.2's placement, 12 ps late once the skid lies under its pins. A buffer after the gate
+# moves the registers behind it later, by an amount that its size sets, and adds its delay to the insertion
+# of most registers. Each choice, no buffer included, is judged by the port register furthest from the
+# register mean at either corner, and of two within 2 ps the one with the smaller insertion is kept. The
+# SRAMs gain the same lead.
+set report_dir $build_dir/cts
+source scripts/clock_report.tcl
+
+proc delay_choice {name} {
+  estimate_parasitics -placement
+  set distance [worst_port_distance]
+  set insertion [mean_clock_arrival clk slow]
+  puts [format "activity gate: %s after it, port registers up to %.1f ps from the mean, register mean %.1f ps" \
+    $name $distance $insertion]
+  list $name $distance $insertion
 }
 
-proc trunk_lateness {gate_net} {
-  set behind [activity_registers $gate_net]
-  set trunk_sum 0.0
-  set trunk_count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {[dict exists $behind [$inst getName]]} continue
-    set pin [get_pins [$inst getName]/CLK]
-    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
-    set trunk_sum [expr {$trunk_sum + ($early + $late) / 2.0}]
-    incr trunk_count
-  }
-  if {$trunk_count == 0} { error "no register on the trunk" }
-  puts "activity gate: [dict size $behind] registers behind it, $trunk_count on the trunk"
-  expr {$trunk_sum / $trunk_count - [mean_clock_arrival clk slow]}
+proc better_choice {first second} {
+  lassign $first - first_distance first_insertion
+  lassign $second - second_distance second_insertion
+  if {abs($first_distance - $second_distance) <= 2.0} { return [expr {$first_insertion <= $second_insertion}] }
+  expr {$first_distance < $second_distance}
 }
 
 set activity_gate [$block findInst activity_gate.gate]
 if {$activity_gate eq "NULL"} { error "no activity gate" }
 set activity_net [[$activity_gate findITerm GCLK] getNet]
-set lateness [trunk_lateness $activity_net]
-puts [format "activity gate: trunk registers %.1f ps after the register mean" $lateness]
-set trunk_aim -8.0
-if {$lateness > $trunk_aim + 5.0} {
-  set loads {}
-  foreach iterm [$activity_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
-  }
-  lassign [centre $activity_gate] gate_x gate_y
-  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $loads \
-    -location [list [um $gate_x] [um $gate_y]] -buffer_name activity_delay -net_name activity_clock]
-  set delay_buffer [$block findInst [get_full_name $buffer]]
-  set best ""
-  foreach size {BUFx12 BUFx8 BUFx6f BUFx4} {
-    $delay_buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
-    estimate_parasitics -placement
-    set later [trunk_lateness $activity_net]
-    puts [format "activity gate: %s after it, trunk registers %.1f ps after the register mean" $size $later]
-    if {$best eq "" || abs($later - $trunk_aim) < abs($best_lateness - $trunk_aim)} {
-      set best $size
-      set best_lateness $later
-    }
-  }
-  $delay_buffer swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_R]
-  estimate_parasitics -placement
-  puts [format "activity gate: %s kept, trunk registers %.1f ps after the register mean" $best $best_lateness]
+set best [delay_choice none]
+
+set loads {}
+foreach iterm [$activity_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
 }
+lassign [centre $activity_gate] gate_x gate_y
+set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $loads \
+  -location [list [um $gate_x] [um $gate_y]] -buffer_name activity_delay -net_name activity_clock]
+set delay_buffer [$block findInst [get_full_name $buffer]]
+foreach size {BUFx24 BUFx16f BUFx12 BUFx8 BUFx6f BUFx4} {
+  $delay_buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+  set choice [delay_choice $size]
+  if {[better_choice $choice $best]} { set best $choice }
+}
+
+if {[lindex $best 0] eq "none"} {
+  set delayed_net [[$delay_buffer findITerm Y] getNet]
+  foreach iterm [$delayed_net getITerms] {
+    if {[$iterm getInst] eq $delay_buffer} continue
+    $iterm disconnect
+    $iterm connect $activity_net
+  }
+  odb::dbInst_destroy $delay_buffer
+  odb::dbNet_destroy $delayed_net
+} else {
+  $delay_buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_R]
+}
+estimate_parasitics -placement
+puts [format "activity gate: %s kept, port registers up to %.1f ps from the mean, register mean %.1f ps" {*}$best]
 
 # spare cells
 # added once the tree stands, so that the builder never sees their flops. Every input, clock pins included,
@@ -291,7 +271,9 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold_margin 5
+# hold is padded to 10 ps, so that register-to-register paths keep the block's margin of 6 ps at sign-off,
+# where routing and extraction took up to 2 ps of the flow's estimate
+repair_timing -hold_margin 10
 detailed_placement
 check_placement
 
@@ -304,6 +286,7 @@ source scripts/clock_report.tcl
 report_cts -out_file $report_dir/tree.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $report_dir/setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $report_dir/hold.rpt
+write_failing_endpoints $report_dir/failing.tsv
 set summary [open $report_dir/timing.txt w]
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]

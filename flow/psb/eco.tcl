@@ -38,20 +38,6 @@ set report_dir $eco_dir
 source scripts/clock_report.tcl
 file rename -force $eco_dir/clock.rpt $eco_dir/clock_before.rpt
 
-proc worst_port_distance {} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    set register_mean [lindex [latency_line $corner registers $::registers] 1]
-    foreach {interface pins} $::port_registers {
-      foreach pin $pins {
-        set time [rising_latency $pin $corner]
-        if {$time ne "" && abs($time - $register_mean) > $worst} { set worst [expr {abs($time - $register_mean)}] }
-      }
-    }
-  }
-  return $worst
-}
-
 set tree_changed 0
 set delay_buffer NULL
 foreach inst [$block getInsts] {
@@ -61,7 +47,7 @@ if {$delay_buffer ne "NULL"} {
   set first_size [[$delay_buffer getMaster] getName]
   set best_size $first_size
   set best_distance ""
-  foreach size {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} {
+  foreach size {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
     $delay_buffer swapMaster [[ord::get_db] findMaster $size]
     set distance [worst_port_distance]
     puts [format "eco: %s after the activity gate, port registers up to %.1f ps from the mean" $size $distance]
