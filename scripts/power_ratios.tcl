@@ -1,8 +1,9 @@
 set idle_max_pct 15.0
 set quarter_max_pct 40.0
 
-# release 1.2 bounds: half of release 1.1's idle power, and at most 2% over its workload and quarter figures
-set max_mw {idle 0.89 workload 20.20 quarter 6.22}
+# release 1.3 bounds: at most 5% over release 1.2's idle power (0.509 mW), and at most 2% over its workload
+# and quarter figures (19.783 and 5.987 mW)
+set max_mw {idle 0.535 workload 20.18 quarter 6.11}
 
 proc fail {message} {
   puts "FAIL $message"
