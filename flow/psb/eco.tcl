@@ -39,6 +39,7 @@ source scripts/clock_report.tcl
 file rename -force $eco_dir/clock.rpt $eco_dir/clock_before.rpt
 
 set tree_changed 0
+set delay_resized 0
 set delay_buffer NULL
 foreach inst [$block getInsts] {
   if {[string match activity_delay* [$inst getName]]} { set delay_buffer $inst }
@@ -57,7 +58,8 @@ if {$delay_buffer ne "NULL"} {
     }
   }
   $delay_buffer swapMaster [[ord::get_db] findMaster $best_size]
-  set tree_changed [expr {$best_size ne $first_size}]
+  set delay_resized [expr {$best_size ne $first_size}]
+  set tree_changed $delay_resized
   puts [format "eco: %s kept after the activity gate (%s at the tree stage)" $best_size $first_size]
 }
 
@@ -70,6 +72,26 @@ if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
   }
   close $listing
 }
+
+# clock leaf slew
+# sign-off holds the clock slew at the registers to 60 ps at TT, about 82 ps at SS. The tree is built for 75 ps
+# at SS, but the routed wires took a few leaf nets past that, so a leaf driver whose registers see more than
+# 78 ps at SS takes the next larger size; its wires are routed again below
+set larger {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+  BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_resized {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property $pin slew_max] <= 78.0} continue
+  set driver [[[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput] getInst]
+  if {$driver in $clock_resized || ![dict exists $larger [[$driver getMaster] getName]]} continue
+  set size [dict get $larger [[$driver getMaster] getName]]
+  puts [format "eco: %s from %s to %s, %.1f ps at %s" [$driver getName] [[$driver getMaster] getName] $size \
+    [get_property $pin slew_max] [get_full_name $pin]]
+  $driver swapMaster [[ord::get_db] findMaster $size]
+  lappend clock_resized $driver
+}
+if {[llength $clock_resized]} { set tree_changed 1 }
 
 # leakage recovery
 # the balanced tree lends no time to setup, so repair reached for SLVT and LVT cells that the routed
@@ -156,8 +178,11 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {$tree_changed} {
+if {$delay_resized} {
   dict unset masters [$delay_buffer getName]
+}
+foreach driver $clock_resized {
+  dict unset masters [$driver getName]
 }
 
 remove_fillers
