@@ -355,3 +355,75 @@ reader ran nothing and read the tree-stage reports and power logs that existed.
        release 1.1 figures (19.7994 and 6.1008 mW) +2% is 20.195 and 6.223 mW, and
        run route-9 meets both.
      - Run route-9
+
+Release 1.3: payload load conditions
+------------------------------------
+
+The plan for release 1.3, which makes the controller's payload registers hold while the
+activity gate is shut and lays the block out again inside release 1.2's outline, pins
+and mesh (specification, section Activity gate), was read against the requirements and
+the records of runs route-9, route-10 and lockstep-trial for faults at the budgets and
+against the steps (L1 to L4). No fault could be shown in the load condition's behaviour
+in ordinary traffic, in each reset, in a reset during traffic, in the first cycle after
+reset or in scan shift, in the frozen table's configuration, in the cross-release
+comparison or in the power bounds. The rows from T1 on were found by the layout flow of
+this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The trial's load condition ``busy || decided || skid_moves`` puts the decision's
+       deepest terms on the load enables of 214 payload bits, 147 of which had a plain
+       register-to-register input in release 1.2, on a controller class that had +25.0 ps
+       at SS. The trial failed at global route.
+     - Serious
+     - Every failing endpoint was listed and classed. Before repair at global route the
+       trial failed 157 endpoints (35 payload registers at -42.4 ps at worst, 70 beat-pipe
+       data, 24 other controller registers, 18 ordering-buffer, 5 root-search, 3 skid-gate
+       enables, one activity-gate enable, one port path); after repair three remained, all
+       ``xbar_in_valid`` into the skid gates, at -29.5 ps. Each group now loads under the
+       earliest registered term that covers its loads (``may_decide``, ``skid_valid`` or
+       ``busy``). On release 1.2's floorplan this left 4 payload endpoints failing before
+       repair (-11.7 ps) and none after it, and at the tree stage none.
+     - Run route-11, section RTL change; ``route/global_failing_before.tsv`` and
+       ``route/global_failing.tsv`` of each run; path-class table at SS
+   * - L2
+     - ``make check-unchanged`` (release 1.2's DEF hash) and ``make equiv-release``
+       (release 1.1's netlist against the current RTL's netlist with the gate open, which
+       now differs in the payload registers) fail by construction on a new layout with the
+       load condition.
+     - Serious
+     - ``check-unchanged`` leaves ``make signoff``. ``equiv-release`` holds the four load
+       conditions at 1 in a build copy of the RTL, and stops if any is not found exactly
+       once. The load condition itself rests on the lockstep and cross-release checks.
+     - ``make equiv-release``: four proofs decided, and the paired proof refuses when one
+       condition is left as written; run route-11's step list
+   * - L3
+     - The plan put the skid-gate loss on the tree. Lead plus gate setup was 319.1 ps in the
+       trial against 321.4 ps in release 1.2, and the path from the pin was 41.1 ps longer
+       (155.4 against 114.3 ps). Restoring release 1.2's gates alone would give -31.8 ps,
+       and clocking the gates 29.5 ps later would cost the crossbar data hold (+4.2 ps at
+       FF) and move the crossbar registers' mean from -5.7 to about +23.8 ps.
+     - Moderate
+     - The pin path was recovered first. The skid registers and their gates lie in a band
+       under the crossbar pins, as the floorplan plans (section Floorplan), which shortened
+       the path from the pin from 176.5 to about 103 ps. The tree was not moved for it.
+     - Run route-11, section Skid-gate enables, both parts for each attempt; crossbar hold
+       and port skew at SS and FF
+   * - L4
+     - The +6 ps hold margin is meant for paths inside the block, but the only class below
+       +6 ps at FF is a port path (crossbar data, +4.2 ps), and the worst hold of release
+       1.2 (+3.1 ps at SS) lies in no class, because the table reports hold at FF only.
+     - Minor
+     - Register-to-register hold of at least +6.0 ps at SS and FF in both modes, port paths
+       on the locked budgets. The path-class table gains a hold column at SS and a
+       register-to-register class for each mode, and fails under the margin. Release 1.2's
+       +3.1 ps at SS is ``xbar_in_data[200]`` into a skid register, a port path.
+     - Run route-11 path-class table, SS and FF hold columns

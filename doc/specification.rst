@@ -439,9 +439,13 @@ Clock tree
 ----------
 
 The tree is built after placement and uses RVT buffers only (``BUFx4`` to
-``BUFx12``), because it never rests and its leakage counts in every instance of the
+``BUFx12``, and the delay buffer after the activity gate up to ``BUFx24``), because it never rests and its leakage counts in every instance of the
 block. The slew limit is 75 ps at SS, which is about 52 ps at TT and within the limit
 of 60 ps, and it takes about a third fewer buffers than a limit of 60 ps at SS would.
+Routing can take a leaf net past it: in release 1.3 one scoreboard leaf of 30 registers
+reached 89 ps at SS and 65.6 ps at TT. The ECO stage therefore gives a leaf driver
+whose registers see more than 78 ps at SS (about 57 ps at TT) the next larger size and
+routes its nets again.
 Only the root levels get double spacing, because the leaf nets are many and short and
 the strips already carry the broadcast bus. The clock routes on M4 to M7, and its
 wires are estimated as M5 wires (about 20 ohm/um) instead of the platform's default
@@ -529,21 +533,32 @@ gate-by-gate trial found too few tree nets near each gate to choose from.
 
 The activity gate adds its own delay and a subtree to every register behind it, and
 the builder balances the trunk against that. After the balancing step, though, the
-registers on the trunk stood about 20 ps after the register mean, most of whose
-registers are behind the activity gate, so the trunk's port registers lost that from
-their 30 ps. A buffer after the activity gate moves the registers behind it later by
-an amount that its size sets. The tree stage measures the mean arrival of the trunk's
-registers against the register mean for a ``BUFx4``, ``BUFx6f``, ``BUFx8`` and
-``BUFx12`` there and keeps the size that puts the trunk nearest 8 ps early. Routing
-then moved the port registers against the mean by up to 15 ps in either direction
-between runs, so the ECO stage sizes the buffer again on the routed parasitics, for
-the smallest distance of any port register from the mean at SS and FF, and routes
-its nets again. In the trial of run route-9 the tree stage kept a ``BUFx8``, which left
-a skid register 29.0 ps from the mean after routing, and the ECO stage took a
-``BUFx12``, which gave 22.6 ps. The SRAM clock buffers are hung before the balancing
-step and gain the buffer's delay as lead. Hung after it, they left the trunk on the
-mean at that point, but the repairs that follow put a group of skid registers 37.5 ps
-after the mean at the end of the tree stage.
+registers on the trunk stand off the mean of the registers behind the activity gate,
+which are most of them, by an amount that changes with the placement (20 ps late in
+release 1.2, 12 ps late in release 1.3, whose skid lies under its pins). A buffer after
+the activity gate moves the registers behind it later by an amount that its size sets,
+and adds its delay to the insertion of most registers. The tree stage tries no buffer
+and a ``BUFx24``, ``BUFx16f``, ``BUFx12``, ``BUFx8``, ``BUFx6f`` and ``BUFx4`` there,
+measures the port register furthest from the register mean at SS and FF for each, and
+keeps the smallest distance, or of two within 2 ps the one with the smaller register
+mean. Routing then moved the port registers against the mean by up to 15 ps in either
+direction between runs, so the ECO stage sizes the buffer again on the routed
+parasitics among the same cells and routes its nets again. Release 1.2 chose the size
+that put the trunk nearest 8 ps early among ``BUFx4`` to ``BUFx12``. With the skid under
+its pins that rule took a ``BUFx12``, which left the broadcast outputs 35.5 ps from the
+mean and the register mean at 444.7 ps (SS) and 240.4 ps (FF), over release 1.2's
+insertion. With no buffer the register mean fell to 425.4 and 225.7 ps, but the skid
+registers stood 29.2 ps late. The present rule keeps a ``BUFx24``: port registers
+within 23.1 ps of the mean, register mean 410.7 and 218.2 ps (router's extraction).
+The SRAM clock buffers are hung before the balancing step and gain the buffer's delay
+as lead.
+
+A gate on the trunk whose registers all face a port can also be hung on another tree
+net to move its group towards the mean, as the SRAM clocks are. Tried on release 1.3's
+tree stage, this moved five to seven skid and broadcast gates and left the furthest
+port register at 33.3 and 34.2 ps against 23.0 and 29.3 ps before, because the tree
+nets near a gate at the edge arrive within a few picoseconds of each other, so the
+step was dropped.
 
 The SRAM clock pins are taken off the clock net while the tree is built, because the
 tree would otherwise give the macros a branch of their own, far ahead of the
@@ -559,6 +574,23 @@ registers and of each SRAM clock pin at SS and FF to ``final/clock.rpt``.
 
 A clock gate sits up to about 210 ps ahead of the register mean, and its enable loses
 that time against the flops that it clocks.
+
+Timing margins
+--------------
+
+Setup must be met at SS in the functional and shift modes with 5% on-chip variation and
+the clock uncertainty of the constraints. Hold must be met at SS and FF in both modes,
+and every register-to-register path, scan links included, must keep at least +6.0 ps of
+hold slack of its own at SS and at FF. Flat timing of a block inside a chip reads hold on
+paths inside the block 4 to 6 ps worse than timing of the block alone, and the block is
+instantiated 96 times, so that margin is kept here. Register-to-register paths start at
+a flop's or a macro's clock pin and end at a flop's data or scan input, a clock gate's
+enable or a macro input. Port paths are held to the budgets of the constraints (section
+Port timing of the integration notes) with hold slack of at least 0 ps, and take no
+margin beyond them.
+
+``make path-classes`` reports the worst path of each class for setup at SS and hold at
+SS and FF, and fails when a register-to-register class is under the margin.
 
 
 Reset
@@ -976,17 +1008,42 @@ and the tree below it. At the tree stage they read 20.03 and 6.16 mW against 19.
 6.01 mW for release 1.1's RTL, about 3% more, so they are judged on the routed layout
 against their bounds.
 
-The gate may shut only in cycles in which no register behind it would change. Release
-1.2 keeps this rule for every control and datapath register behind the gate, but not
-for the payload registers named above. With the gate open they would load from the
-stale skid head or from the records behind them, and with the gate shut they keep
-their last value. The registers concerned are ``landed_entry``, ``landed_present``,
-``record_entry``, ``record_tile``, ``record_pair``, ``record_bank``, ``late_beat``,
-``late_tile``, ``bank0_address``, ``bank1_address``, ``bank_write``, ``arrive_tag``,
-``a_from_sum``, ``b_from_bank1`` and ``b_from_ob``, all in the controller. Each is
-read only under a valid that is low, and no output and no other register differs as a
-result, but the lockstep check below reports them in all twelve bench runs, so the
-check is a listed miss of release 1.2.
+The gate may shut only in cycles in which no register behind it would change. In
+release 1.2 the controller's payload registers broke this rule: with the gate held open
+they loaded from the stale skid head or from the records behind them in every cycle,
+and with the gate shut they kept their last value. Each was read only under a valid
+that was low, so no output differed, but the lockstep check below failed in all twelve
+bench runs. From release 1.3 each group of payload registers loads only under a term
+that covers every load that is read later, and every such term is one that ``active``
+holds:
+
+.. list-table:: Load conditions of the controller's payload registers (release 1.3)
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Registers
+     - Load condition
+     - Why it covers the loads
+   * - ``record_entry``, ``record_pair``, ``record_bank`` and ``record_tile`` at age 1
+     - ``may_decide``
+     - A decision needs the root candidate, a buffered head or the skid head
+   * - ``landed_entry``, ``landed_present``
+     - ``skid_valid``
+     - A beat lands only from the skid head
+   * - The same records at ages 2 to 7, ``late_beat``, ``late_tile``, ``arrive_tag``,
+       ``a_from_bank0``, ``a_from_sum``, ``b_from_bank1``, ``b_from_ob``
+     - ``busy``
+     - Each is read only under a valid bit of the records, which ``busy`` holds
+   * - ``bank_write``, ``bank_use_sum``, ``bank0_address``, ``bank1_address``
+     - ``busy`` or ``may_decide``
+     - A bank command comes from a decision or from the records
+
+``may_decide`` is the OR of ``candidate_valid``, the two head valids of the ordering
+buffer and ``skid_valid``. All these terms come from registers through an OR, so none
+of the decision's own logic reaches the load enables of the 214 payload bits.
+Assertions in the controller check at every edge that a decision implies
+``may_decide``, a landing implies ``skid_valid``, a bank command or a valid record bit
+implies its group's condition, and any load condition implies ``active``.
 
 The ports are quiet in a cycle in which ``rst_n`` is high, ``epi_out_valid`` and
 ``err_valid`` are low and no packet is transferred on ``xbar_in_*``. A cycle in which
@@ -1174,11 +1231,23 @@ the horizontal tracks on those two layers, before the M6 straps.
      - 513
      - ``bcast_out_*``, each half within its strip
 
-North and south pins are on M5, west and east pins on M4. The stage-1 bus flops sit
-at the west edge and the stage-2 flops at the east edge, so each bus data bit meets
-a wire and one flop at each edge and the stage-to-stage path has the full cycle for
-the crossing.
-The other data ports are also registered next to their pins. The valid inputs and
+North and south pins are on M5, west and east pins on M4. The skid registers and
+their ten clock gates are held in a band along the top of the north strip, under the
+crossbar pins, whose height follows from their area at a local density of 60% (seven
+rows, 1.9 um, in release 1.3). Each skid register then sits next to its data pin, and
+the enables of the skid gates, which come from ``xbar_in_valid`` through one AND level,
+run along the edge. Left free, as up to release 1.2, the placer drew the skid
+registers towards the ordering buffer and the lanes, down to the south strip, and the
+enables had to reach gates as far as 150 um from the pin.
+
+The bus flops are placed by the placer. In releases 1.2 and 1.3 it puts both stages
+of each half towards the east edge, so the input wires cross the block and the stage
+to stage path is short. Holding stage 1 at the west edge was tried in release 1.3 and
+dropped, because the short input wires then missed hold by up to 112 ps at the global
+routes, more than the rows near the edge could take in hold buffers. An input that
+meets only inverters keeps them untouched, and from release 1.3 they are placed next
+to the pin, since the placer had left some across the block, where the port's own
+driver could not meet the slew limit over the wire. The valid inputs and
 ``epi_out_ready`` feed more than one flop, as the integration notes list in section
 Port timing.
 
