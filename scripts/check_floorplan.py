@@ -355,7 +355,7 @@ def trace_chains(design, chains):
                     stops.append(("end", None))
                 elif pin == "SI":
                     stops.append(("flop", instance))
-                elif instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", components[instance][0]):
+                elif instance != "PIN" and pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", components[instance][0]):
                     output = net_of_output.get((instance, "Y"))
                     if output:
                         queue.append(output)
@@ -411,7 +411,7 @@ def scan_enable_reach(design):
             cell = components[instance][0]
             if pin == "SE":
                 (inverted if flipped else reached).add(instance)
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", cell):
+            elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", cell):
                 queue.append((outputs.get(instance), flipped ^ cell.startswith("INV")))
     return reached, inverted
 
