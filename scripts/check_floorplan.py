@@ -412,7 +412,7 @@ def scan_enable_reach(design):
             if pin == "SE":
                 (inverted if flipped else reached).add(instance)
             elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", cell):
-                queue.append((outputs.get(instance), flipped ^ cell.startswith("INV")))
+                queue.append((outputs.get(instance), flipped ^ bool(re.match(r"(CK)?INV", cell))))
     return reached, inverted
 
 
