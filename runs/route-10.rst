@@ -200,6 +200,15 @@ the same DEF against release 1.1's pins, pin order, ports, outline and M8, V8 an
 repeated: release 1.2 passed it in runs route-9 and route-9r (frozen 7 of 7), and its layout is
 unchanged.
 
+That reading was wrong. The sign-off command's frozen check is meant for a fix or an ECO and
+compares a changed layout with its start (its help on logic checks, section frozen). Release
+1.2.1 changed no layout, so its frozen table asked the check to compare a layout with itself,
+and the ``tool:`` reason of the row ``psb:frozen`` was untrue: the fault lay in the table, not in
+the command. The DEF hash of ``make check-unchanged`` showed the layout unchanged, and was the
+right check for this release. The verdicts below are left as recorded. Release 1.3, which lays
+the block out again, takes the row out of ``signoff/pending`` and keeps release 1.2's pins, pin
+order, ports, outline and mesh in its frozen table (run record route-11).
+
 The open items are in ``signoff/pending`` again. ``tb/pending`` held the lock's row ``*`` in
 run route-9 and the narrowed row of the view check in run route-9r; it is removed.
 
@@ -420,7 +429,9 @@ the release bars do not let stand open::
 
 So release 1.2.1 is not signed off by the release bars: its one failing check is the frozen check
 that cannot run on an unchanged layout. The lock and the record (the 16 figures of
-``runs/signoff.csv`` against this build) passed.
+``runs/signoff.csv`` against this build) passed. That SIGNOFF FAIL came from release 1.2.1's frozen
+table, which compared the layout with itself (section Release 1.2 rebuilt, and the layout
+unchanged), not from a fault of the sign-off command.
 
 Not run or not met
 ------------------
@@ -433,7 +444,10 @@ Not run or not met
   twelve runs. Meeting the rule needs an RTL change. Row ``lockstep`` of ``signoff/pending``.
 * The frozen check against release 1.2 does not run on an unchanged layout (``tool:`` row
   ``psb:frozen``); ``make check-unchanged`` compares the DEFs' SHA-256 instead. With signoff 1.6d
-  it stops in the same way, also when its start is another file with the same content.
+  it stops in the same way, also when its start is another file with the same content. The row's
+  ``tool:`` reason was untrue: the check compares a changed layout with its start, and release
+  1.2.1's table asked it to compare a layout with itself (section Release 1.2 rebuilt, and the
+  layout unchanged).
 * The lock was not compared in run route-10, since the checkout had no lock beside it; the
   release run route-10r compared it.
 * The release run route-10r fails on the frozen check alone.
