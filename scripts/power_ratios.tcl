@@ -47,7 +47,7 @@ if {$quarter_pct > $quarter_max_pct} {
 }
 dict for {run bound} $max_mw {
   if {[dict get $power $run] > $bound} {
-    puts [format "FAIL test=%s draws %s mW, above %.2f mW" $run [dict get $power $run] $bound]
+    puts [format "FAIL test=%s draws %s mW, above %s mW" $run [dict get $power $run] $bound]
     incr misses
   }
 }
