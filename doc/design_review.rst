@@ -414,7 +414,10 @@ this release.
      - Moderate
      - The pin path was recovered first. The skid registers and their gates lie in a band
        under the crossbar pins, as the floorplan plans (section Floorplan), which shortened
-       the path from the pin from 176.5 to about 103 ps. The tree was not moved for it.
+       the path from the pin from 176.5 ps at global route to 109.4 ps on the routed layout
+       (router's extraction). The tree was not moved for it. Sign-off reads +22.7 ps on the
+       enables, with 288.8 ps of lead plus setup and 133.5 ps from the pin, crossbar data
+       hold +29.1 ps at FF and port registers within 19.8 ps of the mean.
      - Run route-11, section Skid-gate enables, both parts for each attempt; crossbar hold
        and port skew at SS and FF
    * - L4
@@ -426,4 +429,41 @@ this release.
        on the locked budgets. The path-class table gains a hold column at SS and a
        register-to-register class for each mode, and fails under the margin. Release 1.2's
        +3.1 ps at SS is ``xbar_in_data[200]`` into a skid register, a port path.
-     - Run route-11 path-class table, SS and FF hold columns
+     - Run route-11 path-class table, SS and FF hold columns: register to register
+       +36.5 ps at SS and +10.5 ps at FF in both modes
+   * - T1
+     - The skid registers, which sample the crossbar data pins on the north edge, were
+       placed as far down as the south strip (medians at *y* = 9 to 106 um), and the ten
+       skid gates with them, so the enable from ``xbar_in_valid`` travelled up to 150 um.
+       The floorplan puts the skid in the north strip, but nothing held it there.
+     - Serious
+     - A band of seven rows under the crossbar pins holds the skid registers and their
+       gates (section Floorplan). The crossbar data inputs then need hold buffers, which
+       the hold repair inserts.
+     - Run route-11, sections Skid-gate enables and Worst path of each class
+   * - T2
+     - With the skid under its pins, the rule that sized the buffer after the activity
+       gate for a trunk 8 ps early kept a ``BUFx12``. That left the broadcast outputs
+       35.5 ps from the register mean and the insertion at 444.7 ps (SS) and 240.4 ps
+       (FF), over release 1.2's 442.3 and 230.6 ps.
+     - Serious
+     - The buffer is chosen among none and ``BUFx4`` to ``BUFx24`` by the port register
+       furthest from the mean, and by the smaller insertion between two within 2 ps.
+     - ``make clock-report``; sign-off clock check on run route-11
+   * - T3
+     - After routing, one scoreboard leaf of 30 registers had 65.6 ps of clock slew at TT,
+       over the limit of 60 ps, though the tree was built for 75 ps at SS.
+     - Serious
+     - The ECO stage upsizes a leaf driver whose registers see more than 78 ps at SS and
+       routes its nets again.
+     - Sign-off clock check on run route-11
+   * - T4
+     - Holding the broadcast stage 1 at the west edge, as the floorplan describes, made the
+       input wires short, and the global routes missed hold by up to 112 ps on 1,068
+       endpoints, more than the rows near the edge could take in hold buffers.
+     - Moderate
+     - Not taken. The bus flops stay where the placer puts them, and the specification
+       now says so. The inverters that an input alone drives are placed next to their
+       pin instead, which cleared the six slew violations that the placer's choice had
+       caused on broadcast inputs.
+     - Sign-off electrical check on run route-11

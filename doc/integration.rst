@@ -197,25 +197,26 @@ its registers and those of the neighbours are clocked together, using the insert
 delay of the table below. Port skew is the largest distance of a port register's
 clock from the mean arrival, and the block meets its budgets with it included.
 
-.. list-table:: Clock insertion and skew (run route-9)
+.. list-table:: Clock insertion and skew (run route-11)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Mean register clock arrival from the ``clk`` pin, SS
-     - 442.3 ps
+     - 413.1 ps
    * - Mean register clock arrival from the ``clk`` pin, FF
-     - 230.6 ps
+     - 220.3 ps
    * - Clock skew (spread over all registers, sign-off)
-     - 51.5 ps
+     - 59.1 ps
    * - Port skew (furthest port register from the mean, sign-off)
-     - 24.2 ps
+     - 19.8 ps
    * - Clock slew at TT, worst
-     - 49.4 ps
+     - 54.6 ps
 
-The insertion figures are those of ``make clock-report`` on the routed block. Release
-1.1 had 379.2 and 201.2 ps (section Changes in release 1.2).
+The insertion figures are the sign-off run's mean register clock arrival on the routed
+block. Release 1.2 had 442.3 and 230.6 ps, and release 1.1 379.2 and 201.2 ps (sections
+Changes in release 1.2 and Changes in release 1.3).
 
 A clock gate is clocked well ahead of the register mean, and its enable loses that
 time against the flops that it clocks. The spread of gate and macro clocks is given
@@ -232,10 +233,10 @@ minimum input and output delay is 0 ps for hold. In scan shift every port has
 3,000 ps in each direction. Inputs are characterised with a ``BUFx4_ASAP7_75t_R``
 driver and outputs with a load of 4 fF. The worst setup and hold path of each class of
 path, port paths among them, is tabled in the run record route-9, section Worst path
-of each class. In that run the tightest port paths were ``xbar_in_valid`` into the skid
-clock gates at +13.1 ps and ``epi_out_ready`` into the port register at +35.9 ps of
-setup at SS, and the crossbar and broadcast data inputs at +4.2 and +11.9 ps of hold at
-FF.
+of each class, and for release 1.3 in run record route-11. In that run the tightest port
+paths were ``xbar_in_valid`` into the skid clock gates at +22.7 ps and ``epi_out_ready``
+at +28.8 ps of setup at SS, and the broadcast and crossbar data inputs at +24.2 and +29.1 ps
+of hold at FF.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
@@ -311,13 +312,13 @@ budget of *D* means that the output settles no later than about *L* + *T* - *U* 
 after that edge. Paths through the macros rest on their typical-only timing view and
 are estimates.
 
-Five setup arcs of the models are pessimistic against the routed timing, by more than
-the 0.5 ps or 1% that ``make check-views`` allows. The router's model writer gives them,
-and its own timer agrees with the sign-off timer on the same paths to 0.05 ps, so a
-chip-level run that reads the models sees these setup requirements a little larger than
-flat timing of the block would.
+Seven setup arcs of release 1.3's models are pessimistic against the routed timing, by
+more than the 0.5 ps or 1% that ``make check-views`` allows. The router's model writer
+gives them. In release 1.2 its own timer agreed with the sign-off timer on the same
+paths to 0.05 ps, so a chip-level run that reads the models sees these setup
+requirements a little larger than flat timing of the block would.
 
-.. list-table:: Setup arcs that the models overstate (release 1.2 layout)
+.. list-table:: Setup arcs that the models overstate (release 1.3, run route-11)
    :header-rows: 1
    :widths: 26 12 20 20 22
 
@@ -328,30 +329,42 @@ flat timing of the block would.
      - Pessimism (ps)
    * - ``xbar_in_valid`` rise
      - SS
-     - -11.43
-     - -12.51
-     - 1.08
+     - 11.76
+     - 7.97
+     - 3.79
    * - ``xbar_in_valid`` fall
      - SS
-     - -30.87
-     - -31.42
-     - 0.55
-   * - ``epi_out_ready`` rise
-     - SS
-     - 63.15
-     - 59.38
-     - 3.77
+     - -23.87
+     - -29.32
+     - 5.45
    * - ``epi_out_ready`` fall
      - SS
-     - 56.69
-     - 54.77
-     - 1.92
-   * - ``epi_out_ready`` fall
+     - 96.78
+     - 93.42
+     - 3.36
+   * - ``xbar_in_valid`` rise
      - FF
-     - 27.02
-     - 25.95
-     - 1.07
+     - -21.87
+     - -22.98
+     - 1.11
+   * - ``xbar_in_valid`` fall
+     - FF
+     - -27.26
+     - -29.00
+     - 1.74
+   * - ``rst_n`` rise
+     - FF
+     - -7.57
+     - -8.36
+     - 0.79
+   * - ``rst_n`` fall
+     - FF
+     - -9.00
+     - -10.29
+     - 1.29
 
+Release 1.2's models overstated five setup arcs by 0.55 to 3.77 ps (``xbar_in_valid``
+rise and fall and ``epi_out_ready`` rise and fall at SS, ``epi_out_ready`` fall at FF).
 The values are those at zero input and clock slew. Every other arc, hold and
 clock-to-output included, agrees with the routed timing within the tolerance.
 
@@ -689,6 +702,57 @@ figure of these notes stands. The Liberty models are written as before, and the 
 setup arcs that they overstate are now listed with their size (section Port timing,
 Timing models). The release adds checks of the activity gate to the testbench and an
 equivalence run against release 1.1, which change nothing that integration sees.
+
+
+Changes in release 1.3
+======================
+
+Release 1.3 makes the controller's payload registers hold while the activity gate is
+shut, as the specification's rule for the gate requires (specification, section
+Activity gate), and lays the block out again. The function at the ports is that of
+release 1.2: a check of the bench's twelve runs drives both releases' RTL with the same
+inputs and compares every output in every cycle. The ports, the pins of the LEF
+abstract (name, layer, place and order), the outline and the M8 and M9 power mesh are
+those of release 1.2, which the sign-off run checks against release 1.2's rebuilt
+layout, so the block drops into release 1.2's place on the chip.
+
+Three figures change that chip integration must act on:
+
+* The clock insertion delay falls. The mean register clock arrival from the ``clk``
+  pin is 413.1 ps at SS and 220.3 ps at FF, against 442.3 and 230.6 ps in release 1.2.
+  The chip clock tree must balance the block's ``clk`` pin to the new figures.
+* The port budgets, the uncertainty and the derates are unchanged, and the tightest
+  port paths have more room than in release 1.2 (section Port timing).
+* The power figures below replace those of release 1.2.
+
+.. list-table:: Power of release 1.3 against release 1.2, standard cells at TT (run route-11)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+     - Bound (mW)
+   * - Idle
+     - 0.509
+     - 0.490
+     - 0.535
+   * - Quarter load
+     - 5.987
+     - 6.020
+     - 6.11
+   * - Full load
+     - 19.783
+     - 20.174
+     - 20.18
+   * - Idle, 96 instances
+     - 48.9
+     - 47.1
+     -
+
+The timing models of release 1.3 carry the new insertion in their arcs and in the
+``clk`` pin's clock tree path. Their seven pessimistic setup arcs are listed in section
+Port timing, Timing models.
 
 
 What integration must not do

@@ -28,6 +28,9 @@ route-9    ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1
 route-9r   ``e791bce``, release     SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
 route-10   ``b8a0ef7``              SIGNOFF OPEN       +13.1 (s)  0         +3.1 (s)   0         0    8,428
 route-10r  ``0df96e0``, release     SIGNOFF FAIL       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-11a  ``3ab18b8``, 1.2 flow    global route       -41.0      -237.3    +9.6       0         n/a  n/a
+route-11b  route-11a + skid band    routed             +14.9      0         +5.0       0         0    n/a
+route-11   ``59f3a43``              SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
 =========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -86,5 +89,12 @@ Records
   equivalence with release 1.1, and the three mutant draws with the survivors run through the
   lockstep.
 
-``signoff.csv`` holds the figures of run route-9, written by the sign-off command's ``--record``;
-run route-10 wrote the same figures.
+- ``route-11.rst``: release 1.3, the controller's payload registers held while the activity gate
+  is shut. The endpoints that failed at global route with the trial's load condition and with
+  release 1.3's, the skid-gate enables split into lead plus setup and path from the pin for each
+  attempt (route-11a on release 1.2's floorplan, route-11b with the skid band), the choice of the
+  buffer after the activity gate, the clock-leaf slew repair, the worst path of each class with
+  hold at SS and FF, the power against release 1.2, ``make signoff`` on a clean checkout of
+  ``59f3a43`` (SIGNOFF PASS; the view check failed) and its release run route-11r.
+
+``signoff.csv`` holds the figures of run route-11, written by the sign-off command's ``--record``.

@@ -4,148 +4,125 @@ Pinyon-PSB is the split-K partial-sum reduction buffer of a training accelerator
 takes FP32 partial tiles of 16 x 16 values from two or four partitions over the crossbar, in any
 order, adds each beat's partials in the fixed order (s0 + s1) + (s2 + s3) with IEEE round to nearest
 even, and sends the root sums to the epilogue. A 512-bit operand-broadcast bus of a neighbour passes
-through it in exactly two cycles. It is one flat ASAP7 block of about 55,400 placed cells (46,500 at synthesis) and eight
-`fakeram_256x64` macros, clocked at 1.06 GHz (943 ps at SS), with fine-grained clock gating and
-operand isolation, and it is instantiated 96 times per chip.
+through it in exactly two cycles. It is one flat ASAP7 block of about 57,200 placed cells (47,048 at
+synthesis) and eight `fakeram_256x64` macros, clocked at 1.06 GHz (943 ps at SS), with fine-grained
+clock gating and operand isolation, and it is instantiated 96 times per chip.
 
-Release 1.2.1 changes no layout. Its routed database, GDS, LEF, SPEF, netlist and timing models
-are those of release 1.2, whose final DEF it rebuilds byte for byte (SHA-256
-`1a67422d9546b88eca67bb67eca781f31895fa7767c99a058e2b4bd1ca79ecdc`), so every layout, timing and
-power figure of release 1.2 stands. It adds checks: a lockstep run of the testbench beside a copy
-of the block whose activity gate is held open, the gate's idle rule, directed cases for each term of
-the gate's enable, and a proof that release 1.2 with the gate held open equals release 1.1. It traces
-the five model arcs that read more setup than the routed timing to the router's model writer, and
-lists them with their size in the integration notes. `make signoff` now runs every step and names
-those that fail.
-
-Release 1.2 cut the block's idle power to 0.509 mW at TT from 1.78 mW (48.9 mW for 96 instances,
-against 171 mW) with an activity gate on the trunk of the clock tree, which stops the controller,
-the ordering buffer, the banks' registers, the adder and the egress entries whenever nothing is in
-flight. An integrator saw two changes then: the power figures, and a clock insertion delay of
-442.3 ps at SS and 230.6 ps at FF, up from 379.2 and 201.2 ps, to which the chip clock tree must
-balance the block (integration notes, section Changes in release 1.2). The function at the
-ports, the ports and pins, the outline and the M8/M9 power mesh are those of release 1.1.
+Release 1.3 makes the controller's payload registers hold while the activity gate is shut, so the
+gate now keeps the specification's rule that it shuts only in cycles in which no register behind
+it would change. Each group of payload registers loads only under the earliest registered term
+that covers its loads. The function at the ports is that of release 1.2, which a cross-release
+bench check shows cycle by cycle in all twelve bench runs. The block is laid out again inside
+release 1.2's outline, pins and M8/M9 mesh, so it drops into release 1.2's place on the chip. The
+skid registers now sit in a band under the crossbar pins, the clock insertion delay falls to
+413.1 ps at SS and 220.3 ps at FF (from 442.3 and 230.6 ps), which the chip clock tree must balance
+to, and every register-to-register path keeps at least 6 ps of hold slack at SS and FF
+(integration notes, section Changes in release 1.3).
 
 <img src="doc/images/psb_layout.png" width="480" alt="routed layout of psb">
 
-The routed layout of release 1.2 and 1.2.1 (run route-9; run route-10's DEF is the same file):
-crossbar pins on the north edge, epilogue on the south edge, the bus halves on the west and east
-edges, and the row of four facing macro pairs with their lane channels in the middle.
+The routed layout of release 1.3 (run route-11): crossbar pins on the north edge with the skid in
+a band under them, epilogue on the south edge, the bus halves on the west and east edges, and the
+row of four facing macro pairs with their lane channels in the middle.
 
 ## Targets and results
 
-Figures come from run route-10, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of
-commit `b8a0ef7` (sign-off), the project's own measurement scripts that the same run made on the
-routed netlist (own), and the bench (bench, run by the sign-off command's bench check). Release
-1.2.1 rebuilds release 1.2's layout byte for byte, so its layout, timing and power figures are
-those of release 1.2 (run route-9), which run route-10 measured again and found unchanged.
+Figures come from run route-11, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of
+commit `59f3a43` (sign-off), the project's own measurement scripts that the same run made on the
+routed netlist (own), and the bench (bench, run by the sign-off command's bench check).
 
-| Target | Limit | Release 1.1 (eco-1) | Release 1.2.1 (route-10) | Source |
+| Target | Limit | Release 1.2 (route-9) | Release 1.3 (route-11) | Source |
 | --- | --- | --- | --- | --- |
-| Idle standard-cell power at TT | <= 0.89 mW (half of release 1.1) | 1.780 mW | 0.509 mW | own, `scripts/report_power.tcl` |
-| Full-load power at TT | <= 20.20 mW (release 1.1 + 2%) | 19.799 mW | 19.783 mW | own |
-| Quarter-load power at TT | <= 6.22 mW (release 1.1 + 2%) | 6.101 mW | 5.987 mW | own |
-| Idle / full load | <= 15% | 8.99% | 2.57% | own |
-| Quarter load / full load | <= 40% | 30.81% | 30.26% | own |
-| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,080) | 0 (quarter: 114,080) | own, `scripts/count_toggles.tcl` |
-| Clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | +20.5 ps | +13.1 ps (shift +6,434 ps) | sign-off |
-| Hold at FF | slack >= 0 | +8.6 ps | +4.2 ps at FF (+3.1 ps at SS, the worst corner) | sign-off |
-| Port registers from the register mean | <= 30 ps (specification) | 26.5 ps | 24.2 ps | sign-off |
-| Clock insertion, SS / FF | within 10 ps of release 1.1, or stated | 379.2 / 201.2 ps | 442.3 / 230.6 ps, stated as a change in release 1.2 | sign-off (mean register clock arrival) |
+| Idle standard-cell power at TT | <= 0.535 mW (release 1.2 + 5%) | 0.509 mW | 0.490 mW | own, `scripts/report_power.tcl` |
+| Full-load power at TT | <= 20.18 mW (release 1.2 + 2%) | 19.783 mW | 20.174 mW | own |
+| Quarter-load power at TT | <= 6.11 mW (release 1.2 + 2%) | 5.987 mW | 6.020 mW | own |
+| Idle / full load | <= 15% | 2.57% | 2.43% | own |
+| Quarter load / full load | <= 40% | 30.26% | 29.84% | own |
+| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,080) | 0 (quarter: 114,188) | own, `scripts/count_toggles.tcl` |
+| Setup at SS with 5% OCV, func and shift | 943 ps, slack >= 0 | +13.1 ps | +15.3 ps (shift +6,462 ps) | sign-off |
+| Hold, every path | slack >= 0 at SS and FF | +3.1 ps (SS, a port path) | +10.5 ps at FF, +35.6 ps at SS | sign-off |
+| Hold, register to register | >= +6.0 ps at SS and FF, both modes | +8.5 ps (FF) | +10.5 ps at FF, +36.5 ps at SS (func and shift) | own, `make path-classes` |
+| Port registers from the register mean | <= 30 ps at SS and FF | 24.2 ps | 19.8 ps | sign-off |
+| Clock insertion, SS / FF | at most release 1.2's, change stated | 442.3 / 230.6 ps | 413.1 / 220.3 ps, stated | sign-off (mean register clock arrival) |
+| Clock slew at TT | <= 60 ps | 49.4 ps | 54.6 ps | sign-off |
 | Sustained four-slice throughput | <= 171 cycles per tile | 150.9 / 170.7 | 150.9 (workload), 170.7 (paced) | bench |
 | Latency, last slice to merged beat | <= 14 cycles | 13 | 13 (four slices), 9 (two slices) | bench |
-| Static IR drop per rail | <= 3% | 2.09% | 2.13% | sign-off |
-| SLVT share of cells | <= 25% | 1.73% | 2.04% | own, `scripts/report_cells.tcl` |
-| Flops behind clock gates | >= 90% | 94.42% | 99.73% | own, `scripts/report_cells.tcl` |
+| Static IR drop per rail | <= 3% | 2.13% | 1.85% (VDD), 1.70% (VSS) | sign-off |
+| SLVT share of cells | <= 25% | 2.04% | 2.65% | own, `scripts/report_cells.tcl` |
+| Flops behind clock gates | >= 90% | 99.73% | 99.73% | own, `scripts/report_cells.tcl` |
 | Outline, die area | 3:2 at 53%, 24,910 to 24,920 um2 | 24,914 um2 | 24,914 um2 (192.24 x 129.60 um) | sign-off goals |
-| Layout of release 1.2 unchanged | every cell, wire and via | | final DEF SHA-256 equal to release 1.2's; the sign-off frozen check stops on an identical start (open, tool) | own, `make check-unchanged` |
-| Drop-in for release 1.1 | pins, pin order, ports, outline, M8/V8/M9 unchanged | | unchanged (release 1.2's frozen check, run route-9) | sign-off frozen check |
+| Drop-in for release 1.2 | pins, pin order, ports, outline, M8/V8/M9 unchanged | | unchanged (frozen 7 of 7 against release 1.2's rebuilt DEF) | sign-off frozen check |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off routing check |
 | Scan | full scan, 16 chains | flush passes | 10,927 flops in 16 chains of 682 or 683, flush passes | own, `scripts/scan_flush_tb.sv` |
 | Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
-| Routing, DRC, LVS | clean | clean | 0 router violations, 0 DRC markers beyond a stock block, LVS passes | sign-off |
-| Timing models against the routed timing | 0.5 ps or 1% | | 197 of 202 arcs agree; 5 setup arcs 0.55 to 3.77 ps pessimistic (open) | own, `make check-views` |
-| Activity gate: outputs and registers with the gate held open | equal in every cycle | | outputs equal in all 12 runs; 15 controller payload registers differ (open; a trial RTL change meets it, run lockstep-trial) | own, `make lockstep` |
-| Activity gate: idle rule | shut within 12 cycles | | at most 11 cycles; `idle` open 5 of 3028 cycles, all in reset | own, `make lockstep` |
-| Equivalence with release 1.1, gate held open | decided | undecided (route-9) | equivalent (4 proofs) | own, `make equiv-release` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 26 of 30 and 19 of 20 caught (survivors listed below) | sign-off |
+| Routing, DRC, LVS | clean | clean | 0 router violations, 0 opens and shorts, 0 DRC markers beyond a stock block, LVS passes | sign-off |
+| Activity gate: registers and outputs with the gate held open | equal in every cycle | 15 payload registers differ (route-10) | equal in all 12 runs | own, `make lockstep` |
+| Activity gate: idle rule | shut within 12 cycles | at most 11 cycles | at most 11 cycles; `idle` open 5 of 3028 cycles, all in reset | own, `make lockstep` |
+| Outputs against release 1.2's RTL | equal in every cycle | | equal in all 12 runs | own, `make cross-release` |
+| Equivalence with release 1.1, gate held open and loads at 1 | decided | equivalent (route-10) | equivalent (4 proofs) | own, `make equiv-release` |
+| Timing models against the routed timing | 0.5 ps or 1% | 5 setup arcs over (route-10) | 7 setup arcs 0.79 to 5.45 ps pessimistic (open) | own, `make check-views` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30 and 19 of 20 caught (survivors listed below) | sign-off |
 
-The block has 55,560 placed cells (8,428 um2, 60.1% of the core with the macros). At idle it draws
-0.509 mW in standard cells at TT, with 0.034 mW of leakage; what remains is the trunk of the clock
-tree to the sinks that must run at idle (the port-enabled gates, the port and reset flops and the
-eight SRAM clock pins). The macros' timing and power rest on a typical-only view and are estimates.
+The block has 57,229 placed cells (8,627 um2, 61.0% of the core with the macros). At idle it draws
+0.490 mW in standard cells at TT, with 0.040 mW of leakage; the idle breakdown puts 99.0% of it
+in the part that must run at idle (the trunk of the clock tree to the port-enabled gates, the port
+and reset flops and the eight SRAM clock pins, and leakage). Full load lies 6 uW under its bound. The macros' timing and power rest on a
+typical-only view and are estimates.
 
 ## Status
 
-Run route-10, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit `b8a0ef7`,
-rebuilt release 1.2 to its final DEF (`make release-1.2`), built release 1.2.1 from synthesis to
-GDS and views, and ran every step of `make signoff`. The sign-off command gave **SIGNOFF OPEN**
-(27 checks passed, the frozen check open; see below), and `make signoff` ended with `failed:
-check-views lockstep`, the first two open items below. The project's measurements passed with
-release 1.2's bounds, and `make check-abutment`, `make check-unchanged`, `make equiv-release` and
-the path-class table passed. The clean checkout lay outside the project's folder, so the sign-off
-command did not compare the lock in this run. The release run route-10r, `signoff run
-signoff/psb.toml --release` on the same build at the record commit `0df96e0`, gave **SIGNOFF
-FAIL**: 29 checks passed, the lock and the record among them, and the frozen check failed, since
-the release bars let no item stand open. Release 1.2.1 is therefore not signed off. Its run
-record is route-10 in `runs/`.
+Run route-11, `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of commit `59f3a43`
+beside the project's lock, rebuilt release 1.2 to its final DEF (`make release-1.2`), built release
+1.3 from synthesis to GDS and views, and ran every step of `make signoff` in 60 minutes. The
+sign-off command gave **SIGNOFF PASS** (29 checks passed, the lock and the frozen check against
+release 1.2 among them), and `make signoff` ended with `failed: check-views`, the one open item
+below. The lockstep, cross-release, release-equivalence, clock-report, abutment, measurement and
+path-class steps passed. The release run route-11r, `signoff run signoff/psb.toml --release` on the same build at the record commit, had not been made when this README was written. The run record is route-11 in `runs/`.
 
-Closed in release 1.2.1: `make signoff` runs every step and names the failed ones; `make
-release-1.2` rebuilds release 1.2 to its DEF's SHA-256, and release 1.2.1's final DEF has that
-SHA-256 (`make check-unchanged`); the open items are in `signoff/pending` again; the lockstep
-check with its idle rule and the assertions on the states that the specification rules out;
-directed cases for each term of the activity gate, the drain timer at every count and NaN against
-infinity in every lane; and a decided proof that release 1.2's RTL with the gate held open equals
-release 1.1's.
+Closed in release 1.3: the lockstep check passes all twelve runs with 0 register differences
+while the gate is shut (row `lockstep` left `signoff/pending`); a cross-release check shows the
+ports unchanged against release 1.2's RTL; the release equivalence is decided for the new RTL;
+the skid-gate enables meet setup by +22.7 ps (from -41.0 ps at global route on release 1.2's
+floorplan); the insertion delay is below release 1.2's; register-to-register hold keeps the
+block's 6 ps margin; the frozen `tool:` row is gone, since its reason was untrue (run record
+route-10 says why); and the path-class table has a hold column at SS.
 
 Open:
 
-- `make check-views` fails on 5 of 202 arcs: the Liberty models read 0.55 to 3.77 ps more setup than
-  the routed timing on `xbar_in_valid` (SS) and `epi_out_ready` (SS, and fall at FF), over the
+- `make check-views` fails on 7 of 202 arcs: the Liberty models read 0.79 to 5.45 ps more setup than
+  the routed timing on `xbar_in_valid` (SS and FF), `epi_out_ready` (SS) and `rst_n` (FF), over the
   check's tolerance of 0.5 ps or 1%. Every difference is pessimistic, and the integration notes
-  (section Timing models) list the five arcs with their size. The difference lies in the router's
-  model writer: the same tool's timer agrees with the sign-off timer to 0.05 ps on these paths, and
-  neither the parasitics, the derates, the joint-input setting, the index slews, the constraints
-  the model is written from, nor the writer's settings remove it (run record route-10). Row
-  `check-views` of `signoff/pending`.
-- `make lockstep` fails in all twelve runs on 15 payload registers of the controller, which the
-  activity gate lets keep their value where the copy with the gate held open loads them from the
-  stale skid head or the records behind them. Outputs agree in every cycle, every other register
-  behind the gate agrees, and the idle rule and the state assertions hold. Keeping the
-  specification's rule for these registers needs an RTL change, which this release does not make.
-  A trial change on a copy of the RTL, which loads the controller's payload registers only while
-  it is busy, decides or lands a beat, passes the whole lockstep check in all twelve runs with the
-  gate opening in the same cycles, for 0.23% more synthesised area (run record lockstep-trial,
-  `make lockstep-trial`). Given to the flow unchanged, its layout stopped at global route with
-  setup -29.5 ps on the skid gates' enables, whose clock the new tree placed 44 ps earlier against
-  the port reference; it needs the closure work of a release that takes the change. Row `lockstep` of `signoff/pending`.
-- The sign-off command's frozen check against release 1.2 cannot run, since it stops when the final
-  layout equals its start, which is what this release must show (`tool:` row `psb:frozen` of
-  `signoff/pending`). `make check-unchanged` stands in for it.
-- Mutant survivors: of the thirteen distinct survivors of the three draws, nine (6, 9, 10, 11,
-  13/90, 19, 109, and 103 of seeds 2 and 3) fail the lockstep target's idle rule or its check that
-  the adder never holds the gate open alone, which the sign-off command's mutant check does not
-  run (`make lockstep-survivors`, run record lockstep-survivors). Mutants 91 and 92 drop the adder
-  or bank term, which the specification shows is never the only term set, and the lockstep checks
-  for those states hold in every run; 7 sets lane 5's infinity flag only for a NaN operand, whose
-  NaN flag already decides the sum; 108 clears a timer bit that is never set. Equivalence runs of 7
-  and 108 against the RTL ended undecided at 1,800 s.
-- The clock insertion delay of release 1.2 (442.3 ps at SS, 230.6 ps at FF) is 63.1 and 29.4 ps over
-  release 1.1's, beyond the 10 ps that needs no notice; it is stated as a change for chip
-  integration.
-- The register spread over the whole tree is 51.5 ps at SS (46.6 ps in release 1.1), wider than the
+  (section Timing models) list the arcs. Three attempts in release 1.2.1 traced it to the router's
+  model writer (run record route-10); it was not worked further. Row `check-views` of
+  `signoff/pending`.
+- Mutant survivors: of the twelve distinct survivors of the three draws on release 1.3, eight fail
+  the lockstep target (run record survivors-1.3). Mutants 91 and 92 of seed 2 drop the adder or
+  bank term of the activity gate's enable, which is never the only term set; 7 of seed 2 sets lane
+  5's infinity flag only for a NaN operand, whose NaN flag already decides the sum; 109 of the
+  default draw clears a timer bit that is never set. None was proved equivalent.
+- The register spread over the whole tree is 59.1 ps at SS (51.5 ps in release 1.2), wider than the
   30 ps that the port registers keep. It bears only on paths inside the block, which sign-off times
   with it.
-- Below the built size of 7 ordering-buffer entries the bench's `directed` run fails: at 4 entries
-  a root chained through a reserved entry from the buffer head, and at 4, 5 and 6 entries one
-  chained from the second-oldest buffered beat (a case added in release 1.2.1), leave through the
-  root-ready search after 19 cycles instead of the 14 that the cases expect, because the
-  reservation rule (two free entries besides the skid beat's) gives no entry there (run record
-  ob-sizes-2). The other eleven bench runs pass at 4, 5 and 6 entries; the lockstep check and
-  netlist runs were not made at these sizes, and the sign-off command's bench runs size 7 only.
+- Full-load power is 20.174 mW against the bound of 20.18 mW, a margin of 6 uW.
+- Below the built size of 7 ordering-buffer entries the bench's `directed` run fails at 4, 5 and 6
+  entries, where roots chained through a reserved entry leave through the root-ready search after
+  19 cycles instead of 14, as the reservation rule allows (run record ob-sizes-2). It was not run
+  again on release 1.3.
 - The macros have a typical-only timing view, so paths through them and their power are estimates
   with a 10% derate.
 - The DRC deck runs on 52 of the die's 260 windows in each draw.
+
+## Release 1.2.1
+
+Release 1.2.1 is commit `b8a0ef7`, with its record commit `0df96e0`, runs route-10 and route-10r
+(run record route-10). It changed no layout: its final DEF is release 1.2's byte for byte, which
+`make check-unchanged` still checks on a build of it. It added the lockstep check, the directed
+cases for the activity gate, `make signoff` with every step, and the proof against release 1.1.
+Run route-10 gave SIGNOFF OPEN and route-10r SIGNOFF FAIL, both on the frozen check alone. That
+check compares a changed layout with its start, and release 1.2.1's frozen table asked it to
+compare a layout with itself; the DEF hash showed the layout unchanged, and the `tool:` reason
+that its pending row gave was untrue. Its lockstep check failed on 15 payload registers, which
+release 1.3 mends.
 
 ## Release 1.2
 
@@ -188,13 +165,15 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make final views` | GDS and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode). |
 | `make cts route eco` | Clock tree, routing and ECO stages alone. |
 | `make idle-breakdown` | Idle power split into groups (clock tree, gates, SRAM clocks, ungated flops, leakage), after `make measure-power`. |
-| `make signoff` | Everything from a clean checkout: release 1.2 for the frozen check and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the release equivalence, the clock report, `check-unchanged`, `check-abutment` and the path-class table, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/signoff-steps`. |
+| `make signoff` | Everything from a clean checkout: release 1.2 for the frozen check and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the cross-release check, the release equivalence, the clock report, `check-abutment` and the path-class table, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/signoff-steps`. |
 | `make lockstep` | The twelve bench runs in the four-state simulator beside a copy of the block whose activity gate is held open: outputs and the registers behind the gate compared, the idle rule and the gate's assertions checked. |
-| `make equiv-release` | Release 1.2's RTL with its activity gate held open proved equal to release 1.1's, in four decided proofs. |
-| `make check-unchanged` | The final DEF's SHA-256 against release 1.2's. |
+| `make cross-release` | The twelve bench runs driving the RTL and release 1.2's RTL (commit `4217261`) with the same inputs, every output compared in every cycle; `make cross-release-fault` runs it on a copy with one output changed and must fail. |
+| `make equiv-release` | The RTL with its activity gate held open and its payload load conditions held at 1 proved equal to release 1.1's, in four decided proofs. |
+| `make check-unchanged` | Release 1.2.1's check: the final DEF's SHA-256 against release 1.2's. A new layout fails it. |
 | `make check-views` | The LEF abstract, the Liberty models at SS and FF, the netlist and both SDCs against the routed design. |
 | `make clock-report` | Clock latency of the routed tree and of the port registers of each interface. |
-| `make path-classes` | Worst setup and hold path of each class of path, from a sign-off run's parasitics. |
+| `make path-classes` | Worst setup path at SS and hold path at SS and FF of each class of path, from a sign-off run's parasitics; fails when register-to-register hold is under 6 ps. |
+| `make lockstep-survivors` | The lockstep check on a copy of the RTL for each survivor of the three mutant draws (outside CI). |
 | `make lockstep-trial` | The lockstep check and synthesis on a build-folder copy of the RTL with the trial change of run record lockstep-trial applied (outside CI). |
 | `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
