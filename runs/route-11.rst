@@ -90,7 +90,9 @@ Other port paths                              1 (-1.7 ps) / 0            0 / 0
 Total                                         157 / 3                    39 / 10
 ============================================  =========================  =========================
 
-At the tree stage the second build had no failing endpoint but the skid-gate enables (-27.7 ps).
+At the tree stage, where repair had already run, the trial failed three endpoints, all skid-gate
+enables (-29.5 ps, listed again on its database with the stage's own estimate), and the second
+build only skid-gate enables (-27.7 ps in its tree-stage report).
 Release 1.3's own layout has no failing endpoint at the tree stage or at global route. The
 synthesised netlist has 47,048 cells and 12,386.7 um2, against 46,664 cells and
 12,341.1 um2 for release 1.2's RTL.
