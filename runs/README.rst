@@ -31,6 +31,7 @@ route-10r  ``0df96e0``, release     SIGNOFF FAIL       +13.1 (s)  0         +3.1
 route-11a  ``3ab18b8``, 1.2 flow    global route       -41.0      -237.3    +9.6       0         n/a  n/a
 route-11b  route-11a + skid band    routed             +14.9      0         +5.0       0         0    n/a
 route-11   ``59f3a43``              SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
+route-11r  ``1df69c9``, release     SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
 =========  =======================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as

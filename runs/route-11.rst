@@ -46,7 +46,8 @@ of 20.
 
 ``make check-views`` failed on seven pessimistic setup arcs of the timing models, which
 ``signoff/pending`` lets stand (section Views). Every other step passed. The record commit is
-the commit that adds this record, and the release run route-11r on the same build is described at the end.
+``1df69c9``, and the release run route-11r on the same build gave SIGNOFF PASS (section Release
+run route-11r).
 
 RTL change and its reason
 -------------------------
@@ -333,7 +334,21 @@ timing, Timing models) list the new arcs.
 Release run route-11r
 ---------------------
 
-The release run had not been made when this record was committed.
+``signoff run signoff/psb.toml --release`` on the same build, from a checkout of the record commit
+``1df69c9`` beside the lock, took 45 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 553 s
+    PASS  frozen       7 of 7 items passed, 569 s
+    PASS  mutants      2 of 2 items passed, 1179 s
+    PASS  clocks       10 of 10 items passed, 2642 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars passed with the open item of the project's own view check in
+``signoff/pending``, which names no check of the sign-off command. The record (the 16 figures of
+``runs/signoff.csv`` against this build) passed. Release 1.3 is commit ``59f3a43``, with its
+record commit ``1df69c9``.
 
 Not run or not met
 ------------------

@@ -77,7 +77,7 @@ beside the project's lock, rebuilt release 1.2 to its final DEF (`make release-1
 sign-off command gave **SIGNOFF PASS** (29 checks passed, the lock and the frozen check against
 release 1.2 among them), and `make signoff` ended with `failed: check-views`, the one open item
 below. The lockstep, cross-release, release-equivalence, clock-report, abutment, measurement and
-path-class steps passed. The release run route-11r, `signoff run signoff/psb.toml --release` on the same build at the record commit, had not been made when this README was written. The run record is route-11 in `runs/`.
+path-class steps passed. The release run route-11r, `signoff run signoff/psb.toml --release` on the same build at the record commit `1df69c9`, gave **SIGNOFF PASS** (30 checks passed, the lock and the record among them). Release 1.3 is signed off. The run record is route-11 in `runs/`.
 
 Closed in release 1.3: the lockstep check passes all twelve runs with 0 register differences
 while the gate is shut (row `lockstep` left `signoff/pending`); a cross-release check shows the
