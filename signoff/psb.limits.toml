@@ -13,11 +13,11 @@ top_supply_layer = "M9"        # M8 and M9 carry power
 [power]
 macro_mw.fakeram_256x64 = 3.0  # each SRAM at full access
 
-# functional clock, 1.06 GHz at SS
+# functional clock, 1.15 GHz at SS (speed grade of release 2.0; release 1.x closed at 0.943 ns, 1.06 GHz)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.943
+period_ns = 0.869
 uncertainty_ns = [0.008, 0.028]
 
 # scan shift, 100 MHz
