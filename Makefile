@@ -7,6 +7,12 @@ RTL_LIST ?= rtl/files.f
 PYTHON ?= python3
 export PLATFORM_DIR THREADS RTL_LIST BUILD
 
+# the functional clock's period in ns, as design.json gives it to the sign-off command; every bench run takes it
+PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ifeq ($(PERIOD_NS),)
+$(error design.json gives no clock period)
+endif
+
 include tools/tools.mk
 
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's/#.*//' $(RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]')

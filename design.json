@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.869,
+      "target_ns": 0.869
     }
   ],
   "reset": {

@@ -1,5 +1,5 @@
 # clk
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period 869 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

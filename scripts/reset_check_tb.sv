@@ -2,7 +2,7 @@ module psb_reset_check_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime PERIOD = 0.943;
+  localparam realtime PERIOD = 0.869;
   localparam int RESET_CYCLES = 4;
   localparam int AFTER_CYCLES = 40;
 
