@@ -55,7 +55,7 @@ $(measure_power)/%.saif: $(MEASURE_NETLIST) $(MEASURE_BENCH) $(measure_models)
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/$*.tmp.saif
 	$(measure_sim) --top psb_tb -initreg random:1 \
-	  $(measure_model_files) $(MEASURE_NETLIST) $(MEASURE_BENCH) +test=$* +period_ns=0.943 \
+	  $(measure_model_files) $(MEASURE_NETLIST) $(MEASURE_BENCH) +test=$* +period_ns=$(PERIOD_NS) \
 	  --activity $(@D)/$*.tmp.saif --activity-scope psb_tb.dut --activity-from $$(($(POWER_FROM_NS) * 1000)) \
 	  > $(@D)/$*.log 2>&1; \
 	status=$$?; \

@@ -10,7 +10,7 @@ SIM_OB_TESTS ?= workload paced idle quarter latency two_slice errors stall reset
 # one bench run in the four-state simulator (the sign-off command runs the same bench in Verilator)
 sim:
 	@mkdir -p $(BUILD)/sim
-	$(SIM) sim --threads 4 --cache $(BUILD)/sim/cache --top psb_tb $(SIM_BENCH) +test=$(SIM_TEST) +period_ns=0.943
+	$(SIM) sim --threads 4 --cache $(BUILD)/sim/cache --top psb_tb $(SIM_BENCH) +test=$(SIM_TEST) +period_ns=$(PERIOD_NS)
 
 # the adder lane against the reference model's vectors
 sim-lane:
@@ -31,7 +31,7 @@ sim-ob:
 	  for test in $(SIM_OB_TESTS); do \
 	    log=$(BUILD)/sim-ob/ob$$size-$$test.log; \
 	    timeout 1800 $(SIM) sim --threads 4 --cache $(BUILD)/sim/cache --top psb_tb --top psb_ob_size $(SIM_BENCH) $$top \
-	      +test=$$test +period_ns=0.943 > $$log 2>&1; \
+	      +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    if grep -qx "OB_ENTRIES $$size" $$log && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 	      result=pass; \
 	    else \
@@ -67,7 +67,7 @@ lockstep:
 	  log=$(LOCKSTEP_DIR)/$$test.log; \
 	  timeout 1800 $(SIM) sim --threads 4 --cache $(LOCKSTEP_DIR)/cache --top psb_tb --top psb_lockstep \
 	    -f $(LOCKSTEP_RTL) sim/fakeram_256x64.sv $(SIM_CELLS) $(LOCKSTEP_BENCH) tb/psb_lockstep.sv \
-	    +test=$$test +period_ns=0.943 $(LOCKSTEP_ARGS) > $$log 2>&1; \
+	    +test=$$test +period_ns=$(PERIOD_NS) $(LOCKSTEP_ARGS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(tail -n 1 $$log)" = "LOCKSTEP PASS" ] \
 	     && ! grep -q "assertion failed" $$log; then \
@@ -149,7 +149,7 @@ cross-release:
 	    --top psb_tb --top psb_cross_release \
 	    -f $(CROSS_RELEASE_RTL) -f $(CROSS_RELEASE_COPY)/files.f sim/fakeram_256x64.sv $(SIM_CELLS) \
 	    $(CROSS_RELEASE_BENCH) tb/psb_cross_release.sv \
-	    +test=$$test +period_ns=0.943 $(CROSS_RELEASE_ARGS) > $$log 2>&1; \
+	    +test=$$test +period_ns=$(PERIOD_NS) $(CROSS_RELEASE_ARGS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(tail -n 1 $$log)" = "CROSS-RELEASE PASS" ] \
 	     && ! grep -q "assertion failed" $$log; then \
