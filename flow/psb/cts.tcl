@@ -268,6 +268,8 @@ read_sdc $func_sdc
 
 # repair at both corners
 estimate_parasitics -placement
+file mkdir $build_dir/cts
+write_failing_endpoints $build_dir/cts/failing_before.tsv
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement

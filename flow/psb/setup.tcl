@@ -11,8 +11,11 @@ set lef_files [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform_dir/lef/fakeram_256x64.lef]
-# the first library sets the units, and only RVT has sequential cells, so flops and clock gates stay RVT
-set liberty_files [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+# the first library sets the units. Synthesis maps registers and clock gates to RVT alone; the LVT and
+# SLVT flops and clock gates are for the layout stages, where timing repair may take a register to LVT
+# and the skid gates are set by path (specification, section Speed grade)
+set liberty_files [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib]
 foreach vt {RVT LVT SLVT} {
   lappend liberty_files \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -22,12 +25,13 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend liberty_files $lib_dir/fakeram_256x64.lib
 set func_sdc constraints/psb_func.sdc
-set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use_cells {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # synthesis
 set rtl_list [expr {[info exists ::env(RTL_LIST)] ? $::env(RTL_LIST) : "rtl/files.f"}]
 # every flop is to be a DFFHQN, whose SDFH twin the floorplan swaps in
-set synth_dont_use_cells [concat $dont_use_cells SDF*]
+set synth_dont_use_cells [concat $dont_use_cells SDF* DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L]
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 
