@@ -117,6 +117,26 @@ $(RELEASE_12_DEF): FORCE
 	@echo "$(RELEASE_12_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.2 rebuilt to another DEF than $(RELEASE_12_DEF_SHA256)"; exit 1; }
 
+# Release 1.3 is rebuilt from its own commit with the thread count that it was built with. Its final DEF is
+# the start of release 2.0's frozen check, which keeps its pins, outline and supply mesh; the hash is that of
+# run route-11's own final DEF.
+RELEASE_13_COMMIT := 59f3a43
+RELEASE_13_DEF_SHA256 := 78aa291142f12261ef1b1ee6b86382d12b5157005c7841536c3de644b4ea1cd0
+RELEASE_13_DIR := build/release-1.3
+RELEASE_13_DEF := $(RELEASE_13_DIR)/build/$(DESIGN)/final/$(DESIGN).def
+
+.PHONY: release-1.3
+release-1.3: $(RELEASE_13_DEF)
+
+$(RELEASE_13_DEF): FORCE
+	@if [ "$$(cat $(RELEASE_13_DIR)/commit 2>/dev/null)" != "$(RELEASE_13_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_13_DIR) && mkdir -p $(RELEASE_13_DIR) \
+	  && git archive $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13_DIR) \
+	  && echo $(RELEASE_13_COMMIT) > $(RELEASE_13_DIR)/commit; fi
+	$(MAKE) -C $(RELEASE_13_DIR) final THREADS=8 BUILD=build/$(DESIGN) RTL_LIST=rtl/files.f
+	@echo "$(RELEASE_13_DEF_SHA256)  $@" | sha256sum --check \
+	  || { echo "release 1.3 rebuilt to another DEF than $(RELEASE_13_DEF_SHA256)"; exit 1; }
+
 # release 1.3 with its activity gate held open and its payload loads held at 1 against release 1.1, which is
 # taken from its commit
 .PHONY: equiv-release
@@ -179,7 +199,7 @@ check-unchanged:
 # Every step of the sign-off runs, also after another has failed, and the last line names the failed ones.
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_BUILDS := release-1.2 final-views
+SIGNOFF_BUILDS := release-1.3 final-views
 SIGNOFF_STEPS := signoff-command measurements check-views lockstep cross-release equiv-release clock-report check-abutment path-class-table
 step_dir := build/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
