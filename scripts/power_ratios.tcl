@@ -1,9 +1,11 @@
 set idle_max_pct 15.0
 set quarter_max_pct 40.0
 
-# release 1.3 bounds: at most 5% over release 1.2's idle power (0.509 mW), and at most 2% over its workload
-# and quarter figures (19.783 and 5.987 mW)
-set max_mw {idle 0.535 workload 20.18 quarter 6.11}
+# release 2.0 bounds at 869 ps: release 1.3's figures (run route-11) scaled by the clock ratio 943/869, the
+# workload and quarter figures with 3% added, and idle as release 1.3's idle power less its leakage
+# (0.450 mW, 0.488 mW scaled) with at most 0.09 mW of leakage on top
+set max_mw {idle 0.58 workload 22.55 quarter 6.73}
+set max_leakage_mw {idle 0.09}
 
 proc fail {message} {
   puts "FAIL $message"
@@ -12,6 +14,7 @@ proc fail {message} {
 
 # standard-cell power of each run, from the logs of the power report
 set power {}
+set leakage {}
 foreach path $argv {
   set channel [open $path r]
   foreach line [split [read $channel] \n] {
@@ -19,11 +22,16 @@ foreach path $argv {
       if {![string is double -strict $value]} { fail "$path: unreadable figure '$line'" }
       dict set power $run $value
     }
+    if {[regexp {^FIGURE power_(workload|idle|quarter)_leakage_mw (\S+)$} $line -> run value]} {
+      if {![string is double -strict $value]} { fail "$path: unreadable figure '$line'" }
+      dict set leakage $run $value
+    }
   }
   close $channel
 }
 foreach run {workload idle quarter} {
   if {![dict exists $power $run]} { fail "no power figure for test=$run in $argv" }
+  if {![dict exists $leakage $run]} { fail "no leakage figure for test=$run in $argv" }
 }
 
 set workload [dict get $power workload]
@@ -32,6 +40,7 @@ set idle_pct [expr {100.0 * [dict get $power idle] / $workload}]
 set quarter_pct [expr {100.0 * [dict get $power quarter] / $workload}]
 foreach run {workload idle quarter} {
   puts [format "FIGURE power_%s_mw %s" $run [dict get $power $run]]
+  puts [format "FIGURE power_%s_leakage_mw %s" $run [dict get $leakage $run]]
 }
 puts [format "FIGURE power_idle_pct %.2f" $idle_pct]
 puts [format "FIGURE power_quarter_pct %.2f" $quarter_pct]
@@ -48,6 +57,12 @@ if {$quarter_pct > $quarter_max_pct} {
 dict for {run bound} $max_mw {
   if {[dict get $power $run] > $bound} {
     puts [format "FAIL test=%s draws %s mW, above %s mW" $run [dict get $power $run] $bound]
+    incr misses
+  }
+}
+dict for {run bound} $max_leakage_mw {
+  if {[dict get $leakage $run] > $bound} {
+    puts [format "FAIL test=%s leaks %s mW, above %s mW" $run [dict get $leakage $run] $bound]
     incr misses
   }
 }
