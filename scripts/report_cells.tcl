@@ -68,6 +68,7 @@ set count_buffer 0
 set count_cell 0
 set count_slvt 0
 set count_lvt 0
+set vt_counts {}
 set count_gate 0
 set count_spare 0
 set spare_area 0.0
@@ -104,10 +105,21 @@ foreach inst [$block getInsts] {
   if {[dict exists $buffer_masters $name]} { incr count_buffer }
   if {[string match *_SL $name]} {
     incr count_slvt
+    set vt slvt
   } elseif {[string match *_L $name]} {
     incr count_lvt
+    set vt lvt
+  } else {
+    set vt rvt
   }
-  if {[string match ICG* $name]} { incr count_gate }
+  if {[string match ICG* $name]} {
+    incr count_gate
+    dict incr vt_counts "clock_gates $vt"
+  } elseif {[$master isSequential]} {
+    dict incr vt_counts "registers $vt"
+  } else {
+    dict incr vt_counts "logic $vt"
+  }
 }
 if {$count_cell == 0} { fail "no standard cell in $source" }
 
@@ -186,6 +198,14 @@ dict for {kind count} $ungated {
   puts "ungated flops clocked from $kind: $count"
 }
 
+# cells by threshold voltage
+foreach kind {registers clock_gates logic} {
+  puts [format "VT %-12s %6d RVT %6d LVT %6d SLVT" $kind [expr {[dict exists $vt_counts "$kind rvt"] ? [dict get $vt_counts "$kind rvt"] : 0}] \
+    [expr {[dict exists $vt_counts "$kind lvt"] ? [dict get $vt_counts "$kind lvt"] : 0}] \
+    [expr {[dict exists $vt_counts "$kind slvt"] ? [dict get $vt_counts "$kind slvt"] : 0}]]
+}
+figure rvt_cells [expr {$count_cell - $count_lvt - $count_slvt}]
+figure lvt_cells $count_lvt
 set slvt_pct [expr {100.0 * $count_slvt / $count_cell}]
 figure lvt_cell_pct [format %.2f [expr {100.0 * $count_lvt / $count_cell}]]
 figure slvt_cells $count_slvt
