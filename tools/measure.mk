@@ -24,9 +24,9 @@ kit_models := $(PLATFORM_DIR)/verilog/stdcell
 measure_env := PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_SPEF=$(MEASURE_SPEF) \
   MEASURE_SDC=$(MEASURE_SDC) POWER_DIR=$(measure_power) POWER_FROM_NS=$(POWER_FROM_NS) OPERAND_FLOPS='$(OPERAND_FLOPS)'
 
-.PHONY: measure measure-cells measure-power measure-toggles measure-scan measure-reset idle-breakdown
+.PHONY: measure measure-cells measure-hold measure-power measure-toggles measure-scan measure-reset idle-breakdown
 
-measure: measure-cells measure-power measure-toggles measure-scan measure-reset idle-breakdown
+measure: measure-cells measure-hold measure-power measure-toggles measure-scan measure-reset idle-breakdown
 
 # cell models
 # the kit has RVT models only, so the LVT and SLVT cells get renamed copies of them
@@ -48,7 +48,15 @@ measure-cells: $(MEASURE_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DEF=$(MEASURE_DEF) \
 	  $(measure_openroad) scripts/report_cells.tcl > $(MEASURE_DIR)/cells.log 2>&1 \
 	  || { grep -E '^(FIGURE|FAIL|Error)' $(MEASURE_DIR)/cells.log; exit 1; }
-	grep -E '^(FIGURE|ungated|CELLS)' $(MEASURE_DIR)/cells.log
+	grep -E '^(FIGURE|ungated|VT|CELLS)' $(MEASURE_DIR)/cells.log
+
+# hold buffers by class of path
+measure-hold: $(MEASURE_DEF)
+	mkdir -p $(MEASURE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DEF=$(MEASURE_DEF) \
+	  $(measure_openroad) scripts/hold_buffers.tcl > $(MEASURE_DIR)/hold_buffers.log 2>&1 \
+	  || { grep -E '^(FIGURE|FAIL|Error)' $(MEASURE_DIR)/hold_buffers.log; exit 1; }
+	grep -E '^(HOLD|FIGURE)' $(MEASURE_DIR)/hold_buffers.log
 
 # activity of the three power runs, bus quiet, from the netlist with a random start
 $(measure_power)/%.saif: $(MEASURE_NETLIST) $(MEASURE_BENCH) $(measure_models)
