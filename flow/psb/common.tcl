@@ -44,3 +44,15 @@ proc write_failing_endpoints {file} {
   }
   close $listing
 }
+
+# hold repair with the block's own margin on paths between registers and a smaller one on port paths
+# the ports' minimum delays are raised by the difference for the repair alone, so port paths are padded to
+# their budget and no further, then the constraints are read again
+proc repair_timing_by_class {register_margin port_margin} {
+  set outside [at_mean_arrival clk]
+  set offset [expr {$register_margin - $port_margin}]
+  set_input_delay {*}$outside -min $offset [all_inputs -no_clocks]
+  set_output_delay {*}$outside -min $offset [all_outputs]
+  repair_timing -hold_margin $register_margin
+  read_sdc $::func_sdc
+}

@@ -273,9 +273,9 @@ write_failing_endpoints $build_dir/cts/failing_before.tsv
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
-# hold is padded to 10 ps, so that register-to-register paths keep the block's margin of 6 ps at sign-off,
-# where routing and extraction took up to 2 ps of the flow's estimate
-repair_timing -hold_margin 10
+# hold is padded to 10 ps between registers, so that they keep the block's margin of 6 ps at sign-off, where
+# routing and extraction took up to 2 ps of the flow's estimate. Port paths need only their budget, and get 3 ps.
+repair_timing_by_class 10 3
 detailed_placement
 check_placement
 

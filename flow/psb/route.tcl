@@ -39,7 +39,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold_margin 10
+repair_timing_by_class 10 3
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 
