@@ -91,8 +91,3 @@ set scan_chain_file $build_dir/place/psb_scan_chains.txt
 # spare cells, one cluster under each macro pair in both strips, one in each lane channel and one at the controller
 set spare_cells {INVx2 INVx2 INVx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4 DFFHQNx1 DFFHQNx1 ICGx1}
 set spare_tie TIELOx1
-
-# leakage recovery on the routed design: cells with this much setup slack at SS take a slower flavour,
-# and keep it while their slack stays above the margin (sign-off read 5 to 8 ps less than the router)
-set recovery_slack 30.0
-set recovery_margin 20.0
