@@ -7,7 +7,7 @@ split along K runs on two or four tensor-core partitions, and each partition sen
 its FP32 partial tiles of 16 x 16 values over the crossbar as 32 beats of eight
 values, in any order. The block adds the partials of each beat in a fixed order and
 sends the resulting root sums to the epilogue. It is one flat block in ASAP7, clocked
-at 1.06 GHz, with about 50,000 cells and eight single-port SRAM macros. The chip
+at 1.15 GHz (869 ps at SS; release 1.x ran at 1.06 GHz), with about 50,000 cells and eight single-port SRAM macros. The chip
 contains 96 instances, one per tensor core, so idle power is a first-order target. A
 512-bit operand-broadcast bus of a neighbouring unit passes through the block in two
 pipeline stages.
@@ -28,7 +28,7 @@ interface reference. The tools that run each step are listed in ``tools/``.
    * - Reset
      - ``rst_n``, active low, synchronous, shared with the rest of the tensor core
    * - Modes
-     - ``func`` (943 ps) and ``shift`` (scan shift, 10 ns)
+     - ``func`` (869 ps) and ``shift`` (scan shift, 10 ns)
    * - Sizing parameter
      - ``OB_ENTRIES``, ordering-buffer entries, 7 (4 to 7 accepted)
    * - Macro
@@ -593,6 +593,247 @@ margin beyond them.
 SS and FF, and fails when a register-to-register class is under the margin.
 
 
+Speed grade
+===========
+
+Release 2.0 runs ``clk`` at 869 ps at SS (1.15 GHz), the tensor core's faster bin,
+against 943 ps (1.06 GHz) in release 1.x. A block that closes at 869 ps also serves the
+first grade. Everything seen at the ports stays as in release 1.3, cycle for cycle: the
+pipeline, the latencies, the credits, the activity gate's idle rule N = 12, the outline,
+the pins and the supply mesh on M8 and M9. No path class may take a new pipeline cycle.
+The uncertainty stays 8 ps for hold and 28 ps for setup, and scan shift stays at 100 MHz.
+
+The port budgets stay in picoseconds, because they are the crossbar's wire across the
+core and the neighbours' own delays, which do not shrink with the clock. The time left
+inside the block at the ports therefore falls by the whole 74 ps:
+
+.. list-table:: Time inside the block at the ports, at SS after the 28 ps setup uncertainty
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Interface
+     - Budget (ps)
+     - Inside at 943 ps
+     - Inside at 869 ps
+   * - Crossbar
+     - 470
+     - 445
+     - 371
+   * - Epilogue
+     - 380
+     - 535
+     - 461
+   * - Broadcast bus
+     - 340
+     - 575
+     - 501
+
+Baseline
+--------
+
+Release 1.3's RTL and layout scripts were run with the period alone changed. The table
+gives the failing endpoints of each class of the path-class table (count and worst setup
+slack at SS) at the tree stage before and after its repair and at global route before
+and after its repair, beside route-11's sign-off slack less 74 ps. Placement, timed with
+ideal clocks, failed 14 beat-pipe endpoints (-17.7 ps at worst).
+
+.. list-table:: Baseline at 869 ps, failing endpoints and worst slack (ps)
+   :header-rows: 1
+   :widths: 27 13 15 11 15 11
+
+   * - Class
+     - Route-11 less 74 ps
+     - Tree stage, before repair
+     - After repair
+     - Global route, before repair
+     - After repair
+   * - Adder lanes
+     - -58.7
+     - 40, -35.4
+     - 0
+     - 0
+     - 0
+   * - Operand registers of the lanes
+     - (in the class above)
+     - 12, -48.8
+     - 0
+     - 0
+     - 0
+   * - Controller, register to register
+     - -51.1
+     - 143, -68.6
+     - 0
+     - 6, -9.8
+     - 0
+   * - Beat pipe, register to register
+     - (not a class of its own)
+     - 217, -64.9
+     - 0
+     - 0
+     - 0
+   * - Clock-gate enables from registers
+     - -46.0
+     - 7, -101.3
+     - 0
+     - 0
+     - 0
+   * - Activity gate enable
+     - -46.0
+     - 1, -115.8
+     - 0
+     - 0
+     - 0
+   * - Crossbar inputs to the skid-gate enables
+     - -51.3
+     - 7, -21.1
+     - 0
+     - 7, -24.0
+     - 7, -24.1
+   * - ``epi_out_ready`` input
+     - -45.2
+     - 0
+     - 0
+     - 15, -9.1
+     - 0
+   * - Broadcast inputs
+     - +6.3
+     - 0
+     - 0
+     - 9, -35.6
+     - 0
+   * - Crossbar data inputs
+     - -5.4
+     - 0
+     - 0
+     - 0
+     - 0
+
+Synthesis at the new period took more logic to LVT and SLVT than at 943 ps (5,141 SLVT
+cells against 3,212), so the lanes and the controller start nearer closure than the
+estimate. Repair then closes every class on the placed tree. At global route the
+skid-gate enables are left, because repair cannot reach their limit: the gate's lead on
+its flops (191 ps) and its RVT enable setup time (117 ps) leave 63 ps of the 371 ps for
+the path from the pin, which takes 87 ps.
+
+Plan
+----
+
+Every failing class is mended at netlist level, so the RTL, the mutant draw and the
+cycles stay as they are. Registers and clock gates may take LVT, which the kit's
+Liberty gives at SS (``SDFHx1`` and ``ICGx8DC`` at mid-table slew and load):
+
+.. list-table:: RVT, LVT and SLVT registers and clock gates at SS (ps) and their leakage at TT (nW)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Figure
+     - RVT
+     - LVT
+     - SLVT
+   * - ``SDFHx1`` clock to ``QN``
+     - 98.7
+     - 72.3
+     - 56.8
+   * - ``SDFHx1`` setup time
+     - 36.1
+     - 23.8
+     - 20.0
+   * - ``ICGx8DC`` enable setup time
+     - 115.5
+     - 85.0
+     - 69.8
+   * - ``SDFHx1`` leakage
+     - 0.14
+     - 1.30
+     - 13.2
+   * - ``ICGx8DC`` leakage
+     - 0.53
+     - 5.14
+     - 52.3
+
+.. list-table:: Plan by class
+   :header-rows: 1
+   :widths: 20 22 30 12 16
+
+   * - Class
+     - Cause
+     - Fix
+     - Expected gain (ps)
+     - Cost
+   * - Adder lanes, operand registers, beat pipe
+     - Logic depth: the lane's A2 stage is a 28-bit add and a leading-zero count of 14 to
+       16 levels
+     - LVT registers at both ends of the failing paths, chosen by repair, and the logic
+       taken to LVT and SLVT by repair
+     - 38 from the registers, 20% of the LVT logic
+     - 1.2 nW a register, hold at FF shortened by the faster clock-to-output
+   * - Controller
+     - Logic depth and fanout of the decision, which reads the skid and
+       ordering-buffer state
+     - As above
+     - 38 and the logic's share
+     - As above
+   * - Clock-gate enables and the activity gate
+     - The gate's lead on its flops (up to about 250 ps for the activity gate at the
+       trunk's root)
+     - LVT gates and LVT enable registers
+     - 30 from the gate, 26 from the source register
+     - 4.6 nW a gate
+   * - Skid-gate enables
+     - The gate's lead and its enable setup time; the pin path is two AND gates after
+       the port buffer
+     - LVT skid gates; SLVT only if LVT cannot close them
+     - 30 against a miss of 24
+     - 46 nW for the ten gates
+   * - ``epi_out_ready``
+     - Fanout: the 269-flop load select of the egress port register and the FIFO
+     - Buffer tree by repair, LVT where needed
+     - Repair closed it in the baseline
+     - Buffers
+   * - Broadcast inputs
+     - Wire from the west edge to the stage-1 registers
+     - Repair's buffers, LVT capture registers
+     - 12 from an LVT capture register
+     - Buffers
+
+The gains cover every miss of the baseline at global route, the largest of which is
+24 ps, with the remaining 6 ps of the skid-gate enables as the smallest margin. If the
+skid gates cannot close in LVT they take SLVT (another 15 ps of setup time). No logic
+moves between registers, and no term is computed a cycle earlier, unless a class fails
+after these.
+
+Threshold voltage in the layout stages
+--------------------------------------
+
+Synthesis still maps every register and clock gate to RVT, so its netlist is that of
+the RTL at 869 ps alone. The layout stages read the LVT and SLVT sequential libraries.
+Repair at the tree stage and at global route may take a register or a clock gate to
+LVT, never to SLVT, and logic to either. The ECO stage then recovers leakage as the
+section Vt describes. ``make measure`` counts registers, clock gates and logic in each
+flavour.
+
+Hold repair by class
+--------------------
+
+Repair pads register-to-register paths to 10 ps, so that they keep the block's margin
+of 6 ps at sign-off. Port paths only need their budget, which starts at a minimum
+delay of 0, and in release 1.3 they took the same 10 ps: 1,554 hold buffers on the
+crossbar data inputs, which ended at +29.1 ps at FF. The repair now raises the ports'
+minimum delays by 7 ps for its own session, so that port paths are padded to 3 ps
+(their budget and the router's estimating error) and no further, and reads the
+constraints again. ``make measure`` counts the hold buffers by class.
+
+Clock
+-----
+
+The tree is built as in release 1.3. No register is given skew on purpose. The two
+offsets that the tree holds by design are the SRAM clock lead (section Clock tree) and
+the delay buffer after the activity gate, which sets where the trunk's port registers
+stand against the register mean. The targets stay: port registers within 30 ps of the
+register mean at SS and FF, insertion at most release 1.3's 413.1 ps at SS and
+220.3 ps at FF, and clock slew at most 60 ps at TT.
+
+
 Reset
 =====
 
@@ -751,15 +992,19 @@ kind as in the table above.
 Vt
 ==
 
-Flops, clock gates and the clock tree use RVT. LVT and SLVT cells are used only where
-timing needs them, and SLVT is limited to 25% of cells. Repair before routing works on
-estimates and leaves faster cells than the routed design needs, and the tree built for
-skew lends setup no time. The ECO step therefore gives every cell with at least 30 ps of
-setup slack at SS the next slower flavour (SLVT to LVT, LVT to RVT) and takes the swap
-back where the cell's slack falls under 20 ps. The sign-off timer reads 5 to 8 ps less
-setup slack than the router, so the margin leaves about 12 ps at sign-off. The flavours
-of a cell share their layout, so no wire moves. In run route-7 this took the SLVT share
-from 10.6% to 1.7% and the leakage at idle from 0.096 to 0.029 mW at TT.
+The clock tree uses RVT buffers. Synthesis maps flops and clock gates to RVT, and the
+layout stages' repair may take a flop or a clock gate to LVT where a path needs it, but
+never to SLVT (section Speed grade). LVT and SLVT logic is used only where timing needs
+it, and SLVT is limited to 25% of cells. Repair before routing works on estimates and
+leaves faster cells than the routed design needs, and the tree built for skew lends
+setup no time. The ECO step therefore gives every cell with at least 40 ps of setup
+slack at SS the next slower flavour (SLVT to LVT, LVT to RVT), flops included, and takes
+the swap back where the cell's slack falls under 30 ps. At 869 ps the sign-off timer
+read up to 11 ps less setup slack than the router, so the margin leaves about 19 ps at
+sign-off (it was 30 and 20 ps at 943 ps, where the difference was 5 to 8 ps). A cell
+that drives a clock net keeps its flavour, so the clock gates stay as repair set them.
+The flavours of a cell share their layout, so no wire moves. In run route-7 this took
+the SLVT share from 10.6% to 1.7% and the leakage at idle from 0.096 to 0.029 mW at TT.
 
 
 Power
