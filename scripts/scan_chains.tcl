@@ -130,17 +130,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [pin_net $inst SI]
       }
       hold {
-        # the output hold gate: the chain comes in on A, and B must come from scan_en through buffers
+        # the output hold gate: the chain comes in on A, and B must come from scan_en through buffers and
+        # pairs of inverters, which timing repair may put into the enable's tree
         set enable_net [pin_net $inst B]
+        set enable_inverted 0
         while {$enable_net ne "NULL" && [llength [$enable_net getBTerms]] == 0} {
           set enable_driver ""
           foreach term [$enable_net getITerms] {
             if {[$term isOutputSignal]} { set enable_driver [$term getInst] }
           }
-          if {$enable_driver eq "" || ![get_property [get_lib_cells */[[$enable_driver getMaster] getName]] is_buffer]} break
+          if {$enable_driver eq ""} break
+          set enable_cell [get_lib_cells */[[$enable_driver getMaster] getName]]
+          if {[get_property $enable_cell is_inverter]} {
+            set enable_inverted [expr {!$enable_inverted}]
+          } elseif {![get_property $enable_cell is_buffer]} {
+            break
+          }
           set enable_net [pin_net $enable_driver A]
         }
-        if {$enable_net eq "NULL" || [$block findBTerm scan_en] ni [$enable_net getBTerms]} {
+        if {$enable_net eq "NULL" || [$block findBTerm scan_en] ni [$enable_net getBTerms] || $enable_inverted} {
           fail "chain $chain passes through [plain_name $inst], an AND whose B does not come from scan_en"
         }
         set net [pin_net $inst A]
