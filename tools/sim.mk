@@ -119,15 +119,15 @@ lockstep-survivors:
 	$(PYTHON) tools/survivor_summary.py --base $(SURVIVORS_DIR)/base/out --survivors $(SURVIVORS_DIR) \
 	  --out $(SURVIVORS_DIR)/summary.txt
 
-# every bench run on the RTL beside release 1.2's RTL, whose modules are renamed so that both
+# every bench run on the RTL beside release 1.3's RTL, whose modules are renamed so that both
 # elaborate in one simulation; every output port must agree in every cycle after the first reset edge
 CROSS_RELEASE_DIR ?= $(BUILD)/cross-release
 CROSS_RELEASE_RTL ?= rtl/files.f
-CROSS_RELEASE_BASE ?= 4217261
+CROSS_RELEASE_BASE ?= 59f3a43
 CROSS_RELEASE_BENCH ?= tb/psb_tb_pkg.sv tb/psb_tb.sv
 CROSS_RELEASE_TESTS ?= $(LOCKSTEP_TESTS)
 CROSS_RELEASE_ARGS ?=
-CROSS_RELEASE_COPY := $(CROSS_RELEASE_DIR)/r12
+CROSS_RELEASE_COPY := $(CROSS_RELEASE_DIR)/r13
 
 .PHONY: cross-release cross-release-fault
 
@@ -136,10 +136,10 @@ cross-release:
 	mkdir -p $(CROSS_RELEASE_COPY)
 	git archive $(CROSS_RELEASE_BASE) rtl | tar -x -C $(CROSS_RELEASE_COPY)
 	grep -hoE '^module [a-z0-9_]+' $(CROSS_RELEASE_COPY)/rtl/*.sv | awk '{print $$2}' > $(CROSS_RELEASE_COPY)/modules.txt
-	sed -i -E 's/^module ([a-z0-9_]+)/module r12_\1/; s/^(\s*)(psb[a-z0-9_]*)(\s+(#|[a-z_][a-z0-9_]*\s*\())/\1r12_\2\3/' \
+	sed -i -E 's/^module ([a-z0-9_]+)/module r13_\1/; s/^(\s*)(psb[a-z0-9_]*)(\s+(#|[a-z_][a-z0-9_]*\s*\())/\1r13_\2\3/' \
 	  $(CROSS_RELEASE_COPY)/rtl/*.sv
 	@! grep -nwF -f $(CROSS_RELEASE_COPY)/modules.txt $(CROSS_RELEASE_COPY)/rtl/*.sv || \
-	  { echo "cross-release: a module of release 1.2 keeps its name"; exit 1; }
+	  { echo "cross-release: a module of release 1.3 keeps its name"; exit 1; }
 	sed 's@^rtl/@$(CROSS_RELEASE_COPY)/rtl/@' $(CROSS_RELEASE_COPY)/rtl/files.f > $(CROSS_RELEASE_COPY)/files.f
 	@rm -f $(CROSS_RELEASE_DIR)/results.txt
 	@failed=""; \
