@@ -2,45 +2,45 @@ module psb_cross_release;
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic         r12_xbar_in_ready;
-  logic         r12_epi_out_valid;
-  logic [12:0]  r12_epi_out_tag;
-  logic [255:0] r12_epi_out_data;
-  logic         r12_err_valid;
-  logic [2:0]   r12_err_code;
-  logic         r12_bcast_out_valid;
-  logic [511:0] r12_bcast_out_data;
-  logic [15:0]  r12_scan_out;
+  logic         r13_xbar_in_ready;
+  logic         r13_epi_out_valid;
+  logic [12:0]  r13_epi_out_tag;
+  logic [255:0] r13_epi_out_data;
+  logic         r13_err_valid;
+  logic [2:0]   r13_err_code;
+  logic         r13_bcast_out_valid;
+  logic [511:0] r13_bcast_out_data;
+  logic [15:0]  r13_scan_out;
 
-  // release 1.2 on the same inputs as dut
-  r12_psb r12 (
+  // release 1.3 on the same inputs as dut
+  r13_psb r13 (
     .clk(psb_tb.clk),
     .rst_n(psb_tb.rst_n),
     .xbar_in_valid(psb_tb.xbar_in_valid),
-    .xbar_in_ready(r12_xbar_in_ready),
+    .xbar_in_ready(r13_xbar_in_ready),
     .xbar_in_tag(psb_tb.xbar_in_tag),
     .xbar_in_data(psb_tb.xbar_in_data),
-    .epi_out_valid(r12_epi_out_valid),
+    .epi_out_valid(r13_epi_out_valid),
     .epi_out_ready(psb_tb.epi_out_ready),
-    .epi_out_tag(r12_epi_out_tag),
-    .epi_out_data(r12_epi_out_data),
-    .err_valid(r12_err_valid),
-    .err_code(r12_err_code),
+    .epi_out_tag(r13_epi_out_tag),
+    .epi_out_data(r13_epi_out_data),
+    .err_valid(r13_err_valid),
+    .err_code(r13_err_code),
     .bcast_in_valid(psb_tb.bcast_in_valid),
     .bcast_in_data(psb_tb.bcast_in_data),
-    .bcast_out_valid(r12_bcast_out_valid),
-    .bcast_out_data(r12_bcast_out_data),
+    .bcast_out_valid(r13_bcast_out_valid),
+    .bcast_out_data(r13_bcast_out_data),
     .scan_en(psb_tb.scan_en),
     .scan_in(psb_tb.scan_in),
-    .scan_out(r12_scan_out)
+    .scan_out(r13_scan_out)
   );
 
   // Both releases share the macro model, so sixteen models enrol with the bench's pin monitor in no
-  // fixed order. Before the first clock edge dut's take indices 0 to 7 and release 1.2's 8 to 15,
+  // fixed order. Before the first clock edge dut's take indices 0 to 7 and release 1.3's 8 to 15,
   // which the bench never reads.
 `define RENUMBER(bank, ram, number) \
     psb_tb.dut.bank.ram.macro.index = number; \
-    r12.bank.ram.macro.index = 8 + number;
+    r13.bank.ram.macro.index = 8 + number;
 
   initial begin
     #1ps;
@@ -85,8 +85,8 @@ module psb_cross_release;
       $display("cross-release error: %s: %s", check, message);
   endfunction
 
-  function automatic void differ(string port, string current, string release_12);
-    string values = $sformatf("%s (current) / %s (release 1.2)", current, release_12);
+  function automatic void differ(string port, string current, string release_13);
+    string values = $sformatf("%s (current) / %s (release 1.3)", current, release_13);
 
     if (first_port == "") begin
       first_port = port;
@@ -106,13 +106,13 @@ module psb_cross_release;
   endfunction
 
   // Ports are compared with !==, so an unknown bit must be unknown in both releases. An unknown
-  // in release 1.2 that the current RTL resolves would be a difference too.
+  // in release 1.3 that the current RTL resolves would be a difference too.
 `define COMPARE(port) \
-    if (psb_tb.port !== r12_``port) begin \
-      differ(`"port`", $sformatf("%h", psb_tb.port), $sformatf("%h", r12_``port)); \
+    if (psb_tb.port !== r13_``port) begin \
+      differ(`"port`", $sformatf("%h", psb_tb.port), $sformatf("%h", r13_``port)); \
       differs = 1; \
     end \
-    if ($isunknown(psb_tb.port) || $isunknown(r12_``port)) begin \
+    if ($isunknown(psb_tb.port) || $isunknown(r13_``port)) begin \
       unknown_port(`"port`"); \
       unknown = 1; \
     end
@@ -138,18 +138,18 @@ module psb_cross_release;
 
 `undef COMPARE
 
-  // The payload registers that release 1.3 changes are counted, not judged, to show that the two
-  // designs differ inside while their ports agree.
+  // The controller's payload registers are counted, not judged, so that a change inside the
+  // controller shows beside ports that agree.
   function automatic bit payload_differs();
     bit differs;
 
-    differs = psb_tb.dut.u_ctrl.landed_entry !== r12.u_ctrl.landed_entry
-              || psb_tb.dut.u_ctrl.landed_present !== r12.u_ctrl.landed_present
-              || psb_tb.dut.u_ctrl.bank0_address !== r12.u_ctrl.bank0_address
-              || psb_tb.dut.u_ctrl.bank1_address !== r12.u_ctrl.bank1_address
-              || psb_tb.dut.u_ctrl.arrive_tag !== r12.u_ctrl.arrive_tag;
+    differs = psb_tb.dut.u_ctrl.landed_entry !== r13.u_ctrl.landed_entry
+              || psb_tb.dut.u_ctrl.landed_present !== r13.u_ctrl.landed_present
+              || psb_tb.dut.u_ctrl.bank0_address !== r13.u_ctrl.bank0_address
+              || psb_tb.dut.u_ctrl.bank1_address !== r13.u_ctrl.bank1_address
+              || psb_tb.dut.u_ctrl.arrive_tag !== r13.u_ctrl.arrive_tag;
     for (int age = 1; age <= 7; age++)
-      if (psb_tb.dut.u_ctrl.record_entry[age] !== r12.u_ctrl.record_entry[age])
+      if (psb_tb.dut.u_ctrl.record_entry[age] !== r13.u_ctrl.record_entry[age])
         differs = 1;
     return differs;
   endfunction
