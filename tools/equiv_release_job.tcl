@@ -1,27 +1,17 @@
 source flow/psb/setup.tcl
-lassign $argv job_file kind wall_seconds
+lassign $argv job_file wall_seconds
 
 proc quoted {items} {
   return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
 }
 
 set job [open $job_file w]
-if {$kind eq "paired"} {
-  puts $job "input_paths:"
-  puts $job "  - [quoted {in/golden.v in/reference.v.boxes}]"
-  puts $job "  - [quoted [list in/$design.v in/reference.v.boxes]]"
-  puts $job "verilog_design1_top: $design"
-  puts $job "verilog_design2_top: $design"
-  puts $job "registers: paired"
-} else {
-  puts $job "input_paths:"
-  puts $job "  - [quoted {in/reference.v in/reference.v.boxes}]"
-  puts $job "  - [quoted {in/gate_pass.v in/reference.v.boxes}]"
-  puts $job "verilog_design1_top: gate_pass"
-  puts $job "verilog_design2_top: gate_pass"
-  puts $job "mode: settled"
-  puts $job "coarse_cells: true"
-}
+puts $job "input_paths:"
+puts $job "  - [quoted {in/golden.v in/reference.v.boxes}]"
+puts $job "  - [quoted [list in/$design.v in/reference.v.boxes]]"
+puts $job "verilog_design1_top: $design"
+puts $job "verilog_design2_top: $design"
+puts $job "registers: paired"
 puts $job "liberty_files: [quoted $liberty_files]"
 puts $job "golden_x: free"
 puts $job "clock: \['clk'\]"
