@@ -137,13 +137,13 @@ $(RELEASE_13_DEF): FORCE
 	@echo "$(RELEASE_13_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.3 rebuilt to another DEF than $(RELEASE_13_DEF_SHA256)"; exit 1; }
 
-# release 1.3 with its activity gate held open and its payload loads held at 1 against release 1.1, which is
-# taken from its commit
+# the RTL against release 1.3's RTL, taken from its commit, with the registers paired by name; only a decided
+# proof passes, and registers without a partner of the same name are listed by the instance that holds them
 .PHONY: equiv-release
 equiv-release: $(RELEASE_EQUIV)/passed
 
-$(BUILD)/equiv-release.inputs: $(RTL_LIST) $(RTL_FILES) $(FLOW_SETUP) tools/equiv_release.tcl tools/equiv_gate.tcl \
-  tools/equiv_release_job.tcl tools/equiv_job.tcl tools/added_registers.tcl tools/sources.tcl
+$(BUILD)/equiv-release.inputs: $(RTL_LIST) $(RTL_FILES) $(FLOW_SETUP) tools/equiv_release.tcl \
+  tools/equiv_release_job.tcl tools/equiv_job.tcl tools/paired_registers.tcl tools/sources.tcl
 $(RELEASE_EQUIV)/passed: $(BUILD)/equiv-release.inputs
 	$(check_release_equivalence)
 
