@@ -467,3 +467,118 @@ this release.
        pin instead, which cleared the six slew violations that the placer's choice had
        caused on broadcast inputs.
      - Sign-off electrical check on run route-11
+
+Release 2.0: speed grade
+------------------------
+
+The plan for release 2.0, which closes the block at 869 ps with release 1.3's cycles,
+outline, pins and mesh (specification, section Speed grade), was read against the
+requirements, the specification and the records of run route-11, looking for faults at
+the budgets, at mode changes and in the checks against older releases (S1 to S5). No
+fault could be shown in the port budgets at 869 ps (371, 461 and 501 ps), in the
+baseline estimates from route-11 less 74 ps, in the power bounds (0.488 mW plus 0.09 mW
+of leakage at idle, 22.55 mW and 6.73 mW), in the threshold-voltage figures and the
+idle bound binding before the SLVT cap, in IR drop, in the latency (13 cycles,
+11.30 ns), in the throughput in cycles, in scan shift, in the hold margin or in the
+outline. The rows from V1 on were found in the plan's own steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The locked bench checks exact cycles (``CHAIN_LATENCY = 13``, ``ROOT2_LATENCY = 9``,
+       chained roots at 13 or 14 cycles, the credit wait at 9, the drain probes at 11). A
+       register added ahead of the egress port register, to take ``epi_out_ready`` off
+       the 269-flop select, makes a four-slice root take 14 cycles, which the
+       specification allows but ``directed`` fails. The cross-release check would break
+       too, since release 1.3's copy is driven from the same pins and takes a held beat
+       twice when the two ``xbar_in_ready`` differ.
+     - Serious
+     - Release 2.0 keeps release 1.3's cycles at every port and in the activity gate.
+       Every class closed without a new cycle (run route-12: the locked bench passes all twelve runs at 0.869 ns, and ``make cross-release`` against release 1.3 agrees in every output in every cycle of the twelve runs and fails all twelve on its faulty copy).
+     - Locked bench, 12 runs at 0.869 ns; ``make cross-release`` against release 1.3,
+       cycle-exact
+   * - S2
+     - The idle rule N = 12 comes from the chained root, which is on egress at *d* + 12.
+       A stage after the decision would leave the root in the new register in *d* + 12
+       with the ports quiet, so the gate must stay open where the rule says it is shut,
+       and ``make lockstep`` would fail in ``latency``, ``two_slice``, ``errors`` and
+       ``directed``.
+     - Moderate
+     - No stage is added (S1), so N = 12 stands (run route-12: ``make lockstep`` passes all twelve runs with 0 register differences while the gate is shut, the gate open at most 11 cycles after the last transfer and decision).
+     - ``make lockstep``, 12 runs
+   * - S3
+     - The default draw caught 26 of 30 in route-11, which is the bar itself, and only
+       the sign-off bench counts toward it. RTL changes to the controller, the lanes and
+       egress would change the draw, and one new survivor fails ``mutants`` and
+       ``--release`` while the locked bench cannot gain a test.
+     - Moderate
+     - Netlist-level fixes first. None of the RTL changed, so the draws are those of
+       release 1.3's RTL with the bench at 0.869 ns (default 26 of 30 and 19 of 20, seed 2 29 of 30 and 16 of 20, seed 3 28 of 30 and 19 of 20, the survivors of release 1.3 by number and change, and no new one).
+     - Three draws on the final RTL
+   * - S4
+     - The lock adds ``tb/pending`` while release 1.3 keeps ``signoff/pending``. With both,
+       the sign-off command stops with "there are two lists of open items".
+     - Minor
+     - The first commit of the release moves the ``check-views`` row into
+       ``tb/pending`` and deletes ``signoff/pending`` (the sign-off runs of the release read one list, and ``signoff lock`` passes).
+     - First ``signoff run`` of the release
+   * - S5
+     - The Makefile holds DEF hashes for releases 1.1 and 1.2 only. A hash taken from a
+       new rebuild of release 1.3 shows only that the rebuild repeats itself.
+     - Minor
+     - The hash of ``make release-1.3`` is that of run route-11's own final DEF, taken
+       from its build (78aa2911..., which ``make release-1.3`` reached in run route-12).
+     - ``make release-1.3`` in run route-12
+   * - V1
+     - LVT registers have a shorter clock-to-output at FF as well, so a short path from one
+       loses hold slack that the RVT register had.
+     - Moderate
+     - The repair's hold margin between registers stays 10 ps, so such paths are padded
+       again after the swap (run route-12: every register-to-register path keeps +10.1 ps at FF and +29.7 ps at SS in both modes).
+     - Path-class table, hold at SS and FF, run route-12
+   * - V2
+     - Repair takes clock gates to LVT after the tree is balanced. An LVT ``ICGx8DC`` is
+       about 6 ps faster from clock to gated clock at SS, so the registers behind it move
+       earlier, and a port-facing group can leave the 30 ps window.
+     - Moderate
+     - The ECO stage sizes the buffer after the activity gate again on the routed
+       parasitics, and the sign-off clock check measures every port register at SS and
+       FF (run route-12: port registers within 21.6 ps of the mean at SS and 14.0 ps at FF, insertion 372.5 and 198.7 ps).
+     - Sign-off clock check and ``make clock-report``, run route-12
+   * - V3
+     - With the LVT and SLVT sequential libraries in the list, synthesis would be free to
+       map registers and clock gates to them, which changes the netlist and the draw.
+     - Moderate
+     - Synthesis keeps every LVT and SLVT register and gate on its do-not-use list. Its
+       netlist of the RTL at 869 ps had the same SHA-256 with and without the libraries
+       (4ffb3f84...).
+     - Trial runs of the flow, synthesized netlists compared
+   * - V4
+     - Port paths padded to 3 ps rest on the router's estimate, and the extracted layout
+       can read a port path below its budget.
+     - Minor
+     - The ECO stage repairs every hold failure that remains on the routed database
+       (run route-12: every port path keeps at least +5.1 ps of hold at SS and +7.0 ps at FF).
+     - Sign-off slack check at SS and FF, run route-12
+   * - V5
+     - Repair at the tree stage put an inverter pair into the enable of the scan-output
+       hold gates, and the project's scan-chain trace, which followed buffers only,
+       failed a correct netlist.
+     - Minor
+     - The trace follows pairs of inverters too. A netlist whose gate takes the enable
+       after one inverter of the pair fails it.
+     - ``make measure``, scan step, run route-12
+   * - V6
+     - In the first trial the sign-off timer read 11 ps less setup slack than the router
+       after leakage recovery (+7.8 against +18.9 ps), so recovery to a 20 ps margin
+       left less than half of it at sign-off.
+     - Minor
+     - Recovery tries cells with 40 ps and keeps them above 30 ps (run route-12: setup +13.7 ps at sign-off against +9.8 ps at the router).
+     - Sign-off slack check, run route-12

@@ -3,7 +3,7 @@ Pinyon-PSB integration notes
 =============================
 
 Pinyon-PSB is delivered as one flat hard block, ``psb``, and is placed once in each
-tensor core, 96 times per chip. The die is 192.24 x 129.60 um and holds about 55,400
+tensor core, 96 times per chip. The die is 192.24 x 129.60 um and holds about 56,700
 placed cells and eight ``fakeram_256x64`` macros. The crossbar lies to the north, the
 epilogue to the south, the staging buffer of the operand-broadcast bus to the west
 and the MMA array to the east. The bus neighbours abut the block. Idle power counts
@@ -13,9 +13,9 @@ Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power g
 The LEF abstract blocks every layer from M1 to M9 over the whole die, so no chip
 signal may be routed over the block and no cell may be placed inside its outline.
 Coordinates in these notes are in micrometres from the die's south-west corner.
-The figures in these notes are those of release 1.2, run route-9, unless a section
-names another run. Release 1.2.1 has the same layout and views, rebuilt byte for byte in
-run route-10, which found the same figures.
+The figures in these notes are those of release 2.0, run route-12, at 869 ps, unless a
+section names another run. Release 2.0 has the ports, pins, outline and supply mesh of
+releases 1.2 and 1.3 (section Changes in release 2.0).
 
 
 Pins
@@ -186,8 +186,9 @@ Clock
 =====
 
 ``clk`` is the only clock and enters on the north edge (see Pins). The block is timed
-at 1.06 GHz (943 ps) at SS, 0.63 V and 100 C, with hold met at FF, using a setup
-uncertainty of 28 ps and a hold uncertainty of 8 ps. The clock tree and every clock
+at 1.15 GHz (869 ps) at SS, 0.63 V and 100 C, with hold met at FF, using a setup
+uncertainty of 28 ps and a hold uncertainty of 8 ps. Release 1.x was timed at 1.06 GHz
+(943 ps), and release 2.0 also serves that grade. The clock tree and every clock
 gate are inside the block. The clock must run during reset, because the reset is
 synchronous.
 
@@ -197,26 +198,26 @@ its registers and those of the neighbours are clocked together, using the insert
 delay of the table below. Port skew is the largest distance of a port register's
 clock from the mean arrival, and the block meets its budgets with it included.
 
-.. list-table:: Clock insertion and skew (run route-11)
+.. list-table:: Clock insertion and skew (run route-12)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Mean register clock arrival from the ``clk`` pin, SS
-     - 413.1 ps
+     - 372.5 ps
    * - Mean register clock arrival from the ``clk`` pin, FF
-     - 220.3 ps
+     - 198.7 ps
    * - Clock skew (spread over all registers, sign-off)
-     - 59.1 ps
+     - 52.3 ps
    * - Port skew (furthest port register from the mean, sign-off)
-     - 19.8 ps
+     - 21.6 ps
    * - Clock slew at TT, worst
-     - 54.6 ps
+     - 53.6 ps
 
 The insertion figures are the sign-off run's mean register clock arrival on the routed
-block. Release 1.2 had 442.3 and 230.6 ps, and release 1.1 379.2 and 201.2 ps (sections
-Changes in release 1.2 and Changes in release 1.3).
+block. Release 1.3 had 413.1 and 220.3 ps, release 1.2 442.3 and 230.6 ps, and release
+1.1 379.2 and 201.2 ps (sections Changes in release 1.2, 1.3 and 2.0).
 
 A clock gate is clocked well ahead of the register mean, and its enable loses that
 time against the flops that it clocks. The spread of gate and macro clocks is given
@@ -232,11 +233,10 @@ left inside the block is the period less the budget and the setup uncertainty. T
 minimum input and output delay is 0 ps for hold. In scan shift every port has
 3,000 ps in each direction. Inputs are characterised with a ``BUFx4_ASAP7_75t_R``
 driver and outputs with a load of 4 fF. The worst setup and hold path of each class of
-path, port paths among them, is tabled in the run record route-9, section Worst path
-of each class, and for release 1.3 in run record route-11. In that run the tightest port
-paths were ``xbar_in_valid`` into the skid clock gates at +22.7 ps and ``epi_out_ready``
-at +28.8 ps of setup at SS, and the broadcast and crossbar data inputs at +24.2 and +29.1 ps
-of hold at FF.
+path, port paths among them, is tabled in run record route-12, section Worst path of each
+class (route-11 for release 1.3, route-9 for release 1.2). In release 2.0 the tightest port paths are ``xbar_in_valid`` into the skid clock gates at
++30.0 ps, the broadcast inputs at +33.9 ps and ``epi_out_ready`` at +34.0 ps of setup at SS, and
+the scan inputs at +5.1 ps of hold at SS and +7.0 ps at FF.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
@@ -251,22 +251,22 @@ of hold at FF.
      - North
      - 470
      - 470
-     - 445
+     - 371
    * - ``epi_*``
      - South
      - 380
      - 380
-     - 535
+     - 461
    * - ``bcast_*``
      - West in, east out
      - 340
      - 340
-     - 575
+     - 501
    * - ``rst_n``, ``err_*``, ``scan_*``
      - North, south
      - 470
      - 470
-     - 445
+     - 371
 
 On most port paths the block side holds only a wire and one flop. The inputs below
 feed more, and their paths inside the block must fit the same budgets.
@@ -282,14 +282,14 @@ feed more, and their paths inside the block must fit the same budgets.
      - Skid valid bits, write pointer and next ``xbar_in_ready``, and through one AND
        gate with ``xbar_in_ready`` and the write pointer the enables of the ten skid
        clock gates
-     - 445, less the lead of a gate's clock for the enables
+     - 371, less the lead of a gate's clock for the enables
    * - ``epi_out_ready``
      - Load or hold select of the 269 flops of the port register, egress valid, FIFO
        read pointer and credit return
-     - 535
+     - 461
    * - ``bcast_in_valid``
      - Both stage-1 valid flops, and the enables of the eight stage-1 data gates
-     - 575, less the lead of a gate's clock for the enables
+     - 501, less the lead of a gate's clock for the enables
 
 The gate enables are the tightest of these paths. The crossbar budget is the largest
 because the crossbar sits across the core. The bus budgets assume abutment.
@@ -312,13 +312,13 @@ budget of *D* means that the output settles no later than about *L* + *T* - *U* 
 after that edge. Paths through the macros rest on their typical-only timing view and
 are estimates.
 
-Seven setup arcs of release 1.3's models are pessimistic against the routed timing, by
+Eight setup arcs of release 2.0's models are pessimistic against the routed timing, by
 more than the 0.5 ps or 1% that ``make check-views`` allows. The router's model writer
 gives them. In release 1.2 its own timer agreed with the sign-off timer on the same
 paths to 0.05 ps, so a chip-level run that reads the models sees these setup
 requirements a little larger than flat timing of the block would.
 
-.. list-table:: Setup arcs that the models overstate (release 1.3, run route-11)
+.. list-table:: Setup arcs that the models overstate (release 2.0, run route-12)
    :header-rows: 1
    :widths: 26 12 20 20 22
 
@@ -329,41 +329,48 @@ requirements a little larger than flat timing of the block would.
      - Pessimism (ps)
    * - ``xbar_in_valid`` rise
      - SS
-     - 11.76
-     - 7.97
-     - 3.79
+     - -23.01
+     - -30.54
+     - 7.53
    * - ``xbar_in_valid`` fall
      - SS
-     - -23.87
-     - -29.32
-     - 5.45
+     - -34.07
+     - -41.31
+     - 7.24
+   * - ``epi_out_ready`` rise
+     - SS
+     - 71.60
+     - 62.67
+     - 8.93
    * - ``epi_out_ready`` fall
      - SS
-     - 96.78
-     - 93.42
-     - 3.36
+     - 49.89
+     - 39.78
+     - 10.11
    * - ``xbar_in_valid`` rise
      - FF
-     - -21.87
-     - -22.98
-     - 1.11
+     - -31.34
+     - -33.36
+     - 2.02
    * - ``xbar_in_valid`` fall
      - FF
-     - -27.26
-     - -29.00
-     - 1.74
-   * - ``rst_n`` rise
+     - -29.92
+     - -33.71
+     - 3.79
+   * - ``epi_out_ready`` rise
      - FF
-     - -7.57
-     - -8.36
-     - 0.79
-   * - ``rst_n`` fall
+     - 34.89
+     - 30.60
+     - 4.29
+   * - ``epi_out_ready`` fall
      - FF
-     - -9.00
-     - -10.29
-     - 1.29
+     - 22.46
+     - 18.30
+     - 4.16
 
-Release 1.2's models overstated five setup arcs by 0.55 to 3.77 ps (``xbar_in_valid``
+Release 1.3's models overstated seven setup arcs by 0.79 to 5.45 ps (``xbar_in_valid``
+at SS and FF, ``epi_out_ready`` fall at SS, ``rst_n`` at FF, run route-11). Release 1.2's
+models overstated five setup arcs by 0.55 to 3.77 ps (``xbar_in_valid``
 rise and fall and ``epi_out_ready`` rise and fall at SS, ``epi_out_ready`` fall at FF).
 The values are those at zero input and clock slew. Every other arc, hold and
 clock-to-output included, agrees with the routed timing within the tolerance.
@@ -481,10 +488,14 @@ this share.
      - Measured
      - Limit
      - Run
-   * - Worst rail, from the M9 straps
-     - 2.13%
+   * - VDD, from the M9 straps
+     - 1.94%
      - 3%
-     - route-9
+     - route-12
+   * - VSS, from the M9 straps
+     - 1.68%
+     - 3%
+     - route-12
 
 The macro power that this drop includes rests on the typical-only macro view and the
 assumed 3 mW for each macro, so the figure is an estimate.
@@ -496,7 +507,7 @@ Power is measured at TT on the routed netlist with the testbench's activity, wit
 broadcast bus quiet. The three load figures are standard cells alone, as the
 requirements count them, and leave the macros out.
 
-.. list-table:: Standard-cell power at TT (run route-9)
+.. list-table:: Standard-cell power at TT, 869 ps (run route-12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -505,32 +516,32 @@ requirements count them, and leave the macros out.
      - Share of full load
      - Limit
    * - Idle (reset, no traffic)
-     - 0.509
-     - 2.57%
-     - 15%, and 0.89 mW
+     - 0.546
+     - 2.50%
+     - 15%, and 0.58 mW
    * - Quarter load (0.1875 beats per cycle)
-     - 5.987
-     - 30.26%
-     - 40%, and 6.22 mW
+     - 6.555
+     - 29.96%
+     - 40%, and 6.73 mW
    * - Full load (sustained workload)
-     - 19.783
+     - 21.878
      - 100%
-     - 20.20 mW
-   * - Idle, 96 instances (96 x 0.509)
-     - 48.9
+     - 22.55 mW
+   * - Idle, 96 instances (96 x 0.546)
+     - 52.4
      -
      -
 
-.. list-table:: Power with the macros, full load at TT (sign-off run route-9)
+.. list-table:: Power with the macros, full load at TT (sign-off run route-12)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Power (mW)
    * - Block, standard cells and macros
-     - 67.6
+     - 71.6
    * - The eight macros
-     - 48.1
+     - 50.1
 
 The macro figures rest on the typical-only power view of ``fakeram_256x64`` and the
 3 mW for each macro that the specification assumes, so they are estimates. The macros'
@@ -753,6 +764,71 @@ Three figures change that chip integration must act on:
 The timing models of release 1.3 carry the new insertion in their arcs and in the
 ``clk`` pin's clock tree path. Their seven pessimistic setup arcs are listed in section
 Port timing, Timing models.
+
+
+Changes in release 2.0
+======================
+
+Release 2.0 is the 1.15 GHz speed grade: ``clk`` runs at 869 ps at SS, against 943 ps in
+release 1.x. A block that meets 869 ps also meets 943 ps, so release 2.0 serves both
+grades. What is seen at the ports is that of release 1.3 cycle for cycle, which a check of
+the bench's twelve runs shows by driving both releases' RTL with the same inputs and
+comparing every output in every cycle; the RTL is release 1.3's. The ports, the pins of
+the LEF abstract (name, layer, place and order), the outline and the M8 and M9 power mesh
+are those of release 1.3, which the sign-off run checks against release 1.3's rebuilt
+layout, so the block drops into release 1.3's place on the chip.
+
+The layout is new. Timing repair may now take registers and clock gates to LVT, and
+leakage recovery takes back what the routed design does not need; 233 registers, 68 clock
+gates and 6,024 logic cells are LVT and 1,929 logic cells SLVT (3.40% of cells). Hold
+repair pads port paths to their budget and paths between registers to the block's margin.
+
+Figures that chip integration must act on:
+
+* The clock period is 869 ps. The uncertainty (8 ps for hold, 28 ps for setup), the
+  derates, scan shift at 100 MHz and the port budgets in picoseconds are unchanged, so
+  the time left inside the block at each port is 74 ps shorter (section Port timing).
+* The clock insertion delay falls again. The mean register clock arrival from the
+  ``clk`` pin is 372.5 ps at SS and 198.7 ps at FF, against 413.1 and 220.3 ps
+  in release 1.3. The chip clock tree must balance the block's ``clk`` pin to the new
+  figures. Port registers lie within 21.6 ps of the register mean.
+* The timing models are written at 869 ps and carry the new insertion in their arcs and
+  in the ``clk`` pin's clock tree path. Their eight pessimistic setup arcs are listed in
+  section Port timing, Timing models.
+* The latency in cycles is unchanged, so in time it is shorter: a four-slice root leaves
+  11.30 ns after its last slice (13 cycles), a two-slice root 7.82 ns after it (9
+  cycles), and a sustained tile takes 131.1 ns (150.9 cycles) in the workload run.
+* The power figures below replace those of release 1.3. Dynamic power rises with the
+  clock, and leakage with the LVT cells.
+
+.. list-table:: Power of release 2.0 against release 1.3, standard cells at TT (run route-12)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Load
+     - Release 1.3, 943 ps (mW)
+     - Release 2.0, 869 ps (mW)
+     - Bound (mW)
+   * - Idle
+     - 0.490
+     - 0.546
+     - 0.58
+   * - Idle, leakage alone
+     - 0.040
+     - 0.047
+     - 0.09
+   * - Quarter load
+     - 6.020
+     - 6.555
+     - 6.73
+   * - Full load
+     - 20.174
+     - 21.878
+     - 22.55
+   * - Idle, 96 instances
+     - 47.1
+     - 52.4
+     -
 
 
 What integration must not do

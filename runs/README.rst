@@ -98,4 +98,12 @@ Records
   hold at SS and FF, the power against release 1.2, ``make signoff`` on a clean checkout of
   ``59f3a43`` (SIGNOFF PASS; the view check failed) and its release run route-11r.
 
-``signoff.csv`` holds the figures of run route-11, written by the sign-off command's ``--record``.
+- ``route-12.rst``: release 2.0, the 1.15 GHz speed grade at 869 ps with release 1.3's RTL,
+  outline, pins and mesh. The baseline at the new period, the netlist-level steps and their
+  figures at global route and sign-off, the plan's expected gain beside the measured one for each
+  class, the cells of each threshold-voltage flavour, the skid-gate enables, the worst path of
+  each class, the hold buffers by class, the clock and the power against release 1.3, latency in
+  nanoseconds, the function checks against release 1.3, ``make signoff`` on a clean checkout of
+  ``24a5f53`` (SIGNOFF PASS; the view check failed) and its release run route-12r.
+
+``signoff.csv`` holds the figures of run route-12, written by the sign-off command's ``--record``.
