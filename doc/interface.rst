@@ -26,7 +26,7 @@ Ports
      - 1
      - north, centre
      -
-     - Clock, 943 ps
+     - Clock, 869 ps (1.15 GHz; 943 ps in release 1.x)
    * - ``rst_n``
      - in
      - 1
