@@ -549,7 +549,9 @@ its pins that rule took a ``BUFx12``, which left the broadcast outputs 35.5 ps f
 mean and the register mean at 444.7 ps (SS) and 240.4 ps (FF), over release 1.2's
 insertion. With no buffer the register mean fell to 425.4 and 225.7 ps, but the skid
 registers stood 29.2 ps late. The present rule keeps a ``BUFx24``: port registers
-within 23.1 ps of the mean, register mean 410.7 and 218.2 ps (router's extraction).
+within 23.1 ps of the mean, register mean 410.7 and 218.2 ps (router's extraction). In
+release 2.0, with 68 of the 88 gates in LVT, it keeps a ``BUFx12``: port registers within
+21.6 ps of the mean and register mean 372.5 and 198.7 ps at sign-off.
 The SRAM clock buffers are hung before the balancing step and gain the buffer's delay
 as lead.
 

@@ -104,6 +104,6 @@ Records
   class, the cells of each threshold-voltage flavour, the skid-gate enables, the worst path of
   each class, the hold buffers by class, the clock and the power against release 1.3, latency in
   nanoseconds, the function checks against release 1.3, ``make signoff`` on a clean checkout of
-  ``24a5f53`` (SIGNOFF PASS; the view check failed) and its release run route-12r.
+  ``24a5f53`` (SIGNOFF PASS; the view check failed) and its release run route-12r (SIGNOFF PASS).
 
 ``signoff.csv`` holds the figures of run route-12, written by the sign-off command's ``--record``.

@@ -55,7 +55,9 @@ Setup is +13.7 ps at SS in the functional mode at 869 ps and +6,505 ps in shift,
 block, and LVS passes. The mutant check caught 26 of 30 and 19 of 20.
 
 ``make check-views`` failed on eight pessimistic setup arcs of the timing models, which
-``tb/pending`` lets stand (section Views). Every other step passed.
+``tb/pending`` lets stand (section Views). Every other step passed. The record commit is
+``9cc8f4c``, and the release run route-12r on the same build gave SIGNOFF PASS (section Release
+run route-12r).
 
 Every bench run of this release takes its period from ``design.json``, 0.869 ns: the sign-off
 command passes it to its bench, gate-level, coverage, mutant and power runs, and the Makefile
@@ -398,6 +400,10 @@ Merge-adder operand toggles, idle          0             0             0
 Merge-adder operand toggles, quarter       114,188       114,082
 =========================================  ============  ============  ======
 
+``scripts/power_ratios.tcl`` holds these bounds and the leakage bound, and failed on a copy of
+route-11's figures with idle raised to 0.5801 mW and its leakage to 0.0901 mW (``FAIL test=idle
+draws 0.5801 mW, above 0.58 mW`` and ``FAIL test=idle leaks 0.0901 mW, above 0.09 mW``).
+
 Full load rose by 8.4%, close to the clock ratio (8.5%), and keeps 0.67 mW under its bound.
 Idle rose by 0.056 mW: 0.038 mW is the clock ratio on release 1.3's dynamic idle power of
 0.450 mW, 0.007 mW is leakage, and 0.011 mW is dynamic power beyond the ratio, most of it in the
@@ -487,6 +493,25 @@ The arcs are the two high-fanout inputs again, and larger than in release 1.3 (0
 was not worked further. Row ``check-views`` of ``tb/pending`` and the integration notes
 (section Timing models) list the new arcs.
 
+
+Release run route-12r
+---------------------
+
+``signoff run signoff/psb.toml --release`` on the same build, from a checkout of the record commit
+``9cc8f4c`` beside the lock, took 50 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 567 s
+    PASS  frozen       7 of 7 items passed, 580 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+    PASS  clocks       10 of 10 items passed, 2954 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars passed with the project's own open item of the view check in ``tb/pending``,
+which names no check of the sign-off command. The record (the 16 figures of ``runs/signoff.csv``
+against this build) passed. Release 2.0 is commit ``24a5f53``, with its record commit
+``9cc8f4c``.
 
 Not run or not met
 ------------------

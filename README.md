@@ -76,8 +76,10 @@ reached the SHA-256 of route-11's own DEF), built release 2.0 from synthesis to 
 and ran every step of `make signoff`. The sign-off command gave **SIGNOFF PASS** (29 checks
 passed, the lock and the frozen check against release 1.3 among them), and `make signoff` ended
 with `failed: check-views`, the one open item below. The lockstep, cross-release,
-release-equivalence, clock-report, abutment, measurement and path-class steps passed.
-The run record is route-12 in `runs/`.
+release-equivalence, clock-report, abutment, measurement and path-class steps passed. The
+release run route-12r, `signoff run signoff/psb.toml --release` on the same build at the record
+commit `9cc8f4c`, gave **SIGNOFF PASS** (30 checks passed, the lock and the record among them).
+Release 2.0 is signed off. The run record is route-12 in `runs/`.
 
 Closed in release 2.0: every class of path meets 869 ps at SS with no RTL change and no new
 cycle; hold repair is sized by class, with port paths padded to their budget (2,651 hold
