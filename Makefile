@@ -137,6 +137,26 @@ $(RELEASE_13_DEF): FORCE
 	@echo "$(RELEASE_13_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 1.3 rebuilt to another DEF than $(RELEASE_13_DEF_SHA256)"; exit 1; }
 
+# Release 2.0 is rebuilt from its own commit with the thread count that it was built with. Its final DEF is
+# the start of the compact derivative's frozen check, and psb's final DEF must still be it; the hash is that of
+# run route-12's own final DEF.
+RELEASE_20_COMMIT := 24a5f53
+RELEASE_20_DEF_SHA256 := 8a94abfa9e02a8ca6550d5529107c1f2ed4329de607c52acbb31f74fc83a8333
+RELEASE_20_DIR := build/release-2.0
+RELEASE_20_DEF := $(RELEASE_20_DIR)/build/$(DESIGN)/final/$(DESIGN).def
+
+.PHONY: release-2.0
+release-2.0: $(RELEASE_20_DEF)
+
+$(RELEASE_20_DEF): FORCE
+	@if [ "$$(cat $(RELEASE_20_DIR)/commit 2>/dev/null)" != "$(RELEASE_20_COMMIT)" ]; then \
+	  rm -rf $(RELEASE_20_DIR) && mkdir -p $(RELEASE_20_DIR) \
+	  && git archive $(RELEASE_20_COMMIT) | tar -x -C $(RELEASE_20_DIR) \
+	  && echo $(RELEASE_20_COMMIT) > $(RELEASE_20_DIR)/commit; fi
+	$(MAKE) -C $(RELEASE_20_DIR) final THREADS=8 BUILD=build/$(DESIGN) RTL_LIST=rtl/files.f
+	@echo "$(RELEASE_20_DEF_SHA256)  $@" | sha256sum --check \
+	  || { echo "release 2.0 rebuilt to another DEF than $(RELEASE_20_DEF_SHA256)"; exit 1; }
+
 # the RTL against release 1.3's RTL, taken from its commit, with the registers paired by name; only a decided
 # proof passes, and registers without a partner of the same name are listed by the instance that holds them
 .PHONY: equiv-release

@@ -494,6 +494,17 @@ was not worked further. Row ``check-views`` of ``tb/pending`` and the integratio
 (section Timing models) list the new arcs.
 
 
+Final DEF
+---------
+
+The SHA-256 of this run's final DEF, ``build/psb/final/psb.def``, read from the run's own build
+after the release run::
+
+    8a94abfa9e02a8ca6550d5529107c1f2ed4329de607c52acbb31f74fc83a8333  psb/final/psb.def
+
+It is release 2.0's DEF hash. ``make release-2.0`` rebuilds commit ``24a5f53`` with 8 threads and
+checks its final DEF against it.
+
 Release run route-12r
 ---------------------
 
