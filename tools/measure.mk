@@ -79,7 +79,7 @@ $(measure_power)/%.power: $(measure_power)/%.saif $(MEASURE_SDC) $(MEASURE_SPEF)
 
 measure-power: $(addprefix $(measure_power)/,workload.power idle.power quarter.power)
 	cat $^
-	tclsh scripts/power_ratios.tcl $^
+	tclsh scripts/power_ratios.tcl -config $(CONFIG) $^
 
 measure-toggles: $(measure_power)/idle.saif $(measure_power)/quarter.saif
 	$(measure_env) $(measure_sta) scripts/count_toggles.tcl > $(measure_power)/toggles.log 2>&1 \

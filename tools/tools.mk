@@ -45,7 +45,7 @@ export MODEL_SETUP := tools/timing_model.tcl
 # the RTL against release 1.3's, which is taken from its commit: each against a netlist of its own, and the
 # two netlists register by register (registers: paired), which pairs them by name; the registers that have
 # no partner of the same name are listed by the instance that holds them
-RELEASE_EQUIV := build/equiv-release
+RELEASE_EQUIV := $(BUILD)/equiv-release
 RELEASE_EQUIV_BASE = $(RELEASE_13_COMMIT)
 RELEASE_PROOFS := release-1.3 current paired
 
