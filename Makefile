@@ -1,11 +1,17 @@
 DESIGN := psb
-BUILD := build/$(DESIGN)
+# the configuration: psb, or the compact derivative psb_compact, which has the same top module on a smaller
+# outline; each has its own sign-off configuration and build folder
+CONFIG ?= psb
+ifeq ($(filter $(CONFIG),psb psb_compact),)
+$(error CONFIG is psb or psb_compact)
+endif
+BUILD := build/$(CONFIG)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_LIST ?= rtl/files.f
 PYTHON ?= python3
-export PLATFORM_DIR THREADS RTL_LIST BUILD
+export PLATFORM_DIR THREADS RTL_LIST BUILD CONFIG
 
 # the functional clock's period in ns, as design.json gives it to the sign-off command; every bench run takes it
 PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -17,6 +23,9 @@ include tools/tools.mk
 
 RTL_FILES := $(shell sed -e 's@//.*@@' -e 's/#.*//' $(RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]')
 FLOW_SETUP := flow/psb/setup.tcl flow/psb/common.tcl
+ifeq ($(CONFIG),psb_compact)
+FLOW_SETUP += flow/psb/psb_compact.tcl flow/psb/pin_plan_2.0.txt
+endif
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow FORCE
 
@@ -26,14 +35,20 @@ place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN)_place.png
 equiv: $(BUILD)/equiv/passed
 
 early: place
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --outline $(BUILD)/floorplan/$(DESIGN)_outline.txt --chains $(BUILD)/place/$(DESIGN)_scan_chains.txt \
-	  --setup flow/psb/setup.tcl --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	  $(addprefix --setup ,$(filter %.tcl,$(FLOW_SETUP))) --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --limits signoff/$(CONFIG).limits.toml --pin-plan flow/psb/pin_plan_2.0.txt
 
 ci-flow: synth place equiv early check-floorplan
+
+# the compact derivative through placement, on psb's synthesis
+.PHONY: ci-flow-compact
+ci-flow-compact:
+	$(MAKE) --no-print-directory ci-flow CONFIG=psb_compact
 
 # broadcast pins of the west and east edges at the same height, bit for bit; reads a DEF and rebuilds nothing
 ABUTMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
@@ -50,8 +65,15 @@ $(BUILD)/%.inputs: FORCE
 
 $(BUILD)/synth.inputs: $(RTL_LIST) $(RTL_FILES) constraints/psb_func.sdc $(FLOW_SETUP) \
   tools/synth.tcl tools/sources.tcl
+ifeq ($(CONFIG),psb)
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.inputs
 	$(synthesize)
+else
+# the derivative has psb's RTL and constraints, so it takes psb's synthesis
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.inputs
+	$(MAKE) --no-print-directory CONFIG=psb synth
+	rm -rf $(BUILD)/synth && cp -r build/psb/synth $(BUILD)/synth
+endif
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth/$(DESIGN).v constraints/psb_func.sdc $(FLOW_SETUP) \
   flow/psb/floorplan.tcl flow/psb/pdn.tcl flow/psb/scan.tcl
@@ -157,6 +179,12 @@ $(RELEASE_20_DEF): FORCE
 	@echo "$(RELEASE_20_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 2.0 rebuilt to another DEF than $(RELEASE_20_DEF_SHA256)"; exit 1; }
 
+# the compact derivative's pin plan: psb's pins by edge in release 2.0's order, from release 2.0's rebuilt DEF
+.PHONY: pin-plan
+pin-plan: $(RELEASE_20_DEF)
+	$(PYTHON) scripts/pin_order.py --def $(RELEASE_20_DEF) \
+	  --source "release 2.0's final DEF (commit $(RELEASE_20_COMMIT), make release-2.0)" > flow/psb/pin_plan_2.0.txt
+
 # the RTL against release 1.3's RTL, taken from its commit, with the registers paired by name; only a decided
 # proof passes, and registers without a partner of the same name are listed by the instance that holds them
 .PHONY: equiv-release
@@ -171,7 +199,7 @@ include tools/backend.mk
 
 # hand-off views against the routed design they came from; nothing is rebuilt, so VIEWS_DIR may name a copy
 VIEWS_DIR ?= $(BUILD)/final
-VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_CHECK_DIR ?= $(BUILD)/views-check
 VIEWS_THREADS ?= 4
 
 .PHONY: check-views
@@ -207,21 +235,28 @@ model:
 measure-final: final views
 	$(MAKE) -j3 measure $(measure_final)
 
-measure_final := MEASURE_DIR=build/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
+measure_final := MEASURE_DIR=$(BUILD)/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
   MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
-# release 1.2.1's check: it changed no layout, so its final DEF had to be release 1.2's; a new layout fails it
+# psb's layout is release 2.0's, whatever the flow's settings for the derivative: its final DEF must be the one
+# that run route-12 gave
 .PHONY: check-unchanged
 check-unchanged:
-	@echo "$(RELEASE_12_DEF_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum --check \
-	  || { echo "the final DEF is not release 1.2's ($(RELEASE_12_DEF_SHA256))"; exit 1; }
+	@echo "$(RELEASE_20_DEF_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum --check \
+	  || { echo "the final DEF is not release 2.0's ($(RELEASE_20_DEF_SHA256))"; exit 1; }
 
 # Every step of the sign-off runs, also after another has failed, and the last line names the failed ones.
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_STEPS := signoff-command measurements check-views lockstep cross-release equiv-release clock-report check-abutment \
+  check-floorplan path-class-table
+ifeq ($(CONFIG),psb)
 SIGNOFF_BUILDS := release-1.3 final-views
-SIGNOFF_STEPS := signoff-command measurements check-views lockstep cross-release equiv-release clock-report check-abutment path-class-table
-step_dir := build/signoff-steps
+SIGNOFF_STEPS += check-unchanged
+else
+SIGNOFF_BUILDS := release-2.0 final-views
+endif
+step_dir := $(BUILD)/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
 
 .PHONY: signoff signoff-command measurements path-class-table final-views
@@ -247,7 +282,7 @@ $(step_dir)/%.done:
 $(step_dir)/path-class-table.done: $(step_dir)/signoff-command.done
 
 signoff-command:
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_OPTIONS)
 
 measurements:
 	$(MAKE) -j3 measure $(measure_final)
@@ -257,7 +292,7 @@ path-class-table:
 
 ci:
 	@pass=0; fail=0; \
-	for step in check-model test ci-flow; do \
+	for step in check-model test ci-flow ci-flow-compact; do \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
@@ -265,12 +300,12 @@ ci:
 
 # the README's picture, scaled down from the routed layout's
 readme-picture: $(BUILD)/final/$(DESIGN)_layout.png
-	convert $< -resize 480x -colors 64 doc/images/$(DESIGN)_layout.png
+	convert $< -resize 480x -colors 64 doc/images/$(CONFIG)_layout.png
 
 # worst setup at SS and hold at SS and FF for each class of path, one session for each mode, corner and check;
 # register-to-register hold must keep the block's own margin (specification, section Timing margins)
 CLASS_DIR ?= $(BUILD)/final
-CLASS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+CLASS_SPEF_DIR ?= build/signoff/$(CONFIG)/parasitics
 CLASS_THREADS ?= 1
 CLASS_TIMEOUT ?= 1800
 CLASS_HOLD_MARGIN ?= 6.0

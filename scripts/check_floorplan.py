@@ -11,6 +11,9 @@ PIN_DEPTH_UM = 1.0
 SIGNAL_LAYERS = ("M2", "M7")
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLY_NETS = {"VDD", "VSS"}
+# release 2.0's supply mesh, which the chip's grid meets: stripe width and pitch on M8 and M9, in um
+MESH_WIDTH_UM = 1.6
+MESH_PITCH_UM = 21.6
 OUTLINE_KEYS = {
     "cell_area_um2", "macro_area_um2", "core_width_um", "core_height_um", "core_area_um2",
     "utilisation", "die_width_um", "die_height_um", "macro_row_bottom_um", "macro_row_top_um",
@@ -46,19 +49,21 @@ def read_outline(path):
     return outline
 
 
-def read_setup(path):
+def read_setup(paths):
+    """The flow's settings; a later file overrides an earlier one, as the flow reads them."""
     settings = {}
-    for number, line in enumerate(read_text(path).splitlines(), 1):
-        match = re.match(r"\s*set (\w+) (.*)$", line)
-        if not match or match.group(1) not in SETUP_KEYS:
-            continue
-        name, value = match.groups()
-        if not re.fullmatch(r"[\w.*?\-]+", value):
-            raise CheckError(f"{path}:{number}: cannot parse the value of {name}: '{value}'")
-        settings[name] = value
+    for path in paths:
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            match = re.match(r"\s*set (\w+) (.*)$", line)
+            if not match or match.group(1) not in SETUP_KEYS:
+                continue
+            name, value = match.groups()
+            if not re.fullmatch(r"[\w.*?\-]+", value):
+                raise CheckError(f"{path}:{number}: cannot parse the value of {name}: '{value}'")
+            settings[name] = value
     missing = SETUP_KEYS - settings.keys()
     if missing:
-        raise CheckError(f"{path}: no setting for {', '.join(sorted(missing))}")
+        raise CheckError(f"{', '.join(paths)}: no setting for {', '.join(sorted(missing))}")
     return settings
 
 
@@ -252,6 +257,19 @@ def check_macros(report, outline, settings, design, macro):
                 intruding += 1
     report.check(intruding == 0, f"no row within the halo of {halo_x} x {halo_y} um around a macro ({intruding} found)")
 
+    margin = float(settings["die_margin"])
+    core = (margin, margin, margin + outline["core_width_um"], margin + outline["core_height_um"])
+    outside = []
+    for name, (x, y, _) in macros.items():
+        left, bottom = x / dbu - halo_x, y / dbu - halo_y
+        right, top = x / dbu + width + halo_x, y / dbu + height + halo_y
+        if left < core[0] - 1e-6 or bottom < core[1] - 1e-6 or right > core[2] + 1e-6 or top > core[3] + 1e-6:
+            outside.append(name)
+    row_left = min(x for x, y, _ in macros.values()) / dbu
+    row_right = max(x for x, y, _ in macros.values()) / dbu + width
+    report.check(not outside, f"macro halos inside the core ({len(outside)} outside); end gaps of the macro row "
+                 f"{row_left - core[0]:.3f} um (west) and {core[2] - row_right:.3f} um (east)")
+
 
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
@@ -329,6 +347,72 @@ def check_layers(report, settings, limits, design):
         report.check(SUPPLY_LAYERS <= layers, f"{net} has a mesh on {', '.join(sorted(SUPPLY_LAYERS))}")
         pin = design["pins"].get(net)
         report.check(pin is not None and top_supply_layer in pin[0], f"{net} has block pins on {top_supply_layer}")
+
+
+def check_mesh(report, path, design):
+    """M8 and M9 stripes of each supply at release 2.0's width and pitch, over the whole core."""
+    dbu = design["dbu"]
+    text = read_text(path)
+    if "\nSPECIALNETS " not in text or "END SPECIALNETS" not in text:
+        raise CheckError(f"{path}: no SPECIALNETS section")
+    special = text[text.index("\nSPECIALNETS "):text.index("END SPECIALNETS")]
+    stripe = re.compile(r"(?:ROUTED|NEW)\s+(M[89])\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+|\*)\s+(\d+|\*)\s*\)")
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
+            max(r[1] for r in rows) + (rows[1][1] - rows[0][1] if len(rows) > 1 else 0))
+    for block in special.split(";"):
+        name = re.search(r"-\s+(\S+)", block)
+        if not name or name.group(1) not in SUPPLY_NETS:
+            continue
+        for layer, axis in (("M9", 0), ("M8", 1)):
+            found = [(int(w), int(x1), int(y1)) for lay, w, x1, y1, x2, y2 in stripe.findall(block) if lay == layer]
+            widths = {w for w, x, y in found}
+            centres = sorted({(x, y)[axis] for w, x, y in found})
+            pitches = {b - a for a, b in zip(centres, centres[1:])}
+            low, high = core[axis], core[axis + 2]
+            covered = bool(centres) and centres[0] - low < MESH_PITCH_UM * dbu and high - centres[-1] < MESH_PITCH_UM * dbu
+            report.check(widths == {round(MESH_WIDTH_UM * dbu)} and pitches == {round(MESH_PITCH_UM * dbu)} and covered,
+                         f"{name.group(1)} on {layer}: {len(centres)} stripes, widths "
+                         f"{', '.join(f'{w / dbu:g}' for w in sorted(widths)) or 'none'} um, pitches "
+                         f"{', '.join(f'{p / dbu:g}' for p in sorted(pitches)) or 'none'} um, first and last "
+                         + (f"{(centres[0] - low) / dbu:.2f} and {(high - centres[-1]) / dbu:.2f} um from the core's edges"
+                            if centres else "none")
+                         + f" (release 2.0's mesh: {MESH_WIDTH_UM} um every {MESH_PITCH_UM} um)")
+
+
+def read_pin_plan(path):
+    plan = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 3 or fields[0] not in ("north", "south", "west", "east"):
+            raise CheckError(f"{path}:{number}: cannot parse '{line}'")
+        plan.setdefault(fields[0], []).append(fields[2])
+    return plan
+
+
+def check_pin_order(report, plan_path, design):
+    """The order of the pins along each edge against the pin plan taken from release 2.0's final DEF."""
+    plan = read_pin_plan(plan_path)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    edges = {}
+    for name, (layers, place, supply) in design["pins"].items():
+        if supply or place is None:
+            continue
+        x, y = place[0], place[1]
+        distances = {"north": y1 - y, "south": y - y0, "west": x - x0, "east": x1 - x}
+        edge = min(distances, key=distances.get)
+        edges.setdefault(edge, []).append(((x if edge in ("north", "south") else y), name))
+    for edge in ("north", "south", "west", "east"):
+        order = [name for position, name in sorted(edges.get(edge, []))]
+        wanted = plan.get(edge, [])
+        first = next((i for i, (a, b) in enumerate(zip(order, wanted)) if a != b), None)
+        same = order == wanted
+        report.check(same, f"{edge} edge: {len(order)} pins in the order of {plan_path} ({len(wanted)} there)"
+                     + ("" if same else f"; first difference at place {first}: "
+                        f"{order[first] if first is not None else '-'} for {wanted[first] if first is not None else '-'}"))
 
 
 def trace_chains(design, chains):
@@ -457,9 +541,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--setup", required=True)
+    parser.add_argument("--setup", required=True, action="append", help="the flow's settings, in the order read")
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--limits", default="signoff/psb.limits.toml")
+    parser.add_argument("--pin-plan", required=True, help="pins by edge in release 2.0's order")
     args = parser.parse_args()
 
     report = Report()
@@ -472,6 +557,8 @@ def main():
         check_outline(report, outline, settings, design)
         check_macros(report, outline, settings, design, macro)
         check_pins(report, outline, design)
+        check_pin_order(report, args.pin_plan, design)
+        check_mesh(report, args.def_file, design)
         check_layers(report, settings, limits, design)
         check_scan(report, settings, design, args.chains)
     except CheckError as error:

@@ -4,7 +4,17 @@ set quarter_max_pct 40.0
 # release 2.0 bounds at 869 ps: release 1.3's figures (run route-11) scaled by the clock ratio 943/869, the
 # workload and quarter figures with 3% added, and idle as release 1.3's idle power less its leakage
 # (0.450 mW, 0.488 mW scaled) with at most 0.09 mW of leakage on top
-set max_mw {idle 0.58 workload 22.55 quarter 6.73}
+# psb_compact (release 2.1): release 2.0's figures (run route-12) with 2% added, and at most 0.09 mW of leakage
+set bounds {
+  psb         {idle 0.58 workload 22.55 quarter 6.73}
+  psb_compact {idle 0.557 workload 22.32 quarter 6.69}
+}
+if {[lindex $argv 0] ne "-config" || ![dict exists $bounds [lindex $argv 1]]} {
+  puts "FAIL usage: power_ratios.tcl -config [join [dict keys $bounds] |] POWER_FILE..."
+  exit 1
+}
+set max_mw [dict get $bounds [lindex $argv 1]]
+set argv [lrange $argv 2 end]
 set max_leakage_mw {idle 0.09}
 
 proc fail {message} {

@@ -75,8 +75,9 @@ if {$row_width > $core_width} {
   error "macro row of $row_width um does not fit a core of $core_width um"
 }
 
-# the row sits on a 2.16 um grid from the die corner, which puts the macros' M4 pins on tracks and their edges on rows
-set row_left [expr {$macro_grid * round(($core_left + ($core_width - $row_width) / 2) / $macro_grid)}]
+# the row sits on a 2.16 um grid from the die corner, which puts the macros' M4 pins on tracks and their edges on
+# rows; across, a grid of macro_grid_x keeps the macros on the sites and on the vertical tracks
+set row_left [expr {$macro_grid_x * round(($core_left + ($core_width - $row_width) / 2) / $macro_grid_x)}]
 set row_bottom [expr {$macro_grid * round(($core_bottom + ($core_height - $macro_height) / 2) / $macro_grid)}]
 set row_top [expr {$row_bottom + $macro_height}]
 
@@ -91,9 +92,46 @@ foreach inst [concat $bank0 $bank1] {
   $inst setPlacementStatus FIRM
 }
 
+set row_right [expr {$row_left + $row_width}]
+if {$row_left - $macro_halo_x < $core_left - 1e-6 || $row_right + $macro_halo_x > $core_right + 1e-6} {
+  error "the macro row's side halos leave the core"
+}
+puts [format "floorplan: macro row from %.3f to %.3f um, end gaps %.3f (west) and %.3f um (east)" \
+  $row_left $row_right [expr {$row_left - $core_left}] [expr {$core_right - $row_right}]]
+
 # rows, taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# row pieces narrower than min_row_width between a halo and the core's edge hold no useful cell, only a tap
+# and its end caps; they go, with those cells
+if {$min_row_width > 0} {
+  set narrow {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [expr {[$box xMax] - [$box xMin]}]] < $min_row_width} {
+      lappend narrow $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set removed_taps 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} continue
+    set tap_box [$inst getBBox]
+    foreach {row box} $narrow {
+      lassign $box x0 y0 x1 y1
+      if {[$tap_box xMin] >= $x0 && [$tap_box xMax] <= $x1 && [$tap_box yMin] >= $y0 && [$tap_box yMax] <= $y1} {
+        odb::dbInst_destroy $inst
+        incr removed_taps
+        break
+      }
+    }
+  }
+  foreach {row box} $narrow {
+    odb::dbRow_destroy $row
+  }
+  set removed_rows [expr {[llength $narrow] / 2}]
+  puts "floorplan: $removed_rows row pieces under $min_row_width um removed, with $removed_taps taps and end caps"
+}
 
 # strips
 set north_bottom [expr {$row_top + $macro_halo_y}]
@@ -134,8 +172,34 @@ proc place_edge_pins {edge layer pins} {
   }
 }
 
+# room for cells in each strip: row area less taps and end caps
+proc strip_room {bottom top} {
+  set rows 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > $bottom && $y < $top} {
+      set rows [expr {$rows + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+  }
+  set taps 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::tap_cell} continue
+    set box [$inst getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y > $bottom && $y < $top} {
+      set taps [expr {$taps + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+  }
+  expr {$rows - $taps}
+}
+foreach {strip bottom top} [list north $north_bottom $core_top macro_row $south_top $north_bottom south $core_bottom $south_top] {
+  puts [format "floorplan: room in the %s strip %.1f um2 (%.2f um high)" $strip [strip_room $bottom $top] [expr {$top - $bottom}]]
+}
+
 # crossbar and control on the north edge, data bits in lane order over the width, clock at the centre
 set centre [expr {$die_width / 2}]
+if {$pin_plan eq ""} {
 set north_control [concat clk rst_n scan_en xbar_in_valid xbar_in_ready [bus_bits xbar_in_tag] err_valid [bus_bits err_code]]
 place_edge_pins north $pin_layer_north_south \
   [spread $north_control [expr {$centre - 0.25 * [llength $north_control]}] [expr {$centre + 0.25 * [llength $north_control]}]]
@@ -150,6 +214,45 @@ place_edge_pins south $pin_layer_north_south [spread [bus_bits epi_out_data] $co
 # scan chain ends, one column of the core each
 place_edge_pins north $pin_layer_north_south [spread [bus_bits scan_in] $core_left $core_right]
 place_edge_pins south $pin_layer_north_south [spread [bus_bits scan_out] $core_left $core_right]
+} else {
+  # the north and south pins keep the order of a pin plan, a list taken from an earlier layout: each pin's place
+  # is scaled about the die's centre by the ratio of the core widths and put on a track of its layer, and a pin
+  # that meets its neighbour's track takes the next one, so that the order along each edge stays the plan's
+  set plan [dict create north {} south {}]
+  set plan_file [open $pin_plan]
+  foreach line [split [read $plan_file] "\n"] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 3 || ![string is double [lindex $line 1]]} { error "$pin_plan: cannot parse '$line'" }
+    lassign $line edge position name
+    if {$edge in {north south}} { dict lappend plan $edge [list $position $name] }
+  }
+  close $plan_file
+  set plan_centre [expr {$pin_plan_die_width / 2}]
+  set scale [expr {$core_width / $pin_plan_core_width}]
+  set layer [[[ord::get_db] getTech] findLayer $pin_layer_north_south]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  foreach edge {north south} {
+    set placed {}
+    set last -1
+    foreach entry [dict get $plan $edge] {
+      lassign $entry position name
+      if {[$block findBTerm $name] eq "NULL"} { error "$pin_plan: no port $name" }
+      set wanted [dbu [expr {$centre + ($position - $plan_centre) * $scale}]]
+      set index 0
+      set best 0
+      foreach track $tracks {
+        if {abs($track - $wanted) < abs([lindex $tracks $best] - $wanted)} { set best $index }
+        incr index
+      }
+      set index [expr {max($best, $last + 1)}]
+      if {$index >= [llength $tracks]} { error "the $edge pins run off the edge at $name" }
+      lappend placed $name [um [lindex $tracks $index]]
+      set last $index
+    }
+    place_edge_pins $edge $pin_layer_north_south $placed
+    puts "floorplan: [expr {[llength $placed] / 2}] $edge pins placed in the plan's order"
+  }
+}
 
 # broadcast bus, low half across the north strip and high half across the south strip
 set bcast_in [bus_bits bcast_in_data]
@@ -282,6 +385,7 @@ for {set k 0} {$k < 4} {incr k} {
   if {$lane_height > $south_top - $core_bottom} {
     error "lanes of pair $k need $lane_height um, more than the south strip"
   }
+  set lanes_bottom [expr {$k == 0 ? $south_top - $lane_height : min($lanes_bottom, $south_top - $lane_height)}]
   make_region lanes_$k [expr {$pair_left + $lane_gap / 2}] [expr {$south_top - $lane_height}] \
     [expr {$pair_left + $pair_width - $lane_gap / 2}] $south_top $lanes
 }
@@ -292,6 +396,18 @@ for {set k 0} {$k < 4} {incr k} {
 set skid [with_fanin [standard_cells $skid_cells]]
 set skid_bottom [expr {$core_top - $row_height * ceil([cell_area $skid] / $skid_density / ($core_right - $core_left) / $row_height)}]
 make_region skid $core_left $skid_bottom $core_right $core_top $skid
+
+# with a bus density above 0, each broadcast half is held in a band at the east end of its strip, beside the
+# skid band or under the lanes, whose width follows from its area at that density; the halves then drive the
+# east pins from close by, and the input wires cross the strip, whose delay holds the inputs' hold budgets
+# (specification, section Compact derivative)
+if {$bcast_density > 0} {
+  foreach {half bottom top} [list low $north_bottom $skid_bottom high $core_bottom $lanes_bottom] {
+    set members [with_fanin [standard_cells [list u_bcast.$half.*]]]
+    set band [expr {$site_width * ceil([cell_area $members] / $bcast_density / ($top - $bottom) / $site_width)}]
+    make_region bcast_$half [expr {$core_right - $band}] $bottom $core_right $top $members
+  }
+}
 
 save_stage floorplan
 

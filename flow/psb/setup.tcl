@@ -44,6 +44,8 @@ set core_aspect 1.5
 set die_margin 2.16
 set row_site asap7sc7p5t
 set macro_grid 2.16
+set macro_grid_x 2.16
+set min_row_width 0
 set bank0_macros u_bank0.u_ram?.macro
 set bank1_macros u_bank1.u_ram?.macro
 set lane_channel 10.0
@@ -52,9 +54,10 @@ set macro_halo_y 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins
+# pins; with a pin plan the north and south pins follow its order (flow/psb/floorplan.tcl)
 set pin_layer_north_south M5
 set pin_layer_west_east M4
+set pin_plan ""
 
 # placement regions, one entry for each macro pair
 set lane_cells {}
@@ -68,6 +71,8 @@ set lane_density 0.6
 set lane_gap 2.16
 set skid_cells {u_ingress.entries*}
 set skid_density 0.6
+# with a density above 0, each broadcast half is held in a band at the east end of its strip (floorplan.tcl)
+set bcast_density 0
 
 # power grid
 set rail_width 0.018
@@ -91,3 +96,9 @@ set scan_chain_file $build_dir/place/psb_scan_chains.txt
 # spare cells, one cluster under each macro pair in both strips, one in each lane channel and one at the controller
 set spare_cells {INVx2 INVx2 INVx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 BUFx4 DFFHQNx1 DFFHQNx1 ICGx1}
 set spare_tie TIELOx1
+
+# a derivative's settings, named by the configuration, override the ones above
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "psb"}]
+if {$config ne "psb"} {
+  source flow/psb/$config.tcl
+}
