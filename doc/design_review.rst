@@ -582,3 +582,117 @@ outline. The rows from V1 on were found in the plan's own steps.
      - Minor
      - Recovery tries cells with 40 ps and keeps them above 30 ps (run route-12: setup +13.7 ps at sign-off against +9.8 ps at the router).
      - Sign-off slack check, run route-12
+
+
+Release 2.1: compact derivative
+-------------------------------
+
+The plan for release 2.1, which adds the configuration ``psb_compact`` on an outline about
+11% smaller with release 2.0's RTL, ports and cycles (specification, section Compact
+derivative), was read against the requirements, the specification, the floorplan scripts
+and the records of run route-12, looking for faults at the budgets and in the checks
+against release 2.0 (C1 to C7). No fault could be shown in the outline's arithmetic, the
+locked limits, the power bounds, the record file, the pins against their tracks, the bus
+tracks or CI's time. The rows from D1 on were found in the plan's own steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The north and south control pins sit in a window of fixed width about the centre
+       while the data pins spread over the core, so on a shorter edge they interleave
+       differently (``clk`` and ``xbar_in_data[121]``, ``xbar_in_valid`` and
+       ``xbar_in_data[123]``, ``epi_out_tag[0]`` and ``epi_out_data[124]``), and the
+       frozen ``pin_order`` item fails.
+     - Serious
+     - Each edge's order is taken from release 2.0's DEF into a generated pin plan and
+       spread over the compact edge, a pin that meets its neighbour's track taking the
+       next one; the floorplan check compares every edge with the plan, and fails on a
+       copy of the placed DEF with ``clk`` and ``xbar_in_data[121]`` swapped ("first
+       difference at place 129"). Run route-13: frozen ``pin_order`` and ``ports``, 0 changes against release 2.0's rebuilt DEF; ``make check-floorplan`` passes in CI and in the run.
+     - Frozen check in run route-13; floorplan check in CI
+   * - C2
+     - No SHA-256 of release 2.0's final DEF was recorded, so a hash taken from a rebuild
+       compares the rebuild with itself.
+     - Serious
+     - The hash was read from run route-12's own build (8a94abfa...) and committed first,
+       with ``make release-2.0``, which rebuilt commit ``24a5f53`` to it in 6 minutes.
+       Run route-13 rebuilt it to that hash again, and ``psb``'s final DEF in run route-13p had it (``make check-unchanged``).
+     - ``make release-2.0``; ``make check-unchanged`` on ``psb`` in run route-13p
+   * - C3
+     - The room for standard cells is about 13,790 um\ :sup:`2`, not 14,300: 62% local
+       density at release 2.0's cell area, 63% at the area bound, above the placer's
+       0.62; the north strip loses 19% of its height.
+     - Serious
+     - The floorplan reports each strip's room (13,950.8 um\ :sup:`2` in all, rows less
+       taps), and the specification gives the density of each strip before the trial
+       (north 63.3%, south 67.0%); the placer's density is 0.70 and the macro row stays
+       centred, which leaves the denser strip at its lowest. The trial's placement and
+       global route gave the broadcast bands (specification, section Compact
+       derivative).
+     - Trial at placement and global route, densities and overflow by layer
+   * - C4
+     - The mesh at release 2.0's offset loses a VDD M8 stripe and the east M9 column: 40
+       VDD feeds instead of 54, none above the skid band, about 2.6% IR drop by feed
+       count alone.
+     - Moderate
+     - Width and pitch kept, offsets chosen to centre the mesh on the core (nine VDD and
+       eight VSS columns, six rows of each; 54 VDD and 48 VSS feed points, generated
+       again from the layout); IR estimated before routing at 2.48% and 2.70%, and read
+       2.49% and 2.90% by the sign-off check on the trial. The floorplan check holds the
+       width and pitch and fails on a copy with one M9 stripe moved by 1 um. Run route-13: 2.20% (VDD) and 2.54% (VSS) at sign-off; the floorplan check passes on the mesh.
+     - Sign-off IR check in run route-13; floorplan check on pitch and width
+   * - C5
+     - The requirements' outline is 3:2 at 53%; the derivative in the same row would
+       read as a failed target.
+     - Moderate
+     - The derivative's outline target is its own locked goal, in its own row of the
+       README's target table.
+     - README target table
+   * - C6
+     - The macro-row argument holds only with the side halos, and on the 2.16 um grid
+       the east halo leaves the core by 0.42 um.
+     - Minor
+     - The argument counts the halos (175.92 um in 176.58 um); the row is centred on a
+       grid of 0.432 um across, with end gaps of 1.296 and 1.524 um, the halos inside
+       the core, and the row pieces beside them removed. The floorplan check holds the
+       halos inside the core and states the gaps.
+     - Floorplan check
+   * - C7
+     - ``build/signoff-steps``, ``build/measure/final``, ``build/views-check`` and the
+       path-class parasitics are shared between configurations.
+     - Minor
+     - Every folder is per configuration: the steps, measurements, view checks, lockstep,
+       cross-release and release-equivalence folders under ``build/CONFIG``, and the
+       path-class parasitics under ``build/signoff/CONFIG``. Runs route-13 and route-13p ran side by side with no folder shared; the first attempt of route-13p lost its sign-off command to the machine's memory (run record route-13, section Run route-13p), and it was run again.
+     - Runs route-13 and route-13p side by side
+   * - D1
+     - Left to itself, the placer drew both broadcast halves to the west pins in the
+       trial, so the bus inputs met their first stage after a few micrometres of wire:
+       2,373 hold buffers on ``bcast_in_data`` (4,414 in all, against at most 2,651) and
+       8,796 um\ :sup:`2` of cells, against at most 8,735.
+     - Serious
+     - Each half is held in a band at the east end of its strip, sized to its cells at
+       60%, where ``psb``'s placer had put them unasked. Run route-13: 1,580 hold buffers, none from the bus inputs, and 8,544.8 um\ :sup:`2` of cells.
+     - Hold buffers by class and cell area, run route-13
+   * - D2
+     - A placement region that holds cells is closed to all other cells, so a band of
+       half the strip for each bus half left the rest of the design 283 um\ :sup:`2`
+       short of room and stopped placement (GPL-0301).
+     - Minor
+     - The bands are sized to their cells (10.2 x 32.8 um and 16.7 x 20.0 um) and keep
+       clear of the skid band and the lanes.
+     - Placement of every run
+   * - D3
+     - At the 21.6 um pitch only eight VSS columns fit beside nine VDD columns, and the
+       VSS drop is the one nearest its limit (2.90% in the trial).
+     - Moderate
+     - None within the kept pitch and width; the figure is stated with each run.
+       Run route-13: VSS 2.54%, VDD 2.20%.
+     - Sign-off IR check, run route-13

@@ -1499,6 +1499,339 @@ driver could not meet the slew limit over the wire. The valid inputs and
 Port timing.
 
 
+Compact derivative
+==================
+
+Release 2.1 adds a second configuration of the block, ``psb_compact``, on an outline
+about 11% smaller. Its RTL, top module, ports, cycles, constraints and clock (869 ps)
+are ``psb``'s; only the floorplan, the pin positions and the layout differ. ``psb``
+stays as release 2.0 laid it out. The flow reads ``flow/psb/psb_compact.tcl`` after its
+own settings when ``CONFIG=psb_compact``, and builds in ``build/psb_compact``; the
+derivative takes ``psb``'s synthesis, since the RTL and the constraints are the same.
+
+Outline
+-------
+
+The formula of section Floorplan at 60% in place of 53%, on the freeze cell area
+(6,810.5 um\ :sup:`2` of standard cells and 5,617.9 um\ :sup:`2` of macros), gives a
+core of 20,714 um\ :sup:`2`, whose nearest step count is 218.
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``psb`` (release 2.0)
+     - ``psb_compact``
+   * - Step count
+     - 232
+     - 218
+   * - Core *W* x *H* (um)
+     - 187.92 x 125.28
+     - 176.58 x 117.72
+   * - Die *W* x *H* (um)
+     - 192.24 x 129.60
+     - 180.90 x 122.04
+   * - Die area (um\ :sup:`2`)
+     - 24,914.3
+     - 22,077.0
+   * - Starting utilisation
+     - 52.8%
+     - 59.8%
+
+60% is the densest 3:2 outline in which the row of four facing macro pairs,
+173.76 um, fits across the core with its side halos of 1.08 um (175.92 um in all, in
+176.58 um); at 61% the core is 174.96 um wide. On ``psb``'s grid of 2.16 um the row
+would end 0.66 um from the east edge of the core and its halo would leave the core by
+0.42 um. Across, the derivative puts the row on a grid of 0.432 um instead, a whole
+number of sites and of the M1 to M6 track pitches, so the macros keep their places
+against the tracks; upright, the grid stays 2.16 um, which puts the M4 pins on tracks
+and the macro edges on rows. The row is centred at *x* = 3.456 to 177.216 um, with end
+gaps of 1.296 um (west) and 1.524 um (east), halos inside the core. The row pieces of
+0.2 and 0.4 um left between the halos and the core's edges hold only a tap and its end
+caps; the floorplan removes them (172 pieces, 344 taps and end caps) and the floorplan
+check holds the halos inside the core.
+
+Room and density before the trial
+---------------------------------
+
+The macro row and its halos are those of ``psb``, so the room for standard cells shrinks
+by the whole difference in core area. The table gives the room of each strip, rows less
+taps and end caps, as the floorplans report it, and the local density that release
+2.0's placed cells (run route-12, 8,563.7 um\ :sup:`2` in all) would have in it. In the
+derivative the 157 um\ :sup:`2` that ``psb`` places beside the macro row, where the
+derivative has no rows, are shared between the strips.
+
+.. list-table:: Room and local density at release 2.0's cell area
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Strip
+     - ``psb`` height (um)
+     - ``psb`` room (um\ :sup:`2`)
+     - Release 2.0 cells (um\ :sup:`2`), density
+     - Derivative height (um)
+     - Derivative room (um\ :sup:`2`)
+     - Density, at the area bound
+   * - North
+     - 40.08
+     - 7,485.3
+     - 3,769.0, 50.4%
+     - 34.68
+     - 6,081.9
+     - 63.3%, 64.5%
+   * - Macro row (lane channels; ``psb`` also beside the row)
+     - 46.32
+     - 1,943.5
+     - 541.2, 27.8%
+     - 46.32
+     - 1,406.9
+     - 27.3%, 27.8%
+   * - South
+     - 38.88
+     - 7,283.0
+     - 4,253.5, 58.4%
+     - 36.72
+     - 6,462.0
+     - 67.0%, 68.4%
+   * - All
+     -
+     - 16,711.8
+     - 8,563.7, 51.2%
+     -
+     - 13,950.8
+     - 61.4%, 62.6%
+
+The area bound is release 2.0's placed cell area plus 2% (8,735 um\ :sup:`2`). From
+these figures:
+
+* The placer's density goes from 0.62 to 0.70, above the densest strip's 67%, so that
+  its target does not lie below what a strip needs.
+* The macro row stays centred (*y* = 41.04 to 83.04 um). One step of 2.16 um higher
+  puts the north strip at 67.5% and the south at 63.1%, one lower the south at 71.2%
+  and the north at 59.6%; centred, the denser strip stands at 67.0%, the least of the
+  three.
+* The skid band keeps its density of 60%, below the north strip's 63%; its height
+  follows from its cells and the core's width, and stays seven rows (1.9 um), as in
+  ``psb``.
+* The lane channels stay 10 um wide: their cells stand at 27% of the channels' room,
+  and the row's fit across the core is counted with them.
+
+Pins
+----
+
+Pins keep their ports, edges and order along each edge, so the chip's routing of the
+crossbar, the epilogue and the bus keeps its bit order. The control pins of ``psb``'s
+north and south edges sit in a window of fixed width about the centre, while the data
+pins spread over the core; on a shorter edge the two groups would interleave
+differently (``clk`` and ``xbar_in_data[121]``, ``xbar_in_valid`` and
+``xbar_in_data[123]``, ``epi_out_tag[0]`` and ``epi_out_data[124]`` would swap). The
+derivative therefore takes each edge's order from release 2.0's final DEF, in a pin
+plan that ``scripts/pin_order.py`` generates from it (``make pin-plan``,
+``flow/psb/pin_plan_2.0.txt``). Each north and south pin's place is scaled about the
+die's centre by the ratio of the core widths (176.58 / 187.92) and put on the nearest
+M5 track; a pin that would meet its neighbour's track takes the next one. ``clk`` and
+``xbar_in_data[121]``, 0.048 um apart in ``psb``, stand on adjacent tracks in the
+derivative too. The west and east bus pins are spread over the derivative's strips as
+in ``psb``, each half within its strip, at the same height bit for bit (``make
+check-abutment``). The floorplan check compares every edge's order with the plan.
+
+Supply mesh
+-----------
+
+The M7, M8 and M9 mesh keeps release 2.0's widths (0.544 um on M7, 1.6 um on M8 and M9)
+and pitch (21.6 um), so the chip's grid meets it. At ``psb``'s offsets it would lose the
+VDD M8 stripe at *y* = 120.96 um and the east M9 column: 40 VDD feed points instead of
+54, none above the skid band. The derivative's offsets centre the mesh on its core
+instead: the M9 columns start with VDD at 1.89 um from the core's west edge (nine VDD
+and eight VSS columns, the outer VDD stripes 1.09 um from both edges), the M8 rows at
+2.46 um from its south edge (six of each net, 1.66 um from both edges), and the M7
+straps stay under the M9 stripes. A chip that abuts two configurations sees the
+derivative's mesh shifted against ``psb``'s by those offsets (integration notes,
+section Compact derivative). The feed points, one at each crossing of a net's M9 and
+M8 stripes, are generated again from the derivative's layout (54 for VDD, 48 for VSS).
+
+The IR drop was estimated before routing by ``scripts/ir_estimate.tcl``: OpenROAD's
+grid analysis of the placed design, vectorless activity of 0.1, 3 mW for each macro,
+and supply bumps every 22 um. The same estimate gives ``psb``'s placed design 1.92%
+(VDD) and 1.70% (VSS), against 1.94% and 1.68% at sign-off in run route-12; it gives
+the derivative 2.48% and 2.70%. The sign-off command's IR check on the trial's routed
+layout read 2.49% and 2.90%, within the 3% limit, with the worst drop at the mouth of
+lane channel 1, as ``psb``'s is at a lane channel. VSS has one M9 column less than VDD
+at the 21.6 um pitch, and the VSS figure is the one nearest its limit.
+
+Trial
+-----
+
+The trial built the derivative with the settings above and nothing else changed,
+through the whole flow with 8 threads. Against run route-12's own stages:
+
+.. list-table:: Trial against ``psb``, by stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``psb`` (run route-12)
+     - Trial
+   * - Placement, setup WNS and TNS with ideal clocks (ps)
+     - -24.4, -257
+     - -350.9, -62,910
+   * - Placer's density at the end, wire length (HPWL, um)
+     - 0.62, 522,658
+     - 0.83, 607,772
+   * - Tree stage before repair: failing endpoints, worst (ps)
+     - 349, -68.1
+     - 575, -375.2
+   * - Global route before repair: failing endpoints, worst (ps)
+     - 3, -14.6
+     - 429, -50.1
+   * - Global route after repair: setup, hold (ps)
+     - (as routed)
+     - +0.9, -4.9
+   * - Overflow after global route (tracks; share of the die above 100% of what detailed
+       routing can fill)
+     - 1,228; 0.2%
+     - 1,932; 3.0%
+   * - Placed cell area after the ECO (um\ :sup:`2`)
+     - 8,563.7
+     - 8,796.1
+   * - Hold buffers (bus inputs among them)
+     - 2,651 (356)
+     - 4,414 (2,373)
+
+Failing endpoints by the path-class table's classes (specification, section Timing
+margins), before each stage's repair:
+
+.. list-table:: Failing endpoints by class before repair
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - ``psb``, tree
+     - Trial, tree
+     - ``psb``, global route
+     - Trial, global route
+   * - Controller, register to register
+     - 142, -68.1
+     - 284, -375.2
+     - 2, -5.5
+     - 212, -50.1
+   * - Beat pipe
+     - 192, -62.3
+     - 256, -290.0
+     -
+     - 209, -31.9
+   * - Adder lanes and lane pairs
+     - 8, -14.3
+     - 33, -51.1
+     -
+     - 1, -1.7
+   * - Activity gate enable
+     - 1, -43.2
+     - 1, -14.8
+     -
+     - 1, -16.9
+   * - Clock-gate enables from registers
+     - 4, -40.5
+     -
+     -
+     - 1, -21.9
+   * - Broadcast inputs or outputs
+     - 1, -1.2 (inputs)
+     - 1, -3.5 (outputs)
+     - 1, -14.6 (inputs)
+     - 5, -27.2 (outputs)
+   * - Reset and scan inputs
+     - 1, -1.0
+     -
+     -
+     -
+
+Overflow after global routing, by layer (tracks short, with the router's layer
+adjustments):
+
+.. list-table:: Overflow by layer
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M6
+     - M5 and M7
+   * - ``psb``, run route-12
+     - 616
+     - 6
+     - 346
+     - 260
+     - 0
+   * - Trial
+     - 957
+     - 27
+     - 559
+     - 376
+     - 13
+   * - Release 2.1
+     - 1,614
+     - 16
+     - 484
+     - 290
+     - 4
+
+.. figure:: images/psb_compact_congestion.png
+   :width: 100%
+
+   Gcell edges short of tracks after global routing (``scripts/congestion_map.py``),
+   darker for more tracks short, at one scale: ``psb`` in run route-12, the trial, and
+   release 2.1's layout.
+
+The trial routed, but missed two targets of the derivative: 4,414 hold buffers against
+at most 2,651, and 8,796 um\ :sup:`2` of cells against at most 8,735. The placement
+picture and the cells' places gave the cause of both. Left to itself, the placer drew
+the two broadcast halves to the west pins (their mean at *x* = 50.8 um, against
+155.8 um in ``psb``), so the bus inputs reached their first stage over a few
+micrometres and missed hold by the whole input budget: 2,373 hold buffers on
+``bcast_in_data``. The halves then lay among the controller's logic in the north strip,
+the placer swelled cells for routes there and raised its density to 0.83, and the
+controller's paths were drawn apart (-350.9 ps with ideal clocks), which repair mended
+with larger and faster cells.
+
+Changes called for by the trial
+-------------------------------
+
+* **Broadcast bands.** Each broadcast half, with its two stages and gates, is held in
+  a band at the east end of its strip, under the skid band in the north strip and
+  below the lanes in the south, sized at 60% (10.2 x 32.8 um and
+  16.7 x 20.0 um). That is where ``psb``'s placer put them unasked: the stage-2
+  registers sit by the east pins and the inputs cross the strip, whose wire holds
+  their hold budget. A first band of half the strip failed at placement
+  (GPL-0301): a region with cells is closed to all others, so the band is sized to its
+  cells. With the bands: placement -66.9 ps, the tree stage 189 failing endpoints
+  before repair (worst -120.3 ps, beat pipe) and +13.8 ps after, global route 259
+  failing before repair (bus inputs 46 at -74.2 ps, now that their wires cross the
+  strip) and -5.1 ps after, the ECO stage +10.1 ps; 8,544.8 um\ :sup:`2` of cells and
+  1,580 hold buffers, none on the bus inputs.
+
+Two further changes were tried with the bands, each through the whole flow with 4
+threads (the bands alone gave the same figures with 4 and 8 threads through global
+route), and were not kept:
+
+* A cap of 0.75 on the density to which the placer may swell cells for routes:
+  overflow 1,755 tracks (6.6% of the die above 100%) against 2,408 (7.8%), but
+  1,876 hold buffers, 8,551.3 um\ :sup:`2` and +3.8 ps at the ECO stage against
+  1,580, 8,544.8 um\ :sup:`2` and +10.1 ps.
+* The macro row one step of 2.16 um lower, for the north strip where the overflow
+  lies: placement -40.4 ps and +24.5 ps at the ECO stage, but 2,736 hold buffers,
+  above release 2.0's 2,651, 8,615.7 um\ :sup:`2`, and 8.0% of the die above 100%.
+
+With the bands the global router's overflow is higher than the trial's and lies in the
+north strip's middle, under the control pins, mostly on M2 (cell pins); detailed routing
+finished with no violation in every run. Detailed routing was started with that overflow,
+against the rule of starting only without any, because ``psb``'s own flow routes with
+1,228 tracks of it and both cures tried for it cost more than they gained.
+
+
 Throughput and latency
 ======================
 

@@ -13,3 +13,17 @@ psb,setup_slack_ns,0.01372
 psb,synth_cells,47373
 psb,timed_endpoints,46632
 psb,wire_length_um,604229
+psb_compact,bench_latency_cycles,13
+psb_compact,bench_tile_cycles,150.9
+psb_compact,cell_area_um2,8544.84
+psb_compact,core_area_um2,20787
+psb_compact,die_area_um2,22077
+psb_compact,excepted_endpoints,0
+psb_compact,exceptions,2
+psb_compact,hold_slack_ns,0.003053
+psb_compact,period_ns,0.869
+psb_compact,power_mw,72.1608
+psb_compact,setup_slack_ns,0.012212
+psb_compact,synth_cells,47373
+psb_compact,timed_endpoints,46632
+psb_compact,wire_length_um,639772
