@@ -831,6 +831,201 @@ Figures that chip integration must act on:
      -
 
 
+Compact derivative
+==================
+
+Release 2.1 adds ``psb_compact``, a second configuration of the block on an outline about
+11% smaller. Its RTL, top module (``psb``), ports, cycles, constraints, port budgets and
+clock (869 ps) are ``psb``'s, so everything in these notes about function, reset, scan,
+the bus and port timing holds for it too; the figures of this section are those of run
+route-13. Its views are built in ``build/psb_compact/final`` by ``make final views
+CONFIG=psb_compact``, with the same file names as ``psb``'s.
+
+Outline
+-------
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``psb``
+     - ``psb_compact``
+   * - Die (um)
+     - 192.24 x 129.60
+     - 180.90 x 122.04
+   * - Die area (um\ :sup:`2`)
+     - 24,914.3
+     - 22,077.0
+   * - Core (um), from (2.16, 2.16)
+     - 187.92 x 125.28
+     - 176.58 x 117.72
+   * - Macro row (um)
+     - *x* 8.64 to 182.40, *y* 43.20 to 85.20
+     - *x* 3.456 to 177.216, *y* 41.04 to 83.04
+   * - Placed cells, standard-cell area
+     - 56,749, 8,564 um\ :sup:`2`
+     - 56,623, 8,545 um\ :sup:`2`
+
+Pin positions
+-------------
+
+Every pin keeps its port, edge and layer, and the pins of each edge keep ``psb``'s order
+(the sign-off command's frozen check against release 2.0's DEF, ``pin_order`` and
+``ports``). North and south pins are scaled about the die's centre by 176.58 / 187.92 and
+set on M5 tracks; west and east pins are spread over the derivative's strips, each bus
+half within its strip, ``bcast_in`` and ``bcast_out`` of one bit at the same height.
+
+.. list-table:: Pins by interface (routed DEF of run route-13)
+   :header-rows: 1
+   :widths: 22 10 22 22 24
+
+   * - Interface
+     - Edge
+     - First pin (um)
+     - Last pin (um)
+     - Pitch (um)
+   * - ``xbar_in_data[255:0]``
+     - North
+     - *x* = 2.508 (bit 0)
+     - *x* = 178.380 (bit 255)
+     - 0.690 mean, 0.624 to 0.768
+   * - ``xbar_in_valid``, ``xbar_in_ready``, ``xbar_in_tag[10:0]``
+     - North
+     - *x* = 87.420 (valid)
+     - *x* = 93.036 (tag bit 10)
+     - 0.432 to 0.528
+   * - ``err_valid``, ``err_code[2:0]``
+     - North
+     - *x* = 93.516 (valid)
+     - *x* = 94.908 (code bit 2)
+     - 0.432 to 0.528
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - North
+     - *x* = 85.980, 86.460, 86.940
+     -
+     -
+   * - ``epi_out_data[255:0]``
+     - South
+     - *x* = 2.508 (bit 0)
+     - *x* = 178.380 (bit 255)
+     - 0.690 mean, 0.672 to 0.768
+   * - ``epi_out_valid``, ``epi_out_ready``, ``epi_out_tag[12:0]``
+     - South
+     - *x* = 87.132 (valid)
+     - *x* = 93.708 (tag bit 12)
+     - 0.432 to 0.528
+   * - ``bcast_in_valid``, ``bcast_in_data[255:0]`` (and ``bcast_out`` on the east edge)
+     - West
+     - *y* = 85.260 (valid)
+     - *y* = 119.820 (bit 255)
+     - 0.135 mean, 0.096 or 0.144
+   * - ``bcast_in_data[511:256]`` (and ``bcast_out``)
+     - West
+     - *y* = 2.220 (bit 256)
+     - *y* = 38.796 (bit 511)
+     - 0.143 mean, 0.096 or 0.144
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - North, south
+     - *x* = 7.692 (chain 0)
+     - *x* = 173.196 (chain 15)
+     - 11.034 mean
+
+Supply mesh
+-----------
+
+The mesh keeps ``psb``'s widths and pitch: 1.6 um stripes every 21.6 um on M8 (horizontal)
+and M9 (vertical), the two nets 4.8 um apart, and M7 straps under the M9 stripes. Its
+offsets centre it on the derivative's core, so against the die's south-west corner the
+stripes stand elsewhere than in ``psb``:
+
+.. list-table:: Stripe centres (um from the die's south-west corner)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stripes
+     - ``psb``
+     - ``psb_compact``
+   * - M9, VDD
+     - *x* = 10.96 + 21.6 *k*, *k* = 0 to 8
+     - *x* = 4.05 + 21.6 *k*, *k* = 0 to 8
+   * - M9, VSS
+     - *x* = 6.16 + 21.6 *k*, *k* = 0 to 8
+     - *x* = 8.85 + 21.6 *k*, *k* = 0 to 7
+   * - M8, VSS
+     - *y* = 8.16 + 21.6 *k*, *k* = 0 to 5
+     - *y* = 4.62 + 21.6 *k*, *k* = 0 to 5
+   * - M8, VDD
+     - *y* = 12.96 + 21.6 *k*, *k* = 0 to 5
+     - *y* = 9.42 + 21.6 *k*, *k* = 0 to 5
+
+A chip grid of 21.6 um pitch meets either configuration once its offset is set for the
+instance: the derivative's VDD lattice stands 6.91 um west and 3.54 um south of where it
+would be in ``psb``'s die at the same corner. The sign-off IR check feeds the block at the
+54 VDD and 48 VSS crossings and reads 2.20% and 2.54% (``psb``: 54 and 54, 1.94% and
+1.68%).
+
+Clock, timing models and power
+------------------------------
+
+.. list-table:: Clock and power of the two configurations (runs route-12 and route-13)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``psb``
+     - ``psb_compact``
+   * - Mean register clock arrival from ``clk``, SS
+     - 372.5 ps
+     - 394.2 ps
+   * - Mean register clock arrival from ``clk``, FF
+     - 198.7 ps
+     - 208.9 ps
+   * - Port registers from the mean, SS / FF
+     - 21.6 / 14.0 ps
+     - 22.8 / 12.5 ps
+   * - Register spread, SS
+     - 52.3 ps
+     - 53.8 ps
+   * - Clock slew at TT, worst
+     - 53.6 ps
+     - 53.3 ps
+   * - Idle standard-cell power at TT (leakage)
+     - 0.546 mW (0.047)
+     - 0.542 mW (0.058)
+   * - Quarter load
+     - 6.555 mW
+     - 6.743 mW
+   * - Full load
+     - 21.878 mW
+     - 22.486 mW
+   * - Idle, 96 instances
+     - 52.4 mW
+     - 52.0 mW
+
+The chip clock tree balances the derivative's ``clk`` pin to its own insertion, 21.7 ps
+more at SS than ``psb``'s; the port budgets count from its own register mean as in
+``psb``. Its timing models are written the same way, one corner in a session, and carry
+that insertion in every arc and in the ``clk`` pin's clock tree path. Seven of their setup
+arcs are pessimistic against the routed timing by 0.99 to 7.12 ps, on ``xbar_in_valid``
+and ``epi_out_ready`` at SS and FF (run record route-13, section Views), as ``psb``'s eight
+are. The derivative misses two of its own targets, the insertion of release 2.0 and the
+loaded power bounds (release 2.0's plus 2%), which the README lists as open.
+
+Choosing a configuration
+------------------------
+
+Both configurations have the same ports, pin order, cycles, budgets and constraints, so
+the tensor core's RTL and its SDC do not change with the choice. A chip picks one for all
+96 instances, or for some of them, by its floorplan: ``psb_compact`` saves 2,837 um\ :sup:`2`
+an instance (0.27 mm\ :sup:`2` over 96) for about 21 ps more clock insertion and 0.6 mW more
+at full load an instance, with idle power within 0.004 mW of ``psb``'s. What changes with
+the choice is physical: the die size, the pin places along each edge (the order stays), the
+mesh offsets, the clock insertion that the chip tree balances to, and the views, which
+come from the configuration's own build folder. The neighbours' routing to the crossbar,
+epilogue and bus pins keeps its bit order in both.
+
+
 What integration must not do
 ============================
 
