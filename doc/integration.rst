@@ -3,7 +3,9 @@ Pinyon-PSB integration notes
 =============================
 
 Pinyon-PSB is delivered as one flat hard block, ``psb``, and is placed once in each
-tensor core, 96 times per chip. The die is 192.24 x 129.60 um and holds about 56,700
+tensor core, 96 times per chip. From release 2.1 it comes in two configurations of the
+same top module, ``psb`` and the smaller ``psb_compact`` (section Compact derivative); the
+rest of these notes describes ``psb``. The die is 192.24 x 129.60 um and holds about 56,700
 placed cells and eight ``fakeram_256x64`` macros. The crossbar lies to the north, the
 epilogue to the south, the staging buffer of the operand-broadcast bus to the west
 and the MMA array to the east. The bus neighbours abut the block. Idle power counts
