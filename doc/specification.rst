@@ -1832,6 +1832,24 @@ against the rule of starting only without any, because ``psb``'s own flow routes
 1,228 tracks of it and both cures tried for it cost more than they gained.
 
 
+Result and open targets
+-----------------------
+
+Run route-13 signed the derivative off (SIGNOFF PASS) with setup +12.2 ps at SS, hold
++3.1 ps at FF on a scan input and +8.5 ps between registers, port registers within
+22.8 ps of the mean, IR drop 2.20% and 2.54%, 8,544.8 um\ :sup:`2` of cells and 1,580 hold
+buffers. Two of the derivative's targets stay open, each after the attempts above: the
+clock insertion, 394.2 ps at SS and 208.9 ps at FF against release 2.0's 372.5 and
+198.7 ps, and the loaded power, 22.486 and 6.743 mW against 22.32 and 6.69 mW. Both come
+from the tree: the tree builder made nine levels and 893 buffers for the derivative (seven
+and 584 for ``psb``) and gave the gates of the ordering buffer, egress and scoreboard rows,
+each of 266 to 288 registers spread over the die, the size ``ICGx2``. Holding the gates at
+``ICGx6p67DC`` and above from placement on brought the insertion to 353.4 ps at SS but put
+port registers 43.4 ps from the mean and took 2,957 hold buffers; holding them only once the
+tree stood changed nothing, since the tree builder itself picks that size. A tree builder
+setting that yields seven levels here, or a buffer after the activity gate chosen for
+insertion within the port window, are what a further attempt would try.
+
 Throughput and latency
 ======================
 
