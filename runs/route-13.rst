@@ -297,3 +297,51 @@ Layout
 The routed layout of ``psb_compact``: the crossbar pins on the north edge with the skid band
 under them, the broadcast bands at the east ends of both strips, the macro row with its lane
 channels, and the lanes under it.
+
+Run route-13p
+-------------
+
+Run route-13p is ``make signoff SIGNOFF_OPTIONS=--record`` for ``psb`` on a clean checkout of
+the same commit ``ad35699``, beside the lock, with its own ``build`` link. Its first attempt ran
+side by side with route-13 from 05:37; at 06:03 the machine ran out of memory and its kernel
+stopped the sign-off command's process (9.6 GB), so ``signoff-command`` failed, and the
+path-class table, which reads that run's parasitics, was stopped by hand. Every other step of that attempt passed, ``check-unchanged`` among
+them, and ``check-views`` failed as expected. The run was made again from 06:40, once route-13's
+sign-off command had ended; the steps whose inputs had not changed since the first attempt
+(the builds, the measurements, the lockstep, cross-release and equivalence steps) found their
+results in place and passed at once. It took 45 minutes::
+
+    make signoff: release-1.3 passed 06:40:12
+    make signoff: final-views passed 06:40:14
+    make signoff: measurements passed 06:41:18
+    make signoff: lockstep passed 06:41:31
+    make signoff: equiv-release passed 06:41:31
+    make signoff: clock-report passed 06:41:37
+    make signoff: check-abutment passed 06:41:38
+    make signoff: check-floorplan passed 06:41:43
+    make signoff: check-unchanged passed 06:41:44
+    make signoff: cross-release passed 06:41:51
+    make signoff: check-views FAILED 06:46:03
+    make signoff: signoff-command passed 07:19:33
+    make signoff: path-class-table passed 07:25:13
+    make signoff: failed: check-views (logs in build/psb/signoff-steps)
+
+The sign-off command gave **SIGNOFF PASS**::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 224 s
+    PASS  slack        36 of 36 items passed, 442 s
+    PASS  frozen       7 of 7 items passed, 472 s
+    PASS  mutants      2 of 2 items passed, 1100 s
+    PASS  ir           2 of 2 items passed, 1203 s
+    PASS  clocks       10 of 10 items passed, 2339 s
+    SIGNOFF PASS psb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``psb``'s final DEF at ``ad35699`` has release 2.0's SHA-256::
+
+    8a94abfa9e02a8ca6550d5529107c1f2ed4329de607c52acbb31f74fc83a8333  build/psb/final/psb.def: OK
+
+Its ``--record`` left the ``psb`` rows of ``runs/signoff.csv`` as run route-12 wrote them, and
+``check-views`` failed on run route-12's eight arcs, unchanged. Every figure of ``psb`` is
+therefore run route-12's. The work tree's own rebuild of ``psb`` with the derivative's scripts in
+place reached the same hash before the runs.
