@@ -76,7 +76,9 @@ Run route-13 (`psb_compact`) gave **SIGNOFF PASS** (29 checks, the lock and the 
 against release 2.0's rebuilt DEF among them). Its `make signoff` failed two steps:
 `measurements`, on the loaded power bounds below, and `check-views`, on the pessimistic arcs
 below; every other step passed (builds, lockstep, cross-release, release equivalence, clock
-report, abutment, floorplan check, path-class table). RELEASE_RUNS
+report, abutment, floorplan check, path-class table). Run route-13p, `make signoff` for `psb` at
+the same commit, gave **SIGNOFF PASS** (29 checks), rebuilt `psb`'s final DEF to release 2.0's
+SHA-256 (`make check-unchanged`), and failed only `check-views`, on release 2.0's arcs. The release runs on both builds are in run record route-13.
 
 Closed in release 2.1: the derivative's outline, pins in release 2.0's order on every edge, the
 mesh at release 2.0's width and pitch, timing at 869 ps in both modes, the hold margin, port
