@@ -298,6 +298,24 @@ The routed layout of ``psb_compact``: the crossbar pins on the north edge with t
 under them, the broadcast bands at the east ends of both strips, the macro row with its lane
 channels, and the lanes under it.
 
+Release run route-13r
+---------------------
+
+``signoff run signoff/psb_compact.toml --release`` on route-13's build, from its checkout brought
+to the record commit ``3446005``, beside the lock, took 51 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       2 of 2 items passed, 417 s
+    PASS  slack        36 of 36 items passed, 514 s
+    PASS  mutants      2 of 2 items passed, 954 s
+    PASS  clocks       10 of 10 items passed, 3007 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psb_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars passed with the project's own open rows of ``tb/pending`` (``check-views``,
+``compact-insertion``, ``compact-power``), which name no check of the sign-off command, and the
+record (the 16 figures of the derivative's rows of ``runs/signoff.csv``) against this build.
+
 Run route-13p
 -------------
 
