@@ -363,3 +363,34 @@ Its ``--record`` left the ``psb`` rows of ``runs/signoff.csv`` as run route-12 w
 ``check-views`` failed on run route-12's eight arcs, unchanged. Every figure of ``psb`` is
 therefore run route-12's. The work tree's own rebuild of ``psb`` with the derivative's scripts in
 place reached the same hash before the runs.
+
+Release run route-13pr
+----------------------
+
+``signoff run signoff/psb.toml --release`` on route-13p's build, from its checkout brought to
+commit ``bc38999`` (whose ``runs/signoff.csv`` holds both configurations' rows), beside the lock,
+took 48 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 516 s
+    PASS  slack        36 of 36 items passed, 536 s
+    PASS  mutants      2 of 2 items passed, 1215 s
+    PASS  clocks       10 of 10 items passed, 2870 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both configurations of release 2.1, commit ``ad35699``, are signed off by the sign-off command.
+``make ci`` on a clean clone of ``bc38999`` with an empty ``HOME`` ended ``4 passed, 0 failed``
+(19 minutes), and on ``ad35699`` likewise (14 minutes); later commits change documents only.
+
+Not run or not met
+------------------
+
+* ``psb_compact``'s clock insertion (394.2 / 208.9 ps) and loaded power (22.486 / 6.743 mW) miss
+  their targets (rows ``compact-insertion`` and ``compact-power`` of ``tb/pending``).
+* ``make check-views`` fails on pessimistic model arcs in both configurations.
+* The layouts tried and not kept were built in a work tree and are recorded by their figures;
+  their builds are not kept. Two of them were built with 4 threads.
+* Detailed routing started with global-route overflow (section Trial, changes and attempts).
+* ``make release-1.1``, ``make release-1.2`` and ``make sim-ob`` were not run; the mutant
+  survivors stay those of release 2.0, none proved equivalent.

@@ -78,7 +78,7 @@ against release 2.0's rebuilt DEF among them). Its `make signoff` failed two ste
 below; every other step passed (builds, lockstep, cross-release, release equivalence, clock
 report, abutment, floorplan check, path-class table). Run route-13p, `make signoff` for `psb` at
 the same commit, gave **SIGNOFF PASS** (29 checks), rebuilt `psb`'s final DEF to release 2.0's
-SHA-256 (`make check-unchanged`), and failed only `check-views`, on release 2.0's arcs. The release runs on both builds are in run record route-13.
+SHA-256 (`make check-unchanged`), and failed only `check-views`, on release 2.0's arcs. The release runs on both builds, route-13r and route-13pr, gave **SIGNOFF PASS** (30 checks each, the lock and the record among them), so both configurations of release 2.1 are signed off; the run record is route-13 in `runs/`.
 
 Closed in release 2.1: the derivative's outline, pins in release 2.0's order on every edge, the
 mesh at release 2.0's width and pitch, timing at 869 ps in both modes, the hold margin, port
