@@ -1846,9 +1846,22 @@ and 584 for ``psb``) and gave the gates of the ordering buffer, egress and score
 each of 266 to 288 registers spread over the die, the size ``ICGx2``. Holding the gates at
 ``ICGx6p67DC`` and above from placement on brought the insertion to 353.4 ps at SS but put
 port registers 43.4 ps from the mean and took 2,957 hold buffers; holding them only once the
-tree stood changed nothing, since the tree builder itself picks that size. A tree builder
-setting that yields seven levels here, or a buffer after the activity gate chosen for
-insertion within the port window, are what a further attempt would try.
+tree stood changed nothing, since the tree builder itself picks that size.
+
+A further attempt, after run route-13, let the tree builder copy clock gates near their
+registers (the trial "gate copies", built through routing and measured in a work tree with
+8 threads from route-13's placement; no sign-off run). It made 154 copies of the ordering
+buffer's, egress's and the scoreboard rows' gates, and the tree fell to eight levels and 469
+buffers; the tree stage then chose no buffer after the activity gate (register mean 340.5 ps
+by its estimate). On the routed layout the register mean was 345.6 ps at SS and 183.6 ps at
+FF (the flow's clock report), within release 2.0's insertion, with 2,304 hold buffers and
+8,595.7 um\ :sup:`2` of cells, but the crossbar-input registers stood up to 38.4 ps from the
+mean at SS, outside the port window of 30 ps, and power rose on every load: 0.571 mW at idle
+(the kept ungated trunk 0.320 mW, against 0.285), 7.091 mW at quarter and 22.650 mW at full
+load, since the 242 gates' clock pins switch under load where the buffers they replace were
+fewer in the switching part of the tree. It was not kept. The three attempts at the tree
+(larger gates, gate copies, the row one step lower) each met the insertion and broke another
+target, so both targets stay open with the figures of run route-13.
 
 Throughput and latency
 ======================

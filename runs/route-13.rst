@@ -126,6 +126,34 @@ measure-final`` in its work tree): 0.568 mW at idle, 6.616 mW at quarter and 22.
 full load, so it would have met the loaded bounds and missed the idle one and the hold-buffer
 count. The release keeps the bands alone, which miss the fewest targets.
 
+A further attempt followed the release runs, in a work tree at commit ``61ab4fd`` from
+route-13's placement, with 8 threads, through routing, ``make measure-final`` and ``make
+clock-report``, with no sign-off run: the tree builder was let copy clock gates near their
+registers ("gate copies"). Figures, against the bands of run route-13:
+
+==========================================  ==================  ==================
+Figure                                      Bands (route-13)    Gate copies
+==========================================  ==================  ==================
+Gate copies made by the tree builder        0                   154
+Tree buffers at the tree stage              893                 469
+Tree levels at the tree stage               9                   8
+Buffer after the activity gate              ``BUFx16f``         none
+Mean register clock arrival, SS / FF (ps)   394.2 / 208.9       345.6 / 183.6
+Port registers from the mean, SS (ps)       22.8                38.4
+Hold buffers                                1,580               2,304
+Placed cell area (um2)                      8,544.8             8,595.7
+Idle power (mW)                             0.542               0.571
+Quarter-load power (mW)                     6.743               7.091
+Full-load power (mW)                        22.486              22.650
+==========================================  ==================  ==================
+
+Route-13's figures are the sign-off command's and the project's measurements; those of the
+gate copies are the flow's clock report and the project's measurements on the work tree's
+routed layout. The copies met the insertion, but the crossbar-input registers stood 38.4 ps
+from the mean, outside the port window of 30 ps, and power rose at every load (242 gates
+whose clock pins switch under load, and an ungated trunk of 0.320 mW against 0.285 at idle).
+Not kept.
+
 Threshold voltage
 -----------------
 

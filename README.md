@@ -92,8 +92,11 @@ Open:
   372.5 and 198.7 ps. The tree builder makes a deeper tree for the derivative (nine levels, 893
   buffers against seven and 584) and sizes the gates of the ordering buffer, egress and
   scoreboard rows to `ICGx2`. Holding the gates larger met the insertion but broke the port-skew
-  window (43.4 ps) and the hold-buffer count (2,957); the attempts are in run record route-13.
-  Row `compact-insertion` of `tb/pending`.
+  window (43.4 ps) and the hold-buffer count (2,957); copies of those gates near their registers,
+  tried after the release runs in a work tree, met it too (345.6 ps) but put the crossbar-input
+  registers 38.4 ps from the mean and raised power at every load; the macro row one step lower
+  met it and missed idle power and the hold-buffer count. The attempts are in run record
+  route-13. Row `compact-insertion` of `tb/pending`.
 - `psb_compact` draws 22.486 mW at full load and 6.743 mW at quarter load, over the bounds of
   22.32 and 6.69 mW, from the same tree's 313 further buffers behind the gates. Idle meets its
   bound. Row `compact-power` of `tb/pending`.
