@@ -1859,7 +1859,10 @@ FF (the flow's clock report), within release 2.0's insertion, with 2,304 hold bu
 mean at SS, outside the port window of 30 ps, and power rose on every load: 0.571 mW at idle
 (the kept ungated trunk 0.320 mW, against 0.285), 7.091 mW at quarter and 22.650 mW at full
 load, since the 242 gates' clock pins switch under load where the buffers they replace were
-fewer in the switching part of the tree. It was not kept. The three attempts at the tree
+fewer in the switching part of the tree. It was not kept. A looser slew aim at the tree's
+leaves (85 ps at SS in place of 75, from route-13's placement, tree stage only, 4 threads)
+gave 836 buffers in eight levels and a register mean of 386.9 ps with port registers up to
+32.1 ps from it, by the tree stage's estimate, and was taken no further. The three attempts at the tree
 (larger gates, gate copies, the row one step lower) each met the insertion and broke another
 target, so both targets stay open with the figures of run route-13.
 

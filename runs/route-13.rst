@@ -152,7 +152,9 @@ gate copies are the flow's clock report and the project's measurements on the wo
 routed layout. The copies met the insertion, but the crossbar-input registers stood 38.4 ps
 from the mean, outside the port window of 30 ps, and power rose at every load (242 gates
 whose clock pins switch under load, and an ungated trunk of 0.320 mW against 0.285 at idle).
-Not kept.
+Not kept. A probe of the tree stage alone with a looser slew aim at the leaves (85 ps at SS
+in place of 75, 4 threads) gave 836 buffers in eight levels, a register mean of 386.9 ps and
+port registers up to 32.1 ps from it, by the tree stage's estimate; it was taken no further.
 
 Threshold voltage
 -----------------
