@@ -412,6 +412,8 @@ took 48 minutes::
 Both configurations of release 2.1, commit ``ad35699``, are signed off by the sign-off command.
 ``make ci`` on a clean clone of ``bc38999`` with an empty ``HOME`` ended ``4 passed, 0 failed``
 (19 minutes), and on ``ad35699`` likewise (14 minutes); later commits change documents only.
+``.ci/run`` with an empty ``HOME`` on clean clones of ``61ab4fd``, ``452f8b8`` and ``f114756``,
+on a replaced machine with every build folder empty, ended ``4 passed, 0 failed`` each.
 
 Not run or not met
 ------------------
