@@ -11,9 +11,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAM macros have a typical view only, so they carry twice the cell derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# the SRAM macros (256x64, or 256x128 in the wide-memory derivative) have a typical view only, so they carry twice
+# the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # test mode
 # scan_en is held low in functional operation: it selects the scan path of every flop and forces every clock gate open
