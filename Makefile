@@ -1,15 +1,25 @@
 DESIGN := psb
-# the configuration: psb, or the compact derivative psb_compact, which has the same top module on a smaller
-# outline; each has its own sign-off configuration and build folder
+# the configuration: psb; the compact derivative psb_compact, which has the same top module on a smaller
+# outline; or the wide-memory derivative psb_ram128, whose banks hold two fakeram_256x128 each on psb's outline;
+# each has its own sign-off configuration and build folder
 CONFIG ?= psb
-ifeq ($(filter $(CONFIG),psb psb_compact),)
-$(error CONFIG is psb or psb_compact)
+ifeq ($(filter $(CONFIG),psb psb_compact psb_ram128),)
+$(error CONFIG is psb, psb_compact or psb_ram128)
 endif
 BUILD := build/$(CONFIG)
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ifeq ($(CONFIG),psb_ram128)
+# a parent make for another configuration exports its list, so the derivative sets its own
+RTL_LIST := rtl/files_ram128.f
+MACRO := fakeram_256x128
+DESIGN_JSON := design_ram128.json
+else
 RTL_LIST ?= rtl/files.f
+MACRO := fakeram_256x64
+DESIGN_JSON := design.json
+endif
 PYTHON ?= python3
 export PLATFORM_DIR THREADS RTL_LIST BUILD CONFIG
 
@@ -26,6 +36,12 @@ FLOW_SETUP := flow/psb/setup.tcl flow/psb/common.tcl
 ifeq ($(CONFIG),psb_compact)
 FLOW_SETUP += flow/psb/psb_compact.tcl flow/psb/pin_plan_2.0.txt
 endif
+# the wide-memory derivative's RTL and views are read by synthesis, its layout settings only by the layout
+SYNTH_SETUP := $(FLOW_SETUP)
+ifeq ($(CONFIG),psb_ram128)
+SYNTH_SETUP += flow/psb/psb_ram128.tcl
+FLOW_SETUP += flow/psb/psb_ram128.tcl flow/psb/psb_ram128_layout.tcl flow/psb/pin_plan_2.0.txt
+endif
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow FORCE
 
@@ -40,7 +56,7 @@ early: place
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --outline $(BUILD)/floorplan/$(DESIGN)_outline.txt --chains $(BUILD)/place/$(DESIGN)_scan_chains.txt \
-	  $(addprefix --setup ,$(filter %.tcl,$(FLOW_SETUP))) --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  $(addprefix --setup ,$(filter %.tcl,$(FLOW_SETUP))) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
 	  --limits signoff/$(CONFIG).limits.toml --pin-plan flow/psb/pin_plan_2.0.txt
 
 ci-flow: synth place equiv early check-floorplan
@@ -63,13 +79,18 @@ $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
+ifeq ($(CONFIG),psb_ram128)
+$(BUILD)/synth.inputs: $(RTL_LIST) $(RTL_FILES) constraints/psb_func.sdc $(SYNTH_SETUP) \
+  tools/synth.tcl tools/sources.tcl
+else
 $(BUILD)/synth.inputs: $(RTL_LIST) $(RTL_FILES) constraints/psb_func.sdc $(FLOW_SETUP) \
   tools/synth.tcl tools/sources.tcl
-ifeq ($(CONFIG),psb)
+endif
+ifneq ($(CONFIG),psb_compact)
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.inputs
 	$(synthesize)
 else
-# the derivative has psb's RTL and constraints, so it takes psb's synthesis
+# the compact derivative has psb's RTL and constraints, so it takes psb's synthesis
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth.inputs
 	$(MAKE) --no-print-directory CONFIG=psb synth
 	rm -rf $(BUILD)/synth && cp -r build/psb/synth $(BUILD)/synth
@@ -206,7 +227,7 @@ VIEWS_THREADS ?= 4
 check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
-	$(PYTHON) scripts/check_abstract.py --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(PYTHON) scripts/check_abstract.py --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
 	  || status=1; \
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/check_timing_model.py --views $(VIEWS_DIR) --corner $$corner --out $(VIEWS_CHECK_DIR) \

@@ -1,0 +1,21 @@
+// The wide-memory derivative's SRAM wrapper: one fakeram_256x128, which holds four lanes of a beat
+// (specification, section Wide-memory derivative)
+module psb_sram_wide (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 macro (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
