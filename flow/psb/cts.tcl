@@ -212,7 +212,7 @@ foreach inst [concat [find_insts $bank0_macros] [find_insts $bank1_macros]] {
 }
 set core [$block getCoreArea]
 set spare_sites {}
-for {set k 0} {$k < 4} {incr k} {
+for {set k 0} {$k < [llength [find_insts $bank0_macros]]} {incr k} {
   set west [[lindex [find_insts u_bank1.u_ram$k.macro] 0] getBBox]
   set east [[lindex [find_insts u_bank0.u_ram$k.macro] 0] getBBox]
   set x [expr {([$west xMax] + [$east xMin]) / 2}]

@@ -60,17 +60,22 @@ proc bank_macros {pattern} {
   lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }
 }
 
+# one facing pair for each macro of a bank: four in psb, two in the wide-memory derivative
 set bank0 [bank_macros $bank0_macros]
 set bank1 [bank_macros $bank1_macros]
-if {[llength $bank0] != 4 || [llength $bank1] != 4} {
-  error "expected four macros in each bank, found [llength $bank0] and [llength $bank1]"
+set pairs [llength $bank0]
+if {$pairs == 0 || [llength $bank1] != $pairs || [llength $lane_cells] != $pairs || [llength $channel_cells] != $pairs} {
+  error "expected as many macros in each bank as lane and channel groups, found [llength $bank0] and [llength $bank1]"
 }
 set macro_master [[lindex $bank0 0] getMaster]
 set macro_master_name [$macro_master getName]
 set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set pair_width [expr {2 * $macro_width + $lane_channel}]
-set row_width [expr {4 * $pair_width}]
+# the pairs abut back to back, or stand pair_gap apart (the wide-memory derivative's centre column)
+set pair_gap [expr {[info exists pair_gap] ? $pair_gap : 0.0}]
+set pair_pitch [expr {$pair_width + $pair_gap}]
+set row_width [expr {$pairs * $pair_width + ($pairs - 1) * $pair_gap}]
 if {$row_width > $core_width} {
   error "macro row of $row_width um does not fit a core of $core_width um"
 }
@@ -81,8 +86,8 @@ set row_left [expr {$macro_grid_x * round(($core_left + ($core_width - $row_widt
 set row_bottom [expr {$macro_grid * round(($core_bottom + ($core_height - $macro_height) / 2) / $macro_grid)}]
 set row_top [expr {$row_bottom + $macro_height}]
 
-for {set k 0} {$k < 4} {incr k} {
-  set pair_left [expr {$row_left + $k * $pair_width}]
+for {set k 0} {$k < $pairs} {incr k} {
+  set pair_left [expr {$row_left + $k * $pair_pitch}]
   place_macro -macro_name [[lindex $bank1 $k] getName] -exact -orientation MY \
     -location [list $pair_left $row_bottom]
   place_macro -macro_name [[lindex $bank0 $k] getName] -exact -orientation R0 \
@@ -199,7 +204,29 @@ foreach {strip bottom top} [list north $north_bottom $core_top macro_row $south_
 
 # crossbar and control on the north edge, data bits in lane order over the width, clock at the centre
 set centre [expr {$die_width / 2}]
-if {$pin_plan eq ""} {
+# with pin_plan_exact, as in the wide-memory derivative on psb's outline, every pin takes its place in the plan,
+# on all four edges; the plan's layout must have had the same die
+set pins_from_plan [expr {[info exists pin_plan_exact] && $pin_plan_exact}]
+if {$pins_from_plan} {
+  if {$pin_plan eq "" || abs($die_width - $pin_plan_die_width) > 1e-6 || abs($die_height - $pin_plan_die_height) > 1e-6} {
+    error "pins at a pin plan's places need the plan's die"
+  }
+  set plan_file [open $pin_plan]
+  set side_pins [dict create north {} south {} west {} east {}]
+  foreach line [split [read $plan_file] "\n"] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line edge position name
+    if {$edge ni {north south west east}} { error "$pin_plan: cannot parse '$line'" }
+    if {[$block findBTerm $name] eq "NULL"} { error "$pin_plan: no port $name" }
+    dict lappend side_pins $edge $name $position
+  }
+  close $plan_file
+  foreach edge {north south west east} {
+    set layer [expr {$edge in {north south} ? $pin_layer_north_south : $pin_layer_west_east}]
+    place_edge_pins $edge $layer [dict get $side_pins $edge]
+    puts "floorplan: [expr {[llength [dict get $side_pins $edge]] / 2}] $edge pins placed at the plan's places"
+  }
+} elseif {$pin_plan eq ""} {
 set north_control [concat clk rst_n scan_en xbar_in_valid xbar_in_ready [bus_bits xbar_in_tag] err_valid [bus_bits err_code]]
 place_edge_pins north $pin_layer_north_south \
   [spread $north_control [expr {$centre - 0.25 * [llength $north_control]}] [expr {$centre + 0.25 * [llength $north_control]}]]
@@ -255,12 +282,14 @@ place_edge_pins south $pin_layer_north_south [spread [bus_bits scan_out] $core_l
 }
 
 # broadcast bus, low half across the north strip and high half across the south strip
+if {!$pins_from_plan} {
 set bcast_in [bus_bits bcast_in_data]
 set bcast_out [bus_bits bcast_out_data]
 place_edge_pins west $pin_layer_west_east [spread [concat bcast_in_valid [lrange $bcast_in 0 255]] $north_bottom $core_top]
 place_edge_pins west $pin_layer_west_east [spread [lrange $bcast_in 256 511] $core_bottom $south_top]
 place_edge_pins east $pin_layer_west_east [spread [concat bcast_out_valid [lrange $bcast_out 0 255]] $north_bottom $core_top]
 place_edge_pins east $pin_layer_west_east [spread [lrange $bcast_out 256 511] $core_bottom $south_top]
+}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
@@ -368,9 +397,17 @@ proc feeds_only {driver inside} {
   return 1
 }
 
-for {set k 0} {$k < 4} {incr k} {
-  set pair_left [expr {$row_left + $k * $pair_width}]
+# with lanes_in_channel, as in the wide-memory derivative, whose taller macros leave too little of the strips,
+# each pair's lanes share its channel's region with the B0 registers
+set lanes_bottom $south_top
+for {set k 0} {$k < $pairs} {incr k} {
+  set pair_left [expr {$row_left + $k * $pair_pitch}]
   set channel_left [expr {$pair_left + $macro_width}]
+  if {[info exists lanes_in_channel] && $lanes_in_channel} {
+    make_region channel_$k $channel_left $row_bottom [expr {$channel_left + $lane_channel}] $row_top \
+      [with_fanin [standard_cells [concat [lindex $channel_cells $k] [lindex $lane_cells $k]]]]
+    continue
+  }
   make_region channel_$k $channel_left $row_bottom [expr {$channel_left + $lane_channel}] $row_top \
     [with_fanin [standard_cells [lindex $channel_cells $k]]]
 
