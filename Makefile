@@ -259,23 +259,33 @@ measure-final: final views
 measure_final := MEASURE_DIR=$(BUILD)/measure/final MEASURE_NETLIST=$(BUILD)/final/$(DESIGN).v \
   MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
-# psb's layout is release 2.0's, whatever the flow's settings for the derivative: its final DEF must be the one
-# that run route-12 gave
+# the released layouts stay as released, whatever the flow's settings for the derivatives: psb's final DEF must
+# be the one that run route-12 gave (release 2.0), psb_compact's the one that run route-13 gave (release 2.1)
+RELEASED_DEF_SHA256.psb := $(RELEASE_20_DEF_SHA256)
+RELEASED_DEF_SHA256.psb_compact := 27e13d2bc637b614663fa3bdd6d1db16ce5bc7f40df0e68a99b179bdff4e6c8e
+
 .PHONY: check-unchanged
 check-unchanged:
-	@echo "$(RELEASE_20_DEF_SHA256)  $(BUILD)/final/$(DESIGN).def" | sha256sum --check \
-	  || { echo "the final DEF is not release 2.0's ($(RELEASE_20_DEF_SHA256))"; exit 1; }
+	@test -n "$(RELEASED_DEF_SHA256.$(CONFIG))" || { echo "check-unchanged: $(CONFIG) has no released layout"; exit 1; }
+	@echo "$(RELEASED_DEF_SHA256.$(CONFIG))  $(BUILD)/final/$(DESIGN).def" | sha256sum --check \
+	  || { echo "the final DEF of $(CONFIG) is not its released one ($(RELEASED_DEF_SHA256.$(CONFIG)))"; exit 1; }
 
 # Every step of the sign-off runs, also after another has failed, and the last line names the failed ones.
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_STEPS := signoff-command measurements check-views lockstep cross-release equiv-release clock-report check-abutment \
-  check-floorplan path-class-table
+SIGNOFF_STEPS := signoff-command measurements check-views lockstep clock-report check-abutment check-floorplan \
+  path-class-table
+# the derivatives' frozen checks start from release 2.0; the wide-memory derivative's RTL differs from psb's in
+# the banks, so psb's RTL, run side by side and proved equal outside the banks, stands in for the release checks
 ifeq ($(CONFIG),psb)
 SIGNOFF_BUILDS := release-1.3 final-views
-SIGNOFF_STEPS += check-unchanged
-else
+SIGNOFF_STEPS += cross-release equiv-release check-unchanged
+else ifeq ($(CONFIG),psb_compact)
 SIGNOFF_BUILDS := release-2.0 final-views
+SIGNOFF_STEPS += cross-release equiv-release check-unchanged
+else
+SIGNOFF_BUILDS := release-2.0 final-views psb-views
+SIGNOFF_STEPS += side-by-side equiv-psb check-abstract-psb
 endif
 step_dir := $(BUILD)/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
@@ -283,6 +293,11 @@ step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
 .PHONY: signoff signoff-command measurements path-class-table final-views
 # the design's layout with its GDS, and the views, in one make so that no stage is built twice at once
 final-views: final views
+
+# psb's abstract, which the wide-memory derivative's must equal
+.PHONY: psb-views
+psb-views:
+	$(MAKE) --no-print-directory CONFIG=psb views
 
 signoff:
 	@rm -rf $(step_dir) && mkdir -p $(step_dir)
