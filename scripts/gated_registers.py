@@ -216,6 +216,7 @@ def main():
     parser.add_argument('--clock', default='clk')
     parser.add_argument('--gate', default='activity_gate')
     parser.add_argument('--liberty', nargs='+')
+    parser.add_argument('--macro', default='fakeram_256x64')
     parser.add_argument('--yosys', default='yosys')
     parser.add_argument('--work', default='build/lockstep/gated')
     parser.add_argument('--out', required=True)
@@ -223,7 +224,7 @@ def main():
     if not args.liberty:
         library = os.path.join(os.environ.get('PLATFORM_DIR', '/opt/orfs/flow/platforms/asap7'), 'lib', 'NLDM')
         args.liberty = sorted(glob.glob(f'{library}/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib')) + \
-            [f'{library}/fakeram_256x64.lib']
+            [f'{library}/{args.macro}.lib']
 
     try:
         for path in args.liberty:
