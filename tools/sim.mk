@@ -48,7 +48,17 @@ sim-ob:
 # every bench run on the RTL beside a second copy whose activity gate is held open; the list of
 # registers behind the gate is generated again and must equal the committed one
 LOCKSTEP_DIR ?= $(BUILD)/lockstep
+# the wide-memory derivative has no committed list: its own is generated into the build folder, and a copy of
+# the lockstep top, which numbers its macro halves and includes that list, is made beside it
+ifeq ($(CONFIG),psb_ram128)
+LOCKSTEP_RTL ?= rtl/files_ram128.f
+LOCKSTEP_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
+LOCKSTEP_TOP := $(LOCKSTEP_DIR)/bench/psb_lockstep.sv
+else
 LOCKSTEP_RTL ?= rtl/files.f
+LOCKSTEP_MODELS := sim/fakeram_256x64.sv
+LOCKSTEP_TOP := tb/psb_lockstep.sv
+endif
 LOCKSTEP_BENCH ?= tb/psb_tb_pkg.sv tb/psb_tb.sv
 LOCKSTEP_TESTS ?= workload paced idle quarter latency two_slice errors stall reset bcast directed fp_edge
 LOCKSTEP_ARGS ?=
@@ -58,15 +68,27 @@ LOCKSTEP_ARGS ?=
 lockstep:
 	@mkdir -p $(LOCKSTEP_DIR)
 	@rm -f $(LOCKSTEP_DIR)/results.txt
+ifeq ($(CONFIG),psb_ram128)
+	$(PYTHON) scripts/gated_registers.py --files $(LOCKSTEP_RTL) --macro $(MACRO) --work $(LOCKSTEP_DIR)/gated \
+	  --out $(LOCKSTEP_DIR)/gated/psb_gated_registers.svh
+	@mkdir -p $(dir $(LOCKSTEP_TOP))
+	sed -e '/^  \/\/ both copies. macro models enrol/,/^`undef RENUMBER/{/^`undef RENUMBER/r tb/psb_lockstep_ram128.svh' -e 'd}' \
+	  -e 's@^`include "psb_gated_registers.svh"@`include "$(abspath $(LOCKSTEP_DIR))/gated/psb_gated_registers.svh"@' \
+	  tb/psb_lockstep.sv > $(LOCKSTEP_TOP)
+	@test $$(grep -c 'index_high = ' $(LOCKSTEP_TOP)) -eq 2 && ! grep -q 'u_ram[23]' $(LOCKSTEP_TOP) \
+	  && test $$(grep -c '^`include "/.*/gated/psb_gated_registers.svh"' $(LOCKSTEP_TOP)) -eq 2 || \
+	  { echo "lockstep: the lockstep top was not adapted to the derivative"; exit 1; }
+else
 	$(PYTHON) scripts/gated_registers.py --files $(LOCKSTEP_RTL) --work $(LOCKSTEP_DIR)/gated \
 	  --out $(LOCKSTEP_DIR)/gated/psb_gated_registers.svh
 	@diff -I '^// generated' tb/psb_gated_registers.svh $(LOCKSTEP_DIR)/gated/psb_gated_registers.svh > /dev/null || \
 	  { echo "lockstep: tb/psb_gated_registers.svh is not the list of $(LOCKSTEP_RTL)"; exit 1; }
+endif
 	@failed=""; \
 	for test in $(LOCKSTEP_TESTS); do \
 	  log=$(LOCKSTEP_DIR)/$$test.log; \
 	  timeout 1800 $(SIM) sim --threads 4 --cache $(LOCKSTEP_DIR)/cache --top psb_tb --top psb_lockstep \
-	    -f $(LOCKSTEP_RTL) sim/fakeram_256x64.sv $(SIM_CELLS) $(LOCKSTEP_BENCH) tb/psb_lockstep.sv \
+	    -f $(LOCKSTEP_RTL) $(LOCKSTEP_MODELS) $(SIM_CELLS) $(LOCKSTEP_BENCH) $(LOCKSTEP_TOP) \
 	    +test=$$test +period_ns=$(PERIOD_NS) $(LOCKSTEP_ARGS) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(tail -n 1 $$log)" = "LOCKSTEP PASS" ] \
@@ -180,3 +202,96 @@ cross-release-fault:
 	sed 's@^rtl/@$(CROSS_RELEASE_FAULT_DIR)/rtl/@' rtl/files.f > $(CROSS_RELEASE_FAULT_DIR)/files.f
 	$(MAKE) --no-print-directory cross-release CROSS_RELEASE_RTL=$(CROSS_RELEASE_FAULT_DIR)/files.f \
 	  CROSS_RELEASE_DIR=$(CROSS_RELEASE_FAULT_DIR)
+
+# every bench run on the wide-memory derivative beside psb's RTL of the working tree, whose modules are
+# renamed so that both elaborate in one simulation; every output port, every macro pin and each bank's read
+# data must agree in every cycle after the first reset edge
+SIDE_BY_SIDE_DIR ?= $(BUILD)/side-by-side
+SIDE_BY_SIDE_RTL ?= rtl/files_ram128.f
+SIDE_BY_SIDE_BENCH ?= tb/psb_tb_pkg.sv tb/psb_tb.sv
+SIDE_BY_SIDE_TESTS ?= $(LOCKSTEP_TESTS)
+SIDE_BY_SIDE_ARGS ?=
+SIDE_BY_SIDE_COPY := $(SIDE_BY_SIDE_DIR)/psb
+
+.PHONY: side-by-side side-by-side-fault model-halves-fault
+
+side-by-side:
+	@test "$(CONFIG)" = psb_ram128 || { echo "side-by-side: only for CONFIG=psb_ram128"; exit 1; }
+	rm -rf $(SIDE_BY_SIDE_COPY)
+	mkdir -p $(SIDE_BY_SIDE_COPY)/rtl
+	cp $$(cat rtl/files.f) $(SIDE_BY_SIDE_COPY)/rtl/
+	grep -hoE '^module [a-z0-9_]+' $(SIDE_BY_SIDE_COPY)/rtl/*.sv | awk '{print $$2}' > $(SIDE_BY_SIDE_COPY)/modules.txt
+	sed -i -E 's/^module ([a-z0-9_]+)/module base_\1/; s/^(\s*)(psb[a-z0-9_]*)(\s+(#|[a-z_][a-z0-9_]*\s*\())/\1base_\2\3/' \
+	  $(SIDE_BY_SIDE_COPY)/rtl/*.sv
+	@! grep -nwF -f $(SIDE_BY_SIDE_COPY)/modules.txt $(SIDE_BY_SIDE_COPY)/rtl/*.sv || \
+	  { echo "side-by-side: a module of psb's copy keeps its name"; exit 1; }
+	sed 's@^rtl/@$(SIDE_BY_SIDE_COPY)/rtl/@' rtl/files.f > $(SIDE_BY_SIDE_COPY)/files.f
+	@rm -f $(SIDE_BY_SIDE_DIR)/results.txt
+	@failed=""; \
+	for test in $(SIDE_BY_SIDE_TESTS); do \
+	  log=$(SIDE_BY_SIDE_DIR)/$$test.log; \
+	  timeout 1800 $(SIM) sim --threads 4 --build-threads 4 --cache $(SIDE_BY_SIDE_DIR)/cache \
+	    --top psb_tb --top psb_side_by_side \
+	    -f $(SIDE_BY_SIDE_RTL) -f $(SIDE_BY_SIDE_COPY)/files.f sim/fakeram_256x64.sv sim/fakeram_256x128.sv $(SIM_CELLS) \
+	    $(SIDE_BY_SIDE_BENCH) tb/psb_side_by_side.sv \
+	    +test=$$test +period_ns=$(PERIOD_NS) $(SIDE_BY_SIDE_ARGS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && [ "$$(tail -n 1 $$log)" = "SIDE-BY-SIDE PASS" ] \
+	     && ! grep -q "assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$test"; \
+	  fi; \
+	  echo "$$test $$result (exit $$status)" >> $(SIDE_BY_SIDE_DIR)/results.txt; \
+	  grep -hE '^(side-by-side|SIDE-BY-SIDE|error|ERROR|BENCH|bank accesses)' $$log | sed 's/^/  /' >> $(SIDE_BY_SIDE_DIR)/results.txt; \
+	done; \
+	cat $(SIDE_BY_SIDE_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "side-by-side: failed:$$failed"; exit 1; fi; \
+	echo "side-by-side: all runs passed"
+
+# the same check on a copy of the derivative's RTL whose bank 0 writes lanes 0 and 1 into macro 0 swapped and
+# reads them back as they lie, so that the sums change; every run that enables a macro must fail
+SIDE_BY_SIDE_FAULT_DIR ?= $(BUILD)/side-by-side-fault
+
+side-by-side-fault:
+	rm -rf $(SIDE_BY_SIDE_FAULT_DIR)/rtl
+	mkdir -p $(SIDE_BY_SIDE_FAULT_DIR)
+	cp -r rtl $(SIDE_BY_SIDE_FAULT_DIR)/rtl
+	sed -i 's/\.wdata(write_data\[0\]),/.wdata({write_data[0][127:64], write_data[0][31:0], write_data[0][63:32]}),/' \
+	  $(SIDE_BY_SIDE_FAULT_DIR)/rtl/ram128/psb_bank.sv
+	@test $$(grep -c 'write_data\[0\]\[31:0\]' $(SIDE_BY_SIDE_FAULT_DIR)/rtl/ram128/psb_bank.sv) -eq 1 || \
+	  { echo "side-by-side-fault: the lanes of macro 0 were not swapped"; exit 1; }
+	sed 's@^rtl/@$(SIDE_BY_SIDE_FAULT_DIR)/rtl/@' rtl/files_ram128.f > $(SIDE_BY_SIDE_FAULT_DIR)/files.f
+	$(MAKE) --no-print-directory side-by-side SIDE_BY_SIDE_RTL=$(SIDE_BY_SIDE_FAULT_DIR)/files.f \
+	  SIDE_BY_SIDE_DIR=$(SIDE_BY_SIDE_FAULT_DIR)
+
+# every bench run on the derivative with a copy of its macro model that enrols only the low half of each
+# macro, so that the bench sees four of its eight 64-bit macros; the target passes only if every run ends
+# in BENCH FAIL and names the count of enrolled models
+MODEL_HALVES_DIR ?= $(BUILD)/model-halves-fault
+MODEL_HALVES_EDIT ?= /index_high/d
+MODEL_HALVES_TESTS ?= $(LOCKSTEP_TESTS)
+
+model-halves-fault:
+	@test "$(CONFIG)" = psb_ram128 || { echo "model-halves-fault: only for CONFIG=psb_ram128"; exit 1; }
+	rm -rf $(MODEL_HALVES_DIR)
+	mkdir -p $(MODEL_HALVES_DIR)
+	sed '$(MODEL_HALVES_EDIT)' sim/fakeram_256x128.sv > $(MODEL_HALVES_DIR)/fakeram_256x128.sv
+	@failed=""; \
+	for test in $(MODEL_HALVES_TESTS); do \
+	  log=$(MODEL_HALVES_DIR)/$$test.log; \
+	  timeout 1800 $(SIM) sim --threads 4 --cache $(MODEL_HALVES_DIR)/cache --top psb_tb \
+	    -f $(RTL_LIST) sim/fakeram_256x64.sv $(MODEL_HALVES_DIR)/fakeram_256x128.sv $(SIM_CELLS) \
+	    tb/psb_tb_pkg.sv tb/psb_tb.sv +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH FAIL" ] && ! grep -qx "BENCH PASS" $$log \
+	     && grep -q "macro models enrolled, the block has 8" $$log; then \
+	    result="failed as expected"; \
+	  else \
+	    result="NOT FAILED"; failed="$$failed $$test"; \
+	  fi; \
+	  echo "$$test $$result (exit $$status)"; \
+	  { grep -m 1 'macro models enrolled' $$log; grep -x 'BENCH PASS|BENCH FAIL' -E $$log; } | sed 's/^/  /'; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model-halves-fault: the bench did not fail as expected in:$$failed"; exit 1; fi; \
+	echo "model-halves-fault: every run failed on the model with one half per macro"
