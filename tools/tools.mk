@@ -37,6 +37,12 @@ endef
 # the router's tree builder skews the tree for setup unless told not to, which takes the port
 # registers off the mean arrival that the port budgets count from
 export CTS_OPTIONS := -no_timing
+# the wide-memory derivative's gated groups spread over the channels and the centre column, so the builder
+# copies a gate for each cluster of its registers (-clone_clock_gates): without the copies the tree took one
+# more level under most gates and a routed register mean of 397.6 ps at SS, with them 369.8 ps
+ifeq ($(CONFIG),psb_ram128)
+CTS_OPTIONS := -no_timing -clone_clock_gates
+endif
 export CLOCK_BALANCE := tools/clock_balance.tcl
 
 # the timing models are written with the router's timer set as the sign-off timer is
