@@ -295,3 +295,10 @@ model-halves-fault:
 	done; \
 	if [ -n "$$failed" ]; then echo "model-halves-fault: the bench did not fail as expected in:$$failed"; exit 1; fi; \
 	echo "model-halves-fault: every run failed on the model with one half per macro"
+
+# the derivative's RTL against psb's outside the banks (tools.mk)
+.PHONY: equiv-psb
+
+equiv-psb:
+	@test "$(CONFIG)" = psb_ram128 || { echo "equiv-psb: only for CONFIG=psb_ram128"; exit 1; }
+	$(check_psb_equivalence)

@@ -88,3 +88,38 @@ define check_release_equivalence
 	exit $$status
 	touch $@
 endef
+
+# the wide-memory derivative's RTL against psb's, with psb_bank a black box on both sides, so that the proof
+# covers the logic outside the banks; only a netlist may stand as the second design, so the derivative's RTL
+# is proved against its own netlist, and psb's RTL against that netlist; only two decided proofs pass. Neither
+# side has scan chains, so scan_en is left free rather than held at 0.
+PSB_EQUIV ?= $(BUILD)/equiv-psb
+PSB_EQUIV_RTL ?= $(RTL_LIST)
+PSB_EQUIV_PROOFS := psb_ram128 psb
+
+define check_psb_equivalence
+	rm -rf $(PSB_EQUIV)
+	mkdir -p $(addsuffix /in,$(addprefix $(PSB_EQUIV)/,$(PSB_EQUIV_PROOFS)))
+	$(SYNTH) tools/equiv_derivative.tcl reference $(PSB_EQUIV_RTL) $(PSB_EQUIV)/psb_ram128/in/reference.v \
+	  > $(PSB_EQUIV)/psb_ram128/reference.log 2>&1 || { tail -n 20 $(PSB_EQUIV)/psb_ram128/reference.log; exit 1; }
+	$(SYNTH) tools/equiv_derivative.tcl netlist $(PSB_EQUIV_RTL) $(PSB_EQUIV)/psb_ram128/in/$(DESIGN).v \
+	  > $(PSB_EQUIV)/psb_ram128/netlist.log 2>&1 || { tail -n 20 $(PSB_EQUIV)/psb_ram128/netlist.log; exit 1; }
+	$(SYNTH) tools/equiv_derivative.tcl reference rtl/files.f $(PSB_EQUIV)/psb/in/reference.v \
+	  > $(PSB_EQUIV)/psb/reference.log 2>&1 || { tail -n 20 $(PSB_EQUIV)/psb/reference.log; exit 1; }
+	cp -r $(PSB_EQUIV)/psb_ram128/in/$(DESIGN).v $(PSB_EQUIV)/psb_ram128/in/stages $(PSB_EQUIV)/psb/in/
+	tclsh tools/equiv_job.tcl $(PSB_EQUIV)/psb_ram128/job.yaml $(EQUIV_WALL_S)
+	tclsh tools/equiv_job.tcl $(PSB_EQUIV)/psb/job.yaml $(EQUIV_WALL_S)
+	sed -i '/^constants: {scan_en: 0}$$/d' $(PSB_EQUIV)/psb_ram128/job.yaml $(PSB_EQUIV)/psb/job.yaml
+	@! grep -q '^constants' $(PSB_EQUIV)/psb_ram128/job.yaml $(PSB_EQUIV)/psb/job.yaml
+
+	status=0; \
+	for proof in $(PSB_EQUIV_PROOFS); do \
+	  start=$$(date +%s); \
+	  (cd $$(realpath $(PSB_EQUIV)/$$proof) && $(EQUIV) --config job.yaml > run.log 2>&1) || status=1; \
+	  grep -q 'Verdict: EQUIVALENT (exit 0)' $(PSB_EQUIV)/$$proof/run.log || status=1; \
+	  echo "$$proof ($$(( $$(date +%s) - start )) s): $$(grep -ho 'Verdict:.*' $(PSB_EQUIV)/$$proof/run.log || echo no verdict)" \
+	    >> $(PSB_EQUIV)/result.txt; \
+	done; \
+	cat $(PSB_EQUIV)/result.txt; \
+	exit $$status
+endef
