@@ -164,7 +164,8 @@ module psb_side_by_side;
   endfunction
 
   // A half of the derivative's macro sees at every edge the pins that psb's macro of the same lanes sees,
-  // and each bank returns the same read data. Each pin is counted in every cycle it differs.
+  // and each bank gives the same busy and read data. A busy that differs only holds the activity gate open
+  // or shut, which no port shows, so it is judged here. Each pin is counted in every cycle it differs.
   function automatic bit compare_macro_pins();
     bit differs;
     bit access;
@@ -200,6 +201,14 @@ module psb_side_by_side;
                     $sformatf("%h", fakeram_256x64_pins::write_data[8 + i]));
         differs = 1;
       end
+    end
+    if (psb_tb.dut.u_bank0.busy !== base.u_bank0.busy) begin
+      pin_differs("busy of bank 0", $sformatf("%b", psb_tb.dut.u_bank0.busy), $sformatf("%b", base.u_bank0.busy));
+      differs = 1;
+    end
+    if (psb_tb.dut.u_bank1.busy !== base.u_bank1.busy) begin
+      pin_differs("busy of bank 1", $sformatf("%b", psb_tb.dut.u_bank1.busy), $sformatf("%b", base.u_bank1.busy));
+      differs = 1;
     end
     if (psb_tb.dut.u_bank0.read_data !== base.u_bank0.read_data) begin
       pin_differs("read data of bank 0", $sformatf("%h", psb_tb.dut.u_bank0.read_data),
@@ -238,7 +247,7 @@ module psb_side_by_side;
       $display("side-by-side %s: %s differs in %0d cycles", test_name, port, port_cycles[port]);
     foreach (unknown_port_cycles[port])
       $display("side-by-side %s: %s has an unknown bit in %0d cycles", test_name, port, unknown_port_cycles[port]);
-    $display("side-by-side %s: macro pins and read data differ in %0d cycles, %0d cycles with a chip enable high",
+    $display("side-by-side %s: macro pins, busy or read data differ in %0d cycles, %0d cycles with a chip enable high",
              test_name, pin_cycles, access_cycles);
     foreach (macro_pin_cycles[pin])
       $display("side-by-side %s: %s differs in %0d cycles", test_name, pin, macro_pin_cycles[pin]);
