@@ -368,7 +368,9 @@ Broadcast bus
 ``bcast_out_*`` two cycles later, with no other logic on the path. The bus is split
 into two halves of 256 bits. Bits 255:0 run through the north strip and bits 511:256
 through the south strip, on M4 and M6, so that they stay clear of the bank-to-lane
-wiring above the macros. Each half has a separate stage-1 valid flop, and synthesis
+wiring above the macros. In the wide-memory derivative about half of each half's pins
+stand beside the taller macros, and those wires cross over the macros on M6 (section
+Wide-memory derivative). Each half has a separate stage-1 valid flop, and synthesis
 must keep the two copies apart because they sit in different strips.
 ``bcast_out_valid`` is registered from the low half's stage-1 valid.
 
@@ -1865,6 +1867,412 @@ gave 836 buffers in eight levels and a register mean of 386.9 ps with port regis
 32.1 ps from it, by the tree stage's estimate, and was taken no further. The three attempts at the tree
 (larger gates, gate copies, the row one step lower) each met the insertion and broke another
 target, so both targets stay open with the figures of run route-13.
+
+Wide-memory derivative
+======================
+
+Release 2.2 adds a third configuration, ``psb_ram128``, whose banks hold two
+``fakeram_256x128`` each in place of four ``fakeram_256x64``. The chip's 96 tensor
+cores then carry 384 macros instead of 768. The derivative is a drop-in for ``psb``:
+the outline, pins, pin order, ports and the M8, V8 and M9 mesh are release 2.0's, so a
+chip takes either configuration without a change to the tensor core's floorplan or grid.
+Its RTL is ``psb``'s except for the banks (``rtl/ram128/``, listed in
+``rtl/files_ram128.f``), with the same ports, cycles, constraints and clock (869 ps).
+The flow reads ``flow/psb/psb_ram128.tcl`` (RTL and views, read by synthesis as well)
+and ``flow/psb/psb_ram128_layout.tcl`` after its own settings when
+``CONFIG=psb_ram128``, and builds in ``build/psb_ram128`` from its own synthesis.
+
+Memory and banks
+----------------
+
+.. list-table:: The two SRAMs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``fakeram_256x64`` (``psb``)
+     - ``fakeram_256x128`` (``psb_ram128``)
+   * - Size (um)
+     - 16.72 x 42.00
+     - 16.72 x 84.00
+   * - Macros in the block
+     - 8, four per bank
+     - 4, two per bank
+   * - Signal pins, all on one long edge on M4
+     - 139
+     - 267
+   * - Read data from the macro's bottom (um)
+     - 0.05 to 18.19
+     - 0.05 to 36.62
+   * - Write data (um)
+     - 19.10 to 37.25
+     - 39.22 to 75.79
+   * - Address, ``we_in``, ``ce_in``, ``clk`` (um)
+     - 38.16 to 41.66
+     - 78.38 to 83.57
+   * - SRAM power for the IR check
+     - 3 mW
+     - 6 mW
+
+The two Liberty views differ only in names and bus widths, so the read, write and setup
+times are the same. In the derivative's bank, macro *j* holds lanes 4\ *j* to
+4\ *j* + 3, bits 128\ *j* to 128\ *j* + 127 of a beat. Each macro has its own wrapper
+(``psb_sram_wide``), clock gate and B0 registers (chip enable, write enable, address and
+128 bits of write data, 138 registers), so a bank has 276 B0 registers against ``psb``'s
+296. The access cycles, the chip enable's timing and ``busy`` are ``psb``'s. The macros'
+power in the sign-off power check falls by about half with half the macros, because the
+energy tables of the two views are the same; that comes from the models and is not a
+measured saving.
+
+The simulation model ``sim/fakeram_256x128.sv`` has the read and write cycle of
+``sim/fakeram_256x64.sv``. It enrols each macro in that model's pin package as two 64-bit
+instances, bits 63:0 first, so the testbench sees eight 64-bit macros, a bank's four
+enabled together with one address, and each word matched to a lane pair, as in ``psb``.
+
+Macro block
+-----------
+
+The taller macros leave 36.96 um of height above and below them, against 78.96 um in
+``psb``. Centred on the 2.16 um grid they stand at *y* = 23.76 to 107.76 um, which
+leaves a south strip of 19.44 um and a north strip of 17.52 um, too little for the lanes
+under their pair: ``psb``'s south strip holds 4,253.5 um\ :sup:`2` of cells and the
+derivative's has 3,650 um\ :sup:`2` of rows. Each pair's four lanes therefore go into the
+channel between its two macros, with both banks' B0 registers of that pair. A lane's 32
+bits of read data take about 9.2 um of the macro's edge, so the four lanes' operand
+registers fall along the lower 37 um of the channel, the B0 write-data registers along
+the write pins above them, and the address and enables at the top.
+
+.. list-table:: Macro block (*x* from the die's west edge, all macros at *y* = 23.76 to 107.76 um)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Part
+     - *x* (um)
+     - Contents
+   * - West column
+     - 2.16 to 21.60
+     - Free cells
+   * - Bank-1 macro 0, mirrored (pins east)
+     - 21.60 to 38.32
+     - Lanes 0 to 3 of bank 1
+   * - Channel 0
+     - 38.32 to 60.32
+     - Lanes 0 to 3, lane pairs 0 and 1, B0 registers of both banks' macro 0
+   * - Bank-0 macro 0 (pins west)
+     - 60.32 to 77.04
+     - Lanes 0 to 3 of bank 0
+   * - Centre column
+     - 77.04 to 115.92
+     - Controller, scoreboard, ordering buffer, beat pipe
+   * - Bank-1 macro 1, mirrored
+     - 115.92 to 132.64
+     - Lanes 4 to 7 of bank 1
+   * - Channel 1
+     - 132.64 to 154.64
+     - Lanes 4 to 7, lane pairs 2 and 3, B0 registers of both banks' macro 1
+   * - Bank-0 macro 1
+     - 154.64 to 171.36
+     - Lanes 4 to 7 of bank 0
+   * - East column
+     - 171.36 to 190.08
+     - Free cells, broadcast stages
+
+The channels are 22 um wide, 19.84 um of rows between the halos (1.08 um at the sides,
+2.16 um above and below, as in ``psb``). The block is 149.76 um wide, centred on the
+2.16 um grid, with end gaps of 19.44 um (west) and 18.72 um (east).
+
+The pairs stand 38.88 um apart rather than back to back, because the controller must sit
+between the channels and the crossbar pins. The plan's block of 110.88 um with columns of
+about 37 um on each side was placed first: the placer drew the controller into the south
+strip and left the ordering buffer in the north, and the ordering buffer's decision path
+from its head to its landing registers and the controller's records crossed the macros,
+-143.3 ps at placement. With the centre column the controller and scoreboard sit there,
+and placement ended at -39.1 ps. Each channel now stands under its own lanes' crossbar
+and epilogue pins (lanes 0 to 3 over *x* = 2.5 to 96 um, channel 0 centred at 49.3 um;
+lanes 4 to 7 over 96 to 190 um, channel 1 at 143.6 um), and the centre column under the
+clock pin (96.1 um). From the centre column's middle the channels lie about 47 um away,
+the crossbar pins about 60 um and the epilogue pins about 65 um, against about 90 um
+across the macro row for ``psb``'s controller in the north strip to its lanes in the
+south.
+
+Room and density
+----------------
+
+Rows less taps and end caps, and the cells placed in each region by their centres, in
+the kept layout after placement (8 threads):
+
+.. list-table:: Regions of ``psb_ram128``
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Region
+     - Room (um\ :sup:`2`)
+     - Cells (um\ :sup:`2`)
+     - Local density
+   * - North strip (*y* 109.92 to 127.44)
+     - 3,277.6
+     - 1,567.1
+     - 48%
+   * - South strip (*y* 2.16 to 21.60)
+     - 3,653.2
+     - 1,856.2
+     - 51%
+   * - West column
+     - 1,621.0
+     - 141.1
+     - 9%
+   * - Channel 0
+     - 1,749.7
+     - 985.6
+     - 56%
+   * - Centre column
+     - 3,237.2
+     - 1,845.3
+     - 57%
+   * - Channel 1
+     - 1,745.0
+     - 981.2
+     - 56%
+   * - East column
+     - 1,554.3
+     - 262.0
+     - 17%
+   * - Whole core
+     - 16,837.9
+     - 7,638.5
+     - 45%
+
+The skid band takes the top seven rows of the north strip as in ``psb``. Most egress
+registers sit in the south strip under their pins, the ordering buffer and the beat pipe
+over the north strip and the top of the centre column, the controller in the centre
+column, and the placer puts each broadcast half's stages towards the east pins, as in
+``psb``: the high half at the south strip's east end, the low half in the north strip's
+east half. The side columns stay nearly empty, as room for hold buffers and repair.
+
+Broadcast bus
+-------------
+
+The broadcast pins stay at release 2.0's places. On each side edge the low half lies at
+*y* = 87.42 to 127.36 um and the high half at 2.22 to 40.96 um, so about 245 of each
+edge's 513 pins stand beside the macros. The bus runs on the horizontal layers M4
+(48 nm pitch) and M6 (64 nm pitch). Over the macros only M5, M6 and M7 are free
+(the macros block M1 to M4), and M6 offers about 1,380 tracks over the 88.32 um of
+macros and halos; the north strip offers about 365 M4 and 273 M6 tracks and the south
+strip about 405 and 303. Each half's input wires cross the block from the west pins to
+its stage-1 registers towards the east end. The wires of pins beside the macros, about
+258 of both halves, can cross over them on M6 (about 19% of its tracks there) and on M4
+in the columns and the centre column; the other wires of a half, about 128, run along
+its strip, about 20% of the strip's M4 and M6 tracks. The bank wiring no longer shares
+the strips, since the read and write wires stay in the channels. The global router's usage
+after the kept layout's routes is 44% on M4 and 51% on M6 for the whole die, with 13
+and 43 tracks of overflow.
+
+Supply mesh
+-----------
+
+The mesh is ``psb``'s: M7, M8 and M9 straps with the same widths, pitches and offsets,
+and the same 54 VDD and 48 VSS feed points in ``signoff/psb_ram128.toml``. The sign-off
+IR check takes 6 mW for each of the four macros, 24 mW in all, as ``psb``'s eight at
+3 mW; the macros' straps on M5 and M6 cross them as in ``psb``.
+
+Clock tree
+----------
+
+The clock enters at the north edge's centre, over the centre column. The tree's sinks
+by region, at the tree stage of the kept layout:
+
+.. list-table:: Clock sinks and tree cells by region
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Region
+     - Registers
+     - Clock gates, with copies
+     - Tree buffers
+   * - North strip
+     - 2,924
+     - 52
+     - 188
+   * - South strip
+     - 3,215
+     - 45
+     - 173
+   * - West column
+     - 265
+     - 3
+     - 55
+   * - Channel 0
+     - 1,157
+     - 13
+     - 67
+   * - Centre column
+     - 1,600
+     - 31
+     - 161
+   * - Channel 1
+     - 1,152
+     - 11
+     - 64
+   * - East column
+     - 588
+     - 23
+     - 68
+
+The four SRAM clock pins sit at the tops of the channels and get their own buffers hung
+80 ps ahead of the register mean, as in ``psb``. The plan was ``psb``'s tree with the
+same settings, with the insertion at most ``psb``'s. Without gate copies the tree builder
+made 950 buffers in six to eight levels (``psb``: 584 in five to seven), and put one more
+level of buffers under most clock gates than in ``psb``: the scoreboard rows' gates drive
+288 registers in the centre column over about 110 um of height, the ordering buffer's,
+beat pipe's and egress's gates 256 to 269 registers each over most of the die. The routed
+register mean was 397.6 ps at SS and 209.3 ps at FF, port registers up to 32.2 ps from it.
+With the tree builder copying each gate for its clusters of registers (100 copies), the
+tree has 776 buffers and the routed mean is 369.8 ps at SS and 192.6 ps at FF, with port
+registers within 26.7 ps, and the SRAM clocks lead the register mean by 59 to 60 ps. The
+derivative keeps the copies; ``psb`` and ``psb_compact`` do not take them.
+
+The skid gates' enables from ``xbar_in_valid`` lose slack one for one with a later
+register mean. At the tree stage they hold +17.0 ps (``psb``'s tree stage: +64.1 ps, with
+the gates' lead on the reference register 146.2 against 112.1 ps).
+
+Trial
+-----
+
+The trial built the derivative through placement, the tree and global routing with 8
+threads, then through routing, against ``psb``'s own stages:
+
+.. list-table:: Trial against ``psb``, by stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``psb``
+     - ``psb_ram128``, kept layout
+   * - Placement, setup WNS and TNS with ideal clocks (ps)
+     - -24.4, -257
+     - -39.1, -663
+   * - Tree stage before repair: failing endpoints, worst (ps)
+     - 349, -68.1
+     - 311, -132.3
+   * - Tree stage after repair: setup, hold (ps)
+     - +27.0, +5.9
+     - +1.2, +6.5
+   * - Global route before repair: failing endpoints, worst (ps)
+     - 3, -14.6
+     - 8, -13.2
+   * - Global route after repair: setup, hold (ps)
+     - met
+     - +17.2, +10.9
+   * - Overflow after global route (tracks)
+     - 1,228
+     - 176
+   * - Routed register mean, SS and FF (ps)
+     - 369.4, as routed in this flow
+     - 369.8, 192.6
+
+.. list-table:: Failing endpoints by class before repair
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - ``psb``, tree
+     - ``psb_ram128``, tree
+     - ``psb``, global route
+     - ``psb_ram128``, global route
+   * - Controller, register to register
+     - 142, -68.1
+     - 119, -48.7
+     - 2, -5.5
+     -
+   * - Beat pipe
+     - 192, -62.3
+     - 94, -90.8
+     -
+     -
+   * - Adder lanes and lane pairs
+     - 8, -14.3
+     - 22, -35.6
+     -
+     -
+   * - ``epi_out_ready`` input
+     -
+     - 43, -81.2
+     -
+     -
+   * - Broadcast inputs
+     - 1, -1.2
+     - 32, -132.3
+     - 1, -14.6
+     -
+   * - Egress
+     -
+     - 1, -36.8
+     -
+     -
+   * - Activity gate and other gate enables
+     - 5, -43.2
+     -
+     -
+     -
+   * - Reset and scan inputs
+     - 1, -1.0
+     -
+     -
+     - 8, -13.2
+
+The broadcast inputs and ``epi_out_ready`` fail before the tree stage's repair because
+their wires cross the block to the east column and along the south strip; repair buffers
+them. At global route only scan inputs fail before repair, and none after.
+
+.. list-table:: Overflow after global routing, by layer (tracks)
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 15
+
+   * - Layout
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - ``psb``
+     - 616
+     - 6
+     - 346
+     - 0
+     - 260
+     - 0
+     - 1,228
+   * - ``psb_ram128``
+     - 45
+     - 52
+     - 13
+     - 4
+     - 43
+     - 19
+     - 176
+
+The overflow is a seventh of ``psb``'s, spread over gcells in the strips and channels
+(M2 and M3 at cell pins, M6 where the bus halves meet the bank and clock wiring at the
+channels' tops), of the kind that detailed routing clears in ``psb``'s layout, and timing
+was met at global route, so detailed routing was started; it finished with no violation.
+
+Changes called for by the trial
+-------------------------------
+
+* **Centre column.** Cause: with the pairs back to back the controller and the ordering
+  buffer fell on opposite sides of the macros (-143.3 ps at placement). Fix: the pairs
+  38.88 um apart, the controller between them (-39.1 ps).
+* **Gate copies.** Cause: one more level under most gates than in ``psb``, since their
+  registers spread over the tall channels and the centre column (routed mean 397.6 ps).
+  Fix: the tree builder copies gates for clusters of registers (369.8 ps).
+
+A band for the egress along the south edge and bands for the broadcast halves in the east
+column beside their pins were tried at the tree stage and not kept: the tree grew to 974
+buffers in six to nine levels, the register mean rose to 420.6 ps, and hold at the crossbar
+inputs fell to -87.8 ps before repair.
+
 
 Throughput and latency
 ======================
