@@ -30,14 +30,32 @@ class Report:
             self.failed += 1
 
 
-def tcl_settings(path):
+def tcl_settings(paths):
+    """The flow's settings; a later file overrides an earlier one, as the flow reads them."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            found = re.match(r'\s*set\s+(\w+)\s+(\S.*?)\s*$', line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(r'\s*set\s+(\w+)\s+(\S.*?)\s*$', line)
+                if found:
+                    settings[found.group(1)] = found.group(2)
     return settings
+
+
+def pin_plan(path):
+    """Edge and place along it of every pin in a pin plan."""
+    places = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith('#') or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[0] not in EDGES or not re.fullmatch(r'-?\d+(\.\d+)?', fields[1]):
+                raise ViewError(f'{path}:{number}: cannot parse {line.strip()!r}')
+            places[fields[2]] = (fields[0], float(fields[1]))
+    if not places:
+        raise ViewError(f'{path}: no pins')
+    return places
 
 
 def layer_range(text):
@@ -106,7 +124,8 @@ def main():
     parser = argparse.ArgumentParser(description='Check the abstract LEF against the routed DEF and the floorplan.')
     parser.add_argument('--views', required=True)
     parser.add_argument('--design', default='psb')
-    parser.add_argument('--setup', default='flow/psb/setup.tcl')
+    parser.add_argument('--setup', action='append', help='the flow\'s settings, in the order read '
+                        '(default flow/psb/setup.tcl)')
     parser.add_argument('--pdn', default='flow/psb/pdn.tcl')
     parser.add_argument('--spec', default='doc/specification.rst')
     parser.add_argument('--macro-lef', required=True)
@@ -115,7 +134,9 @@ def main():
     report = Report()
 
     try:
-        settings = tcl_settings(args.setup)
+        settings = tcl_settings(args.setup or ['flow/psb/setup.tcl'])
+        # a layout with pin_plan_exact has every pin at its place in the plan, on all four edges
+        plan = pin_plan(settings['pin_plan']) if settings.get('pin_plan_exact') == '1' else None
         signal_layers = layer_range(settings['signal_layers'])
         edge_layer = {'north': settings['pin_layer_north_south'], 'south': settings['pin_layer_north_south'],
                       'west': settings['pin_layer_west_east'], 'east': settings['pin_layer_west_east']}
@@ -181,8 +202,19 @@ def main():
                 on_edge[edge] += 1
             if placed['shapes'][0][0] != layer or not same_box(placed['shapes'][0][1], box):
                 faults.append(f'{name} at {layer} {box}, the DEF has {placed["shapes"][0][0]} {placed["shapes"][0][1]}')
+            if plan is not None:
+                wanted = plan.get(name)
+                along = (box[0] + box[2]) / 2 if edge in ('north', 'south') else (box[1] + box[3]) / 2
+                if wanted is None:
+                    faults.append(f'{name} is not in the pin plan {settings["pin_plan"]}')
+                elif wanted[0] != edge or abs(wanted[1] - along) > GRID:
+                    faults.append(f'{name} at {along:.3f} um on the {edge} edge, the plan has {wanted[1]:.3f} um '
+                                  f'on the {wanted[0]} edge')
+                continue
             half = next((prefix for prefix in BUS_HALVES if name.startswith(prefix)), None)
-            if half and row_bottom is not None:
+            if half and row_bottom is None:
+                faults.append(f'{name} has no macro row to be placed against: no {args.macro} in the DEF')
+            elif half:
                 low_half = name.endswith('_valid') or bit(name) < 256
                 if low_half and box[1] < row_top:
                     faults.append(f'{name} at y = {box[1]:.3f} is below the macro row top at {row_top:.3f}')
@@ -194,7 +226,9 @@ def main():
             report.item(False, f'pin {label}', fault)
         if not faults:
             strip = ''
-            if any(group.startswith(prefix) for prefix in BUS_HALVES):
+            if plan is not None:
+                strip = ', each at its place in the pin plan'
+            elif any(group.startswith(prefix) for prefix in BUS_HALVES):
                 strip = ', bits 0 to 255 above the macro row and 256 to 511 below it' if len(groups[group]) > 1 \
                     else ', above the macro row'
             report.item(True, f'pin {label}', f'{edge} edge on {edge_layer[edge]}, as placed in the DEF{strip}')
@@ -202,7 +236,12 @@ def main():
         report.item(on_edge[edge] == counts[edge], f'{edge} edge',
                     f'{on_edge[edge]} pins, the specification gives {counts[edge]}')
     report.item(len(routed['macros']) > 0, 'macro row',
-                f'{len(routed["macros"])} {args.macro} from y = {row_bottom} to {row_top} um')
+                f'{len(routed["macros"])} {args.macro} from y = {row_bottom} to {row_top} um'
+                if routed['macros'] else f'no {args.macro} in {args.views}/{args.design}.def')
+    if plan is not None:
+        unused = sorted(set(plan) - set(signals))
+        report.item(not unused, 'pin plan', f'{len(plan)} pins in {settings["pin_plan"]}, '
+                    f'{len(unused)} of them not in the DEF{": " + ", ".join(unused[:6]) if unused else ""}')
 
     # supply pins on the straps of the top grid layer
     for net, use in (('VDD', 'POWER'), ('VSS', 'GROUND')):
