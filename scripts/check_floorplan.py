@@ -23,6 +23,10 @@ SETUP_KEYS = {
     "target_utilisation", "core_aspect", "die_margin", "bank0_macros", "bank1_macros",
     "lane_channel", "macro_halo_x", "macro_halo_y", "signal_layers", "scan_chains",
 }
+# settings that only a derivative makes
+OPTIONAL_SETUP = {"pair_gap": "0", "pin_plan_exact": "0"}
+# bits of a bank's word, which its macros hold side by side
+BANK_WORD_BITS = 256
 
 
 class CheckError(Exception):
@@ -55,7 +59,7 @@ def read_setup(paths):
     for path in paths:
         for number, line in enumerate(read_text(path).splitlines(), 1):
             match = re.match(r"\s*set (\w+) (.*)$", line)
-            if not match or match.group(1) not in SETUP_KEYS:
+            if not match or (match.group(1) not in SETUP_KEYS and match.group(1) not in OPTIONAL_SETUP):
                 continue
             name, value = match.groups()
             if not re.fullmatch(r"[\w.*?\-]+", value):
@@ -64,7 +68,7 @@ def read_setup(paths):
     missing = SETUP_KEYS - settings.keys()
     if missing:
         raise CheckError(f"{', '.join(paths)}: no setting for {', '.join(sorted(missing))}")
-    return settings
+    return {**OPTIONAL_SETUP, **settings}
 
 
 def read_limits(path):
@@ -79,9 +83,10 @@ def read_macro_size(path):
     text = read_text(path)
     macro = re.search(r"^MACRO (\S+)", text, re.M)
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
-    if not macro or not size:
-        raise CheckError(f"{path}: no MACRO name or SIZE")
-    return macro.group(1), float(size.group(1)), float(size.group(2))
+    bits = len(re.findall(r"^\s*PIN wd_in\[\d+\]", text, re.M))
+    if not macro or not size or not bits or BANK_WORD_BITS % bits:
+        raise CheckError(f"{path}: no MACRO name or SIZE, or {bits} write-data pins, which do not divide a bank's word")
+    return macro.group(1), float(size.group(1)), float(size.group(2)), BANK_WORD_BITS // bits
 
 
 def plain(name):
@@ -219,34 +224,50 @@ def check_outline(report, outline, settings, design):
 
 def check_macros(report, outline, settings, design, macro):
     dbu = design["dbu"]
-    master, width, height = macro
+    master, width, height, pairs = macro
     macros = {name: place for name, (cell, place) in design["components"].items() if cell == master}
-    report.check(len(macros) == 8, f"{len(macros)} {master} macros")
+    report.check(len(macros) == 2 * pairs, f"{len(macros)} {master} macros, two banks of {pairs}")
     banks = {}
     for bank, orient in (("bank0_macros", "N"), ("bank1_macros", "FN")):
         pattern = re.compile(re.escape(settings[bank]).replace(r"\*", ".*").replace(r"\?", ".") + "$")
         members = sorted((name for name in macros if pattern.match(name)), key=natural_key)
         banks[bank] = members
-        report.check(len(members) == 4, f"four macros match {settings[bank]}")
+        report.check(len(members) == pairs, f"{len(members)} macros match {settings[bank]}, wanted {pairs}")
         for name in members:
             place = macros[name]
             report.check(place is not None and place[2] == orient,
                          f"{name} placed with orientation {place[2] if place else 'none'}, wanted {orient}")
-    if any(len(members) != 4 or any(macros[n] is None for n in members) for members in banks.values()):
+    if any(len(members) != pairs or any(macros[n] is None for n in members) for members in banks.values()):
         return
 
     channel = float(settings["lane_channel"])
+    pair_gap = float(settings["pair_gap"])
+    channels = []
     for k, (facing, own) in enumerate(zip(banks["bank1_macros"], banks["bank0_macros"])):
         facing_x, facing_y, _ = macros[facing]
         own_x, own_y, _ = macros[own]
         gap = (own_x - facing_x) / dbu - width
         report.check(abs(gap - channel) < 0.01 and facing_y == own_y,
                      f"pair {k}: lane channel of {gap:.3f} um between the facing macros")
-        if k < 3:
+        channels.append((k, {facing, own}, facing_x + round(width * dbu), own_x, own_y))
+        if k < pairs - 1:
             next_x = macros[banks["bank1_macros"][k + 1]][0]
-            report.check(next_x == own_x + round(width * dbu), f"pairs {k} and {k + 1} abut back to back")
+            apart = (next_x - own_x) / dbu - width
+            report.check(next_x == own_x + round((width + pair_gap) * dbu) and macros[banks["bank1_macros"][k + 1]][1] == own_y,
+                         f"pairs {k} and {k + 1} abut back to back" if pair_gap == 0 and apart == 0
+                         else f"pairs {k} and {k + 1} stand {apart:.3f} um apart, the flow sets {pair_gap:g} um")
 
+    # no macro or halo of another pair reaches into a lane channel
     halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
+    for k, own_pair, left, right, bottom in channels:
+        top = bottom + round(height * dbu)
+        inside = [name for name, (x, y, _) in macros.items()
+                  if name not in own_pair
+                  and x - halo_x * dbu < right - 1 and x + (width + halo_x) * dbu > left + 1
+                  and y - halo_y * dbu < top - 1 and y + (height + halo_y) * dbu > bottom + 1]
+        report.check(not inside, f"lane channel {k} from x {left / dbu:.3f} to {right / dbu:.3f} um holds no macro"
+                     + (f"; found {', '.join(inside)}" if inside else ""))
+
     row_height = (design["rows"][1][1] - design["rows"][0][1]) if len(design["rows"]) > 1 else 0
     intruding = 0
     for name, (x, y, _) in macros.items():
@@ -288,7 +309,7 @@ def pin_side(name):
     return None, None
 
 
-def check_pins(report, outline, design):
+def check_pins(report, outline, design, strip_rule=True):
     dbu = design["dbu"]
     x0, y0, x1, y1 = (value / dbu for value in design["die"])
     strips = {
@@ -312,7 +333,7 @@ def check_pins(report, outline, design):
             "west": x - x0 <= PIN_DEPTH_UM,
             "east": x1 - x <= PIN_DEPTH_UM,
         }[side]
-        in_strip = strip is None or strips[strip][0] <= y <= strips[strip][1]
+        in_strip = strip is None or not strip_rule or strips[strip][0] <= y <= strips[strip][1]
         if not at_edge or not in_strip:
             wrong.append(f"{name} at ({x:.2f}, {y:.2f})")
     report.check(signal_pins > 0 and not wrong,
@@ -380,16 +401,52 @@ def check_mesh(report, path, design):
                          + f" (release 2.0's mesh: {MESH_WIDTH_UM} um every {MESH_PITCH_UM} um)")
 
 
-def read_pin_plan(path):
-    plan = {}
+def read_pin_places(path):
+    places = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.split()
-        if len(fields) != 3 or fields[0] not in ("north", "south", "west", "east"):
+        if len(fields) != 3 or fields[0] not in ("north", "south", "west", "east") \
+                or not re.fullmatch(r"-?\d+(?:\.\d+)?", fields[1]) or fields[2] in places:
             raise CheckError(f"{path}:{number}: cannot parse '{line}'")
-        plan.setdefault(fields[0], []).append(fields[2])
-    return plan
+        places[fields[2]] = (fields[0], float(fields[1]))
+    return places
+
+
+def read_pin_plan(path):
+    plan = {}
+    for name, (edge, position) in read_pin_places(path).items():
+        plan.setdefault(edge, []).append((position, name))
+    return {edge: [name for position, name in sorted(pins)] for edge, pins in plan.items()}
+
+
+def check_pin_places(report, plan_path, design):
+    """Every signal pin on the edge and at the place that the pin plan gives it."""
+    places = read_pin_places(plan_path)
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    wrong = []
+    signal_pins = set()
+    for name, (layers, place, supply) in sorted(design["pins"].items()):
+        if supply:
+            continue
+        signal_pins.add(name)
+        wanted = places.get(name)
+        if wanted is None or place is None:
+            wrong.append(f"{name} ({'not in the plan' if wanted is None else 'no place'})")
+            continue
+        x, y = place[0], place[1]
+        distances = {"north": y1 - y, "south": y - y0, "west": x - x0, "east": x1 - x}
+        edge = min(distances, key=distances.get)
+        position = (x if edge in ("north", "south") else y) / dbu
+        if edge != wanted[0] or abs(position - wanted[1]) > 0.5 / dbu:
+            wrong.append(f"{name} at {position:.3f} um on the {edge} edge, planned at {wanted[1]:.3f} um on the {wanted[0]} edge")
+    unplaced = sorted(set(places) - signal_pins)
+    report.check(signal_pins and not wrong and not unplaced,
+                 f"{len(signal_pins) - len(wrong)} of {len(signal_pins)} signal pins at their place in {plan_path}"
+                 + (f"; wrong: {', '.join(wrong[:4])}" + (" ..." if len(wrong) > 4 else "") if wrong else "")
+                 + (f"; planned but missing: {', '.join(unplaced[:4])}" if unplaced else ""))
 
 
 def check_pin_order(report, plan_path, design):
@@ -556,8 +613,13 @@ def main():
         design = read_def(args.def_file)
         check_outline(report, outline, settings, design)
         check_macros(report, outline, settings, design, macro)
-        check_pins(report, outline, design)
+        # a layout with pin_plan_exact has every pin at the plan's place, so the broadcast halves can lie beside
+        # the macros, and the plan's places replace the strip rule
+        exact = settings["pin_plan_exact"] == "1"
+        check_pins(report, outline, design, strip_rule=not exact)
         check_pin_order(report, args.pin_plan, design)
+        if exact:
+            check_pin_places(report, args.pin_plan, design)
         check_mesh(report, args.def_file, design)
         check_layers(report, settings, limits, design)
         check_scan(report, settings, design, args.chains)
