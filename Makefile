@@ -66,6 +66,11 @@ ci-flow: synth place equiv early check-floorplan
 ci-flow-compact:
 	$(MAKE) --no-print-directory ci-flow CONFIG=psb_compact
 
+# the wide-memory derivative through placement, from its own synthesis
+.PHONY: ci-flow-ram128
+ci-flow-ram128:
+	$(MAKE) --no-print-directory ci-flow CONFIG=psb_ram128
+
 # broadcast pins of the west and east edges at the same height, bit for bit; reads a DEF and rebuilds nothing
 ABUTMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
 
@@ -328,7 +333,7 @@ path-class-table:
 
 ci:
 	@pass=0; fail=0; \
-	for step in check-model test ci-flow ci-flow-compact; do \
+	for step in check-model test ci-flow ci-flow-compact ci-flow-ram128; do \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; \
