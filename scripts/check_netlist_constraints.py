@@ -8,6 +8,19 @@ import sys
 from view_files import ViewError, read_def, read_lef_macro, read_netlist
 
 LEF_DIRECTIONS = {'INPUT': 'input', 'OUTPUT': 'output', 'INOUT': 'inout'}
+BANK_WORD_BITS = 256
+
+
+def macro_count(path, name):
+    """Macros in the two banks, from the number of write-data pins of the macro's LEF."""
+    text = open(path).read()
+    found = re.search(r'^\s*MACRO\s+' + re.escape(name) + r'\s*$(.*?)^\s*END\s+' + re.escape(name) + r'\s*$', text, re.M | re.S)
+    if not found:
+        raise ViewError(f'{path}: no MACRO {name}')
+    bits = len(re.findall(r'^\s*PIN\s+wd_in\[\d+\]\s*$', found.group(1), re.M))
+    if not bits or BANK_WORD_BITS % bits:
+        raise ViewError(f'{path}: {name} has {bits} write-data pins, which do not divide a bank\'s word')
+    return 2 * BANK_WORD_BITS // bits
 
 
 def read_mode(args, mode):
@@ -38,7 +51,9 @@ def main():
     parser.add_argument('--design', default='psb')
     parser.add_argument('--modes', nargs='+', default=['func', 'shift'])
     parser.add_argument('--macro', default='fakeram_256x64')
-    parser.add_argument('--macro-count', type=int, default=8)
+    parser.add_argument('--macro-lef', help='the macro\'s LEF, whose write-data width sets the number of macros')
+    parser.add_argument('--macro-count', type=int, help='default: eight, or the macros that hold two banks of '
+                        f'{BANK_WORD_BITS}-bit words at the width of --macro-lef')
     parser.add_argument('--out', default='build/views-check')
     parser.add_argument('--sta', default='sta')
     args = parser.parse_args()
@@ -52,6 +67,8 @@ def main():
 
     try:
         os.makedirs(args.out, exist_ok=True)
+        if args.macro_count is None:
+            args.macro_count = macro_count(args.macro_lef, args.macro) if args.macro_lef else 8
         netlist = read_netlist(f'{args.views}/{args.design}.v', args.design)
         routed = read_def(f'{args.views}/{args.design}.def', macro_masters=[args.macro])
         abstract = read_lef_macro(f'{args.views}/{args.design}.lef', args.design)

@@ -1,4 +1,5 @@
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set macro_master [expr {[info exists ::env(MACRO)] && $::env(MACRO) ne "" ? $::env(MACRO) : "fakeram_256x64"}]
 set top [expr {[info exists ::env(MEASURE_TOP)] ? $::env(MEASURE_TOP) : "psb"}]
 set netlist $::env(MEASURE_NETLIST)
 set sdc_file $::env(MEASURE_SDC)
@@ -29,7 +30,7 @@ foreach vt {RVT LVT SLVT} {
     lappend lib_files $lib_dir/asap7sc7p5t_$group.lib.gz
   }
 }
-lappend lib_files $lib_dir/fakeram_256x64.lib
+lappend lib_files $lib_dir/$macro_master.lib
 foreach lib_file $lib_files {
   if {![file readable $lib_file]} { fail "cannot read $lib_file" }
   read_liberty $lib_file

@@ -1,4 +1,5 @@
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set macro_master [expr {[info exists ::env(MACRO)] && $::env(MACRO) ne "" ? $::env(MACRO) : "fakeram_256x64"}]
 set top [expr {[info exists ::env(MEASURE_TOP)] ? $::env(MEASURE_TOP) : "psb"}]
 set netlist $::env(MEASURE_NETLIST)
 set order_file $::env(SCAN_CHAIN_FILE)
@@ -31,14 +32,14 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
   }
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$macro_master.lib
 
 set lef_dir $platform_dir/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $lef_dir/fakeram_256x64.lef
+read_lef $lef_dir/$macro_master.lef
 
 if {![file readable $netlist]} { fail "cannot read $netlist" }
 read_verilog $netlist
