@@ -49,7 +49,7 @@ $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(BUILD)/f
 $(BUILD)/gds.inputs: $(FINAL)/$(DESIGN).def scripts/gds_merge.py
 $(FINAL)/$(DESIGN).gds: $(BUILD)/gds.inputs
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FINAL)/$(DESIGN).def --platform $(PLATFORM_DIR) \
-	  --black-box fakeram_256x64 --top $(DESIGN) --out $@ > $(FINAL)/gds_merge.log 2>&1 \
+	  --black-box $(MACRO) --top $(DESIGN) --out $@ > $(FINAL)/gds_merge.log 2>&1 \
 	  || { tail -n 20 $(FINAL)/gds_merge.log; rm -f $@; exit 1; }
 
 $(BUILD)/abstract.inputs: $(FINAL)/$(DESIGN).odb $(FLOW_SETUP) flow/psb/finish.tcl

@@ -1,4 +1,5 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACRO ?= fakeram_256x64
 MEASURE_DIR ?= build/measure
 MEASURE_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 MEASURE_DEF ?= $(BUILD)/place/$(DESIGN).def
@@ -21,7 +22,7 @@ measure_sim := timeout $(MEASURE_TIMEOUT) poppy sim --threads $(MEASURE_THREADS)
 measure_sta := timeout $(MEASURE_TIMEOUT) sta -no_init -no_splash -exit
 measure_openroad := timeout $(MEASURE_TIMEOUT) openroad -no_init -no_splash -exit
 kit_models := $(PLATFORM_DIR)/verilog/stdcell
-measure_env := PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_SPEF=$(MEASURE_SPEF) \
+measure_env := PLATFORM_DIR=$(PLATFORM_DIR) MACRO=$(MACRO) MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_SPEF=$(MEASURE_SPEF) \
   MEASURE_SDC=$(MEASURE_SDC) POWER_DIR=$(measure_power) POWER_FROM_NS=$(POWER_FROM_NS) OPERAND_FLOPS='$(OPERAND_FLOPS)'
 
 .PHONY: measure measure-cells measure-hold measure-power measure-toggles measure-scan measure-reset idle-breakdown
@@ -40,12 +41,14 @@ $(measure_models):
 	done
 	touch $@
 
-measure_model_files = $(wildcard $(MEASURE_DIR)/models/*.v) sim/fakeram_256x64.sv
+# the 256x128 model enrols its halves in the package of the 256x64 model, so it is compiled after it
+measure_model_files = $(wildcard $(MEASURE_DIR)/models/*.v) sim/fakeram_256x64.sv \
+  $(if $(filter-out fakeram_256x64,$(MACRO)),sim/$(MACRO).sv)
 
 # cell counts, clock gating, Vt mix and utilisation
 measure-cells: $(MEASURE_DEF)
 	mkdir -p $(MEASURE_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DEF=$(MEASURE_DEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO=$(MACRO) MEASURE_DEF=$(MEASURE_DEF) \
 	  $(measure_openroad) scripts/report_cells.tcl > $(MEASURE_DIR)/cells.log 2>&1 \
 	  || { grep -E '^(FIGURE|FAIL|Error)' $(MEASURE_DIR)/cells.log; exit 1; }
 	grep -E '^(FIGURE|ungated|VT|CELLS)' $(MEASURE_DIR)/cells.log
@@ -100,7 +103,7 @@ idle-breakdown: $(MEASURE_DIR)/idle_breakdown.txt
 $(measure_scan)/chains.hex: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 	mkdir -p $(@D)
 	rm -f $@
-	PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) SCAN_TABLE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO=$(MACRO) MEASURE_NETLIST=$(SCAN_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAIN_FILE) SCAN_TABLE=$@ \
 	  $(measure_openroad) scripts/scan_chains.tcl > $(@D)/chains.log 2>&1 \
 	  || { grep -E '^(chain|FAIL|Error)' $(@D)/chains.log; rm -f $@; exit 1; }
 
