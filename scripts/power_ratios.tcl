@@ -5,9 +5,11 @@ set quarter_max_pct 40.0
 # workload and quarter figures with 3% added, and idle as release 1.3's idle power less its leakage
 # (0.450 mW, 0.488 mW scaled) with at most 0.09 mW of leakage on top
 # psb_compact (release 2.1): release 2.0's figures (run route-12) with 2% added, and at most 0.09 mW of leakage
+# psb_ram128: the same bounds as psb_compact
 set bounds {
   psb         {idle 0.58 workload 22.55 quarter 6.73}
   psb_compact {idle 0.557 workload 22.32 quarter 6.69}
+  psb_ram128  {idle 0.557 workload 22.32 quarter 6.69}
 }
 if {[lindex $argv 0] ne "-config" || ![dict exists $bounds [lindex $argv 1]]} {
   puts "FAIL usage: power_ratios.tcl -config [join [dict keys $bounds] |] POWER_FILE..."
