@@ -1,5 +1,4 @@
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set macro_master [expr {[info exists ::env(MACRO)] && $::env(MACRO) ne "" ? $::env(MACRO) : "fakeram_256x64"}]
 set top [expr {[info exists ::env(MEASURE_TOP)] ? $::env(MEASURE_TOP) : "psb"}]
 set netlist $::env(MEASURE_NETLIST)
 set sdc_file $::env(MEASURE_SDC)
@@ -28,7 +27,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_$group.lib.gz
   }
 }
-read_liberty $lib_dir/$macro_master.lib
+read_liberty $lib_dir/fakeram_256x64.lib
 
 # design
 if {![file readable $netlist]} { fail "cannot read $netlist" }
