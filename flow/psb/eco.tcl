@@ -155,12 +155,30 @@ foreach {from to} {SL L L R} {
   puts [format "eco: %d of %d cells from %s to %s, setup %.1f ps" [llength $swapped] $tried $from $to [worst_slack -max]]
 }
 
+# input ports straight onto a register
+# placement buffers a port that meets logic and holds that net, but leaves one that meets only registers to hold
+# repair, which pads most of them; sign-off wants a buffer between every port and its logic, registers included,
+# so a port that hold repair left bare gets one here
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend bare_ports [$bterm getName]
+      break
+    }
+  }
+}
+puts "eco: [llength $bare_ports] input ports meet a register with no buffer: $bare_ports"
+
 # scan_en is held by case analysis in both modes, which hides its nets from the slew check that sign-off still makes
 unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
 set_case_analysis 0 [get_ports scan_en]
-set violations [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical || [llength $hold_pins] || $tree_changed}]
+set violations [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || $electrical || [llength $hold_pins] || $tree_changed ||
+  [llength $bare_ports]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d electrical, %d listed pins" \
   [worst_slack -max] [worst_slack -min] $electrical [llength $hold_pins]]
 
@@ -198,6 +216,12 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 # a hold margin just under zero pads no end that already meets hold, so only the failures are mended
 repair_timing -hold_margin -0.001
+set index 0
+foreach port $bare_ports {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  incr index
+}
 set index 0
 foreach pin $hold_pins {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
