@@ -233,13 +233,20 @@ check-views:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
 	$(PYTHON) scripts/check_abstract.py --views $(VIEWS_DIR) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
-	  || status=1; \
+	  --macro $(MACRO) $(addprefix --setup ,$(filter %.tcl,$(FLOW_SETUP))) || status=1; \
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/check_timing_model.py --views $(VIEWS_DIR) --corner $$corner --out $(VIEWS_CHECK_DIR) \
 	    --threads $(VIEWS_THREADS) --openroad $(OPENROAD) || status=1; \
 	done; \
-	$(PYTHON) scripts/check_netlist_constraints.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK_DIR) || status=1; \
+	$(PYTHON) scripts/check_netlist_constraints.py --views $(VIEWS_DIR) --out $(VIEWS_CHECK_DIR) --macro $(MACRO) \
+	  --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
+	  || status=1; \
 	exit $$status
+
+# the wide-memory derivative's abstract against psb's: the same outline and pins
+.PHONY: check-abstract-psb
+check-abstract-psb:
+	$(PYTHON) scripts/compare_abstracts.py --reference build/psb/final/$(DESIGN).lef --lef $(BUILD)/final/$(DESIGN).lef
 
 include tools/measure.mk
 include tools/sim.mk
