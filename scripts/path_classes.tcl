@@ -189,6 +189,10 @@ if {$mode eq "func"} {
   lappend classes macro_in "Macro inputs" [list [list -to [pins_named $macros addr_in* wd_in* ce_in we_in]]]
   lappend classes macro_out "Macro outputs to read registers" \
     [list [list -through [pins_named $macros rd_out*] -to $register_data]]
+  set results [flops_named u_adder.u_lane*.sum*]
+  set write_data [flops_named u_bank?.channel*.stored_data*]
+  lappend classes result_write "Result registers to B0 write-data registers" \
+    [list [list -from [pins_named $results CLK] -to [pins_named $write_data D]]]
   set lanes [flops_named u_adder.*]
   lappend classes adder "Adder lanes" [list [list -from [pins_named $lanes CLK] -to [pins_named $lanes D]]]
   lappend classes internal_func "Register to register, func" [list [list -from $internal_starts -to $internal_ends]]
@@ -221,6 +225,33 @@ proc describe {end} {
     [get_full_name $finish] $logic $cells
 }
 
+# clock lead of the macros: the registers' mean clock arrival less each macro's clock-pin arrival, early
+# arrivals for hold and late ones for setup
+# with_output_to_variable runs its body in a frame of its own, so the pin and the text are global
+proc clock_arrival_ps {pin side} {
+  set ::arrival_pin $pin
+  with_output_to_variable ::arrival_text { report_arrival -digits 3 $::arrival_pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $::arrival_text -> early late]} {
+    fail "no rising clock arrival at [get_full_name $pin]: [string trim $::arrival_text]"
+  }
+  expr {($side eq "min" ? $early : $late) * [sta::time_ui_sta 1.0] * 1e12}
+}
+
+# spare flops have their clock tied low
+set register_sum 0.0
+set clocked 0
+foreach pin $register_clocks {
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} continue
+  set register_sum [expr {$register_sum + [clock_arrival_ps $pin $side]}]
+  incr clocked
+}
+if {!$clocked} { fail "no clocked flop for the clock lead" }
+set register_mean [expr {$register_sum / $clocked}]
+set leads [lmap pin [pins_named $macros clk] { expr {$register_mean - [clock_arrival_ps $pin $side]} }]
+set lead_line [format "%-40s %s %s %+9.1f to %+.1f ps  mean clock arrival %.1f ps at %d flops, %d macro clock pins" \
+  "SRAM clock lead" $mode $corner [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $register_mean \
+  $clocked [llength $leads]]
+
 # worst path of each class
 set lines [list [join [list session $mode $corner $check] \t]]
 set report [open [file rootname $result_file].rpt w]
@@ -242,6 +273,7 @@ foreach {key label queries} $classes {
   puts [format "%-40s %s %s %+9.1f ps  %s to %s, %d logic levels of %d cells" $label $mode $corner $slack \
     $start $finish $logic $cells]
   lappend lines [join [list class $key $label [format %.3f $slack] $start $finish $logic $cells] \t]
+  if {$key in {macro_out internal_shift}} { puts $lead_line }
   with_output_to_variable text [list report_checks -path_delay $side -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 {*}$chosen]
   if {![string match "*slack*" $text]} { fail "no path report for class $label" }
@@ -249,6 +281,8 @@ foreach {key label queries} $classes {
 }
 close $report
 
+lappend lines [join [list lead [format %.3f $register_mean] [format %.3f [tcl::mathfunc::min {*}$leads]] \
+  [format %.3f [tcl::mathfunc::max {*}$leads]] [llength $leads]] \t]
 lappend lines end
 set result [open $result_file w]
 puts $result [join $lines \n]

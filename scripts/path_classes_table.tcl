@@ -12,6 +12,7 @@ set table_file [lindex $argv 0]
 
 # sessions
 set order {}
+set leads {}
 foreach file [lrange $argv 1 end] {
   if {![file readable $file]} { fail "cannot read $file" }
   set source [open $file]
@@ -23,6 +24,16 @@ foreach file [lrange $argv 1 end] {
   if {[lindex $lines end] ne "end"} { fail "$file is cut short" }
   foreach line [lrange $lines 1 end-1] {
     set fields [split $line \t]
+    if {[lindex $fields 0] eq "lead"} {
+      set numbers [lrange $fields 1 3]
+      if {[llength $fields] != 5 || [llength [lsearch -all -regexp $numbers {^-?\d+\.\d+$}]] != 3
+          || ![string is integer -strict [lindex $fields 4]] || [lindex $fields 4] < 1} {
+        fail "cannot read the line '$line' of $file"
+      }
+      if {[dict exists $leads $mode $check $corner]} { fail "two clock leads for $mode $check at $corner" }
+      dict set leads $mode $check $corner [lrange $fields 1 end]
+      continue
+    }
     if {[llength $fields] != 8 || [lindex $fields 0] ne "class"
         || ![string is double -strict [lindex $fields 3]]
         || ![string is integer -strict [lindex $fields 6]] || ![string is integer -strict [lindex $fields 7]]} {
@@ -89,7 +100,20 @@ proc ranked {order checks} {
   lsort -real -index 0 $found
 }
 
+# clock lead of the macros in each session, beside the macro classes
 append text \n
+foreach mode {func shift} {
+  if {![dict exists $leads $mode]} { fail "no clock lead of the macros in mode $mode" }
+  set parts {}
+  foreach {check corner} {setup SS hold SS hold FF} {
+    if {![dict exists $leads $mode $check $corner]} { fail "no clock lead of the macros for $mode $check at $corner" }
+    lassign [dict get $leads $mode $check $corner] mean low high count
+    lappend parts [format "%+.1f to %+.1f ps for %s at %s" $low $high $check $corner]
+  }
+  append text "SRAM clock lead in mode $mode (the registers' mean clock arrival less the clock-pin arrival of each of\n"
+  append text "the $count macros): [join $parts {, }].\n\n"
+}
+
 foreach {title checks} {"setup at SS" setup_SS "hold at SS" hold_SS "hold at FF" hold_FF
     "any check" {setup_SS hold_SS hold_FF}} {
   lassign [ranked $order $checks] first second
