@@ -205,6 +205,18 @@ $(RELEASE_20_DEF): FORCE
 	@echo "$(RELEASE_20_DEF_SHA256)  $@" | sha256sum --check \
 	  || { echo "release 2.0 rebuilt to another DEF than $(RELEASE_20_DEF_SHA256)"; exit 1; }
 
+# release 2.0's final DEF as a database with its own views, for the wide-memory derivative's frozen check, whose
+# views lack release 2.0's fakeram_256x64
+RELEASE_20_DB := $(RELEASE_20_DIR)/psb_start.odb
+
+.PHONY: release-2.0-db
+release-2.0-db: $(RELEASE_20_DB)
+
+$(RELEASE_20_DB): $(RELEASE_20_DEF) scripts/def_to_db.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_MACROS=fakeram_256x64 DEF_IN=$(RELEASE_20_DEF) DB_OUT=$@ \
+	  openroad -no_init -no_splash -exit scripts/def_to_db.tcl > $(RELEASE_20_DIR)/psb_start.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_20_DIR)/psb_start.log; rm -f $@; exit 1; }
+
 # the compact derivative's pin plan: psb's pins by edge in release 2.0's order, from release 2.0's rebuilt DEF
 .PHONY: pin-plan
 pin-plan: $(RELEASE_20_DEF)
@@ -296,7 +308,7 @@ else ifeq ($(CONFIG),psb_compact)
 SIGNOFF_BUILDS := release-2.0 final-views
 SIGNOFF_STEPS += cross-release equiv-release check-unchanged
 else
-SIGNOFF_BUILDS := release-2.0 final-views psb-views
+SIGNOFF_BUILDS := release-2.0-db final-views psb-views
 SIGNOFF_STEPS += side-by-side equiv-psb check-abstract-psb
 endif
 step_dir := $(BUILD)/signoff-steps
@@ -309,7 +321,7 @@ final-views: final views
 # psb's abstract, which the wide-memory derivative's must equal
 .PHONY: psb-views
 psb-views:
-	$(MAKE) --no-print-directory CONFIG=psb views
+	$(MAKE) --no-print-directory CONFIG=psb RTL_LIST=rtl/files.f views
 
 signoff:
 	@rm -rf $(step_dir) && mkdir -p $(step_dir)
