@@ -696,3 +696,140 @@ tracks or CI's time. The rows from D1 on were found in the plan's own steps.
      - None within the kept pitch and width; the figure is stated with each run.
        Run route-13: VSS 2.54%, VDD 2.20%.
      - Sign-off IR check, run route-13
+
+
+Release 2.2: wide-memory derivative
+-----------------------------------
+
+The plan for release 2.2, which adds the configuration ``psb_ram128`` with two
+``fakeram_256x128`` in each bank on ``psb``'s outline, pins and mesh (specification, section
+Wide-memory derivative), was read against the requirements, the specification, the
+floorplan and clock scripts, the bench, the Makefile, the kit's views of both macros and the
+records of runs route-12 and route-13 (W1 to W5). No fault could be shown in the macro sizes,
+pin ranges and counts, the heights and track counts, the Liberty comparison, the power bounds,
+the frozen keep list, the released configurations' hashes, the 6 mW per macro of the IR check,
+or the read path's timing. The rows from E1 on were found in the plan's own steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The lanes stay under their macro pair as in ``psb``: with the 84 um macros centred,
+       the strips are 19.44 and 17.52 um high, four lanes need about 33 um under a pair,
+       and neither strip can hold its ``psb`` cells even at 100%.
+     - Serious
+     - Each pair's lanes and B0 registers in the channel between its macros, 22 um wide.
+       With the pairs back to back (a block of 110.88 um and columns of about 38 um) the
+       placer split the controller and the ordering buffer across the macros, -143.3 ps at
+       placement; the pairs stand 38.88 um apart instead, with the controller in the centre
+       column between them (-39.1 ps at placement, met from the tree stage on). Channel
+       densities 56%, centre column 57% (specification, section Wide-memory derivative).
+       Run route-14: setup +11.5 ps at SS, SIGNOFF PASS.
+     - Specification section; trial at placement and global route
+   * - W2
+     - About 245 of each side edge's 513 bus pins lie beside the 84 um macros; the flow
+       spreads the west and east pins over each configuration's own strips, so the frozen
+       ``pins`` item fails; the abstract check is given ``fakeram_256x64`` and skips its rule.
+     - Serious
+     - Every pin on all four edges takes its place in the pin plan from release 2.0's DEF
+       (``pin_plan_exact``); the bus tracks are counted by band and layer in the
+       specification; the abstract check takes each configuration's macro and now fails
+       when that macro is not in the routed DEF (seen failing on the derivative's views
+       given ``fakeram_256x64``: "macro row: no fakeram_256x64"), and where the pins come
+       from the plan it holds each pin at the plan's place; ``make check-abstract-psb``
+       holds the derivative's LEF to ``psb``'s outline and 1,607 pins, and fails on a copy
+       with one pin moved by 0.432 um. Global-route overflow 176 tracks (``psb``: 1,228),
+       by layer in the specification. Run route-14: frozen 7 of 7 against release 2.0 (from a database of its DEF, E5), ``check-abutment`` and ``check-abstract-psb`` passed.
+     - Frozen check and ``check-abutment`` in run route-14; abstract checks seen failing
+   * - W3
+     - The locked bench expects eight macros enrolled in the 256x64 model's pin package,
+       four per bank enabled together, and 64-bit words per lane pair.
+     - Serious
+     - ``sim/fakeram_256x128.sv`` enrols each macro as two 64-bit halves; the
+       configuration's ``[[macro]]`` names both model files. The first bench run showed "8
+       of 8 macros placed"; ``make model-halves-fault`` runs a copy enrolling one half per
+       macro, and all twelve runs fail ("4 macro models enrolled, the block has 8").
+       Run route-14: bench 15 of 15 and gate check 24 of 24.
+     - Sign-off bench and gate checks in run route-14
+   * - W4
+     - ``make signoff``'s cross-release, lockstep and release-equivalence steps are built
+       for ``psb`` against other RTL, so the derivative's run cannot pass every step.
+     - Serious
+     - Its own step list: ``make side-by-side`` with ``psb``'s renamed RTL (twelve runs,
+       outputs, macro pins, read data and ``busy`` equal in every cycle; eleven of twelve
+       fail on a copy with lanes 0 and 1 swapped in macro 0's writes, and the idle run,
+       which enables no macro, passes), ``make lockstep`` with the derivative's own
+       generated list, and ``make equiv-psb``, two decided proofs against ``psb``'s RTL with
+       the bank a black box (NOT-EQUIVALENT on a copy with one operator changed).
+       Run route-14: ``side-by-side``, ``lockstep`` and ``equiv-psb`` passed (EQUIVALENT in 28 s and 23 s).
+     - Run route-14's ``make signoff``
+   * - W5
+     - There is no single-cycle path from a read pin through a lane back to a write pin,
+       so a class for it would be empty and stop the path-class step.
+     - Serious
+     - The macro-output and macro-input classes stay, a class from the result register to
+       the B0 write-data register is added, and the SRAM clock lead is reported beside
+       them. Run route-14: result registers to B0 write data +210.6 ps setup at SS, +64.3 and +27.2 ps hold
+       at SS and FF; SRAM clock lead +66.1 to +67.4 ps at SS (run record route-14).
+     - Path-class table in run route-14
+   * - E1
+     - The constraints gave the macros' doubled derate by the name ``fakeram_256x64`` alone,
+       so the derivative's macros would have taken the plain 5% and the constraint would
+       have named nothing.
+     - Moderate
+     - The derate names ``fakeram_256x*``; ``psb`` and ``psb_compact`` rebuilt to their
+       released DEFs with it.
+     - ``make check-unchanged``
+   * - E2
+     - With the tree of ``psb`` the derivative's gated registers spread over the tall
+       channels and the centre column, and the tree builder put one more level under most
+       gates: routed register mean 397.6 ps at SS and 209.3 ps at FF, port registers up to
+       32.2 ps from it, against 372.5 and 198.7 ps and 30 ps.
+     - Serious
+     - The tree builder copies gates for clusters of their registers, for the derivative
+       only (100 copies): 369.8 and 192.6 ps, port registers within 26.7 ps. Bands for the
+       egress and for the bus halves in the east column were tried and made it worse (420.6 ps
+       at the tree stage). Run route-14: 369.7 and 193.5 ps, port registers within 27.9 ps (sign-off); the copies cost idle power on the trunk, and the power bounds stay open (row ``ram128-power``).
+     - Clock check and clock report in run route-14
+   * - E3
+     - Three broadcast inputs that hold repair left bare reach a register with no buffer,
+       which the sign-off electrical check fails (``port_buffers``), since placement buffers
+       only a port that meets logic.
+     - Serious
+     - The ECO stage gives any input port that meets a register or logic with no buffer a
+       buffer of its own; it found none in ``psb`` and ``psb_compact``, whose DEFs keep
+       their hashes. Run route-14: electrical 13 of 13.
+     - Sign-off electrical check in run route-14
+   * - E4
+     - The locked power script reads the Liberty of ``fakeram_256x64`` alone, so the
+       derivative's macros are linked without a view, and the loads of their pins are left
+       out of its standard-cell power.
+     - Minor
+     - None in the project, since the script is locked. The power figures are given as the
+       locked script measures them, and beside them with the macro's Liberty read as well
+       (0.636 against 0.579 mW at idle, 23.002 against 22.700 mW at full load), in the
+       README and row ``ram128-power``.
+     - Power measurements in run route-14
+   * - E5
+     - The frozen check reads its start DEF with the configuration's views, and release 2.0's
+       DEF names ``fakeram_256x64``, which the derivative's views lack, so the check stopped
+       (ODB-0421) in a first sign-off run of the work tree.
+     - Serious
+     - ``make release-2.0-db`` reads release 2.0's rebuilt DEF with its own views into a
+       database (``scripts/def_to_db.tcl``), and the derivative's frozen check starts there;
+       the keep list and layers are unchanged.
+     - Frozen check in run route-14 (7 of 7)
+   * - E6
+     - The sign-off command's timing audit of the derivative ran past its stock time-out of an
+       hour in the same first run, on a loaded machine, and the sdc, clock, constraint and
+       exception checks failed for it.
+     - Moderate
+     - ``patience = 3`` in the derivative's configuration triples every tool's time-out. In run
+       route-14 those checks passed after 81 minutes.
+     - Run route-14

@@ -1028,6 +1028,131 @@ come from the configuration's own build folder. The neighbours' routing to the c
 epilogue and bus pins keeps its bit order in both.
 
 
+Wide-memory derivative
+======================
+
+Release 2.2 adds ``psb_ram128``, a third configuration whose banks hold two
+``fakeram_256x128`` each in place of four ``fakeram_256x64``, so a chip of 96 instances
+carries 384 macros instead of 768. Its top module (``psb``), ports, cycles, constraints,
+port budgets and clock (869 ps) are ``psb``'s, and so are its outline, pins, pin order and
+M8, V8 and M9 mesh: a chip takes it in ``psb``'s place without a change to the tensor
+core's floorplan or grid. Everything in these notes about function, reset, scan, the bus
+and port timing holds for it. The figures of this section are those of run route-14. Its
+views are built in ``build/psb_ram128/final`` by ``make final views CONFIG=psb_ram128``,
+with the same file names as ``psb``'s.
+
+Macros
+------
+
+Each bank holds two macros of 16.72 x 84.00 um; macro *j* of a bank holds lanes
+4\ *j* to 4\ *j* + 3. The four macros stand in two facing pairs at *y* = 23.76 to
+107.76 um, the pairs 38.88 um apart with the controller between them, and each pair's
+lanes and B0 registers in the 22 um channel between its two macros.
+
+.. list-table:: Macro places (um from the die's south-west corner)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - *x*
+     - Orientation
+   * - ``u_bank1.u_ram0.macro``
+     - 21.60 to 38.32
+     - Mirrored, pins east
+   * - ``u_bank0.u_ram0.macro``
+     - 60.32 to 77.04
+     - Pins west
+   * - ``u_bank1.u_ram1.macro``
+     - 115.92 to 132.64
+     - Mirrored, pins east
+   * - ``u_bank0.u_ram1.macro``
+     - 154.64 to 171.36
+     - Pins west
+
+The macros obstruct M1 to M4 over their whole area, as ``psb``'s do; the block as a whole
+is still closed to the chip's signals (section What integration must not do).
+
+Outline, pins and mesh
+----------------------
+
+The die (192.24 x 129.60 um), the core, every pin's place and layer, and the mesh are
+``psb``'s, byte for byte in the abstract: ``make check-abstract-psb`` holds the
+derivative's LEF to ``psb``'s outline and all 1,607 pins, and the sign-off command's frozen
+check holds pins, pin order, ports, outline and M8, V8 and M9 against release 2.0's DEF.
+The tables of section Pins and of section Power (mesh and feed points) hold unchanged.
+
+Inside the block the broadcast halves no longer run beside the macros only through the
+strips. About half of each half's pins stand beside the taller macros, and those input
+wires cross over the macros on M6 to the stage-1 registers towards the east edge; the bus
+still leaves on the east pins two cycles later, and the chip's routing to the pins is the
+same as for ``psb``.
+
+Clock, timing models and power
+------------------------------
+
+.. list-table:: Clock and power against ``psb`` (runs route-12 and route-14)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``psb``
+     - ``psb_ram128``
+   * - Mean register clock arrival from ``clk``, SS
+     - 372.5 ps
+     - 369.7 ps
+   * - Mean register clock arrival from ``clk``, FF
+     - 198.7 ps
+     - 193.5 ps
+   * - Port registers from the mean, SS / FF
+     - 21.6 / 14.0 ps
+     - 27.9 / 14.3 ps
+   * - Register spread, SS
+     - 52.3 ps
+     - 63.8 ps
+   * - SRAM clock lead on the register mean, SS
+     - 71 to 86 ps
+     - 59 to 60 ps
+   * - Idle standard-cell power at TT (leakage)
+     - 0.546 mW (0.047)
+     - 0.579 mW (0.049)
+   * - Quarter load
+     - 6.555 mW
+     - 6.859 mW
+   * - Full load
+     - 21.878 mW
+     - 22.700 mW
+   * - SRAM power in the sign-off power check, full load
+     - 50.1 mW
+     - 37.2 mW
+   * - Idle, 96 instances
+     - 52.4 mW
+     - 55.6 mW
+
+The chip clock tree balances the derivative's ``clk`` pin to its own insertion, as for the
+other configurations, and the port budgets count from its own register mean. The tree builder
+copies clock gates near their registers in this configuration, so the views list more clock
+gates than ``psb``'s (171 against 75 in the clock report). The timing models are written the
+same way, one corner in a session; five of their setup arcs are pessimistic against the routed
+timing by 2.93 to 11.21 ps, on ``xbar_in_valid`` and ``epi_out_ready`` (run record route-14,
+section Views), as ``psb``'s eight are. The SRAM figures in the power table come from the
+macros' typical views, whose energy tables are the same for both widths, so the derivative's
+lower figure follows from half the macros in the model and is not a measured saving; its
+standard-cell power misses the derivative's bounds (release 2.0's plus 2%), which the README
+lists as open, and is measured with the macros linked without their view.
+
+Choosing a configuration
+------------------------
+
+The three configurations have the same ports, cycles, budgets and constraints. ``psb``
+and ``psb_ram128`` also share the outline, pins and mesh, so a chip can exchange them in any
+instance without touching its floorplan, grid or routing; ``psb_compact`` saves area and
+moves the pins along each edge. ``psb_ram128`` halves the number of macros, which a chip
+counts in its memory test, repair and macro placement flows, and it has the same macro
+timing as ``psb``. Against ``psb`` it keeps the clock insertion and the timing, draws 0.033 mW more at idle
+and 0.822 mW more at full load in standard cells, and is read by the same constraints and
+pin budgets.
+
+
 What integration must not do
 ============================
 

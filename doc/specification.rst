@@ -2128,7 +2128,8 @@ beat pipe's and egress's gates 256 to 269 registers each over most of the die. T
 register mean was 397.6 ps at SS and 209.3 ps at FF, port registers up to 32.2 ps from it.
 With the tree builder copying each gate for its clusters of registers (100 copies), the
 tree has 776 buffers and the routed mean is 369.8 ps at SS and 192.6 ps at FF, with port
-registers within 26.7 ps, and the SRAM clocks lead the register mean by 59 to 60 ps. The
+registers within 26.7 ps, and the SRAM clocks lead the register mean by 59 to 60 ps (the flow's
+clock report; sign-off read 369.7 and 193.5 ps and 27.9 ps in run route-14). The
 derivative keeps the copies; ``psb`` and ``psb_compact`` do not take them.
 
 The skid gates' enables from ``xbar_in_valid`` lose slack one for one with a later
@@ -2272,6 +2273,24 @@ A band for the egress along the south edge and bands for the broadcast halves in
 column beside their pins were tried at the tree stage and not kept: the tree grew to 974
 buffers in six to nine levels, the register mean rose to 420.6 ps, and hold at the crossbar
 inputs fell to -87.8 ps before repair.
+
+
+Result and open targets
+-----------------------
+
+Run route-14 signed the derivative off (SIGNOFF PASS, 29 checks) with setup +11.5 ps at SS, hold
++5.0 ps at FF, register-to-register hold +9.9 ps at FF and +17.5 ps at SS, the register mean 369.7 ps at SS and 193.5 ps
+at FF, port registers within 27.9 ps of it, IR drop 1.95% and 2.02%, 8,634 um\ :sup:`2` of cells
+and the function checks against ``psb``'s RTL. Two of its targets stay open. Standard-cell power
+is 22.700 mW at full load, 6.859 mW at quarter load and 0.579 mW at idle, above 22.32, 6.69 and
+0.557 mW: the gate copies put 171 gate clock pins on the ungated trunk, which takes 0.431 mW of
+idle. The layout without copies met all three power bounds (22.140, 6.383 and 0.364 mW) but
+missed the insertion (397.6 and 209.3 ps) and put port registers 32.2 ps from the mean, outside
+the target of 30 ps (the sign-off clock check allows 5% of the period, 43.45 ps), so the
+copies were kept. The hold buffers number 3,182
+against release 2.0's 2,651 (3,185 without copies), most of the difference in the lanes, the
+beat pipe and the scan links, whose registers the wider tree (63.8 ps of spread at SS, sign-off) leaves
+further apart in clock arrival.
 
 
 Throughput and latency

@@ -114,5 +114,15 @@ Records
   against release 2.0, the frozen and view checks, the release run route-13r, and run route-13p,
   ``make signoff`` for ``psb`` at the same commit, whose final DEF is release 2.0's.
 
-``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout run route-13p rebuilt
-byte for byte) and route-13 (``psb_compact``), written by the sign-off command's ``--record``.
+- ``route-14.rst``: release 2.2, the wide-memory derivative ``psb_ram128`` with two
+  ``fakeram_256x128`` in each bank on ``psb``'s outline, pins and mesh: the memory, the macro
+  block and the density of each region, the trial with the pairs abutting and apart, the tree
+  with and without gate copies, the cells of each flavour, hold buffers by class, the worst path
+  of each class, clock and power against release 2.0 with the layout without gate copies beside
+  them, the function checks against ``psb``'s RTL, ``make signoff CONFIG=psb_ram128`` on a clean
+  checkout of ``9e65a60`` and its release run, and runs route-14p and route-14c, ``make signoff``
+  for ``psb`` and ``psb_compact`` at the same commit, whose final DEFs are their releases'.
+
+``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout runs route-13p and
+route-14p rebuilt byte for byte), route-13 (``psb_compact``, rebuilt by run route-14c) and
+route-14 (``psb_ram128``), written by the sign-off command's ``--record``.

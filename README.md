@@ -5,124 +5,153 @@ takes FP32 partial tiles of 16 x 16 values from two or four partitions over the 
 order, adds each beat's partials in the fixed order (s0 + s1) + (s2 + s3) with IEEE round to nearest
 even, and sends the root sums to the epilogue. A 512-bit operand-broadcast bus of a neighbour passes
 through it in exactly two cycles. It is one flat ASAP7 block of about 56,700 placed cells (47,373 at
-synthesis) and eight `fakeram_256x64` macros, clocked at 1.15 GHz (869 ps at SS), with fine-grained
+synthesis) and eight `fakeram_256x64` macros (four `fakeram_256x128` in the wide-memory derivative), clocked at 1.15 GHz (869 ps at SS), with fine-grained
 clock gating and operand isolation, and it is instantiated 96 times per chip.
 
-The block comes in two configurations of the same RTL, ports, cycles and constraints, both at
-869 ps: `psb`, on the outline of release 2.0 (24,914 um2), and the compact derivative
-`psb_compact`, added in release 2.1 on an outline 11% smaller (22,077 um2, about 0.27 mm2 less
-over 96 instances). Only the floorplan, the pin positions and the layout differ; the pins keep
-their ports, edges and order along each edge. `psb` is release 2.0's layout, byte for byte.
+The block comes in three configurations with the same ports, cycles and constraints, all at
+869 ps: `psb`, on the outline of release 2.0 (24,914 um2); the compact derivative `psb_compact`,
+added in release 2.1 on an outline 11% smaller (22,077 um2, about 0.27 mm2 less over 96
+instances); and the wide-memory derivative `psb_ram128`, added in release 2.2, whose banks hold
+two `fakeram_256x128` each in place of four `fakeram_256x64`, on `psb`'s outline, pins and mesh
+(384 macros over 96 instances instead of 768). `psb` and `psb_compact` share the RTL; the
+derivative's differs only in the banks. `psb` is release 2.0's layout and `psb_compact` release
+2.1's, byte for byte.
 
-<img src="doc/images/psb_layout.png" width="480" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="452" alt="routed layout of psb_compact">
+<img src="doc/images/psb_layout.png" width="320" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="301" alt="routed layout of psb_compact"> <img src="doc/images/psb_ram128_layout.png" width="320" alt="routed layout of psb_ram128">
 
-The routed layouts of `psb` (left, release 2.0, run route-12) and `psb_compact` (right, run
-route-13), at one scale: crossbar pins on the north edge with the skid in a band under them,
-epilogue on the south edge, the bus halves on the west and east edges, and the row of four
-facing macro pairs with their lane channels in the middle. In `psb_compact` the bus halves sit
-in bands at the east ends of their strips.
+The routed layouts of `psb` (left, release 2.0, run route-12), `psb_compact` (middle, run
+route-13) and `psb_ram128` (right, run route-14), at one scale: crossbar pins on the north edge
+with the skid in a band under them, epilogue on the south edge, the bus halves on the west and
+east edges. `psb` and `psb_compact` have a row of four facing macro pairs with their lane
+channels in the middle; `psb_ram128` has two pairs of taller macros with the lanes in their
+channels and the controller in a column between the pairs.
 
 ## Targets and results
 
-Release 2.1 is commit `ad35699`. Figures of `psb_compact` come from run route-13, `make signoff
-CONFIG=psb_compact SIGNOFF_OPTIONS=--record` on a clean checkout of `ad35699`; figures of `psb`
-from run route-12 on `24a5f53` (release 2.0), whose final DEF run route-13p rebuilt at
-`ad35699` byte for byte. Sources: the sign-off command (sign-off), the project's own
-measurement scripts on the routed netlist in the same run (own), and the bench (bench, run by
-the sign-off command's bench check at 0.869 ns).
+Release 2.2 is commit `9e65a60`. Figures of `psb_ram128` come from run route-14, `make signoff
+CONFIG=psb_ram128 SIGNOFF_OPTIONS=--record` on a clean checkout of `9e65a60`; figures of
+`psb_compact` from run route-13 on `ad35699` (release 2.1) and of `psb` from run route-12 on
+`24a5f53` (release 2.0), whose final DEFs runs route-14c and route-14p rebuilt at `9e65a60` byte
+for byte. Sources: the sign-off command (sign-off), the project's own measurement scripts on the
+routed netlist in the same run (own), and the bench (bench, run by the sign-off command's bench
+check at 0.869 ns).
 
-| Target | Limit | `psb` (route-12) | `psb_compact` (route-13) | Source |
-| --- | --- | --- | --- | --- |
-| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +13.7 ps (shift +6,505 ps) | +12.2 ps (shift +6,479 ps) | sign-off |
-| Hold, every path | slack >= 0 at SS and FF | +7.0 ps at FF, +5.1 ps at SS (scan inputs) | +3.1 ps at FF, +13.8 ps at SS (scan inputs) | sign-off |
-| Hold, register to register | >= +6.0 ps at SS and FF, both modes | +10.1 ps at FF, +29.7 ps at SS | +8.5 ps at FF, +25.7 ps at SS | own, `make path-classes` |
-| Idle standard-cell power at TT | `psb` <= 0.58 mW, `psb_compact` <= 0.557 mW; <= 0.09 mW leakage | 0.546 mW (0.047 leakage) | 0.542 mW (0.058 leakage) | own, `scripts/report_power.tcl` |
-| Full-load power at TT | `psb` <= 22.55 mW, `psb_compact` <= 22.32 mW | 21.878 mW | **22.486 mW (missed, open)** | own |
-| Quarter-load power at TT | `psb` <= 6.73 mW, `psb_compact` <= 6.69 mW | 6.555 mW | **6.743 mW (missed, open)** | own |
-| Idle / full load | <= 15% | 2.50% | 2.41% | own |
-| Quarter load / full load | <= 40% | 29.96% | 29.99% | own |
-| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,082) | 0 (quarter: 114,080) | own, `scripts/count_toggles.tcl` |
-| Port registers from the register mean | <= 30 ps at SS and FF | 21.6 ps (SS), 14.0 ps (FF) | 22.8 ps (SS), 12.5 ps (FF) | sign-off |
-| Clock insertion, SS / FF | `psb`: at most release 1.3's; `psb_compact`: at most release 2.0's | 372.5 / 198.7 ps | **394.2 / 208.9 ps (missed, open)** | sign-off (mean register clock arrival) |
-| Clock slew at TT | <= 60 ps | 53.6 ps | 53.3 ps | sign-off |
-| Register spread over the whole tree | stated | 52.3 ps | 53.8 ps | sign-off |
-| Sustained four-slice throughput | <= 171 cycles per tile | 150.9 (131.1 ns), 170.7 (148.3 ns) | 150.9, 170.7 | bench |
-| Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
-| Static IR drop per rail | <= 3% | 1.94% (VDD), 1.68% (VSS) | 2.20% (VDD), 2.54% (VSS) | sign-off |
-| SLVT share of cells | <= 25% | 3.40%; LVT 11.15% | 4.41%; LVT 12.36% | own, `scripts/report_cells.tcl` |
-| Flops behind clock gates | >= 90% | 99.73% | 99.73% | own |
-| Placed standard-cell area | `psb_compact`: at most release 2.0's plus 2% (8,735 um2) | 8,564 um2 (60.7% of the core with the macros) | 8,545 um2 (68.5%) | sign-off, own |
-| Hold buffers | `psb_compact`: at most release 2.0's 2,651 | 2,651 | 1,580 | own, `scripts/hold_buffers.tcl` |
-| Outline of `psb`, die area | 3:2 at 53%, 24,910 to 24,920 um2 | 24,914 um2 (192.24 x 129.60 um) | | sign-off goals |
-| Outline of `psb_compact`, die area | 3:2 at 60%, 22,070 to 22,085 um2 | | 22,077 um2 (180.90 x 122.04 um) | sign-off goals |
-| Drop-in | `psb`: release 1.3's pins, pin order, ports, outline, M8/V8/M9; `psb_compact`: release 2.0's ports and pin order | unchanged (frozen 7 of 7 against release 1.3) | unchanged (frozen 2 of 2 against release 2.0) | sign-off frozen check |
-| `psb` is release 2.0's layout | final DEF SHA-256 8a94abfa... | equal (route-13p) | | own, `make check-unchanged` |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | sign-off routing check |
-| Scan | full scan, 16 chains | 16 chains of 682 or 683, flush passes | 16 chains of 682 or 683, flush passes | own, `scripts/scan_flush_tb.sv` |
-| Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
-| Routing, DRC, LVS | clean | clean | 0 router violations, opens and shorts, 0 DRC markers beyond a stock block, LVS passes | sign-off |
-| Activity gate with the gate held open; idle rule | equal in every cycle; shut within 12 cycles | 12 runs; at most 11 cycles | 12 runs; at most 11 cycles | own, `make lockstep` (same RTL) |
-| Outputs against release 1.3's RTL; equivalence, registers paired | equal every cycle; decided | equal; equivalent (11,002 paired) | equal; equivalent (11,002 paired) | own, `make cross-release`, `make equiv-release` |
-| Timing models against the routed timing | 0.5 ps or 1% | 8 setup arcs 2.02 to 10.11 ps pessimistic (open) | 7 setup arcs 0.99 to 7.12 ps pessimistic (open) | own, `make check-views` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | sign-off |
+| Target | Limit | `psb` (route-12) | `psb_compact` (route-13) | `psb_ram128` (route-14) | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +13.7 ps (shift +6,505 ps) | +12.2 ps (shift +6,479 ps) | +11.5 ps (shift +6,506 ps) | sign-off |
+| Hold, every path | slack >= 0 at SS and FF | +7.0 ps at FF, +5.1 ps at SS (scan inputs) | +3.1 ps at FF, +13.8 ps at SS (scan inputs) | +5.0 ps at FF, +15.7 ps at SS | sign-off |
+| Hold, register to register | >= +6.0 ps at SS and FF, both modes | +10.1 ps at FF, +29.7 ps at SS | +8.5 ps at FF, +25.7 ps at SS | +9.9 ps at FF, +17.5 ps at SS | own, `make path-classes` |
+| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | 0.546 mW (0.047 leakage) | 0.542 mW (0.058 leakage) | **0.579 mW (0.049 leakage; missed, open)** | own, `scripts/report_power.tcl` |
+| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | 21.878 mW | **22.486 mW (missed, open)** | **22.700 mW (missed, open)** | own |
+| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | 6.555 mW | **6.743 mW (missed, open)** | **6.859 mW (missed, open)** | own |
+| Idle / full load | <= 15% | 2.50% | 2.41% | 2.55% | own |
+| Quarter load / full load | <= 40% | 29.96% | 29.99% | 30.22% | own |
+| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,082) | 0 (quarter: 114,080) | 0 (quarter: 114,079) | own, `scripts/count_toggles.tcl` |
+| Port registers from the register mean | <= 30 ps at SS and FF | 21.6 ps (SS), 14.0 ps (FF) | 22.8 ps (SS), 12.5 ps (FF) | 27.9 ps (SS), 14.3 ps (FF) | sign-off |
+| Clock insertion, SS / FF | `psb`: at most release 1.3's; the derivatives: at most release 2.0's | 372.5 / 198.7 ps | **394.2 / 208.9 ps (missed, open)** | 369.7 / 193.5 ps | sign-off (mean register clock arrival) |
+| Clock slew at TT | <= 60 ps | 53.6 ps | 53.3 ps | 48.4 ps | sign-off |
+| Register spread over the whole tree | stated | 52.3 ps | 53.8 ps | 63.8 ps | sign-off |
+| Sustained four-slice throughput | <= 171 cycles per tile | 150.9 (131.1 ns), 170.7 (148.3 ns) | 150.9, 170.7 | 150.9, 170.7 | bench |
+| Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | 13, 9 | bench |
+| Static IR drop per rail | <= 3% | 1.94% (VDD), 1.68% (VSS) | 2.20% (VDD), 2.54% (VSS) | 1.95% (VDD), 2.02% (VSS) | sign-off |
+| SLVT share of cells | <= 25% | 3.40%; LVT 11.15% | 4.41%; LVT 12.36% | 3.47%; LVT 12.29% | own, `scripts/report_cells.tcl` |
+| Flops behind clock gates | >= 90% | 99.73% | 99.73% | 99.73% | own |
+| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 8,564 um2 (60.7% of the core with the macros) | 8,545 um2 (68.5%) | 8,634 um2 (61.1%) | sign-off, own |
+| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,651 | 1,580 | **3,182 (missed, open)** | own, `scripts/hold_buffers.tcl` |
+| Outline of `psb` and `psb_ram128`, die area | 3:2 at 53%, 24,910 to 24,920 um2 | 24,914 um2 (192.24 x 129.60 um) | | 24,914 um2 (`psb`'s outline) | sign-off goals |
+| Outline of `psb_compact`, die area | 3:2 at 60%, 22,070 to 22,085 um2 | | 22,077 um2 (180.90 x 122.04 um) | | sign-off goals |
+| Drop-in | `psb`: release 1.3's pins, pin order, ports, outline, M8/V8/M9; `psb_compact`: release 2.0's ports and pin order; `psb_ram128`: release 2.0's pins, pin order, ports, outline, M8/V8/M9 | unchanged (frozen 7 of 7 against release 1.3) | unchanged (frozen 2 of 2 against release 2.0) | unchanged (frozen 7 of 7 against release 2.0) | sign-off frozen check |
+| Released layouts unchanged | final DEF SHA-256: `psb` release 2.0's (8a94abfa...), `psb_compact` route-13's (27e13d2b...) | equal (route-14p) | equal (route-14c) | | own, `make check-unchanged` |
+| SRAM macros | | 8 `fakeram_256x64` | 8 `fakeram_256x64` | 4 `fakeram_256x128` | design |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing check |
+| Scan | full scan, 16 chains | 16 chains of 682 or 683, flush passes | 16 chains of 682 or 683, flush passes | 16 chains of at most 681, flush passes | own, `scripts/scan_flush_tb.sv` |
+| Four-state reset check | no unknown control output | passes | passes | passes | own, `scripts/reset_check_tb.sv` |
+| Routing, DRC, LVS | clean | clean | 0 router violations, opens and shorts, 0 DRC markers beyond a stock block, LVS passes | 0 router violations, opens and shorts, 0 DRC markers beyond a stock block, LVS passes | sign-off |
+| Activity gate with the gate held open; idle rule | equal in every cycle; shut within 12 cycles | 12 runs; at most 11 cycles | 12 runs; at most 11 cycles | 12 runs; at most 11 cycles | own, `make lockstep` (same RTL) |
+| Outputs against release 1.3's RTL; equivalence, registers paired | equal every cycle; decided | equal; equivalent (11,002 paired) | equal; equivalent (11,002 paired) |  | own, `make cross-release`, `make equiv-release` |
+| Outputs against `psb`'s RTL side by side; proof outside the banks | equal every cycle; decided | | | equal in 12 runs; equivalent (28 s and 23 s) | own, `make side-by-side`, `make equiv-psb` |
+| Timing models against the routed timing | 0.5 ps or 1% | 8 setup arcs 2.02 to 10.11 ps pessimistic (open) | 7 setup arcs 0.99 to 7.12 ps pessimistic (open) | 5 setup arcs 2.93 to 11.21 ps pessimistic (open) | own, `make check-views` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
 
 `psb_compact` has 56,623 placed cells (47,373 at synthesis) and 1,580 hold buffers. Its strips
 stand at about 63% (north) and 67% (south) local density; the specification's section Compact
 derivative gives the room of each strip, the trial and the changes.
+`psb_ram128` has 57,790 placed cells (47,286 at synthesis), 3,182 hold buffers and 4 macros;
+its channels stand at 56%, its centre column at 57% and its strips at 48% (north) and 51% (south)
+local density, and the specification's section Wide-memory derivative gives the macro block, the
+room of each region, the trial and the changes. The sign-off power check gives its four macros
+37.2 mW at full load against `psb`'s 50.1 mW (run route-14p); both come from the same energy
+tables, so that figure is the model's count of macros, not a measured saving.
 
 ## Status
 
-Run route-13 (`psb_compact`) gave **SIGNOFF PASS** (29 checks, the lock and the frozen check
-against release 2.0's rebuilt DEF among them). Its `make signoff` failed two steps:
-`measurements`, on the loaded power bounds below, and `check-views`, on the pessimistic arcs
-below; every other step passed (builds, lockstep, cross-release, release equivalence, clock
-report, abutment, floorplan check, path-class table). Run route-13p, `make signoff` for `psb` at
-the same commit, gave **SIGNOFF PASS** (29 checks), rebuilt `psb`'s final DEF to release 2.0's
-SHA-256 (`make check-unchanged`), and failed only `check-views`, on release 2.0's arcs. The release runs on both builds, route-13r and route-13pr, gave **SIGNOFF PASS** (30 checks each, the lock and the record among them), so both configurations of release 2.1 are signed off; the run record is route-13 in `runs/`.
+Release 2.2 is commit `9e65a60`. Run route-14 (`psb_ram128`, `make signoff CONFIG=psb_ram128
+SIGNOFF_OPTIONS=--record` on a clean checkout) gave **SIGNOFF PASS** (29 checks, the lock and the frozen check against release 2.0 among them). Its `make signoff` failed
+two steps: `measurements`, on the power bounds below, and `check-views`, on the
+pessimistic arcs below; every other step passed (builds, lockstep, side-by-side runs, proof against `psb`'s
+RTL, abstract against `psb`'s, clock report, abutment, floorplan check, path-class table).
+The release run on route-14's build (`--release`) was not made: the sign-off command's timing
+audit of the derivative takes 81 minutes, and the run did not fit before this record, so release
+2.2 of `psb_ram128` is signed off by run route-14 alone and its release run is open. Run route-14p, `make signoff` for `psb` at the same commit, gave **SIGNOFF PASS** (29
+checks), rebuilt `psb`'s final DEF to release 2.0's SHA-256 (`make check-unchanged`) and failed
+only `check-views`, on release 2.0's arcs; its release run was stopped by the machine's memory
+and not made again. Run route-14c, `make signoff CONFIG=psb_compact` at the same commit, rebuilt `psb_compact`'s
+final DEF to run route-13's SHA-256 and passed every step but `measurements` (the loaded power
+bounds of release 2.1) and `check-views`; its sign-off command had not ended at this record. The run record is route-14 in `runs/`.
 
-Closed in release 2.1: the derivative's outline, pins in release 2.0's order on every edge, the
-mesh at release 2.0's width and pitch, timing at 869 ps in both modes, the hold margin, port
-skew, clock slew, IR drop, cell area and hold buffers (1,580, against 2,651 in release 2.0),
-idle power, scan, reset and the function checks; `psb` builds to release 2.0's DEF at the same
-commit.
+Closed in release 2.2: the derivative's RTL, model and function checks, its floorplan on
+`psb`'s outline with every pin at release 2.0's place and `psb`'s mesh, timing at 869 ps in
+both modes, the hold margin, clock insertion within release 2.0's, port skew, clock slew, IR
+drop, cell area, scan, reset and latency and throughput; `psb` and `psb_compact` build to their
+released DEFs at the same commit.
 
 Open:
 
-- `psb_compact`'s clock insertion is 394.2 ps at SS and 208.9 ps at FF, above release 2.0's
-  372.5 and 198.7 ps. The tree builder makes a deeper tree for the derivative (nine levels, 893
-  buffers against seven and 584) and sizes the gates of the ordering buffer, egress and
-  scoreboard rows to `ICGx2`. Holding the gates larger met the insertion but broke the port-skew
-  window (43.4 ps) and the hold-buffer count (2,957); copies of those gates near their registers,
-  tried after the release runs in a work tree, met it too (345.6 ps) but put the crossbar-input
-  registers 38.4 ps from the mean and raised power at every load; the macro row one step lower
-  met it and missed idle power and the hold-buffer count. The attempts are in run record
-  route-13. Row `compact-insertion` of `tb/pending`.
-- `psb_compact` draws 22.486 mW at full load and 6.743 mW at quarter load, over the bounds of
-  22.32 and 6.69 mW, from the same tree's 313 further buffers behind the gates. Idle meets its
-  bound. Row `compact-power` of `tb/pending`.
-- `make check-views` fails on pessimistic setup arcs of the Liberty models of both
-  configurations, on `xbar_in_valid` and `epi_out_ready` (8 arcs of 2.02 to 10.11 ps in `psb`,
-  7 of 0.99 to 7.12 ps in `psb_compact`), over the check's tolerance of 0.5 ps or 1%. Three
-  attempts in release 1.2.1 traced it to the router's model writer (run record route-10); it was
-  not worked further. Row `check-views` of `tb/pending`.
-- Detailed routing of `psb_compact` starts with more global-route overflow than `psb`'s
-  (2,408 tracks, 7.8% of the die above what detailed routing can fill, against 1,228 and 0.2%),
-  mostly on M2 in the north strip's middle; it routed with no violation. The two cures tried
-  cost more than they gained (specification, section Compact derivative).
-- Mutant survivors: the three draws leave the survivors of release 1.3, by number and change.
-  Mutants 91 and 92 of seed 2 drop the adder or bank term of the activity gate's enable, which
-  is never the only term set; 7 of seed 2 sets lane 5's infinity flag only for a NaN operand,
-  whose NaN flag already decides the sum; 109 of the default draw clears a timer bit that is
-  never set. None was proved equivalent: each equivalence attempt ran out of its budget.
-- The register spread over the whole tree is 52.3 ps (`psb`) and 53.8 ps (`psb_compact`) at SS,
-  wider than the 30 ps that the port registers keep; sign-off times the paths inside the block
-  with it. The SRAM clock lead and the buffer after the activity gate are the only offsets by
-  design.
+- `psb_ram128` draws 22.700 mW at full load, 6.859 mW at quarter load and 0.579 mW at idle
+  (0.049 mW leakage), above the bounds of 22.32, 6.69 and 0.557 mW. The tree builder's gate
+  copies, which bring the insertion within release 2.0's, put 171 gate clock pins on the ungated
+  trunk against 71, and the trunk takes 0.431 mW of idle. Without the copies the same layout met
+  all three bounds (22.140, 6.383 and 0.364 mW) but put port registers 32.2 ps from the mean, over
+  the target of 30 ps (the sign-off clock check allows 43.45 ps), and the insertion at 397.6 and
+  209.3 ps. The locked power
+  script reads `fakeram_256x64`'s Liberty alone, so the derivative's macros are linked without a
+  view and their pins' loads are left out (with the macro's Liberty: 23.002, 6.967 and
+  0.636 mW). Row `ram128-power` of `tb/pending`.
+- `psb_ram128` has 3,182 hold buffers, above release 2.0's 2,651; its tree spreads the registers
+  over 63.8 ps at SS against `psb`'s 52.3 ps, and the lanes, beat pipe and scan links take most
+  of the difference. Row `ram128-hold-buffers`.
+- `psb_compact`'s clock insertion (394.2 / 208.9 ps) and loaded power (22.486 / 6.743 mW) stay
+  open from release 2.1, rows `compact-insertion` and `compact-power` (section Release 2.1).
+- `make check-views` fails on pessimistic setup arcs of the Liberty models of all three
+  configurations, on `xbar_in_valid` and `epi_out_ready` (`psb` 8 arcs of 2.02 to 10.11 ps,
+  `psb_compact` 7 of 0.99 to 7.12 ps, `psb_ram128` 5 of 2.93 to 11.21 ps), over the check's
+  tolerance of 0.5 ps or 1%. Three attempts in release 1.2.1 traced it to the router's model
+  writer (run record route-10); it was not worked further. Row `check-views` of `tb/pending`.
+- Mutant survivors: the three draws on `psb` and `psb_compact` leave the survivors of release
+  1.3 (7, 91, 92 of seed 2 and 109 of the default draw; none was proved equivalent). On
+  `psb_ram128` the draws leave 9, 13, 19 and 109 of the default draw, and in a work tree 7, 90, 91, 92 and 104 of seed 2 and 7, 11 and 104 of seed 3; the one in its bank (mutant 7 of seed 3, `busy`
+  held high) only holds the activity gate open and fails the side-by-side runs and the lockstep
+  check, which the sign-off command does not run.
+- The register spread over the whole tree is 52.3 ps (`psb`), 53.8 ps (`psb_compact`) and
+  63.8 ps (`psb_ram128`) at SS, wider than the 30 ps that the port registers keep;
+  sign-off times the paths inside the block with it. The SRAM clock lead and the buffer after
+  the activity gate are the only offsets by design.
 - Below the built size of 7 ordering-buffer entries the bench's `directed` run fails at 4, 5 and
   6 entries (run record ob-sizes-2); it was not run again on release 2.x.
 - The macros have a typical-only timing view, so paths through them and their power are
-  estimates with a 10% derate. The DRC deck runs on about a fifth of the die's windows in each
-  draw.
+  estimates with a 10% derate. The sign-off power check's macro power for `psb_ram128` comes from
+  the same energy tables as `fakeram_256x64`'s with half the macros, so its halving is a model
+  figure, not a measured saving. The DRC deck runs on about a fifth of the die's windows in
+  each draw.
+
+## Release 2.1
+
+Release 2.1 is commit `ad35699`, runs route-13 (`psb_compact`) and route-13p (`psb` rebuilt to
+release 2.0's DEF), with the release runs route-13r and route-13pr, all SIGNOFF PASS (run record
+route-13). It added `psb_compact` on an outline 11% smaller with release 2.0's RTL, ports and pin
+order, the pin plan from release 2.0's DEF, the mesh centred on the smaller core, and per
+configuration build folders. Its clock insertion (394.2 / 208.9 ps against 372.5 / 198.7 ps) and
+loaded power (22.486 / 6.743 mW against 22.32 / 6.69 mW) stayed open after four attempts each.
 
 ## Release 2.0
 
@@ -188,9 +217,9 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-test, the sign-off command's lock, design, bench, coverage and mutants checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check, for `psb` and then for `psb_compact`. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command: model self-test, the sign-off command's lock, design, bench, coverage and mutants checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check, for `psb`, `psb_compact` and `psb_ram128` in turn. It ends with a line `N passed, N failed`. |
 | `make test` | The sign-off command's function checks alone. |
-| `CONFIG=psb_compact` | Given to any target below, builds and checks the compact derivative in `build/psb_compact` with `signoff/psb_compact.toml`; the default is `CONFIG=psb`. |
+| `CONFIG=psb_compact`, `CONFIG=psb_ram128` | Given to any target below, builds and checks the compact or the wide-memory derivative in `build/CONFIG` with `signoff/CONFIG.toml`; the default is `CONFIG=psb`. |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, in `build/CONFIG`. |
 | `make release-1.1` | Release 1.1 rebuilt from its commits to its routed layout, in `build/release-1.1`, checked against eco-1's DEF. |
 | `make release-1.2` | Release 1.2 rebuilt from commit `4217261` to its routed layout, in `build/release-1.2`, checked against its final DEF's SHA-256. |
@@ -200,11 +229,15 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make final views` | GDS and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode). |
 | `make cts route eco` | Clock tree, routing and ECO stages alone. |
 | `make idle-breakdown` | Idle power split into groups (clock tree, gates, SRAM clocks, ungated flops, leakage), after `make measure-power`. |
-| `make signoff` | Everything from a clean checkout, for one configuration: the release that the frozen check starts from (release 1.3 for `psb`, release 2.0 for `psb_compact`) and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the cross-release check, the release equivalence, the clock report, `check-abutment`, `check-floorplan`, the path-class table and, for `psb`, `check-unchanged`, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/CONFIG/signoff-steps`. |
+| `make signoff` | Everything from a clean checkout, for one configuration: the release that the frozen check starts from (release 1.3 for `psb`, release 2.0 for the derivatives, read into a database for `psb_ram128`) and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the clock report, `check-abutment`, `check-floorplan` and the path-class table, with the cross-release check, the release equivalence and `check-unchanged` for `psb` and `psb_compact`, and the side-by-side runs, the proof against `psb`'s RTL and the abstract against `psb`'s for `psb_ram128`, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/CONFIG/signoff-steps`. |
 | `make lockstep` | The twelve bench runs in the four-state simulator beside a copy of the block whose activity gate is held open: outputs and the registers behind the gate compared, the idle rule and the gate's assertions checked. |
 | `make cross-release` | The twelve bench runs driving the RTL and release 1.3's RTL (commit `59f3a43`) with the same inputs, every output compared in every cycle; `make cross-release-fault` runs it on a copy with one output changed and must fail. |
 | `make equiv-release` | The RTL proved equal to release 1.3's RTL: each against its own netlist, and the two netlists with their registers paired by name, in three decided proofs. |
-| `make check-unchanged` | `psb`'s final DEF's SHA-256 against release 2.0's; a step of `make signoff` for `psb`. |
+| `make check-unchanged` | The final DEF's SHA-256 against the released one: `psb`'s against release 2.0's, `psb_compact`'s against run route-13's. |
+| `make side-by-side` | With `CONFIG=psb_ram128`: the twelve bench runs on the derivative beside `psb`'s renamed RTL, outputs, macro pins, read data and `busy` compared in every cycle; `make side-by-side-fault` runs it on a copy with two lanes swapped in one macro's writes and must fail. |
+| `make equiv-psb` | With `CONFIG=psb_ram128`: the derivative's RTL proved equal to `psb`'s with the bank a black box, in two decided proofs. |
+| `make model-halves-fault` | With `CONFIG=psb_ram128`: the bench on a copy of the 128-bit model that enrols one half per macro; passes only when every run fails. |
+| `make check-abstract-psb` | With `CONFIG=psb_ram128`: the derivative's LEF abstract against `psb`'s, outline and every pin. |
 | `make check-views` | The LEF abstract, the Liberty models at SS and FF, the netlist and both SDCs against the routed design. |
 | `make clock-report` | Clock latency of the routed tree and of the port registers of each interface. |
 | `make path-classes` | Worst setup path at SS and hold path at SS and FF of each class of path, from a sign-off run's parasitics; fails when register-to-register hold is under 6 ps. |
@@ -215,20 +248,21 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
-inputs changes; `psb_compact` copies `psb`'s synthesis. `build` is best made a link to a folder outside the checkout.
+inputs changes; `psb_compact` copies `psb`'s synthesis, and `psb_ram128` has its own. `build` is best made a link to a folder outside the checkout.
 
 ## Where things are
 
 | Folder | Contents |
 | --- | --- |
 | `doc/` | Specification, interface reference, integration notes, design-review table |
-| `rtl/` | SystemVerilog RTL, one module per file, listed in `rtl/files.f` |
+| `rtl/` | SystemVerilog RTL, one module per file, listed in `rtl/files.f`; the wide-memory derivative's bank in `rtl/ram128/`, listed with the rest in `rtl/files_ram128.f` |
 | `tb/` | Self-checking top-level testbench (twelve runs) and the lane's unit bench |
+| `sim/` | Simulation models of the SRAM macros |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `murphi/` | Protocol model check |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/psb/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing scripts; `psb_compact.tcl` holds the derivative's settings and `pin_plan_2.0.txt` its pin plan |
+| `flow/psb/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and finishing scripts; `psb_compact.tcl`, `psb_ram128.tcl` and `psb_ram128_layout.tcl` hold the derivatives' settings and `pin_plan_2.0.txt` their pin plan |
 | `scripts/` | The project's own checks and measurements |
 | `tools/` | Everything that names a tool: make includes, synthesis and equivalence scripts, versions |
-| `signoff/` | Sign-off configurations and the specification's limits of both configurations; the open items are in `tb/pending` |
+| `signoff/` | Sign-off configurations and the specification's limits of the three configurations; the open items are in `tb/pending` |
 | `runs/` | Run table and records |
