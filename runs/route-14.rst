@@ -276,7 +276,7 @@ Verdicts of the three configurations
      - ``8a94abfa9e02a8ca...``, release 2.0's
      - stopped by the machine's memory
    * - ``psb_compact``
-     - route-14c: sign-off command running at this record
+     - route-14c: SIGNOFF PASS, 29 checks
      - ``27e13d2bc637b614...``, run route-13's
      - not made
 
@@ -296,7 +296,10 @@ checkout of ``9e65a60``, started when run route-14p had ended. It rebuilt releas
 The lockstep, cross-release, release equivalence, clock report, abutment and floorplan steps
 passed; ``measurements`` failed on the loaded power bounds of row ``compact-power``, with run
 route-13's figures (``FAIL test=workload draws 22.4856 mW, above 22.32 mW``, quarter 6.7433 mW),
-and ``check-views`` on its seven arcs. Its sign-off command had not ended when this record was written.
+and ``check-views`` on its seven arcs. Its sign-off command gave **SIGNOFF PASS** with 29 checks (frozen 2 of 2
+against release 2.0, clocks 10 of 10 after 61 minutes), and its ``--record`` left
+``psb_compact``'s rows of ``runs/signoff.csv`` as run route-13 wrote them. Its path-class table
+had not ended when this record was written, and its release run was not made.
 
 The release run of ``psb_ram128`` (``signoff run signoff/psb_ram128.toml --release`` on
 route-14's build at the record commit) was not made: its timing audit alone takes about 81

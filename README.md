@@ -96,8 +96,9 @@ audit of the derivative takes 81 minutes, and the run did not fit before this re
 checks), rebuilt `psb`'s final DEF to release 2.0's SHA-256 (`make check-unchanged`) and failed
 only `check-views`, on release 2.0's arcs; its release run was stopped by the machine's memory
 and not made again. Run route-14c, `make signoff CONFIG=psb_compact` at the same commit, rebuilt `psb_compact`'s
-final DEF to run route-13's SHA-256 and passed every step but `measurements` (the loaded power
-bounds of release 2.1) and `check-views`; its sign-off command had not ended at this record. The run record is route-14 in `runs/`.
+final DEF to run route-13's SHA-256, gave **SIGNOFF PASS** (29 checks) and failed only
+`measurements` (the loaded power bounds of release 2.1) and `check-views`; its release run was
+not made. The run record is route-14 in `runs/`.
 
 Closed in release 2.2: the derivative's RTL, model and function checks, its floorplan on
 `psb`'s outline with every pin at release 2.0's place and `psb`'s mesh, timing at 869 ps in
