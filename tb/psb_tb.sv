@@ -516,18 +516,21 @@ module psb_tb;
     $finish;
   endtask
 
-  task automatic report_tile_rate(int skip);
-    int first = skip - 1;
+  // cycles per tile over the tiles finished from index first_tile on, leaving out skip tiles at each end
+  function automatic real tile_rate(int first_tile, int skip);
+    int first = first_tile + skip - 1;
     int last = model.tile_finish.size() - 1 - skip;
-    real average;
     if (last - first < 16) begin
       fail($sformatf("only %0d tiles in the measured window", last - first));
-      return;
+      return 0.0;
     end
-    average = real'(model.tile_finish[last] - model.tile_finish[first]) / real'(last - first);
     $display("tiles %0d to %0d finished in cycles %0d to %0d", first + 1, last + 1,
              model.tile_finish[first], model.tile_finish[last]);
-    $display("FIGURE tile_cycles %0.1f", average);
+    return real'(model.tile_finish[last] - model.tile_finish[first]) / real'(last - first);
+  endfunction
+
+  task automatic report_tile_rate(int skip);
+    $display("FIGURE tile_cycles %0.1f", tile_rate(0, skip));
   endtask
 
   task automatic use_source(int tiles, int max_active, int two_slice_percent, int config_percent, int error_percent);
@@ -563,13 +566,28 @@ module psb_tb;
   endtask
 
   task automatic run_paced();
+    real random_order;
+    real bank_first;
+    int first_tile;
+
     start_run();
     rate_num = 3;
     rate_den = 4;
     use_source(26, 1, 0, 0, 0);
     wait_source();
     wait_quiet();
-    report_tile_rate(4);
+    random_order = tile_rate(0, 4);
+
+    // the same load with the partitions' beats in waves that complete every pair of bank 0 first
+    first_tile = model.tile_finish.size();
+    source.bank_waves = 1;
+    use_source(26, 1, 0, 0, 0);
+    wait_source();
+    wait_quiet();
+    source.bank_waves = 0;
+    bank_first = tile_rate(first_tile, 4);
+    $display("cycles per tile: %0.1f in random slice order, %0.1f with bank 0 first", random_order, bank_first);
+    $display("FIGURE tile_cycles %0.1f", random_order > bank_first ? random_order : bank_first);
     finish_run();
   endtask
 

@@ -956,6 +956,7 @@ package psb_tb_pkg;
     int two_slice_percent;
     int config_percent;
     int error_percent;
+    bit bank_waves;
     bit slot_allowed [SLOTS];
     int next_slot;
     psb_tile active [$];
@@ -969,6 +970,7 @@ package psb_tb_pkg;
       two_slice_percent = 0;
       config_percent = 0;
       error_percent = 0;
+      bank_waves = 0;
       next_slot = 0;
       for (int slot = 0; slot < SLOTS; slot++)
         slot_allowed[slot] = 1;
@@ -1027,9 +1029,23 @@ package psb_tb_pkg;
         for (int i = 0; i < 4; i++)
           tile.data[beat][i] = slices[i];
       end
-      for (int i = 0; i < (tile.four ? 4 : 2); i++)
-        for (int beat = 0; beat < BEATS; beat++)
-          tile.order.insert(random.below(tile.order.size() + 1), {2'(i), 5'(beat)});
+      if (bank_waves && tile.four) begin
+        // first partials of the pairs in bank 0, then their second partials, then bank 1 the same way
+        for (int bank = 0; bank < 2; bank++)
+          for (int second = 0; second < 2; second++) begin
+            logic [6:0] wave [$];
+            for (int beat = 0; beat < BEATS; beat++)
+              for (int pair = 0; pair < 2; pair++)
+                if ((pair ^ (beat % 2)) == bank)
+                  wave.insert(random.below(wave.size() + 1), {2'(2 * pair + second), 5'(beat)});
+            foreach (wave[k])
+              tile.order.push_back(wave[k]);
+          end
+      end else begin
+        for (int i = 0; i < (tile.four ? 4 : 2); i++)
+          for (int beat = 0; beat < BEATS; beat++)
+            tile.order.insert(random.below(tile.order.size() + 1), {2'(i), 5'(beat)});
+      end
       active.push_back(tile);
       tiles_started++;
     endfunction
