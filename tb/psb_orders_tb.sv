@@ -1,0 +1,413 @@
+module psb_orders_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import psb_tb_pkg::*;
+
+  localparam int TILES = 32;
+  localparam int SKIP = 4;
+  localparam real TILE_CYCLES_LIMIT = 171.0;
+
+  // Below one beat per cycle a block that keeps up empties the source queue again and again. A queue
+  // that stays non-empty for eight tile times within the measured window is taken to grow without bound.
+  localparam int QUEUE_BUSY_LIMIT = 8 * 171;
+
+  logic clk;
+  logic rst_n;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic xbar_in_valid;
+  logic xbar_in_ready;
+  logic [10:0] xbar_in_tag;
+  logic [255:0] xbar_in_data;
+  logic epi_out_valid;
+  logic epi_out_ready;
+  logic [12:0] epi_out_tag;
+  logic [255:0] epi_out_data;
+  logic err_valid;
+  logic [2:0] err_code;
+  logic bcast_in_valid;
+  logic [511:0] bcast_in_data;
+  logic bcast_out_valid;
+  logic [511:0] bcast_out_data;
+
+  psb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .xbar_in_valid(xbar_in_valid),
+    .xbar_in_ready(xbar_in_ready),
+    .xbar_in_tag(xbar_in_tag),
+    .xbar_in_data(xbar_in_data),
+    .epi_out_valid(epi_out_valid),
+    .epi_out_ready(epi_out_ready),
+    .epi_out_tag(epi_out_tag),
+    .epi_out_data(epi_out_data),
+    .err_valid(err_valid),
+    .err_code(err_code),
+    .bcast_in_valid(bcast_in_valid),
+    .bcast_in_data(bcast_in_data),
+    .bcast_out_valid(bcast_out_valid),
+    .bcast_out_data(bcast_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string order;
+  int offered_percent;
+  real period_ns;
+  realtime high_time;
+  realtime low_time;
+  realtime drive_delay;
+  longint cycle;
+  longint watchdog_cycles;
+  bit stopping;
+
+  psb_scoreboard model;
+  psb_random random;
+
+  // source queue, without a bound
+
+  bit source_enabled;
+  int tokens;
+  int tiles_made;
+  int next_slot;
+  int tile_slot;
+  logic [255:0] tile_data [BEATS][4];
+  logic [6:0] tile_order [$];
+  packet_t queue [$];
+  bit queue_first [$];
+
+  bit ingress_taken;
+  bit rst_1;
+  bit rst_2;
+
+  // queue history over the measured window
+
+  longint queue_busy_since;
+  longint queue_busy_longest;
+  int queue_longest;
+  int queue_at_finish [$];
+  int finished_seen;
+
+  function automatic void fail(string message);
+    report_failure(message);
+  endfunction
+
+  // orders of one tile
+
+  // every partial of bank 0, in random order, then every partial of bank 1
+  function automatic void bank0_first_order();
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [6:0] half [$];
+      for (int beat = 0; beat < BEATS; beat++)
+        for (int slice = 0; slice < 4; slice++)
+          if (((slice / 2) ^ (beat % 2)) == bank)
+            half.insert(random.below(half.size() + 1), {2'(slice), 5'(beat)});
+      foreach (half[k])
+        tile_order.push_back(half[k]);
+    end
+  endfunction
+
+  // one stream per partition, its even beats first for slices 0 and 1 and its odd beats first for
+  // slices 2 and 3, each half in random order; the next beat comes from a partition picked at random
+  function automatic void partition_order();
+    logic [6:0] streams [4][$];
+    int left = 4 * BEATS;
+    for (int slice = 0; slice < 4; slice++)
+      for (int half = 0; half < 2; half++) begin
+        logic [6:0] beats [$];
+        for (int beat = (slice / 2) ^ half; beat < BEATS; beat += 2)
+          beats.insert(random.below(beats.size() + 1), {2'(slice), 5'(beat)});
+        foreach (beats[k])
+          streams[slice].push_back(beats[k]);
+      end
+    while (left > 0) begin
+      int pick = random.below(4);
+      while (streams[pick].size() == 0)
+        pick = (pick + 1) % 4;
+      tile_order.push_back(streams[pick].pop_front());
+      left--;
+    end
+  endfunction
+
+  function automatic void start_tile();
+    logic [255:0] slices [4];
+    tile_slot = next_slot;
+    next_slot = (next_slot + 1) % SLOTS;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      random.entry(slices);
+      for (int slice = 0; slice < 4; slice++)
+        tile_data[beat][slice] = slices[slice];
+    end
+    if (order == "bank0_first")
+      bank0_first_order();
+    else
+      partition_order();
+    tiles_made++;
+  endfunction
+
+  function automatic void make_beat();
+    packet_t packet;
+    bit first = 0;
+    if (tile_order.size() == 0) begin
+      if (tiles_made >= TILES)
+        return;
+      start_tile();
+      first = 1;
+    end
+    packet.tag = beat_tag(tile_slot, tile_order[0][6:5], tile_order[0][4:0]);
+    packet.data = tile_data[tile_order[0][4:0]][tile_order[0][6:5]];
+    packet.not_before = 0;
+    packet.exact_error = 0;
+    packet.probe_slot = -1;
+    void'(tile_order.pop_front());
+    queue.push_back(packet);
+    queue_first.push_back(first);
+  endfunction
+
+  function automatic bit source_done();
+    return tiles_made >= TILES && tile_order.size() == 0 && queue.size() == 0;
+  endfunction
+
+  // clock
+
+  task automatic clock_loop();
+    forever begin
+      #(low_time) clk = 1;
+      #(high_time) clk = 0;
+    end
+  endtask
+
+  // port driver, a quarter period after the rising edge
+
+  task automatic drive_cycle();
+    if (source_enabled) begin
+      tokens += offered_percent;
+      if (tokens >= 100) begin
+        tokens -= 100;
+        make_beat();
+      end
+    end
+
+    // the next tile's slot was last used eight tiles ago and must be idle by now
+    if (queue.size() != 0 && queue_first[0] && !model.surely_idle(int'(queue[0].tag[9:7])))
+      fail($sformatf("slot %0d is not idle in cycle %0d, when its next tile is due", queue[0].tag[9:7], cycle));
+
+    xbar_in_valid = queue.size() != 0;
+    if (queue.size() != 0) begin
+      xbar_in_tag = queue[0].tag;
+      xbar_in_data = queue[0].data;
+    end
+    epi_out_ready = 1;
+    bcast_in_valid = 0;
+    scan_en = 0;
+    scan_in = 0;
+  endtask
+
+  task automatic drive_loop();
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(drive_delay);
+      drive_cycle();
+    end
+  endtask
+
+  // port checks, at the falling edge
+
+  task automatic check_ports();
+    if (xbar_in_ready !== 1'b0 && xbar_in_ready !== 1'b1)
+      fail($sformatf("xbar_in_ready unknown in cycle %0d", cycle));
+    if (epi_out_valid !== 1'b0 && epi_out_valid !== 1'b1)
+      fail($sformatf("epi_out_valid unknown in cycle %0d", cycle));
+    if (err_valid !== 1'b0 && err_valid !== 1'b1)
+      fail($sformatf("err_valid unknown in cycle %0d", cycle));
+    if (bcast_out_valid !== 1'b0)
+      fail($sformatf("bcast_out_valid is %b in cycle %0d with the bus quiet", bcast_out_valid, cycle));
+    model.observe_root(epi_out_valid === 1'b1, epi_out_valid === 1'b1 && epi_out_ready, epi_out_tag, epi_out_data);
+    model.observe_error(err_valid === 1'b1, err_code);
+  endtask
+
+  function automatic bit measuring();
+    return model.tile_finish.size() >= SKIP && model.tile_finish.size() < TILES - SKIP;
+  endfunction
+
+  always @(negedge clk) if (cycle != 0) begin
+    model.now = cycle;
+    if (rst_1 && rst_2)
+      check_ports();
+
+    ingress_taken = xbar_in_valid && xbar_in_ready === 1'b1 && rst_n;
+    if (ingress_taken) begin
+      model.accept(xbar_in_tag, xbar_in_data, 0);
+      void'(queue.pop_front());
+      void'(queue_first.pop_front());
+    end
+
+    if (model.tile_finish.size() != finished_seen) begin
+      finished_seen = model.tile_finish.size();
+      if (finished_seen >= SKIP && finished_seen <= TILES - SKIP)
+        queue_at_finish.push_back(queue.size());
+    end
+    if (queue.size() == 0 || !measuring())
+      queue_busy_since = cycle;
+    if (measuring()) begin
+      if (cycle - queue_busy_since > queue_busy_longest)
+        queue_busy_longest = cycle - queue_busy_since;
+      if (queue.size() > queue_longest)
+        queue_longest = queue.size();
+    end
+
+    rst_2 = rst_1;
+    rst_1 = rst_n;
+
+    if (failures >= failure_limit)
+      finish_fail();
+  end
+
+  task automatic finish_fail();
+    if (!stopping) begin
+      stopping = 1;
+      $display("order %s: %0d failures, stopped in cycle %0d", order, failures, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    wait (0);
+  endtask
+
+  task automatic watchdog();
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog: %0d cycles, %0d tiles made, %0d beats queued, %0d roots outstanding",
+                   watchdog_cycles, tiles_made, queue.size(), model.roots.size()));
+    finish_fail();
+  endtask
+
+  // cycles per tile from the last of the first SKIP tiles to finish to the last tile before the final SKIP
+  function automatic real tile_rate();
+    int first = SKIP - 1;
+    int last = model.tile_finish.size() - 1 - SKIP;
+    if (model.tile_finish.size() != TILES) begin
+      fail($sformatf("%0d tiles finished, %0d sent", model.tile_finish.size(), TILES));
+      return -1.0;
+    end
+    $display("tiles %0d to %0d finished in cycles %0d to %0d", first + 1, last + 1,
+             model.tile_finish[first], model.tile_finish[last]);
+    return real'(model.tile_finish[last] - model.tile_finish[first]) / real'(last - first);
+  endfunction
+
+  task automatic run();
+    real tile_cycles;
+    string queue_text = "";
+
+    rst_n = 0;
+    repeat (5) @(posedge clk);
+    #(drive_delay) rst_n = 1;
+    repeat (2) @(posedge clk);
+    source_enabled = 1;
+
+    while (!(source_done() && model.quiet()))
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    tile_cycles = tile_rate();
+    if (tile_cycles >= 0.0)
+      tile_cycles = real'($rtoi(tile_cycles * 10.0 + 0.5)) / 10.0;
+    foreach (queue_at_finish[i])
+      queue_text = {queue_text, $sformatf(" %0d", queue_at_finish[i])};
+    $display("order %s, a beat offered in %0d%% of cycles: %0d cycles, %0d beats taken, %0d roots, %0d errors reported",
+             order, offered_percent, cycle, model.accepted_beats, model.roots_out, model.errors_out);
+    $display("source queue over the measured tiles: at most %0d beats, longest without emptying %0d cycles, at each tile's end%s",
+             queue_longest, queue_busy_longest, queue_text);
+    if (tile_cycles >= 0.0)
+      $display("FIGURE tile_cycles %0.1f", tile_cycles);
+
+    if (tile_cycles > TILE_CYCLES_LIMIT)
+      fail($sformatf("%0.1f cycles per tile, above the limit of %0.1f", tile_cycles, TILE_CYCLES_LIMIT));
+    if (offered_percent < 100 && queue_busy_longest > QUEUE_BUSY_LIMIT)
+      fail($sformatf("source queue not empty for %0d cycles in a row, more than %0d: it grows without bound",
+                     queue_busy_longest, QUEUE_BUSY_LIMIT));
+    if (failures != 0 || stopping)
+      finish_fail();
+    stopping = 1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    longint unsigned seed;
+    int period_ps;
+    int high_ps;
+
+    // the gate-level runs start every variable at random
+    cycle = 0;
+    failures = 0;
+    failure_limit = 6;
+    stopping = 0;
+    source_enabled = 0;
+    tokens = 0;
+    tiles_made = 0;
+    next_slot = 0;
+    tile_slot = 0;
+    tile_order.delete();
+    queue.delete();
+    queue_first.delete();
+    ingress_taken = 0;
+    rst_1 = 0;
+    rst_2 = 0;
+    queue_busy_since = 0;
+    queue_busy_longest = 0;
+    queue_longest = 0;
+    queue_at_finish.delete();
+    finished_seen = 0;
+
+    clk = 0;
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = 0;
+    xbar_in_valid = 0;
+    xbar_in_tag = 0;
+    xbar_in_data = 0;
+    epi_out_ready = 1;
+    bcast_in_valid = 0;
+    bcast_in_data = 0;
+
+    if (!$value$plusargs("order=%s", order))
+      order = "bank0_first";
+    if (!$value$plusargs("offered=%d", offered_percent))
+      offered_percent = 100;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.869;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    foreach (order[i])
+      seed = seed * 31 + longint'(order[i]);
+    seed = seed * 31 + longint'(offered_percent);
+
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    high_time = high_ps / 1000.0;
+    low_time = (period_ps - high_ps) / 1000.0;
+    drive_delay = (period_ps / 4) / 1000.0;
+    watchdog_cycles = 40000;
+    $display("order %s, a beat offered in %0d%% of cycles, clock period %0d ps", order, offered_percent, period_ps);
+
+    model = new();
+    random = new(seed);
+
+    fork
+      clock_loop();
+      drive_loop();
+      watchdog();
+    join_none
+
+    if (order != "bank0_first" && order != "partitions" || offered_percent < 1 || offered_percent > 100) begin
+      fail($sformatf("unknown order %s or offered share %0d%%", order, offered_percent));
+      finish_fail();
+    end
+    run();
+  end
+
+endmodule
