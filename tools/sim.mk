@@ -302,3 +302,41 @@ model-halves-fault:
 equiv-psb:
 	@test "$(CONFIG)" = psb_ram128 || { echo "equiv-psb: only for CONFIG=psb_ram128"; exit 1; }
 	$(check_psb_equivalence)
+
+# the arrival-order bench, one run for each plusargs entry of its [[extra_bench]] table in the configuration's
+# sign-off file; the sign-off command's bench check runs only the main bench, so this target runs the rest
+ORDERS_DIR ?= $(BUILD)/orders-bench
+ORDERS_RTL ?= $(RTL_LIST)
+ORDERS_BENCH ?= tb/psb_tb_pkg.sv tb/psb_orders_tb.sv
+ORDERS_MODELS := sim/fakeram_256x64.sv
+ifeq ($(CONFIG),psb_ram128)
+ORDERS_MODELS += sim/fakeram_256x128.sv
+endif
+
+.PHONY: orders-bench
+
+orders-bench:
+	@mkdir -p $(ORDERS_DIR)
+	@rm -f $(ORDERS_DIR)/results.txt
+	@$(PYTHON) -c 'import sys, tomllib; [print(args) for bench in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) if bench["top"] == "psb_orders_tb" for args in bench["plusargs"]]' \
+	  signoff/$(CONFIG).toml > $(ORDERS_DIR)/runs.txt
+	@test -s $(ORDERS_DIR)/runs.txt || { echo "orders-bench: signoff/$(CONFIG).toml lists no run of psb_orders_tb"; exit 1; }
+	@failed=""; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(ORDERS_DIR)/$$name.log; \
+	  timeout 600 $(SIM) sim --threads 2 --cache $(ORDERS_DIR)/cache --top psb_orders_tb \
+	    -f $(ORDERS_RTL) $(ORDERS_MODELS) $(SIM_CELLS) $(ORDERS_BENCH) \
+	    $$args +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qE "^BENCH FAIL|assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$name"; \
+	  fi; \
+	  echo "$$name $$result (exit $$status)" >> $(ORDERS_DIR)/results.txt; \
+	  grep -hE '^(FIGURE|source queue|error|BENCH)' $$log | sed 's/^/  /' >> $(ORDERS_DIR)/results.txt; \
+	done < $(ORDERS_DIR)/runs.txt; \
+	cat $(ORDERS_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "orders-bench: failed:$$failed"; exit 1; fi; \
+	echo "orders-bench: all runs passed"
