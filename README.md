@@ -247,6 +247,7 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
+| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, one run for each entry of its extra-bench table in `signoff/CONFIG.toml`: every partial of bank 0 before any of bank 1, and four partition streams that send bank 0's beats first, at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. The sign-off command's bench check does not run this bench. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
 inputs changes; `psb_compact` copies `psb`'s synthesis, and `psb_ram128` has its own. `build` is best made a link to a folder outside the checkout.
@@ -257,7 +258,7 @@ inputs changes; `psb_compact` copies `psb`'s synthesis, and `psb_ram128` has its
 | --- | --- |
 | `doc/` | Specification, interface reference, integration notes, design-review table |
 | `rtl/` | SystemVerilog RTL, one module per file, listed in `rtl/files.f`; the wide-memory derivative's bank in `rtl/ram128/`, listed with the rest in `rtl/files_ram128.f` |
-| `tb/` | Self-checking top-level testbench (twelve runs) and the lane's unit bench |
+| `tb/` | Self-checking top-level testbench (twelve runs), the arrival-order bench and the lane's unit bench |
 | `sim/` | Simulation models of the SRAM macros |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `murphi/` | Protocol model check |
