@@ -45,6 +45,43 @@ sim-ob:
 	echo "sim-ob: $$failed failed"; \
 	test $$failed -eq 0
 
+# the scan-shift bench alone, with the runs that the configuration's sign-off file gives it; the sign-off command
+# runs extra benches only in its coverage and mutant checks
+SCAN_BENCH_DIR ?= $(BUILD)/scan-bench
+SCAN_BENCH_RTL ?= $(RTL_LIST)
+SCAN_BENCH_MODELS := sim/fakeram_256x64.sv $(if $(filter psb_ram128,$(CONFIG)),sim/fakeram_256x128.sv)
+SCAN_BENCH_RUNS = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  config = tomllib.load(open(sys.argv[1], "rb")); \
+  print(" ".join(args.replace(" ", ",") for bench in config.get("extra_bench", []) \
+                 if bench["top"] == "psb_scan_tb" for args in bench["plusargs"]))' signoff/$(CONFIG).toml)
+
+.PHONY: scan-bench
+
+scan-bench:
+	@test -n "$(SCAN_BENCH_RUNS)" || { echo "scan-bench: signoff/$(CONFIG).toml gives psb_scan_tb no runs"; exit 1; }
+	@mkdir -p $(SCAN_BENCH_DIR)
+	@rm -f $(SCAN_BENCH_DIR)/results.txt
+	@failed=""; \
+	for run in $(SCAN_BENCH_RUNS); do \
+	  args=$$(echo $$run | tr , ' '); \
+	  log=$(SCAN_BENCH_DIR)/$$(echo $$run | tr -d + | tr ,= _-).log; \
+	  timeout 600 $(SIM) sim --threads 2 --build-threads 2 --cache $(SCAN_BENCH_DIR)/cache --top psb_scan_tb \
+	    -f $(SCAN_BENCH_RTL) $(SCAN_BENCH_MODELS) $(SIM_CELLS) tb/psb_tb_pkg.sv tb/psb_scan_tb.sv \
+	    $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$run"; \
+	  fi; \
+	  echo "$$args $$result (exit $$status)" >> $(SCAN_BENCH_DIR)/results.txt; \
+	  awk '/^(scan|error|BENCH)/ { print } /^ERROR/ && shown < 4 { shown++; print; getline; print }' $$log \
+	    | sed 's/^/  /' >> $(SCAN_BENCH_DIR)/results.txt; \
+	done; \
+	cat $(SCAN_BENCH_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "scan-bench: failed:$$failed"; exit 1; fi; \
+	echo "scan-bench: all runs passed"
+
 # every bench run on the RTL beside a second copy whose activity gate is held open; the list of
 # registers behind the gate is generated again and must equal the committed one
 LOCKSTEP_DIR ?= $(BUILD)/lockstep
