@@ -224,6 +224,9 @@ tags and the error reports.
      - Slot number
      - A configuration packet for the slot while it is idle
 
+The block does not compare tile numbers between slots, so two slots with one tile number
+give roots with equal tags.
+
 A slot's state follows from the beats it has accepted and the roots it has issued.
 
 .. list-table:: Slot states
@@ -332,7 +335,7 @@ Reset
 =====
 
 In the table, E0 is the first rising edge at which ``rst_n`` is sampled high after
-one or more edges at which it was low, and E1 and E2 are the edges after it. A
+one or more edges at which it was low, and E1, E2 and so on are the edges after it. A
 column gives the value in the cycle that follows the named edge. A reset of a single
 edge has the same effect at the ports as a longer one.
 
@@ -359,7 +362,7 @@ edge has the same effect at the ports as a longer one.
      - 0
      - 0
      - 0
-     - The first report can be in the cycle after E3.
+     - The first report can be in the cycle after E4.
    * - ``bcast_out_valid``
      - 0
      - 0
