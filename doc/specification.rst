@@ -2298,7 +2298,8 @@ Throughput and latency
 
 A four-slice tile is 4 x 32 = 128 beats. At the required 0.75 beats per cycle a tile
 takes 128 / 0.75 = 170.7 cycles, so one tile must finish every 171 cycles, which is
-0.1875 roots per cycle.
+0.1875 roots per cycle. The limit holds for every arrival order that the interface
+allows, with consecutive tiles in different slots.
 
 .. list-table:: Sustained load at 0.75 beats per cycle
    :header-rows: 1
@@ -2369,8 +2370,9 @@ SRAM reads and the registered ports. The G stage costs one cycle of the margin, 
 the registered operands of the chained root add cost another. The root must pass
 straight from the adder into the port register, since through the egress FIFO it
 would take 14 cycles. A two-slice root (ROOT2) is transferred 9 cycles after its last
-beat. A root that waits for a credit, an adder slot or the root-ready search is
-contended and is not counted against the limit.
+beat. The limit counts only roots without contention. The last partial of such a root
+is decided in the cycle after its transfer, as ROOT2, CHAIN_BANK or CHAIN_OB, and the
+root passes straight into the port register. Every other root is contended.
 
 ``OB_ENTRIES`` moves area most. The requirements accept 4 to 7 entries after trial
 synthesis and plan the block at about 50,000 cells. The size is chosen as the

@@ -51,7 +51,7 @@ check at 0.869 ns).
 | Clock insertion, SS / FF | `psb`: at most release 1.3's; the derivatives: at most release 2.0's | 372.5 / 198.7 ps | **394.2 / 208.9 ps (missed, open)** | 369.7 / 193.5 ps | sign-off (mean register clock arrival) |
 | Clock slew at TT | <= 60 ps | 53.6 ps | 53.3 ps | 48.4 ps | sign-off |
 | Register spread over the whole tree | stated | 52.3 ps | 53.8 ps | 63.8 ps | sign-off |
-| Sustained four-slice throughput | <= 171 cycles per tile | 150.9 (131.1 ns), 170.7 (148.3 ns) | 150.9, 170.7 | 150.9, 170.7 | bench |
+| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order that the interface allows, with consecutive tiles in different slots | 150.9 (131.1 ns), 170.7 (148.3 ns) | 150.9, 170.7 | 150.9, 170.7 | bench |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | 13, 9 | bench |
 | Static IR drop per rail | <= 3% | 1.94% (VDD), 1.68% (VSS) | 2.20% (VDD), 2.54% (VSS) | 1.95% (VDD), 2.02% (VSS) | sign-off |
 | SLVT share of cells | <= 25% | 3.40%; LVT 11.15% | 4.41%; LVT 12.36% | 3.47%; LVT 12.29% | own, `scripts/report_cells.tcl` |
