@@ -71,9 +71,10 @@ tried to break the changes against the plan.
        at 0.75 beats per cycle the ordering buffer filled and the port stalled about
        eight cycles per tile, giving 0.715 beats per cycle.
      - Serious
-     - A root that finds no adder slot is written back, becomes root-ready and runs in
-       the head of the next tile. In steady state ingress is not held back for a root
-       (see V2).
+     - A last partial whose adder slot is taken waits. A root that cannot chain at once
+       (no credit, the partner read at *d* + 6 taken, or no reservation) has its pair sum
+       written back, becomes root-ready and runs in the head of the next tile. In steady
+       state ingress is not held back for a root (see V2).
      - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171 in both
    * - D6
      - Clock-gate enables decided in I1 and used in the same cycle need about 17 logic

@@ -313,9 +313,10 @@ update is suppressed. Otherwise the sum is written back and the reservation is f
 at the end of *d* + 7.
 
 The partner sum of CHAIN_BANK is read from its bank at *d* + 6, just in time for the
-root add, instead of being held in the ordering buffer. A root that cannot issue at
-once (no credit, no adder slot, no reservation) is not forced. Its pair sum is written
-back and the entry becomes root-ready.
+root add, instead of being held in the ordering buffer. A last partial whose adder slot
+at *d* + 4 is taken waits. A root that cannot chain at once (no credit, the partner read
+at *d* + 6 taken, or no reservation) is not forced. Its pair sum is written back and the
+entry becomes root-ready.
 
 Credits
 -------
@@ -2353,9 +2354,10 @@ table below.
      - 152.9
 
 In a tile sent in random slice order the root adds crowd into the end of the tile,
-and over its last fifth the demand passes one adder operation per cycle. A root that
-finds no adder slot has its pair sum written back, and the entry becomes root-ready
-and runs in the head of the next tile, which is mostly first-partial writes. In steady
+and over its last fifth the demand passes one adder operation per cycle. A last partial
+that finds its adder slot taken waits. A root that cannot chain at once has its pair sum
+written back, and the entry becomes root-ready and runs in the head of the next tile,
+which is mostly first-partial writes. In steady
 state ingress is not held back for a root, and the offered-load throughput holds.
 After a long egress stall it can be held back. The roots deferred during the stall are issued
 from R, at most one in every second cycle, and each takes a decision slot from the
