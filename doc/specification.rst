@@ -143,7 +143,7 @@ pair already holds its sum. The decision is made in cycle *d* = 1.
      - Root on ``epi_out_*``, transferred at the end of the cycle
 
 The macro read data takes 218 ps after the clock in the typical-only macro model. At
-SS it is taken as 240 ps (10% derate), which is an estimate and leaves about 675 ps
+SS it is taken as 240 ps (10% derate), which is an estimate and leaves about 601 ps
 for the wire to the operand registers and their setup.
 
 Scoreboard
