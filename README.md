@@ -85,29 +85,33 @@ tables, so that figure is the model's count of macros, not a measured saving.
 
 ## Status
 
-Release 2.2 is commit `9e65a60`. Run route-14 (`psb_ram128`, `make signoff CONFIG=psb_ram128
-SIGNOFF_OPTIONS=--record` on a clean checkout) gave **SIGNOFF PASS** (29 checks, the lock and the frozen check against release 2.0 among them). Its `make signoff` failed
-two steps: `measurements`, on the power bounds below, and `check-views`, on the
-pessimistic arcs below; every other step passed (builds, lockstep, side-by-side runs, proof against `psb`'s
-RTL, abstract against `psb`'s, clock report, abutment, floorplan check, path-class table).
-The release run on route-14's build (`--release`) was not made: the sign-off command's timing
-audit of the derivative takes 81 minutes, and the run did not fit before this record, so release
-2.2 of `psb_ram128` is signed off by run route-14 alone and its release run is open. Run route-14p, `make signoff` for `psb` at the same commit, gave **SIGNOFF PASS** (29
-checks), rebuilt `psb`'s final DEF to release 2.0's SHA-256 (`make check-unchanged`) and failed
-only `check-views`, on release 2.0's arcs; its release run was stopped by the machine's memory
-and not made again. Run route-14c, `make signoff CONFIG=psb_compact` at the same commit, rebuilt `psb_compact`'s
-final DEF to run route-13's SHA-256, gave **SIGNOFF PASS** (29 checks) and failed only
-`measurements` (the loaded power bounds of release 2.1) and `check-views`; its release run was
-not made. The run record is route-14 in `runs/`.
+No configuration is signed off. A configuration is signed off when one `make signoff` run
+gives **SIGNOFF PASS** and every other step of that run passes. Release 2.2 is commit
+`9e65a60`, and the run of each configuration on a clean checkout of it failed steps that stay
+listed under Open.
+
+| Configuration | Run | Sign-off command | Failed steps of `make signoff` | Release run |
+| --- | --- | --- | --- | --- |
+| `psb_ram128` | route-14 (`SIGNOFF_OPTIONS=--record`) | SIGNOFF PASS, 29 checks, frozen check against release 2.0 | `measurements` (power bounds), `check-views` | not made |
+| `psb` | route-14p | SIGNOFF PASS, 29 checks | `check-views` | stopped by the machine's memory, not made again |
+| `psb_compact` | route-14c | SIGNOFF PASS, 29 checks | `measurements` (loaded power bounds of release 2.1), `check-views` | not made |
+
+Every other step of route-14 and route-14p passed. In route-14c the path-class table had not
+ended when the run was recorded, and its result is not known. Route-14p rebuilt `psb`'s final
+DEF to release 2.0's SHA-256 and route-14c rebuilt `psb_compact`'s to run route-13's (`make
+check-unchanged`). The run record is route-14 in `runs/`.
 
 Closed in release 2.2: the derivative's RTL, model and function checks, its floorplan on
 `psb`'s outline with every pin at release 2.0's place and `psb`'s mesh, timing at 869 ps in
 both modes, the hold margin, clock insertion within release 2.0's, port skew, clock slew, IR
-drop, cell area, scan, reset and latency and throughput; `psb` and `psb_compact` build to their
+drop, cell area, scan, reset and latency; `psb` and `psb_compact` build to their
 released DEFs at the same commit.
 
 Open:
 
+- The testbench's `paced` run now also sends its tiles in a wave order that completes every
+  pair of bank 0 first, and measures 189.0 cycles per tile against the limit of 171 (goal
+  `bench_max_tile_cycles`). The throughput target is open.
 - `psb_ram128` draws 22.700 mW at full load, 6.859 mW at quarter load and 0.579 mW at idle
   (0.049 mW leakage), above the bounds of 22.32, 6.69 and 0.557 mW. The tree builder's gate
   copies, which bring the insertion within release 2.0's, put 171 gate clock pins on the ungated
