@@ -6,36 +6,50 @@ slack are at SS and FF with the router's own extraction, unless the row says sig
 standard-cell area without taps and fill. A record of each run that decided something is listed
 below the table.
 
-=========  =======================  =================  =========  ========  =========  ========  ===  ==========
-Run        Source                   Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
-=========  =======================  =================  =========  ========  =========  ========  ===  ==========
-place-1    first RTL, OB_ENTRIES 6  placement          -2.7       -3.3      n/a        n/a       n/a  7,279
-route-1    first RTL, OB_ENTRIES 6  routed, GDS        +23.2 (s)  0         +6.6 (s)   0         0    7,937
-route-2a   ``ea6d78e``              global route       -28.3      -28.3     +5.1       0         n/a  n/a
-route-2    ``27f6494``              sign-off run       +37.7 (s)  0         +5.7 (s)   0         0    8,499
-route-4    ``9ef7aef``              sign-off, stopped  +11.5      0         +5.1       0         0    8,651
-route-5    ``a250d0a``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
-route-6    ``a9ba279``              SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
-route-7a   ``a42cc5f`` + tree       sign-off, partial  +15.5 (s)  0         +9.1 (s)   0         n/a  n/a
-route-7b   route-7a + repair        routed             +30.8      0         +7.1       0         n/a  8,402
-route-7    ``ee0d084``              sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
-route-8    ``396f85e``              SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-route-8r   ``ef774e6``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-eco-1      ``57a09c0``, metal only  SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-eco-1r     ``7c8ad53``, release     SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
-route-9a   first gated RTL          routed             +9.9       0         +4.9       0         0    n/a
-route-9    ``4217261``              SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-9r   ``e791bce``, release     SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-10   ``b8a0ef7``              SIGNOFF OPEN       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-10r  ``0df96e0``, release     SIGNOFF FAIL       +13.1 (s)  0         +3.1 (s)   0         0    8,428
-route-11a  ``3ab18b8``, 1.2 flow    global route       -41.0      -237.3    +9.6       0         n/a  n/a
-route-11b  route-11a + skid band    routed             +14.9      0         +5.0       0         0    n/a
-route-11   ``59f3a43``              SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
-route-11r  ``1df69c9``, release     SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
-=========  =======================  =================  =========  ========  =========  ========  ===  ==========
+==========  ========================  =================  =========  ========  =========  ========  ===  ==========
+Run         Source                    Stage reached      WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+==========  ========================  =================  =========  ========  =========  ========  ===  ==========
+place-1     first RTL, OB_ENTRIES 6   placement          -2.7       -3.3      n/a        n/a       n/a  7,279
+route-1     first RTL, OB_ENTRIES 6   routed, GDS        +23.2 (s)  0         +6.6 (s)   0         0    7,937
+route-2a    ``ea6d78e``               global route       -28.3      -28.3     +5.1       0         n/a  n/a
+route-2     ``27f6494``               sign-off run       +37.7 (s)  0         +5.7 (s)   0         0    8,499
+route-4     ``9ef7aef``               sign-off, stopped  +11.5      0         +5.1       0         0    8,651
+route-5     ``a250d0a``               SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+route-6     ``a9ba279``               SIGNOFF PASS       +11.4 (s)  0         +4.0 (s)   0         0    8,676
+route-7a    ``a42cc5f`` + tree        sign-off, partial  +15.5 (s)  0         +9.1 (s)   0         n/a  n/a
+route-7b    route-7a + repair         routed             +30.8      0         +7.1       0         n/a  8,402
+route-7     ``ee0d084``               sign-off, partial  +24.6 (s)  0         +8.6 (s)   0         0    8,392
+route-8     ``396f85e``               SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+route-8r    ``ef774e6``, release      SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+eco-1       ``57a09c0``, metal only   SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+eco-1r      ``7c8ad53``, release      SIGNOFF PASS       +20.5 (s)  0         +8.6 (s)   0         0    8,392
+route-9a    first gated RTL           routed             +9.9       0         +4.9       0         0    n/a
+route-9     ``4217261``               SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-9r    ``e791bce``, release      SIGNOFF PASS       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-10    ``b8a0ef7``               SIGNOFF OPEN       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-10r   ``0df96e0``, release      SIGNOFF FAIL       +13.1 (s)  0         +3.1 (s)   0         0    8,428
+route-11a   ``3ab18b8``, 1.2 flow     global route       -41.0      -237.3    +9.6       0         n/a  n/a
+route-11b   route-11a + skid band     routed             +14.9      0         +5.0       0         0    n/a
+route-11    ``59f3a43``               SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
+route-11r   ``1df69c9``, release      SIGNOFF PASS       +15.3 (s)  0         +10.5 (s)  0         0    8,627
+route-12    ``24a5f53``               SIGNOFF PASS       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
+route-12r   ``9cc8f4c``, release      SIGNOFF PASS       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
+route-13    ``ad35699``, psb_compact  SIGNOFF PASS       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
+route-13r   ``3446005``, release      SIGNOFF PASS       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
+route-13p   ``ad35699``               SIGNOFF PASS       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
+route-13pr  ``bc38999``, release      SIGNOFF PASS       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
+route-14    ``9e65a60``, psb_ram128   SIGNOFF PASS       +11.5 (s)  0         +5.0 (s)   176       0    8,634
+route-14p   ``9e65a60``               SIGNOFF PASS       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
+route-14c   ``9e65a60``, psb_compact  SIGNOFF PASS       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
+==========  ========================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
-``845c62a``.
+``845c62a``. A row that names no configuration is ``psb``. From route-12 on, Overflow is the global
+router's overflow in tracks, and detailed routing finished without violations in each of these runs.
+Runs route-13p and route-14p rebuilt route-12's final DEF and route-14c rebuilt route-13's, so their
+figures are those of the runs they rebuilt. The release runs of route-14, route-14p and route-14c were
+not made. That of route-14p was started and stopped after 19 minutes when the machine ran out of
+memory.
 
 Records
 -------
