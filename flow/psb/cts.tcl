@@ -54,9 +54,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # SRAM clocks onto the register tree
-# each SRAM gets a buffer of its own, because its 25 fF clock pin would slow a whole branch. The buffer is
-# hung where the SRAM is clocked 80 ps ahead of the registers: that pays for the 50 ps hold of its inputs,
-# and its 218 ps read still ends well after the hold window of the read registers.
+# each SRAM gets a buffer of its own, because its 25 fF clock pin would slow a whole branch. the buffer is
+# hung where the SRAM is clocked 80 ps ahead of the registers, and its 218 ps read still ends well after the
+# hold window of the read registers. the lead helps the 50 ps hold of the SRAM inputs but does not cover it
+# by itself, so hold at those inputs rests on the sign-off hold check at the FF corner.
 proc rising_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
