@@ -171,6 +171,7 @@ module psb_ctrl #(
   psb_root_search u_root_search (
     .clk(active_clk),
     .reset(reset),
+    .scan_en(scan_en),
     .root_ready(root_ready),
     .issued(record_root[1]),
     .decided(pick_root),
@@ -784,22 +785,33 @@ module psb_ctrl #(
 
   assign arrivals_clash = (record_root2[6] || record_root[6]) && late_valid[10];
 
-  head_state_possible: assert property (@(posedge clk) disable iff (reset) ob_head_valid |-> !head_impossible);
-  head2_state_possible: assert property (@(posedge clk) disable iff (reset) ob_head2_valid |-> !head2_impossible);
-  skid_state_possible: assert property (@(posedge clk) disable iff (reset) skid_accepted |-> !skid_impossible);
-  one_bank_access: assert property (@(posedge clk) disable iff (reset) bank_sources_clash == 2'b00);
-  one_adder_issue: assert property (@(posedge clk) disable iff (reset) !(first_pass && chain_pass));
-  one_arrival: assert property (@(posedge clk) disable iff (reset) !arrivals_clash);
-  credit_taken_exists: assert property (@(posedge clk) disable iff (reset) take_credit |-> credit);
-  credits_in_range: assert property (@(posedge clk) disable iff (reset) credits <= 3'd6);
+  // scan shift loads every gated register, so the checks hold only from a reset until the next shift
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  head_state_possible: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) ob_head_valid |-> !head_impossible);
+  head2_state_possible: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) ob_head2_valid |-> !head2_impossible);
+  skid_state_possible: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) skid_accepted |-> !skid_impossible);
+  one_bank_access: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) bank_sources_clash == 2'b00);
+  one_adder_issue: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) !(first_pass && chain_pass));
+  one_arrival: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) !arrivals_clash);
+  credit_taken_exists: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) take_credit |-> credit);
+  credits_in_range: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) credits <= 3'd6);
   // with the activity gate shut, no register behind it may need to change
-  quiet_is_idle: assert property (@(posedge clk) disable iff (reset) !active |-> !decided && !skid_moves && !config_apply && !depart && (root_ready == '0) && (slot_done == 8'd0) && (record_reserve == '0) && (record_link == '0));
+  quiet_is_idle: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) !active |-> !decided && !skid_moves && !config_apply && !depart && (root_ready == '0) && (slot_done == 8'd0) && (record_reserve == '0) && (record_link == '0));
   // the payload load conditions cover every load that is read later, and hold while the gate is shut
-  decision_may_decide: assert property (@(posedge clk) disable iff (reset) decided |-> may_decide);
-  landing_from_skid: assert property (@(posedge clk) disable iff (reset) skid_moves |-> load_landed);
-  bank_command_loads: assert property (@(posedge clk) disable iff (reset) (decision_access | write_back | partner_read) != 2'b00 |-> load_bank);
-  records_load: assert property (@(posedge clk) disable iff (reset) ((record_add | record_root2 | record_chain_bank | record_chain_ob | record_root) != '0) || (late_valid != '0) |-> load_records);
-  payload_loads_when_active: assert property (@(posedge clk) disable iff (reset) load_first || load_landed || load_records || load_bank |-> active);
-  chain_has_partner: assert property (@(posedge clk) disable iff (reset) new_chain_ob |-> (chain_mark != 6'd0) && ((chain_mark & (chain_mark - 6'd1)) == 6'd0));
+  decision_may_decide: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) decided |-> may_decide);
+  landing_from_skid: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) skid_moves |-> load_landed);
+  bank_command_loads: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) (decision_access | write_back | partner_read) != 2'b00 |-> load_bank);
+  records_load: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) ((record_add | record_root2 | record_chain_bank | record_chain_ob | record_root) != '0) || (late_valid != '0) |-> load_records);
+  payload_loads_when_active: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) load_first || load_landed || load_records || load_bank |-> active);
+  chain_has_partner: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) new_chain_ob |-> (chain_mark != 6'd0) && ((chain_mark & (chain_mark - 6'd1)) == 6'd0));
 
 endmodule

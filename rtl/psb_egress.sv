@@ -116,7 +116,18 @@ module psb_egress (
     end
   end
 
+  // scan shift loads every gated register, so the checks hold only from a reset until the next shift
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
   // six credits against five entries and the port register
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || reset) push |-> (valid & write_pointer) == '0);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || reset || scan_en || shifted) push |-> (valid & write_pointer) == '0);
 
 endmodule

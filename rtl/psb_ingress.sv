@@ -82,6 +82,17 @@ module psb_ingress (
   assign head_data = data[read_pointer];
   assign nonempty = valid[0] || valid[1];
 
-  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  // scan shift loads every gated register, so the checks hold only from a reset until the next shift
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  no_pop_when_empty: assert property (@(posedge clk) disable iff (!rst_n || scan_en || shifted) pop |-> head_valid);
 
 endmodule

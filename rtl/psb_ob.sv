@@ -217,13 +217,24 @@ module psb_ob #(
     end
   end
 
-  head_is_oldest: assert property (@(posedge clk) disable iff (reset) head == oldest);
-  head2_is_second: assert property (@(posedge clk) disable iff (reset) head2 == second_oldest);
-  landing_is_free: assert property (@(posedge clk) disable iff (reset) (landing & ~free) == '0);
-  take_needs_landing: assert property (@(posedge clk) disable iff (reset) landing_take |-> landing_valid);
-  reserve_needs_choice: assert property (@(posedge clk) disable iff (reset) reserve_take |-> reserve_choice != '0);
-  pop_needs_head: assert property (@(posedge clk) disable iff (reset) head_pop |-> head_valid);
-  pop_needs_head2: assert property (@(posedge clk) disable iff (reset) head2_pop |-> head2_valid && !head_pop);
-  sums_into_reserved: assert property (@(posedge clk) disable iff (reset) ((sum_write | sum_release | link) & ~holds_sum) == '0);
+  // scan shift loads every gated register, so the checks hold only from a reset until the next shift
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  head_is_oldest: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) head == oldest);
+  head2_is_second: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) head2 == second_oldest);
+  landing_is_free: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) (landing & ~free) == '0);
+  take_needs_landing: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) landing_take |-> landing_valid);
+  reserve_needs_choice: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) reserve_take |-> reserve_choice != '0);
+  pop_needs_head: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) head_pop |-> head_valid);
+  pop_needs_head2: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) head2_pop |-> head2_valid && !head_pop);
+  sums_into_reserved: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) ((sum_write | sum_release | link) & ~holds_sum) == '0);
 
 endmodule

@@ -1,6 +1,7 @@
 module psb_root_search (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [255:0] root_ready,
   input  logic         issued,
   input  logic         decided,
@@ -71,6 +72,17 @@ module psb_root_search (
     end
   end
 
-  candidate_still_ready: assert property (@(posedge clk) disable iff (reset) candidate_valid |-> root_ready[candidate_entry]);
+  // scan shift loads every gated register, so the checks hold only from a reset until the next shift
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  candidate_still_ready: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) candidate_valid |-> root_ready[candidate_entry]);
 
 endmodule

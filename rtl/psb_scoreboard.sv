@@ -160,8 +160,19 @@ module psb_scoreboard (
                           || (landed_valid && !row_write[landed_entry[7:5]])
                           || (sum_valid && !row_write[sum_entry[7:5]]);
 
-  sum_only_on_busy: assert property (@(posedge clk) disable iff (reset) sum_valid |-> sum_on_busy);
-  sum_never_meets_clear: assert property (@(posedge clk) disable iff (reset) sum_valid |-> !sum_meets_clear);
-  rows_enabled: assert property (@(posedge clk) disable iff (reset) !write_outside_row);
+  // scan shift loads every gated register, so the checks hold only from a reset until the next shift
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  sum_only_on_busy: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) sum_valid |-> sum_on_busy);
+  sum_never_meets_clear: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) sum_valid |-> !sum_meets_clear);
+  rows_enabled: assert property (@(posedge clk) disable iff (reset || scan_en || shifted) !write_outside_row);
 
 endmodule
