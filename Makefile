@@ -298,7 +298,7 @@ check-unchanged:
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := signoff-command measurements check-views lockstep clock-report check-abutment check-floorplan \
-  path-class-table
+  path-class-table orders-bench
 # the derivatives' frozen checks start from release 2.0; the wide-memory derivative's RTL differs from psb's in
 # the banks, so psb's RTL, run side by side and proved equal outside the banks, stands in for the release checks
 ifeq ($(CONFIG),psb)

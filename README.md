@@ -251,7 +251,7 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
-| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, one run for each entry of its extra-bench table in `signoff/CONFIG.toml`: every partial of bank 0 before any of bank 1, and four partition streams that send bank 0's beats first, at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. The sign-off command's bench check does not run this bench. |
+| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: every partial of bank 0 before any of bank 1, and four partition streams that send bank 0's beats first, at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. It is no extra bench of the sign-off files while the block misses these figures, since a failing extra bench stops the coverage and mutant checks. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
 inputs changes; `psb_compact` copies `psb`'s synthesis, and `psb_ram128` has its own. `build` is best made a link to a folder outside the checkout.
