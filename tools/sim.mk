@@ -376,3 +376,27 @@ orders-bench:
 	cat $(ORDERS_DIR)/results.txt; \
 	if [ -n "$$failed" ]; then echo "orders-bench: failed:$$failed"; exit 1; fi; \
 	echo "orders-bench: all runs passed"
+
+# the throughput trials of run record throughput-trials: each patch applied to a copy of the RTL, with every
+# run of the bench, the arrival-order bench and a synthesis of the copy; the RTL itself is not changed
+THROUGHPUT_TRIALS ?= 1 2 3
+THROUGHPUT_DIR ?= $(BUILD)/throughput-trials
+
+.PHONY: throughput-trials
+
+throughput-trials:
+	@rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
+	@for trial in $(THROUGHPUT_TRIALS); do \
+	  dir=$(THROUGHPUT_DIR)/trial-$$trial; \
+	  mkdir -p $$dir && cp -r rtl $$dir/rtl && patch -s -p1 -d $$dir < runs/throughput-trial-$$trial.patch || exit 1; \
+	  sed "s@^rtl/@$$dir/rtl/@" rtl/files.f > $$dir/files.f; \
+	  for test in $(SIM_OB_TESTS); do \
+	    timeout 900 $(SIM) sim --threads 1 --cache $$dir/cache-$$test --top psb_tb -f $$dir/files.f sim/fakeram_256x64.sv \
+	      $(SIM_CELLS) tb/psb_tb_pkg.sv tb/psb_tb.sv +test=$$test +period_ns=$(PERIOD_NS) < /dev/null > $$dir/$$test.log 2>&1; \
+	    echo "trial $$trial $$test: $$(tail -n 1 $$dir/$$test.log) $$(grep -h '^cycles per tile\|^FIGURE' $$dir/$$test.log | tr '\n' ' ')"; \
+	  done; \
+	  $(MAKE) --no-print-directory orders-bench ORDERS_RTL=$$dir/files.f ORDERS_DIR=$$dir/orders > /dev/null 2>&1; \
+	  sed "s/^/trial $$trial orders: /" $$dir/orders/results.txt | grep -v '  source queue'; \
+	  $(MAKE) --no-print-directory synth RTL_LIST=$$dir/files.f BUILD=$$dir/psb > $$dir/synth.log 2>&1 || exit 1; \
+	  echo "trial $$trial synthesis: $$(head -n 1 $$dir/psb/synth/area.rpt), $$(awk '/ cells$$/ {print $$1}' $$dir/psb/synth/cells.rpt) cells"; \
+	done 2>&1 | tee $(THROUGHPUT_DIR)/summary.txt
