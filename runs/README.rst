@@ -134,8 +134,14 @@ Records
   with and without gate copies, the cells of each flavour, hold buffers by class, the worst path
   of each class, clock and power against release 2.0 with the layout without gate copies beside
   them, the function checks against ``psb``'s RTL, ``make signoff CONFIG=psb_ram128`` on a clean
-  checkout of ``9e65a60`` and its release run, and runs route-14p and route-14c, ``make signoff``
-  for ``psb`` and ``psb_compact`` at the same commit, whose final DEFs are their releases'.
+  checkout of ``9e65a60``, and runs route-14p and route-14c, ``make signoff`` for ``psb`` and
+  ``psb_compact`` at the same commit, whose final DEFs are their releases'. Their release runs
+  were not made.
+
+- ``throughput-trials.rst``: arrival orders that send the partials of one bank first, the cause
+  of their long tile periods, and three changes tried on copies of the RTL (patches
+  ``throughput-trial-1.patch`` to ``-3.patch``, ``make throughput-trials``), none of which meets
+  every order within the block's limits.
 
 ``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout runs route-13p and
 route-14p rebuilt byte for byte), route-13 (``psb_compact``, rebuilt by run route-14c) and
