@@ -178,9 +178,10 @@ Bank mapping
 ------------
 
 Pair *p* of beat *j* lives in bank *p* XOR *j*\ [0], at address {slot, beat}. Each
-bank therefore has 256 words, the two pairs of one entry are always in
-different banks, and traffic splits over the banks by beat even when one pair arrives
-first. A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane
+bank therefore has 256 words, and the two pairs of one entry are always in
+different banks. Traffic splits over the banks by beat when the slices arrive in random
+order, but an order that sends the partials of one bank first loads that bank alone
+(section Throughput and latency). A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane
 2\ *k* in bits 31:0 and lane 2\ *k* + 1 in bits 63:32. A bank makes one access per
 cycle.
 
@@ -2300,7 +2301,9 @@ Throughput and latency
 A four-slice tile is 4 x 32 = 128 beats. At the required 0.75 beats per cycle a tile
 takes 128 / 0.75 = 170.7 cycles, so one tile must finish every 171 cycles, which is
 0.1875 roots per cycle. The limit holds for every arrival order that the interface
-allows, with consecutive tiles in different slots.
+allows, with consecutive tiles in different slots. The block meets it in random slice
+order, and misses it in orders that send the partials of one bank first (end of this
+section).
 
 .. list-table:: Sustained load at 0.75 beats per cycle
    :header-rows: 1
@@ -2399,8 +2402,12 @@ toggle.
      - 150.9
      - 171
    * - ``tile_cycles``
-     - ``paced``
+     - ``paced``, random slice order
      - 170.7
+     - 171
+   * - ``tile_cycles``
+     - ``paced``, waves with bank 0 first
+     - 189.0 (missed)
      - 171
    * - ``latency_cycles``
      - ``latency``
@@ -2412,7 +2419,41 @@ every four cycles and queues it until it is taken, so the source can catch up af
 a stall. The figure therefore cannot fall below the offered rate of 128 / 0.75 =
 170.67 cycles per tile, and it shows that the block keeps up rather than a margin.
 The workload run offers a beat in every cycle and shows the capacity, about 0.85
-beats per cycle.
+beats per cycle. The paced run prints the larger of its two figures.
+
+Orders that send the partials of one bank first are slower, because the bank of a word is
+fixed by its address. In the paced run's waves (the first partials of the pairs of bank 0,
+then their second partials, then the same for bank 1) bank 0 makes 96 accesses for the first
+64 beats of a tile, and the chained roots of the last 32 beats need 64 adder operations.
+The decision sees only H, H2 and S, so these phases overlap by a few beats only, and a run
+of chains at one in two cycles leaves no free slot of the other bank for the next tile's
+first partials. The arrival-order bench (``make orders-bench``) gives:
+
+.. list-table:: Arrival orders that send one bank first, cycles per tile
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Order
+     - Measured
+     - Limit
+   * - Every partial of bank 0 before any of bank 1, a beat in every cycle
+     - 174.1 (missed)
+     - 171
+   * - Four partition streams, slices 0 and 1 with their even beats first and slices 2
+       and 3 with their odd beats first, a beat in every cycle
+     - 171.2 (missed)
+     - 171
+   * - The same streams, a beat in three of every four cycles
+     - 172.2 (missed)
+     - 171
+
+Three changes were tried on copies of the RTL: a last partial that waits for its partner
+read slot instead of writing its pair sum back, one more egress entry and credit, and 14
+ordering-buffer entries. The last met the arrival-order bench but gave 176.0 cycles per tile
+in the waves, with 1,252 um2 more at synthesis, and the second changes the six credits that
+the interface gives (run record throughput-trials). Meeting the limit in every order needs
+more than one adder operation per cycle or a partner read that does not take the other bank
+between chains.
 
 
 Verification

@@ -51,7 +51,7 @@ check at 0.869 ns).
 | Clock insertion, SS / FF | `psb`: at most release 1.3's; the derivatives: at most release 2.0's | 372.5 / 198.7 ps | **394.2 / 208.9 ps (missed, open)** | 369.7 / 193.5 ps | sign-off (mean register clock arrival) |
 | Clock slew at TT | <= 60 ps | 53.6 ps | 53.3 ps | 48.4 ps | sign-off |
 | Register spread over the whole tree | stated | 52.3 ps | 53.8 ps | 63.8 ps | sign-off |
-| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order that the interface allows, with consecutive tiles in different slots | 150.9 (131.1 ns), 170.7 (148.3 ns) | 150.9, 170.7 | 150.9, 170.7 | bench |
+| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order that the interface allows, with consecutive tiles in different slots | 150.9 (131.1 ns) at one beat per cycle and 170.7 (148.3 ns) at 0.75 in random slice order; **189.0 in waves with bank 0 first, and 174.1, 171.2 and 172.2 in the arrival-order bench (missed, open)** | as `psb` | as `psb` | bench, own `make orders-bench` |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | 13, 9 | bench |
 | Static IR drop per rail | <= 3% | 1.94% (VDD), 1.68% (VSS) | 2.20% (VDD), 2.54% (VSS) | 1.95% (VDD), 2.02% (VSS) | sign-off |
 | SLVT share of cells | <= 25% | 3.40%; LVT 11.15% | 4.41%; LVT 12.36% | 3.47%; LVT 12.29% | own, `scripts/report_cells.tcl` |
@@ -109,9 +109,14 @@ released DEFs at the same commit.
 
 Open:
 
-- The testbench's `paced` run now also sends its tiles in a wave order that completes every
-  pair of bank 0 first, and measures 189.0 cycles per tile against the limit of 171 (goal
-  `bench_max_tile_cycles`). The throughput target is open.
+- Throughput in orders that send the partials of one bank first: the bench's `paced` run
+  takes 189.0 cycles per tile in waves that complete every pair of bank 0 first (goal
+  `bench_max_tile_cycles`), and `make orders-bench` gives 174.1 with every partial of bank 0
+  first and 171.2 and 172.2 with partition streams that send bank 0's beats first, against the
+  limit of 171. Bank 0 and then the adder are each the only resource in use for long, and the
+  decision's window of three beats overlaps them too little. Three trial changes missed
+  (best 176.0 in the waves, with 14 ordering-buffer entries); run record throughput-trials,
+  rows `*:goals:bench_max_tile_cycles` and `orders-bench` of `tb/pending`.
 - `psb_ram128` draws 22.700 mW at full load, 6.859 mW at quarter load and 0.579 mW at idle
   (0.049 mW leakage), above the bounds of 22.32, 6.69 and 0.557 mW. The tree builder's gate
   copies, which bring the insertion within release 2.0's, put 171 gate clock pins on the ungated
