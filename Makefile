@@ -50,26 +50,17 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN)_place.png
 equiv: $(BUILD)/equiv/passed
 
-early: place
+early: $(BUILD)/place/$(DESIGN).def
 	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/early
 
-check-floorplan: place
+check-floorplan: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --outline $(BUILD)/floorplan/$(DESIGN)_outline.txt --chains $(BUILD)/place/$(DESIGN)_scan_chains.txt \
 	  $(addprefix --setup ,$(filter %.tcl,$(FLOW_SETUP))) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
 	  --limits signoff/$(CONFIG).limits.toml --pin-plan flow/psb/pin_plan_2.0.txt
 
-ci-flow: synth place equiv early check-floorplan
-
-# the compact derivative through placement, on psb's synthesis
-.PHONY: ci-flow-compact
-ci-flow-compact:
-	$(MAKE) --no-print-directory ci-flow CONFIG=psb_compact
-
-# the wide-memory derivative through placement, from its own synthesis
-.PHONY: ci-flow-ram128
-ci-flow-ram128:
-	$(MAKE) --no-print-directory ci-flow CONFIG=psb_ram128
+# the placement picture is left out, since no check reads it
+ci-flow: synth equiv early check-floorplan
 
 # broadcast pins of the west and east edges at the same height, bit for bit; reads a DEF and rebuilds nothing
 ABUTMENT_DEF ?= $(BUILD)/final/$(DESIGN).def
@@ -267,7 +258,7 @@ include tools/sim.mk
 
 # function checks of the sign-off command: lock, design, bench runs, coverage and mutants
 test:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-test
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-test
 
 check-model:
 	$(PYTHON) model/test_psb_model.py
@@ -350,13 +341,29 @@ measurements:
 path-class-table:
 	$(MAKE) -j6 path-classes
 
+# Steps of make ci run side by side, each as TARGET.CONFIG with a log of its own, printed when it ends.
+# psb_compact has psb's RTL and bench, so only psb and psb_ram128 get the function checks.
+CI_JOBS ?= 8
+ci_dir := build/ci
+ci_steps := test.psb_ram128 test.psb synth.psb ci-flow.psb_ram128 ci-flow.psb ci-flow.psb_compact check-model
+
 ci:
-	@pass=0; fail=0; \
-	for step in check-model test ci-flow ci-flow-compact ci-flow-ram128; do \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@rm -rf $(ci_dir) && mkdir -p $(ci_dir)
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(ci_steps:%=$(ci_dir)/%.done)
+	@passed=$$(ls $(ci_dir) | grep -c '\.passed$$'); \
+	echo "$$passed passed, $$(( $(words $(ci_steps)) - passed )) failed"; \
+	test $$passed -eq $(words $(ci_steps))
+
+# psb_compact copies psb's synthesis, so psb is synthesized once before either layout starts
+$(ci_dir)/ci-flow.psb.done $(ci_dir)/ci-flow.psb_compact.done: $(ci_dir)/synth.psb.done
+
+$(ci_dir)/%.done:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(basename $*) $(if $(suffix $*),CONFIG=$(patsubst .%,%,$(suffix $*))) \
+	  > $(ci_dir)/$*.log 2>&1; then touch $(ci_dir)/$*.passed; result=passed; else result=FAILED; fi; \
+	cat $(ci_dir)/$*.log; \
+	echo "ci: $* $$result after $$(( $$(date +%s) - start )) s"
+	@touch $@
 
 # the README's picture, scaled down from the routed layout's
 readme-picture: $(BUILD)/final/$(DESIGN)_layout.png

@@ -227,8 +227,8 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-test, the sign-off command's lock, design, bench, coverage and mutants checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check, for `psb`, `psb_compact` and `psb_ram128` in turn. It ends with a line `N passed, N failed`. |
-| `make test` | The sign-off command's function checks alone. |
+| `make ci` | The test command. It runs the model self-test and the sign-off command's lock, design, bench, coverage and mutants checks for `psb` and `psb_ram128`, and takes each of the three configurations through placement, with the equivalence of the placed netlist to the RTL, the early sign-off run and the floorplan check. `psb_compact` has no function checks of its own, because its RTL and bench are `psb`'s. The steps run side by side (at most `CI_JOBS`, 8 by default), and the log of each, kept in `build/ci`, is printed when it ends. The last line is `N passed, N failed`. |
+| `make test` | The sign-off command's function checks alone, for the configuration that `CONFIG` names (below), with its `signoff/CONFIG.toml`. |
 | `CONFIG=psb_compact`, `CONFIG=psb_ram128` | Given to any target below, builds and checks the compact or the wide-memory derivative in `build/CONFIG` with `signoff/CONFIG.toml`; the default is `CONFIG=psb`. |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, in `build/CONFIG`. |
 | `make release-1.1` | Release 1.1 rebuilt from its commits to its routed layout, in `build/release-1.1`, checked against eco-1's DEF. |
