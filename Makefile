@@ -275,9 +275,11 @@ measure_final := MEASURE_DIR=$(BUILD)/measure/final MEASURE_NETLIST=$(BUILD)/fin
   MEASURE_SPEF=$(BUILD)/final/$(DESIGN).spef MEASURE_DEF=$(BUILD)/final/$(DESIGN).def SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v
 
 # the released layouts stay as released, whatever the flow's settings for the derivatives: psb's final DEF must
-# be the one that run route-12 gave (release 2.0), psb_compact's the one that run route-13 gave (release 2.1)
+# be the one that run route-12 gave (release 2.0), psb_compact's the one that run route-13 gave (release 2.1),
+# psb_ram128's the one that run route-14 gave (release 2.2)
 RELEASED_DEF_SHA256.psb := $(RELEASE_20_DEF_SHA256)
 RELEASED_DEF_SHA256.psb_compact := 27e13d2bc637b614663fa3bdd6d1db16ce5bc7f40df0e68a99b179bdff4e6c8e
+RELEASED_DEF_SHA256.psb_ram128 := 35d2ed36db1b33c0fb75a93c293f3de8fb7295ddb6637346f40b1ef7ff535fbe
 
 .PHONY: check-unchanged
 check-unchanged:
@@ -300,7 +302,7 @@ SIGNOFF_BUILDS := release-2.0 final-views
 SIGNOFF_STEPS += cross-release equiv-release check-unchanged
 else
 SIGNOFF_BUILDS := release-2.0-db final-views psb-views
-SIGNOFF_STEPS += side-by-side equiv-psb check-abstract-psb
+SIGNOFF_STEPS += side-by-side equiv-psb check-abstract-psb check-unchanged
 endif
 step_dir := $(BUILD)/signoff-steps
 step_done = $(addprefix $(step_dir)/,$(addsuffix .done,$(1)))
