@@ -366,8 +366,8 @@ Clock slew at TT, worst (sign-off)            54.6 ps             53.6 ps       
 ============================================  ==================  ==================  ==========
 
 The tree is built as in release 1.3 and no register is given skew on purpose. Its two offsets by
-design are the SRAM clock lead, 71 to 86 ps at SS (``make clock-report``), which pays for the
-macro inputs' hold time, and the delay buffer after the activity gate, which the tree stage
+design are the SRAM clock lead, 71 to 86 ps at SS (``make clock-report``), which helps the
+macro inputs' hold without covering it alone, and the delay buffer after the activity gate, which the tree stage
 chose as a ``BUFx12`` (port registers within the smallest distance of the mean) and the ECO stage
 kept::
 

@@ -188,7 +188,8 @@ other figures the sign-off clock check's (10 of 10 items passed; its port window
 period, 43.45 ps, and the target's 30 ps is the project's). The tree has 776 buffers and
 171 clock gates, 100 of them copies made by the tree builder, and the tree stage chose no
 buffer after the activity gate. No register is given skew on purpose: the SRAM clock lead, which
-pays for the macro inputs' hold time, is the only offset by design. The skid gates' enables from
+helps the macro inputs' hold but does not cover it alone (their hold rests on the sign-off hold
+check at FF), is the only offset by design. The skid gates' enables from
 ``xbar_in_valid`` kept +17.0 ps at the tree stage (``psb``: +64.1 ps there).
 
 Power
@@ -220,7 +221,7 @@ The three power bounds are missed (row ``ram128-power`` of ``tb/pending``). The 
 0.636 mW, against about 0.305 mW in release 2.0: the gate copies put 171 gate clock pins on the
 trunk against 71. The layout without copies met every bound but missed the port-register target of 30 ps (32.2
 ps) and the insertion (section Trial). The sign-off power check gave the four macros
-37.2 mW at full load against ``psb``'s PSB_37.2 mW; both come from the macros' typical
+37.2 mW at full load against ``psb``'s 50.1 mW (run route-14p); both come from the macros' typical
 views, whose energy tables are the same for both widths, so the difference is the model's count
 of macros and not a measured saving.
 
@@ -303,9 +304,9 @@ had not ended when this record was written, and its release run was not made.
 
 The release run of ``psb_ram128`` (``signoff run signoff/psb_ram128.toml --release`` on
 route-14's build at the record commit) was not made: its timing audit alone takes about 81
-minutes on this machine, and it did not fit in the time left for this record. Release 2.2 is
-therefore signed off by run route-14's SIGNOFF PASS, and the release run of each configuration at
-``9e65a60`` stays open.
+minutes on this machine, and it did not fit in the time left for this record. The release run
+of each configuration at ``9e65a60`` stays open, and no configuration is signed off, since each
+``make signoff`` failed steps that stay listed (``measurements`` and ``check-views``).
 
 
 Not run
