@@ -2552,6 +2552,13 @@ through the root-ready search after 19 cycles instead of 14. The power figures a
 activity of ``workload``, ``idle`` and ``quarter``. Idle standard-cell power must
 stay within 15% of full load and quarter-load power within 40%.
 
+Two more benches of the same top run beside it. ``psb_scan_tb``, an extra bench of each
+sign-off file, shifts with beats and roots in flight, resets, and checks a full tile
+after the reset. Scan shift loads every gated register, so each module that holds
+assertions keeps a flag that ``scan_en`` sets and the internal reset clears, and its
+assertions are disabled while ``scan_en`` or the flag is high. ``psb_orders_tb``
+(``make orders-bench``) sends the arrival orders of section Throughput and latency.
+
 Model check
 -----------
 
