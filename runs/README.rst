@@ -41,13 +41,17 @@ route-13pr  ``bc38999``, release      SIGNOFF PASS       +13.7 (s)  0         +5
 route-14    ``9e65a60``, psb_ram128   SIGNOFF PASS       +11.5 (s)  0         +5.0 (s)   176       0    8,634
 route-14p   ``9e65a60``               SIGNOFF PASS       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
 route-14c   ``9e65a60``, psb_compact  SIGNOFF PASS       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
+route-15    ``713cd73``, psb_ram128   SIGNOFF OPEN       +11.5 (s)  0         +5.0 (s)   176       0    8,634
+route-15p   ``713cd73``               not ended          +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
+route-15c   ``713cd73``, psb_compact  not ended          +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
 ==========  ========================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
 ``845c62a``. A row that names no configuration is ``psb``. From route-12 on, Overflow is the global
 router's overflow in tracks, and detailed routing finished without violations in each of these runs.
-Runs route-13p and route-14p rebuilt route-12's final DEF and route-14c rebuilt route-13's, so their
-figures are those of the runs they rebuilt. The release runs of route-14, route-14p and route-14c were
+Runs route-13p, route-14p and route-15p rebuilt route-12's final DEF, route-14c and route-15c
+rebuilt route-13's and route-15 rebuilt route-14's, so their figures are those of the runs they
+rebuilt. The release runs of route-14, route-14p and route-14c were
 not made. That of route-14p was started and stopped after 19 minutes when the machine ran out of
 memory.
 
@@ -142,6 +146,10 @@ Records
   of their long tile periods, and three changes tried on copies of the RTL (patches
   ``throughput-trial-1.patch`` to ``-3.patch``, ``make throughput-trials``), none of which meets
   every order within the block's limits.
+
+- ``route-15.rst``: the RTL's assertions quiet in scan shift (``713cd73``), the scan-shift
+  bench's failure before the change, and ``make signoff`` for the three configurations at
+  ``713cd73`` on their released layouts, with the throughput goal open.
 
 ``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout runs route-13p and
 route-14p rebuilt byte for byte), route-13 (``psb_compact``, rebuilt by run route-14c) and

@@ -32,7 +32,8 @@ Release 2.2 is commit `9e65a60`. Figures of `psb_ram128` come from run route-14,
 CONFIG=psb_ram128 SIGNOFF_OPTIONS=--record` on a clean checkout of `9e65a60`; figures of
 `psb_compact` from run route-13 on `ad35699` (release 2.1) and of `psb` from run route-12 on
 `24a5f53` (release 2.0), whose final DEFs runs route-14c and route-14p rebuilt at `9e65a60` byte
-for byte. Sources: the sign-off command (sign-off), the project's own measurement scripts on the
+for byte. Runs route-15, route-15p and route-15c rebuilt all three DEFs byte for byte at
+`713cd73`, and the bench figures below are theirs. Sources: the sign-off command (sign-off), the project's own measurement scripts on the
 routed netlist in the same run (own), and the bench (bench, run by the sign-off command's bench
 check at 0.869 ns).
 
@@ -86,20 +87,20 @@ tables, so that figure is the model's count of macros, not a measured saving.
 ## Status
 
 No configuration is signed off. A configuration is signed off when one `make signoff` run
-gives **SIGNOFF PASS** and every other step of that run passes. Release 2.2 is commit
-`9e65a60`, and the run of each configuration on a clean checkout of it failed steps that stay
-listed under Open.
+gives **SIGNOFF PASS** and every other step of that run passes. The RTL at commit `713cd73`
+differs from release 2.2 (`9e65a60`) only in assertion flags that synthesis drops, and each
+configuration builds to its released final DEF there (`make check-unchanged`).
 
-| Configuration | Run | Sign-off command | Failed steps of `make signoff` | Release run |
-| --- | --- | --- | --- | --- |
-| `psb_ram128` | route-14 (`SIGNOFF_OPTIONS=--record`) | SIGNOFF PASS, 29 checks, frozen check against release 2.0 | `measurements` (power bounds), `check-views` | not made |
-| `psb` | route-14p | SIGNOFF PASS, 29 checks | `check-views` | stopped by the machine's memory, not made again |
-| `psb_compact` | route-14c | SIGNOFF PASS, 29 checks | `measurements` (loaded power bounds of release 2.1), `check-views` | not made |
+| Configuration | Run at `713cd73` | Sign-off command | Failed steps of `make signoff` |
+| --- | --- | --- | --- |
+| `psb_ram128` | route-15 (`SIGNOFF_OPTIONS=--record`) | SIGNOFF OPEN, 28 passed, open: goals (`bench_max_tile_cycles`) | `measurements` (power bounds), `check-views`, `orders-bench` |
+| `psb` | route-15p | stopped by the machine's memory; run again on the same build, not ended when recorded | `check-views`, `orders-bench` |
+| `psb_compact` | route-15c | not ended when recorded | `measurements` (loaded power bounds of release 2.1), `check-views`, `orders-bench` |
 
-Every other step of route-14 and route-14p passed. In route-14c the path-class table had not
-ended when the run was recorded, and its result is not known. Route-14p rebuilt `psb`'s final
-DEF to release 2.0's SHA-256 and route-14c rebuilt `psb_compact`'s to run route-13's (`make
-check-unchanged`). The run record is route-14 in `runs/`.
+Every other step of these runs passed, among them lockstep, the frozen checks, `make
+check-unchanged` and the path-class tables. No release run was made, since the goal row is
+open. The run record is route-15 in `runs/`; the layout figures are those of runs route-12,
+route-13 and route-14, whose DEFs these runs rebuilt.
 
 Closed in release 2.2: the derivative's RTL, model and function checks, its floorplan on
 `psb`'s outline with every pin at release 2.0's place and `psb`'s mesh, timing at 869 ps in
