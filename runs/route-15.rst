@@ -91,8 +91,16 @@ route-15 beside it::
     make signoff: failed: signoff-command check-views orders-bench (logs in build/psb/signoff-steps)
 
 Its sign-off command was run again on the same build with ``make signoff-command
-SIGNOFF_OPTIONS='--record -j 2'`` from 09:59. It had passed 21 checks, frozen against release
-1.3, coverage and bench among them, when this record was written, and had not ended.
+SIGNOFF_OPTIONS='--record -j 2'`` from 09:59 to 12:05 and gave **SIGNOFF OPEN** with the goal
+row as the only open item, and ``--record`` left ``psb``'s rows of ``runs/signoff.csv``
+unchanged (excerpt)::
+
+    PASS  frozen       7 of 7 items passed, 403 s
+    PASS  coverage     3 of 3 items passed, 4092 s
+    PASS  clocks       10 of 10 items passed, 6892 s
+    PASS  mutants      2 of 2 items passed, 7500 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN psb (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
 
 Run route-15c (``psb_compact``) rebuilt release 2.0 and ``psb_compact`` with
 ``SIGNOFF_OPTIONS='--record -j 2'``. ``check-unchanged`` found run route-13's DEF;

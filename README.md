@@ -94,7 +94,7 @@ configuration builds to its released final DEF there (`make check-unchanged`).
 | Configuration | Run at `713cd73` | Sign-off command | Failed steps of `make signoff` |
 | --- | --- | --- | --- |
 | `psb_ram128` | route-15 (`SIGNOFF_OPTIONS=--record`) | SIGNOFF OPEN, 28 passed, open: goals (`bench_max_tile_cycles`) | `measurements` (power bounds), `check-views`, `orders-bench` |
-| `psb` | route-15p | stopped by the machine's memory; run again on the same build, not ended when recorded | `check-views`, `orders-bench` |
+| `psb` | route-15p | SIGNOFF OPEN, 28 passed, open: goals (run again on the same build after the machine's memory stopped the first) | `check-views`, `orders-bench` |
 | `psb_compact` | route-15c | not ended when recorded | `measurements` (loaded power bounds of release 2.1), `check-views`, `orders-bench` |
 
 Every other step of these runs passed, among them lockstep, the frozen checks, `make
