@@ -43,7 +43,7 @@ route-14p   ``9e65a60``               SIGNOFF PASS       +13.7 (s)  0         +5
 route-14c   ``9e65a60``, psb_compact  SIGNOFF PASS       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
 route-15    ``713cd73``, psb_ram128   SIGNOFF OPEN       +11.5 (s)  0         +5.0 (s)   176       0    8,634
 route-15p   ``713cd73``               SIGNOFF OPEN       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
-route-15c   ``713cd73``, psb_compact  not ended          +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
+route-15c   ``713cd73``, psb_compact  SIGNOFF OPEN       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
 ==========  ========================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as

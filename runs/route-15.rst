@@ -108,8 +108,17 @@ Run route-15c (``psb_compact``) rebuilt release 2.0 and ``psb_compact`` with
 test=workload draws 22.4856 mW, above 22.32 mW``, quarter 6.7433 mW) and ``check-views`` on
 its seven arcs.
 
-Its sign-off command had passed the bench, IR and earlier checks when this record was written,
-and had not ended.
+Its sign-off command gave **SIGNOFF OPEN** at 12:41, with the goal row as the only open item,
+and ``--record`` left ``psb_compact``'s rows of ``runs/signoff.csv`` unchanged (excerpt)::
+
+    PASS  frozen       2 of 2 items passed, 370 s
+    PASS  coverage     3 of 3 items passed, 3784 s
+    PASS  mutants      2 of 2 items passed, 7523 s
+    PASS  clocks       10 of 10 items passed, 8670 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN psb_compact (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Its path-class table had not ended when this record was written.
 
 Not run, or failed for a reason outside the design
 --------------------------------------------------

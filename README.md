@@ -95,10 +95,10 @@ configuration builds to its released final DEF there (`make check-unchanged`).
 | --- | --- | --- | --- |
 | `psb_ram128` | route-15 (`SIGNOFF_OPTIONS=--record`) | SIGNOFF OPEN, 28 passed, open: goals (`bench_max_tile_cycles`) | `measurements` (power bounds), `check-views`, `orders-bench` |
 | `psb` | route-15p | SIGNOFF OPEN, 28 passed, open: goals (run again on the same build after the machine's memory stopped the first) | `check-views`, `orders-bench` |
-| `psb_compact` | route-15c | not ended when recorded | `measurements` (loaded power bounds of release 2.1), `check-views`, `orders-bench` |
+| `psb_compact` | route-15c | SIGNOFF OPEN, 28 passed, open: goals | `measurements` (loaded power bounds of release 2.1), `check-views`, `orders-bench` |
 
-Every other step of these runs passed, among them lockstep, the frozen checks, `make
-check-unchanged` and the path-class tables. No release run was made, since the goal row is
+Every other step of these runs passed, among them lockstep, the frozen checks and `make
+check-unchanged`; route-15c's path-class table had not ended when the runs were recorded. No release run was made, since the goal row is
 open. The run record is route-15 in `runs/`; the layout figures are those of runs route-12,
 route-13 and route-14, whose DEFs these runs rebuilt.
 
