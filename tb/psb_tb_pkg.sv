@@ -675,24 +675,27 @@ package psb_tb_pkg;
 
   // macro pins against the traffic
 
-  // Bank b of the specification's mapping holds pair p of beat j where b = p ^ j[0], at address
-  // {slot, beat}, and its macro k holds lanes 2k and 2k + 1. The pins do not name their macro, so
-  // a macro is placed by the first word it writes that only one bank and lane pair can hold.
+  // A bank holds its words at address {slot, beat}, and its macro k holds lanes 2k and 2k + 1.
+  // Which bank holds a partial or pair sum of an entry is the design's choice, so a written word
+  // may belong to either pair of that entry. The pins do not name their macro, so a macro's lane
+  // pair is placed by the first word it writes that only one lane pair can hold, and its bank is
+  // the four macros it is enabled with.
   class psb_macro_monitor;
     psb_scoreboard model;
 
     int instances;
     bit started;
     longint edges_seen [MACROS];
-    int bank [MACROS];
+    bit [MACROS-1:0] bank [MACROS];
     int position [MACROS];
     int placed;
 
-    // a word is written once per partial or pair sum and read once before it is written again
+    // a word is read once before it is written again
     bit unread [MACROS][SLOTS * BEATS];
-    int word_tile [MACROS][SLOTS * BEATS];
-    bit word_partial [MACROS][SLOTS * BEATS];
-    bit word_sum [MACROS][SLOTS * BEATS];
+
+    // each partial and pair sum of an entry is written at most once per tile, in either bank
+    int written_tile [4][SLOTS * BEATS];
+    bit [5:0] written [4][SLOTS * BEATS];
 
     // macro accesses, four to a bank access
     int writes;
@@ -709,7 +712,7 @@ package psb_tb_pkg;
       edges_checked = 0;
       for (int m = 0; m < MACROS; m++) begin
         edges_seen[m] = 0;
-        bank[m] = -1;
+        bank[m] = '0;
         position[m] = -1;
       end
       forget();
@@ -717,13 +720,14 @@ package psb_tb_pkg;
 
     // words of a reset are abandoned
     function void forget();
-      for (int m = 0; m < MACROS; m++)
-        for (int address = 0; address < SLOTS * BEATS; address++) begin
+      for (int address = 0; address < SLOTS * BEATS; address++) begin
+        for (int m = 0; m < MACROS; m++)
           unread[m][address] = 0;
-          word_tile[m][address] = -1;
-          word_partial[m][address] = 0;
-          word_sum[m][address] = 0;
+        for (int k = 0; k < 4; k++) begin
+          written_tile[k][address] = -1;
+          written[k][address] = '0;
         end
+      end
     endfunction
 
     function bit start();
@@ -735,6 +739,29 @@ package psb_tb_pkg;
       for (int m = 0; m < MACROS; m++)
         edges_seen[m] = fakeram_256x64_pins::edges[m];
       started = 1;
+      return 1;
+    endfunction
+
+    // two macros of one bank never hold the same lanes, and two banks share the macros
+    function bit bank_consistent(int m, longint cycle);
+      int alike = 0;
+      if (position[m] < 0)
+        return 1;
+      for (int n = 0; n < MACROS; n++) begin
+        if (n == m || position[n] != position[m])
+          continue;
+        alike++;
+        if (bank[m] != '0 && bank[m][n]) begin
+          report_failure($sformatf("macros %0d and %0d of one bank both hold lanes %0d and %0d (cycle %0d)",
+                                   n, m, 2 * position[m], 2 * position[m] + 1, cycle));
+          return 0;
+        end
+      end
+      if (alike > 1) begin
+        report_failure($sformatf("%0d macros hold lanes %0d and %0d (cycle %0d), and the block has two banks",
+                                 alike + 1, 2 * position[m], 2 * position[m] + 1, cycle));
+        return 0;
+      end
       return 1;
     endfunction
 
@@ -769,18 +796,32 @@ package psb_tb_pkg;
         end
       end
 
-      // the four macros of a bank make one access together
+      // the four macros of a bank make one access together, and a bank is always the same four
       for (int m = 0; m < MACROS; m++) begin
         int alike = 0;
+        bit [MACROS-1:0] together = '0;
         if (chip_enable[m] !== 1'b1)
           continue;
         for (int n = 0; n < MACROS; n++)
-          if (chip_enable[n] === 1'b1 && write_enable[n] === write_enable[m] && address[n] === address[m])
+          if (chip_enable[n] === 1'b1 && write_enable[n] === write_enable[m] && address[n] === address[m]) begin
             alike++;
+            together[n] = 1'b1;
+          end
         if (alike != 4 && alike != 8) begin
           report_failure($sformatf("%0d macros enabled in cycle %0d, and %0d of them with the address and write enable of macro %0d; a bank enables its four together",
                                    enabled, cycle, alike, m));
           return;
+        end
+        if (alike == 4) begin
+          if (bank[m] == '0) begin
+            bank[m] = together;
+            if (!bank_consistent(m, cycle))
+              return;
+          end else if (bank[m] != together) begin
+            report_failure($sformatf("macro %0d enabled in cycle %0d with macros %b, and before with %b; a bank is always the same four macros",
+                                     m, cycle, together, bank[m]));
+            return;
+          end
         end
       end
 
@@ -827,94 +868,81 @@ package psb_tb_pkg;
         end
     endfunction
 
-    // a written word is lanes 2k and 2k + 1 of a partial or pair sum of the entry's pair in this bank
+    // a written word is lanes 2k and 2k + 1 of a partial or pair sum of either pair of the entry
     function void check_word(int m, int slot, int beat, logic [63:0] word, longint cycle);
       int address = slot * BEATS + beat;
       bit four = model.four[slot];
-      int match_bank = -1;
       int match_position = -1;
       int hits = 0;
       int kinds = 0;
-      bit is_sum = 0;
+      int kind_written = -1;
+      int k;
 
       for (int kind = 0; kind < 6; kind++) begin
-        int pair;
         bit here;
         logic [255:0] value;
         if (kind < 4) begin
           if (kind >= model.slices(slot) || !model.present[slot][beat][kind])
             continue;
-          pair = four ? kind / 2 : 0;
           value = model.partial[slot][beat][kind];
         end else begin
-          pair = kind - 4;
+          int pair = kind - 4;
           if (!four || model.present[slot][beat][2 * pair +: 2] != 2'b11)
             continue;
           value = lanes_add(model.partial[slot][beat][2 * pair], model.partial[slot][beat][2 * pair + 1]);
         end
         here = 0;
-        for (int k = 0; k < 4; k++) begin
-          int b = pair ^ (beat & 1);
-          if (value[64 * k +: 64] != word)
+        for (int lane_pair = 0; lane_pair < 4; lane_pair++) begin
+          if (value[64 * lane_pair +: 64] != word)
             continue;
-          if (bank[m] >= 0 && (b != bank[m] || k != position[m]))
+          if (position[m] >= 0 && lane_pair != position[m])
             continue;
-          if (hits != 0 && (b != match_bank || k != match_position))
-            match_bank = -2;
-          else begin
-            match_bank = b;
-            match_position = k;
-          end
+          if (hits != 0 && lane_pair != match_position)
+            match_position = -2;
+          else
+            match_position = lane_pair;
           hits++;
           here = 1;
         end
         if (here) begin
           kinds++;
-          is_sum = kind >= 4;
+          kind_written = kind;
         end
       end
 
       if (hits == 0) begin
-        string place = "in any bank";
-        if (bank[m] >= 0)
-          place = $sformatf("in bank %0d lanes %0d and %0d, where the macro was placed", bank[m], 2 * position[m], 2 * position[m] + 1);
+        string place = "in any lanes";
+        if (position[m] >= 0)
+          place = $sformatf("in lanes %0d and %0d, where the macro was placed", 2 * position[m], 2 * position[m] + 1);
         report_failure($sformatf("macro %0d wrote %016h at slot %0d beat %0d in cycle %0d, which is no partial or pair sum of that entry %s",
                                  m, word, slot, beat, cycle, place));
         return;
       end
 
-      // place the macro once one bank and lane pair alone can hold the word
-      if (bank[m] < 0 && match_bank >= 0) begin
-        for (int n = 0; n < MACROS; n++)
-          if (bank[n] == match_bank && position[n] == match_position) begin
-            report_failure($sformatf("macros %0d and %0d both hold bank %0d lanes %0d and %0d",
-                                     n, m, match_bank, 2 * match_position, 2 * match_position + 1));
-            return;
-          end
-        bank[m] = match_bank;
+      // place the macro once one lane pair alone can hold the word
+      if (position[m] < 0 && match_position >= 0) begin
         position[m] = match_position;
         placed++;
+        if (!bank_consistent(m, cycle))
+          return;
       end
 
-      // one partial and then at most one pair sum per word and tile
-      if (kinds != 1)
+      // one write of each partial and pair sum per entry and tile
+      if (kinds != 1 || position[m] < 0)
         return;
-      if (word_tile[m][address] != model.tile_count[slot]) begin
-        word_tile[m][address] = model.tile_count[slot];
-        word_partial[m][address] = 0;
-        word_sum[m][address] = 0;
+      k = position[m];
+      if (written_tile[k][address] != model.tile_count[slot]) begin
+        written_tile[k][address] = model.tile_count[slot];
+        written[k][address] = '0;
       end
-      if (is_sum ? word_sum[m][address] || !word_partial[m][address] : word_partial[m][address]) begin
-        string what = "partial";
-        if (is_sum)
-          what = "pair sum";
-        report_failure($sformatf("macro %0d wrote a %s at slot %0d beat %0d in cycle %0d, where a word takes one partial and then at most one pair sum per tile",
+      if (written[k][address][kind_written]) begin
+        string what = $sformatf("partial of slice %0d", kind_written);
+        if (kind_written >= 4)
+          what = $sformatf("pair sum of pair %0d", kind_written - 4);
+        report_failure($sformatf("macro %0d wrote the %s at slot %0d beat %0d in cycle %0d, which was written before in this tile",
                                  m, what, slot, beat, cycle));
       end
-      if (is_sum)
-        word_sum[m][address] = 1;
-      else
-        word_partial[m][address] = 1;
+      written[k][address][kind_written] = 1'b1;
     endfunction
 
     // at the end of a run no word is left unread but those of an entry still being filled
