@@ -3,7 +3,7 @@ module psb_beat_check (
   input  logic [2:0]     slot,
   input  logic [1:0]     slice,
   input  logic [4:0]     beat,
-  input  logic [8:0]     stored,
+  input  logic [9:0]     stored,
   input  logic           four_slices,
   input  logic           decision_valid,
   input  logic [7:0]     decision_entry,
@@ -12,6 +12,7 @@ module psb_beat_check (
   input  logic           decision_pair_write,
   input  logic           decision_pair,
   input  logic [1:0]     decision_pair_state,
+  input  logic           decision_flip,
   input  logic           landed_valid,
   input  logic [7:0]     landed_entry,
   input  logic [3:0]     landed_present,
@@ -22,6 +23,7 @@ module psb_beat_check (
   input  logic [1:0]     bank_busy_far,
   input  logic           adder_busy,
   input  logic           credit,
+  input  logic           write_preference,
   output logic           out_of_range,
   output logic           duplicate,
   output logic           impossible,
@@ -33,6 +35,8 @@ module psb_beat_check (
   output logic           kind_chain_ob,
   output logic           pair,
   output logic           bank,
+  output logic           write_back_bank,
+  output logic           flip_next,
   output logic           wants_reserve,
   output logic [6:1]     chain_match
 );
@@ -49,6 +53,7 @@ module psb_beat_check (
   logic       done;
   logic [1:0] pair0;
   logic [1:0] pair1;
+  logic       flip;
 
   assign entry = {slot, beat};
   assign decision_hit = decision_valid && (decision_entry == entry);
@@ -60,12 +65,16 @@ module psb_beat_check (
     done = stored[4];
     pair1 = stored[3:2];
     pair0 = stored[1:0];
+    flip = stored[9];
 
     if (decision_hit) begin
       present = present | decision_present;
     end
     if (landed_hit) begin
       present = present | landed_present;
+    end
+    if (decision_hit && decision_pair_write) begin
+      flip = decision_flip;
     end
     if (decision_hit && decision_pair_write && !decision_pair) begin
       pair0 = decision_pair_state;
@@ -86,13 +95,26 @@ module psb_beat_check (
   assign duplicate = present[slice] || done;
 
   // pair and bank
+  // The entry's two words are at {slot, beat} in the two banks, and pair p uses bank p ^ flip, so the
+  // two pairs of an entry are always in different banks. While the other pair holds nothing, the
+  // bank is free: a first partial goes to the preferred bank unless that one is taken in the
+  // decision's slot, and a pair sum is written back into the entry's other word. The decision
+  // writes flip with the pair state.
   logic [1:0] own_state;
   logic [1:0] other_state;
+  logic       own_bank;
+  logic       free_choice;
+  logic       write_bank;
 
   assign pair = four_slices && slice[1];
-  assign bank = pair ^ beat[0];
   assign own_state = pair ? pair1 : pair0;
   assign other_state = pair ? pair0 : pair1;
+  assign own_bank = pair ^ flip;
+  assign free_choice = other_state == EMPTY;
+  assign write_bank = free_choice ? (write_preference ^ bank_busy_near[write_preference]) : own_bank;
+  assign bank = (own_state == EMPTY) ? write_bank : own_bank;
+  assign write_back_bank = free_choice ? !own_bank : own_bank;
+  assign flip_next = pair ^ ((own_state == EMPTY) ? write_bank : write_back_bank);
 
   // pair adds of the same entry in flight
   logic [7:1] match;

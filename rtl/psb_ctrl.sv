@@ -82,6 +82,8 @@ module psb_ctrl #(
   logic [7:1]                 record_chained;
   logic [7:1]                 record_pair;
   logic [7:1]                 record_bank;
+  logic [6:1]                 record_write_back_bank;
+  logic                       record_flip;
   logic [7:1][7:0]            record_entry;
   logic [7:1][7:0]            record_tile;
   logic [7:1][OB_ENTRIES-1:0] record_reserve;
@@ -122,9 +124,9 @@ module psb_ctrl #(
   // scoreboard
   logic         decision_clear;
   logic         sum_valid;
-  logic [8:0]   head_state;
-  logic [8:0]   head2_state;
-  logic [8:0]   skid_state;
+  logic [9:0]   head_state;
+  logic [9:0]   head2_state;
+  logic [9:0]   skid_state;
   logic [255:0] root_ready;
   logic [7:0]   slot_active;
   logic [7:0]   slot_done;
@@ -144,6 +146,7 @@ module psb_ctrl #(
     .decision_pair_write(grant_write || record_add[1]),
     .decision_pair(record_pair[1]),
     .decision_pair_state(grant_write ? HELD : BUSY),
+    .decision_flip(record_flip),
     .landed_valid(landed_valid),
     .landed_entry(landed_entry),
     .landed_present(landed_present),
@@ -184,12 +187,13 @@ module psb_ctrl #(
   logic [1:0] bank_busy_far;
   logic       adder_busy;
   logic       credit;
+  logic       write_preference;
   logic [6:1] add_reserved;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      bank_busy_near[x] = (record_add[6] && (record_bank[6] == 1'(x))) || (record_chain_bank[4] && (record_bank[4] != 1'(x)));
-      bank_busy_far[x] = record_add[2] && (record_bank[2] == 1'(x));
+      bank_busy_near[x] = (record_add[6] && (record_write_back_bank[6] == 1'(x))) || (record_chain_bank[4] && (record_bank[4] != 1'(x)));
+      bank_busy_far[x] = record_add[2] && (record_write_back_bank[2] == 1'(x));
     end
     for (int age = 1; age <= 6; age++) begin
       add_reserved[age] = record_reserve[age] != '0;
@@ -209,6 +213,8 @@ module psb_ctrl #(
   logic       head_kind_chain_ob;
   logic       head_pair;
   logic       head_bank;
+  logic       head_write_back_bank;
+  logic       head_flip_next;
   logic       head_wants_reserve;
   logic [6:1] head_chain_match;
 
@@ -221,6 +227,8 @@ module psb_ctrl #(
   logic       head2_kind_chain_ob;
   logic       head2_pair;
   logic       head2_bank;
+  logic       head2_write_back_bank;
+  logic       head2_flip_next;
   logic       head2_wants_reserve;
   logic [6:1] head2_chain_match;
 
@@ -235,6 +243,8 @@ module psb_ctrl #(
   logic       skid_kind_chain_ob;
   logic       skid_pair;
   logic       skid_bank;
+  logic       skid_write_back_bank;
+  logic       skid_flip_next;
   logic       skid_wants_reserve;
   logic [6:1] skid_chain_match;
 
@@ -252,6 +262,7 @@ module psb_ctrl #(
     .decision_pair_write(grant_write || record_add[1]),
     .decision_pair(record_pair[1]),
     .decision_pair_state(grant_write ? HELD : BUSY),
+    .decision_flip(record_flip),
     .landed_valid(landed_valid),
     .landed_entry(landed_entry),
     .landed_present(landed_present),
@@ -262,6 +273,7 @@ module psb_ctrl #(
     .bank_busy_far(bank_busy_far),
     .adder_busy(adder_busy),
     .credit(credit),
+    .write_preference(write_preference),
     .out_of_range(),
     .duplicate(),
     .impossible(head_impossible),
@@ -273,6 +285,8 @@ module psb_ctrl #(
     .kind_chain_ob(head_kind_chain_ob),
     .pair(head_pair),
     .bank(head_bank),
+    .write_back_bank(head_write_back_bank),
+    .flip_next(head_flip_next),
     .wants_reserve(head_wants_reserve),
     .chain_match(head_chain_match)
   );
@@ -291,6 +305,7 @@ module psb_ctrl #(
     .decision_pair_write(grant_write || record_add[1]),
     .decision_pair(record_pair[1]),
     .decision_pair_state(grant_write ? HELD : BUSY),
+    .decision_flip(record_flip),
     .landed_valid(landed_valid),
     .landed_entry(landed_entry),
     .landed_present(landed_present),
@@ -301,6 +316,7 @@ module psb_ctrl #(
     .bank_busy_far(bank_busy_far),
     .adder_busy(adder_busy),
     .credit(credit),
+    .write_preference(write_preference),
     .out_of_range(),
     .duplicate(),
     .impossible(head2_impossible),
@@ -312,6 +328,8 @@ module psb_ctrl #(
     .kind_chain_ob(head2_kind_chain_ob),
     .pair(head2_pair),
     .bank(head2_bank),
+    .write_back_bank(head2_write_back_bank),
+    .flip_next(head2_flip_next),
     .wants_reserve(head2_wants_reserve),
     .chain_match(head2_chain_match)
   );
@@ -330,6 +348,7 @@ module psb_ctrl #(
     .decision_pair_write(grant_write || record_add[1]),
     .decision_pair(record_pair[1]),
     .decision_pair_state(grant_write ? HELD : BUSY),
+    .decision_flip(record_flip),
     .landed_valid(landed_valid),
     .landed_entry(landed_entry),
     .landed_present(landed_present),
@@ -340,6 +359,7 @@ module psb_ctrl #(
     .bank_busy_far(bank_busy_far),
     .adder_busy(adder_busy),
     .credit(credit),
+    .write_preference(write_preference),
     .out_of_range(skid_out_of_range),
     .duplicate(skid_duplicate),
     .impossible(skid_impossible),
@@ -351,6 +371,8 @@ module psb_ctrl #(
     .kind_chain_ob(skid_kind_chain_ob),
     .pair(skid_pair),
     .bank(skid_bank),
+    .write_back_bank(skid_write_back_bank),
+    .flip_next(skid_flip_next),
     .wants_reserve(skid_wants_reserve),
     .chain_match(skid_chain_match)
   );
@@ -393,6 +415,8 @@ module psb_ctrl #(
   logic [1:0]            beat_slice;
   logic                  beat_pair;
   logic                  beat_bank;
+  logic                  beat_write_back_bank;
+  logic                  beat_flip_next;
   logic [7:0]            decision_entry;
   logic                  new_write;
   logic                  new_add;
@@ -409,6 +433,8 @@ module psb_ctrl #(
   assign beat_slice = pick_head ? head_slice : (pick_head2 ? head2_slice : skid_slice);
   assign beat_pair = pick_head ? head_pair : (pick_head2 ? head2_pair : skid_pair);
   assign beat_bank = pick_head ? head_bank : (pick_head2 ? head2_bank : skid_bank);
+  assign beat_write_back_bank = pick_head ? head_write_back_bank : (pick_head2 ? head2_write_back_bank : skid_write_back_bank);
+  assign beat_flip_next = pick_head ? head_flip_next : (pick_head2 ? head2_flip_next : skid_flip_next);
   assign decision_entry = pick_root ? candidate_entry : beat_entry;
 
   // tile numbers are looked up for every candidate ahead of the pick
@@ -486,7 +512,7 @@ module psb_ctrl #(
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       decision_access[x] = pick_root || (pick_beat && (beat_bank == 1'(x)));
-      write_back[x] = sum_next && (record_bank[6] == 1'(x));
+      write_back[x] = sum_next && (record_write_back_bank[6] == 1'(x));
       partner_read[x] = record_chain_bank[4] && (record_bank[4] != 1'(x));
     end
     for (int slot = 0; slot < 8; slot++) begin
@@ -584,6 +610,8 @@ module psb_ctrl #(
       record_entry[1] <= decision_entry;
       record_pair[1] <= beat_pair && !pick_root;
       record_bank[1] <= beat_bank;
+      record_write_back_bank[1] <= beat_write_back_bank;
+      record_flip <= beat_flip_next;
       record_tile[1] <= decision_tile;
     end
     if (load_records) begin
@@ -591,6 +619,9 @@ module psb_ctrl #(
         record_entry[age] <= record_entry[age - 1];
         record_pair[age] <= record_pair[age - 1];
         record_bank[age] <= record_bank[age - 1];
+        if (age <= 6) begin
+          record_write_back_bank[age] <= record_write_back_bank[age - 1];
+        end
         record_tile[age] <= record_tile[age - 1];
       end
 
@@ -672,6 +703,15 @@ module psb_ctrl #(
   assign take_head2 = pick_head2;
   assign stage2_load = grant_to_adder;
   assign stage3_load = record_add[2] || record_root2[2] || record_chain_bank[2] || record_chain_ob[2];
+
+  // a first partial whose bank is free goes to the bank that the last first partial did not take
+  always_ff @(posedge active_clk) begin
+    if (reset) begin
+      write_preference <= 1'b0;
+    end else if (new_write) begin
+      write_preference <= !beat_bank;
+    end
+  end
 
   always_ff @(posedge active_clk) begin
     if (reset) begin

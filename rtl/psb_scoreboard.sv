@@ -10,6 +10,7 @@ module psb_scoreboard (
   input  logic         decision_pair_write,
   input  logic         decision_pair,
   input  logic [1:0]   decision_pair_state,
+  input  logic         decision_flip,
   input  logic         landed_valid,
   input  logic [7:0]   landed_entry,
   input  logic [3:0]   landed_present,
@@ -21,9 +22,9 @@ module psb_scoreboard (
   input  logic [7:0]   head_entry,
   input  logic [7:0]   head2_entry,
   input  logic [7:0]   skid_entry,
-  output logic [8:0]   head_state,
-  output logic [8:0]   head2_state,
-  output logic [8:0]   skid_state,
+  output logic [9:0]   head_state,
+  output logic [9:0]   head2_state,
+  output logic [9:0]   skid_state,
   output logic [255:0] root_ready,
   output logic [7:0]   slot_active,
   output logic [7:0]   slot_done
@@ -36,11 +37,13 @@ module psb_scoreboard (
   logic       done [256];
   logic [1:0] pair0 [256];
   logic [1:0] pair1 [256];
+  logic       flip [256];
 
   logic [3:0] present_next [256];
   logic       done_next [256];
   logic [1:0] pair0_next [256];
   logic [1:0] pair1_next [256];
+  logic       flip_next [256];
 
   // a G write and a pair sum leaving the adder can meet on one entry, but always on different
   // fields, so each field takes its own write
@@ -71,6 +74,7 @@ module psb_scoreboard (
 
       pair0_next[entry] = pair0[entry];
       pair1_next[entry] = pair1[entry];
+      flip_next[entry] = (decision_hit && decision_pair_write) ? decision_flip : flip[entry];
       if (decision_hit && decision_pair_write && !decision_pair) begin
         pair0_next[entry] = decision_pair_state;
       end
@@ -97,6 +101,7 @@ module psb_scoreboard (
     logic       row_done [32];
     logic [1:0] row_pair0 [32];
     logic [1:0] row_pair1 [32];
+    logic       row_flip [32];
 
     psb_clock_gate gate (
       .clk(clk),
@@ -112,11 +117,13 @@ module psb_scoreboard (
           row_done[beat] <= 1'b0;
           row_pair0[beat] <= 2'd0;
           row_pair1[beat] <= 2'd0;
+          row_flip[beat] <= 1'b0;
         end else begin
           row_present[beat] <= present_next[row * 32 + beat];
           row_done[beat] <= done_next[row * 32 + beat];
           row_pair0[beat] <= pair0_next[row * 32 + beat];
           row_pair1[beat] <= pair1_next[row * 32 + beat];
+          row_flip[beat] <= flip_next[row * 32 + beat];
         end
       end
     end
@@ -126,13 +133,14 @@ module psb_scoreboard (
       assign done[row * 32 + beat] = row_done[beat];
       assign pair0[row * 32 + beat] = row_pair0[beat];
       assign pair1[row * 32 + beat] = row_pair1[beat];
+      assign flip[row * 32 + beat] = row_flip[beat];
     end
   end
 
   // read ports
-  assign head_state = {present[head_entry], done[head_entry], pair1[head_entry], pair0[head_entry]};
-  assign head2_state = {present[head2_entry], done[head2_entry], pair1[head2_entry], pair0[head2_entry]};
-  assign skid_state = {present[skid_entry], done[skid_entry], pair1[skid_entry], pair0[skid_entry]};
+  assign head_state = {flip[head_entry], present[head_entry], done[head_entry], pair1[head_entry], pair0[head_entry]};
+  assign head2_state = {flip[head2_entry], present[head2_entry], done[head2_entry], pair1[head2_entry], pair0[head2_entry]};
+  assign skid_state = {flip[skid_entry], present[skid_entry], done[skid_entry], pair1[skid_entry], pair0[skid_entry]};
 
   // slot summaries
   always_comb begin
