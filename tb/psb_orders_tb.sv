@@ -110,6 +110,32 @@ module psb_orders_tb;
     end
   endfunction
 
+  // slices 0, 1 and 2 of every beat in random order, then a run of the 32 last partials in random order
+  function automatic void last_run_order();
+    logic [6:0] first [$];
+    logic [6:0] last [$];
+    for (int beat = 0; beat < BEATS; beat++) begin
+      for (int slice = 0; slice < 3; slice++)
+        first.insert(random.below(first.size() + 1), {2'(slice), 5'(beat)});
+      last.insert(random.below(last.size() + 1), {2'd3, 5'(beat)});
+    end
+    foreach (first[k])
+      tile_order.push_back(first[k]);
+    foreach (last[k])
+      tile_order.push_back(last[k]);
+  endfunction
+
+  // every partial of slice 0, then of slice 1, 2 and 3, each slice's beats in random order
+  function automatic void slices_order();
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [6:0] beats [$];
+      for (int beat = 0; beat < BEATS; beat++)
+        beats.insert(random.below(beats.size() + 1), {2'(slice), 5'(beat)});
+      foreach (beats[k])
+        tile_order.push_back(beats[k]);
+    end
+  endfunction
+
   // one stream per partition, its even beats first for slices 0 and 1 and its odd beats first for
   // slices 2 and 3, each half in random order; the next beat comes from a partition picked at random
   function automatic void partition_order();
@@ -143,6 +169,10 @@ module psb_orders_tb;
     end
     if (order == "bank0_first")
       bank0_first_order();
+    else if (order == "last_run")
+      last_run_order();
+    else if (order == "slices")
+      slices_order();
     else
       partition_order();
     tiles_made++;
@@ -403,7 +433,7 @@ module psb_orders_tb;
       watchdog();
     join_none
 
-    if (order != "bank0_first" && order != "partitions" || offered_percent < 1 || offered_percent > 100) begin
+    if (order != "bank0_first" && order != "partitions" && order != "last_run" && order != "slices" || offered_percent < 1 || offered_percent > 100) begin
       fail($sformatf("unknown order %s or offered share %0d%%", order, offered_percent));
       finish_fail();
     end
