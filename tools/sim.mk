@@ -340,13 +340,14 @@ equiv-psb:
 	@test "$(CONFIG)" = psb_ram128 || { echo "equiv-psb: only for CONFIG=psb_ram128"; exit 1; }
 	$(check_psb_equivalence)
 
-# the arrival-order bench, one run for each line of ORDERS_RUNS; it is no extra bench of the sign-off files
-# while the block misses its figures, since a failing extra bench stops the coverage and mutant checks
+# the arrival-order bench, one run for each line of ORDERS_RUNS; the sign-off files make five of them as an
+# extra bench
 ORDERS_DIR ?= $(BUILD)/orders-bench
 ORDERS_RTL ?= $(RTL_LIST)
 ORDERS_BENCH ?= tb/psb_tb_pkg.sv tb/psb_orders_tb.sv
 ORDERS_MODELS := sim/fakeram_256x64.sv
-ORDERS_RUNS := '+order=bank0_first' '+order=partitions' '+order=partitions +offered=75'
+ORDERS_RUNS := '+order=bank0_first' '+order=bank0_first +offered=75' '+order=partitions' '+order=partitions +offered=75' \
+  '+order=last_run' '+order=last_run +offered=75' '+order=slices' '+order=slices +offered=75'
 ifeq ($(CONFIG),psb_ram128)
 ORDERS_MODELS += sim/fakeram_256x128.sv
 endif
