@@ -168,6 +168,9 @@ The scoreboard has 256 entries indexed by {slot, beat}. It is organised as one r
    * - ``pair0``, ``pair1``
      - 2 each
      - Pair state: 0 EMPTY, 1 HELD, 2 BUSY, 3 SUM
+   * - ``flip``
+     - 1
+     - Pair *p* uses bank *p* XOR ``flip`` (section Bank mapping)
 
 Pair 0 holds slices 0 and 1, pair 1 slices 2 and 3. A two-slice slot uses pair 0
 only. HELD means one partial is in the bank or its write has issued. BUSY means the
@@ -177,13 +180,28 @@ issued.
 Bank mapping
 ------------
 
-Pair *p* of beat *j* lives in bank *p* XOR *j*\ [0], at address {slot, beat}. Each
-bank therefore has 256 words, and the two pairs of one entry are always in
-different banks. Traffic splits over the banks by beat when the slices arrive in random
-order, but an order that sends the partials of one bank first loads that bank alone
-(section Throughput and latency). A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane
-2\ *k* in bits 31:0 and lane 2\ *k* + 1 in bits 63:32. A bank makes one access per
-cycle.
+Each entry has one word in each bank, at address {slot, beat}, so each bank has 256
+words. Pair *p* of an entry uses bank *p* XOR ``flip``, where ``flip`` is the entry's
+scoreboard bit, so the two pairs of an entry are always in different banks. While the
+other pair of the entry is EMPTY, the decision chooses the bank:
+
+* A first partial (WRITE) goes to the bank that the write-preference register names,
+  or to the other bank if the preferred one is taken in slot *d* + 2. The register is 0
+  after reset, and each WRITE sets it to the bank that the write did not take.
+* A pair add (ADD_WB) writes its sum back into the entry's other word, in the bank that
+  did not hold its partial.
+
+Otherwise the pair's bank is the one that ``flip`` gives. A WRITE or ADD_WB writes
+``flip`` with the pair state, through the same G bypass. When the other pair's first
+partial later goes into the word that the pair add read, its write is decided at
+*d* + 1 or later and falls in slot *d* + 3 or later, after that read in slot *d* + 2.
+
+First partials thus alternate between the banks in any arrival order, and each pair add
+reads one bank and writes the other. A tile whose first 64 beats complete the pairs of
+one half of its entries (the ``paced`` run's waves, section Throughput and latency)
+makes 48 accesses in each bank for them. A bank is four ``fakeram_256x64`` macros side
+by side, and macro *k* holds lane 2\ *k* in bits 31:0 and lane 2\ *k* + 1 in bits
+63:32. A bank makes one access per cycle.
 
 Ordering buffer
 ---------------
@@ -235,8 +253,9 @@ tile would find the slot idle and be applied (finding F2 of the model check). Th
 root-ready search and the drain timer read the registered scoreboard.
 
 A beat for slice *i* uses pair *p* = *i* >> 1 with four slices and pair 0 with two
-slices, in bank *b* = *p* XOR *j*\ [0]. The other pair is *q* and lives in bank *b'*.
-A decision made in cycle *d* is one of the following operations.
+slices. The other pair is *q*. Pair *p* is in bank *b* = *p* XOR ``flip``, or, for a
+WRITE while *q* is EMPTY, in the bank chosen as section Bank mapping gives, and *b'* is
+the other bank. A decision made in cycle *d* is one of the following operations.
 
 .. list-table:: Operations decided in cycle *d*
    :header-rows: 1
@@ -268,7 +287,8 @@ A decision made in cycle *d* is one of the following operations.
        set, credit taken.
    * - ADD_WB
      - Four slices, pair *p* HELD, no chain possible
-     - Read bank *b* at *d* + 2, adder at *d* + 4, write-back to bank *b* at *d* + 8
+     - Read bank *b* at *d* + 2, adder at *d* + 4, write-back at *d* + 8 to bank *b'*
+       if *q* is EMPTY, else to bank *b*
      - Pair *p* becomes BUSY, and SUM at the end of *d* + 7.
    * - ROOT
      - Candidate R, both pairs SUM, credit free
@@ -301,7 +321,10 @@ later, so it reads in slot *d* + 3 or later. A pair sum is written back in slot
 *d* + 8 of its pair add. No read of the pair's address is decided while the pair is
 BUSY, and the first read of its sum falls in slot *d* + 11 or later (*d* + 11 for a
 ROOT from the search, *d* + 13 for a CHAIN_BANK at age 7). The assertion on
-``impossible`` carries this property.
+``impossible`` carries this property. A write never finds a live word either. A first
+partial takes the word that the other pair does not use. A write-back goes into the word
+that its pair add read six slots before, or, while *q* is EMPTY, into the other word,
+and a first partial of *q* decided from *d* + 1 on takes the word that was read.
 
 A candidate whose needs are not met waits. H and H2 stay in the buffer, and S moves
 into the ordering buffer or stays in the skid.
@@ -2301,9 +2324,7 @@ Throughput and latency
 A four-slice tile is 4 x 32 = 128 beats. At the required 0.75 beats per cycle a tile
 takes 128 / 0.75 = 170.7 cycles, so one tile must finish every 171 cycles, which is
 0.1875 roots per cycle. The limit holds for every arrival order that the interface
-allows, with consecutive tiles in different slots. The block meets it in random slice
-order, and misses it in orders that send the partials of one bank first (end of this
-section).
+allows, with consecutive tiles in different slots.
 
 .. list-table:: Sustained load at 0.75 beats per cycle
    :header-rows: 1
@@ -2319,7 +2340,8 @@ section).
      - 0.5625 (three operations per entry)
      - 1
    * - Each bank
-     - 0.5625 (three accesses per entry), 0.75 if every root is deferred
+     - 0.5625 (three accesses per entry) in any arrival order, 0.75 if every root is
+       deferred
      - 1
    * - Egress credits
      - 0.1875 roots, each holding a credit for 9 to 13 cycles
@@ -2328,9 +2350,11 @@ section).
      - Deferred roots only
      - 0.5
 
-Per four-slice entry each bank makes three accesses on average, and the adder makes
-two pair adds and one root add. A deferred root costs each bank one more write-back
-and one more read. A single egress register would give one credit held for about six
+Per four-slice entry the banks make six accesses and the adder makes two pair adds and
+one root add. The accesses split evenly over the two banks whatever the arrival order,
+because first partials alternate between the banks and each pair add reads one bank and
+writes the other (section Bank mapping). A deferred root costs each bank one more
+write-back and one more read. A single egress register would give one credit held for about six
 cycles, at most 0.167 roots per cycle, and a tile would take about 192 cycles. Four
 credits cover the average demand. H2 and six credits were chosen from a trial bench of
 the controller, which is not part of the repository. It counted cycles per tile from
@@ -2357,7 +2381,8 @@ table below.
      - 152.9
 
 In a tile sent in random slice order the root adds crowd into the end of the tile,
-and over its last fifth the demand passes one adder operation per cycle. A last partial
+and over its last fifth the demand passes one adder operation per cycle. An order that
+ends a tile with a run of its 32 last partials crowds them more. A last partial
 that finds its adder slot taken waits. A root that cannot chain at once has its pair sum
 written back, and the entry becomes root-ready and runs in the head of the next tile,
 which is mostly first-partial writes. In steady
@@ -2399,15 +2424,15 @@ toggle.
      - Limit
    * - ``tile_cycles``
      - ``workload``
-     - 150.9
+     - 147.3
      - 171
    * - ``tile_cycles``
      - ``paced``, random slice order
-     - 170.7
+     - 170.3
      - 171
    * - ``tile_cycles``
-     - ``paced``, waves with bank 0 first
-     - 189.0 (missed)
+     - ``paced``, waves
+     - 170.9
      - 171
    * - ``latency_cycles``
      - ``latency``
@@ -2416,45 +2441,45 @@ toggle.
 
 The paced run is an offered load. The source makes a beat available in three of
 every four cycles and queues it until it is taken, so the source can catch up after
-a stall. The figure therefore cannot fall below the offered rate of 128 / 0.75 =
+a stall. The figure therefore cannot stay below the offered rate of 128 / 0.75 =
 170.67 cycles per tile, and it shows that the block keeps up rather than a margin.
-The workload run offers a beat in every cycle and shows the capacity, about 0.85
-beats per cycle. The paced run prints the larger of its two figures.
+The workload run offers a beat in every cycle and shows the capacity, about 0.87
+beats per cycle. The paced run sends half of its tiles in random slice order and half
+in four waves, each in random order: slice 0 of the even beats with slice 2 of the odd
+beats, then slices 1 and 3 of the same beats, then the same two waves for the other
+halves. It prints the larger of its two figures.
 
-Orders that send the partials of one bank first are slower, because the bank of a word is
-fixed by its address. In the paced run's waves (the first partials of the pairs of bank 0,
-then their second partials, then the same for bank 1) bank 0 makes 96 accesses for the first
-64 beats of a tile, and the chained roots of the last 32 beats need 64 adder operations.
-The decision sees only H, H2 and S, so these phases overlap by a few beats only, and a run
-of chains at one in two cycles leaves no free slot of the other bank for the next tile's
-first partials. The arrival-order bench (``make orders-bench``) gives:
+The arrival-order bench (``psb_orders_tb``, an extra bench of each sign-off file, and
+``make orders-bench``) sends 32 tiles in one order each, with the epilogue always ready,
+and fails a run above 171 cycles per tile or with a source queue that does not empty.
+Its orders crowd one bank, had the bank been fixed by the address, or the adder:
 
-.. list-table:: Arrival orders that send one bank first, cycles per tile
+.. list-table:: Arrival-order bench, cycles per tile
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Order
-     - Measured
+     - A beat in every cycle
+     - Three beats in four cycles
      - Limit
-   * - Every partial of bank 0 before any of bank 1, a beat in every cycle
-     - 174.1 (missed)
+   * - Every partial of pair *p* of beat *j* with *p* XOR *j*\ [0] = 0 first
+       (``bank0_first``)
+     - 149.1
+     - 170.8
      - 171
    * - Four partition streams, slices 0 and 1 with their even beats first and slices 2
-       and 3 with their odd beats first, a beat in every cycle
-     - 171.2 (missed)
+       and 3 with their odd beats first (``partitions``)
+     - 151.2
+     - 170.8
      - 171
-   * - The same streams, a beat in three of every four cycles
-     - 172.2 (missed)
+   * - Slices 0 to 2 of every beat, then the 32 last partials (``last_run``)
+     - 159.3
+     - 170.8
      - 171
-
-Three changes were tried on copies of the RTL: a last partial that waits for its partner
-read slot instead of writing its pair sum back, one more egress entry and credit, and 14
-ordering-buffer entries. The last met the arrival-order bench but gave 176.0 cycles per tile
-in the waves, with 1,252 um2 more at synthesis, and the second changes the six credits that
-the interface gives (run record throughput-trials). Meeting the limit in every order needs
-more than one adder operation per cycle or a partner read that does not take the other bank
-between chains.
-
+   * - Every slice 0, then every slice 1, 2 and 3 (``slices``)
+     - 159.7
+     - 170.7
+     - 171
 
 Verification
 ============
@@ -2540,10 +2565,11 @@ figures.
 
 ``FIGURE tile_cycles`` is printed only by ``workload`` and ``paced``, and
 ``FIGURE latency_cycles`` only by ``latency``. Every run checks the macro pins
-against the traffic: a bank's four macros are enabled together, only at an entry
-that holds a partial or a waiting root, each written word is a partial or pair sum of
-that entry in the bank that the mapping gives, and each word is read exactly once per
-write. The sign-off bench check runs the default ``OB_ENTRIES`` of 7. ``make sim-ob``
+against the traffic: a bank's four macros are enabled together and are always the same
+four, macro *k* holds lanes 2\ *k* and 2\ *k* + 1, each word written at address
+{slot, beat} is a partial or pair sum of either pair of that entry, in either bank, each
+partial and pair sum is written at most once per tile, and each word is read once
+before it is written again, with none left unread. The sign-off bench check runs the default ``OB_ENTRIES`` of 7. ``make sim-ob``
 makes every run at 4, 5 and 6 entries in the four-state simulator (run record
 ob-sizes-2). All pass except ``directed``: its chain-from-buffer cases expect a reserved
 entry that the reservation rule does not give below 7 entries (from the buffer head at 4
@@ -2556,8 +2582,9 @@ Two more benches of the same top run beside it. ``psb_scan_tb``, an extra bench 
 sign-off file, shifts with beats and roots in flight, resets, and checks a full tile
 after the reset. Scan shift loads every gated register, so each module that holds
 assertions keeps a flag that ``scan_en`` sets and the internal reset clears, and its
-assertions are disabled while ``scan_en`` or the flag is high. ``psb_orders_tb``
-(``make orders-bench``) sends the arrival orders of section Throughput and latency.
+assertions are disabled while ``scan_en`` or the flag is high. ``psb_orders_tb``, also
+an extra bench of each sign-off file, sends the arrival orders of section Throughput and
+latency (five of its eight runs there, all eight in ``make orders-bench``).
 
 Model check
 -----------
@@ -2640,6 +2667,10 @@ the plan.
 * A partner sum is read from its bank late, in slot *d* + 6, instead of being read
   early and held in the ordering buffer. Entries are reserved only for pair sums that
   may chain, and only while two entries are FREE.
+* The bank of a pair is chosen per entry at decision time, as section Bank mapping
+  gives, instead of by the beat's address. With the mapping fixed by the address, an
+  arrival order that completes the pairs of one bank first loads that bank alone, and
+  the tile takes longer than 171 cycles.
 * Bank priority is replaced by slots claimed at decision time. A write-back slot is
   claimed when its pair add is decided, so no later decision can take it. Reads
   cannot pass writes for the reason given in section The decision, not because of
