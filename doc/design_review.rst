@@ -74,8 +74,10 @@ tried to break the changes against the plan.
      - A last partial whose adder slot is taken waits. A root that cannot chain at once
        (no credit, the partner read at *d* + 6 taken, or no reservation) has its pair sum
        written back, becomes root-ready and runs in the head of the next tile. In steady
-       state ingress is not held back for a root (see V2).
-     - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171 in both
+       state ingress is not held back for a root (see V2). The bank of each pair is
+       chosen per entry, so orders that would crowd one bank keep up as well (B1).
+     - Bench ``workload`` and ``paced``, ``FIGURE tile_cycles`` at most 171 in both, and
+       the arrival-order bench
    * - D6
      - Clock-gate enables decided in I1 and used in the same cycle need about 17 logic
        levels and 100 um of wire against 609 ps at SS, after the gate's earlier clock,
@@ -834,3 +836,64 @@ or the read path's timing. The rows from E1 on were found in the plan's own step
      - ``patience = 3`` in the derivative's configuration triples every tool's time-out. In run
        route-14 those checks passed after 81 minutes.
      - Run route-14
+
+
+Release 2.3: bank chosen per entry
+----------------------------------
+
+Release 2.3 changes the bank mapping and the decision that uses it (specification,
+sections Bank mapping and The decision). B1 is the failing case that the bench showed on
+release 2.2. The changed plan was then read by a reviewer with no part in it, who had
+only the requirements and the specification, worked the two pairs of one entry through
+every interleaving, slot claim and bypass, and counted bank accesses and decisions for
+arrival orders of their own (B2 to B4). No fault could be shown in the words that a write
+may take, the reads against their writes, the bank slots that the records claim, the
+``flip`` bypass, two-slice slots, the drain or the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - With pair *p* of beat *j* fixed in bank *p* XOR *j*\ [0], tiles sent in four waves
+       that complete the pairs of bank 0 first give bank 0 96 accesses for the first 64
+       beats and bank 1 none. The ``paced`` run took 189.0 cycles per tile, and orders
+       that send one bank's partials first 171.2 to 174.1.
+     - Serious
+     - Each entry has a bit ``flip``, and pair *p* uses bank *p* XOR ``flip``. While the
+       other pair is EMPTY a first partial takes the preferred bank and a pair sum goes
+       into the entry's other word. ``paced`` 170.9, arrival-order bench 149.1 to 170.8.
+     - Bench ``paced`` and the arrival-order bench, extra bench of each sign-off file,
+       in run route-16
+   * - B2
+     - An entry whose root is deferred makes six accesses in the bank of its first
+       partial and two in the other, while the plan said that a deferred root costs each
+       bank one access more.
+     - Moderate
+     - The specification gives the counts per entry (four and two with a chained root,
+       six and two deferred) and names the decision, 160 per tile with every root
+       deferred, as the tightest resource.
+     - Specification, section Throughput and latency
+   * - B3
+     - First partials do not alternate exactly. A WRITE whose bank ``flip`` fixes also
+       sets the write preference, and three entries can split two to one, so a tile can
+       split about 21 to 11 between the banks. The plan said that the accesses split
+       evenly in every order.
+     - Minor
+     - The specification states the rule as built and the uneven split. A preference
+       that only the choosing WRITEs set was tried. The figures hardly moved (``paced``
+       170.9, ``workload`` 148.8), and ``directed`` failed, because its chain-from-buffer
+       cases count on a write-back holding the skid beat and saw roots after 13 cycles
+       instead of 14. The rule stays.
+     - Bench ``directed`` and ``paced``
+   * - B4
+     - The plan's bank load row gave the mean in every order, while an uneven split gives
+       up to about 0.62 accesses per cycle in one bank, 0.87 with every root deferred.
+     - Minor
+     - The row gives both figures. Both stay below one access per cycle.
+     - Specification, section Throughput and latency

@@ -196,10 +196,14 @@ Otherwise the pair's bank is the one that ``flip`` gives. A WRITE or ADD_WB writ
 partial later goes into the word that the pair add read, its write is decided at
 *d* + 1 or later and falls in slot *d* + 3 or later, after that read in slot *d* + 2.
 
-First partials thus alternate between the banks in any arrival order, and each pair add
-reads one bank and writes the other. A tile whose first 64 beats complete the pairs of
-one half of its entries (the ``paced`` run's waves, section Throughput and latency)
-makes 48 accesses in each bank for them. A bank is four ``fakeram_256x64`` macros side
+A four-slice entry whose root chains makes four of its six accesses in the bank of its
+first partial and two in the other, and six and two when its root is deferred. First
+partials that choose their bank alternate between the banks, so the entries of a tile
+divide between them in any arrival order, though not exactly: a WRITE whose bank
+``flip`` fixes also sets the register, and a write turned to the other bank does not
+follow it. A tile whose first 64 beats complete the pairs of one half of its entries
+(the ``paced`` run's waves, section Throughput and latency) makes about 48 accesses in
+each bank for them. A bank is four ``fakeram_256x64`` macros side
 by side, and macro *k* holds lane 2\ *k* in bits 31:0 and lane 2\ *k* + 1 in bits
 63:32. A bank makes one access per cycle.
 
@@ -2340,8 +2344,8 @@ allows, with consecutive tiles in different slots.
      - 0.5625 (three operations per entry)
      - 1
    * - Each bank
-     - 0.5625 (three accesses per entry) in any arrival order, 0.75 if every root is
-       deferred
+     - 0.5625 on average (three accesses per entry), 0.75 if every root is deferred;
+       up to about 0.62 and 0.87 with a tile's entries split 21 to 11 between the banks
      - 1
    * - Egress credits
      - 0.1875 roots, each holding a credit for 9 to 13 cycles
@@ -2351,10 +2355,11 @@ allows, with consecutive tiles in different slots.
      - 0.5
 
 Per four-slice entry the banks make six accesses and the adder makes two pair adds and
-one root add. The accesses split evenly over the two banks whatever the arrival order,
-because first partials alternate between the banks and each pair add reads one bank and
-writes the other (section Bank mapping). A deferred root costs each bank one more
-write-back and one more read. A single egress register would give one credit held for about six
+one root add. A deferred root costs two more accesses, a write-back and a read, in the
+bank of the entry's first partial, and the root add reads both banks. The entries of a
+tile divide between the banks in any arrival order (section Bank mapping), so the
+tightest resource is the decision and not a bank. With every root deferred a tile
+needs 160 decisions, for its 128 beats and 32 roots, in 171 cycles. A single egress register would give one credit held for about six
 cycles, at most 0.167 roots per cycle, and a tile would take about 192 cycles. Four
 credits cover the average demand. H2 and six credits were chosen from a trial bench of
 the controller, which is not part of the repository. It counted cycles per tile from
