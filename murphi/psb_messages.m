@@ -35,6 +35,7 @@ type
     present: array [slice_t] of boolean;
     done: boolean;
     pair: array [pair_t] of pair_state;
+    flip: bank_t;
   end;
 
   config_t: record
@@ -67,6 +68,8 @@ type
     kind: op_kind;
     entry: slot_t;
     pair: pair_t;
+    bank: bank_t;
+    write_back: bank_t;
     tile: tile_t;
     reserved: boolean;
     sum_index: ob_t;
@@ -134,12 +137,9 @@ begin
 end;
 
 -- mapping
-function bank_of(e: slot_t; p: pair_t): bank_t;
+function bit_xor(a: 0..1; b: 0..1): 0..1;
 begin
-  if e = 1 then
-    return 1 - p;
-  endif;
-  return p;
+  return a = b ? 0 : 1;
 end;
 
 function pair_of(e: slot_t; i: slice_t): pair_t;
@@ -271,6 +271,7 @@ begin
   scoreboard[e].done := true;
   scoreboard[e].pair[0] := EMPTY;
   scoreboard[e].pair[1] := EMPTY;
+  undefine scoreboard[e].flip;
 end;
 
 procedure issue(op: op_t);
@@ -320,7 +321,6 @@ begin
   e := b.slot;
   p := pair_of(e, b.slice);
   q := 1 - p;
-  bk := bank_of(e, p);
   other := scoreboard[e].pair[q];
   undefine op;
   op.entry := e;
@@ -328,10 +328,25 @@ begin
   op.data := partial_value(e, b.slice, b.gen);
 
   if scoreboard[e].pair[p] = EMPTY then
+    -- with no bank slots counted, the two words of an entry that holds nothing are interchangeable,
+    -- so bank 0 stands for either choice
+    if other = EMPTY then
+      bk := 0;
+    else
+      bk := bit_xor(p, scoreboard[e].flip);
+    endif;
+    k := pair_add_in_flight(e, q);
+    if k < ADDER_SLOTS then
+      cover "first partial goes to the word that the other pair's add read" adder[k].bank = bk;
+    endif;
+    cover "first partial of pair 1 takes bank 0" other = EMPTY & p = 1;
     bank_write(bk, e, op.data);
     scoreboard[e].pair[p] := HELD;
+    scoreboard[e].flip := bit_xor(p, bk);
     return;
   endif;
+
+  bk := bit_xor(p, scoreboard[e].flip);
 
   bank_read(bk, e, sibling);
   op.data := pair_add(op.data, sibling);
@@ -363,6 +378,9 @@ begin
   else
     op.kind := ADD_WB;
     undefine op.tile;
+    op.bank := bk;
+    op.write_back := other = EMPTY ? 1 - bk : bk;
+    scoreboard[e].flip := bit_xor(p, op.write_back);
     op.chained := false;
     op.reserved := (other = EMPTY | other = HELD) & ob_free() >= 2;
     if op.reserved then
@@ -494,6 +512,7 @@ begin
     scoreboard[s].done := false;
     scoreboard[s].pair[0] := EMPTY;
     scoreboard[s].pair[1] := EMPTY;
+    undefine scoreboard[s].flip;
     config[s].four := true;
     config[s].tile := s;
     gen[s] := 0;
@@ -618,8 +637,8 @@ ruleset e: slot_t do
     op.kind := READY_ROOT;
     op.entry := e;
     op.tile := config[e].tile;
-    bank_read(bank_of(e, 0), e, op.data);
-    bank_read(bank_of(e, 1), e, other);
+    bank_read(0, e, op.data);
+    bank_read(1, e, other);
     op.data := root_add(op.data, other);
     take_credit();
     clear_entry(e);
@@ -650,7 +669,8 @@ begin
     else
       assert scoreboard[e].pair[op.pair] = BUSY "pair sum returns to a pair that is not busy";
       scoreboard[e].pair[op.pair] := SUM;
-      bank_write(bank_of(e, op.pair), e, op.data);
+      cover "pair sum written into the entry's other word" op.write_back != op.bank;
+      bank_write(op.write_back, e, op.data);
       if op.reserved then
         ob_sum[op.sum_index].state := FREE;
         undefine ob_sum[op.sum_index].data;

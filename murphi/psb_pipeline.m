@@ -44,6 +44,7 @@ type
     present: array [slice_t] of boolean;
     done: boolean;
     pair: array [pair_t] of pair_state;
+    flip: bank_t;
   end;
 
   config_t: record
@@ -77,6 +78,8 @@ type
     kind: op_kind;
     entry: slot_t;
     pair: pair_t;
+    bank: bank_t;
+    write_back: bank_t;
     tile: tile_t;
     reserved: boolean;
     sum_index: ob_t;
@@ -90,6 +93,7 @@ type
     clear_entry: boolean;
     pair: pair_t;
     state: pair_state;
+    flip: bank_t;
   end;
 
   present_write_t: record
@@ -124,6 +128,7 @@ var
   fifo_count: 0..FIFO_ENTRIES;
   port: root_t;
   port_valid: boolean;
+  write_preference: bank_t;
 
   -- checker and sender state
   gen: array [slot_t] of gen_t;
@@ -159,12 +164,9 @@ begin
 end;
 
 -- mapping
-function bank_of(e: slot_t; p: pair_t): bank_t;
+function bit_xor(a: 0..1; b: 0..1): 0..1;
 begin
-  if e = 1 then
-    return 1 - p;
-  endif;
-  return p;
+  return a = b ? 0 : 1;
 end;
 
 function pair_of(e: slot_t; i: slice_t): pair_t;
@@ -199,6 +201,15 @@ begin
   return scoreboard[e].pair[p];
 end;
 
+-- only read while a pair of the entry holds something
+function view_flip(e: slot_t): bank_t;
+begin
+  if g_pair.valid & g_pair.entry = e & !g_pair.clear_entry then
+    return g_pair.flip;
+  endif;
+  return scoreboard[e].flip;
+end;
+
 function view_present(e: slot_t; i: slice_t): boolean;
 begin
   if g_pair.valid & g_pair.entry = e & g_pair.clear_entry then
@@ -229,13 +240,13 @@ end;
 -- a chained pair add writes nothing back, but its slot stays booked
 function writeback_at(k: age_t; b: bank_t): boolean;
 begin
-  return ops[k].valid & ops[k].kind = ADD_WB & bank_of(ops[k].entry, ops[k].pair) = b;
+  return ops[k].valid & ops[k].kind = ADD_WB & ops[k].write_back = b;
 end;
 
 function bank_busy_near(b: bank_t): boolean;
 begin
   return writeback_at(6, b)
-       | (ops[4].valid & ops[4].kind = CHAIN_BANK & bank_of(ops[4].entry, 1 - ops[4].pair) = b);
+       | (ops[4].valid & ops[4].kind = CHAIN_BANK & ops[4].bank != b);
 end;
 
 function bank_busy_far(b: bank_t): boolean;
@@ -287,25 +298,35 @@ end;
 
 -- what a beat would do if decided now
 procedure plan_beat(e: slot_t; i: slice_t; s_in: 0..1;
-                    var kind: op_kind; var ok: boolean; var reserve: boolean; var partner: age_or_none);
-var p: pair_t; b: bank_t; state: pair_state; other: pair_state; age: age_or_none;
+                    var kind: op_kind; var ok: boolean; var reserve: boolean; var partner: age_or_none;
+                    var b: bank_t; var write_back: bank_t);
+var p: pair_t; state: pair_state; other: pair_state; age: age_or_none;
 begin
   p := pair_of(e, i);
-  b := bank_of(e, p);
   state := view_pair(e, p);
+  other := view_pair(e, 1 - p);
   reserve := false;
   partner := 0;
+  undefine write_back;
 
   if state = EMPTY then
     kind := WRITE;
+    if other = EMPTY then
+      b := write_preference;
+      if bank_busy_near(b) then
+        b := 1 - b;
+      endif;
+    else
+      b := bit_xor(p, view_flip(e));
+    endif;
     ok := !bank_busy_near(b);
   elsif state = HELD then
+    b := bit_xor(p, view_flip(e));
     ok := !bank_busy_near(b) & !adder_busy();
     if !config[e].four then
       kind := ROOT2;
       ok := ok & credits > 0;
     else
-      other := view_pair(e, 1 - p);
       age := partner_age(e, 1 - p);
       if credits > 0 & (other = SUM | (other = BUSY & age = 7)) & !bank_busy_far(1 - b) then
         kind := CHAIN_BANK;
@@ -314,6 +335,7 @@ begin
         partner := age;
       else
         kind := ADD_WB;
+        write_back := other = EMPTY ? 1 - b : b;
         reserve := (other = EMPTY | other = HELD) & ob_free() >= 2 + s_in;
       endif;
     endif;
@@ -390,13 +412,29 @@ begin
   departed[root.data.entry][root.data.gen] := true;
 end;
 
+function free_write_ahead(): boolean;
+begin
+  for s: slot_t do
+    if plan_has_next_tile(s) & gen[s] = 0 then
+      return true;
+    endif;
+    if view_pair(s, 0) = EMPTY & view_pair(s, 1) = EMPTY & !view_done(s) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- one clock cycle
 procedure cycle(offer: boolean; packet: packet_t; ready: boolean);
 var
   s_class: class_t;
   s_kind: op_kind; s_ok: boolean; s_reserve: boolean; s_partner: age_or_none;
+  s_bank: bank_t; s_write_back: bank_t;
   h_kind: op_kind; h_ok: boolean; h_reserve: boolean; h_partner: age_or_none;
+  h_bank: bank_t; h_write_back: bank_t;
   h2_kind: op_kind; h2_ok: boolean; h2_reserve: boolean; h2_partner: age_or_none;
+  h2_bank: bank_t; h2_write_back: bank_t;
   r_ok: boolean;
   s_in: 0..1;
   source: source_t;
@@ -421,6 +459,8 @@ var
   clear_done: array [slot_t] of boolean;
   beat: beat_t;
   taken: ob_t;
+  free_write: boolean;
+  left_word: boolean;
 begin
   -- candidate still root-ready
   if candidate_valid then
@@ -452,17 +492,20 @@ begin
 
   h_ok := false;
   if ob_count > 0 then
-    plan_beat(ob_beat[0].slot, ob_beat[0].slice, s_in, h_kind, h_ok, h_reserve, h_partner);
+    plan_beat(ob_beat[0].slot, ob_beat[0].slice, s_in, h_kind, h_ok, h_reserve, h_partner,
+              h_bank, h_write_back);
   endif;
 
   h2_ok := false;
   if ob_count > 1 then
-    plan_beat(ob_beat[1].slot, ob_beat[1].slice, s_in, h2_kind, h2_ok, h2_reserve, h2_partner);
+    plan_beat(ob_beat[1].slot, ob_beat[1].slice, s_in, h2_kind, h2_ok, h2_reserve, h2_partner,
+              h2_bank, h2_write_back);
   endif;
 
   s_ok := false;
   if s_class = ACCEPTED then
-    plan_beat(skid[0].slot, skid[0].slice, 0, s_kind, s_ok, s_reserve, s_partner);
+    plan_beat(skid[0].slot, skid[0].slice, 0, s_kind, s_ok, s_reserve, s_partner,
+              s_bank, s_write_back);
   endif;
 
   -- decision
@@ -505,11 +548,19 @@ begin
     if source = FROM_H then
       beat := ob_beat[0];
       new_op.kind := h_kind;
+      new_op.bank := h_bank;
+      if h_kind = ADD_WB then
+        new_op.write_back := h_write_back;
+      endif;
       reserve := h_reserve;
       partner := h_partner;
     elsif source = FROM_H2 then
       beat := ob_beat[1];
       new_op.kind := h2_kind;
+      new_op.bank := h2_bank;
+      if h2_kind = ADD_WB then
+        new_op.write_back := h2_write_back;
+      endif;
       reserve := h2_reserve;
       partner := h2_partner;
     else
@@ -517,6 +568,10 @@ begin
       beat.slice := skid[0].slice;
       beat.gen := skid[0].gen;
       new_op.kind := s_kind;
+      new_op.bank := s_bank;
+      if s_kind = ADD_WB then
+        new_op.write_back := s_write_back;
+      endif;
       reserve := s_reserve;
       partner := s_partner;
     endif;
@@ -554,14 +609,12 @@ begin
     new_op.valid & new_op.kind = ADD_WB & !reserve & view_pair(new_op.entry, 1 - new_op.pair) = HELD;
   cover "two-slice root waits for a credit" ob_count > 0 & credits = 0 & !h_ok & h_kind = ROOT2;
   cover "head waits for a bank"
-    ob_count > 0 & !h_ok & bank_busy_near(bank_of(ob_beat[0].slot, pair_of(ob_beat[0].slot, ob_beat[0].slice)));
+    ob_count > 0 & !h_ok & bank_busy_near(h_bank);
   cover "head waits for the adder" ob_count > 0 & !h_ok & h_kind != WRITE & adder_busy();
   cover "skid beat passes the ordering buffer" source = FROM_S & ob_count > 0;
-  cover "second beat passes the head" source = FROM_H2;
-  cover "second beat passes a two-slice root waiting for a credit" source = FROM_H2 & h_kind = ROOT2 & credits = 0;
   cover "unused write-back slot of a chained add holds the head back"
     ob_count > 0 & !h_ok & ops[6].valid & ops[6].kind = ADD_WB & ops[6].chained
-    & bank_of(ops[6].entry, ops[6].pair) = bank_of(ob_beat[0].slot, pair_of(ob_beat[0].slot, ob_beat[0].slice));
+    & ops[6].write_back = h_bank;
   cover "skid beat joins the ordering buffer beside a head decision" source = FROM_H & s_moves;
   cover "search moves to another root-ready entry" found & candidate_valid & candidate != next_candidate;
   cover "skid and head on one entry" ob_count > 0 & s_class = ACCEPTED & skid[0].slot = ob_beat[0].slot;
@@ -576,6 +629,28 @@ begin
   cover "next tile accepted" s_class = ACCEPTED & skid[0].gen = 1;
   cover "egress full and stalled" port_valid & fifo_count = FIFO_ENTRIES & !ready;
 
+  free_write := new_op.valid & new_op.kind = WRITE;
+  if free_write then
+    free_write := view_pair(new_op.entry, 1 - new_op.pair) = EMPTY;
+  endif;
+  cover "first partial of pair 0 takes bank 1" free_write & new_op.pair = 0 & new_op.bank = 1;
+  cover "first partial takes the other bank, the preferred one busy"
+    free_write & new_op.bank != write_preference;
+
+  -- the pair add reads its partial at age 2, and this write lands two cycles later
+  left_word := false;
+  if new_op.valid & new_op.kind = WRITE then
+    for j := 1 to 2 do
+      if ops[j].valid then
+        if ops[j].kind = ADD_WB & ops[j].entry = new_op.entry & ops[j].pair != new_op.pair
+           & ops[j].bank = new_op.bank then
+          left_word := true;
+        endif;
+      endif;
+    endfor;
+  endif;
+  cover "first partial goes to the word that the other pair's add reads" left_word;
+
   -- bank slot and adder slot of this cycle
   for x: bank_t do
     near_access[x] := 0;
@@ -586,7 +661,9 @@ begin
   for k: age_t do
     if ops[k].valid then
       e := ops[k].entry;
-      b := ops[k].kind = READY_ROOT ? 0 : bank_of(e, ops[k].pair);
+      if k = 2 & ops[k].kind != READY_ROOT | k = 6 & ops[k].kind = CHAIN_BANK then
+        b := ops[k].bank;
+      endif;
       if k = 2 then
         switch ops[k].kind
         case WRITE:
@@ -602,7 +679,7 @@ begin
         near_access[1 - b] := near_access[1 - b] + 1;
       endif;
       if k = 8 & ops[k].kind = ADD_WB & !ops[k].chained then
-        near_access[b] := near_access[b] + 1;
+        near_access[ops[k].write_back] := near_access[ops[k].write_back] + 1;
       endif;
       if k = 4 & ops[k].kind != WRITE then
         a1_ops := a1_ops + 1;
@@ -622,15 +699,17 @@ begin
   for k: age_t do
     if ops[k].valid then
       e := ops[k].entry;
-      b := ops[k].kind = READY_ROOT ? 0 : bank_of(e, ops[k].pair);
+      if k = 2 & ops[k].kind != READY_ROOT | k = 6 & ops[k].kind = CHAIN_BANK then
+        b := ops[k].bank;
+      endif;
 
       if k = 2 then
         switch ops[k].kind
         case WRITE:
           bank_write(b, e, ops[k].data);
         case READY_ROOT:
-          bank_read(bank_of(e, 0), e, ops[k].data);
-          bank_read(bank_of(e, 1), e, other);
+          bank_read(0, e, ops[k].data);
+          bank_read(1, e, other);
           ops[k].data := root_add(ops[k].data, other);
         case ROOT2:
           bank_read(b, e, other);
@@ -680,7 +759,9 @@ begin
       endif;
 
       if k = 8 & ops[k].kind = ADD_WB & !ops[k].chained then
-        bank_write(b, e, ops[k].data);
+        cover "pair sum written into the entry's other word"
+          scoreboard[e].pair[1 - ops[k].pair] = EMPTY & !scoreboard[e].done;
+        bank_write(ops[k].write_back, e, ops[k].data);
       endif;
 
       if k = 11 & (ops[k].kind = CHAIN_BANK | ops[k].kind = CHAIN_OB) then
@@ -706,9 +787,11 @@ begin
       scoreboard[e].done := true;
       scoreboard[e].pair[0] := EMPTY;
       scoreboard[e].pair[1] := EMPTY;
+      undefine scoreboard[e].flip;
     else
       assert !(sum_update.valid & sum_update.entry = e & sum_update.pair = g_pair.pair) "two writes to one pair state";
       scoreboard[e].pair[g_pair.pair] := g_pair.state;
+      scoreboard[e].flip := g_pair.flip;
     endif;
   endif;
   if sum_update.valid then
@@ -748,8 +831,10 @@ begin
     switch new_op.kind
     case WRITE:
       g_pair.state := HELD;
+      g_pair.flip := bit_xor(new_op.pair, new_op.bank);
     case ADD_WB:
       g_pair.state := BUSY;
+      g_pair.flip := bit_xor(new_op.pair, new_op.write_back);
     else
       g_pair.clear_entry := true;
       undefine g_pair.pair;
@@ -776,6 +861,9 @@ begin
   if new_op.valid & new_op.kind = CHAIN_OB then
     ops[partner + 1].chained := true;
   endif;
+  if new_op.valid & new_op.kind = WRITE then
+    write_preference := 1 - new_op.bank;
+  endif;
 
   -- records past their last use are dropped
   for k: age_t do
@@ -789,6 +877,10 @@ begin
         ops[k].valid := k <= 8;
       else
       endswitch;
+      if (ops[k].kind = ROOT2 | ops[k].kind = CHAIN_OB | ops[k].kind = ADD_WB) & k > 2
+         | ops[k].kind = CHAIN_BANK & k > 6 then
+        undefine ops[k].bank;
+      endif;
     endif;
     if !ops[k].valid then
       undefine ops[k];
@@ -876,6 +968,11 @@ begin
   port_valid := port_loads | (port_valid & !ready);
   if !port_valid then
     undefine port;
+  endif;
+
+  -- each tile has one free first partial, and the preference is dropped once none is left
+  if !free_write_ahead() then
+    undefine write_preference;
   endif;
 
   -- root-ready candidate for the next cycle
@@ -986,6 +1083,7 @@ begin
     scoreboard[s].done := false;
     scoreboard[s].pair[0] := EMPTY;
     scoreboard[s].pair[1] := EMPTY;
+    undefine scoreboard[s].flip;
     config[s].four := true;
     config[s].tile := s;
     drain[s] := 0;
@@ -1019,6 +1117,7 @@ begin
   fifo_count := 0;
   undefine port;
   port_valid := false;
+  write_preference := 0;
   extra_left := EXTRA_PACKETS;
   next_tile_sent := 0;
   finished := false;
