@@ -2613,16 +2613,16 @@ protocol models* gives them in full.
      - Time (s)
      - Result
    * - Message model
-     - 6,638,564
-     - 43 to 52
+     - 14,199,068
+     - 174 to 189
      - No error
    * - Pipeline model
-     - 1,997,470
-     - 28 to 36
+     - 10,669,027
+     - 278 to 295
      - No error
    * - Pipeline model, search without the G mask
-     - 1,179,244
-     - 18
+     - 9,260,731
+     - 268
      - Stale root-ready candidate (F1)
 
 .. list-table:: Findings of the model check
@@ -2647,14 +2647,19 @@ protocol models* gives them in full.
      - Rules stated in section Slots, configuration and tags. Bench ``two_slice`` and
        ``directed``.
 
-The models fixed the rules on the G bypass, the search mask, the chained write-back
+The table gives the runs with the bank chosen per entry, at four threads. The pipeline
+model follows the RTL's bank rule exactly, with the write preference and the write-back
+bank in each record. The message model counts no bank slots, so a first partial with a
+free bank takes bank 0 there. The models fixed the rules on the G bypass, the search mask, the chained write-back
 slot, the release of a decided H or H2 and of a chain entry, the drain and the
 egress timing, which are given in the sections above. The chained write-back slot was
 also checked freed, and both choices pass. The models leave out the floating-point
 arithmetic, reset, the error port timing, the broadcast bus and the search over 256
-entries. At their sizes, H2 passes H only while H is a two-slice root waiting for a
-credit, and a beat is never decided as the first partial of a pair while its sibling
-waits in the ordering buffer. That case is covered by the bench's ``directed`` run. A
+entries. At their sizes H2 never passes H, since a beat behind a two-slice root that
+waits for a credit always finds a free bank and is decided from the skid, and a beat is
+never decided as the first partial of a pair while its sibling waits in the ordering
+buffer. Both cases are covered by the bench's ``directed`` run. The pipeline model takes
+close to the five minutes that a model may take. A
 run with a fourth slot did not finish within 10 minutes.
 
 
