@@ -240,11 +240,11 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make final views` | GDS and the hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode). |
 | `make cts route eco` | Clock tree, routing and ECO stages alone. |
 | `make idle-breakdown` | Idle power split into groups (clock tree, gates, SRAM clocks, ungated flops, leakage), after `make measure-power`. |
-| `make signoff` | Everything from a clean checkout, for one configuration: the release that the frozen check starts from (release 1.3 for `psb`, release 2.0 for the derivatives, read into a database for `psb_ram128`) and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the clock report, `check-abutment`, `check-floorplan` and the path-class table, with the cross-release check, the release equivalence and `check-unchanged` for `psb` and `psb_compact`, and the side-by-side runs, the proof against `psb`'s RTL and the abstract against `psb`'s for `psb_ram128`, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/CONFIG/signoff-steps`. |
+| `make signoff` | Everything from a clean checkout, for one configuration: the release that the frozen check starts from (release 1.3 for `psb`, release 2.0 for the derivatives, read into a database for `psb_ram128`) and the design from synthesis to GDS and views, side by side; then the sign-off command (`SIGNOFF_OPTIONS=--record` or `--release`), the measurements, the view checks, the lockstep, the clock report, `check-abutment`, `check-floorplan`, the path-class table and the arrival-order bench, with the side-by-side runs, the proof against `psb`'s RTL and the abstract against `psb`'s for `psb_ram128`, four at a time. Every step runs even when another fails; the last line names the failed steps, and the exit is non-zero if any failed. Logs are in `build/CONFIG/signoff-steps`. |
 | `make lockstep` | The twelve bench runs in the four-state simulator beside a copy of the block whose activity gate is held open: outputs and the registers behind the gate compared, the idle rule and the gate's assertions checked. |
-| `make cross-release` | The twelve bench runs driving the RTL and release 1.3's RTL (commit `59f3a43`) with the same inputs, every output compared in every cycle; `make cross-release-fault` runs it on a copy with one output changed and must fail. |
-| `make equiv-release` | The RTL proved equal to release 1.3's RTL: each against its own netlist, and the two netlists with their registers paired by name, in three decided proofs. |
-| `make check-unchanged` | The final DEF's SHA-256 against the released one: `psb`'s against release 2.0's, `psb_compact`'s against run route-13's. |
+| `make cross-release` | The twelve bench runs driving the RTL and release 1.3's RTL (commit `59f3a43`) with the same inputs, every output compared in every cycle; `make cross-release-fault` runs it on a copy with one output changed and must fail. It passes up to commit `d644b87`; the per-entry bank choice of release 2.3 moves roots to other cycles, so it is no step of `make signoff`. |
+| `make equiv-release` | The RTL proved equal to release 1.3's RTL: each against its own netlist, and the two netlists with their registers paired by name, in three decided proofs. It passes up to commit `d644b87` and is no step of `make signoff` from release 2.3 on. |
+| `make check-unchanged` | The final DEF's SHA-256 against the released one: `psb`'s against release 2.0's, `psb_compact`'s against run route-13's, `psb_ram128`'s against run route-14's. It passes up to commit `d644b87` and is no step of `make signoff` from release 2.3 on, whose layouts are new. |
 | `make side-by-side` | With `CONFIG=psb_ram128`: the twelve bench runs on the derivative beside `psb`'s renamed RTL, outputs, macro pins, read data and `busy` compared in every cycle; `make side-by-side-fault` runs it on a copy with two lanes swapped in one macro's writes and must fail. |
 | `make equiv-psb` | With `CONFIG=psb_ram128`: the derivative's RTL proved equal to `psb`'s with the bank a black box, in two decided proofs. |
 | `make model-halves-fault` | With `CONFIG=psb_ram128`: the bench on a copy of the 128-bit model that enrols one half per macro; passes only when every run fails. |
@@ -257,7 +257,8 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
-| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: every partial of bank 0 before any of bank 1, and four partition streams that send bank 0's beats first, at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. It is no extra bench of the sign-off files while the block misses these figures, since a failing extra bench stops the coverage and mutant checks. |
+| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: four orders that would crowd one bank under a mapping fixed by the address, or end a tile with a run of last partials, each at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. Five of the eight runs are an extra bench of each sign-off file. |
+| `make throughput-trials` | The three trial patches of run record throughput-trials, each on a copy of the RTL, with every bench run, the arrival-order bench and synthesis (outside CI). The patches apply to the RTL up to commit `d644b87`. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
 inputs changes; `psb_compact` copies `psb`'s synthesis, and `psb_ram128` has its own. `build` is best made a link to a folder outside the checkout.
