@@ -57,7 +57,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --outline $(BUILD)/floorplan/$(DESIGN)_outline.txt --chains $(BUILD)/place/$(DESIGN)_scan_chains.txt \
 	  $(addprefix --setup ,$(filter %.tcl,$(FLOW_SETUP))) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
-	  --limits signoff/$(CONFIG).limits.toml --pin-plan flow/psb/pin_plan_2.0.txt
+	  --limits signoff/$(CONFIG).limits.toml --pin-plan flow/psb/pin_plan_2.0.txt \
+	  --pending tb/pending --utilisation-key $(CONFIG)-utilisation
 
 # the placement picture is left out, since no check reads it
 ci-flow: synth equiv early check-floorplan

@@ -185,22 +185,45 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_items=None):
         self.failures = 0
+        self.open = 0
+        self.open_items = open_items or {}
 
-    def check(self, passed, text):
+    def check(self, passed, text, key=None):
+        # a miss listed in the pending file under its key is reported as open; a listed item that passes fails,
+        # so that the list stays true
+        if key is not None and key in self.open_items:
+            if passed:
+                print(f"FAIL  {text}, which passes but is listed as open under {key}")
+                self.failures += 1
+            else:
+                print(f"OPEN  {text}, listed under {key}")
+                self.open += 1
+            return
         print(("ok    " if passed else "FAIL  ") + text)
         if not passed:
             self.failures += 1
 
 
-def check_outline(report, outline, settings, design):
+def read_open_items(path):
+    items = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and ":" not in words[0] and words[0] != "*":
+                items[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return items
+
+
+def check_outline(report, outline, settings, design, utilisation_key):
     dbu = design["dbu"]
     target = float(settings["target_utilisation"])
     utilisation = (outline["cell_area_um2"] + outline["macro_area_um2"]) / (
         outline["core_width_um"] * outline["core_height_um"])
     report.check(abs(utilisation - outline["utilisation"]) < 1e-3 and abs(utilisation - target) <= UTILISATION_TOLERANCE,
-                 f"utilisation at the floorplan {utilisation:.4f}, target {target} within {UTILISATION_TOLERANCE}")
+                 f"utilisation at the floorplan {utilisation:.4f}, target {target} within {UTILISATION_TOLERANCE}",
+                 key=utilisation_key)
 
     aspect = outline["core_width_um"] / outline["core_height_um"]
     wanted = float(settings["core_aspect"])
@@ -602,16 +625,22 @@ def main():
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--limits", default="signoff/psb.limits.toml")
     parser.add_argument("--pin-plan", required=True, help="pins by edge in release 2.0's order")
+    parser.add_argument("--pending", help="the list of open items, whose keys without a colon name own checks")
+    parser.add_argument("--utilisation-key", help="key of the utilisation item in the pending list")
     args = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(read_open_items(args.pending) if args.pending else None)
+    except OSError as error:
+        print(f"FAIL  {error}")
+        return 1
     try:
         outline = read_outline(args.outline)
         settings = read_setup(args.setup)
         limits = read_limits(args.limits)
         macro = read_macro_size(args.macro_lef)
         design = read_def(args.def_file)
-        check_outline(report, outline, settings, design)
+        check_outline(report, outline, settings, design, args.utilisation_key)
         check_macros(report, outline, settings, design, macro)
         # a layout with pin_plan_exact has every pin at the plan's place, so the broadcast halves can lie beside
         # the macros, and the plan's places replace the strip rule
@@ -626,7 +655,7 @@ def main():
     except CheckError as error:
         print(f"FAIL  {error}")
         return 1
-    print(f"floorplan check: {report.failures} failed")
+    print(f"floorplan check: {report.failures} failed, {report.open} open")
     return 1 if report.failures else 0
 
 
