@@ -116,13 +116,6 @@ module psb_beat_check (
   assign write_back_bank = free_choice ? !own_bank : own_bank;
   assign flip_next = pair ^ ((own_state == EMPTY) ? write_bank : write_back_bank);
 
-  // slot checks of the pair's own bank, selected by flip last, since flip comes through the scoreboard read
-  logic near_busy_own;
-  logic far_busy_other;
-
-  assign near_busy_own = flip ? bank_busy_near[!pair] : bank_busy_near[pair];
-  assign far_busy_other = flip ? bank_busy_far[pair] : bank_busy_far[!pair];
-
   // pair adds of the same entry in flight
   logic [7:1] match;
 
@@ -138,7 +131,7 @@ module psb_beat_check (
   logic chain_ob_ok;
 
   assign completes_pair = own_state == HELD;
-  assign chain_bank_ok = credit && !far_busy_other && ((other_state == SUM) || ((other_state == BUSY) && match[7]));
+  assign chain_bank_ok = credit && !bank_busy_far[!bank] && ((other_state == SUM) || ((other_state == BUSY) && match[7]));
   assign chain_ob_ok = credit && (other_state == BUSY) && ((match[6:1] & add_reserved) != 6'd0);
 
   assign kind_write = own_state == EMPTY;
@@ -152,10 +145,10 @@ module psb_beat_check (
   always_comb begin
     eligible = 1'b0;
     if (kind_write) begin
-      eligible = free_choice ? !(bank_busy_near[0] && bank_busy_near[1]) : !near_busy_own;
+      eligible = !bank_busy_near[bank];
     end
     if (completes_pair) begin
-      eligible = !near_busy_own && !adder_busy && (four_slices || credit);
+      eligible = !bank_busy_near[bank] && !adder_busy && (four_slices || credit);
     end
   end
 
