@@ -158,19 +158,30 @@ foreach {from to} {SL L L R} {
 # input ports straight onto a register
 # placement buffers a port that meets logic and holds that net, but leaves one that meets only registers to hold
 # repair, which pads most of them; sign-off wants a buffer between every port and its logic, registers included,
-# so a port that hold repair left bare gets one here
+# so a port that hold repair left bare gets one here. A net that placement held because it met only inverters
+# can still meet a clock gate's enable, which sign-off counts as logic, so such a net is opened for its buffer.
 set bare_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+  set meets_register 0
+  set meets_gate 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend bare_ports [$bterm getName]
-      break
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential]} continue
+    if {[string match ICG* [$master getName]]} {
+      set meets_gate 1
+    } else {
+      set meets_register 1
     }
   }
+  if {[$net isDoNotTouch] && !$meets_gate} continue
+  if {$meets_register || $meets_gate} {
+    $net setDoNotTouch 0
+    lappend bare_ports [$bterm getName]
+  }
 }
-puts "eco: [llength $bare_ports] input ports meet a register with no buffer: $bare_ports"
+puts "eco: [llength $bare_ports] input ports meet a register or clock gate with no buffer: $bare_ports"
 
 # scan_en is held by case analysis in both modes, which hides its nets from the slew check that sign-off still makes
 unset_case_analysis [get_ports scan_en]
