@@ -44,6 +44,12 @@ route-14c   ``9e65a60``, psb_compact  SIGNOFF PASS       +12.2 (s)  0         +3
 route-15    ``713cd73``, psb_ram128   SIGNOFF OPEN       +11.5 (s)  0         +5.0 (s)   176       0    8,634
 route-15p   ``713cd73``               SIGNOFF OPEN       +13.7 (s)  0         +5.1 (s)   1,228     0    8,564
 route-15c   ``713cd73``, psb_compact  SIGNOFF OPEN       +12.2 (s)  0         +3.1 (s)   2,408     0    8,545
+route-16a   ``a24c443``               global route       -40.5      -1,472.1  +9.0       n/a       n/a  n/a
+route-16b   route-16a, gate at -50    routed, slack      -12.1 (s)  -50.9     +3.1 (s)   n/a       n/a  n/a
+route-16ac  ``a24c443``, psb_compact  global route       -29.9      -1,033.3  -23.2      2,314     n/a  n/a
+route-16c   ``4ebe103``, psb_compact  global route       -72.0      -11,947   -68.7      1,412     n/a  n/a
+route-16p   ``658a03e``               SIGNOFF FAIL       +8.1 (s)   0         +8.3 (s)   3,665     0    8,999
+route-16    ``658a03e``, psb_ram128   SIGNOFF FAIL       +14.6 (s)  0         +9.1 (s)   531       0    8,898
 ==========  ========================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -51,7 +57,11 @@ route-15c   ``713cd73``, psb_compact  SIGNOFF OPEN       +12.2 (s)  0         +3
 router's overflow in tracks, and detailed routing finished without violations in each of these runs.
 Runs route-13p, route-14p and route-15p rebuilt route-12's final DEF, route-14c and route-15c
 rebuilt route-13's and route-15 rebuilt route-14's, so their figures are those of the runs they
-rebuilt. The release runs of route-14, route-14p and route-14c were
+rebuilt. Runs route-16a to route-16c stopped at the flow's gate before detailed routing, which
+asks for -20 ps of setup and -10 ps of hold at most after repair on the global routes, except
+route-16b, the work tree's copy of route-16a with the gate at -50 ps, whose TNS is the sign-off
+command's total over 6 endpoints. Route-16c and route-16ac ran in the work tree with 6 and 8
+threads. The release runs of route-14, route-14p and route-14c were
 not made. That of route-14p was started and stopped after 19 minutes when the machine ran out of
 memory.
 
@@ -150,6 +160,11 @@ Records
 - ``route-15.rst``: the RTL's assertions quiet in scan shift (``713cd73``), the scan-shift
   bench's failure before the change, and ``make signoff`` for the three configurations at
   ``713cd73`` on their released layouts, with the throughput goal open.
+
+- ``route-16.rst``: the bank of each pair chosen per entry (``4ebe103``), the bench figures
+  before and after, two changes tried and taken back, the cells and utilisation that the change
+  adds, the layout stages of the three configurations, and ``make signoff`` for ``psb`` and
+  ``psb_ram128`` at ``658a03e``; ``psb_compact`` stops at global route.
 
 ``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout runs route-13p and
 route-14p rebuilt byte for byte), route-13 (``psb_compact``, rebuilt by run route-14c) and

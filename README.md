@@ -4,9 +4,10 @@ Pinyon-PSB is the split-K partial-sum reduction buffer of a training accelerator
 takes FP32 partial tiles of 16 x 16 values from two or four partitions over the crossbar, in any
 order, adds each beat's partials in the fixed order (s0 + s1) + (s2 + s3) with IEEE round to nearest
 even, and sends the root sums to the epilogue. A 512-bit operand-broadcast bus of a neighbour passes
-through it in exactly two cycles. It is one flat ASAP7 block of about 56,700 placed cells (47,373 at
-synthesis) and eight `fakeram_256x64` macros (four `fakeram_256x128` in the wide-memory derivative), clocked at 1.15 GHz (869 ps at SS), with fine-grained
-clock gating and operand isolation, and it is instantiated 96 times per chip.
+through it in exactly two cycles. It is one flat ASAP7 block of about 60,700 placed cells (49,482 at
+synthesis) and eight `fakeram_256x64` macros (four `fakeram_256x128` in the wide-memory derivative),
+clocked at 1.15 GHz (869 ps at SS), with fine-grained clock gating and operand isolation, and it is
+instantiated 96 times per chip.
 
 The block comes in three configurations with the same ports, cycles and constraints, all at
 869 ps: `psb`, on the outline of release 2.0 (24,914 um2); the compact derivative `psb_compact`,
@@ -14,13 +15,14 @@ added in release 2.1 on an outline 11% smaller (22,077 um2, about 0.27 mm2 less 
 instances); and the wide-memory derivative `psb_ram128`, added in release 2.2, whose banks hold
 two `fakeram_256x128` each in place of four `fakeram_256x64`, on `psb`'s outline, pins and mesh
 (384 macros over 96 instances instead of 768). `psb` and `psb_compact` share the RTL; the
-derivative's differs only in the banks. `psb` is release 2.0's layout and `psb_compact` release
-2.1's, byte for byte.
+derivative's differs only in the banks. The present RTL chooses the bank of each pair per entry,
+so that the block keeps 0.75 beats per cycle in every arrival order tested; `psb` and `psb_ram128`
+are laid out again for it, and `psb_compact` is not yet (Status).
 
 <img src="doc/images/psb_layout.png" width="320" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="301" alt="routed layout of psb_compact"> <img src="doc/images/psb_ram128_layout.png" width="320" alt="routed layout of psb_ram128">
 
-The routed layouts of `psb` (left, release 2.0, run route-12), `psb_compact` (middle, run
-route-13) and `psb_ram128` (right, run route-14), at one scale: crossbar pins on the north edge
+The routed layouts of `psb` (left, run route-16p), `psb_compact` (middle, run route-13, at release
+2.1's RTL) and `psb_ram128` (right, run route-16), at one scale: crossbar pins on the north edge
 with the skid in a band under them, epilogue on the south edge, the bus halves on the west and
 east edges. `psb` and `psb_compact` have a row of four facing macro pairs with their lane
 channels in the middle; `psb_ram128` has two pairs of taller macros with the lanes in their
@@ -28,132 +30,108 @@ channels and the controller in a column between the pairs.
 
 ## Targets and results
 
-Release 2.2 is commit `9e65a60`. Figures of `psb_ram128` come from run route-14, `make signoff
-CONFIG=psb_ram128 SIGNOFF_OPTIONS=--record` on a clean checkout of `9e65a60`; figures of
-`psb_compact` from run route-13 on `ad35699` (release 2.1) and of `psb` from run route-12 on
-`24a5f53` (release 2.0), whose final DEFs runs route-14c and route-14p rebuilt at `9e65a60` byte
-for byte. Runs route-15, route-15p and route-15c rebuilt all three DEFs byte for byte at
-`713cd73`, and the bench figures below are theirs. Sources: the sign-off command (sign-off), the project's own measurement scripts on the
-routed netlist in the same run (own), and the bench (bench, run by the sign-off command's bench
-check at 0.869 ns).
+Figures of `psb` come from run route-16p and of `psb_ram128` from run route-16, each `make signoff
+SIGNOFF_OPTIONS='--record -j 2'` on a clean checkout of `658a03e` (run record route-16). Sources:
+the sign-off command (sign-off), the project's own measurement scripts on the routed netlist in
+the same run (own), and the bench (bench, run by the sign-off command's bench check at 0.869 ns).
+`psb_compact` has no layout at the present RTL: its flow stops at global route (row
+`compact-layout`), and its layout figures of release 2.1 (run route-13) are in section Release 2.1.
 
-| Target | Limit | `psb` (route-12) | `psb_compact` (route-13) | `psb_ram128` (route-14) | Source |
-| --- | --- | --- | --- | --- | --- |
-| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +13.7 ps (shift +6,505 ps) | +12.2 ps (shift +6,479 ps) | +11.5 ps (shift +6,506 ps) | sign-off |
-| Hold, every path | slack >= 0 at SS and FF | +7.0 ps at FF, +5.1 ps at SS (scan inputs) | +3.1 ps at FF, +13.8 ps at SS (scan inputs) | +5.0 ps at FF, +15.7 ps at SS | sign-off |
-| Hold, register to register | >= +6.0 ps at SS and FF, both modes | +10.1 ps at FF, +29.7 ps at SS | +8.5 ps at FF, +25.7 ps at SS | +9.9 ps at FF, +17.5 ps at SS | own, `make path-classes` |
-| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | 0.546 mW (0.047 leakage) | 0.542 mW (0.058 leakage) | **0.579 mW (0.049 leakage; missed, open)** | own, `scripts/report_power.tcl` |
-| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | 21.878 mW | **22.486 mW (missed, open)** | **22.700 mW (missed, open)** | own |
-| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | 6.555 mW | **6.743 mW (missed, open)** | **6.859 mW (missed, open)** | own |
-| Idle / full load | <= 15% | 2.50% | 2.41% | 2.55% | own |
-| Quarter load / full load | <= 40% | 29.96% | 29.99% | 30.22% | own |
-| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,082) | 0 (quarter: 114,080) | 0 (quarter: 114,079) | own, `scripts/count_toggles.tcl` |
-| Port registers from the register mean | <= 30 ps at SS and FF | 21.6 ps (SS), 14.0 ps (FF) | 22.8 ps (SS), 12.5 ps (FF) | 27.9 ps (SS), 14.3 ps (FF) | sign-off |
-| Clock insertion, SS / FF | `psb`: at most release 1.3's; the derivatives: at most release 2.0's | 372.5 / 198.7 ps | **394.2 / 208.9 ps (missed, open)** | 369.7 / 193.5 ps | sign-off (mean register clock arrival) |
-| Clock slew at TT | <= 60 ps | 53.6 ps | 53.3 ps | 48.4 ps | sign-off |
-| Register spread over the whole tree | stated | 52.3 ps | 53.8 ps | 63.8 ps | sign-off |
-| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order that the interface allows, with consecutive tiles in different slots | 150.9 (131.1 ns) at one beat per cycle and 170.7 (148.3 ns) at 0.75 in random slice order; **189.0 in waves with bank 0 first, and 174.1, 171.2 and 172.2 in the arrival-order bench (missed, open)** | as `psb` | as `psb` | bench, own `make orders-bench` |
-| Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | 13, 9 | bench |
-| Static IR drop per rail | <= 3% | 1.94% (VDD), 1.68% (VSS) | 2.20% (VDD), 2.54% (VSS) | 1.95% (VDD), 2.02% (VSS) | sign-off |
-| SLVT share of cells | <= 25% | 3.40%; LVT 11.15% | 4.41%; LVT 12.36% | 3.47%; LVT 12.29% | own, `scripts/report_cells.tcl` |
-| Flops behind clock gates | >= 90% | 99.73% | 99.73% | 99.73% | own |
-| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 8,564 um2 (60.7% of the core with the macros) | 8,545 um2 (68.5%) | 8,634 um2 (61.1%) | sign-off, own |
-| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,651 | 1,580 | **3,182 (missed, open)** | own, `scripts/hold_buffers.tcl` |
-| Outline of `psb` and `psb_ram128`, die area | 3:2 at 53%, 24,910 to 24,920 um2 | 24,914 um2 (192.24 x 129.60 um) | | 24,914 um2 (`psb`'s outline) | sign-off goals |
-| Outline of `psb_compact`, die area | 3:2 at 60%, 22,070 to 22,085 um2 | | 22,077 um2 (180.90 x 122.04 um) | | sign-off goals |
-| Drop-in | `psb`: release 1.3's pins, pin order, ports, outline, M8/V8/M9; `psb_compact`: release 2.0's ports and pin order; `psb_ram128`: release 2.0's pins, pin order, ports, outline, M8/V8/M9 | unchanged (frozen 7 of 7 against release 1.3) | unchanged (frozen 2 of 2 against release 2.0) | unchanged (frozen 7 of 7 against release 2.0) | sign-off frozen check |
-| Released layouts unchanged | final DEF SHA-256: `psb` release 2.0's (8a94abfa...), `psb_compact` route-13's (27e13d2b...) | equal (route-14p) | equal (route-14c) | | own, `make check-unchanged` |
-| SRAM macros | | 8 `fakeram_256x64` | 8 `fakeram_256x64` | 4 `fakeram_256x128` | design |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 | sign-off routing check |
-| Scan | full scan, 16 chains | 16 chains of 682 or 683, flush passes | 16 chains of 682 or 683, flush passes | 16 chains of at most 681, flush passes | own, `scripts/scan_flush_tb.sv` |
-| Four-state reset check | no unknown control output | passes | passes | passes | own, `scripts/reset_check_tb.sv` |
-| Routing, DRC, LVS | clean | clean | 0 router violations, opens and shorts, 0 DRC markers beyond a stock block, LVS passes | 0 router violations, opens and shorts, 0 DRC markers beyond a stock block, LVS passes | sign-off |
-| Activity gate with the gate held open; idle rule | equal in every cycle; shut within 12 cycles | 12 runs; at most 11 cycles | 12 runs; at most 11 cycles | 12 runs; at most 11 cycles | own, `make lockstep` (same RTL) |
-| Outputs against release 1.3's RTL; equivalence, registers paired | equal every cycle; decided | equal; equivalent (11,002 paired) | equal; equivalent (11,002 paired) |  | own, `make cross-release`, `make equiv-release` |
-| Outputs against `psb`'s RTL side by side; proof outside the banks | equal every cycle; decided | | | equal in 12 runs; equivalent (28 s and 23 s) | own, `make side-by-side`, `make equiv-psb` |
-| Timing models against the routed timing | 0.5 ps or 1% | 8 setup arcs 2.02 to 10.11 ps pessimistic (open) | 7 setup arcs 0.99 to 7.12 ps pessimistic (open) | 5 setup arcs 2.93 to 11.21 ps pessimistic (open) | own, `make check-views` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
-
-`psb_compact` has 56,623 placed cells (47,373 at synthesis) and 1,580 hold buffers. Its strips
-stand at about 63% (north) and 67% (south) local density; the specification's section Compact
-derivative gives the room of each strip, the trial and the changes.
-`psb_ram128` has 57,790 placed cells (47,286 at synthesis), 3,182 hold buffers and 4 macros;
-its channels stand at 56%, its centre column at 57% and its strips at 48% (north) and 51% (south)
-local density, and the specification's section Wide-memory derivative gives the macro block, the
-room of each region, the trial and the changes. The sign-off power check gives its four macros
-37.2 mW at full load against `psb`'s 50.1 mW (run route-14p); both come from the same energy
-tables, so that figure is the model's count of macros, not a measured saving.
+| Target | Limit | `psb` (route-16p) | `psb_ram128` (route-16) | Source |
+| --- | --- | --- | --- | --- |
+| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +8.1 ps (shift +6,497 ps) | +14.6 ps (shift +6,426 ps) | sign-off |
+| Hold, every path | slack >= 0 at SS and FF | +8.3 ps at FF, +14.9 ps at SS | +9.1 ps at FF, +16.3 ps at SS | sign-off |
+| Hold, register to register | >= +6.0 ps at SS and FF, both modes | not ended (path-class table started 21:13) | not ended when recorded | own, `make path-classes` |
+| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | **0.613 mW (0.0915 leakage; missed, open)** | 0.544 mW (0.062 leakage) | own, `scripts/report_power.tcl` |
+| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | **22.720 mW (missed, open)** | **23.015 mW (missed, open)** | own |
+| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | 6.660 mW | **6.754 mW (missed, open)** | own |
+| Idle / full load | <= 15% | 2.70% | 2.36% | own |
+| Quarter load / full load | <= 40% | 29.31% | 29.35% | own |
+| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,079) | 0 (quarter: 114,188) | own, `scripts/count_toggles.tcl` |
+| Port registers from the register mean | <= 30 ps at SS and FF | 24.7 ps (SS), 23.8 ps (FF) | **32.9 ps (SS, broadcast inputs; missed, open)**, 23.6 ps (FF) | own, `make clock-report` |
+| Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 384.9 / 208.7 ps | 364.9 / 192.6 ps | own, `make clock-report` (mean register clock arrival) |
+| Clock slew at TT | <= 60 ps | not measured (clock check timed out) | 53.8 ps | sign-off |
+| Register spread over the whole tree | stated | 63.3 ps | 59.2 ps | own, `make clock-report` (SS) |
+| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order that the interface allows, with consecutive tiles in different slots | 147.3 (128.0 ns) at one beat per cycle; at 0.75, 170.3 in random slice order and 170.9 in waves; arrival-order bench 149.1 to 170.8 | as `psb` | bench, own `make orders-bench` |
+| Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
+| Static IR drop per rail | <= 3% | 1.98% (VDD), 1.86% (VSS) | 1.97% (VDD), 1.90% (VSS) | sign-off |
+| SLVT share of cells | <= 25% | 7.19%; LVT 13.03% | 4.46%; LVT 12.55% | own, `scripts/report_cells.tcl` |
+| Flops behind clock gates | >= 90% | 99.74% | 99.74% | own |
+| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 8,999 um2 | **8,898 um2 (missed, open)** | own |
+| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,994 | **3,619 (missed, open)** | own, `scripts/hold_buffers.tcl` |
+| Starting utilisation at the floorplan | `psb` and `psb_ram128` 53%, `psb_compact` 60%, within 1% | **54.29% (missed, open)** | **54.08% (missed, open)** | own, `make check-floorplan`; `psb_compact` **61.49% (missed, open)** |
+| Outline of `psb` and `psb_ram128`, die area | 3:2, 24,910 to 24,920 um2 | 24,914 um2 (192.24 x 129.60 um) | 24,914 um2 (`psb`'s outline) | sign-off goals |
+| Drop-in | `psb`: release 1.3's pins, pin order, ports, outline, M8/V8/M9; `psb_ram128`: release 2.0's | unchanged (frozen 7 of 7 against release 1.3) | unchanged (frozen 7 of 7 against release 2.0) | sign-off frozen check |
+| SRAM macros | | 8 `fakeram_256x64` | 4 `fakeram_256x128` | design |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 (routing 6 of 6) | M2 to M7 (routing 6 of 6) | sign-off routing check |
+| Scan | full scan, 16 chains | 16 chains of 699 or 700, flush passes | 16 chains of at most 697, flush passes | own, `scripts/scan_flush_tb.sv` |
+| Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
+| Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | sign-off |
+| Activity gate with the gate held open; idle rule | equal in every cycle; shut within 12 cycles | 12 runs pass | 12 runs pass | own, `make lockstep` (same RTL) |
+| Outputs against `psb`'s RTL side by side; proof outside the banks | equal every cycle; decided | | equal in 12 runs; equivalent | own, `make side-by-side`, `make equiv-psb` |
+| Timing models against the routed timing | 0.5 ps or 1% | **7 setup arcs 0.54 to 14.92 ps pessimistic (open)** | **6 setup arcs 1.67 to 6.10 ps pessimistic (open)** | own, `make check-views` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | 27 of 30 and 19 of 20 | sign-off |
 
 ## Status
 
-No configuration is signed off. A configuration is signed off when one `make signoff` run
-gives **SIGNOFF PASS** and every other step of that run passes. The RTL at commit `713cd73`
-differs from release 2.2 (`9e65a60`) only in assertion flags that synthesis drops, and each
-configuration builds to its released final DEF there (`make check-unchanged`).
+No configuration is signed off. A configuration is signed off when one `make signoff` run gives
+**SIGNOFF PASS** and every other step of that run passes.
 
-| Configuration | Run at `713cd73` | Sign-off command | Failed steps of `make signoff` |
+| Configuration | Run at `658a03e` | Sign-off command | Failed steps of `make signoff` |
 | --- | --- | --- | --- |
-| `psb_ram128` | route-15 (`SIGNOFF_OPTIONS=--record`) | SIGNOFF OPEN, 28 passed, open: goals (`bench_max_tile_cycles`) | `measurements` (power bounds), `check-views`, `orders-bench` |
-| `psb` | route-15p | SIGNOFF OPEN, 28 passed, open: goals (run again on the same build after the machine's memory stopped the first) | `check-views`, `orders-bench` |
-| `psb_compact` | route-15c | SIGNOFF OPEN, 28 passed, open: goals | `measurements` (loaded power bounds of release 2.1), `check-views`, `orders-bench` |
+| `psb` | route-16p | SIGNOFF FAIL, 25 passed; failed: clocks, sdc, constrained, exceptions (the timing audit ran past its 60-minute time-out, with two sign-off runs side by side) | `signoff-command`, `measurements` (power bounds), `check-views`; the path-class table had not ended when recorded |
+| `psb_ram128` | route-16 | SIGNOFF FAIL, 28 passed; failed: electrical (`port_buffers`, `bcast_in_valid`); goals 4 of 4 | `signoff-command`, `measurements` (loaded power bounds), `check-views`; the path-class table had not ended when recorded |
+| `psb_compact` | route-16c, flow to global route in the work tree | not run | the flow stops before detailed routing (row `compact-layout`) |
 
-Every other step of these runs passed, among them lockstep, the frozen checks and `make
-check-unchanged`; route-15c's path-class table had not ended when the runs were recorded. No release run was made, since the goal row is
-open. The run record is route-15 in `runs/`; the layout figures are those of runs route-12,
-route-13 and route-14, whose DEFs these runs rebuilt.
+Closed in this release: throughput in every arrival order tested, with the bank of each pair
+chosen per entry (the waves of the bench's `paced` run, 189.0 cycles per tile at release 2.2,
+now 170.9), the model check and the design review of the change, and the new layouts of `psb`
+and `psb_ram128` with their frozen pins, outline and mesh.
 
-Closed in release 2.2: the derivative's RTL, model and function checks, its floorplan on
-`psb`'s outline with every pin at release 2.0's place and `psb`'s mesh, timing at 869 ps in
-both modes, the hold margin, clock insertion within release 2.0's, port skew, clock slew, IR
-drop, cell area, scan, reset and latency; `psb` and `psb_compact` build to their
-released DEFs at the same commit.
+Open (each a row of `tb/pending`):
 
-Open:
-
-- Throughput in orders that send the partials of one bank first: the bench's `paced` run
-  takes 189.0 cycles per tile in waves that complete every pair of bank 0 first (goal
-  `bench_max_tile_cycles`), and `make orders-bench` gives 174.1 with every partial of bank 0
-  first and 171.2 and 172.2 with partition streams that send bank 0's beats first, against the
-  limit of 171. Bank 0 and then the adder are each the only resource in use for long, and the
-  decision's window of three beats overlaps them too little. Three trial changes missed
-  (best 176.0 in the waves, with 14 ordering-buffer entries); run record throughput-trials,
-  rows `*:goals:bench_max_tile_cycles` and `orders-bench` of `tb/pending`.
-- `psb_ram128` draws 22.700 mW at full load, 6.859 mW at quarter load and 0.579 mW at idle
-  (0.049 mW leakage), above the bounds of 22.32, 6.69 and 0.557 mW. The tree builder's gate
-  copies, which bring the insertion within release 2.0's, put 171 gate clock pins on the ungated
-  trunk against 71, and the trunk takes 0.431 mW of idle. Without the copies the same layout met
-  all three bounds (22.140, 6.383 and 0.364 mW) but put port registers 32.2 ps from the mean, over
-  the target of 30 ps (the sign-off clock check allows 43.45 ps), and the insertion at 397.6 and
-  209.3 ps. The locked power
-  script reads `fakeram_256x64`'s Liberty alone, so the derivative's macros are linked without a
-  view and their pins' loads are left out (with the macro's Liberty: 23.002, 6.967 and
-  0.636 mW). Row `ram128-power` of `tb/pending`.
-- `psb_ram128` has 3,182 hold buffers, above release 2.0's 2,651; its tree spreads the registers
-  over 63.8 ps at SS against `psb`'s 52.3 ps, and the lanes, beat pipe and scan links take most
-  of the difference. Row `ram128-hold-buffers`.
-- `psb_compact`'s clock insertion (394.2 / 208.9 ps) and loaded power (22.486 / 6.743 mW) stay
-  open from release 2.1, rows `compact-insertion` and `compact-power` (section Release 2.1).
-- `make check-views` fails on pessimistic setup arcs of the Liberty models of all three
-  configurations, on `xbar_in_valid` and `epi_out_ready` (`psb` 8 arcs of 2.02 to 10.11 ps,
-  `psb_compact` 7 of 0.99 to 7.12 ps, `psb_ram128` 5 of 2.93 to 11.21 ps), over the check's
-  tolerance of 0.5 ps or 1%. Three attempts in release 1.2.1 traced it to the router's model
-  writer (run record route-10); it was not worked further. Row `check-views` of `tb/pending`.
-- Mutant survivors: the three draws on `psb` and `psb_compact` leave the survivors of release
-  1.3 (7, 91, 92 of seed 2 and 109 of the default draw; none was proved equivalent). On
-  `psb_ram128` the draws leave 9, 13, 19 and 109 of the default draw, and in a work tree 7, 90, 91, 92 and 104 of seed 2 and 7, 11 and 104 of seed 3; the one in its bank (mutant 7 of seed 3, `busy`
-  held high) only holds the activity gate open and fails the side-by-side runs and the lockstep
-  check, which the sign-off command does not run.
-- The register spread over the whole tree is 52.3 ps (`psb`), 53.8 ps (`psb_compact`) and
-  63.8 ps (`psb_ram128`) at SS, wider than the 30 ps that the port registers keep;
-  sign-off times the paths inside the block with it. The SRAM clock lead and the buffer after
-  the activity gate are the only offsets by design.
+- The per-entry bank choice adds 248 um2 of cells at synthesis, so the starting utilisation at
+  the kept outlines is 54.29% (`psb`), 54.08% (`psb_ram128`) and 61.49% (`psb_compact`), above
+  the targets of 53% and 60% within 1%. The floorplan check reports these rows as open and fails
+  without them. Rows `psb-utilisation`, `psb_ram128-utilisation`, `psb_compact-utilisation`.
+- `psb_compact` does not reach detailed routing: at global route its repair leaves -72.0 ps of
+  setup and -68.7 ps of hold (run record route-16). Row `compact-layout`; its insertion and power
+  rows stand on release 2.1's layout only.
+- Power: `psb` draws 0.613 mW at idle with 0.0915 mW of leakage and 22.720 mW at full load, and
+  `psb_ram128` 23.015 mW at full load and 6.754 mW at quarter load, above their bounds. The
+  deeper decision leaves more LVT and SLVT cells and hold buffers after repair, and the workload
+  run does 2.4% more work in the same time. Rows `psb-power`, `ram128-power`.
+- `psb_ram128`: 8,898 um2 of cells, 3,619 hold buffers and broadcast input registers 32.9 ps from
+  the register mean at SS. Rows `ram128-area`, `ram128-hold-buffers`, `ram128-port-skew`.
+- `psb_ram128`'s sign-off electrical check fails on `bcast_in_valid`, which meets two broadcast
+  clock gates with no buffer. The ECO stage of commit `25ec377` buffers it; on a copy of run
+  route-16's database the electrical and slack checks then passed (13 of 13, 36 of 36, setup
+  +6.2 ps), but no `make signoff` run was made with it.
+- `psb`'s sign-off timing audit (clocks, sdc, constrained, exceptions) ran past its 60-minute
+  time-out in run route-16p, beside run route-16; it passed in run route-15p on release 2.2's
+  layout. It was not run again.
+- `make check-views` fails on pessimistic setup arcs of the Liberty models on `xbar_in_valid` and
+  `epi_out_ready` (`psb` 7 arcs, `psb_ram128` 6), over the check's tolerance of 0.5 ps or 1%;
+  traced to the router's model writer in release 1.2.1 (run record route-10). Row `check-views`.
+- Mutant survivors: `psb` leaves 6, 10, 13 and 19 of the default draw, and `psb_ram128` 9, 13, 19 and 111. Each changes only a busy term of the activity gate, a row-write enable or a payload-load condition, so no output and no checked register changes; none was answered with a new test in this release.
 - Below the built size of 7 ordering-buffer entries the bench's `directed` run fails at 4, 5 and
-  6 entries (run record ob-sizes-2); it was not run again on release 2.x.
+  6 entries (run record ob-sizes-2); it was not run again here.
 - The macros have a typical-only timing view, so paths through them and their power are
   estimates with a 10% derate. The sign-off power check's macro power for `psb_ram128` comes from
   the same energy tables as `fakeram_256x64`'s with half the macros, so its halving is a model
   figure, not a measured saving. The DRC deck runs on about a fifth of the die's windows in
   each draw.
+- `make cross-release`, `make equiv-release`, `make check-unchanged` and `make throughput-trials`
+  compare with release 1.3's outputs, the released layouts and the RTL before the per-entry
+  bank choice; they pass or apply at commit `d644b87` and are not run on the present design.
+
+## Release 2.2
+
+Release 2.2 is commit `9e65a60`, runs route-14 (`psb_ram128`), route-14p and route-14c (run
+record route-14). It added `psb_ram128` on `psb`'s outline, pins and mesh, with `psb` and
+`psb_compact` rebuilt to their released DEFs. Runs route-15, route-15p and route-15c at `713cd73`
+rebuilt all three byte for byte and gave SIGNOFF OPEN on the throughput goal alone (189.0 cycles
+per tile in the `paced` run's waves), which the present RTL mends.
 
 ## Release 2.1
 
