@@ -158,6 +158,68 @@ module psb_orders_tb;
     end
   endfunction
 
+  function automatic void push_shuffled(logic [6:0] group [$]);
+    logic [6:0] shuffled [$];
+    foreach (group[k])
+      shuffled.insert(random.below(shuffled.size() + 1), group[k]);
+    foreach (shuffled[k])
+      tile_order.push_back(shuffled[k]);
+  endfunction
+
+  // slices 0 and 2 of each beat back to back, the beats in random order, then slice 1 of every beat
+  // and then slice 3 of every beat, each in random order
+  function automatic void pair_lock_order();
+    logic [6:0] beats [$];
+    logic [6:0] second [$];
+    logic [6:0] last [$];
+    for (int beat = 0; beat < BEATS; beat++) begin
+      beats.insert(random.below(beats.size() + 1), {2'd0, 5'(beat)});
+      second.push_back({2'd1, 5'(beat)});
+      last.push_back({2'd3, 5'(beat)});
+    end
+    foreach (beats[k]) begin
+      tile_order.push_back(beats[k]);
+      tile_order.push_back({2'd2, beats[k][4:0]});
+    end
+    push_shuffled(second);
+    push_shuffled(last);
+  endfunction
+
+  // slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats and of the odd beats,
+  // then slice 3 of every beat, each group in random order
+  function automatic void parity_order();
+    logic [6:0] even [$];
+    logic [6:0] odd [$];
+    logic [6:0] last [$];
+    for (int beat = 0; beat < BEATS; beat++) begin
+      tile_order.push_back({2'd0, 5'(beat)});
+      tile_order.push_back({2'd2, 5'(beat)});
+      if (beat % 2 == 0)
+        even.push_back({2'd1, 5'(beat)});
+      else
+        odd.push_back({2'd1, 5'(beat)});
+      last.push_back({2'd3, 5'(beat)});
+    end
+    push_shuffled(even);
+    push_shuffled(odd);
+    push_shuffled(last);
+  endfunction
+
+  // slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats mixed with slice 3 of the
+  // odd beats, then slice 1 of the odd beats mixed with slice 3 of the even beats
+  function automatic void crossed_order();
+    logic [6:0] first [$];
+    logic [6:0] second [$];
+    for (int beat = 0; beat < BEATS; beat++) begin
+      tile_order.push_back({2'd0, 5'(beat)});
+      tile_order.push_back({2'd2, 5'(beat)});
+      first.push_back({(beat % 2 == 0) ? 2'd1 : 2'd3, 5'(beat)});
+      second.push_back({(beat % 2 == 0) ? 2'd3 : 2'd1, 5'(beat)});
+    end
+    push_shuffled(first);
+    push_shuffled(second);
+  endfunction
+
   function automatic void start_tile();
     logic [255:0] slices [4];
     tile_slot = next_slot;
@@ -173,6 +235,12 @@ module psb_orders_tb;
       last_run_order();
     else if (order == "slices")
       slices_order();
+    else if (order == "pair_lock")
+      pair_lock_order();
+    else if (order == "parity")
+      parity_order();
+    else if (order == "crossed")
+      crossed_order();
     else
       partition_order();
     tiles_made++;
@@ -433,7 +501,8 @@ module psb_orders_tb;
       watchdog();
     join_none
 
-    if (order != "bank0_first" && order != "partitions" && order != "last_run" && order != "slices" || offered_percent < 1 || offered_percent > 100) begin
+    if (order != "bank0_first" && order != "partitions" && order != "last_run" && order != "slices" && order != "pair_lock"
+        && order != "parity" && order != "crossed" || offered_percent < 1 || offered_percent > 100) begin
       fail($sformatf("unknown order %s or offered share %0d%%", order, offered_percent));
       finish_fail();
     end
