@@ -37,6 +37,7 @@ module psb_beat_check (
   output logic           bank,
   output logic           write_back_bank,
   output logic           flip_next,
+  output logic           bank_free,
   output logic           wants_reserve,
   output logic [6:1]     chain_match
 );
@@ -114,6 +115,7 @@ module psb_beat_check (
   assign write_bank = free_choice ? (write_preference ^ bank_busy_near[write_preference]) : own_bank;
   assign bank = (own_state == EMPTY) ? write_bank : own_bank;
   assign write_back_bank = free_choice ? !own_bank : own_bank;
+  assign bank_free = free_choice;
   assign flip_next = pair ^ ((own_state == EMPTY) ? write_bank : write_back_bank);
 
   // pair adds of the same entry in flight

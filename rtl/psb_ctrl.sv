@@ -213,6 +213,7 @@ module psb_ctrl #(
   logic       head_kind_chain_ob;
   logic       head_pair;
   logic       head_bank;
+  logic       head_bank_free;
   logic       head_write_back_bank;
   logic       head_flip_next;
   logic       head_wants_reserve;
@@ -227,6 +228,7 @@ module psb_ctrl #(
   logic       head2_kind_chain_ob;
   logic       head2_pair;
   logic       head2_bank;
+  logic       head2_bank_free;
   logic       head2_write_back_bank;
   logic       head2_flip_next;
   logic       head2_wants_reserve;
@@ -243,6 +245,7 @@ module psb_ctrl #(
   logic       skid_kind_chain_ob;
   logic       skid_pair;
   logic       skid_bank;
+  logic       skid_bank_free;
   logic       skid_write_back_bank;
   logic       skid_flip_next;
   logic       skid_wants_reserve;
@@ -285,6 +288,7 @@ module psb_ctrl #(
     .kind_chain_ob(head_kind_chain_ob),
     .pair(head_pair),
     .bank(head_bank),
+    .bank_free(head_bank_free),
     .write_back_bank(head_write_back_bank),
     .flip_next(head_flip_next),
     .wants_reserve(head_wants_reserve),
@@ -328,6 +332,7 @@ module psb_ctrl #(
     .kind_chain_ob(head2_kind_chain_ob),
     .pair(head2_pair),
     .bank(head2_bank),
+    .bank_free(head2_bank_free),
     .write_back_bank(head2_write_back_bank),
     .flip_next(head2_flip_next),
     .wants_reserve(head2_wants_reserve),
@@ -371,6 +376,7 @@ module psb_ctrl #(
     .kind_chain_ob(skid_kind_chain_ob),
     .pair(skid_pair),
     .bank(skid_bank),
+    .bank_free(skid_bank_free),
     .write_back_bank(skid_write_back_bank),
     .flip_next(skid_flip_next),
     .wants_reserve(skid_wants_reserve),
@@ -415,6 +421,7 @@ module psb_ctrl #(
   logic [1:0]            beat_slice;
   logic                  beat_pair;
   logic                  beat_bank;
+  logic                  beat_bank_free;
   logic                  beat_write_back_bank;
   logic                  beat_flip_next;
   logic [7:0]            decision_entry;
@@ -433,6 +440,7 @@ module psb_ctrl #(
   assign beat_slice = pick_head ? head_slice : (pick_head2 ? head2_slice : skid_slice);
   assign beat_pair = pick_head ? head_pair : (pick_head2 ? head2_pair : skid_pair);
   assign beat_bank = pick_head ? head_bank : (pick_head2 ? head2_bank : skid_bank);
+  assign beat_bank_free = pick_head ? head_bank_free : (pick_head2 ? head2_bank_free : skid_bank_free);
   assign beat_write_back_bank = pick_head ? head_write_back_bank : (pick_head2 ? head2_write_back_bank : skid_write_back_bank);
   assign beat_flip_next = pick_head ? head_flip_next : (pick_head2 ? head2_flip_next : skid_flip_next);
   assign decision_entry = pick_root ? candidate_entry : beat_entry;
@@ -704,12 +712,34 @@ module psb_ctrl #(
   assign stage2_load = grant_to_adder;
   assign stage3_load = record_add[2] || record_root2[2] || record_chain_bank[2] || record_chain_ob[2];
 
-  // a first partial whose bank is free goes to the bank that the last first partial did not take
+  // A first partial whose bank is free goes to the bank that the last write did not take. A write into
+  // the bank that its entry fixes sets the preference back to the bank of that entry's first partial,
+  // which would put the first pairs of entries sent pair by pair into one bank, so from the eighth
+  // write of a run such a write inverts the preference by an LFSR bit. A run ends after two cycles
+  // without a decided beat, and a short burst alternates plainly.
+  logic [15:0] preference_lfsr;
+  logic [2:0]  write_run;
+  logic        decision_gap;
+
   always_ff @(posedge active_clk) begin
     if (reset) begin
       write_preference <= 1'b0;
+      preference_lfsr <= 16'h0001;
+      write_run <= 3'd0;
     end else if (new_write) begin
-      write_preference <= !beat_bank;
+      write_preference <= !beat_bank ^ ((write_run == 3'd7) && !beat_bank_free && preference_lfsr[0]);
+      preference_lfsr <= {preference_lfsr[14:0], preference_lfsr[15] ^ preference_lfsr[14] ^ preference_lfsr[12] ^ preference_lfsr[3]};
+      write_run <= write_run + 3'(write_run != 3'd7);
+    end else if (!pick_beat && decision_gap) begin
+      write_run <= 3'd0;
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    if (reset) begin
+      decision_gap <= 1'b1;
+    end else if (decision_gap == pick_beat) begin
+      decision_gap <= !pick_beat;
     end
   end
 
