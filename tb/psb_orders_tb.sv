@@ -76,6 +76,11 @@ module psb_orders_tb;
   int tile_slot;
   logic [255:0] tile_data [BEATS][4];
   logic [6:0] tile_order [$];
+  bit second_half_due;
+  logic [4:0] bank_aware_left [$];
+  longint bank_wait_cycles;
+  int split_low;
+  int split_high;
   packet_t queue [$];
   bit queue_first [$];
 
@@ -220,6 +225,83 @@ module psb_orders_tb;
     push_shuffled(second);
   endfunction
 
+  // slices 0 and 2 of every beat, pair by pair with the beats in random order or all in random order;
+  // the second partials follow as the design chooses the banks
+  function automatic void bank_aware_first_half(bit pair_by_pair);
+    logic [6:0] first [$];
+    bank_aware_left.delete();
+    for (int beat = 0; beat < BEATS; beat++) begin
+      bank_aware_left.push_back(5'(beat));
+      first.push_back({2'd0, 5'(beat)});
+      first.push_back({2'd2, 5'(beat)});
+    end
+    if (pair_by_pair) begin
+      logic [4:0] shuffled [$];
+      foreach (bank_aware_left[k])
+        shuffled.insert(random.below(shuffled.size() + 1), bank_aware_left[k]);
+      foreach (shuffled[k]) begin
+        tile_order.push_back({2'd0, shuffled[k]});
+        tile_order.push_back({2'd2, shuffled[k]});
+      end
+    end else begin
+      push_shuffled(first);
+    end
+    second_half_due = 1;
+  endfunction
+
+  // The bank-aware orders read the scoreboard inside the design, which only the RTL has, so they are
+  // built only with ORDERS_READ_BANKS defined and the sign-off runs of this bench stay at the ports.
+`ifdef ORDERS_READ_BANKS
+  function automatic bit entry_decided(int slot, int beat);
+    return dut.u_ctrl.u_scoreboard.pair0[slot * BEATS + beat] != 2'd0
+           && dut.u_ctrl.u_scoreboard.pair1[slot * BEATS + beat] != 2'd0;
+  endfunction
+
+  // pair p of an entry is in bank p XOR flip, so bank 0 holds pair flip
+  function automatic int bank0_pair(int slot, int beat);
+    return int'(dut.u_ctrl.u_scoreboard.flip[slot * BEATS + beat]);
+  endfunction
+`else
+  function automatic bit entry_decided(int slot, int beat);
+    return 1;
+  endfunction
+
+  function automatic int bank0_pair(int slot, int beat);
+    return 0;
+  endfunction
+`endif
+
+  // The second partial of a bank 0 pair is picked at random among the entries whose first partials
+  // are both decided, so the source waits only while no such entry is left. The second partials of
+  // the bank 1 pairs follow in random order.
+  function automatic bit bank_aware_next();
+    int ready [$];
+    int pick;
+    int beat;
+    foreach (bank_aware_left[k])
+      if (entry_decided(tile_slot, bank_aware_left[k]))
+        ready.push_back(k);
+    if (ready.size() == 0)
+      return 0;
+    pick = ready[random.below(ready.size())];
+    beat = bank_aware_left[pick];
+    bank_aware_left.delete(pick);
+    tile_order.push_back({2'(2 * bank0_pair(tile_slot, beat) + 1), 5'(beat)});
+    if (bank_aware_left.size() == 0) begin
+      logic [6:0] bank1 [$];
+      int pair0_in_bank0 = 0;
+      for (int other = 0; other < BEATS; other++) begin
+        bank1.push_back({2'(3 - 2 * bank0_pair(tile_slot, other)), 5'(other)});
+        pair0_in_bank0 += int'(bank0_pair(tile_slot, other) == 0);
+      end
+      split_low = (pair0_in_bank0 < split_low) ? pair0_in_bank0 : split_low;
+      split_high = (pair0_in_bank0 > split_high) ? pair0_in_bank0 : split_high;
+      push_shuffled(bank1);
+      second_half_due = 0;
+    end
+    return 1;
+  endfunction
+
   function automatic void start_tile();
     logic [255:0] slices [4];
     tile_slot = next_slot;
@@ -241,17 +323,24 @@ module psb_orders_tb;
       parity_order();
     else if (order == "crossed")
       crossed_order();
+    else if (order == "bank_aware")
+      bank_aware_first_half(1);
+    else if (order == "bank_aware_random")
+      bank_aware_first_half(0);
     else
       partition_order();
     tiles_made++;
   endfunction
 
-  function automatic void make_beat();
+  // returns 0 while the source waits for the bank choices of its tile's first partials
+  function automatic bit make_beat();
     packet_t packet;
     bit first = 0;
+    if (tile_order.size() == 0 && second_half_due && !bank_aware_next())
+      return 0;
     if (tile_order.size() == 0) begin
       if (tiles_made >= TILES)
-        return;
+        return 1;
       start_tile();
       first = 1;
     end
@@ -263,10 +352,11 @@ module psb_orders_tb;
     void'(tile_order.pop_front());
     queue.push_back(packet);
     queue_first.push_back(first);
+    return 1;
   endfunction
 
   function automatic bit source_done();
-    return tiles_made >= TILES && tile_order.size() == 0 && queue.size() == 0;
+    return tiles_made >= TILES && tile_order.size() == 0 && !second_half_due && queue.size() == 0;
   endfunction
 
   // clock
@@ -283,10 +373,12 @@ module psb_orders_tb;
   task automatic drive_cycle();
     if (source_enabled) begin
       tokens += offered_percent;
-      if (tokens >= 100) begin
+
+      // beats not made while the source waits are made up afterwards, as a source queue would hold them
+      while (tokens >= 100 && make_beat())
         tokens -= 100;
-        make_beat();
-      end
+      if (tokens >= 100 && queue.size() == 0)
+        bank_wait_cycles++;
     end
 
     // the next tile's slot was last used eight tiles ago and must be idle by now
@@ -327,6 +419,10 @@ module psb_orders_tb;
     model.observe_root(epi_out_valid === 1'b1, epi_out_valid === 1'b1 && epi_out_ready, epi_out_tag, epi_out_data);
     model.observe_error(err_valid === 1'b1, err_code);
   endtask
+
+  function automatic bit bank_aware();
+    return order == "bank_aware" || order == "bank_aware_random";
+  endfunction
 
   function automatic bit measuring();
     return model.tile_finish.size() >= SKIP && model.tile_finish.size() < TILES - SKIP;
@@ -422,11 +518,18 @@ module psb_orders_tb;
     if (tile_cycles >= 0.0)
       $display("FIGURE tile_cycles %0.1f", tile_cycles);
 
-    if (tile_cycles > TILE_CYCLES_LIMIT)
-      fail($sformatf("%0.1f cycles per tile, above the limit of %0.1f", tile_cycles, TILE_CYCLES_LIMIT));
-    if (offered_percent < 100 && queue_busy_longest > QUEUE_BUSY_LIMIT)
-      fail($sformatf("source queue not empty for %0d cycles in a row, more than %0d: it grows without bound",
-                     queue_busy_longest, QUEUE_BUSY_LIMIT));
+    // the limit holds only for orders chosen without knowledge of the bank choices
+    if (bank_aware()) begin
+      $display("source idle for %0d cycles waiting for the bank choices", bank_wait_cycles);
+      $display("pair 0 in bank 0 in %0d to %0d of the %0d entries of a tile", split_low, split_high, BEATS);
+      $display("order %s is computed from the bank choices, so the limit of %0.1f is not applied", order, TILE_CYCLES_LIMIT);
+    end else begin
+      if (tile_cycles > TILE_CYCLES_LIMIT)
+        fail($sformatf("%0.1f cycles per tile, above the limit of %0.1f", tile_cycles, TILE_CYCLES_LIMIT));
+      if (offered_percent < 100 && queue_busy_longest > QUEUE_BUSY_LIMIT)
+        fail($sformatf("source queue not empty for %0d cycles in a row, more than %0d: it grows without bound",
+                       queue_busy_longest, QUEUE_BUSY_LIMIT));
+    end
     if (failures != 0 || stopping)
       finish_fail();
     stopping = 1;
@@ -450,6 +553,11 @@ module psb_orders_tb;
     next_slot = 0;
     tile_slot = 0;
     tile_order.delete();
+    second_half_due = 0;
+    bank_aware_left.delete();
+    bank_wait_cycles = 0;
+    split_low = BEATS;
+    split_high = 0;
     queue.delete();
     queue_first.delete();
     ingress_taken = 0;
@@ -502,10 +610,16 @@ module psb_orders_tb;
     join_none
 
     if (order != "bank0_first" && order != "partitions" && order != "last_run" && order != "slices" && order != "pair_lock"
-        && order != "parity" && order != "crossed" || offered_percent < 1 || offered_percent > 100) begin
+        && order != "parity" && order != "crossed" && !bank_aware() || offered_percent < 1 || offered_percent > 100) begin
       fail($sformatf("unknown order %s or offered share %0d%%", order, offered_percent));
       finish_fail();
     end
+`ifndef ORDERS_READ_BANKS
+    if (bank_aware()) begin
+      fail($sformatf("order %s reads the bank choices in the design and needs ORDERS_READ_BANKS defined", order));
+      finish_fail();
+    end
+`endif
     run();
   end
 
