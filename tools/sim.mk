@@ -380,6 +380,50 @@ orders-bench:
 	if [ -n "$$failed" ]; then echo "orders-bench: failed:$$failed"; exit 1; fi; \
 	echo "orders-bench: all runs passed"
 
+# the bank-aware orders of the arrival-order bench at both offered rates and each seed, a measurement: a figure
+# above 171 cycles per tile does not fail, but a wrong root, a crash or a missing figure does. The orders read
+# the scoreboard by hierarchical reference, which only the define builds into the bench.
+BANK_AWARE_DIR ?= $(BUILD)/orders-bank-aware
+BANK_AWARE_ORDERS ?= bank_aware bank_aware_random
+BANK_AWARE_OFFERED ?= 100 75
+BANK_AWARE_SEEDS ?= 1 2 3 4
+
+.PHONY: orders-bank-aware
+
+orders-bank-aware:
+	@mkdir -p $(BANK_AWARE_DIR)
+	@rm -f $(BANK_AWARE_DIR)/results.txt $(BANK_AWARE_DIR)/summary.txt
+	@failed=""; \
+	for order in $(BANK_AWARE_ORDERS); do \
+	  for offered in $(BANK_AWARE_OFFERED); do \
+	    figures=""; \
+	    for seed in $(BANK_AWARE_SEEDS); do \
+	      name=order=$$order,offered=$$offered,seed=$$seed; \
+	      log=$(BANK_AWARE_DIR)/$$name.log; \
+	      timeout 600 $(SIM) sim --threads 2 --cache $(BANK_AWARE_DIR)/cache --top psb_orders_tb +define+ORDERS_READ_BANKS \
+	        -f $(ORDERS_RTL) $(ORDERS_MODELS) $(SIM_CELLS) $(ORDERS_BENCH) \
+	        +order=$$order +offered=$$offered +seed=$$seed +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	      status=$$?; \
+	      figure=$$(awk '/^FIGURE tile_cycles / {print $$3}' $$log); \
+	      if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ -n "$$figure" ] \
+	         && ! grep -qE "^BENCH FAIL|assertion failed" $$log; then \
+	        result="$$figure cycles per tile"; figures="$$figures $$figure"; \
+	      else \
+	        result="FAIL (exit $$status)"; failed="$$failed $$name"; \
+	      fi; \
+	      echo "$$name: $$result" >> $(BANK_AWARE_DIR)/results.txt; \
+	      grep -hE '^(error|ERROR|source idle|pair 0 in bank 0)' $$log | sed 's/^/  /' >> $(BANK_AWARE_DIR)/results.txt; \
+	    done; \
+	    echo "$$figures" | awk -v run="order=$$order,offered=$$offered" -v seeds="$(BANK_AWARE_SEEDS)" \
+	      'NF { low = $$1; high = $$1; for (i = 2; i <= NF; i++) { if ($$i < low) low = $$i; if ($$i > high) high = $$i } \
+	            printf "%s: %.1f to %.1f cycles per tile over seeds %s\n", run, low, high, seeds }' \
+	      >> $(BANK_AWARE_DIR)/summary.txt; \
+	  done; \
+	done; \
+	cat $(BANK_AWARE_DIR)/results.txt $(BANK_AWARE_DIR)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "orders-bank-aware: failed:$$failed"; exit 1; fi; \
+	echo "orders-bank-aware: every run gave its figure, against the limit of 171 for orders chosen without the bank choices"
+
 # the throughput trials of run record throughput-trials: each patch applied to a copy of the RTL, with every
 # run of the bench, the arrival-order bench and a synthesis of the copy; the RTL itself is not changed
 THROUGHPUT_TRIALS ?= 1 2 3
