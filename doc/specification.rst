@@ -186,8 +186,7 @@ scoreboard bit, so the two pairs of an entry are always in different banks. Whil
 other pair of the entry is EMPTY, the decision chooses the bank:
 
 * A first partial (WRITE) goes to the bank that the write-preference register names,
-  or to the other bank if the preferred one is taken in slot *d* + 2. The register is 0
-  after reset, and each WRITE sets it to the bank that the write did not take.
+  or to the other bank if the preferred one is taken in slot *d* + 2.
 * A pair add (ADD_WB) writes its sum back into the entry's other word, in the bank that
   did not hold its partial.
 
@@ -196,16 +195,40 @@ Otherwise the pair's bank is the one that ``flip`` gives. A WRITE or ADD_WB writ
 partial later goes into the word that the pair add read, its write is decided at
 *d* + 1 or later and falls in slot *d* + 3 or later, after that read in slot *d* + 2.
 
-A four-slice entry whose root chains makes four of its six accesses in the bank of its
-first partial and two in the other, and six and two when its root is deferred. First
-partials that choose their bank alternate between the banks, so the entries of a tile
-divide between them in any arrival order, though not exactly: a WRITE whose bank
-``flip`` fixes also sets the register, and a write turned to the other bank does not
-follow it. A tile whose first 64 beats complete the pairs of one half of its entries
-(the ``paced`` run's waves, section Throughput and latency) makes about 48 accesses in
-each bank for them. A bank is four ``fakeram_256x64`` macros side
-by side, and macro *k* holds lane 2\ *k* in bits 31:0 and lane 2\ *k* + 1 in bits
-63:32. A bank makes one access per cycle.
+The write-preference register (``write_preference``) is 0 after reset and is updated
+by every WRITE. It is set to the bank that the write did not take, except that a WRITE
+whose bank ``flip`` fixes, made after at least seven WRITEs of the same run, sets it
+to the bank that the write took whenever bit 0 of the preference LFSR is 1.
+A run is counted by ``write_run``, which counts WRITEs up to 7 and clears after two
+consecutive cycles in which no beat is decided. The LFSR (``preference_lfsr``) is 16
+bits wide, with the polynomial *x*\ :sup:`16` + *x*\ :sup:`15` + *x*\ :sup:`13` +
+*x*\ :sup:`4` + 1, is 0x0001 after reset and takes one step on every WRITE.
+
+The fixed-bank writes are randomised because such a write would otherwise set the
+register back to the bank of its own entry's first partial. An order that sends the two
+first partials of each entry back to back would then put the first pairs of all the
+entries of a tile into one bank, and their second partials would read and write back in
+that bank alone, two accesses per beat. The first seven WRITEs of a run keep the plain
+alternation, because the latencies that the testbench's directed cases fix exactly
+(a root chained from the ordering buffer, 14 cycles) depend on the banks that a short
+burst of first partials takes.
+
+A four-slice entry whose root chains makes four of its six accesses in the bank that its
+first pair add reads and two in the other. A deferred root adds a write-back and a read
+in the bank of the pair completed last. That is the same bank (six and two) when the
+first pair add comes before the other pair's first partial, and the other bank (four
+and four) when it comes after. First partials that choose their bank in succession
+alternate between the banks, and a write turned to the other bank by a busy slot leaves
+the alternation. A tile whose first 64 beats complete the pairs of one half of its
+entries (the ``paced`` run's waves, section Throughput and latency) therefore makes
+about 48 accesses in each bank for them. Where fixed-bank writes fall among the free
+ones in a run, the split of a tile's entries between the banks is random and has no
+bound. In the ``bank_aware`` order of the arrival-order bench, whose first partials come
+pair by pair as in ``pair_lock``, pair 0 lies in bank 0 in 8 to 23 of the 32 entries of
+a tile (``make orders-bank-aware`` on the RTL of commit ``49813be``, seeds 1 to 4).
+
+A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane 2\ *k*
+in bits 31:0 and lane 2\ *k* + 1 in bits 63:32. A bank makes one access per cycle.
 
 Ordering buffer
 ---------------
@@ -2327,8 +2350,13 @@ Throughput and latency
 
 A four-slice tile is 4 x 32 = 128 beats. At the required 0.75 beats per cycle a tile
 takes 128 / 0.75 = 170.7 cycles, so one tile must finish every 171 cycles, which is
-0.1875 roots per cycle. The limit holds for every arrival order that the interface
-allows, with consecutive tiles in different slots.
+0.1875 roots per cycle. The limit holds for every arrival order that is chosen without
+knowledge of the block's bank choices, with consecutive tiles in different slots. An
+order computed from them can send, after the first partials of both pairs of every
+entry, the second partials of the 32 pairs that one bank holds. Each of these reads that
+bank and writes its pair sum back into it, and the tile then takes about 183 cycles
+(``make orders-bank-aware`` on the RTL of commit ``49813be``, 182.7 to 183.5 over seeds
+1 to 4 at both offered rates).
 
 .. list-table:: Sustained load at 0.75 beats per cycle
    :header-rows: 1
@@ -2345,7 +2373,9 @@ allows, with consecutive tiles in different slots.
      - 1
    * - Each bank
      - 0.5625 on average (three accesses per entry), 0.75 if every root is deferred;
-       up to about 0.62 and 0.87 with a tile's entries split 21 to 11 between the banks
+       (64 + 2\ *k*) / 170.7 in the fuller bank with *k* of a tile's first pair adds
+       there, up to (64 + 4\ *k*) / 170.7 with every root deferred, 0.66 and 0.94 at
+       *k* = 24
      - 1
    * - Egress credits
      - 0.1875 roots, each holding a credit for 9 to 13 cycles
@@ -2356,11 +2386,17 @@ allows, with consecutive tiles in different slots.
 
 Per four-slice entry the banks make six accesses and the adder makes two pair adds and
 one root add. A deferred root costs two more accesses, a write-back and a read, in the
-bank of the entry's first partial, and the root add reads both banks. The entries of a
-tile divide between the banks in any arrival order (section Bank mapping), so the
-tightest resource is the decision and not a bank. With every root deferred a tile
-needs 160 decisions, for its 128 beats and 32 roots, in 171 cycles. A single egress register would give one credit held for about six
-cycles, at most 0.167 roots per cycle, and a tile would take about 192 cycles. Four
+bank of the pair completed last, and the root add reads both banks. In an order chosen
+without knowledge of the bank choices the entries of a tile split between the banks at
+random (section Bank mapping), and the widest split seen there, 24 to 8, keeps the
+fuller bank below one access per cycle even with every root deferred. The tightest
+resource is then the decision and not a bank. The order computed from the bank choices
+makes *k* = 32, so one bank makes 128 accesses per tile, still below 171. But 64 of them
+fall to the 32 beats of the tile's third quarter, which then take about 64 cycles while
+the other bank has little to do. With every root deferred a tile needs 160 decisions,
+for its 128 beats and 32 roots, in 171 cycles. A single egress register would give one
+credit held for about six cycles, at most 0.167 roots per cycle, and a tile would take
+about 192 cycles. Four
 credits cover the average demand. H2 and six credits were chosen from a trial bench of
 the controller, which is not part of the repository. It counted cycles per tile from
 the beats transferred, over a steady-state window that differs from that of the
@@ -2419,7 +2455,7 @@ beats that wait for a bank, for a credit or behind a two-slice root. At idle its
 cost is the clock pin of its gate, whose enable is then low, so its flops do not
 toggle.
 
-.. list-table:: Throughput and latency, sign-off bench check on the current RTL
+.. list-table:: Throughput and latency, testbench runs of ``make sim`` on the RTL of commit ``49813be``
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -2429,7 +2465,7 @@ toggle.
      - Limit
    * - ``tile_cycles``
      - ``workload``
-     - 147.3
+     - 147.5
      - 171
    * - ``tile_cycles``
      - ``paced``, random slice order
@@ -2457,9 +2493,13 @@ halves. It prints the larger of its two figures.
 The arrival-order bench (``psb_orders_tb``, an extra bench of each sign-off file, and
 ``make orders-bench``) sends 32 tiles in one order each, with the epilogue always ready,
 and fails a run above 171 cycles per tile or with a source queue that does not empty.
-Its orders crowd one bank, had the bank been fixed by the address, or the adder:
+Its first four orders would crowd one bank under a bank fixed by the address, or crowd
+the adder. The next three send the two first partials of each entry back to back, which
+would put the first pairs of a tile into one bank if fixed-bank writes always set the
+write preference. The two bank-aware orders (``make orders-bank-aware``) read the bank
+of each pair from the scoreboard and are measurements, outside the limit.
 
-.. list-table:: Arrival-order bench, cycles per tile
+.. list-table:: Arrival-order bench, cycles per tile (``make orders-bench`` and ``make orders-bank-aware`` on the RTL of commit ``49813be``)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -2474,17 +2514,43 @@ Its orders crowd one bank, had the bank been fixed by the address, or the adder:
      - 171
    * - Four partition streams, slices 0 and 1 with their even beats first and slices 2
        and 3 with their odd beats first (``partitions``)
-     - 151.2
+     - 151.0
      - 170.8
      - 171
    * - Slices 0 to 2 of every beat, then the 32 last partials (``last_run``)
-     - 159.3
-     - 170.8
+     - 159.5
+     - 170.5
      - 171
    * - Every slice 0, then every slice 1, 2 and 3 (``slices``)
      - 159.7
      - 170.7
      - 171
+   * - Slices 0 and 2 of each beat back to back, the beats in random order, then every
+       slice 1, then every slice 3 (``pair_lock``)
+     - 161.7
+     - 170.6
+     - 171
+   * - Slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats, slice 1
+       of the odd beats and every slice 3 (``parity``)
+     - 162.1
+     - 170.9
+     - 171
+   * - Slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats with
+       slice 3 of the odd beats, then slice 1 of the odd beats with slice 3 of the even
+       beats (``crossed``)
+     - 161.6
+     - 170.6
+     - 171
+   * - Slices 0 and 2 of each beat back to back, then the second partials of the pairs
+       in bank 0, then those in bank 1 (``bank_aware``, seeds 1 to 4)
+     - 183.0 to 183.5
+     - 182.7 to 183.3
+     - None
+   * - As ``bank_aware`` with the 64 first partials in random order
+       (``bank_aware_random``, seeds 1 to 4)
+     - 182.7 to 183.3
+     - 182.7 to 182.8
+     - None
 
 Verification
 ============
