@@ -864,11 +864,17 @@ Changes in release 2.3
 
 Release 2.3 chooses the bank of each pair per entry, where release 2.2 fixed it by the
 beat number (specification, section Bank mapping). A scoreboard bit of each entry holds the
-choice, and a first partial takes the preferred or the free bank, so the entries of a tile
-divide between the banks in any arrival order. The block now sustains 0.75 beats per cycle
-in every order that the benches send, against the limit of 171 cycles per tile:
+choice. A first partial whose entry holds nothing else takes the preferred bank, or the
+other one when the preferred bank is busy, and each first partial sets the preference to
+the bank that it did not take. From the eighth first partial of a run, one whose bank its
+entry already fixes inverts the preference at random, from a 16-bit LFSR. Where such
+writes fall among the others, as in most orders, the split of a tile's entries between
+the banks is random and has no bound. The block sustains 0.75 beats per cycle in every
+order that the benches send without knowledge of its bank choices, against the limit of
+171 cycles per tile. An order computed from those choices, which no port shows, takes
+about 183 cycles:
 
-.. list-table:: Cycles per tile, release 2.3 (sign-off bench check and arrival-order bench, runs route-16p and route-16)
+.. list-table:: Cycles per tile, release 2.3 (``make sim``, ``make orders-bench`` and ``make orders-bank-aware`` on the RTL of commit ``49813be``)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -877,16 +883,20 @@ in every order that the benches send, against the limit of 171 cycles per tile:
      - Three beats in four cycles
      - Limit
    * - ``workload`` and ``paced`` (the larger of random slice order and waves)
-     - 147.3
+     - 147.5
      - 170.9
      - 171
-   * - Arrival-order bench, four orders
-     - 149.1 to 159.7
-     - 170.7 to 170.8
+   * - Arrival-order bench, seven orders
+     - 149.1 to 162.1
+     - 170.5 to 170.9
      - 171
+   * - Arrival-order bench, two orders computed from the bank choices, seeds 1 to 4
+     - 182.7 to 183.5
+     - 182.7 to 183.3
+     - None
 
 The latency is unchanged, 13 cycles for a four-slice root and 9 for a two-slice root
-(11.30 and 7.82 ns), and a tile of the workload run takes 128.0 ns (147.3 cycles) against
+(11.30 and 7.82 ns), and a tile of the workload run takes 128.2 ns (147.5 cycles) against
 131.1 ns (150.9 cycles) in release 2.2. What is seen at the ports is the same function as in
 release 2.2: every root has the same value and tag. A root may leave in another cycle, and
 roots in another order, than release 2.2 gives for the same input, which the interface
