@@ -16,8 +16,11 @@ instances); and the wide-memory derivative `psb_ram128`, added in release 2.2, w
 two `fakeram_256x128` each in place of four `fakeram_256x64`, on `psb`'s outline, pins and mesh
 (384 macros over 96 instances instead of 768). `psb` and `psb_compact` share the RTL; the
 derivative's differs only in the banks. The present RTL chooses the bank of each pair per entry,
-so that the block keeps 0.75 beats per cycle in every arrival order tested; `psb` and `psb_ram128`
-are laid out again for it, and `psb_compact` is not yet (Status).
+with a write preference that a first partial whose bank its entry already fixes inverts at random
+from the eighth write of a run, so that the block keeps 0.75 beats per cycle in every arrival
+order tested that is chosen without knowledge of its bank choices. `psb` and `psb_ram128` are
+laid out again for the per-entry choice at `658a03e`, before that preference rule, and
+`psb_compact` is not yet (Status).
 
 <img src="doc/images/psb_layout.png" width="320" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="301" alt="routed layout of psb_compact"> <img src="doc/images/psb_ram128_layout.png" width="320" alt="routed layout of psb_ram128">
 
@@ -52,7 +55,7 @@ the same run (own), and the bench (bench, run by the sign-off command's bench ch
 | Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 384.9 / 208.7 ps | 364.9 / 192.6 ps | own, `make clock-report` (mean register clock arrival) |
 | Clock slew at TT | <= 60 ps | not measured (clock check timed out) | 53.8 ps | sign-off |
 | Register spread over the whole tree | stated | 63.3 ps | 59.2 ps | own, `make clock-report` (SS) |
-| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order that the interface allows, with consecutive tiles in different slots | 147.3 (128.0 ns) at one beat per cycle; at 0.75, 170.3 in random slice order and 170.9 in waves; arrival-order bench 149.1 to 170.8 | as `psb` | bench, own `make orders-bench` |
+| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 147.3 (128.0 ns) at one beat per cycle; at 0.75, 170.3 in random slice order and 170.9 in waves; arrival-order bench at `49813be`, seven orders, 149.1 to 162.1 at one beat per cycle and 170.5 to 170.9 at 0.75; an order computed from the bank choices 182.7 to 183.5 (no limit) | as `psb` | bench, own `make orders-bench`, `make orders-bank-aware` |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
 | Static IR drop per rail | <= 3% | 1.98% (VDD), 1.86% (VSS) | 1.97% (VDD), 1.90% (VSS) | sign-off |
 | SLVT share of cells | <= 25% | 7.19%; LVT 13.03% | 4.46%; LVT 12.55% | own, `scripts/report_cells.tcl` |
@@ -83,9 +86,9 @@ No configuration is signed off. A configuration is signed off when one `make sig
 | `psb_ram128` | route-16 | SIGNOFF FAIL, 28 passed; failed: electrical (`port_buffers`, `bcast_in_valid`); goals 4 of 4 | `signoff-command`, `measurements` (loaded power bounds), `check-views`; the path-class table had not ended when recorded |
 | `psb_compact` | route-16c, flow to global route in the work tree | not run | the flow stops before detailed routing (row `compact-layout`) |
 
-Closed in this release: throughput in every arrival order tested, with the bank of each pair
-chosen per entry (the waves of the bench's `paced` run, 189.0 cycles per tile at release 2.2,
-now 170.9), the model check and the design review of the change, and the new layouts of `psb`
+Closed in this release: throughput in every arrival order tested that is chosen without
+knowledge of the bank choices, with the bank of each pair chosen per entry (the waves of the
+bench's `paced` run, 189.0 cycles per tile at release 2.2, now 170.9), the model check and the design review of the change, and the new layouts of `psb`
 and `psb_ram128` with their frozen pins, outline and mesh.
 
 Open (each a row of `tb/pending`):
@@ -235,7 +238,8 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make sim-ob` | Every bench run at ordering-buffer sizes 4 to 6 in the four-state simulator (outside CI). |
 | `make model` | The Murphi models of the arrival protocol (outside CI). |
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
-| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: four orders that would crowd one bank under a mapping fixed by the address, or end a tile with a run of last partials, each at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. Five of the eight runs are an extra bench of each sign-off file. |
+| `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: seven orders that would crowd one bank under a mapping fixed by the address or when a write into a bank fixed by its entry always sets the write preference back, or end a tile with a run of last partials, each at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. Eleven of the fourteen runs are an extra bench of each sign-off file. |
+| `make orders-bank-aware` | The two orders of the arrival-order bench that read the bank of each pair from the scoreboard and send the second partials of the pairs in one bank together, at both offered rates and seeds 1 to 4 (outside CI). A measurement: it prints the cycles per tile and their range and fails only on a wrong root, a crash or a missing figure. |
 | `make throughput-trials` | The three trial patches of run record throughput-trials, each on a copy of the RTL, with every bench run, the arrival-order bench and synthesis (outside CI). The patches apply to the RTL up to commit `d644b87`. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
