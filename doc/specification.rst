@@ -2680,15 +2680,15 @@ protocol models* gives them in full.
      - Result
    * - Message model
      - 14,199,068
-     - 174 to 189
+     - 106
      - No error
    * - Pipeline model
-     - 10,669,027
-     - 278 to 295
+     - 8,626,203
+     - 186
      - No error
    * - Pipeline model, search without the G mask
-     - 9,260,731
-     - 268
+     - 6,028,505
+     - 137
      - Stale root-ready candidate (F1)
 
 .. list-table:: Findings of the model check
@@ -2713,10 +2713,12 @@ protocol models* gives them in full.
      - Rules stated in section Slots, configuration and tags. Bench ``two_slice`` and
        ``directed``.
 
-The table gives the runs with the bank chosen per entry, at four threads. The pipeline
-model follows the RTL's bank rule exactly, with the write preference and the write-back
-bank in each record. The message model counts no bank slots, so a first partial with a
-free bank takes bank 0 there. The models fixed the rules on the G bypass, the search mask, the chained write-back
+The table gives the runs with the bank chosen per entry, at eight threads. The pipeline
+model follows the RTL's bank rule with the write-back bank in each record, but holds no
+write preference. Every cycle in which a first partial with a free bank is a candidate
+is explored with each bank preferred, so the model covers any rule for the preference.
+The message model counts no bank slots, so a first partial with a free bank takes bank 0
+there. The models fixed the rules on the G bypass, the search mask, the chained write-back
 slot, the release of a decided H or H2 and of a chain entry, the drain and the
 egress timing, which are given in the sections above. The chained write-back slot was
 also checked freed, and both choices pass. The models leave out the floating-point
@@ -2724,9 +2726,9 @@ arithmetic, reset, the error port timing, the broadcast bus and the search over 
 entries. At their sizes H2 never passes H, since a beat behind a two-slice root that
 waits for a credit always finds a free bank and is decided from the skid, and a beat is
 never decided as the first partial of a pair while its sibling waits in the ordering
-buffer. Both cases are covered by the bench's ``directed`` run. The pipeline model takes
-close to the five minutes that a model may take. A
-run with a fourth slot did not finish within 10 minutes.
+buffer. Both cases are covered by the bench's ``directed`` run. On four threads of a busy
+machine the pipeline model runs past the five minutes that a model may take, so it is run
+on eight. A run with a fourth slot did not finish within 10 minutes.
 
 
 Decisions where the plan was open

@@ -128,7 +128,6 @@ var
   fifo_count: 0..FIFO_ENTRIES;
   port: root_t;
   port_valid: boolean;
-  write_preference: bank_t;
 
   -- checker and sender state
   gen: array [slot_t] of gen_t;
@@ -297,7 +296,7 @@ begin
 end;
 
 -- what a beat would do if decided now
-procedure plan_beat(e: slot_t; i: slice_t; s_in: 0..1;
+procedure plan_beat(e: slot_t; i: slice_t; s_in: 0..1; preference: bank_t;
                     var kind: op_kind; var ok: boolean; var reserve: boolean; var partner: age_or_none;
                     var b: bank_t; var write_back: bank_t);
 var p: pair_t; state: pair_state; other: pair_state; age: age_or_none;
@@ -312,7 +311,7 @@ begin
   if state = EMPTY then
     kind := WRITE;
     if other = EMPTY then
-      b := write_preference;
+      b := preference;
       if bank_busy_near(b) then
         b := 1 - b;
       endif;
@@ -412,21 +411,36 @@ begin
   departed[root.data.entry][root.data.gen] := true;
 end;
 
-function free_write_ahead(): boolean;
+function free_bank(e: slot_t; i: slice_t): boolean;
+var p: pair_t;
 begin
-  for s: slot_t do
-    if plan_has_next_tile(s) & gen[s] = 0 then
+  p := pair_of(e, i);
+  return view_pair(e, p) = EMPTY & view_pair(e, 1 - p) = EMPTY;
+end;
+
+-- a candidate of this cycle is a first partial with a free bank
+function preference_read(): boolean;
+begin
+  if ob_count > 0 then
+    if free_bank(ob_beat[0].slot, ob_beat[0].slice) then
       return true;
     endif;
-    if view_pair(s, 0) = EMPTY & view_pair(s, 1) = EMPTY & !view_done(s) then
+  endif;
+  if ob_count > 1 then
+    if free_bank(ob_beat[1].slot, ob_beat[1].slice) then
       return true;
     endif;
-  endfor;
+  endif;
+  if skid_count > 0 then
+    if classify(skid[0]) = ACCEPTED then
+      return free_bank(skid[0].slot, skid[0].slice);
+    endif;
+  endif;
   return false;
 end;
 
 -- one clock cycle
-procedure cycle(offer: boolean; packet: packet_t; ready: boolean);
+procedure cycle(offer: boolean; packet: packet_t; ready: boolean; preference: bank_t);
 var
   s_class: class_t;
   s_kind: op_kind; s_ok: boolean; s_reserve: boolean; s_partner: age_or_none;
@@ -460,6 +474,7 @@ var
   beat: beat_t;
   taken: ob_t;
   free_write: boolean;
+  previous: age_or_none;
   left_word: boolean;
 begin
   -- candidate still root-ready
@@ -492,19 +507,19 @@ begin
 
   h_ok := false;
   if ob_count > 0 then
-    plan_beat(ob_beat[0].slot, ob_beat[0].slice, s_in, h_kind, h_ok, h_reserve, h_partner,
-              h_bank, h_write_back);
+    plan_beat(ob_beat[0].slot, ob_beat[0].slice, s_in, preference, h_kind, h_ok, h_reserve,
+              h_partner, h_bank, h_write_back);
   endif;
 
   h2_ok := false;
   if ob_count > 1 then
-    plan_beat(ob_beat[1].slot, ob_beat[1].slice, s_in, h2_kind, h2_ok, h2_reserve, h2_partner,
-              h2_bank, h2_write_back);
+    plan_beat(ob_beat[1].slot, ob_beat[1].slice, s_in, preference, h2_kind, h2_ok, h2_reserve,
+              h2_partner, h2_bank, h2_write_back);
   endif;
 
   s_ok := false;
   if s_class = ACCEPTED then
-    plan_beat(skid[0].slot, skid[0].slice, 0, s_kind, s_ok, s_reserve, s_partner,
+    plan_beat(skid[0].slot, skid[0].slice, 0, preference, s_kind, s_ok, s_reserve, s_partner,
               s_bank, s_write_back);
   endif;
 
@@ -635,7 +650,24 @@ begin
   endif;
   cover "first partial of pair 0 takes bank 1" free_write & new_op.pair = 0 & new_op.bank = 1;
   cover "first partial takes the other bank, the preferred one busy"
-    free_write & new_op.bank != write_preference;
+    free_write & new_op.bank != preference;
+
+  -- write records live to age 2
+  previous := 0;
+  if free_write then
+    for j := 2 to 1 by -1 do
+      if ops[j].valid then
+        if ops[j].kind = WRITE then
+          previous := j;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if previous > 0 then
+    cover "first partial takes the bank that a fixed write just took"
+      new_op.bank = preference & ops[previous].bank = new_op.bank
+      & view_pair(ops[previous].entry, 1 - ops[previous].pair) != EMPTY;
+  endif;
 
   -- the pair add reads its partial at age 2, and this write lands two cycles later
   left_word := false;
@@ -861,9 +893,6 @@ begin
   if new_op.valid & new_op.kind = CHAIN_OB then
     ops[partner + 1].chained := true;
   endif;
-  if new_op.valid & new_op.kind = WRITE then
-    write_preference := 1 - new_op.bank;
-  endif;
 
   -- records past their last use are dropped
   for k: age_t do
@@ -968,11 +997,6 @@ begin
   port_valid := port_loads | (port_valid & !ready);
   if !port_valid then
     undefine port;
-  endif;
-
-  -- each tile has one free first partial, and the preference is dropped once none is left
-  if !free_write_ahead() then
-    undefine write_preference;
   endif;
 
   -- root-ready candidate for the next cycle
@@ -1117,31 +1141,33 @@ begin
   fifo_count := 0;
   undefine port;
   port_valid := false;
-  write_preference := 0;
   extra_left := EXTRA_PACKETS;
   next_tile_sent := 0;
   finished := false;
 end;
 
-ruleset ready: boolean do
+-- the write preference is not held but chosen in every cycle, which covers any rule for it
+-- preference 1 is offered only when a candidate reads it, so that no cycle is fired twice
+ruleset ready: boolean; preference: bank_t do
   rule "no beat offered"
-    !ready | port_valid
+    (!ready | port_valid) & (preference = 0 | preference_read())
   ==>
   var packet: packet_t;
   begin
     undefine packet;
-    cycle(false, packet, ready);
+    cycle(false, packet, ready, preference);
   end;
 end;
 
-ruleset ready: boolean; s: slot_t; i: slice_t; what: send_t do
+ruleset ready: boolean; preference: bank_t; s: slot_t; i: slice_t; what: send_t do
   rule "beat taken"
     (!ready | port_valid) & skid_count <= 1 & can_send(s, i, what)
+    & (preference = 0 | preference_read())
   ==>
   var packet: packet_t;
   begin
     make_packet(s, i, what, packet);
-    cycle(true, packet, ready);
+    cycle(true, packet, ready, preference);
   end;
 end;
 
