@@ -267,7 +267,7 @@ check-model:
 
 # protocol model check, outside CI
 model:
-	$(MAKE) -C murphi
+	$(MAKE) -C murphi BUILD=$(CURDIR)/build/murphi
 
 measure-final: final views
 	$(MAKE) -j3 measure $(measure_final)
