@@ -119,10 +119,10 @@ proc drives_clock {inst} {
   return 0
 }
 
-# a cell with 40 ps of setup slack at SS is tried in the slower flavour and keeps it above 30 ps; at 869 ps
+# a cell with 25 ps of setup slack at SS is tried in the slower flavour and keeps it above 15 ps; at 869 ps
 # the sign-off timer read up to 11 ps less than the router on the swapped paths
-set recovery_slack 40.0
-set recovery_margin 30.0
+set recovery_slack 25.0
+set recovery_margin 15.0
 set db [ord::get_db]
 foreach {from to} {SL L L R} {
   set swapped {}
