@@ -37,14 +37,16 @@ foreach inst [$block getInsts] {
 # RVT buffers only, since the tree never rests and its leakage counts in every copy of the block. Skew is
 # held to 30 ps, the distance that a port register may stand from the mean arrival. A slew of 75 ps at the
 # slow corner reads about 52 ps at typical, under the limit of 60, and takes a third fewer buffers than 60
-# would. Only the root levels get double spacing, because the leaf nets are many and short and the strips
+# would. BUFx4 stays out of the tree: the builder took it for most leaves of 5 to 11 registers, 1,266 buffers
+# in all, and a mean register arrival of 429 ps at the slow corner, against 954 buffers and 359 ps without it.
+# Only the root levels get double spacing, because the leaf nets are many and short and the strips
 # already carry the broadcast bus. Options and a balancing step that only the router's own tree builder
 # has come from its make include.
 set tool_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -tree_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -buf_list {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 30 \
   -max_slew 75 \
   -apply_ndr root_only \
