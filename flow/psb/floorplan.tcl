@@ -432,7 +432,55 @@ for {set k 0} {$k < $pairs} {incr k} {
 # their enables from xbar_in_valid run along the edge and not down into the macro row and the south strip
 set skid [with_fanin [standard_cells $skid_cells]]
 set skid_bottom [expr {$core_top - $row_height * ceil([cell_area $skid] / $skid_density / ($core_right - $core_left) / $row_height)}]
-make_region skid $core_left $skid_bottom $core_right $core_top $skid
+
+# with skid_sections, the band is cut halfway between the data pins of neighbouring gate groups and each
+# register goes into the section over its own pin, its gate with it. Left to the whole band, the placer once
+# drew the wide-memory derivative's skid registers a mean 66 um from their pins, so that every skid gate
+# clocked registers along the whole edge, took its clock from high in the tree and missed the enable budget.
+proc pin_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  set box [$bterm getBBox]
+  return [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+}
+
+proc skid_bit_pin {bit} {
+  if {$bit < 256} { return "xbar_in_data\[$bit\]" }
+  return "xbar_in_tag\[[expr {$bit - 256}]\]"
+}
+
+if {[info exists skid_sections] && $skid_sections} {
+  set cuts [list $core_left]
+  for {set group 1} {$group < 4} {incr group} {
+    lappend cuts [expr {([pin_x [skid_bit_pin [expr {64 * $group - 1}]]] + [pin_x [skid_bit_pin [expr {64 * $group}]]]) / 2}]
+  }
+  lappend cuts $core_right
+  set section_of_group {}
+  for {set group 0} {$group < 5} {incr group} {
+    set x [pin_x [skid_bit_pin [expr {64 * $group}]]]
+    for {set section 0} {$section < 3 && $x >= [lindex $cuts [expr {$section + 1}]]} {incr section} {}
+    lappend section_of_group $section
+  }
+  set members [lrepeat 4 {}]
+  foreach inst [standard_cells $skid_cells] {
+    set name [$inst getName]
+    if {[regexp {stored\\?\[([0-9]+)\\?\]} $name -> bit]} {
+      set x [pin_x [skid_bit_pin $bit]]
+      for {set section 0} {$section < 3 && $x >= [lindex $cuts [expr {$section + 1}]]} {incr section} {}
+    } elseif {[regexp {groups\\?\[([0-9]+)\\?\]} $name -> group]} {
+      set section [lindex $section_of_group $group]
+    } else {
+      error "skid cell $name has neither a bit nor a group"
+    }
+    lset members $section [concat [lindex $members $section] [list $inst]]
+  }
+  for {set section 0} {$section < 4} {incr section} {
+    make_region skid_$section [lindex $cuts $section] $skid_bottom [lindex $cuts [expr {$section + 1}]] $core_top \
+      [with_fanin [lindex $members $section]]
+  }
+} else {
+  make_region skid $core_left $skid_bottom $core_right $core_top $skid
+}
 
 # with a bus density above 0, each broadcast half is held in a band at the east end of its strip, beside the
 # skid band or under the lanes, whose width follows from its area at that density; the halves then drive the
@@ -443,6 +491,17 @@ if {$bcast_density > 0} {
     set members [with_fanin [standard_cells [list u_bcast.$half.*]]]
     set band [expr {$site_width * ceil([cell_area $members] / $bcast_density / ($top - $bottom) / $site_width)}]
     make_region bcast_$half [expr {$core_right - $band}] $bottom $core_right $top $members
+  }
+}
+
+# partial placement blockages (left, bottom, right, top in um, and the highest density in percent) thin the
+# logic where global routing ran short of tracks
+if {[info exists partial_blockages]} {
+  foreach blockage $partial_blockages {
+    lassign $blockage left bottom right top density
+    set box [odb::dbBlockage_create [ord::get_db_block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
+    $box setMaxDensity $density
+    puts [format "partial blockage: %.1f x %.1f um at %.0f%%" [expr {$right - $left}] [expr {$top - $bottom}] $density]
   }
 }
 

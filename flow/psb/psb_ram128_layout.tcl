@@ -8,6 +8,9 @@ set pin_plan_exact 1
 set pin_plan_die_width 192.24
 set pin_plan_die_height 129.60
 
+# the skid band in four sections, each register over its data pin
+set skid_sections 1
+
 # two facing pairs of 84 um macros, centred; each channel holds its pair's four lanes and both banks' B0
 # registers of that pair
 set lanes_in_channel 1
