@@ -494,17 +494,6 @@ if {$bcast_density > 0} {
   }
 }
 
-# partial placement blockages (left, bottom, right, top in um, and the highest density in percent) thin the
-# logic where global routing ran short of tracks
-if {[info exists partial_blockages]} {
-  foreach blockage $partial_blockages {
-    lassign $blockage left bottom right top density
-    set box [odb::dbBlockage_create [ord::get_db_block] [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
-    $box setMaxDensity $density
-    puts [format "partial blockage: %.1f x %.1f um at %.0f%%" [expr {$right - $left}] [expr {$top - $bottom}] $density]
-  }
-}
-
 save_stage floorplan
 
 set outline [open $build_dir/floorplan/${design}_outline.txt w]
