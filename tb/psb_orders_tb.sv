@@ -81,6 +81,10 @@ module psb_orders_tb;
   longint bank_wait_cycles;
   int split_low;
   int split_high;
+  int one_bank_tiles;
+  int split_tiles;
+  int stream_lag [4];
+  int stream_service [4];
   packet_t queue [$];
   bit queue_first [$];
 
@@ -225,6 +229,21 @@ module psb_orders_tb;
     push_shuffled(second);
   endfunction
 
+  // one stream per slice in beat order, the stream of slice s starting stream_lag[s] rounds late; in every
+  // round each stream that has started and has beats left sends one, the streams taken in service order
+  function automatic void streams_order();
+    int rounds = BEATS;
+    foreach (stream_lag[slice])
+      if (BEATS + stream_lag[slice] > rounds)
+        rounds = BEATS + stream_lag[slice];
+    for (int round = 0; round < rounds; round++)
+      foreach (stream_service[k]) begin
+        int beat = round - stream_lag[stream_service[k]];
+        if (beat >= 0 && beat < BEATS)
+          tile_order.push_back({2'(stream_service[k]), 5'(beat)});
+      end
+  endfunction
+
   // slices 0 and 2 of every beat, pair by pair with the beats in random order or all in random order;
   // the second partials follow as the design chooses the banks
   function automatic void bank_aware_first_half(bit pair_by_pair);
@@ -289,13 +308,8 @@ module psb_orders_tb;
     tile_order.push_back({2'(2 * bank0_pair(tile_slot, beat) + 1), 5'(beat)});
     if (bank_aware_left.size() == 0) begin
       logic [6:0] bank1 [$];
-      int pair0_in_bank0 = 0;
-      for (int other = 0; other < BEATS; other++) begin
+      for (int other = 0; other < BEATS; other++)
         bank1.push_back({2'(3 - 2 * bank0_pair(tile_slot, other)), 5'(other)});
-        pair0_in_bank0 += int'(bank0_pair(tile_slot, other) == 0);
-      end
-      split_low = (pair0_in_bank0 < split_low) ? pair0_in_bank0 : split_low;
-      split_high = (pair0_in_bank0 > split_high) ? pair0_in_bank0 : split_high;
       push_shuffled(bank1);
       second_half_due = 0;
     end
@@ -327,6 +341,8 @@ module psb_orders_tb;
       bank_aware_first_half(1);
     else if (order == "bank_aware_random")
       bank_aware_first_half(0);
+    else if (streams())
+      streams_order();
     else
       partition_order();
     tiles_made++;
@@ -424,6 +440,55 @@ module psb_orders_tb;
     return order == "bank_aware" || order == "bank_aware_random";
   endfunction
 
+  function automatic bit streams();
+    return order == "skew" || order == "instep" || order == "instep_lock";
+  endfunction
+
+  // lags and service order of the stream orders, one digit per slice and per place
+  function automatic bit read_streams(output string lags, output string service);
+    bit served [4] = '{0, 0, 0, 0};
+    lags = "0000";
+    service = (order == "instep_lock") ? "0213" : "0123";
+    if (order == "skew") begin
+      void'($value$plusargs("lags=%s", lags));
+      void'($value$plusargs("service=%s", service));
+    end
+    if (lags.len() != 4 || service.len() != 4)
+      return 0;
+    for (int k = 0; k < 4; k++) begin
+      if (lags.getc(k) < "0" || lags.getc(k) > "9" || service.getc(k) < "0" || service.getc(k) > "3")
+        return 0;
+      stream_lag[k] = int'(lags.getc(k)) - int'("0");
+      stream_service[k] = int'(service.getc(k)) - int'("0");
+      if (served[stream_service[k]])
+        return 0;
+      served[stream_service[k]] = 1;
+    end
+    return 1;
+  endfunction
+
+`ifdef ORDERS_READ_BANKS
+  // The bank split of a tile is counted as its roots leave, when every flip of the slot is final; it
+  // holds until the slot's next tile. The slots keep their reset configuration, so the tile is the slot.
+  int split_roots [SLOTS];
+  int split_pair0 [SLOTS];
+
+  always @(negedge clk)
+    if (cycle != 0 && rst_n && epi_out_valid === 1'b1 && epi_out_ready) begin
+      automatic int slot = int'(epi_out_tag[12:5]) % SLOTS;
+      split_roots[slot]++;
+      split_pair0[slot] += int'(bank0_pair(slot, int'(epi_out_tag[4:0])) == 0);
+      if (split_roots[slot] == BEATS) begin
+        split_low = (split_pair0[slot] < split_low) ? split_pair0[slot] : split_low;
+        split_high = (split_pair0[slot] > split_high) ? split_pair0[slot] : split_high;
+        one_bank_tiles += int'(split_pair0[slot] == 0 || split_pair0[slot] == BEATS);
+        split_tiles++;
+        split_roots[slot] = 0;
+        split_pair0[slot] = 0;
+      end
+    end
+`endif
+
   function automatic bit measuring();
     return model.tile_finish.size() >= SKIP && model.tile_finish.size() < TILES - SKIP;
   endfunction
@@ -517,11 +582,14 @@ module psb_orders_tb;
              queue_longest, queue_busy_longest, queue_text);
     if (tile_cycles >= 0.0)
       $display("FIGURE tile_cycles %0.1f", tile_cycles);
+`ifdef ORDERS_READ_BANKS
+    $display("pair 0 in bank 0 in %0d to %0d of the %0d entries of a tile", split_low, split_high, BEATS);
+    $display("pair 0 of every entry in one bank in %0d of %0d tiles", one_bank_tiles, split_tiles);
+`endif
 
     // the limit holds only for orders chosen without knowledge of the bank choices
     if (bank_aware()) begin
       $display("source idle for %0d cycles waiting for the bank choices", bank_wait_cycles);
-      $display("pair 0 in bank 0 in %0d to %0d of the %0d entries of a tile", split_low, split_high, BEATS);
       $display("order %s is computed from the bank choices, so the limit of %0.1f is not applied", order, TILE_CYCLES_LIMIT);
     end else begin
       if (tile_cycles > TILE_CYCLES_LIMIT)
@@ -558,6 +626,8 @@ module psb_orders_tb;
     bank_wait_cycles = 0;
     split_low = BEATS;
     split_high = 0;
+    one_bank_tiles = 0;
+    split_tiles = 0;
     queue.delete();
     queue_first.delete();
     ingress_taken = 0;
@@ -610,9 +680,21 @@ module psb_orders_tb;
     join_none
 
     if (order != "bank0_first" && order != "partitions" && order != "last_run" && order != "slices" && order != "pair_lock"
-        && order != "parity" && order != "crossed" && !bank_aware() || offered_percent < 1 || offered_percent > 100) begin
+        && order != "parity" && order != "crossed" && !bank_aware() && !streams() || offered_percent < 1
+        || offered_percent > 100) begin
       fail($sformatf("unknown order %s or offered share %0d%%", order, offered_percent));
       finish_fail();
+    end
+    if (streams()) begin
+      string lags;
+      string service;
+      if (!read_streams(lags, service)) begin
+        fail($sformatf("lags %s or service order %s not valid, which need four digits, lags of 0 to 9 and each slice served once",
+                       lags, service));
+        finish_fail();
+      end
+      $display("streams of slices 0 to 3 start %0d, %0d, %0d and %0d rounds late and are served in the order %s",
+               stream_lag[0], stream_lag[1], stream_lag[2], stream_lag[3], service);
     end
 `ifndef ORDERS_READ_BANKS
     if (bank_aware()) begin
