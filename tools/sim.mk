@@ -424,6 +424,43 @@ orders-bank-aware:
 	if [ -n "$$failed" ]; then echo "orders-bank-aware: failed:$$failed"; exit 1; fi; \
 	echo "orders-bank-aware: every run gave its figure, against the limit of 171 for orders chosen without the bank choices"
 
+# the stream orders of the arrival-order bench, each slice sending its beats in beat order: skewed streams in three
+# lags and service orders, and streams in step. The limit and the queue rule apply as in orders-bench; the bench is
+# built with ORDERS_READ_BANKS, which adds each run's bank split to the results. Not a step of make signoff.
+STREAMS_DIR ?= $(BUILD)/orders-streams
+STREAMS_RUNS := '+order=skew +lags=0201 +service=0213' '+order=skew +lags=0201 +service=0213 +offered=90' \
+  '+order=skew +lags=0201 +service=0213 +offered=75' '+order=skew +lags=0102 +service=2031' \
+  '+order=skew +lags=0220 +service=2031' '+order=instep' '+order=instep +offered=75' '+order=instep_lock' \
+  '+order=instep_lock +offered=75'
+
+.PHONY: orders-streams
+
+orders-streams:
+	@mkdir -p $(STREAMS_DIR)
+	@rm -f $(STREAMS_DIR)/results.txt
+	@printf '%s\n' $(STREAMS_RUNS) > $(STREAMS_DIR)/runs.txt
+	@failed=""; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(STREAMS_DIR)/$$name.log; \
+	  timeout 600 $(SIM) sim --threads 2 --cache $(STREAMS_DIR)/cache --top psb_orders_tb +define+ORDERS_READ_BANKS \
+	    -f $(ORDERS_RTL) $(ORDERS_MODELS) $(SIM_CELLS) $(ORDERS_BENCH) \
+	    $$args +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  figure=$$(awk '/^FIGURE tile_cycles / {print $$3}' $$log); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ -n "$$figure" ] \
+	     && ! grep -qE "^BENCH FAIL|assertion failed" $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$name"; \
+	  fi; \
+	  echo "$$name: $${figure:-no} cycles per tile, $$result (exit $$status)" >> $(STREAMS_DIR)/results.txt; \
+	  grep -hE '^(error|ERROR|source queue|pair 0)' $$log | sed 's/^/  /' >> $(STREAMS_DIR)/results.txt; \
+	done < $(STREAMS_DIR)/runs.txt; \
+	cat $(STREAMS_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "orders-streams: failed:$$failed"; exit 1; fi; \
+	echo "orders-streams: all runs passed"
+
 # the throughput trials of run record throughput-trials: each patch applied to a copy of the RTL, with every
 # run of the bench, the arrival-order bench and a synthesis of the copy; the RTL itself is not changed
 THROUGHPUT_TRIALS ?= 1 2 3
