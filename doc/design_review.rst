@@ -885,15 +885,92 @@ may take, the reads against their writes, the bank slots that the records claim,
        split about 21 to 11 between the banks. The plan said that the accesses split
        evenly in every order.
      - Minor
-     - The specification states the rule as built and the uneven split. A preference
-       that only the choosing WRITEs set was tried. The figures hardly moved (``paced``
-       170.9, ``workload`` 148.8), and ``directed`` failed, because its chain-from-buffer
-       cases count on a write-back holding the skid beat and saw roots after 13 cycles
-       instead of 14. The rule stays.
+     - The rule was changed for P1, and the split is now random (P1 to P4).
      - Bench ``directed`` and ``paced``
    * - B4
      - The plan's bank load row gave the mean in every order, while an uneven split gives
        up to about 0.62 accesses per cycle in one bank, 0.87 with every root deferred.
      - Minor
-     - The row gives both figures. Both stay below one access per cycle.
+     - The row gives the fuller bank's load as a function of the split (P1).
      - Specification, section Throughput and latency
+
+
+Release 2.3: write preference with random inversion
+---------------------------------------------------
+
+The write preference of release 2.3 is set by every WRITE to the bank that the write did
+not take, and a WRITE whose bank ``flip`` fixes set it back to the bank of its own
+entry's first partial. P1 is the failing case that the arrival-order bench showed. The
+changed rule (specification, section Bank mapping) was then read by a reviewer with no
+part in it, who had the requirements, the specification and the RTL, and who worked
+arrival orders built from partition streams through it in a bench of their own (P2 to
+P6). No fault could be shown in the LFSR's period and reset, the run count behind the
+gated clock, the busy-bank override, two-slice slots, or the orders of the arrival-order
+bench at 20 further seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Slice 0 and slice 2 of each beat sent back to back: each fixed-bank WRITE sets the
+       preference back, 28 to 32 of a tile's first pairs go to one bank, and the slice-1
+       beats then read and write back in that bank alone. Orders ``pair_lock`` and
+       ``parity`` took 178.7 to 179.8 cycles per tile.
+     - Serious
+     - From the eighth WRITE of a run, a fixed-bank WRITE inverts the preference when an
+       LFSR bit is 1. ``pair_lock`` and ``parity`` 161.7 and 162.1 (every cycle), 170.6
+       and 170.9 (three in four).
+     - Arrival-order bench, extra bench of each sign-off file
+   * - P2
+     - Four partition streams in beat order, slices 0 and 2 together, slice 3 one beat
+       and slice 1 two beats behind, passed as slice 0, 2, 1, 3. At full load the
+       ordering buffer is full, every root is deferred, and the decision needs 160 slots
+       a tile. The random banks make reads and write-backs meet, which cost 15.0
+       decision slots a tile against 8.5 with the plain alternation: 174.5 cycles per
+       tile with a beat offered in every cycle and 173.6 at 90%, against 168.5 and 142.3
+       before the change. At three in four it keeps up (170.7).
+     - Serious
+     - None yet. A rule that keeps these streams regular and still divides the first
+       pairs of ``pair_lock`` and ``parity`` was not found in this release; the miss is
+       listed.
+     - ``make orders-streams``, listed in the pending list
+   * - P3
+     - Partitions in step, served in the order 0, 1, 2, 3: 160.0 cycles per tile
+       against 128.0 before the change, since every root is deferred from the first
+       deferred one on.
+     - Moderate
+     - None. The limit is met; the headroom after an egress stall is smaller.
+     - ``make orders-streams``
+   * - P4
+     - The split of a tile's first pairs is not bounded in every order. Partitions in step
+       served 0, 2, 1, 3 at three in four end every run before its eighth WRITE, because a
+       write-back slot that is counted busy leaves two cycles without a decision, and
+       every tile has all 32 first pairs in one bank. Beside four-slice slots, a two-slice
+       slot's busy-bank override decides the bank, and the four-slice tiles split 32 to 0.
+       The in-step split is the same with the rule before the change.
+     - Moderate
+     - The specification no longer claims a split in every order. Both orders keep up,
+       because their roots chain through the ordering buffer.
+     - ``make orders-streams``; specification, section Bank mapping
+   * - P5
+     - At three in four a run's figure moves by up to 0.4 cycles with the seed:
+       ``bank0_first`` gives 171.1 on seeds 18 and 30 with this rule and with the one
+       before, with a source queue of at most two beats that empties at every tile's end.
+     - Moderate
+     - None in the design. The sign-off runs keep their seeds; a figure of 171.1 with an
+       emptying queue is the tiles' end-time jitter and not a lost rate.
+     - Arrival-order bench
+   * - P6
+     - From its reset value the LFSR gives the fixed-bank WRITEs of the first tile after
+       a reset mostly 0, so that tile splits unevenly (23 to 9 in ``pair_lock`` at three
+       in four, 32 to 0 with bursts of six beats and two idle cycles).
+     - Minor
+     - None. Only the first tile after a reset is affected, and the bench's runs keep up.
+     - Arrival-order bench
+

@@ -223,7 +223,10 @@ the alternation. A tile whose first 64 beats complete the pairs of one half of i
 entries (the ``paced`` run's waves, section Throughput and latency) therefore makes
 about 48 accesses in each bank for them. Where fixed-bank writes fall among the free
 ones in a run, the split of a tile's entries between the banks is random and has no
-bound. In the ``bank_aware`` order of the arrival-order bench, whose first partials come
+bound. Where runs end before their eighth WRITE, or a busy bank turns the writes, the
+plain alternation or the override decides, and a tile can hold every first pair in one
+bank (partitions in step at three beats in four, or four-slice tiles beside a two-slice
+slot). Those orders keep up, because their roots chain through the ordering buffer. In the ``bank_aware`` order of the arrival-order bench, whose first partials come
 pair by pair as in ``pair_lock``, pair 0 lies in bank 0 in 8 to 23 of the 32 entries of
 a tile (``make orders-bank-aware`` on the RTL of commit ``49813be``, seeds 1 to 4).
 
@@ -2357,6 +2360,13 @@ entry, the second partials of the 32 pairs that one bank holds. Each of these re
 bank and writes its pair sum back into it, and the tile then takes about 183 cycles
 (``make orders-bank-aware`` on the RTL of commit ``49813be``, 182.7 to 183.5 over seeds
 1 to 4 at both offered rates).
+
+One order chosen without that knowledge misses the limit at present, when more than
+0.75 beats per cycle are offered: four partition streams in beat order, slices 0 and 2
+together and slices 3 and 1 one and two beats behind, take 174.5 cycles per tile with a
+beat offered in every cycle and 173.6 at 90%, and keep up at three beats in four
+(``make orders-streams``; design review, row P2). Every root is then deferred, and the
+random banks make reads and write-backs meet in the decision slots.
 
 .. list-table:: Sustained load at 0.75 beats per cycle
    :header-rows: 1
