@@ -240,6 +240,7 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make sim SIM_TEST=workload` | One bench run in the four-state simulator. |
 | `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: seven orders that would crowd one bank under a mapping fixed by the address or when a write into a bank fixed by its entry always sets the write preference back, or end a tile with a run of last partials, each at one beat per cycle and at three in four cycles. A run fails above 171 cycles per tile or on a source queue that grows without bound. Eleven of the fourteen runs are an extra bench of each sign-off file. |
 | `make orders-bank-aware` | The two orders of the arrival-order bench that read the bank of each pair from the scoreboard and send the second partials of the pairs in one bank together, at both offered rates and seeds 1 to 4 (outside CI). A measurement: it prints the cycles per tile and their range and fails only on a wrong root, a crash or a missing figure. |
+| `make orders-streams` | The stream orders of the arrival-order bench (one stream per slice in beat order, some starting a beat or two late, served in a fixed order each round), nine runs at the bench's own limit and queue rule (outside CI and `make signoff`). Four of them fail at present (row `orders-streams`). |
 | `make throughput-trials` | The three trial patches of run record throughput-trials, each on a copy of the RTL, with every bench run, the arrival-order bench and synthesis (outside CI). The patches apply to the RTL up to commit `d644b87`. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
