@@ -166,6 +166,13 @@ Records
   adds, the layout stages of the three configurations, and ``make signoff`` for ``psb`` and
   ``psb_ram128`` at ``658a03e``; ``psb_compact`` stops at global route.
 
+- ``route-17.rst``: the write preference inverted at random after fixed-bank writes
+  (``49813be``), the bench figures before and after with the stream orders that the review
+  found failing, the rules tried and taken back, the skid band in sections, the tree without
+  BUFx4 and the leakage recovery from 25 ps, the layout stages of ``psb`` and ``psb_ram128``
+  and the four layouts of ``psb_compact`` that stop at global route, and ``make signoff`` for
+  ``psb`` (route-17p) and ``psb_ram128`` (route-17) at ``72fb105``.
+
 ``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout runs route-13p and
 route-14p rebuilt byte for byte), route-13 (``psb_compact``, rebuilt by run route-14c) and
 route-14 (``psb_ram128``), written by the sign-off command's ``--record``.

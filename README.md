@@ -4,7 +4,7 @@ Pinyon-PSB is the split-K partial-sum reduction buffer of a training accelerator
 takes FP32 partial tiles of 16 x 16 values from two or four partitions over the crossbar, in any
 order, adds each beat's partials in the fixed order (s0 + s1) + (s2 + s3) with IEEE round to nearest
 even, and sends the root sums to the epilogue. A 512-bit operand-broadcast bus of a neighbour passes
-through it in exactly two cycles. It is one flat ASAP7 block of about 60,700 placed cells (49,482 at
+through it in exactly two cycles. It is one flat ASAP7 block of about 61,000 placed cells (49,844 at
 synthesis) and eight `fakeram_256x64` macros (four `fakeram_256x128` in the wide-memory derivative),
 clocked at 1.15 GHz (869 ps at SS), with fine-grained clock gating and operand isolation, and it is
 instantiated 96 times per chip.
@@ -18,14 +18,14 @@ two `fakeram_256x128` each in place of four `fakeram_256x64`, on `psb`'s outline
 derivative's differs only in the banks. The present RTL chooses the bank of each pair per entry,
 with a write preference that a first partial whose bank its entry already fixes inverts at random
 from the eighth write of a run, so that the block keeps 0.75 beats per cycle in every arrival
-order tested that is chosen without knowledge of its bank choices. `psb` and `psb_ram128` are
-laid out again for the per-entry choice at `658a03e`, before that preference rule, and
-`psb_compact` is not yet (Status).
+order tested that is chosen without knowledge of its bank choices, except skewed partition
+streams offered faster than that (Status). `psb` and `psb_ram128` are laid out again at
+`72fb105`, and `psb_compact` does not reach detailed routing (Status).
 
 <img src="doc/images/psb_layout.png" width="320" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="301" alt="routed layout of psb_compact"> <img src="doc/images/psb_ram128_layout.png" width="320" alt="routed layout of psb_ram128">
 
-The routed layouts of `psb` (left, run route-16p), `psb_compact` (middle, run route-13, at release
-2.1's RTL) and `psb_ram128` (right, run route-16), at one scale: crossbar pins on the north edge
+The routed layouts of `psb` (left, run route-17p), `psb_compact` (middle, run route-13, at release
+2.1's RTL) and `psb_ram128` (right, run route-17), at one scale: crossbar pins on the north edge
 with the skid in a band under them, epilogue on the south edge, the bus halves on the west and
 east edges. `psb` and `psb_compact` have a row of four facing macro pairs with their lane
 channels in the middle; `psb_ram128` has two pairs of taller macros with the lanes in their
@@ -33,90 +33,102 @@ channels and the controller in a column between the pairs.
 
 ## Targets and results
 
-Figures of `psb` come from run route-16p and of `psb_ram128` from run route-16, each `make signoff
-SIGNOFF_OPTIONS='--record -j 2'` on a clean checkout of `658a03e` (run record route-16). Sources:
+Figures of `psb` come from run route-17p and of `psb_ram128` from run route-17, each `make signoff
+SIGNOFF_OPTIONS='--record -j 2'` on a clean checkout of `72fb105` (run record route-17); later
+commits change benches, documents and the pending list, not the RTL or the flow of these two. Sources:
 the sign-off command (sign-off), the project's own measurement scripts on the routed netlist in
 the same run (own), and the bench (bench, run by the sign-off command's bench check at 0.869 ns).
 `psb_compact` has no layout at the present RTL: its flow stops at global route (row
 `compact-layout`), and its layout figures of release 2.1 (run route-13) are in section Release 2.1.
 
-| Target | Limit | `psb` (route-16p) | `psb_ram128` (route-16) | Source |
+| Target | Limit | `psb` (route-17p) | `psb_ram128` (route-17) | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +8.1 ps (shift +6,497 ps) | +14.6 ps (shift +6,426 ps) | sign-off |
-| Hold, every path | slack >= 0 at SS and FF | +8.3 ps at FF, +14.9 ps at SS | +9.1 ps at FF, +16.3 ps at SS | sign-off |
-| Hold, register to register | >= +6.0 ps at SS and FF, both modes | not ended (path-class table started 21:13) | not ended when recorded | own, `make path-classes` |
-| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | **0.613 mW (0.0915 leakage; missed, open)** | 0.544 mW (0.062 leakage) | own, `scripts/report_power.tcl` |
-| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | **22.720 mW (missed, open)** | **23.015 mW (missed, open)** | own |
-| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | 6.660 mW | **6.754 mW (missed, open)** | own |
-| Idle / full load | <= 15% | 2.70% | 2.36% | own |
-| Quarter load / full load | <= 40% | 29.31% | 29.35% | own |
-| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,079) | 0 (quarter: 114,188) | own, `scripts/count_toggles.tcl` |
-| Port registers from the register mean | <= 30 ps at SS and FF | 24.7 ps (SS), 23.8 ps (FF) | **32.9 ps (SS, broadcast inputs; missed, open)**, 23.6 ps (FF) | own, `make clock-report` |
-| Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 384.9 / 208.7 ps | 364.9 / 192.6 ps | own, `make clock-report` (mean register clock arrival) |
-| Clock slew at TT | <= 60 ps | not measured (clock check timed out) | 53.8 ps | sign-off |
-| Register spread over the whole tree | stated | 63.3 ps | 59.2 ps | own, `make clock-report` (SS) |
-| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 147.3 (128.0 ns) at one beat per cycle; at 0.75, 170.3 in random slice order and 170.9 in waves; arrival-order bench at `49813be`, seven orders, 149.1 to 162.1 at one beat per cycle and 170.5 to 170.9 at 0.75; an order computed from the bank choices 182.7 to 183.5 (no limit) | as `psb` | bench, own `make orders-bench`, `make orders-bank-aware` |
+| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +4.5 ps (shift +6,481.9 ps) | +7.1 ps (shift +6,395.5 ps) | sign-off |
+| Hold, every path | slack >= 0 at SS and FF | +10.5 ps at FF, +25.8 ps at SS | +8.7 ps at FF, +21.6 ps at SS | sign-off |
+| Hold, register to register | >= +6.0 ps at SS and FF, both modes | not ended when recorded | not ended when recorded | own, `make path-classes` |
+| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | 0.547 mW (0.071 leakage) | **0.563 mW (0.066 leakage; missed, open)** | own, `scripts/report_power.tcl` |
+| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | **23.680 mW (missed, open)** | **24.169 mW (missed, open)** | own |
+| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | **6.880 mW (missed, open)** | **7.184 mW (missed, open)** | own |
+| Idle / full load | <= 15% | 2.31% | 2.33% | own |
+| Quarter load / full load | <= 40% | 29.06% | 29.72% | own |
+| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,071) | 0 (quarter: 114,081) | own, `scripts/count_toggles.tcl` |
+| Port registers from the register mean | <= 30 ps at SS and FF | 19.6 ps (SS), 18.2 ps (FF) | 26.1 ps (SS), 23.3 ps (FF) | own, `make clock-report` |
+| Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 359.1 / 190.7 ps | 332.0 / 175.5 ps | own, `make clock-report` (mean register clock arrival) |
+| Clock slew at TT | <= 60 ps | not ended when recorded (clock check) | not ended when recorded | sign-off |
+| Register spread over the whole tree | stated | 67.5 ps | 63.7 ps | own, `make clock-report` (SS) |
+| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 147.5 (128.2 ns) at one beat per cycle; at 0.75, 170.3 in random slice order and 170.9 in waves; arrival-order bench, seven orders, 149.1 to 162.1 at one beat per cycle and 170.5 to 170.9 at 0.75; **skewed partition streams 174.5 at one beat per cycle and 173.6 at 0.9 (missed, open; 170.7 at 0.75)**; an order computed from the bank choices 182.7 to 183.5 (no limit) | as `psb` | bench, own `make orders-bench`, `make orders-streams`, `make orders-bank-aware` |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
-| Static IR drop per rail | <= 3% | 1.98% (VDD), 1.86% (VSS) | 1.97% (VDD), 1.90% (VSS) | sign-off |
-| SLVT share of cells | <= 25% | 7.19%; LVT 13.03% | 4.46%; LVT 12.55% | own, `scripts/report_cells.tcl` |
+| Static IR drop per rail | <= 3% | 1.98% (VDD), 2.06% (VSS) | 1.82% (VDD), 1.77% (VSS) | sign-off |
+| SLVT share of cells | <= 25% | 4.53%; LVT 14.64% | 4.65%; LVT 13.46% | own, `scripts/report_cells.tcl` |
 | Flops behind clock gates | >= 90% | 99.74% | 99.74% | own |
-| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 8,999 um2 | **8,898 um2 (missed, open)** | own |
-| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,994 | **3,619 (missed, open)** | own, `scripts/hold_buffers.tcl` |
-| Starting utilisation at the floorplan | `psb` and `psb_ram128` 53%, `psb_compact` 60%, within 1% | **54.29% (missed, open)** | **54.08% (missed, open)** | own, `make check-floorplan`; `psb_compact` **61.49% (missed, open)** |
+| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 9,097 um2 | **9,048 um2 (missed, open)** | own |
+| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,521 | **3,390 (missed, open)** | own, `scripts/hold_buffers.tcl` |
+| Starting utilisation at the floorplan | `psb` and `psb_ram128` 53%, `psb_compact` 60%, within 1% | **54.44% (missed, open)** | **54.06% (missed, open)** | own, `make check-floorplan`; `psb_compact` **61.66% (missed, open)** |
 | Outline of `psb` and `psb_ram128`, die area | 3:2, 24,910 to 24,920 um2 | 24,914 um2 (192.24 x 129.60 um) | 24,914 um2 (`psb`'s outline) | sign-off goals |
 | Drop-in | `psb`: release 1.3's pins, pin order, ports, outline, M8/V8/M9; `psb_ram128`: release 2.0's | unchanged (frozen 7 of 7 against release 1.3) | unchanged (frozen 7 of 7 against release 2.0) | sign-off frozen check |
 | SRAM macros | | 8 `fakeram_256x64` | 4 `fakeram_256x128` | design |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 (routing 6 of 6) | M2 to M7 (routing 6 of 6) | sign-off routing check |
-| Scan | full scan, 16 chains | 16 chains of 699 or 700, flush passes | 16 chains of at most 697, flush passes | own, `scripts/scan_flush_tb.sv` |
+| Scan | full scan, 16 chains | 16 chains of 700 or 701, flush passes | 16 chains of 698 or 699, flush passes | own, `scripts/scan_flush_tb.sv` |
 | Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
 | Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | sign-off |
 | Activity gate with the gate held open; idle rule | equal in every cycle; shut within 12 cycles | 12 runs pass | 12 runs pass | own, `make lockstep` (same RTL) |
 | Outputs against `psb`'s RTL side by side; proof outside the banks | equal every cycle; decided | | equal in 12 runs; equivalent | own, `make side-by-side`, `make equiv-psb` |
-| Timing models against the routed timing | 0.5 ps or 1% | **7 setup arcs 0.54 to 14.92 ps pessimistic (open)** | **6 setup arcs 1.67 to 6.10 ps pessimistic (open)** | own, `make check-views` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20 | 27 of 30 and 19 of 20 | sign-off |
+| Timing models against the routed timing | 0.5 ps or 1% | **4 setup arcs 0.81 to 7.86 ps pessimistic (open)** | **4 setup arcs 0.91 to 4.82 ps pessimistic (open)** | own, `make check-views` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
 
 ## Status
 
 No configuration is signed off. A configuration is signed off when one `make signoff` run gives
 **SIGNOFF PASS** and every other step of that run passes.
 
-| Configuration | Run at `658a03e` | Sign-off command | Failed steps of `make signoff` |
+| Configuration | Run at `72fb105` | Sign-off command | Failed steps of `make signoff` |
 | --- | --- | --- | --- |
-| `psb` | route-16p | SIGNOFF FAIL, 25 passed; failed: clocks, sdc, constrained, exceptions (the timing audit ran past its 60-minute time-out, with two sign-off runs side by side) | `signoff-command`, `measurements` (power bounds), `check-views`; the path-class table had not ended when recorded |
-| `psb_ram128` | route-16 | SIGNOFF FAIL, 28 passed; failed: electrical (`port_buffers`, `bcast_in_valid`); goals 4 of 4 | `signoff-command`, `measurements` (loaded power bounds), `check-views`; the path-class table had not ended when recorded |
-| `psb_compact` | route-16c, flow to global route in the work tree | not run | the flow stops before detailed routing (row `compact-layout`) |
+| `psb` | route-17p | not ended when recorded: 24 checks passed and none failed; the timing audit (clocks, sdc, constrained, exceptions) of shift mode at SS was still running after 60 minutes, under the tripled time-out | `measurements` (full and quarter load), `check-views`; `signoff-command` and `path-class-table` had not ended |
+| `psb_ram128` | route-17 | not ended when recorded: 24 checks passed and none failed; the timing audit of shift mode at SS was still running after 42 minutes | `measurements` (all three power bounds), `check-views`; `signoff-command` and `path-class-table` had not ended |
+| `psb_compact` | four layouts in the work tree (run record route-17) | not run | the flow stops before detailed routing (row `compact-layout`) |
 
-Closed in this release: throughput in every arrival order tested that is chosen without
-knowledge of the bank choices, with the bank of each pair chosen per entry (the waves of the
-bench's `paced` run, 189.0 cycles per tile at release 2.2, now 170.9), the model check and the design review of the change, and the new layouts of `psb`
-and `psb_ram128` with their frozen pins, outline and mesh.
+Closed in this release: the first pairs of a tile sent pair by pair now divide between the
+banks (orders `pair_lock` and `parity`, 179.8 and 178.7 cycles per tile before, now 161.7 and
+162.1 at one beat per cycle and 170.6 and 170.9 at 0.75); `psb`'s idle power and leakage
+(0.547 and 0.071 mW); `psb_ram128`'s port registers (26.1 ps) and its electrical check; both
+clock insertions; the model check and the design review of the change; and the new layouts of
+`psb` and `psb_ram128` with their frozen pins, outline and mesh, whose sign-off checks of
+timing, IR drop, DRC, LVS, function and mutants pass.
 
-Open (each a row of `tb/pending`):
+Open (each a row of `tb/pending`, or named here):
 
-- The per-entry bank choice adds 248 um2 of cells at synthesis, so the starting utilisation at
-  the kept outlines is 54.29% (`psb`), 54.08% (`psb_ram128`) and 61.49% (`psb_compact`), above
-  the targets of 53% and 60% within 1%. The floorplan check reports these rows as open and fails
-  without them. Rows `psb-utilisation`, `psb_ram128-utilisation`, `psb_compact-utilisation`.
-- `psb_compact` does not reach detailed routing: at global route its repair leaves -72.0 ps of
-  setup and -68.7 ps of hold (run record route-16). Row `compact-layout`; its insertion and power
-  rows stand on release 2.1's layout only.
-- Power: `psb` draws 0.613 mW at idle with 0.0915 mW of leakage and 22.720 mW at full load, and
-  `psb_ram128` 23.015 mW at full load and 6.754 mW at quarter load, above their bounds. The
-  deeper decision leaves more LVT and SLVT cells and hold buffers after repair, and the workload
-  run does 2.4% more work in the same time. Rows `psb-power`, `ram128-power`.
-- `psb_ram128`: 8,898 um2 of cells, 3,619 hold buffers and broadcast input registers 32.9 ps from
-  the register mean at SS. Rows `ram128-area`, `ram128-hold-buffers`, `ram128-port-skew`.
-- `psb_ram128`'s sign-off electrical check fails on `bcast_in_valid`, which meets two broadcast
-  clock gates with no buffer. The ECO stage of commit `25ec377` buffers it; on a copy of run
-  route-16's database the electrical and slack checks then passed (13 of 13, 36 of 36, setup
-  +6.2 ps), but no `make signoff` run was made with it.
-- `psb`'s sign-off timing audit (clocks, sdc, constrained, exceptions) ran past its 60-minute
-  time-out in run route-16p, beside run route-16; it passed in run route-15p on release 2.2's
-  layout. It was not run again.
-- `make check-views` fails on pessimistic setup arcs of the Liberty models on `xbar_in_valid` and
-  `epi_out_ready` (`psb` 7 arcs, `psb_ram128` 6), over the check's tolerance of 0.5 ps or 1%;
-  traced to the router's model writer in release 1.2.1 (run record route-10). Row `check-views`.
-- Mutant survivors: `psb` leaves 6, 10, 13 and 19 of the default draw, and `psb_ram128` 9, 13, 19 and 111. Each changes only a busy term of the activity gate, a row-write enable or a payload-load condition, so no output and no checked register changes; none was answered with a new test in this release.
+- Skewed partition streams, each in beat order with slices 1 and 3 one or two beats behind,
+  take 174.5 cycles per tile with a beat offered in every cycle and 173.6 at 0.9 beats per
+  cycle, above 171; at 0.75 they keep up (170.7). Every root is then deferred, and the random
+  banks of the write preference make reads and write-backs meet (168.5 with release 2.2's rule).
+  Found by the review of the change (design review, row P2). Row `orders-streams`.
+- The per-entry bank choice adds about 280 um2 of cells at synthesis, so the starting
+  utilisation at the kept outlines is 54.44% (`psb`), 54.06% (`psb_ram128`) and 61.66%
+  (`psb_compact`), above the targets of 53% and 60% within 1%. Rows `psb-utilisation`,
+  `psb_ram128-utilisation`, `psb_compact-utilisation`.
+- `psb_compact` does not reach detailed routing: global routing runs 2,666 to 5,685 tracks short
+  over the north strip's west half, and four layouts missed the route gate by 67 to 84 ps of
+  setup (run record route-17). Row `compact-layout`; its insertion and power rows stand on
+  release 2.1's layout only.
+- Power: `psb` draws 23.680 mW at full load and 6.880 mW at quarter load; `psb_ram128` 24.169,
+  7.184 and 0.563 mW at full, quarter and idle load; all above their bounds. Most of the excess
+  is clock power of the trees that the builder makes for these placements (954 and 732 buffers;
+  run route-16p's tree had 641), and the RTL's switching did not change. Rows `psb-power`,
+  `ram128-power`.
+- `psb_ram128`: 9,048 um2 of cells and 3,390 hold buffers, above 8,735 um2 and 2,651. Rows
+  `ram128-area`, `ram128-hold-buffers`.
+- `make check-views` fails on pessimistic setup arcs of the Liberty models on `xbar_in_valid`
+  (four in each configuration), over the check's tolerance of 0.5 ps or 1%; traced to the
+  router's model writer in release 1.2.1 (run record route-10). Row `check-views`.
+- Mutant survivors: `psb` leaves 6, 10, 13 and 19 of the default draw and 107 of the control
+  draw, `psb_ram128` 9, 13, 19 and 107. Survivor 107 inverts the select of the decided beat's
+  free-bank flag between the second buffered beat and the skid, which changes only when the
+  write preference is inverted and so no output; the others change only a busy term of the
+  activity gate, a row-write enable or a payload-load condition. None was answered with a new
+  test in this release.
+- The sign-off command's timing audit and the path-class tables of runs route-17p and route-17
+  had not ended when the runs were recorded, so register-to-register hold and the sign-off
+  clock check (clock slew, port skew) are not given for this layout.
 - Below the built size of 7 ordering-buffer entries the bench's `directed` run fails at 4, 5 and
   6 entries (run record ob-sizes-2); it was not run again here.
 - The macros have a typical-only timing view, so paths through them and their power are
