@@ -6,7 +6,7 @@ Pinyon-PSB is delivered as one flat hard block, ``psb``, and is placed once in e
 tensor core, 96 times per chip. It comes in three configurations of the same top module:
 ``psb``, the smaller ``psb_compact`` from release 2.1 (section Compact derivative) and
 ``psb_ram128`` with wider macros from release 2.2 (section Wide-memory derivative). The
-rest of these notes describes ``psb``. The die is 192.24 x 129.60 um and holds about 60,700
+rest of these notes describes ``psb``. The die is 192.24 x 129.60 um and holds about 61,400
 placed cells and eight ``fakeram_256x64`` macros. The crossbar lies to the north, the
 epilogue to the south, the staging buffer of the operand-broadcast bus to the west
 and the MMA array to the east. The bus neighbours abut the block. Idle power counts
@@ -16,8 +16,8 @@ Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power g
 The LEF abstract blocks every layer from M1 to M9 over the whole die, so no chip
 signal may be routed over the block and no cell may be placed inside its outline.
 Coordinates in these notes are in micrometres from the die's south-west corner.
-The figures in these notes are those of release 2.3, run route-16p, at 869 ps, unless a
-section names another run. Those of section Wide-memory derivative are run route-16's, at
+The figures in these notes are those of release 2.3, run route-17p, at 869 ps, unless a
+section names another run. Those of section Wide-memory derivative are run route-17's, at
 release 2.3. ``psb_compact`` is not laid out at release 2.3, so the figures of section
 Compact derivative are still run route-13's, made on release 2.1's RTL. Release 2.3 has the
 ports, pins, outline and supply mesh of releases 1.2 to 2.2 (section Changes in release 2.3).
@@ -204,31 +204,31 @@ its registers and those of the neighbours are clocked together, using the insert
 delay of the table below. Port skew is the largest distance of a port register's
 clock from the mean arrival, and the block meets its budgets with it included.
 
-.. list-table:: Clock insertion and skew (run route-16p, clock report of the routed tree)
+.. list-table:: Clock insertion and skew (run route-17p, clock report of the routed tree)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Mean register clock arrival from the ``clk`` pin, SS
-     - 384.9 ps
+     - 359.1 ps
    * - Mean register clock arrival from the ``clk`` pin, FF
-     - 208.7 ps
+     - 190.7 ps
    * - Clock skew (spread over all registers), SS / FF
-     - 63.3 / 47.0 ps
+     - 67.5 / 34.4 ps
    * - Port skew (furthest port register from the mean), SS / FF
-     - 24.7 / 23.8 ps
+     - 19.6 / 18.2 ps
    * - SRAM clock lead on the register mean, SS
-     - 75.2 to 94.1 ps
+     - 55.7 to 72.2 ps
    * - Clock slew at TT, worst
-     - not yet given
+     - 51.3 ps
 
 The figures are those of the flow's clock report on the routed block (``make
-clock-report``), midway between early and late arrival. The sign-off clock check of run
-route-16p, which gave the figures of earlier releases, had not reported when these notes
-were written, and neither had its clock slew. Release 2.0 had 372.5 and 198.7 ps (sign-off),
-release 1.3 413.1 and 220.3 ps, release 1.2 442.3 and 230.6 ps, and release 1.1 379.2 and
-201.2 ps (sections Changes in release 1.2, 1.3, 2.0 and 2.3).
+clock-report``), midway between early and late arrival, and the clock slew is that of the
+sign-off clock check. That check puts the port registers within 20.1 ps of the register mean
+at SS and 18.9 ps at FF. Release 2.0 had 372.5 and 198.7 ps (sign-off), release 1.3 413.1
+and 220.3 ps, release 1.2 442.3 and 230.6 ps, and release 1.1 379.2 and 201.2 ps (sections
+Changes in release 1.2, 1.3, 2.0 and 2.3).
 
 A clock gate is clocked well ahead of the register mean, and its enable loses that
 time against the flops that it clocks. The spread of gate and macro clocks is given
@@ -238,21 +238,21 @@ in the specification, section Clock tree.
 Port timing
 ===========
 
-Each data port is registered next to its pin. The budgets are the input and output
-delays of the functional mode, counted from the mean register clock arrival. What is
-left inside the block is the period less the budget and the setup uncertainty. The
-minimum input and output delay is 0 ps for hold. In scan shift every port has
-3,000 ps in each direction. Inputs are characterised with a ``BUFx4_ASAP7_75t_R``
-driver and outputs with a load of 4 fF. In release 2.3 the tightest port paths in the
-sign-off timing of run route-16p are ``xbar_in_valid`` into the skid clock gates at +25.5 ps,
-``rst_n`` into the egress valid at +25.6 ps, ``bcast_in_valid`` into the stage-1 data gates at
-+26.1 ps and ``epi_out_ready`` at +35.9 ps of setup at SS, and the broadcast data inputs at
-+14.9 ps of hold at SS and the crossbar data inputs at +12.0 ps at FF. The worst setup and
-hold path of each class of path, port paths among them, is tabled for release 2.0 in run
-record route-12, section Worst path of each class (route-11 for release 1.3, route-9 for
-release 1.2). In release 2.0 the tightest port paths were ``xbar_in_valid`` into the skid
-clock gates at +30.0 ps, the broadcast inputs at +33.9 ps and ``epi_out_ready`` at +34.0 ps of
-setup at SS, and the scan inputs at +5.1 ps of hold at SS and +7.0 ps at FF.
+Each data port is registered next to its pin. The budgets are the input and output delays of
+the functional mode, counted from the mean register clock arrival. What is left inside the
+block is the period less the budget and the setup uncertainty. The minimum input and output
+delay is 0 ps for hold. In scan shift every port has 3,000 ps in each direction. Inputs are
+characterised with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a load of 4 fF. In
+release 2.3 the tightest port paths in the sign-off timing of run route-17p are the
+broadcast data inputs at +10.9 ps, ``rst_n`` into the egress valid at +12.3 ps,
+``bcast_in_valid`` into the stage-1 data gates at +13.1 ps, ``xbar_in_valid`` into the skid
+clock gates at +15.5 ps and ``epi_out_ready`` at +22.3 ps of setup at SS, and the scan
+inputs at +25.8 ps of hold at SS and +12.2 ps at FF. The worst setup and hold path of each
+class of path, port paths among them, is tabled for release 2.0 in run record route-12,
+section Worst path of each class (route-11 for release 1.3, route-9 for release 1.2). In
+release 2.0 the tightest port paths were ``xbar_in_valid`` into the skid clock gates at
++30.0 ps, the broadcast inputs at +33.9 ps and ``epi_out_ready`` at +34.0 ps of setup at SS,
+and the scan inputs at +5.1 ps of hold at SS and +7.0 ps at FF.
 
 .. list-table:: Functional port budgets
    :header-rows: 1
@@ -328,14 +328,14 @@ budget of *D* means that the output settles no later than about *L* + *T* - *U* 
 after that edge. Paths through the macros rest on their typical-only timing view and
 are estimates.
 
-Seven setup arcs of release 2.3's models are pessimistic against the routed timing, by
+Four setup arcs of release 2.3's models are pessimistic against the routed timing, by
 more than the 0.5 ps or 1% that ``make check-views`` allows. The router's model writer
 gives them. In release 1.2 its own timer agreed with the sign-off timer on the same
 paths to 0.05 ps, so a chip-level run that reads the models sees these setup
-requirements a little larger than flat timing of the block would. The worst of them,
-``xbar_in_valid`` at SS, ends at the enable of a skid clock gate.
+requirements a little larger than flat timing of the block would. All four are on
+``xbar_in_valid``, and the worst, its fall at SS, ends at the enable of a skid clock gate.
 
-.. list-table:: Setup arcs that the models overstate (release 2.3, run route-16p)
+.. list-table:: Setup arcs that the models overstate (release 2.3, run route-17p)
    :header-rows: 1
    :widths: 26 12 20 20 22
 
@@ -346,39 +346,24 @@ requirements a little larger than flat timing of the block would. The worst of t
      - Pessimism (ps)
    * - ``xbar_in_valid`` rise
      - SS
-     - -38.81
-     - -52.72
-     - 13.91
+     - -32.67
+     - -35.32
+     - 2.65
    * - ``xbar_in_valid`` fall
      - SS
-     - -51.78
-     - -66.70
-     - 14.92
-   * - ``epi_out_ready`` rise
-     - SS
-     - 36.68
-     - 32.10
-     - 4.58
-   * - ``epi_out_ready`` fall
-     - SS
-     - 29.94
-     - 29.39
-     - 0.55
+     - -43.60
+     - -51.46
+     - 7.86
    * - ``xbar_in_valid`` rise
      - FF
-     - -32.01
-     - -37.06
-     - 5.05
+     - -21.03
+     - -21.84
+     - 0.81
    * - ``xbar_in_valid`` fall
      - FF
-     - -27.02
-     - -32.66
-     - 5.64
-   * - ``epi_out_ready`` fall
-     - FF
-     - 2.84
-     - 2.30
-     - 0.54
+     - -20.78
+     - -24.27
+     - 3.49
 
 Release 2.0's models overstated eight setup arcs by 2.02 to 10.11 ps (``xbar_in_valid``
 and ``epi_out_ready``, rise and fall, at SS and FF, run route-12). Release 1.3's models
@@ -410,7 +395,7 @@ beat sampled at an edge with ``rst_n`` low, or still inside the block at such an
 edge, is dropped. The data and tag outputs are not reset. A reset discards every
 accepted partial, every root not yet transferred and every pending error report. The
 interface reference, section Reset, gives each port cycle by cycle. A four-state simulation
-of run route-16p's routed netlist found no unknown control output in the 41 edges after the
+of run route-17p's routed netlist found no unknown control output in the 41 edges after the
 last of four reset edges.
 
 
@@ -430,24 +415,24 @@ port. The flops shift from their inverting QN output, so the data are inverted a
 each flop, and a chain of odd length returns the complement of what was shifted in.
 The chain order is fixed at placement and can be traced in the netlist.
 
-.. list-table:: Chain lengths in flops (placement of run route-16p)
+.. list-table:: Chain lengths in flops (placement of run route-17p)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Chains
      - Flops each
      - Returns
-   * - 2, 4, 6, 9, 11, 13 and 15
+   * - 0, 3, 6, 9 and 12
      - 700
      - Input as shifted
-   * - 0, 1, 3, 5, 7, 8, 10, 12 and 14
-     - 699
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14 and 15
+     - 701
      - Complement
    * - All 16
-     - 11,191 in total
+     - 11,211 in total
      -
 
-The scan flush simulation of run route-16p passed on every chain of the routed netlist.
+The scan flush simulation of run route-17p passed on every chain of the routed netlist.
 
 The spare cells are not on the chains.
 
@@ -509,11 +494,11 @@ this share.
    * - VDD, from the M9 straps
      - 1.98%
      - 3%
-     - route-16p
+     - route-17p
    * - VSS, from the M9 straps
-     - 1.86%
+     - 2.06%
      - 3%
-     - route-16p
+     - route-17p
 
 The macro power that this drop includes rests on the typical-only macro view and the
 assumed 3 mW for each macro, so the figure is an estimate.
@@ -525,7 +510,7 @@ Power is measured at TT on the routed netlist with the testbench's activity, wit
 broadcast bus quiet. The three load figures are standard cells alone, as the
 requirements count them, and leave the macros out.
 
-.. list-table:: Standard-cell power at TT, 869 ps (run route-16p)
+.. list-table:: Standard-cell power at TT, 869 ps (run route-17p)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -534,46 +519,44 @@ requirements count them, and leave the macros out.
      - Share of full load
      - Limit
    * - Idle (reset, no traffic)
-     - 0.613, above 0.58 mW
-     - 2.70%
+     - 0.547
+     - 2.31%
      - 15%, and 0.58 mW
    * - Idle, leakage alone
-     - 0.0915, above 0.09 mW
+     - 0.071
      -
      - 0.09 mW
    * - Quarter load (0.1875 beats per cycle)
-     - 6.660
-     - 29.31%
+     - 6.880, above 6.73 mW
+     - 29.06%
      - 40%, and 6.73 mW
    * - Full load (sustained workload)
-     - 22.720, above 22.55 mW
+     - 23.680, above 22.55 mW
      - 100%
      - 22.55 mW
-   * - Idle, 96 instances (96 x 0.613)
-     - 58.8
+   * - Idle, 96 instances (96 x 0.547)
+     - 52.5
      -
      -
 
-The idle, idle-leakage and full-load figures exceed their bounds. Of the idle power, 0.480 mW
-is the clock tree and 0.0915 mW leakage. The adder's operands do not toggle at idle (0 toggles
-on 512 operand nets, against 114,079 in the quarter-load run).
+The quarter-load and full-load figures exceed their bounds. Of the idle power, 0.435 mW is
+the clock tree and 0.071 mW leakage. The adder's operands do not toggle at idle (0 toggles on
+512 operand nets, against 114,071 in the quarter-load run).
 
-.. list-table:: Power with the macros, full load at TT (release 2.0, sign-off run route-12)
+.. list-table:: Power with the macros, full load at TT (sign-off run route-17p)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Power (mW)
    * - Block, standard cells and macros
-     - 71.6
+     - 73.4
    * - The eight macros
      - 50.1
 
 The macro figures rest on the typical-only power view of ``fakeram_256x64`` and the
 3 mW for each macro that the specification assumes, so they are estimates. The macros'
-idle power was not measured, so the idle figure of 96 instances leaves it out. The sign-off
-power figures of release 2.3 (run route-16p) are not yet given, so the table keeps release
-2.0's.
+idle power was not measured, so the idle figure of 96 instances leaves it out.
 
 
 Broadcast bus
@@ -871,8 +854,12 @@ entry already fixes inverts the preference at random, from a 16-bit LFSR. Where 
 writes fall among the others, as in most orders, the split of a tile's entries between
 the banks is random and has no bound. The block sustains 0.75 beats per cycle in every
 order that the benches send without knowledge of its bank choices, against the limit of
-171 cycles per tile. An order computed from those choices, which no port shows, takes
-about 183 cycles:
+171 cycles per tile, except four partition streams in beat order with slices 1 and 3 one
+or two beats behind, offered faster than 0.75 beats per cycle: these take 173.6 to 174.5
+cycles, because every root is then deferred and the random banks make reads and
+write-backs meet (``make orders-streams``; they take 168.5 cycles with release 2.2's
+rule). At 0.75 beats per cycle they keep up. An order computed from the bank choices,
+which no port shows, takes about 183 cycles:
 
 .. list-table:: Cycles per tile, release 2.3 (``make sim``, ``make orders-bench`` and ``make orders-bank-aware`` on the RTL of commit ``49813be``)
    :header-rows: 1
@@ -894,6 +881,10 @@ about 183 cycles:
      - 182.7 to 183.5
      - 182.7 to 183.3
      - None
+   * - ``make orders-streams``, skewed partition streams
+     - 174.5 (173.6 at 90%), above the limit
+     - 170.7
+     - 171
 
 The latency is unchanged, 13 cycles for a four-slice root and 9 for a two-slice root
 (11.30 and 7.82 ns), and a tile of the workload run takes 128.2 ns (147.5 cycles) against
@@ -909,32 +900,33 @@ The ports, the pins of the LEF abstract (name, layer, place and order), the outl
 M8, V8 and M9 mesh of ``psb`` and ``psb_ram128`` are those of release 2.2, which the sign-off
 command's frozen check holds against release 1.3's DEF for ``psb`` and release 2.0's for
 ``psb_ram128`` (7 of 7 items passed in each). Both are laid out again, ``psb`` in run
-route-16p and ``psb_ram128`` in run route-16. ``psb_compact`` is not laid out at this release,
+route-17p and ``psb_ram128`` in run route-17. ``psb_compact`` is not laid out at this release,
 because its flow stops at global route (section Compact derivative).
 
-The new layout of ``psb`` has 60,739 placed cells and 8,999 um\ :sup:`2` of standard cells,
-against 56,749 and 8,564 um\ :sup:`2` in release 2.2. Repair of the deeper bank decision
-leaves 4,370 SLVT cells (7.19%) and 7,915 LVT cells (13.03%, of them 812 registers and 68
-clock gates), against 1,929 SLVT cells (3.40%) in release 2.2, and 2,994 hold buffers against
-2,651.
+The new layout of ``psb`` has 61,442 placed cells and 9,097 um\ :sup:`2` of standard cells,
+against 56,749 and 8,564 um\ :sup:`2` in release 2.2. It has 2,783 SLVT cells (4.53%) and 8,997
+LVT cells (14.64%, of them 719 registers and 60 clock gates), against 1,929 SLVT cells (3.40%)
+in release 2.2, and 2,521 hold buffers against 2,651. Its routed clock tree has 963 buffers and
+75 clock gates.
 
 Figures that chip integration must act on:
 
 * The clock insertion delay changes in both configurations, and the chip clock tree must
   balance each ``clk`` pin to the new figures. In ``psb`` the mean register clock arrival
-  from the ``clk`` pin is 384.9 ps at SS and 208.7 ps at FF, against 372.5 and 198.7 ps in
-  release 2.2, and port registers lie within 24.7 ps of the register mean. In
-  ``psb_ram128`` it is 364.9 and 192.6 ps, against 369.7 and 193.5 ps in release 2.2.
+  from the ``clk`` pin is 359.1 ps at SS and 190.7 ps at FF, against 372.5 and 198.7 ps in
+  release 2.2, and port registers lie within 19.6 ps of the register mean. In
+  ``psb_ram128`` it is 332.0 and 175.5 ps, against 369.7 and 193.5 ps in release 2.2, with
+  port registers within 26.1 ps.
 * The timing models carry the new insertion in their arcs and in the ``clk`` pin's clock
-  tree path. Seven setup arcs of ``psb``'s models are pessimistic by 0.54 to 14.92 ps
-  (section Port timing, Timing models), and six of ``psb_ram128``'s by 1.67 to 6.10 ps
-  (section Wide-memory derivative).
-* The power figures below replace those of release 2.2. Three of ``psb``'s exceed their
-  bounds: idle power, 0.613 mW against 0.58 mW, idle leakage, 0.0915 mW against 0.09 mW,
-  and full-load power, 22.720 mW against 22.55 mW. ``psb_ram128``'s full-load and
-  quarter-load power exceed theirs (section Wide-memory derivative).
+  tree path. Four setup arcs of ``psb``'s models are pessimistic by 0.81 to 7.86 ps
+  (section Port timing, Timing models), and four of ``psb_ram128``'s by 0.91 to 4.82 ps
+  (section Wide-memory derivative), all on ``xbar_in_valid``.
+* The power figures below replace those of release 2.2. Two of ``psb``'s exceed their
+  bounds: quarter-load power, 6.880 mW against 6.73 mW, and full-load power, 23.680 mW
+  against 22.55 mW. All three of ``psb_ram128``'s exceed theirs: 0.563, 7.184 and 24.169 mW
+  against 0.557, 6.69 and 22.32 mW (section Wide-memory derivative).
 
-.. list-table:: Power of release 2.3 against release 2.2, ``psb``, standard cells at TT (runs route-12 and route-16p)
+.. list-table:: Power of release 2.3 against release 2.2, ``psb``, standard cells at TT (runs route-12 and route-17p)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -944,26 +936,26 @@ Figures that chip integration must act on:
      - Bound (mW)
    * - Idle
      - 0.546
-     - 0.613, above the bound
+     - 0.547
      - 0.58
    * - Idle, leakage alone
      - 0.047
-     - 0.0915, above the bound
+     - 0.071
      - 0.09
    * - Quarter load
      - 6.555
-     - 6.660
+     - 6.880, above the bound
      - 6.73
    * - Full load
      - 21.878
-     - 22.720, above the bound
+     - 23.680, above the bound
      - 22.55
    * - Idle, 96 instances
      - 52.4
-     - 58.8
+     - 52.5
      -
 
-.. list-table:: Worst slack in the sign-off timing, release 2.3 (runs route-16p and route-16, ps)
+.. list-table:: Worst slack in the sign-off timing, release 2.3 (runs route-17p and route-17, ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -973,35 +965,37 @@ Figures that chip integration must act on:
      - ``psb_ram128`` setup
      - ``psb_ram128`` hold
    * - Function, SS
-     - +8.1
-     - +14.9
-     - +14.6
-     - +16.3
+     - +4.5
+     - +25.8
+     - +7.1
+     - +21.6
    * - Function, FF
-     - +184.5
-     - +8.3
-     - +170.3
-     - +9.1
+     - +168.5
+     - +10.5
+     - +171.2
+     - +8.7
    * - Scan shift, SS
-     - +6,497.1
-     - +14.9
-     - +6,426.1
-     - +16.3
+     - +6,481.9
+     - +25.8
+     - +6,395.5
+     - +21.6
    * - Scan shift, FF
-     - +6,726.3
-     - +8.3
-     - +6,687.8
-     - +9.1
+     - +6,712.5
+     - +10.5
+     - +6,687.5
+     - +8.7
 
-The sign-off slack check passed in both (36 of 36 items). Its worst setup path at SS is
-in the adder lanes in both configurations. The sign-off clock check, with its clock slew and
-port skew, and the sign-off macro power are not yet given for either configuration.
+The sign-off slack check passed in both (36 of 36 items). Its worst setup path at SS is in
+the adder lanes in both configurations. In ``psb`` the sign-off clock check gives a worst
+clock slew of 51.3 ps at TT and the sign-off power check 50.1 mW for the macros (sections
+Clock and Power). For ``psb_ram128`` these figures are not given (section Wide-memory
+derivative).
 
-Release 2.3 is not signed off. No configuration has a passing ``make signoff``: in ``psb``
-and ``psb_ram128`` the project's power measurements and the view check fail,
-``psb_ram128`` also misses its hold-buffer and area bounds, and its sign-off electrical
-check fails on ``bcast_in_valid`` (section Wide-memory derivative). ``psb_compact`` has no layout of
-this release. Each miss stands as an open item with its figure.
+Release 2.3 is not signed off. The sign-off command passes on ``psb`` (run route-17p), but
+no configuration has a passing ``make signoff``. In ``psb`` and ``psb_ram128`` the project's
+power measurements and the view check fail, and ``psb_ram128`` also misses its hold-buffer
+and area bounds (section Wide-memory derivative). ``psb_compact`` has no layout of this
+release. Each miss stands as an open item with its figure.
 
 Compact derivative
 ==================
@@ -1013,10 +1007,11 @@ the bus and port timing holds for it too. Its views are built in ``build/psb_com
 by ``make final views CONFIG=psb_compact``, with the same file names as ``psb``'s.
 
 ``psb_compact`` is not laid out at release 2.3. At the RTL of release 2.3 its flow stops at
-global route, where repair leaves 434 endpoints failing, and builds no views (run record
-route-16). The derivative's figures in this section are therefore those of run route-13, on
-release 2.1's RTL, which fixes the bank of a pair by the beat as release 2.2 does (section
-Changes in release 2.3). The tables name the run of each figure of ``psb`` beside them.
+global route, which runs short of tracks over the north strip where the scoreboard's read
+logic sits, and builds no views (run record route-17). The derivative's figures in this
+section are therefore those of run route-13, on release 2.1's RTL, which fixes the bank of a
+pair by the beat as release 2.2 does (section Changes in release 2.3). The tables name the
+run of each figure of ``psb`` beside them.
 
 Outline
 -------
@@ -1041,7 +1036,7 @@ Outline
      - *x* 8.64 to 182.40, *y* 43.20 to 85.20
      - *x* 3.456 to 177.216, *y* 41.04 to 83.04
    * - Placed cells, standard-cell area
-     - 60,739, 8,999 um\ :sup:`2` (run route-16p)
+     - 61,442, 9,097 um\ :sup:`2` (run route-17p)
      - 56,623, 8,545 um\ :sup:`2` (run route-13)
 
 Pin positions
@@ -1140,7 +1135,7 @@ A chip grid of 21.6 um pitch meets either configuration once its offset is set f
 instance: the derivative's VDD lattice stands 6.91 um west and 3.54 um south of where it
 would be in ``psb``'s die at the same corner. The sign-off IR check feeds the block at the
 54 VDD and 48 VSS crossings and reads 2.20% and 2.54% (``psb``: 54 and 54, 1.94% and
-1.68% in run route-12, 1.98% and 1.86% in run route-16p).
+1.68% in run route-12, 1.98% and 2.06% in run route-17p).
 
 Clock, timing models and power
 ------------------------------
@@ -1151,43 +1146,43 @@ Clock, timing models and power
 
    * - Figure
      - ``psb``, release 2.2 (run route-12)
-     - ``psb``, release 2.3 (run route-16p)
+     - ``psb``, release 2.3 (run route-17p)
      - ``psb_compact``, release 2.1's RTL (run route-13)
    * - Mean register clock arrival from ``clk``, SS
      - 372.5 ps
-     - 384.9 ps
+     - 359.1 ps
      - 394.2 ps
    * - Mean register clock arrival from ``clk``, FF
      - 198.7 ps
-     - 208.7 ps
+     - 190.7 ps
      - 208.9 ps
    * - Port registers from the mean, SS / FF
      - 21.6 / 14.0 ps
-     - 24.7 / 23.8 ps
+     - 19.6 / 18.2 ps
      - 22.8 / 12.5 ps
    * - Register spread, SS
      - 52.3 ps
-     - 63.3 ps
+     - 67.5 ps
      - 53.8 ps
    * - Clock slew at TT, worst
      - 53.6 ps
-     - not yet given
+     - 51.3 ps
      - 53.3 ps
    * - Idle standard-cell power at TT (leakage)
      - 0.546 mW (0.047)
-     - 0.613 mW (0.0915)
+     - 0.547 mW (0.071)
      - 0.542 mW (0.058)
    * - Quarter load
      - 6.555 mW
-     - 6.660 mW
+     - 6.880 mW
      - 6.743 mW
    * - Full load
      - 21.878 mW
-     - 22.720 mW
+     - 23.680 mW
      - 22.486 mW
    * - Idle, 96 instances
      - 52.4 mW
-     - 58.8 mW
+     - 52.5 mW
      - 52.0 mW
 
 The chip clock tree balances the derivative's ``clk`` pin to its own insertion, 21.7 ps
@@ -1225,7 +1220,7 @@ carries 384 macros instead of 768. Its top module (``psb``), ports, cycles, cons
 port budgets and clock (869 ps) are ``psb``'s, and so are its outline, pins, pin order and
 M8, V8 and M9 mesh: a chip takes it in ``psb``'s place without a change to the tensor
 core's floorplan or grid. Everything in these notes about function, reset, scan, the bus
-and port timing holds for it. The figures of this section are those of run route-16, at
+and port timing holds for it. The figures of this section are those of run route-17, at
 release 2.3's RTL, in which ``psb_ram128`` has ``psb``'s bank choice per entry. Its
 views are built in ``build/psb_ram128/final`` by ``make final views CONFIG=psb_ram128``,
 with the same file names as ``psb``'s.
@@ -1279,7 +1274,7 @@ same as for ``psb``.
 Clock, timing models and power
 ------------------------------
 
-.. list-table:: Clock and power against ``psb`` (runs route-16p and route-16)
+.. list-table:: Clock and power against ``psb`` (runs route-17p and route-17)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1287,69 +1282,64 @@ Clock, timing models and power
      - ``psb``
      - ``psb_ram128``
    * - Mean register clock arrival from ``clk``, SS
-     - 384.9 ps
-     - 364.9 ps
+     - 359.1 ps
+     - 332.0 ps
    * - Mean register clock arrival from ``clk``, FF
-     - 208.7 ps
-     - 192.6 ps
+     - 190.7 ps
+     - 175.5 ps
    * - Port registers from the mean, SS / FF
-     - 24.7 / 23.8 ps
-     - 32.9 / 23.6 ps
+     - 19.6 / 18.2 ps
+     - 26.1 / 23.3 ps
    * - Register spread, SS
-     - 63.3 ps
-     - 59.2 ps
+     - 67.5 ps
+     - 63.7 ps
    * - SRAM clock lead on the register mean, SS
-     - 75 to 94 ps
-     - 51 to 64 ps
+     - 56 to 72 ps
+     - 63 to 68 ps
    * - Idle standard-cell power at TT (leakage)
-     - 0.613 mW (0.0915)
-     - 0.544 mW (0.062)
+     - 0.547 mW (0.071)
+     - 0.563 mW (0.066)
    * - Quarter load
-     - 6.660 mW
-     - 6.754 mW
+     - 6.880 mW
+     - 7.184 mW
    * - Full load
-     - 22.720 mW
-     - 23.015 mW
+     - 23.680 mW
+     - 24.169 mW
    * - Idle, 96 instances
-     - 58.8 mW
-     - 52.3 mW
+     - 52.5 mW
+     - 54.0 mW
    * - Placed standard-cell area
-     - 8,999 um\ :sup:`2`
-     - 8,898 um\ :sup:`2`
+     - 9,097 um\ :sup:`2`
+     - 9,048 um\ :sup:`2`
    * - Hold buffers
-     - 2,994
-     - 3,619
+     - 2,521
+     - 3,390
    * - Static IR drop from the M9 straps, VDD / VSS
-     - 1.98% / 1.86%
-     - 1.97% / 1.90%
+     - 1.98% / 2.06%
+     - 1.82% / 1.77%
 
 The chip clock tree balances the derivative's ``clk`` pin to its own insertion, as for the
-other configurations, and the port budgets count from its own register mean. The tree builder
-copies clock gates near their registers in this configuration, so the views list more clock
-gates than ``psb``'s (131 against 75 in the clock report). The timing models are written the
-same way, one corner in a session. Six of their setup arcs are pessimistic against the routed
-timing by 1.67 to 6.10 ps, on ``xbar_in_valid`` rise and fall at SS and FF and ``epi_out_ready``
-rise and fall at SS (run route-16, ``make check-views``), as ``psb``'s seven are. The macros'
-power in the sign-off power check of release 2.3 is not yet given. In release 2.2 it came
-from the macros' typical views, whose energy tables are the same for both widths, so the
-derivative's lower figure (37.2 mW against 50.1 mW, runs route-14 and route-12) followed
-from half the macros in the model and was not a measured saving.
+other configurations, and the port budgets count from its own register mean. The tree
+builder copies clock gates near their registers in this configuration, so the views list
+more clock gates than ``psb``'s (222 against 75 in the clock report). The timing models are
+written the same way, one corner in a session. Four of their setup arcs are pessimistic
+against the routed timing by 0.91 to 4.82 ps, on ``xbar_in_valid`` rise and fall at SS and
+FF (run route-17, ``make check-views``), as ``psb``'s four are. The macros' power in the
+sign-off power check of run route-17 is not given, nor the sign-off clock check's clock slew
+and port skew, because that sign-off run had not ended when these notes were written. The
+macros' power comes from their typical views, whose energy tables are the same for both
+widths, so the derivative's lower figure in release 2.2 (37.2 mW against 50.1 mW, runs
+route-14 and route-12) followed from half the macros in the model and was not a measured
+saving.
 
-The derivative misses four of its own bounds in run route-16. Its full-load power, 23.015 mW,
-is above 22.32 mW, and its quarter-load power, 6.754 mW, above 6.69 mW (release 2.0's figures
-plus 2%). Its 3,619 hold buffers are above release 2.0's 2,651, and its 8,898 um\ :sup:`2` of
-placed cells above 8,735 um\ :sup:`2` (release 2.0's plus 2%). Its idle power,
-0.544 mW, meets 0.557 mW. The standard-cell power is measured with the macros linked without
-their view, so their pin loads are not counted. The idle breakdown of the same run, which
-links the macros' own view, gives 0.6013 mW for the standard cells at idle, 0.4035 mW of it
-in the ungated part of the clock tree. That is above the bound of 0.557 mW, and the idle
-figure of 0.544 mW understates the block.
-
-Two further figures of run route-16 miss. The flow's clock report puts the broadcast input
-registers 32.9 ps from the register mean at SS, beyond the 30 ps that the project allows
-(the sign-off clock check's figure is not yet given). The sign-off electrical check fails one
-item, because ``bcast_in_valid`` meets logic with no buffer between the port and it
-(``port_buffers``).
+The derivative misses five of its own bounds in run route-17. Its power at idle, quarter load
+and full load, 0.563, 7.184 and 24.169 mW, is above 0.557, 6.69 and 22.32 mW (release 2.0's
+figures plus 2%). Its 3,390 hold buffers are above release 2.0's 2,651, and its
+9,048 um\ :sup:`2` of placed cells above 8,735 um\ :sup:`2` (release 2.0's plus 2%). The
+standard-cell power is measured with the macros linked without their view, so their pin loads
+are not counted. The idle breakdown of the same run, which links the macros' own view, gives
+0.620 mW for the standard cells at idle, 0.393 mW of it in the ungated part of the clock tree,
+so the idle figure of 0.563 mW understates the block.
 
 Choosing a configuration
 ------------------------
@@ -1360,9 +1350,9 @@ floorplan, grid or routing. ``psb_compact`` has the same ports, budgets and cons
 area and moves the pins along each edge, but has no layout of release 2.3 (section Compact
 derivative). ``psb_ram128`` halves the number of macros, which a chip counts in its memory
 test, repair and macro placement flows, and it has the same macro timing as ``psb``. Against
-``psb`` in release 2.3 its clock insertion is 20.0 ps lower at SS and 16.1 ps lower at FF, so
-the two need their own balance, and in standard cells it draws 0.069 mW less at idle and
-0.295 mW more at full load. It is read by the same constraints and pin budgets.
+``psb`` in release 2.3 its clock insertion is 27.1 ps lower at SS and 15.2 ps lower at FF, so
+the two need their own balance, and in standard cells it draws 0.016 mW more at idle and
+0.489 mW more at full load. It is read by the same constraints and pin budgets.
 
 
 What integration must not do
