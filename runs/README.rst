@@ -173,6 +173,6 @@ Records
   and the four layouts of ``psb_compact`` that stop at global route, and ``make signoff`` for
   ``psb`` (route-17p) and ``psb_ram128`` (route-17) at ``72fb105``.
 
-``signoff.csv`` holds the figures of runs route-12 (``psb``, whose layout runs route-13p and
-route-14p rebuilt byte for byte), route-13 (``psb_compact``, rebuilt by run route-14c) and
-route-14 (``psb_ram128``), written by the sign-off command's ``--record``.
+``signoff.csv`` holds the figures of runs route-17p (``psb``), route-13 (``psb_compact``, at
+release 2.1's RTL) and route-16 (``psb_ram128``, at ``658a03e``), written by the sign-off
+command's ``--record``.

@@ -190,12 +190,21 @@ Hold, FF / SS (ps)                  +10.5 / +25.8               +8.7 / +21.6
 IR drop VDD / VSS                   1.98% / 2.06%               1.82% / 1.77%
 ==================================  ==========================  ============================
 
-When this record was written (03:10), 24 checks of each run had passed and none had failed.
-The timing audit (clocks, sdc, constrained, exceptions) was still running, in shift mode at SS,
-for 60 minutes in ``psb`` and 42 in ``psb_ram128``, under the tripled time-out; the goals
-check and the path-class table come after it. The verdicts, the sign-off clock slew and port
-skew, and register-to-register hold are therefore not given, and ``--record`` did not write
-``runs/signoff.csv``.
+Sign-off command, ``psb``, after the timing audit (excerpt)::
+
+    PASS  exceptions   3 of 3 items passed, 11565 s
+    PASS  clocks       10 of 10 items passed, 11567 s
+    PASS  constrained  19 of 19 items passed, 11567 s
+    PASS  sdc          20 of 20 items passed, 11570 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS psb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its clock check gave a clock slew of 51.3 ps at TT and port registers within 20.1 ps of the
+mean at SS, and ``--record`` wrote ``psb``'s rows of ``runs/signoff.csv``. ``make signoff`` for
+``psb`` therefore fails only on ``measurements`` and ``check-views``; its path-class table had
+not ended when this record was written. In ``psb_ram128`` 24 checks had passed and none had
+failed at 03:25, with the timing audit of shift mode still running, so its verdict, clock
+slew and path-class table are not given.
 
 Not run, or failed for a reason outside the design
 --------------------------------------------------

@@ -1,18 +1,18 @@
 name,figure,value
 psb,bench_latency_cycles,13
-psb,bench_tile_cycles,150.9
-psb,cell_area_um2,8563.64
+psb,bench_tile_cycles,147.5
+psb,cell_area_um2,9096.88
 psb,core_area_um2,23542.6
 psb,die_area_um2,24914.3
 psb,excepted_endpoints,0
 psb,exceptions,2
-psb,hold_slack_ns,0.00509
+psb,hold_slack_ns,0.010465
 psb,period_ns,0.869
-psb,power_mw,71.5826
-psb,setup_slack_ns,0.01372
-psb,synth_cells,47373
-psb,timed_endpoints,46632
-psb,wire_length_um,604229
+psb,power_mw,73.3555
+psb,setup_slack_ns,0.004467
+psb,synth_cells,49836
+psb,timed_endpoints,47768
+psb,wire_length_um,711395
 psb_compact,bench_latency_cycles,13
 psb_compact,bench_tile_cycles,150.9
 psb_compact,cell_area_um2,8544.84
