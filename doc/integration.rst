@@ -988,11 +988,11 @@ Figures that chip integration must act on:
 The sign-off slack check passed in both (36 of 36 items). Its worst setup path at SS is in
 the adder lanes in both configurations. In ``psb`` the sign-off clock check gives a worst
 clock slew of 51.3 ps at TT and the sign-off power check 50.1 mW for the macros (sections
-Clock and Power). For ``psb_ram128`` these figures are not given (section Wide-memory
-derivative).
+Clock and Power). In ``psb_ram128`` the clock check gives 49.6 ps of clock slew and port
+registers within 26.9 ps of the mean at SS (section Wide-memory derivative).
 
-Release 2.3 is not signed off. The sign-off command passes on ``psb`` (run route-17p), but
-no configuration has a passing ``make signoff``. In ``psb`` and ``psb_ram128`` the project's
+Release 2.3 is not signed off. The sign-off command passes on ``psb`` and ``psb_ram128``
+(runs route-17p and route-17), but no configuration has a passing ``make signoff``. In ``psb`` and ``psb_ram128`` the project's
 power measurements and the view check fail, and ``psb_ram128`` also misses its hold-buffer
 and area bounds (section Wide-memory derivative). ``psb_compact`` has no layout of this
 release. Each miss stands as an open item with its figure.
@@ -1324,9 +1324,9 @@ builder copies clock gates near their registers in this configuration, so the vi
 more clock gates than ``psb``'s (222 against 75 in the clock report). The timing models are
 written the same way, one corner in a session. Four of their setup arcs are pessimistic
 against the routed timing by 0.91 to 4.82 ps, on ``xbar_in_valid`` rise and fall at SS and
-FF (run route-17, ``make check-views``), as ``psb``'s four are. The macros' power in the
-sign-off power check of run route-17 is not given, nor the sign-off clock check's clock slew
-and port skew, because that sign-off run had not ended when these notes were written. The
+FF (run route-17, ``make check-views``), as ``psb``'s four are. The sign-off clock check of
+run route-17 gives a clock slew of 49.6 ps at TT and port registers within 26.9 ps of the
+mean at SS, and its power check 61.27 mW for the whole block in the workload run. The
 macros' power comes from their typical views, whose energy tables are the same for both
 widths, so the derivative's lower figure in release 2.2 (37.2 mW against 50.1 mW, runs
 route-14 and route-12) followed from half the macros in the model and was not a measured

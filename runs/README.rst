@@ -174,5 +174,5 @@ Records
   ``psb`` (route-17p) and ``psb_ram128`` (route-17) at ``72fb105``.
 
 ``signoff.csv`` holds the figures of runs route-17p (``psb``), route-13 (``psb_compact``, at
-release 2.1's RTL) and route-16 (``psb_ram128``, at ``658a03e``), written by the sign-off
+release 2.1's RTL) and route-17 (``psb_ram128``), written by the sign-off
 command's ``--record``.

@@ -202,9 +202,9 @@ Sign-off command, ``psb``, after the timing audit (excerpt)::
 Its clock check gave a clock slew of 51.3 ps at TT and port registers within 20.1 ps of the
 mean at SS, and ``--record`` wrote ``psb``'s rows of ``runs/signoff.csv``. ``make signoff`` for
 ``psb`` therefore fails only on ``measurements`` and ``check-views``; its path-class table had
-not ended when this record was written. In ``psb_ram128`` 24 checks had passed and none had
-failed at 03:25, with the timing audit of shift mode still running, so its verdict, clock
-slew and path-class table are not given.
+not ended when this record was written. ``psb_ram128``'s sign-off command ended the same way, ``SIGNOFF PASS psb_ram128: 29 passed``,
+its timing audit after 12,319 s, with a clock slew of 49.6 ps and port registers within 26.9 ps
+of the mean at SS; its rows of ``runs/signoff.csv`` come from this run too.
 
 Not run, or failed for a reason outside the design
 --------------------------------------------------

@@ -28,16 +28,16 @@ psb_compact,synth_cells,47373
 psb_compact,timed_endpoints,46632
 psb_compact,wire_length_um,639772
 psb_ram128,bench_latency_cycles,13
-psb_ram128,bench_tile_cycles,147.3
-psb_ram128,cell_area_um2,8898.14
+psb_ram128,bench_tile_cycles,147.5
+psb_ram128,cell_area_um2,9047.95
 psb_ram128,core_area_um2,23542.6
 psb_ram128,die_area_um2,24914.3
 psb_ram128,excepted_endpoints,0
 psb_ram128,exceptions,2
-psb_ram128,hold_slack_ns,0.009136
+psb_ram128,hold_slack_ns,0.008714
 psb_ram128,period_ns,0.869
-psb_ram128,power_mw,60.1152
-psb_ram128,setup_slack_ns,0.01462
-psb_ram128,synth_cells,48731
-psb_ram128,timed_endpoints,47560
-psb_ram128,wire_length_um,716500
+psb_ram128,power_mw,61.2657
+psb_ram128,setup_slack_ns,0.00707
+psb_ram128,synth_cells,49058
+psb_ram128,timed_endpoints,47822
+psb_ram128,wire_length_um,737473

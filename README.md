@@ -54,7 +54,7 @@ the same run (own), and the bench (bench, run by the sign-off command's bench ch
 | Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,071) | 0 (quarter: 114,081) | own, `scripts/count_toggles.tcl` |
 | Port registers from the register mean | <= 30 ps at SS and FF | 19.6 ps (SS), 18.2 ps (FF) | 26.1 ps (SS), 23.3 ps (FF) | own, `make clock-report` |
 | Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 359.1 / 190.7 ps | 332.0 / 175.5 ps | own, `make clock-report` (mean register clock arrival) |
-| Clock slew at TT | <= 60 ps | 51.3 ps (sign-off port skew 20.1 ps at SS) | not ended when recorded | sign-off |
+| Clock slew at TT | <= 60 ps | 51.3 ps (sign-off port skew 20.1 ps at SS) | 49.6 ps (sign-off port skew 26.9 ps at SS) | sign-off |
 | Register spread over the whole tree | stated | 67.5 ps | 63.7 ps | own, `make clock-report` (SS) |
 | Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 147.5 (128.2 ns) at one beat per cycle; at 0.75, 170.3 in random slice order and 170.9 in waves; arrival-order bench, seven orders, 149.1 to 162.1 at one beat per cycle and 170.5 to 170.9 at 0.75; **skewed partition streams 174.5 at one beat per cycle and 173.6 at 0.9 (missed, open; 170.7 at 0.75)**; an order computed from the bank choices 182.7 to 183.5 (no limit) | as `psb` | bench, own `make orders-bench`, `make orders-streams`, `make orders-bank-aware` |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
@@ -84,7 +84,7 @@ No configuration is signed off. A configuration is signed off when one `make sig
 | Configuration | Run at `72fb105` | Sign-off command | Failed steps of `make signoff` |
 | --- | --- | --- | --- |
 | `psb` | route-17p | **SIGNOFF PASS**, 29 passed (timing audit after 11,567 s with the tripled time-out) | `measurements` (full and quarter load), `check-views`; the path-class table had not ended when recorded |
-| `psb_ram128` | route-17 | not ended when recorded: 24 checks passed and none failed; the timing audit of shift mode at SS was still running after 42 minutes | `measurements` (all three power bounds), `check-views`; `signoff-command` and `path-class-table` had not ended |
+| `psb_ram128` | route-17 | **SIGNOFF PASS**, 29 passed (timing audit after 12,319 s) | `measurements` (all three power bounds), `check-views`; the path-class table had not ended when recorded |
 | `psb_compact` | four layouts in the work tree (run record route-17) | not run | the flow stops before detailed routing (row `compact-layout`) |
 
 Closed in this release: the first pairs of a tile sent pair by pair now divide between the
@@ -93,7 +93,7 @@ banks (orders `pair_lock` and `parity`, 179.8 and 178.7 cycles per tile before, 
 (0.547 and 0.071 mW); `psb_ram128`'s port registers (26.1 ps) and its electrical check; both
 clock insertions; the model check and the design review of the change; and the new layouts of
 `psb` and `psb_ram128` with their frozen pins, outline and mesh, whose sign-off checks of
-timing, IR drop, DRC, LVS, function and mutants pass; the sign-off command gives `psb`
+timing, IR drop, DRC, LVS, function and mutants pass; the sign-off command gives both
 SIGNOFF PASS.
 
 Open (each a row of `tb/pending`, or named here):
@@ -127,9 +127,8 @@ Open (each a row of `tb/pending`, or named here):
   write preference is inverted and so no output; the others change only a busy term of the
   activity gate, a row-write enable or a payload-load condition. None was answered with a new
   test in this release.
-- The path-class tables of runs route-17p and route-17, and the sign-off command of route-17,
-  had not ended when the runs were recorded, so register-to-register hold, and
-  `psb_ram128`'s sign-off clock check and verdict, are not given for these layouts.
+- The path-class tables of runs route-17p and route-17 had not ended when the runs were
+  recorded, so register-to-register hold is not given for these layouts.
 - Below the built size of 7 ordering-buffer entries the bench's `directed` run fails at 4, 5 and
   6 entries (run record ob-sizes-2); it was not run again here.
 - The macros have a typical-only timing view, so paths through them and their power are
