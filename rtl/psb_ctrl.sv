@@ -714,32 +714,40 @@ module psb_ctrl #(
 
   // A first partial whose bank is free goes to the bank that the last write did not take. A write into
   // the bank that its entry fixes sets the preference back to the bank of that entry's first partial,
-  // which would put the first pairs of entries sent pair by pair into one bank, so from the eighth
-  // write of a run such a write inverts the preference by an LFSR bit. A run ends after two cycles
-  // without a decided beat, and a short burst alternates plainly.
-  logic [15:0] preference_lfsr;
-  logic [2:0]  write_run;
-  logic        decision_gap;
+  // which puts the first pairs of entries sent pair by pair into one bank. That is harmless, and for
+  // streams in beat order at full load the best split, while the pair adds alternate between the
+  // banks; once the pair adds since the block last started from quiet lean 24 to one bank, such a
+  // write inverts the preference by an LFSR bit instead.
+  logic [15:0]       preference_lfsr;
+  logic signed [5:0] pair_balance;
+  logic              pair_skewed;
+  logic              new_pair_read;
+
+  assign new_pair_read = new_add || new_chain_bank || new_chain_ob || new_root2;
 
   always_ff @(posedge active_clk) begin
     if (reset) begin
       write_preference <= 1'b0;
       preference_lfsr <= 16'h0001;
-      write_run <= 3'd0;
     end else if (new_write) begin
-      write_preference <= !beat_bank ^ ((write_run == 3'd7) && !beat_bank_free && preference_lfsr[0]);
+      write_preference <= !beat_bank ^ (pair_skewed && !beat_bank_free && preference_lfsr[0]);
       preference_lfsr <= {preference_lfsr[14:0], preference_lfsr[15] ^ preference_lfsr[14] ^ preference_lfsr[12] ^ preference_lfsr[3]};
-      write_run <= write_run + 3'(write_run != 3'd7);
-    end else if (!pick_beat && decision_gap) begin
-      write_run <= 3'd0;
     end
   end
 
+  // pair-add balance, counted up for bank 0 and down for bank 1 and cleared when a beat waits with
+  // no work in flight; the gate is open whenever either term changes it
   always_ff @(posedge active_clk) begin
-    if (reset) begin
-      decision_gap <= 1'b1;
-    end else if (decision_gap == pick_beat) begin
-      decision_gap <= !pick_beat;
+    if (reset || (!busy && may_decide)) begin
+      pair_balance <= 6'sd0;
+      pair_skewed <= 1'b0;
+    end else if (new_pair_read) begin
+      if (beat_bank ? (pair_balance != -6'sd31) : (pair_balance != 6'sd31)) begin
+        pair_balance <= pair_balance + (beat_bank ? -6'sd1 : 6'sd1);
+      end
+      if (pair_balance == 6'sd24 || pair_balance == -6'sd24) begin
+        pair_skewed <= 1'b1;
+      end
     end
   end
 
