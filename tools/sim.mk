@@ -340,7 +340,7 @@ equiv-psb:
 	@test "$(CONFIG)" = psb_ram128 || { echo "equiv-psb: only for CONFIG=psb_ram128"; exit 1; }
 	$(check_psb_equivalence)
 
-# the arrival-order bench, one run for each line of ORDERS_RUNS; the sign-off files make eleven of them as an
+# the arrival-order bench, one run for each line of ORDERS_RUNS; the sign-off files make twelve of them as an
 # extra bench
 ORDERS_DIR ?= $(BUILD)/orders-bench
 ORDERS_RTL ?= $(RTL_LIST)
@@ -349,7 +349,7 @@ ORDERS_MODELS := sim/fakeram_256x64.sv
 ORDERS_RUNS := '+order=bank0_first' '+order=bank0_first +offered=75' '+order=partitions' '+order=partitions +offered=75' \
   '+order=last_run' '+order=last_run +offered=75' '+order=slices' '+order=slices +offered=75' \
   '+order=pair_lock' '+order=pair_lock +offered=75' '+order=parity' '+order=parity +offered=75' \
-  '+order=crossed' '+order=crossed +offered=75'
+  '+order=crossed' '+order=crossed +offered=75' '+order=skew +lags=0201 +service=0213'
 ifeq ($(CONFIG),psb_ram128)
 ORDERS_MODELS += sim/fakeram_256x128.sv
 endif
