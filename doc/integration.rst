@@ -849,19 +849,18 @@ Release 2.3 chooses the bank of each pair per entry, where release 2.2 fixed it 
 beat number (specification, section Bank mapping). A scoreboard bit of each entry holds the
 choice. A first partial whose entry holds nothing else takes the preferred bank, or the
 other one when the preferred bank is busy, and each first partial sets the preference to
-the bank that it did not take. From the eighth first partial of a run, one whose bank its
-entry already fixes inverts the preference at random, from a 16-bit LFSR. Where such
-writes fall among the others, as in most orders, the split of a tile's entries between
-the banks is random and has no bound. The block sustains 0.75 beats per cycle in every
-order that the benches send without knowledge of its bank choices, against the limit of
-171 cycles per tile, except four partition streams in beat order with slices 1 and 3 one
-or two beats behind, offered faster than 0.75 beats per cycle: these take 173.6 to 174.5
-cycles, because every root is then deferred and the random banks make reads and
-write-backs meet (``make orders-streams``; they take 168.5 cycles with release 2.2's
-rule). At 0.75 beats per cycle they keep up. An order computed from the bank choices,
-which no port shows, takes about 183 cycles:
+the bank that it did not take. Once the pair adds lean to one bank, a first partial whose
+bank its entry already fixes inverts the preference at random, from a 16-bit LFSR, so
+that orders that send both first partials of each entry back to back and then the
+second partials of one pair together split the entries between the banks. Otherwise the
+preference alternates plainly, and a tile can hold every first pair in one bank. The
+block sustains 0.75 beats per cycle in every order that the benches send without
+knowledge of its bank choices, against the limit of 171 cycles per tile, including
+skewed partition streams in beat order offered faster than that (168.5 cycles with a
+beat in every cycle). An order computed from the bank choices, which no port shows,
+takes about 183 cycles:
 
-.. list-table:: Cycles per tile, release 2.3 (``make sim``, ``make orders-bench`` and ``make orders-bank-aware`` on the RTL of commit ``49813be``)
+.. list-table:: Cycles per tile, release 2.3 (``make sim``, ``make orders-bench``, ``make orders-streams`` and ``make orders-bank-aware`` on the RTL of commit ``8a6cda4``)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -870,24 +869,24 @@ which no port shows, takes about 183 cycles:
      - Three beats in four cycles
      - Limit
    * - ``workload`` and ``paced`` (the larger of random slice order and waves)
-     - 147.5
+     - 147.4
      - 170.9
      - 171
-   * - Arrival-order bench, seven orders
-     - 149.1 to 162.1
-     - 170.5 to 170.9
+   * - Arrival-order bench, eight orders
+     - 149.1 to 168.5
+     - 170.6 to 170.8
      - 171
    * - Arrival-order bench, two orders computed from the bank choices, seeds 1 to 4
      - 182.7 to 183.5
      - 182.7 to 183.3
      - None
-   * - ``make orders-streams``, skewed partition streams
-     - 174.5 (173.6 at 90%), above the limit
+   * - ``make orders-streams``, skewed partition streams and streams in step
+     - 128.0 to 168.5 (142.3 at 90%)
      - 170.7
      - 171
 
 The latency is unchanged, 13 cycles for a four-slice root and 9 for a two-slice root
-(11.30 and 7.82 ns), and a tile of the workload run takes 128.2 ns (147.5 cycles) against
+(11.30 and 7.82 ns), and a tile of the workload run takes 128.1 ns (147.4 cycles) against
 131.1 ns (150.9 cycles) in release 2.2. What is seen at the ports is the same function as in
 release 2.2: every root has the same value and tag. A root may leave in another cycle, and
 roots in another order, than release 2.2 gives for the same input, which the interface

@@ -197,21 +197,28 @@ partial later goes into the word that the pair add read, its write is decided at
 
 The write-preference register (``write_preference``) is 0 after reset and is updated
 by every WRITE. It is set to the bank that the write did not take, except that a WRITE
-whose bank ``flip`` fixes, made after at least seven WRITEs of the same run, sets it
-to the bank that the write took whenever bit 0 of the preference LFSR is 1.
-A run is counted by ``write_run``, which counts WRITEs up to 7 and clears after two
-consecutive cycles in which no beat is decided. The LFSR (``preference_lfsr``) is 16
-bits wide, with the polynomial *x*\ :sup:`16` + *x*\ :sup:`15` + *x*\ :sup:`13` +
-*x*\ :sup:`4` + 1, is 0x0001 after reset and takes one step on every WRITE.
+whose bank ``flip`` fixes sets it to the bank that the write took whenever the pair adds
+lean to one bank and bit 0 of the preference LFSR is 1. The lean is kept by
+``pair_balance``, a saturating count from -31 to 31 that every decided pair add, chain
+or two-slice root counts up when it reads bank 0 and down when it reads bank 1. Once the
+count reaches 24 or -24, ``pair_skewed`` is set. Both are cleared by reset and whenever
+a beat could be decided with no work in flight, that is when the block starts again
+from quiet. The LFSR (``preference_lfsr``) is 16 bits wide, with the polynomial
+*x*\ :sup:`16` + *x*\ :sup:`15` + *x*\ :sup:`13` + *x*\ :sup:`4` + 1, is 0x0001 after
+reset and takes one step on every WRITE.
 
-The fixed-bank writes are randomised because such a write would otherwise set the
-register back to the bank of its own entry's first partial. An order that sends the two
-first partials of each entry back to back would then put the first pairs of all the
-entries of a tile into one bank, and their second partials would read and write back in
-that bank alone, two accesses per beat. The first seven WRITEs of a run keep the plain
-alternation, because the latencies that the testbench's directed cases fix exactly
-(a root chained from the ordering buffer, 14 cycles) depend on the banks that a short
-burst of first partials takes.
+Without the inversion a fixed-bank write sets the register back to the bank of its own
+entry's first partial. An order that sends the two first partials of each entry back to
+back then puts the first pairs of all the entries of a tile into one bank. That does no
+harm while the pair adds that follow alternate between the pairs, as in partition
+streams sent in beat order, where each round of four beats then makes the same number
+of accesses in each bank. It does harm when the second partials of one pair come
+together, since each of them then reads and writes back in that bank alone, two
+accesses per beat. The pair adds of such a stretch lean to that bank, and the fixed-bank
+writes from then on split the first pairs of the following entries between the banks
+at random. An LFSR choice in every order would cost the streams in beat order their
+regular rounds: at full load every root is deferred, and the two pair adds of a round
+would then fall into one bank in half of the rounds.
 
 A four-slice entry whose root chains makes four of its six accesses in the bank that its
 first pair add reads and two in the other. A deferred root adds a write-back and a read
@@ -221,14 +228,15 @@ and four) when it comes after. First partials that choose their bank in successi
 alternate between the banks, and a write turned to the other bank by a busy slot leaves
 the alternation. A tile whose first 64 beats complete the pairs of one half of its
 entries (the ``paced`` run's waves, section Throughput and latency) therefore makes
-about 48 accesses in each bank for them. Where fixed-bank writes fall among the free
-ones in a run, the split of a tile's entries between the banks is random and has no
-bound. Where runs end before their eighth WRITE, or a busy bank turns the writes, the
-plain alternation or the override decides, and a tile can hold every first pair in one
-bank (partitions in step at three beats in four, or four-slice tiles beside a two-slice
-slot). Those orders keep up, because their roots chain through the ordering buffer. In the ``bank_aware`` order of the arrival-order bench, whose first partials come
-pair by pair as in ``pair_lock``, pair 0 lies in bank 0 in 8 to 23 of the 32 entries of
-a tile (``make orders-bank-aware`` on the RTL of commit ``49813be``, seeds 1 to 4).
+about 48 accesses in each bank for them. The split of a tile's entries between the banks
+has no bound. Where the pair adds do not lean, a tile can hold every first pair in one
+bank (streams in beat order, partitions in step at three beats in four, or four-slice
+tiles beside a two-slice slot), and those orders keep up because each round's accesses
+stay even or their roots chain through the ordering buffer. Where the LFSR decides, the
+split is random. In the ``bank_aware`` order of the arrival-order bench, whose first
+partials come pair by pair as in ``pair_lock``, pair 0 lies in bank 0 in 8 to 32 of the
+32 entries of a tile (``make orders-bank-aware`` on the RTL of commit ``8a6cda4``,
+seeds 1 to 4 at both offered rates).
 
 A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane 2\ *k*
 in bits 31:0 and lane 2\ *k* + 1 in bits 63:32. A bank makes one access per cycle.
@@ -2358,15 +2366,14 @@ knowledge of the block's bank choices, with consecutive tiles in different slots
 order computed from them can send, after the first partials of both pairs of every
 entry, the second partials of the 32 pairs that one bank holds. Each of these reads that
 bank and writes its pair sum back into it, and the tile then takes about 183 cycles
-(``make orders-bank-aware`` on the RTL of commit ``49813be``, 182.7 to 183.5 over seeds
+(``make orders-bank-aware`` on the RTL of commit ``8a6cda4``, 182.7 to 183.5 over seeds
 1 to 4 at both offered rates).
 
-One order chosen without that knowledge misses the limit at present, when more than
-0.75 beats per cycle are offered: four partition streams in beat order, slices 0 and 2
-together and slices 3 and 1 one and two beats behind, take 174.5 cycles per tile with a
-beat offered in every cycle and 173.6 at 90%, and keep up at three beats in four
-(``make orders-streams``; design review, row P2). Every root is then deferred, and the
-random banks make reads and write-backs meet in the decision slots.
+Partition streams sent in beat order keep up as well. Four streams, slices 0 and 2
+together and slices 3 and 1 one and two beats behind, take 168.5 cycles per tile with a
+beat offered in every cycle and 142.3 at 90% (``make orders-streams`` on the RTL of
+commit ``8a6cda4``). Every root is then deferred, and the figure depends on each round's
+two pair adds falling into different banks (section Bank mapping).
 
 .. list-table:: Sustained load at 0.75 beats per cycle
    :header-rows: 1
@@ -2397,10 +2404,12 @@ random banks make reads and write-backs meet in the decision slots.
 Per four-slice entry the banks make six accesses and the adder makes two pair adds and
 one root add. A deferred root costs two more accesses, a write-back and a read, in the
 bank of the pair completed last, and the root add reads both banks. In an order chosen
-without knowledge of the bank choices the entries of a tile split between the banks at
-random (section Bank mapping), and the widest split seen there, 24 to 8, keeps the
-fuller bank below one access per cycle even with every root deferred. The tightest
-resource is then the decision and not a bank. The order computed from the bank choices
+without knowledge of the bank choices, the entries of a tile split between the banks at
+random once the pair adds lean to one bank (section Bank mapping), and the widest split
+seen there, 24 to 8, keeps the fuller bank below one access per cycle even with every
+root deferred. Where the pair adds alternate, a tile can hold every first pair in one
+bank while each round's accesses stay even. The tightest resource is then the decision
+and not a bank. The order computed from the bank choices
 makes *k* = 32, so one bank makes 128 accesses per tile, still below 171. But 64 of them
 fall to the 32 beats of the tile's third quarter, which then take about 64 cycles while
 the other bank has little to do. With every root deferred a tile needs 160 decisions,
@@ -2465,7 +2474,7 @@ beats that wait for a bank, for a credit or behind a two-slice root. At idle its
 cost is the clock pin of its gate, whose enable is then low, so its flops do not
 toggle.
 
-.. list-table:: Throughput and latency, testbench runs of ``make sim`` on the RTL of commit ``49813be``
+.. list-table:: Throughput and latency, testbench runs of ``make sim`` on the RTL of commit ``8a6cda4``
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -2475,11 +2484,11 @@ toggle.
      - Limit
    * - ``tile_cycles``
      - ``workload``
-     - 147.5
+     - 147.4
      - 171
    * - ``tile_cycles``
      - ``paced``, random slice order
-     - 170.3
+     - 170.4
      - 171
    * - ``tile_cycles``
      - ``paced``, waves
@@ -2506,10 +2515,12 @@ and fails a run above 171 cycles per tile or with a source queue that does not e
 Its first four orders would crowd one bank under a bank fixed by the address, or crowd
 the adder. The next three send the two first partials of each entry back to back, which
 would put the first pairs of a tile into one bank if fixed-bank writes always set the
-write preference. The two bank-aware orders (``make orders-bank-aware``) read the bank
+write preference. The last sends four partition streams in beat order, skewed, which
+would put the two pair adds of a round into one bank in half of the rounds if the LFSR
+chose the bank in every order. The two bank-aware orders (``make orders-bank-aware``) read the bank
 of each pair from the scoreboard and are measurements, outside the limit.
 
-.. list-table:: Arrival-order bench, cycles per tile (``make orders-bench`` and ``make orders-bank-aware`` on the RTL of commit ``49813be``)
+.. list-table:: Arrival-order bench, cycles per tile (``make orders-bench``, ``make orders-streams`` and ``make orders-bank-aware`` on the RTL of commit ``8a6cda4``)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -2524,12 +2535,12 @@ of each pair from the scoreboard and are measurements, outside the limit.
      - 171
    * - Four partition streams, slices 0 and 1 with their even beats first and slices 2
        and 3 with their odd beats first (``partitions``)
-     - 151.0
+     - 150.8
      - 170.8
      - 171
    * - Slices 0 to 2 of every beat, then the 32 last partials (``last_run``)
-     - 159.5
-     - 170.5
+     - 159.3
+     - 170.8
      - 171
    * - Every slice 0, then every slice 1, 2 and 3 (``slices``)
      - 159.7
@@ -2537,19 +2548,24 @@ of each pair from the scoreboard and are measurements, outside the limit.
      - 171
    * - Slices 0 and 2 of each beat back to back, the beats in random order, then every
        slice 1, then every slice 3 (``pair_lock``)
-     - 161.7
-     - 170.6
+     - 161.3
+     - 170.8
      - 171
    * - Slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats, slice 1
        of the odd beats and every slice 3 (``parity``)
-     - 162.1
-     - 170.9
+     - 162.0
+     - 170.7
      - 171
    * - Slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats with
        slice 3 of the odd beats, then slice 1 of the odd beats with slice 3 of the even
        beats (``crossed``)
-     - 161.6
+     - 160.8
      - 170.6
+     - 171
+   * - Four partition streams in beat order, slices 0 and 2 together, slice 3 one beat
+       and slice 1 two beats behind (``skew``, lags 0201, service 0213)
+     - 168.5
+     - 170.7
      - 171
    * - Slices 0 and 2 of each beat back to back, then the second partials of the pairs
        in bank 0, then those in bank 1 (``bank_aware``, seeds 1 to 4)
