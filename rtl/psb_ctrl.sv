@@ -714,16 +714,19 @@ module psb_ctrl #(
 
   // A first partial whose bank is free goes to the bank that the last write did not take. A write into
   // the bank that its entry fixes sets the preference back to the bank of that entry's first partial,
-  // which puts the first pairs of entries sent pair by pair into one bank. That is harmless, and for
-  // streams in beat order at full load the best split, while the pair adds alternate between the
-  // banks; once the pair adds since the block last started from quiet lean 24 to one bank, such a
-  // write inverts the preference by an LFSR bit instead.
+  // which puts the first pairs of entries sent pair by pair into one bank. That is the best split while
+  // the pair adds alternate between pair 0 and pair 1, as partition streams in beat order make them,
+  // since each pair then keeps to one bank. Where the pair adds of a stretch keep to one pair, such a
+  // write inverts the preference by an LFSR bit instead, for as long as pair_skewed holds.
   logic [15:0]       preference_lfsr;
   logic signed [5:0] pair_balance;
+  logic signed [5:0] balance_next;
+  logic [6:0]        skew_hold;
   logic              pair_skewed;
-  logic              new_pair_read;
+  logic              new_pair_add;
+  logic              balance_away;
 
-  assign new_pair_read = new_add || new_chain_bank || new_chain_ob || new_root2;
+  assign pair_skewed = skew_hold != 7'd0;
 
   always_ff @(posedge active_clk) begin
     if (reset) begin
@@ -735,18 +738,31 @@ module psb_ctrl #(
     end
   end
 
-  // pair-add balance, counted up for bank 0 and down for bank 1 and cleared when a beat waits with
-  // no work in flight; the gate is open whenever either term changes it
+  // pair balance
+  // four-slice pair adds and chains count up for pair 0 and down for pair 1, saturating at 31, and a step
+  // back towards zero counts two, so that alternating pairs settle near zero whatever came before; a
+  // balance of 8 either way holds pair_skewed for the next 127 pair adds
+  assign new_pair_add = new_add || new_chain_bank || new_chain_ob;
+  assign balance_away = (pair_balance == 6'sd0) || ((pair_balance < 6'sd0) == beat_pair);
+
+  always_comb begin
+    if (beat_pair) begin
+      balance_next = (pair_balance < -6'sd30) ? -6'sd31 : pair_balance - (balance_away ? 6'sd1 : 6'sd2);
+    end else begin
+      balance_next = (pair_balance > 6'sd30) ? 6'sd31 : pair_balance + (balance_away ? 6'sd1 : 6'sd2);
+    end
+  end
+
   always_ff @(posedge active_clk) begin
-    if (reset || (!busy && may_decide)) begin
+    if (reset) begin
       pair_balance <= 6'sd0;
-      pair_skewed <= 1'b0;
-    end else if (new_pair_read) begin
-      if (beat_bank ? (pair_balance != -6'sd31) : (pair_balance != 6'sd31)) begin
-        pair_balance <= pair_balance + (beat_bank ? -6'sd1 : 6'sd1);
-      end
-      if (pair_balance == 6'sd24 || pair_balance == -6'sd24) begin
-        pair_skewed <= 1'b1;
+      skew_hold <= 7'd0;
+    end else if (new_pair_add) begin
+      pair_balance <= balance_next;
+      if (balance_next >= 6'sd8 || balance_next <= -6'sd8) begin
+        skew_hold <= 7'd127;
+      end else if (skew_hold != 7'd0) begin
+        skew_hold <= skew_hold - 7'd1;
       end
     end
   end
