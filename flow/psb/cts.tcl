@@ -171,34 +171,49 @@ proc better_choice {first second} {
 
 set activity_gate [$block findInst activity_gate.gate]
 if {$activity_gate eq "NULL"} { error "no activity gate" }
-set activity_net [[$activity_gate findITerm GCLK] getNet]
 set best [delay_choice none]
 
-set loads {}
-foreach iterm [$activity_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+# the gate's copies, which the builder makes for psb_ram128, share its enable and each get a delay buffer of
+# the same size; delaying the original alone left the registers under the copies where they were
+set activity_gates {}
+foreach iterm [[[$activity_gate findITerm ENA] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "ENA" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    lappend activity_gates [$iterm getInst]
+  }
 }
-lassign [centre $activity_gate] gate_x gate_y
-set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $loads \
-  -location [list [um $gate_x] [um $gate_y]] -buffer_name activity_delay -net_name activity_clock]
-set delay_buffer [$block findInst [get_full_name $buffer]]
+set delay_buffers {}
+foreach gate $activity_gates {
+  set suffix [expr {[llength $delay_buffers] ? "_[llength $delay_buffers]" : ""}]
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+  }
+  lassign [centre $gate] gate_x gate_y
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $loads \
+    -location [list [um $gate_x] [um $gate_y]] -buffer_name activity_delay$suffix -net_name activity_clock$suffix]
+  lappend delay_buffers [list [$block findInst [get_full_name $buffer]] [[$gate findITerm GCLK] getNet]]
+}
+puts "activity gate: [llength $activity_gates] gate(s) with its enable"
 foreach size {BUFx24 BUFx16f BUFx12 BUFx8 BUFx6f BUFx4} {
-  $delay_buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+  foreach entry $delay_buffers { [lindex $entry 0] swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R] }
   set choice [delay_choice $size]
   if {[better_choice $choice $best]} { set best $choice }
 }
 
-if {[lindex $best 0] eq "none"} {
-  set delayed_net [[$delay_buffer findITerm Y] getNet]
-  foreach iterm [$delayed_net getITerms] {
-    if {[$iterm getInst] eq $delay_buffer} continue
-    $iterm disconnect
-    $iterm connect $activity_net
+foreach entry $delay_buffers {
+  lassign $entry delay_buffer gate_net
+  if {[lindex $best 0] eq "none"} {
+    set delayed_net [[$delay_buffer findITerm Y] getNet]
+    foreach iterm [$delayed_net getITerms] {
+      if {[$iterm getInst] eq $delay_buffer} continue
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $delayed_net
+  } else {
+    $delay_buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_R]
   }
-  odb::dbInst_destroy $delay_buffer
-  odb::dbNet_destroy $delayed_net
-} else {
-  $delay_buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]_ASAP7_75t_R]
 }
 estimate_parasitics -placement
 puts [format "activity gate: %s kept, port registers up to %.1f ps from the mean, register mean %.1f ps" {*}$best]
