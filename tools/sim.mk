@@ -461,6 +461,52 @@ orders-streams:
 	if [ -n "$$failed" ]; then echo "orders-streams: failed:$$failed"; exit 1; fi; \
 	echo "orders-streams: all runs passed"
 
+# the mixed-order bench psb_orders_mix_tb: stream orders that follow other traffic without a pause, second
+# partials in groups, and bursts, at the limit and queue rule of orders-bench. A run that starts with ob=N is built
+# with OB_ENTRIES of N by a defparam top. Not a step of make signoff.
+MIX_DIR ?= $(BUILD)/orders-mix
+MIX_BENCH ?= tb/psb_tb_pkg.sv tb/psb_orders_mix_tb.sv
+MIX_STREAMS := +lags=0201 +service=0213 +tiles=40 +skip=12
+MIX_RUNS := '+plan=pair_lock:1,skew:39 $(MIX_STREAMS)' '+plan=pair_lock:1,skew:39 $(MIX_STREAMS) +offered=75' \
+  '+plan=parity:1,skew:39 $(MIX_STREAMS)' '+plan=partitions:8,skew:32 $(MIX_STREAMS) +offered=75' \
+  '+plan=skew:8,pair_lock:2,skew:30 $(MIX_STREAMS)' '+plan=pair_lock:1,skew:39 $(MIX_STREAMS) +burst=128 +gap=43' \
+  '+order=pair_group +group=20 +tiles=96' '+order=pair_group +group=25 +offered=75 +tiles=96' \
+  'ob=4 +order=pair_group +group=23 +tiles=96' 'ob=4 +order=pair_group +group=16 +offered=75 +tiles=96' \
+  '+order=pair_lock +burst=96 +gap=32 +tiles=64' '+order=parity +burst=48 +gap=16 +tiles=64'
+
+.PHONY: orders-mix
+
+orders-mix:
+	@mkdir -p $(MIX_DIR)
+	@rm -f $(MIX_DIR)/results.txt
+	@printf '%s\n' $(MIX_RUNS) > $(MIX_DIR)/runs.txt
+	@failed=""; \
+	while read -r args; do \
+	  top=""; \
+	  case "$$args" in ob=*) size=$${args%% *}; size=$${size#ob=}; args=$${args#* }; \
+	    top=$(MIX_DIR)/ob_size_$$size.sv; \
+	    printf 'module psb_ob_size;\n  defparam psb_orders_mix_tb.dut.OB_ENTRIES = %s;\n  initial $$display("OB_ENTRIES %%0d", psb_orders_mix_tb.dut.OB_ENTRIES);\nendmodule\n' \
+	      $$size > $$top;; esac; \
+	  name=$$(echo "$${top:+ob=$$size }$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(MIX_DIR)/$$name.log; \
+	  timeout 600 $(SIM) sim --threads 2 --cache $(MIX_DIR)/cache$${top:+-$$size} --top psb_orders_mix_tb $${top:+--top psb_ob_size $$top} \
+	    -f $(ORDERS_RTL) $(ORDERS_MODELS) $(SIM_CELLS) $(MIX_BENCH) $$args +period_ns=$(PERIOD_NS) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  figure=$$(awk '/^FIGURE tile_cycles / {print $$3}' $$log); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ -n "$$figure" ] \
+	     && ! grep -qE "^BENCH FAIL|assertion failed" $$log \
+	     && { [ -z "$$top" ] || grep -qx "OB_ENTRIES $$size" $$log; }; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed="$$failed $$name"; \
+	  fi; \
+	  echo "$$name: $${figure:-no} cycles per tile, $$result (exit $$status)" >> $(MIX_DIR)/results.txt; \
+	  grep -hE '^(error|ERROR|source queue)' $$log | sed 's/^/  /' >> $(MIX_DIR)/results.txt; \
+	done < $(MIX_DIR)/runs.txt; \
+	cat $(MIX_DIR)/results.txt; \
+	if [ -n "$$failed" ]; then echo "orders-mix: failed:$$failed"; exit 1; fi; \
+	echo "orders-mix: all runs passed"
+
 # the throughput trials of run record throughput-trials: each patch applied to a copy of the RTL, with every
 # run of the bench, the arrival-order bench and a synthesis of the copy; the RTL itself is not changed
 THROUGHPUT_TRIALS ?= 1 2 3
