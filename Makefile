@@ -292,7 +292,7 @@ check-unchanged:
 # The two builds come first; the steps after them only read the layout and run side by side.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_STEPS := signoff-command measurements check-views lockstep clock-report check-abutment check-floorplan \
-  path-class-table orders-bench
+  path-class-table orders-bench orders-mix
 # the derivatives' frozen checks start from release 2.0; the wide-memory derivative's RTL differs from psb's in
 # the banks, so psb's RTL, run side by side and proved equal outside the banks, is checked beside it
 # cross-release, equiv-release and check-unchanged hold the design to release 1.3's outputs and to the released
