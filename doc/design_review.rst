@@ -885,7 +885,8 @@ may take, the reads against their writes, the bank slots that the records claim,
        split about 21 to 11 between the banks. The plan said that the accesses split
        evenly in every order.
      - Minor
-     - The rule was changed for P1, and the split is now random (P1 to P4).
+     - The rule was changed for P1; the split is random where the pair adds keep to one
+       pair and may be uneven where they alternate (P1, P2, P4).
      - Bench ``directed`` and ``paced``
    * - B4
      - The plan's bank load row gave the mean in every order, while an uneven split gives
@@ -895,18 +896,31 @@ may take, the reads against their writes, the bank slots that the records claim,
      - Specification, section Throughput and latency
 
 
-Release 2.3: write preference with random inversion
----------------------------------------------------
+Release 2.3: write preference
+-----------------------------
 
 The write preference of release 2.3 is set by every WRITE to the bank that the write did
 not take, and a WRITE whose bank ``flip`` fixes set it back to the bank of its own
-entry's first partial. P1 is the failing case that the arrival-order bench showed. The
-changed rule (specification, section Bank mapping) was then read by a reviewer with no
-part in it, who had the requirements, the specification and the RTL, and who worked
-arrival orders built from partition streams through it in a bench of their own (P2 to
-P6). No fault could be shown in the LFSR's period and reset, the run count behind the
-gated clock, the busy-bank override, two-slice slots, or the orders of the arrival-order
-bench at 20 further seeds.
+entry's first partial. P1 is the failing case that the arrival-order bench showed. Three
+rules were then tried in turn, each with the arrival-order bench, ``psb_tb`` and
+``make lockstep``, and the second and the third were each read by a reviewer with no part
+in the rule, who had the requirements, the specification and the RTL and worked arrival
+orders built from partition streams through it in a bench of their own:
+
+* commit ``49813be``: from the eighth WRITE of a run, a fixed-bank WRITE inverts the
+  preference when an LFSR bit is 1 (rows P2 to P6 came from its review);
+* commit ``8a6cda4``: the inversion waits until the pair adds since the block last went
+  quiet lean 24 to one bank (rows P7 to P10 came from its review);
+* commit ``143f801``, the present rule (specification, section Bank mapping): the
+  inversion follows the balance of the pair adds between pair 0 and pair 1, which a
+  step back towards zero moves twice as fast, and holds for 127 pair adds after the
+  balance reaches 8 either way.
+
+The rows give the figures of the rule that was read and of the present rule. The second
+review ran 484 runs on ``8a6cda4`` and 402 on ``49813be``. No fault could be shown in the
+LFSR's period and reset, the gated clock of the new registers, the busy-bank override,
+two-slice slots, interleaved slots, egress stalls, or the orders of the arrival-order
+bench at further seeds. Every root was correct in every run.
 
 .. list-table::
    :header-rows: 1
@@ -923,54 +937,108 @@ bench at 20 further seeds.
        beats then read and write back in that bank alone. Orders ``pair_lock`` and
        ``parity`` took 178.7 to 179.8 cycles per tile.
      - Serious
-     - From the eighth WRITE of a run, a fixed-bank WRITE inverts the preference when an
-       LFSR bit is 1. ``pair_lock`` and ``parity`` 161.7 and 162.1 (every cycle), 170.6
-       and 170.9 (three in four).
+     - The slice-1 beats make the pair adds keep to pair 0, so the present rule inverts
+       the preference at random from then on. ``pair_lock`` and ``parity`` 161.3 and
+       162.0 (every cycle), 170.8 and 170.7 (three in four).
      - Arrival-order bench, extra bench of each sign-off file
    * - P2
      - Four partition streams in beat order, slices 0 and 2 together, slice 3 one beat
-       and slice 1 two beats behind, passed as slice 0, 2, 1, 3. At full load the
-       ordering buffer is full, every root is deferred, and the decision needs 160 slots
-       a tile. The random banks make reads and write-backs meet, which cost 15.0
-       decision slots a tile against 8.5 with the plain alternation: 174.5 cycles per
-       tile with a beat offered in every cycle and 173.6 at 90%, against 168.5 and 142.3
-       before the change. At three in four it keeps up (170.7).
+       and slice 1 two beats behind, passed as slice 0, 2, 1, 3. At full load every root
+       is deferred, and each round of four beats holds a pair add of each pair. With the
+       first pairs in random banks the two pair adds of a round fall into one bank in half
+       of the rounds, and reads and write-backs meet: 174.5 cycles per tile with a beat
+       offered in every cycle and 173.6 at 90% on ``49813be``, against 168.5 and 142.3
+       before.
      - Serious
-     - None yet. A rule that keeps these streams regular and still divides the first
-       pairs of ``pair_lock`` and ``parity`` was not found in this release; the miss is
-       listed.
-     - ``make orders-streams``, listed in the pending list
+     - Fixed from ``8a6cda4``: while the pair adds alternate between the pairs the
+       preference alternates plainly, every first pair of a stretch goes to one bank and
+       each pair keeps to its bank. 168.5 and 142.3 on ``143f801``.
+     - Arrival-order bench (``skew`` at a beat in every cycle), ``make orders-streams``
    * - P3
-     - Partitions in step, served in the order 0, 1, 2, 3: 160.0 cycles per tile
-       against 128.0 before the change, since every root is deferred from the first
+     - Partitions in step, served in the order 0, 1, 2, 3: 160.0 cycles per tile on
+       ``49813be`` against 128.0 before, since every root is deferred from the first
        deferred one on.
      - Moderate
-     - None. The limit is met; the headroom after an egress stall is smaller.
+     - Fixed from ``8a6cda4`` (128.0), for the reason of P2.
      - ``make orders-streams``
    * - P4
      - The split of a tile's first pairs is not bounded in every order. Partitions in step
-       served 0, 2, 1, 3 at three in four end every run before its eighth WRITE, because a
-       write-back slot that is counted busy leaves two cycles without a decision, and
-       every tile has all 32 first pairs in one bank. Beside four-slice slots, a two-slice
-       slot's busy-bank override decides the bank, and the four-slice tiles split 32 to 0.
-       The in-step split is the same with the rule before the change.
+       served 0, 2, 1, 3 at three in four put all 32 first pairs of every tile in one
+       bank. Beside four-slice slots, a two-slice slot's busy-bank override decides the
+       bank, and the four-slice tiles split 32 to 0.
      - Moderate
-     - The specification no longer claims a split in every order. Both orders keep up,
-       because their roots chain through the ordering buffer.
+     - The specification claims no split in every order. These orders keep up, because
+       their roots chain through the ordering buffer or each round's accesses stay even.
      - ``make orders-streams``; specification, section Bank mapping
    * - P5
      - At three in four a run's figure moves by up to 0.4 cycles with the seed:
-       ``bank0_first`` gives 171.1 on seeds 18 and 30 with this rule and with the one
+       ``bank0_first`` gave 171.1 on seeds 18 and 30 on ``49813be`` and with the rule
        before, with a source queue of at most two beats that empties at every tile's end.
      - Moderate
      - None in the design. The sign-off runs keep their seeds; a figure of 171.1 with an
-       emptying queue is the tiles' end-time jitter and not a lost rate.
+       emptying queue is the tiles' end-time jitter and not a lost rate. Not run again on
+       ``143f801``.
      - Arrival-order bench
    * - P6
-     - From its reset value the LFSR gives the fixed-bank WRITEs of the first tile after
-       a reset mostly 0, so that tile splits unevenly (23 to 9 in ``pair_lock`` at three
-       in four, 32 to 0 with bursts of six beats and two idle cycles).
+     - From its reset value the LFSR gives the fixed-bank WRITEs of the first inverting
+       stretch after a reset mostly 0, so that tile splits unevenly (23 to 9 in
+       ``pair_lock`` at three in four on ``49813be``).
      - Minor
      - None. Only the first tile after a reset is affected, and the bench's runs keep up.
      - Arrival-order bench
+   * - P7
+     - Skewed streams as in P2 that follow other traffic with no quiet cycle between:
+       one tile of ``pair_lock`` or ``parity``, eight of ``partitions``, or stretches of
+       other stream orders. The lean of ``8a6cda4`` stays set until the block goes quiet,
+       and the streams then run with random banks: 175.0 cycles per tile at a beat in
+       every cycle and at three in four (the same on ``49813be``, 168.5 with the plain
+       alternation), also on ``psb_ram128`` and with egress stalls. A pause of 200 cycles
+       cleared it, one of 20 did not.
+     - Serious
+     - Fixed on ``143f801``: the balance of pair adds between the pairs does not depend on
+       the banks, settles near zero under alternating pairs whatever came before, and
+       the inversion ends 127 pair adds later. 168.5 to 171.0 in the six runs of
+       ``make orders-mix`` that follow other traffic, the last with bursts averaging 0.75
+       (175.0 on ``8a6cda4``).
+     - ``make orders-mix``
+   * - P8
+     - First partials as in ``pair_lock``, then the second partials in turns of *G*
+       slice-1 beats and *G* slice-3 beats. On ``8a6cda4`` the bank balance swings by *G*
+       and never reaches 24 for *G* up to 24, so the preference alternates as in P1, and
+       each group of slice-1 beats reads and writes back in one bank: with
+       ``OB_ENTRIES`` of 4, 171.6 to 177.4 cycles per tile for *G* of 16 to 23; at the
+       built size of 7, 171.1 to 171.4 for *G* of 25.
+     - Serious
+     - Fixed on ``143f801``: a swing of 8 in the pair balance starts the inversion, and
+       the step back towards zero keeps a larger swing from settling. *G* of 4 to 32
+       with ``OB_ENTRIES`` of 4 and 7: 159.6 to 170.8.
+     - ``make orders-mix`` (*G* of 16, 20, 23 and 25)
+   * - P9
+     - ``pair_lock`` and ``parity`` in bursts at a beat per cycle averaging 0.75, which let
+       the block go quiet between bursts: each restart cleared the lean of ``8a6cda4``,
+       and the next tile began with its first pairs in one bank. 171.1 to 171.7 cycles per
+       tile in four of 18 runs of 64 tiles (170.4 to 170.7 on ``49813be``).
+     - Minor
+     - Fixed on ``143f801``, whose balance is kept while the block is quiet: 170.4 and
+       170.6 in the two runs of ``make orders-mix``, 169.2 to 171.0 in the review's
+       burst runs that offer 0.75 beats per cycle or more.
+     - ``make orders-mix``
+   * - P10
+     - The RTL of ``8a6cda4`` read for hazards: the lean's clear term is one that keeps
+       the activity gate open, so the gated registers cannot change while it is shut; a
+       pair read decided in the clearing cycle was not counted; two-slice roots drift the
+       balance; after a scan shift without reset the balance could wrap from -32 to 31.
+     - Minor
+     - On ``143f801`` no term clears the balance, two-slice roots are not counted, and
+       the saturating step cannot wrap from any start value. ``make lockstep`` passes.
+     - ``make lockstep``
 
+Not tried in the second review: the bank-aware orders, Verilator and gate-level runs,
+seeds beyond those listed, most mixes with 4 to 6 ordering-buffer entries, two-slice
+histories ahead of the skewed streams, and reset in mid-traffic. On ``143f801`` the
+review's 396 cases were run again: every run keeps up, apart from runs whose offered
+rate is below 0.75 beats per cycle (bursts of 64 beats with 22 idle cycles, 172.0 at
+the source's own rate) and runs at 90% offered or after a 200-cycle pause, which trip
+the queue rule with figures of 168.5 while keeping up. Orders whose pair adds alternate
+between the pairs while their first partials alternate between the banks in step with
+them were not built.

@@ -849,18 +849,19 @@ Release 2.3 chooses the bank of each pair per entry, where release 2.2 fixed it 
 beat number (specification, section Bank mapping). A scoreboard bit of each entry holds the
 choice. A first partial whose entry holds nothing else takes the preferred bank, or the
 other one when the preferred bank is busy, and each first partial sets the preference to
-the bank that it did not take. Once the pair adds lean to one bank, a first partial whose
-bank its entry already fixes inverts the preference at random, from a 16-bit LFSR, so
-that orders that send both first partials of each entry back to back and then the
-second partials of one pair together split the entries between the banks. Otherwise the
-preference alternates plainly, and a tile can hold every first pair in one bank. The
-block sustains 0.75 beats per cycle in every order that the benches send without
+the bank that it did not take. Where the pair adds keep to one pair, a first partial
+whose bank its entry already fixes inverts the preference at random, from a 16-bit LFSR,
+so that orders that send both first partials of each entry back to back and then the
+second partials of one pair together split the entries between the banks. While the pair
+adds alternate between the pairs the preference alternates plainly, and a tile can hold
+every first pair in one bank, which keeps partition streams in beat order at full rate.
+The block sustains 0.75 beats per cycle in every order that the benches send without
 knowledge of its bank choices, against the limit of 171 cycles per tile, including
-skewed partition streams in beat order offered faster than that (168.5 cycles with a
-beat in every cycle). An order computed from the bank choices, which no port shows,
-takes about 183 cycles:
+skewed partition streams offered faster than that and orders that change within one
+busy stretch. An order computed from the bank choices, which no port shows, takes about
+183 cycles:
 
-.. list-table:: Cycles per tile, release 2.3 (``make sim``, ``make orders-bench``, ``make orders-streams`` and ``make orders-bank-aware`` on the RTL of commit ``8a6cda4``)
+.. list-table:: Cycles per tile, release 2.3 (``make sim``, ``make orders-bench``, ``make orders-streams``, ``make orders-mix`` and ``make orders-bank-aware`` on the RTL of commit ``143f801``)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -869,12 +870,12 @@ takes about 183 cycles:
      - Three beats in four cycles
      - Limit
    * - ``workload`` and ``paced`` (the larger of random slice order and waves)
-     - 147.4
+     - 148.4
      - 170.9
      - 171
    * - Arrival-order bench, eight orders
      - 149.1 to 168.5
-     - 170.6 to 170.8
+     - 170.6 to 170.9
      - 171
    * - Arrival-order bench, two orders computed from the bank choices, seeds 1 to 4
      - 182.7 to 183.5
@@ -884,9 +885,13 @@ takes about 183 cycles:
      - 128.0 to 168.5 (142.3 at 90%)
      - 170.7
      - 171
+   * - ``make orders-mix``, orders that change within a busy stretch, groups, bursts
+     - 161.9 to 168.5
+     - 169.0 to 170.7 (170.4 to 171.0 in bursts)
+     - 171
 
 The latency is unchanged, 13 cycles for a four-slice root and 9 for a two-slice root
-(11.30 and 7.82 ns), and a tile of the workload run takes 128.1 ns (147.4 cycles) against
+(11.30 and 7.82 ns), and a tile of the workload run takes 129.0 ns (148.4 cycles) against
 131.1 ns (150.9 cycles) in release 2.2. What is seen at the ports is the same function as in
 release 2.2: every root has the same value and tag. A root may leave in another cycle, and
 roots in another order, than release 2.2 gives for the same input, which the interface

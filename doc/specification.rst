@@ -197,28 +197,35 @@ partial later goes into the word that the pair add read, its write is decided at
 
 The write-preference register (``write_preference``) is 0 after reset and is updated
 by every WRITE. It is set to the bank that the write did not take, except that a WRITE
-whose bank ``flip`` fixes sets it to the bank that the write took whenever the pair adds
-lean to one bank and bit 0 of the preference LFSR is 1. The lean is kept by
-``pair_balance``, a saturating count from -31 to 31 that every decided pair add, chain
-or two-slice root counts up when it reads bank 0 and down when it reads bank 1. Once the
-count reaches 24 or -24, ``pair_skewed`` is set. Both are cleared by reset and whenever
-a beat could be decided with no work in flight, that is when the block starts again
-from quiet. The LFSR (``preference_lfsr``) is 16 bits wide, with the polynomial
-*x*\ :sup:`16` + *x*\ :sup:`15` + *x*\ :sup:`13` + *x*\ :sup:`4` + 1, is 0x0001 after
-reset and takes one step on every WRITE.
+whose bank ``flip`` fixes sets it to the bank that the write took while ``pair_skewed``
+holds and bit 0 of the preference LFSR is 1. ``pair_skewed`` follows the balance of the
+four-slice pair adds between the two pairs. ``pair_balance`` counts from -31 to 31, up
+for each decided ADD_WB, CHAIN_BANK or CHAIN_OB of pair 0 and down for one of pair 1,
+and a step back towards zero counts two. Whenever the count reaches 8 or -8,
+``skew_hold`` is set to 127, and every other pair add takes one from it until it is
+zero. ``pair_skewed`` holds while ``skew_hold`` is not zero. Both counts are 0 after
+reset and are kept while the block is quiet. The LFSR (``preference_lfsr``) is 16 bits
+wide, with the polynomial *x*\ :sup:`16` + *x*\ :sup:`15` + *x*\ :sup:`13` +
+*x*\ :sup:`4` + 1, is 0x0001 after reset and takes one step on every WRITE.
 
 Without the inversion a fixed-bank write sets the register back to the bank of its own
 entry's first partial. An order that sends the two first partials of each entry back to
-back then puts the first pairs of all the entries of a tile into one bank. That does no
-harm while the pair adds that follow alternate between the pairs, as in partition
-streams sent in beat order, where each round of four beats then makes the same number
-of accesses in each bank. It does harm when the second partials of one pair come
-together, since each of them then reads and writes back in that bank alone, two
-accesses per beat. The pair adds of such a stretch lean to that bank, and the fixed-bank
-writes from then on split the first pairs of the following entries between the banks
-at random. An LFSR choice in every order would cost the streams in beat order their
-regular rounds: at full load every root is deferred, and the two pair adds of a round
-would then fall into one bank in half of the rounds.
+back then puts the first pairs of all the entries of a tile into one bank, and the
+second pairs into the other. That split is the best one while the pair adds alternate
+between pair 0 and pair 1, as partition streams sent in beat order make them, because
+each round of four beats then reads and writes back once in each bank. With every root
+deferred at full load, first pairs in random banks would put the two pair adds of a
+round into one bank in half of the rounds. The split does harm where the pair adds keep
+to one pair, as when the second partials of pair 0 come together, since each of them
+then reads and writes back in one bank, two accesses per beat. The balance then leans,
+and the fixed-bank writes from then on split the first pairs of the following entries
+between the banks at random. The balance does not depend on the banks that the rule
+chose, so it settles near zero again once the pair adds alternate, whatever traffic came
+before, and the inversion ends 127 pair adds later. The step back towards zero counts
+two so that groups of pair adds that take the two pairs in turn keep a swing of about
+two thirds of a group. Groups of 12 beats or more hold the inversion, and groups of 4
+and 8 beats keep up under the plain alternation (mixed-order bench with 4 and 7
+ordering-buffer entries on the RTL of commit ``143f801``).
 
 A four-slice entry whose root chains makes four of its six accesses in the bank that its
 first pair add reads and two in the other. A deferred root adds a write-back and a read
@@ -229,14 +236,11 @@ alternate between the banks, and a write turned to the other bank by a busy slot
 the alternation. A tile whose first 64 beats complete the pairs of one half of its
 entries (the ``paced`` run's waves, section Throughput and latency) therefore makes
 about 48 accesses in each bank for them. The split of a tile's entries between the banks
-has no bound. Where the pair adds do not lean, a tile can hold every first pair in one
-bank (streams in beat order, partitions in step at three beats in four, or four-slice
-tiles beside a two-slice slot), and those orders keep up because each round's accesses
-stay even or their roots chain through the ordering buffer. Where the LFSR decides, the
-split is random. In the ``bank_aware`` order of the arrival-order bench, whose first
-partials come pair by pair as in ``pair_lock``, pair 0 lies in bank 0 in 8 to 32 of the
-32 entries of a tile (``make orders-bank-aware`` on the RTL of commit ``8a6cda4``,
-seeds 1 to 4 at both offered rates).
+has no bound. While the pair adds alternate between the pairs, a tile can hold every
+first pair in one bank (streams in beat order, partitions in step at three beats in four,
+or four-slice tiles beside a two-slice slot), and those orders keep up because each
+round's accesses stay even or their roots chain through the ordering buffer. Where the
+LFSR decides, the split is random.
 
 A bank is four ``fakeram_256x64`` macros side by side, and macro *k* holds lane 2\ *k*
 in bits 31:0 and lane 2\ *k* + 1 in bits 63:32. A bank makes one access per cycle.
@@ -2366,13 +2370,13 @@ knowledge of the block's bank choices, with consecutive tiles in different slots
 order computed from them can send, after the first partials of both pairs of every
 entry, the second partials of the 32 pairs that one bank holds. Each of these reads that
 bank and writes its pair sum back into it, and the tile then takes about 183 cycles
-(``make orders-bank-aware`` on the RTL of commit ``8a6cda4``, 182.7 to 183.5 over seeds
+(``make orders-bank-aware`` on the RTL of commit ``143f801``, 182.7 to 183.5 over seeds
 1 to 4 at both offered rates).
 
 Partition streams sent in beat order keep up as well. Four streams, slices 0 and 2
 together and slices 3 and 1 one and two beats behind, take 168.5 cycles per tile with a
 beat offered in every cycle and 142.3 at 90% (``make orders-streams`` on the RTL of
-commit ``8a6cda4``). Every root is then deferred, and the figure depends on each round's
+commit ``143f801``). Every root is then deferred, and the figure depends on each round's
 two pair adds falling into different banks (section Bank mapping).
 
 .. list-table:: Sustained load at 0.75 beats per cycle
@@ -2474,7 +2478,7 @@ beats that wait for a bank, for a credit or behind a two-slice root. At idle its
 cost is the clock pin of its gate, whose enable is then low, so its flops do not
 toggle.
 
-.. list-table:: Throughput and latency, testbench runs of ``make sim`` on the RTL of commit ``8a6cda4``
+.. list-table:: Throughput and latency, testbench runs of ``make sim`` on the RTL of commit ``143f801``
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -2484,7 +2488,7 @@ toggle.
      - Limit
    * - ``tile_cycles``
      - ``workload``
-     - 147.4
+     - 148.4
      - 171
    * - ``tile_cycles``
      - ``paced``, random slice order
@@ -2520,7 +2524,7 @@ would put the two pair adds of a round into one bank in half of the rounds if th
 chose the bank in every order. The two bank-aware orders (``make orders-bank-aware``) read the bank
 of each pair from the scoreboard and are measurements, outside the limit.
 
-.. list-table:: Arrival-order bench, cycles per tile (``make orders-bench``, ``make orders-streams`` and ``make orders-bank-aware`` on the RTL of commit ``8a6cda4``)
+.. list-table:: Arrival-order bench, cycles per tile (``make orders-bench``, ``make orders-streams`` and ``make orders-bank-aware`` on the RTL of commit ``143f801``)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -2535,12 +2539,12 @@ of each pair from the scoreboard and are measurements, outside the limit.
      - 171
    * - Four partition streams, slices 0 and 1 with their even beats first and slices 2
        and 3 with their odd beats first (``partitions``)
-     - 150.8
-     - 170.8
+     - 151.0
+     - 170.9
      - 171
    * - Slices 0 to 2 of every beat, then the 32 last partials (``last_run``)
-     - 159.3
-     - 170.8
+     - 158.9
+     - 170.6
      - 171
    * - Every slice 0, then every slice 1, 2 and 3 (``slices``)
      - 159.7
@@ -2559,7 +2563,7 @@ of each pair from the scoreboard and are measurements, outside the limit.
    * - Slices 0 and 2 of beats 0 to 31 in turn, then slice 1 of the even beats with
        slice 3 of the odd beats, then slice 1 of the odd beats with slice 3 of the even
        beats (``crossed``)
-     - 160.8
+     - 161.5
      - 170.6
      - 171
    * - Four partition streams in beat order, slices 0 and 2 together, slice 3 one beat
@@ -2577,6 +2581,16 @@ of each pair from the scoreboard and are measurements, outside the limit.
      - 182.7 to 183.3
      - 182.7 to 182.8
      - None
+
+The mixed-order bench (``psb_orders_mix_tb``, ``make orders-mix``, a step of
+``make signoff``) holds the rule for the write preference to orders that change within
+one busy stretch: the skewed streams after a tile of ``pair_lock`` or ``parity``, after
+eight tiles of ``partitions`` or between stretches of ``pair_lock``, also in bursts;
+second partials in alternating groups of slice-1 and slice-3 beats, with 7 and with 4
+ordering-buffer entries; and ``pair_lock`` and ``parity`` in bursts that let the block go
+quiet. On the RTL of commit ``143f801`` its twelve runs give 161.9 to 171.0 cycles per
+tile, where the two earlier rules of this release gave up to 175.1 and 177.0 (design
+review, section Release 2.3: write preference).
 
 Verification
 ============

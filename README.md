@@ -16,9 +16,10 @@ instances); and the wide-memory derivative `psb_ram128`, added in release 2.2, w
 two `fakeram_256x128` each in place of four `fakeram_256x64`, on `psb`'s outline, pins and mesh
 (384 macros over 96 instances instead of 768). `psb` and `psb_compact` share the RTL; the
 derivative's differs only in the banks. The present RTL chooses the bank of each pair per entry,
-with a write preference that alternates, and that a first partial whose bank its entry already
-fixes inverts at random once the pair adds lean to one bank, so that the block keeps 0.75 beats
-per cycle in every arrival order tested that is chosen without knowledge of its bank choices. `psb` and `psb_ram128` are laid out again at
+with a write preference that alternates while the pair adds alternate between the two pairs,
+and that a first partial whose bank its entry already fixes inverts at random where they keep
+to one pair, so that the block keeps 0.75 beats per cycle in every arrival order tested that is
+chosen without knowledge of its bank choices. `psb` and `psb_ram128` are laid out again at
 `72fb105`, and `psb_compact` does not reach detailed routing (Status).
 
 <img src="doc/images/psb_layout.png" width="320" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="301" alt="routed layout of psb_compact"> <img src="doc/images/psb_ram128_layout.png" width="320" alt="routed layout of psb_ram128">
@@ -55,7 +56,7 @@ the same run (own), and the bench (bench, run by the sign-off command's bench ch
 | Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 359.1 / 190.7 ps | 332.0 / 175.5 ps | own, `make clock-report` (mean register clock arrival) |
 | Clock slew at TT | <= 60 ps | 51.3 ps (sign-off port skew 20.1 ps at SS) | 49.6 ps (sign-off port skew 26.9 ps at SS) | sign-off |
 | Register spread over the whole tree | stated | 67.5 ps | 63.7 ps | own, `make clock-report` (SS) |
-| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 147.4 (128.1 ns) at one beat per cycle; at 0.75, 170.4 in random slice order and 170.9 in waves; arrival-order bench, eight orders, 149.1 to 168.5 at one beat per cycle and 170.6 to 170.8 at 0.75; stream orders 128.0 to 168.5 at one beat per cycle, 142.3 at 0.9 and 170.7 at 0.75; an order computed from the bank choices 182.7 to 183.5 (no limit); RTL of `8a6cda4` | as `psb` | bench, own `make orders-bench`, `make orders-streams`, `make orders-bank-aware` |
+| Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 148.4 (129.0 ns) at one beat per cycle; at 0.75, 170.4 in random slice order and 170.9 in waves; arrival-order bench, eight orders, 149.1 to 168.5 at one beat per cycle and 170.6 to 170.9 at 0.75; stream orders 128.0 to 168.5 at one beat per cycle, 142.3 at 0.9 and 170.7 at 0.75; mixed orders 161.9 to 171.0; an order computed from the bank choices 182.7 to 183.5 (no limit); RTL of `143f801` | as `psb` | bench, own `make orders-bench`, `make orders-streams`, `make orders-mix`, `make orders-bank-aware` |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
 | Static IR drop per rail | <= 3% | 1.98% (VDD), 2.06% (VSS) | 1.82% (VDD), 1.77% (VSS) | sign-off |
 | SLVT share of cells | <= 25% | 4.53%; LVT 14.64% | 4.65%; LVT 13.46% | own, `scripts/report_cells.tcl` |
@@ -247,6 +248,7 @@ platform of OpenROAD-flow-scripts. Rumur is needed only for the protocol model c
 | `make orders-bench` | The arrival-order bench `psb_orders_tb` in the four-state simulator, a step of `make signoff`: seven orders that would crowd one bank under a mapping fixed by the address or when a write into a bank fixed by its entry always sets the write preference back, or end a tile with a run of last partials, each at one beat per cycle and at three in four cycles, and skewed partition streams in beat order at one beat per cycle. A run fails above 171 cycles per tile or on a source queue that grows without bound. Twelve of the fifteen runs are an extra bench of each sign-off file. |
 | `make orders-bank-aware` | The two orders of the arrival-order bench that read the bank of each pair from the scoreboard and send the second partials of the pairs in one bank together, at both offered rates and seeds 1 to 4 (outside CI). A measurement: it prints the cycles per tile and their range and fails only on a wrong root, a crash or a missing figure. |
 | `make orders-streams` | The stream orders of the arrival-order bench (one stream per slice in beat order, some starting a beat or two late, served in a fixed order each round), nine runs at the bench's own limit and queue rule (outside CI and `make signoff`). |
+| `make orders-mix` | The mixed-order bench `psb_orders_mix_tb`, a step of `make signoff`: twelve runs of orders that change within one busy stretch (skewed streams after `pair_lock`, `parity` or `partitions`), second partials in groups with 7 and 4 ordering-buffer entries, and bursts, at the limit and queue rule of `make orders-bench`. |
 | `make throughput-trials` | The three trial patches of run record throughput-trials, each on a copy of the RTL, with every bench run, the arrival-order bench and synthesis (outside CI). The patches apply to the RTL up to commit `d644b87`. |
 
 Each flow stage saves its database in `build/CONFIG/STAGE/` and is redone only when the content of its
