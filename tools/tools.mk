@@ -37,10 +37,12 @@ endef
 # the router's tree builder skews the tree for setup unless told not to, which takes the port
 # registers off the mean arrival that the port budgets count from
 export CTS_OPTIONS := -no_timing
-# the wide-memory derivative's gated groups spread over the channels and the centre column, so the builder
-# copies a gate for each cluster of its registers (-clone_clock_gates): without the copies the tree took one
-# more level under most gates and a routed register mean of 397.6 ps at SS, with them 369.8 ps
-ifeq ($(CONFIG),psb_ram128)
+# gated groups spread over the strips and channels, so the builder copies a gate for each cluster of its
+# registers (-clone_clock_gates). Without the copies psb_ram128's tree took one more level under most gates
+# and a routed register mean of 397.6 ps at SS, with them 369.8 ps; psb at the RTL of 143f801 got a tree of
+# 631 buffers whose port registers needed a delay buffer after the activity gate (register mean 389.4 ps
+# at the tree stage, routed setup -14.4 ps), and with the copies 759 buffers, 343.5 ps and +11.2 ps
+ifneq ($(CONFIG),psb_compact)
 CTS_OPTIONS := -no_timing -clone_clock_gates
 endif
 export CLOCK_BALANCE := tools/clock_balance.tcl
