@@ -61,8 +61,8 @@ report_checks -path_delay max -corner slow -group_path_count 10 > $route_dir/glo
 report_checks -path_delay min -corner fast -group_path_count 10 > $route_dir/global_hold.rpt
 write_failing_endpoints $route_dir/global_failing.tsv
 
-# detailed routing takes most of the run, so it starts only near closure. Routed setup comes out about 18 ps
-# better than on the global routes (-20.3 to -2.0 ps on psb at the RTL of 8a6cda4), so setup may miss by 30 ps here
+# detailed routing takes most of the run, so it starts only near closure. Routed setup has come out up to 18 ps
+# better than on the global routes (psb at the RTL of 8a6cda4: -20.3 and -2.0 ps), so setup may miss by 30 ps here
 if {$setup_slack < -30.0 || $hold_slack < -10.0} {
   error "global routes miss timing (setup $setup_slack ps, hold $hold_slack ps), see $route_dir/global_setup.rpt"
 }
