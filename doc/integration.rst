@@ -904,33 +904,34 @@ The ports, the pins of the LEF abstract (name, layer, place and order), the outl
 M8, V8 and M9 mesh of ``psb`` and ``psb_ram128`` are those of release 2.2, which the sign-off
 command's frozen check holds against release 1.3's DEF for ``psb`` and release 2.0's for
 ``psb_ram128`` (7 of 7 items passed in each). Both are laid out again, ``psb`` in run
-route-17p and ``psb_ram128`` in run route-17. ``psb_compact`` is not laid out at this release,
+route-18p and ``psb_ram128`` in run route-18. ``psb_compact`` is not laid out at this release,
 because its flow stops at global route (section Compact derivative).
 
-The new layout of ``psb`` has 61,442 placed cells and 9,097 um\ :sup:`2` of standard cells,
-against 56,749 and 8,564 um\ :sup:`2` in release 2.2. It has 2,783 SLVT cells (4.53%) and 8,997
-LVT cells (14.64%, of them 719 registers and 60 clock gates), against 1,929 SLVT cells (3.40%)
-in release 2.2, and 2,521 hold buffers against 2,651. Its routed clock tree has 963 buffers and
-75 clock gates.
+The new layout of ``psb`` has 61,384 placed cells and 9,192 um\ :sup:`2` of standard cells,
+against 56,749 and 8,564 um\ :sup:`2` in release 2.2. It has 2,456 SLVT cells (4.00%) and 10,312
+LVT cells (16.80%), against 1,929 SLVT cells (3.40%) in release 2.2, and 2,122 hold buffers
+against 2,651. Its clock tree has 759 buffers, and the tree builder copies clock gates, so the
+75 gates of the RTL stand as 258.
 
 Figures that chip integration must act on:
 
 * The clock insertion delay changes in both configurations, and the chip clock tree must
   balance each ``clk`` pin to the new figures. In ``psb`` the mean register clock arrival
-  from the ``clk`` pin is 359.1 ps at SS and 190.7 ps at FF, against 372.5 and 198.7 ps in
-  release 2.2, and port registers lie within 19.6 ps of the register mean. In
-  ``psb_ram128`` it is 332.0 and 175.5 ps, against 369.7 and 193.5 ps in release 2.2, with
-  port registers within 26.1 ps.
+  from the ``clk`` pin is 338.9 ps at SS and 180.4 ps at FF, against 372.5 and 198.7 ps in
+  release 2.2, and port registers lie within 25.2 ps of the register mean. In
+  ``psb_ram128`` it is 385.5 and 200.7 ps, against 369.7 and 193.5 ps in release 2.2, with
+  port registers within 21.7 ps.
 * The timing models carry the new insertion in their arcs and in the ``clk`` pin's clock
-  tree path. Four setup arcs of ``psb``'s models are pessimistic by 0.81 to 7.86 ps
-  (section Port timing, Timing models), and four of ``psb_ram128``'s by 0.91 to 4.82 ps
-  (section Wide-memory derivative), all on ``xbar_in_valid``.
-* The power figures below replace those of release 2.2. Two of ``psb``'s exceed their
-  bounds: quarter-load power, 6.880 mW against 6.73 mW, and full-load power, 23.680 mW
-  against 22.55 mW. All three of ``psb_ram128``'s exceed theirs: 0.563, 7.184 and 24.169 mW
-  against 0.557, 6.69 and 22.32 mW (section Wide-memory derivative).
+  tree path. Four setup arcs of ``psb``'s models are pessimistic by 0.59 to 7.70 ps
+  (section Port timing, Timing models), and six of ``psb_ram128``'s by 4.40 to 27.92 ps
+  (section Wide-memory derivative), on ``xbar_in_valid`` and, in ``psb_ram128``, on
+  ``epi_out_ready``.
+* The power figures below replace those of release 2.2. All three of ``psb``'s exceed their
+  bounds: 0.709, 7.473 and 24.462 mW at idle, quarter and full load against 0.58, 6.73 and
+  22.55 mW. All three of ``psb_ram128``'s exceed theirs: 0.644, 7.577 and 25.012 mW against
+  0.557, 6.69 and 22.32 mW (section Wide-memory derivative).
 
-.. list-table:: Power of release 2.3 against release 2.2, ``psb``, standard cells at TT (runs route-12 and route-17p)
+.. list-table:: Power of release 2.3 against release 2.2, ``psb``, standard cells at TT (runs route-12 and route-18p)
    :header-rows: 1
    :widths: 40 15 15 15
 
@@ -940,23 +941,23 @@ Figures that chip integration must act on:
      - Bound (mW)
    * - Idle
      - 0.546
-     - 0.547
+     - 0.709, above the bound
      - 0.58
    * - Idle, leakage alone
      - 0.047
-     - 0.071
+     - 0.066
      - 0.09
    * - Quarter load
      - 6.555
-     - 6.880, above the bound
+     - 7.473, above the bound
      - 6.73
    * - Full load
      - 21.878
-     - 23.680, above the bound
+     - 24.462, above the bound
      - 22.55
    * - Idle, 96 instances
      - 52.4
-     - 52.5
+     - 68.1
      -
 
 .. list-table:: Worst slack in the sign-off timing, release 2.3 (runs route-17p and route-17, ps)
