@@ -16,12 +16,21 @@ Signals are routed on M2 to M7 inside the block, and M8 and M9 carry its power g
 The LEF abstract blocks every layer from M1 to M9 over the whole die, so no chip
 signal may be routed over the block and no cell may be placed inside its outline.
 Coordinates in these notes are in micrometres from the die's south-west corner.
-The figures in these notes are those of release 2.3, run route-17p, at 869 ps, unless a
-section names another run. Those of section Wide-memory derivative are run route-17's, at
-release 2.3. ``psb_compact`` is not laid out at release 2.3, so the figures of section
-Compact derivative are still run route-13's, made on release 2.1's RTL. Release 2.3 has the
-ports, pins, outline and supply mesh of releases 1.2 to 2.2 (section Changes in release 2.3).
-It is not signed off.
+The figures in these notes are those of release 2.3, run route-18p, at 869 ps, unless a
+section names another run. Those of section Wide-memory derivative are run route-18's, at
+release 2.3. Where the notes quote a result of the sign-off command itself (its timing,
+clock check, power check or IR drop), it is that of the layouts before, runs route-17p and
+route-17, and the run is named. ``psb_compact`` is not laid out at release 2.3, so the
+figures of section Compact derivative are still run route-13's, made on release 2.1's RTL.
+Release 2.3 has the ports, pins, outline and supply mesh of releases 1.2 to 2.2 (section
+Changes in release 2.3). It is not signed off.
+
+In the present layout of ``psb`` the tree builder copies clock gates near their registers,
+so the 75 gates of the RTL stand as 258 (section Clock). Its idle power of 0.709 mW is above
+the bound of 0.58 mW, because the ungated trunk of the tree reaches the copies of the port
+gates (section Power). ``psb_ram128`` misses its clock insertion bound, with a mean register
+arrival of 385.5 ps at SS and 200.7 ps at FF against release 2.0's 372.5 and 198.7 ps
+(section Wide-memory derivative).
 
 
 Pins
@@ -37,7 +46,7 @@ along its edge, as read from the routed DEF. The bits of a bus follow in order f
 bit 0, from west to east on the north and south edges and from south to north on the
 west and east edges.
 
-.. list-table:: Pins by interface (routed DEF, runs route-5 and route-8, which agree)
+.. list-table:: Pins by interface (routed DEF, runs route-5, route-8, route-18p and route-18, which agree)
    :header-rows: 1
    :widths: 17 21 8 6 15 15 18
 
@@ -161,7 +170,7 @@ bit for bit by abutment, or by a short straight M4 wire where a gap is left betw
 them. The low half and the valid lie beside the north strip and the high half beside
 the south strip, as the specification gives in section Floorplan.
 
-.. list-table:: Broadcast pin heights, west and east alike (routed DEF, runs route-5 and route-8)
+.. list-table:: Broadcast pin heights, west and east alike (routed DEF, runs route-5, route-8, route-18p and route-18)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -185,7 +194,7 @@ the south strip, as the specification gives in section Floorplan.
 The *y* of every bit is in the LEF abstract. ``make check-abutment`` reads a routed
 DEF (by default the final one) and fails unless each west pin and the east pin of the
 same bit have the same height and layer and each half rises with the bit number. It
-passed on the final DEFs of runs route-5, route-8 and route-9.
+passed on the final DEFs of runs route-5, route-8, route-9, route-18p and route-18.
 
 
 Clock
@@ -204,33 +213,36 @@ its registers and those of the neighbours are clocked together, using the insert
 delay of the table below. Port skew is the largest distance of a port register's
 clock from the mean arrival, and the block meets its budgets with it included.
 
-.. list-table:: Clock insertion and skew (run route-17p, clock report of the routed tree)
+.. list-table:: Clock insertion and skew (run route-18p, clock report of the routed tree)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - Mean register clock arrival from the ``clk`` pin, SS
-     - 359.1 ps
+     - 338.9 ps
    * - Mean register clock arrival from the ``clk`` pin, FF
-     - 190.7 ps
+     - 180.4 ps
    * - Clock skew (spread over all registers), SS / FF
-     - 67.5 / 34.4 ps
+     - 59.0 / 46.8 ps
    * - Port skew (furthest port register from the mean), SS / FF
-     - 19.6 / 18.2 ps
+     - 25.2 / 17.2 ps
    * - SRAM clock lead on the register mean, SS
-     - 55.7 to 72.2 ps
-   * - Clock slew at TT, worst
+     - 43.7 to 54.2 ps
+   * - Clock slew at TT, worst (sign-off clock check, run route-17p)
      - 51.3 ps
 
-The figures are those of the flow's clock report on the routed block (``make
-clock-report``), midway between early and late arrival, and the clock slew is that of the
-sign-off clock check. That check puts the port registers within 20.1 ps of the register mean
-at SS and 18.9 ps at FF. Release 2.0 had 372.5 and 198.7 ps (sign-off), release 1.3 413.1
-and 220.3 ps, release 1.2 442.3 and 230.6 ps, and release 1.1 379.2 and 201.2 ps (sections
-Changes in release 1.2, 1.3, 2.0 and 2.3).
+The figures are those of the flow's clock report on the routed block (``make clock-report``),
+midway between early and late arrival. The clock slew is that of the sign-off clock check of
+run route-17p, on the layout before, which put the port registers within 20.1 ps of the
+register mean at SS and 18.9 ps at FF. The furthest port registers of run route-18p are the
+broadcast inputs, at SS and at FF. Release 2.0 had 372.5 and 198.7 ps (sign-off), release 1.3
+413.1 and 220.3 ps, release 1.2 442.3 and 230.6 ps, and release 1.1 379.2 and 201.2 ps
+(sections Changes in release 1.2, 1.3, 2.0 and 2.3).
 
-A clock gate is clocked well ahead of the register mean, and its enable loses that
+The tree has 759 buffers. The tree builder copies clock gates near their registers, so the
+routed block holds 258 clock gates for the 75 of the RTL, and the clock report counts them
+all. A clock gate is clocked well ahead of the register mean, and its enable loses that
 time against the flops that it clocks. The spread of gate and macro clocks is given
 in the specification, section Clock tree.
 
@@ -333,9 +345,10 @@ more than the 0.5 ps or 1% that ``make check-views`` allows. The router's model 
 gives them. In release 1.2 its own timer agreed with the sign-off timer on the same
 paths to 0.05 ps, so a chip-level run that reads the models sees these setup
 requirements a little larger than flat timing of the block would. All four are on
-``xbar_in_valid``, and the worst, its fall at SS, ends at the enable of a skid clock gate.
+``xbar_in_valid``. The worst, its fall at SS, ends at the ingress write pointer, and the
+other three end at the enable of a skid clock gate.
 
-.. list-table:: Setup arcs that the models overstate (release 2.3, run route-17p)
+.. list-table:: Setup arcs that the models overstate (release 2.3, run route-18p)
    :header-rows: 1
    :widths: 26 12 20 20 22
 
@@ -346,25 +359,26 @@ requirements a little larger than flat timing of the block would. All four are o
      - Pessimism (ps)
    * - ``xbar_in_valid`` rise
      - SS
-     - -32.67
-     - -35.32
-     - 2.65
+     - -14.81
+     - -17.19
+     - 2.38
    * - ``xbar_in_valid`` fall
      - SS
-     - -43.60
-     - -51.46
-     - 7.86
+     - -20.16
+     - -27.86
+     - 7.70
    * - ``xbar_in_valid`` rise
      - FF
-     - -21.03
-     - -21.84
-     - 0.81
+     - -8.06
+     - -8.65
+     - 0.59
    * - ``xbar_in_valid`` fall
      - FF
-     - -20.78
-     - -24.27
-     - 3.49
+     - -4.38
+     - -7.85
+     - 3.47
 
+The models of run route-17p overstated the same four arcs by 0.81 to 7.86 ps.
 Release 2.0's models overstated eight setup arcs by 2.02 to 10.11 ps (``xbar_in_valid``
 and ``epi_out_ready``, rise and fall, at SS and FF, run route-12). Release 1.3's models
 overstated seven setup arcs by 0.79 to 5.45 ps (``xbar_in_valid`` at SS and FF,
@@ -395,8 +409,8 @@ beat sampled at an edge with ``rst_n`` low, or still inside the block at such an
 edge, is dropped. The data and tag outputs are not reset. A reset discards every
 accepted partial, every root not yet transferred and every pending error report. The
 interface reference, section Reset, gives each port cycle by cycle. A four-state simulation
-of run route-17p's routed netlist found no unknown control output in the 41 edges after the
-last of four reset edges.
+of the routed netlists of runs route-18p and route-18 found no unknown control output in the
+41 edges after the last of four reset edges.
 
 
 Scan
@@ -415,24 +429,24 @@ port. The flops shift from their inverting QN output, so the data are inverted a
 each flop, and a chain of odd length returns the complement of what was shifted in.
 The chain order is fixed at placement and can be traced in the netlist.
 
-.. list-table:: Chain lengths in flops (placement of run route-17p)
+.. list-table:: Chain lengths in flops (placement of run route-18p)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Chains
      - Flops each
      - Returns
-   * - 0, 3, 6, 9 and 12
-     - 700
+   * - 3, 7, 11 and 15
+     - 702
      - Input as shifted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14 and 15
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13 and 14
      - 701
      - Complement
    * - All 16
-     - 11,211 in total
+     - 11,220 in total
      -
 
-The scan flush simulation of run route-17p passed on every chain of the routed netlist.
+The scan flush simulation of run route-18p passed on every chain of the routed netlist.
 
 The spare cells are not on the chains.
 
@@ -510,7 +524,7 @@ Power is measured at TT on the routed netlist with the testbench's activity, wit
 broadcast bus quiet. The three load figures are standard cells alone, as the
 requirements count them, and leave the macros out.
 
-.. list-table:: Standard-cell power at TT, 869 ps (run route-17p)
+.. list-table:: Standard-cell power at TT, 869 ps (run route-18p)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -519,29 +533,34 @@ requirements count them, and leave the macros out.
      - Share of full load
      - Limit
    * - Idle (reset, no traffic)
-     - 0.547
-     - 2.31%
+     - 0.709, above 0.58 mW
+     - 2.90%
      - 15%, and 0.58 mW
    * - Idle, leakage alone
-     - 0.071
+     - 0.066
      -
      - 0.09 mW
    * - Quarter load (0.1875 beats per cycle)
-     - 6.880, above 6.73 mW
-     - 29.06%
+     - 7.473, above 6.73 mW
+     - 30.55%
      - 40%, and 6.73 mW
    * - Full load (sustained workload)
-     - 23.680, above 22.55 mW
+     - 24.462, above 22.55 mW
      - 100%
      - 22.55 mW
-   * - Idle, 96 instances (96 x 0.547)
-     - 52.5
+   * - Idle, 96 instances (96 x 0.709)
+     - 68.1
      -
      -
 
-The quarter-load and full-load figures exceed their bounds. Of the idle power, 0.435 mW is
-the clock tree and 0.071 mW leakage. The adder's operands do not toggle at idle (0 toggles on
-512 operand nets, against 114,071 in the quarter-load run).
+All three figures exceed their bounds. Of the idle power, 0.602 mW is the clock tree and
+0.066 mW leakage. The idle figure is above its bound because of the ungated trunk of the
+clock tree, whose 35 buffers draw 0.423 mW at idle, against 0.282 mW for 21 buffers in run
+route-17p. The tree builder now copies clock gates, and the ungated trunk reaches 50 gates
+whose enable comes from a port (the 18 of the RTL and 32 copies), where it reached 18. At
+full load the clock tree draws 4.54 mW, against 3.92 mW in run route-17p. The adder's
+operands do not toggle at idle (0 toggles on 512 operand nets, against 114,068 in the
+quarter-load run).
 
 .. list-table:: Power with the macros, full load at TT (sign-off run route-17p)
    :header-rows: 1
@@ -997,10 +1016,12 @@ Clock and Power). In ``psb_ram128`` the clock check gives 49.6 ps of clock slew 
 registers within 26.9 ps of the mean at SS (section Wide-memory derivative).
 
 Release 2.3 is not signed off. The sign-off command passes on ``psb`` and ``psb_ram128``
-(runs route-17p and route-17), but no configuration has a passing ``make signoff``. In ``psb`` and ``psb_ram128`` the project's
-power measurements and the view check fail, and ``psb_ram128`` also misses its hold-buffer
-and area bounds (section Wide-memory derivative). ``psb_compact`` has no layout of this
-release. Each miss stands as an open item with its figure.
+(runs route-17p and route-17), but no configuration has a passing ``make signoff``. In runs
+route-18p and route-18 the project's power measurements and the view check fail in both
+configurations, ``psb``'s idle power among them (section Power). ``psb_ram128`` also misses
+its hold-buffer, area and clock insertion bounds (section Wide-memory derivative).
+``psb_compact`` has no layout of this release. Each miss stands as an open item with its
+figure.
 
 Compact derivative
 ==================
@@ -1041,7 +1062,7 @@ Outline
      - *x* 8.64 to 182.40, *y* 43.20 to 85.20
      - *x* 3.456 to 177.216, *y* 41.04 to 83.04
    * - Placed cells, standard-cell area
-     - 61,442, 9,097 um\ :sup:`2` (run route-17p)
+     - 61,384, 9,192 um\ :sup:`2` (run route-18p)
      - 56,623, 8,545 um\ :sup:`2` (run route-13)
 
 Pin positions
@@ -1151,43 +1172,43 @@ Clock, timing models and power
 
    * - Figure
      - ``psb``, release 2.2 (run route-12)
-     - ``psb``, release 2.3 (run route-17p)
+     - ``psb``, release 2.3 (run route-18p)
      - ``psb_compact``, release 2.1's RTL (run route-13)
    * - Mean register clock arrival from ``clk``, SS
      - 372.5 ps
-     - 359.1 ps
+     - 338.9 ps
      - 394.2 ps
    * - Mean register clock arrival from ``clk``, FF
      - 198.7 ps
-     - 190.7 ps
+     - 180.4 ps
      - 208.9 ps
    * - Port registers from the mean, SS / FF
      - 21.6 / 14.0 ps
-     - 19.6 / 18.2 ps
+     - 25.2 / 17.2 ps
      - 22.8 / 12.5 ps
    * - Register spread, SS
      - 52.3 ps
-     - 67.5 ps
+     - 59.0 ps
      - 53.8 ps
    * - Clock slew at TT, worst
      - 53.6 ps
-     - 51.3 ps
+     - 51.3 ps (run route-17p)
      - 53.3 ps
    * - Idle standard-cell power at TT (leakage)
      - 0.546 mW (0.047)
-     - 0.547 mW (0.071)
+     - 0.709 mW (0.066)
      - 0.542 mW (0.058)
    * - Quarter load
      - 6.555 mW
-     - 6.880 mW
+     - 7.473 mW
      - 6.743 mW
    * - Full load
      - 21.878 mW
-     - 23.680 mW
+     - 24.462 mW
      - 22.486 mW
    * - Idle, 96 instances
      - 52.4 mW
-     - 52.5 mW
+     - 68.1 mW
      - 52.0 mW
 
 The chip clock tree balances the derivative's ``clk`` pin to its own insertion, 21.7 ps
@@ -1225,10 +1246,13 @@ carries 384 macros instead of 768. Its top module (``psb``), ports, cycles, cons
 port budgets and clock (869 ps) are ``psb``'s, and so are its outline, pins, pin order and
 M8, V8 and M9 mesh: a chip takes it in ``psb``'s place without a change to the tensor
 core's floorplan or grid. Everything in these notes about function, reset, scan, the bus
-and port timing holds for it. The figures of this section are those of run route-17, at
-release 2.3's RTL, in which ``psb_ram128`` has ``psb``'s bank choice per entry. Its
-views are built in ``build/psb_ram128/final`` by ``make final views CONFIG=psb_ram128``,
-with the same file names as ``psb``'s.
+and port timing holds for it. The figures of this section are those of run route-18, at
+release 2.3's RTL, in which ``psb_ram128`` has ``psb``'s bank choice per entry, and those of
+``psb`` beside them are run route-18p's. Results of the sign-off command are those of run
+route-17, on the layout before. The 16 scan chains hold 11,180 flops, 698 in chains 0, 4, 8
+and 12 and 699 in each of the others, and the scan flush simulation of run route-18 passed
+on every chain. The derivative's views are built in ``build/psb_ram128/final`` by
+``make final views CONFIG=psb_ram128``, with the same file names as ``psb``'s.
 
 Macros
 ------
@@ -1279,7 +1303,7 @@ same as for ``psb``.
 Clock, timing models and power
 ------------------------------
 
-.. list-table:: Clock and power against ``psb`` (runs route-17p and route-17)
+.. list-table:: Clock and power against ``psb`` (runs route-18p and route-18)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -1287,64 +1311,114 @@ Clock, timing models and power
      - ``psb``
      - ``psb_ram128``
    * - Mean register clock arrival from ``clk``, SS
-     - 359.1 ps
-     - 332.0 ps
+     - 338.9 ps
+     - 385.5 ps
    * - Mean register clock arrival from ``clk``, FF
-     - 190.7 ps
-     - 175.5 ps
+     - 180.4 ps
+     - 200.7 ps
    * - Port registers from the mean, SS / FF
-     - 19.6 / 18.2 ps
-     - 26.1 / 23.3 ps
+     - 25.2 / 17.2 ps
+     - 21.7 / 15.5 ps
    * - Register spread, SS
-     - 67.5 ps
-     - 63.7 ps
+     - 59.0 ps
+     - 50.2 ps
    * - SRAM clock lead on the register mean, SS
-     - 56 to 72 ps
-     - 63 to 68 ps
+     - 44 to 54 ps
+     - 43 to 56 ps
+   * - Clock gates in the routed tree (75 in the RTL)
+     - 258
+     - 160
    * - Idle standard-cell power at TT (leakage)
-     - 0.547 mW (0.071)
-     - 0.563 mW (0.066)
+     - 0.709 mW (0.066)
+     - 0.644 mW (0.061)
    * - Quarter load
-     - 6.880 mW
-     - 7.184 mW
+     - 7.473 mW
+     - 7.577 mW
    * - Full load
-     - 23.680 mW
-     - 24.169 mW
+     - 24.462 mW
+     - 25.012 mW
    * - Idle, 96 instances
-     - 52.5 mW
-     - 54.0 mW
+     - 68.1 mW
+     - 61.8 mW
    * - Placed standard-cell area
-     - 9,097 um\ :sup:`2`
-     - 9,048 um\ :sup:`2`
+     - 9,192 um\ :sup:`2`
+     - 9,184 um\ :sup:`2`
    * - Hold buffers
-     - 2,521
-     - 3,390
-   * - Static IR drop from the M9 straps, VDD / VSS
+     - 2,122
+     - 3,365
+   * - Static IR drop from the M9 straps, VDD / VSS (sign-off, runs route-17p and route-17)
      - 1.98% / 2.06%
      - 1.82% / 1.77%
 
 The chip clock tree balances the derivative's ``clk`` pin to its own insertion, as for the
 other configurations, and the port budgets count from its own register mean. The tree
-builder copies clock gates near their registers in this configuration, so the views list
-more clock gates than ``psb``'s (222 against 75 in the clock report). The timing models are
-written the same way, one corner in a session. Four of their setup arcs are pessimistic
-against the routed timing by 0.91 to 4.82 ps, on ``xbar_in_valid`` rise and fall at SS and
-FF (run route-17, ``make check-views``), as ``psb``'s four are. The sign-off clock check of
-run route-17 gives a clock slew of 49.6 ps at TT and port registers within 26.9 ps of the
-mean at SS, and its power check 61.27 mW for the whole block in the workload run. The
-macros' power comes from their typical views, whose energy tables are the same for both
-widths, so the derivative's lower figure in release 2.2 (37.2 mW against 50.1 mW, runs
-route-14 and route-12) followed from half the macros in the model and was not a measured
-saving.
+builder copies clock gates near their registers in both configurations, and the routed tree
+holds 160 clock gates here against 258 in ``psb``. The timing models are written the same
+way, one corner in a session. Six of their setup arcs are pessimistic against the routed
+timing by 4.40 to 27.92 ps (run route-18, ``make check-views``), where ``psb``'s four are on
+``xbar_in_valid`` alone.
 
-The derivative misses five of its own bounds in run route-17. Its power at idle, quarter load
-and full load, 0.563, 7.184 and 24.169 mW, is above 0.557, 6.69 and 22.32 mW (release 2.0's
-figures plus 2%). Its 3,390 hold buffers are above release 2.0's 2,651, and its
-9,048 um\ :sup:`2` of placed cells above 8,735 um\ :sup:`2` (release 2.0's plus 2%). The
-standard-cell power is measured with the macros linked without their view, so their pin loads
-are not counted. The idle breakdown of the same run, which links the macros' own view, gives
-0.620 mW for the standard cells at idle, 0.393 mW of it in the ungated part of the clock tree,
-so the idle figure of 0.563 mW understates the block.
+.. list-table:: Setup arcs that ``psb_ram128``'s models overstate (run route-18)
+   :header-rows: 1
+   :widths: 26 12 20 20 22
+
+   * - Arc
+     - Corner
+     - Model (ps)
+     - Routed (ps)
+     - Pessimism (ps)
+   * - ``xbar_in_valid`` rise
+     - SS
+     - -27.28
+     - -41.60
+     - 14.32
+   * - ``xbar_in_valid`` fall
+     - SS
+     - -19.80
+     - -47.72
+     - 27.92
+   * - ``epi_out_ready`` rise
+     - SS
+     - 51.81
+     - 47.41
+     - 4.40
+   * - ``epi_out_ready`` fall
+     - SS
+     - 54.77
+     - 49.21
+     - 5.56
+   * - ``xbar_in_valid`` rise
+     - FF
+     - -19.38
+     - -24.22
+     - 4.84
+   * - ``xbar_in_valid`` fall
+     - FF
+     - -12.08
+     - -20.32
+     - 8.24
+
+The ``xbar_in_valid`` arcs end at the enable of a skid clock gate. The models of run route-17
+overstated four arcs by 0.91 to 4.82 ps, all on ``xbar_in_valid``. The sign-off clock check of
+run route-17, on the layout before, gives a clock slew of 49.6 ps at TT and port registers
+within 26.9 ps of the mean at SS, and its power check 61.27 mW for the whole block in the
+workload run. The macros' power comes from their typical views, whose energy tables are the
+same for both widths, so the derivative's lower figure in release 2.2 (37.2 mW against 50.1
+mW, runs route-14 and route-12) followed from half the macros in the model and was not a
+measured saving.
+
+The derivative misses six of its own bounds in run route-18. Its power at idle, quarter load
+and full load, 0.644, 7.577 and 25.012 mW, is above 0.557, 6.69 and 22.32 mW (release 2.0's
+figures plus 2%). Its 3,365 hold buffers are above release 2.0's 2,651, and its
+9,184 um\ :sup:`2` of placed cells above 8,735 um\ :sup:`2` (release 2.0's plus 2%). Its
+mean register clock arrival, 385.5 ps at SS and 200.7 ps at FF, is above release 2.0's
+372.5 and 198.7 ps. The tree builder made 999 buffers for this placement, against 732 in
+run route-17, which gave 332.0 and 175.5 ps at the RTL before. Of the idle power, 0.541 mW
+is the clock tree, and at full load the clock tree draws 4.93 mW. The standard-cell power is
+measured with the macros linked without their view, so their pin loads are not counted. The
+idle breakdown of run route-17, which links the macros' own view, gave 0.620 mW for the
+standard cells at idle, 0.393 mW of it in the ungated part of the clock tree, so the idle
+figure understates the block. The idle breakdown of run route-18 did not complete.
 
 Choosing a configuration
 ------------------------
@@ -1355,9 +1429,10 @@ floorplan, grid or routing. ``psb_compact`` has the same ports, budgets and cons
 area and moves the pins along each edge, but has no layout of release 2.3 (section Compact
 derivative). ``psb_ram128`` halves the number of macros, which a chip counts in its memory
 test, repair and macro placement flows, and it has the same macro timing as ``psb``. Against
-``psb`` in release 2.3 its clock insertion is 27.1 ps lower at SS and 15.2 ps lower at FF, so
-the two need their own balance, and in standard cells it draws 0.016 mW more at idle and
-0.489 mW more at full load. It is read by the same constraints and pin budgets.
+``psb`` in release 2.3 its clock insertion is 46.6 ps higher at SS and 20.3 ps higher at FF,
+so the two need their own balance, and in standard cells it draws 0.065 mW less at idle and
+0.550 mW more at full load (runs route-18p and route-18). It is read by the same constraints
+and pin budgets.
 
 
 What integration must not do
