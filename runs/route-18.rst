@@ -137,7 +137,8 @@ psb_compact
 
 ``psb_compact`` is not laid out. Its flow at ``4fb4a0f`` (run route-18c) stopped at global route
 with -61.7 ps of setup, on paths from the ordering buffer's tags to the controller's records
-and in the adder lanes. At the RTL of ``8a6cda4`` the global-route overflow was traced to the
+and in the adder lanes. With copies of the clock gates, which closed ``psb``, the tree had 645
+buffers and a register mean of 366.3 ps at SS, and global route still missed by -60.3 ps. At the RTL of ``8a6cda4`` the global-route overflow was traced to the
 north strip's horizontal tracks: about 1,900 nets lie in the strip and cross its middle,
 among them 730 from scoreboard flops, 513 from the logic of the scoreboard and the root search
 and 255 inputs of the broadcast bus's low half, with M4 and M6 at 56% and 54% against 31% and
