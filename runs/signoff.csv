@@ -1,18 +1,18 @@
 name,figure,value
 psb,bench_latency_cycles,13
-psb,bench_tile_cycles,147.5
-psb,cell_area_um2,9096.88
+psb,bench_tile_cycles,148.4
+psb,cell_area_um2,9191.51
 psb,core_area_um2,23542.6
 psb,die_area_um2,24914.3
 psb,excepted_endpoints,0
 psb,exceptions,2
-psb,hold_slack_ns,0.010465
+psb,hold_slack_ns,0.010081
 psb,period_ns,0.869
-psb,power_mw,73.3555
-psb,setup_slack_ns,0.004467
-psb,synth_cells,49836
-psb,timed_endpoints,47768
-psb,wire_length_um,711395
+psb,power_mw,74.1384
+psb,setup_slack_ns,0.00979
+psb,synth_cells,49534
+psb,timed_endpoints,48170
+psb,wire_length_um,778478
 psb_compact,bench_latency_cycles,13
 psb_compact,bench_tile_cycles,150.9
 psb_compact,cell_area_um2,8544.84
