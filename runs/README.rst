@@ -50,6 +50,13 @@ route-16ac  ``a24c443``, psb_compact  global route       -29.9      -1,033.3  -2
 route-16c   ``4ebe103``, psb_compact  global route       -72.0      -11,947   -68.7      1,412     n/a  n/a
 route-16p   ``658a03e``               SIGNOFF FAIL       +8.1 (s)   0         +8.3 (s)   3,665     0    8,999
 route-16    ``658a03e``, psb_ram128   SIGNOFF FAIL       +14.6 (s)  0         +9.1 (s)   531       0    8,898
+route-17p   ``72fb105``               SIGNOFF PASS       +4.5 (s)   0         +10.5 (s)  2,778     0    9,097
+route-17    ``72fb105``, psb_ram128   SIGNOFF PASS       +7.1 (s)   0         +8.7 (s)   n/a       0    9,048
+route-18a   ``e5a7ec0``               global route       -20.3      -166.5    +4.5       2,649     n/a  n/a
+route-18b   ``e5a7ec0``, psb_ram128   global route       +5.8       0         -92.7      1,215     n/a  n/a
+route-18c   ``4fb4a0f``, psb_compact  global route       -61.7      -10,441   +10.2      7,676     n/a  n/a
+route-18p   ``4fb4a0f``               SIGNOFF PASS       +9.8 (s)   0         +10.1 (s)  6,139     0    9,192
+route-18    ``4fb4a0f``, psb_ram128   SIGNOFF PASS       +7.4 (s)   0         +9.7 (s)   688       0    9,184
 ==========  ========================  =================  =========  ========  =========  ========  ===  ==========
 
 (s) from a sign-off run. "First RTL" is the working copy that was committed, with small changes, as
@@ -173,6 +180,13 @@ Records
   and the four layouts of ``psb_compact`` that stop at global route, and ``make signoff`` for
   ``psb`` (route-17p) and ``psb_ram128`` (route-17) at ``72fb105``.
 
-``signoff.csv`` holds the figures of runs route-17p (``psb``), route-13 (``psb_compact``, at
-release 2.1's RTL) and route-17 (``psb_ram128``), written by the sign-off
+- ``route-18.rst``: the write preference by the balance of pair adds between the pairs
+  (``143f801``) and the rule of ``8a6cda4`` before it, the bench figures at three RTL versions
+  with the mixed-order bench, the layouts at ``8a6cda4`` that stopped at global route, the delay
+  buffer after every copy of the activity gate, gate copies for ``psb``, the global-route gate at
+  -30 ps, power and the tree stages tried for it, ``psb_compact``'s layouts and trials, and
+  ``make signoff`` for ``psb`` (route-18p) and ``psb_ram128`` (route-18) at ``4fb4a0f``.
+
+``signoff.csv`` holds the figures of runs route-18p (``psb``), route-13 (``psb_compact``, at
+release 2.1's RTL) and route-18 (``psb_ram128``), written by the sign-off
 command's ``--record``.

@@ -28,16 +28,16 @@ psb_compact,synth_cells,47373
 psb_compact,timed_endpoints,46632
 psb_compact,wire_length_um,639772
 psb_ram128,bench_latency_cycles,13
-psb_ram128,bench_tile_cycles,147.5
-psb_ram128,cell_area_um2,9047.95
+psb_ram128,bench_tile_cycles,148.4
+psb_ram128,cell_area_um2,9183.64
 psb_ram128,core_area_um2,23542.6
 psb_ram128,die_area_um2,24914.3
 psb_ram128,excepted_endpoints,0
 psb_ram128,exceptions,2
-psb_ram128,hold_slack_ns,0.008714
+psb_ram128,hold_slack_ns,0.009681
 psb_ram128,period_ns,0.869
-psb_ram128,power_mw,61.2657
-psb_ram128,setup_slack_ns,0.00707
-psb_ram128,synth_cells,49058
-psb_ram128,timed_endpoints,47822
-psb_ram128,wire_length_um,737473
+psb_ram128,power_mw,62.0574
+psb_ram128,setup_slack_ns,0.007365
+psb_ram128,synth_cells,50197
+psb_ram128,timed_endpoints,47734
+psb_ram128,wire_length_um,760333
