@@ -18,9 +18,8 @@ signal may be routed over the block and no cell may be placed inside its outline
 Coordinates in these notes are in micrometres from the die's south-west corner.
 The figures in these notes are those of release 2.3, run route-18p, at 869 ps, unless a
 section names another run. Those of section Wide-memory derivative are run route-18's, at
-release 2.3. Where the notes quote a result of the sign-off command itself (its timing,
-clock check, power check or IR drop), it is that of the layouts before, runs route-17p and
-route-17, and the run is named. ``psb_compact`` is not laid out at release 2.3, so the
+release 2.3. Where a section quotes a result of the sign-off command from the layouts
+before, runs route-17p and route-17, the run is named. ``psb_compact`` is not laid out at release 2.3, so the
 figures of section Compact derivative are still run route-13's, made on release 2.1's RTL.
 Release 2.3 has the ports, pins, outline and supply mesh of releases 1.2 to 2.2 (section
 Changes in release 2.3). It is not signed off.
@@ -229,13 +228,12 @@ clock from the mean arrival, and the block meets its budgets with it included.
      - 25.2 / 17.2 ps
    * - SRAM clock lead on the register mean, SS
      - 43.7 to 54.2 ps
-   * - Clock slew at TT, worst (sign-off clock check, run route-17p)
-     - 51.3 ps
+   * - Clock slew at TT, worst (sign-off clock check, run route-18p)
+     - 49.3 ps
 
 The figures are those of the flow's clock report on the routed block (``make clock-report``),
 midway between early and late arrival. The clock slew is that of the sign-off clock check of
-run route-17p, on the layout before, which put the port registers within 20.1 ps of the
-register mean at SS and 18.9 ps at FF. The furthest port registers of run route-18p are the
+run route-18p, which puts the port registers within 28.2 ps of the register mean at SS. The furthest port registers of run route-18p are the
 broadcast inputs, at SS and at FF. Release 2.0 had 372.5 and 198.7 ps (sign-off), release 1.3
 413.1 and 220.3 ps, release 1.2 442.3 and 230.6 ps, and release 1.1 379.2 and 201.2 ps
 (sections Changes in release 1.2, 1.3, 2.0 and 2.3).
@@ -506,13 +504,13 @@ this share.
      - Limit
      - Run
    * - VDD, from the M9 straps
-     - 1.98%
+     - 2.21%
      - 3%
-     - route-17p
+     - route-18p
    * - VSS, from the M9 straps
-     - 2.06%
+     - 1.99%
      - 3%
-     - route-17p
+     - route-18p
 
 The macro power that this drop includes rests on the typical-only macro view and the
 assumed 3 mW for each macro, so the figure is an estimate.
@@ -562,14 +560,14 @@ full load the clock tree draws 4.54 mW, against 3.92 mW in run route-17p. The ad
 operands do not toggle at idle (0 toggles on 512 operand nets, against 114,068 in the
 quarter-load run).
 
-.. list-table:: Power with the macros, full load at TT (sign-off run route-17p)
+.. list-table:: Power with the macros, full load at TT (sign-off run route-18p)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Power (mW)
    * - Block, standard cells and macros
-     - 73.4
+     - 74.1
    * - The eight macros
      - 50.1
 
@@ -979,7 +977,7 @@ Figures that chip integration must act on:
      - 68.1
      -
 
-.. list-table:: Worst slack in the sign-off timing, release 2.3 (runs route-17p and route-17, ps)
+.. list-table:: Worst slack in the sign-off timing, release 2.3 (runs route-18p and route-18, ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -989,34 +987,35 @@ Figures that chip integration must act on:
      - ``psb_ram128`` setup
      - ``psb_ram128`` hold
    * - Function, SS
-     - +4.5
-     - +25.8
-     - +7.1
-     - +21.6
+     - +9.8
+     - +21.3
+     - +7.4
+     - +17.0
    * - Function, FF
-     - +168.5
-     - +10.5
-     - +171.2
-     - +8.7
+     - +181.7
+     - +10.1
+     - +178.5
+     - +9.7
    * - Scan shift, SS
-     - +6,481.9
-     - +25.8
-     - +6,395.5
-     - +21.6
+     - +6,493.6
+     - +21.3
+     - +6,455.6
+     - +17.0
    * - Scan shift, FF
-     - +6,712.5
-     - +10.5
-     - +6,687.5
-     - +8.7
+     - +6,708.6
+     - +10.1
+     - +6,705.1
+     - +9.7
 
-The sign-off slack check passed in both (36 of 36 items). Its worst setup path at SS is in
-the adder lanes in both configurations. In ``psb`` the sign-off clock check gives a worst
-clock slew of 51.3 ps at TT and the sign-off power check 50.1 mW for the macros (sections
-Clock and Power). In ``psb_ram128`` the clock check gives 49.6 ps of clock slew and port
-registers within 26.9 ps of the mean at SS (section Wide-memory derivative).
+The sign-off slack check passed in both (36 of 36 items), and register-to-register hold
+keeps the block's margin of 6 ps in both modes at SS and FF (``make path-classes``). In
+``psb`` the sign-off clock check gives a worst clock slew of 49.3 ps at TT and the sign-off
+power check 50.1 mW for the macros (sections Clock and Power). In ``psb_ram128`` the clock
+check gives 49.5 ps of clock slew and port registers within 25.1 ps of the mean at SS
+(section Wide-memory derivative).
 
 Release 2.3 is not signed off. The sign-off command passes on ``psb`` and ``psb_ram128``
-(runs route-17p and route-17), but no configuration has a passing ``make signoff``. In runs
+(runs route-18p and route-18), but no configuration has a passing ``make signoff``. In runs
 route-18p and route-18 the project's power measurements and the view check fail in both
 configurations, ``psb``'s idle power among them (section Power). ``psb_ram128`` also misses
 its hold-buffer, area and clock insertion bounds (section Wide-memory derivative).
@@ -1161,7 +1160,7 @@ A chip grid of 21.6 um pitch meets either configuration once its offset is set f
 instance: the derivative's VDD lattice stands 6.91 um west and 3.54 um south of where it
 would be in ``psb``'s die at the same corner. The sign-off IR check feeds the block at the
 54 VDD and 48 VSS crossings and reads 2.20% and 2.54% (``psb``: 54 and 54, 1.94% and
-1.68% in run route-12, 1.98% and 2.06% in run route-17p).
+1.68% in run route-12, 2.21% and 1.99% in run route-18p).
 
 Clock, timing models and power
 ------------------------------
@@ -1192,7 +1191,7 @@ Clock, timing models and power
      - 53.8 ps
    * - Clock slew at TT, worst
      - 53.6 ps
-     - 51.3 ps (run route-17p)
+     - 49.3 ps (run route-18p)
      - 53.3 ps
    * - Idle standard-cell power at TT (leakage)
      - 0.546 mW (0.047)
@@ -1346,9 +1345,9 @@ Clock, timing models and power
    * - Hold buffers
      - 2,122
      - 3,365
-   * - Static IR drop from the M9 straps, VDD / VSS (sign-off, runs route-17p and route-17)
-     - 1.98% / 2.06%
-     - 1.82% / 1.77%
+   * - Static IR drop from the M9 straps, VDD / VSS (sign-off, runs route-18p and route-18)
+     - 2.21% / 1.99%
+     - 2.52% / 1.93%
 
 The chip clock tree balances the derivative's ``clk`` pin to its own insertion, as for the
 other configurations, and the port budgets count from its own register mean. The tree
@@ -1400,9 +1399,8 @@ timing by 4.40 to 27.92 ps (run route-18, ``make check-views``), where ``psb``'s
 
 The ``xbar_in_valid`` arcs end at the enable of a skid clock gate. The models of run route-17
 overstated four arcs by 0.91 to 4.82 ps, all on ``xbar_in_valid``. The sign-off clock check of
-run route-17, on the layout before, gives a clock slew of 49.6 ps at TT and port registers
-within 26.9 ps of the mean at SS, and its power check 61.27 mW for the whole block in the
-workload run. The macros' power comes from their typical views, whose energy tables are the
+run route-18 gives a clock slew of 49.5 ps at TT and port registers within 25.1 ps of the
+mean at SS, and its power check 62.06 mW for the whole block in the workload run. The macros' power comes from their typical views, whose energy tables are the
 same for both widths, so the derivative's lower figure in release 2.2 (37.2 mW against 50.1
 mW, runs route-14 and route-12) followed from half the macros in the model and was not a
 measured saving.

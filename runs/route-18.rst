@@ -157,3 +157,54 @@ The stock layout met the flow's gate but was not routed, since detailed routing 
 without overflow; at ``143f801`` the same flow misses the gate. The clock tree slowed by 20 to
 48 ps between the tree estimate and the global routes, most in the north strip. Row
 ``compact-layout``.
+
+Sign-off runs
+-------------
+
+Runs route-18p (``psb``) and route-18 (``psb_ram128``) are ``make signoff
+SIGNOFF_OPTIONS='--record -j 2'`` on clean checkouts of ``4fb4a0f`` side by side, each with
+``build`` a link to an empty folder, on 15 cores; both started at 05:08. ``psb``'s final DEF
+equals the work tree's layout of the same flow byte for byte. ``.ci/run`` with an empty
+``HOME`` on a clean clone of ``9be2f5a`` gave 7 passed, 0 failed, beside the two runs.
+
+Sign-off command, last lines::
+
+    psb:        PASS slack 36 of 36, electrical 13 of 13, ir 2 of 2, routing 6 of 6,
+                drc 3 of 3, lvs 7 of 7, frozen 7 of 7, gatesim 24 of 24, mutants 2 of 2,
+                clocks 10 of 10 (12068 s), sdc 20 of 20
+                SIGNOFF PASS psb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    psb_ram128: PASS slack 36 of 36, electrical 13 of 13, ir 2 of 2, routing 6 of 6,
+                drc 3 of 3, lvs 7 of 7, frozen 7 of 7, gatesim 24 of 24, mutants 2 of 2,
+                clocks 10 of 10 (11761 s), sdc 20 of 20
+                SIGNOFF PASS psb_ram128: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==================================  ==========================  ============================
+Figure                              ``psb`` (route-18p)         ``psb_ram128`` (route-18)
+==================================  ==========================  ============================
+Setup, func SS / FF (ps)            +9.8 / +181.7               +7.4 / +178.5
+Setup, shift SS (ps)                +6,493.6                    +6,455.6
+Hold, FF / SS (ps)                  +10.1 / +21.3               +9.7 / +17.0
+IR drop VDD / VSS                   2.21% / 1.99%               2.52% / 1.93%
+Clock slew at TT, port skew at SS   49.3 ps, 28.2 ps            49.5 ps, 25.1 ps
+Mutants, all / control              26 of 30, 19 of 20          27 of 30, 19 of 20
+Power check, block / macros (mW)    74.1 / 50.1                 62.1 / 37.2
+==================================  ==========================  ============================
+
+``make signoff`` failed in both on ``measurements`` (``FAIL test=idle draws 0.7092 mW, above
+0.58 mW``, ``FAIL test=workload draws 24.4615 mW, above 22.55 mW``, ``FAIL test=quarter draws
+7.4728 mW, above 6.73 mW`` for ``psb``; 0.6438, 25.0117 and 7.5772 mW for ``psb_ram128``) and
+``check-views`` (four and six arcs). Every other step passed, the path-class tables among them:
+register-to-register hold meets its margin of 6 ps in both modes at SS and FF, and the
+limiting class is the controller's register-to-register setup at +9.8 ps in ``psb`` and
+register-to-register hold at FF at +9.7 ps in ``psb_ram128``. The reset check, scan flush,
+toggle count, cell report and hold-buffer count passed in both.
+
+Not run, or failed for a reason outside the design
+--------------------------------------------------
+
+* ``psb_compact`` has no sign-off run: its layout does not reach detailed routing.
+* ``make cross-release``, ``make equiv-release``, ``make check-unchanged`` and ``make
+  throughput-trials`` compare with release 1.3 or apply at ``d644b87`` only, and were not run.
+* Mutant survivors 6, 10, 13 and 19 of ``psb`` (9, 13 and 19 of ``psb_ram128``) fail the
+  lockstep check (``make lockstep-survivors`` at ``143f801``: 8 of 12 survivor copies caught);
+  107 of the control draw is not answered.

@@ -4,7 +4,7 @@ Pinyon-PSB is the split-K partial-sum reduction buffer of a training accelerator
 takes FP32 partial tiles of 16 x 16 values from two or four partitions over the crossbar, in any
 order, adds each beat's partials in the fixed order (s0 + s1) + (s2 + s3) with IEEE round to nearest
 even, and sends the root sums to the epilogue. A 512-bit operand-broadcast bus of a neighbour passes
-through it in exactly two cycles. It is one flat ASAP7 block of about 61,000 placed cells (49,844 at
+through it in exactly two cycles. It is one flat ASAP7 block of about 61,000 placed cells (49,534 at
 synthesis) and eight `fakeram_256x64` macros (four `fakeram_256x128` in the wide-memory derivative),
 clocked at 1.15 GHz (869 ps at SS), with fine-grained clock gating and operand isolation, and it is
 instantiated 96 times per chip.
@@ -20,12 +20,12 @@ with a write preference that alternates while the pair adds alternate between th
 and that a first partial whose bank its entry already fixes inverts at random where they keep
 to one pair, so that the block keeps 0.75 beats per cycle in every arrival order tested that is
 chosen without knowledge of its bank choices. `psb` and `psb_ram128` are laid out again at
-`72fb105`, and `psb_compact` does not reach detailed routing (Status).
+`4fb4a0f`, and `psb_compact` does not reach detailed routing (Status).
 
 <img src="doc/images/psb_layout.png" width="320" alt="routed layout of psb"> <img src="doc/images/psb_compact_layout.png" width="301" alt="routed layout of psb_compact"> <img src="doc/images/psb_ram128_layout.png" width="320" alt="routed layout of psb_ram128">
 
-The routed layouts of `psb` (left, run route-17p), `psb_compact` (middle, run route-13, at release
-2.1's RTL) and `psb_ram128` (right, run route-17), at one scale: crossbar pins on the north edge
+The routed layouts of `psb` (left, run route-18p), `psb_compact` (middle, run route-13, at release
+2.1's RTL) and `psb_ram128` (right, run route-18), at one scale: crossbar pins on the north edge
 with the skid in a band under them, epilogue on the south edge, the bus halves on the west and
 east edges. `psb` and `psb_compact` have a row of four facing macro pairs with their lane
 channels in the middle; `psb_ram128` has two pairs of taller macros with the lanes in their
@@ -33,47 +33,47 @@ channels and the controller in a column between the pairs.
 
 ## Targets and results
 
-Figures of `psb` come from run route-17p and of `psb_ram128` from run route-17, each `make signoff
-SIGNOFF_OPTIONS='--record -j 2'` on a clean checkout of `72fb105` (run record route-17); later
-commits change benches, documents and the pending list, not the RTL or the flow of these two. Sources:
+Figures of `psb` come from run route-18p and of `psb_ram128` from run route-18, each `make signoff
+SIGNOFF_OPTIONS='--record -j 2'` on a clean checkout of `4fb4a0f` (run record route-18); later
+commits change documents and the pending list, not the RTL, the benches or the flow of these two. Sources:
 the sign-off command (sign-off), the project's own measurement scripts on the routed netlist in
 the same run (own), and the bench (bench, run by the sign-off command's bench check at 0.869 ns).
 `psb_compact` has no layout at the present RTL: its flow stops at global route (row
 `compact-layout`), and its layout figures of release 2.1 (run route-13) are in section Release 2.1.
 
-| Target | Limit | `psb` (route-17p) | `psb_ram128` (route-17) | Source |
+| Target | Limit | `psb` (route-18p) | `psb_ram128` (route-18) | Source |
 | --- | --- | --- | --- | --- |
-| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +4.5 ps (shift +6,481.9 ps) | +7.1 ps (shift +6,395.5 ps) | sign-off |
-| Hold, every path | slack >= 0 at SS and FF | +10.5 ps at FF, +25.8 ps at SS | +8.7 ps at FF, +21.6 ps at SS | sign-off |
-| Hold, register to register | >= +6.0 ps at SS and FF, both modes | not ended when recorded | not ended when recorded | own, `make path-classes` |
-| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | 0.547 mW (0.071 leakage) | **0.563 mW (0.066 leakage; missed, open)** | own, `scripts/report_power.tcl` |
-| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | **23.680 mW (missed, open)** | **24.169 mW (missed, open)** | own |
-| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | **6.880 mW (missed, open)** | **7.184 mW (missed, open)** | own |
-| Idle / full load | <= 15% | 2.31% | 2.33% | own |
-| Quarter load / full load | <= 40% | 29.06% | 29.72% | own |
-| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,071) | 0 (quarter: 114,081) | own, `scripts/count_toggles.tcl` |
-| Port registers from the register mean | <= 30 ps at SS and FF | 19.6 ps (SS), 18.2 ps (FF) | 26.1 ps (SS), 23.3 ps (FF) | own, `make clock-report` |
-| Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 359.1 / 190.7 ps | 332.0 / 175.5 ps | own, `make clock-report` (mean register clock arrival) |
-| Clock slew at TT | <= 60 ps | 51.3 ps (sign-off port skew 20.1 ps at SS) | 49.6 ps (sign-off port skew 26.9 ps at SS) | sign-off |
-| Register spread over the whole tree | stated | 67.5 ps | 63.7 ps | own, `make clock-report` (SS) |
+| Setup at SS with 5% OCV, func and shift | 869 ps, slack >= 0 | +9.8 ps (shift +6,493.6 ps) | +7.4 ps (shift +6,455.6 ps) | sign-off |
+| Hold, every path | slack >= 0 at SS and FF | +10.1 ps at FF, +21.3 ps at SS | +9.7 ps at FF, +17.0 ps at SS | sign-off |
+| Hold, register to register | >= +6.0 ps at SS and FF, both modes | meets +6.0 ps in both modes | meets +6.0 ps in both modes | own, `make path-classes` |
+| Idle standard-cell power at TT | `psb` <= 0.58 mW, the derivatives <= 0.557 mW; <= 0.09 mW leakage | **0.709 mW (0.066 leakage; missed, open)** | **0.644 mW (0.061 leakage; missed, open)** | own, `scripts/report_power.tcl` |
+| Full-load power at TT | `psb` <= 22.55 mW, the derivatives <= 22.32 mW | **24.462 mW (missed, open)** | **25.012 mW (missed, open)** | own |
+| Quarter-load power at TT | `psb` <= 6.73 mW, the derivatives <= 6.69 mW | **7.473 mW (missed, open)** | **7.577 mW (missed, open)** | own |
+| Idle / full load | <= 15% | 2.90% | 2.57% | own |
+| Quarter load / full load | <= 40% | 30.55% | 30.29% | own |
+| Merge-adder operand toggles at idle | 0 | 0 (quarter: 114,068) | 0 (quarter: 114,065) | own, `scripts/count_toggles.tcl` |
+| Port registers from the register mean | <= 30 ps at SS and FF | 25.2 ps (SS), 17.2 ps (FF) | 21.7 ps (SS), 15.5 ps (FF) | own, `make clock-report` |
+| Clock insertion, SS / FF | `psb`: at most release 1.3's (413.1 / 220.3 ps); the derivatives: at most release 2.0's (372.5 / 198.7 ps) | 338.9 / 180.4 ps | **385.5 / 200.7 ps (missed, open)** | own, `make clock-report` (mean register clock arrival) |
+| Clock slew at TT | <= 60 ps | 49.3 ps (sign-off port skew 28.2 ps at SS) | 49.5 ps (sign-off port skew 25.1 ps at SS) | sign-off |
+| Register spread over the whole tree | stated | 59.0 ps | 50.2 ps | own, `make clock-report` (SS) |
 | Sustained four-slice throughput | <= 171 cycles per tile, for every arrival order chosen without knowledge of the block's bank choices, with consecutive tiles in different slots | 148.4 (129.0 ns) at one beat per cycle; at 0.75, 170.4 in random slice order and 170.9 in waves; arrival-order bench, eight orders, 149.1 to 168.5 at one beat per cycle and 170.6 to 170.9 at 0.75; stream orders 128.0 to 168.5 at one beat per cycle, 142.3 at 0.9 and 170.7 at 0.75; mixed orders 161.9 to 171.0; an order computed from the bank choices 182.7 to 183.5 (no limit); RTL of `143f801` | as `psb` | bench, own `make orders-bench`, `make orders-streams`, `make orders-mix`, `make orders-bank-aware` |
 | Latency, last slice to merged beat | <= 14 cycles | 13 (11.30 ns), 9 (7.82 ns) | 13, 9 | bench |
-| Static IR drop per rail | <= 3% | 1.98% (VDD), 2.06% (VSS) | 1.82% (VDD), 1.77% (VSS) | sign-off |
-| SLVT share of cells | <= 25% | 4.53%; LVT 14.64% | 4.65%; LVT 13.46% | own, `scripts/report_cells.tcl` |
+| Static IR drop per rail | <= 3% | 2.21% (VDD), 1.99% (VSS) | 2.52% (VDD), 1.93% (VSS) | sign-off |
+| SLVT share of cells | <= 25% | 4.00%; LVT 16.80% | 3.93%; LVT 14.27% | own, `scripts/report_cells.tcl` |
 | Flops behind clock gates | >= 90% | 99.74% | 99.74% | own |
-| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 9,097 um2 | **9,048 um2 (missed, open)** | own |
-| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,521 | **3,390 (missed, open)** | own, `scripts/hold_buffers.tcl` |
-| Starting utilisation at the floorplan | `psb` and `psb_ram128` 53%, `psb_compact` 60%, within 1% | **54.44% (missed, open)** | **54.06% (missed, open)** | own, `make check-floorplan`; `psb_compact` **61.66% (missed, open)** |
+| Placed standard-cell area | the derivatives: at most release 2.0's plus 2% (8,735 um2) | 9,192 um2 | **9,184 um2 (missed, open)** | own |
+| Hold buffers | the derivatives: at most release 2.0's 2,651 | 2,122 | **3,365 (missed, open)** | own, `scripts/hold_buffers.tcl` |
+| Starting utilisation at the floorplan | `psb` and `psb_ram128` 53%, `psb_compact` 60%, within 1% | **54.46% (missed, open)** | **54.47% (missed, open)** | own, `make check-floorplan`; `psb_compact` **61.7% (missed, open)** |
 | Outline of `psb` and `psb_ram128`, die area | 3:2, 24,910 to 24,920 um2 | 24,914 um2 (192.24 x 129.60 um) | 24,914 um2 (`psb`'s outline) | sign-off goals |
 | Drop-in | `psb`: release 1.3's pins, pin order, ports, outline, M8/V8/M9; `psb_ram128`: release 2.0's | unchanged (frozen 7 of 7 against release 1.3) | unchanged (frozen 7 of 7 against release 2.0) | sign-off frozen check |
 | SRAM macros | | 8 `fakeram_256x64` | 4 `fakeram_256x128` | design |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 (routing 6 of 6) | M2 to M7 (routing 6 of 6) | sign-off routing check |
-| Scan | full scan, 16 chains | 16 chains of 700 or 701, flush passes | 16 chains of 698 or 699, flush passes | own, `scripts/scan_flush_tb.sv` |
+| Scan | full scan, 16 chains | 16 chains of 701 or 702, flush passes | 16 chains of 698 or 699, flush passes | own, `scripts/scan_flush_tb.sv` |
 | Four-state reset check | no unknown control output | passes | passes | own, `scripts/reset_check_tb.sv` |
 | Routing, DRC, LVS | clean | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 | sign-off |
 | Activity gate with the gate held open; idle rule | equal in every cycle; shut within 12 cycles | 12 runs pass | 12 runs pass | own, `make lockstep` (same RTL) |
 | Outputs against `psb`'s RTL side by side; proof outside the banks | equal every cycle; decided | | equal in 12 runs; equivalent | own, `make side-by-side`, `make equiv-psb` |
-| Timing models against the routed timing | 0.5 ps or 1% | **4 setup arcs 0.81 to 7.86 ps pessimistic (open)** | **4 setup arcs 0.91 to 4.82 ps pessimistic (open)** | own, `make check-views` |
+| Timing models against the routed timing | 0.5 ps or 1% | **4 setup arcs 0.59 to 7.70 ps pessimistic (open)** | **6 setup arcs 4.40 to 27.92 ps pessimistic (open)** | own, `make check-views` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
 
 ## Status
@@ -81,49 +81,52 @@ the same run (own), and the bench (bench, run by the sign-off command's bench ch
 No configuration is signed off. A configuration is signed off when one `make signoff` run gives
 **SIGNOFF PASS** and every other step of that run passes.
 
-| Configuration | Run at `72fb105` | Sign-off command | Failed steps of `make signoff` |
+| Configuration | Run at `4fb4a0f` | Sign-off command | Failed steps of `make signoff` |
 | --- | --- | --- | --- |
-| `psb` | route-17p | **SIGNOFF PASS**, 29 passed (timing audit after 11,567 s with the tripled time-out) | `measurements` (full and quarter load), `check-views`; the path-class table had not ended when recorded |
-| `psb_ram128` | route-17 | **SIGNOFF PASS**, 29 passed (timing audit after 12,319 s) | `measurements` (all three power bounds), `check-views`; the path-class table had not ended when recorded |
-| `psb_compact` | four layouts in the work tree (run record route-17) | not run | the flow stops before detailed routing (row `compact-layout`) |
+| `psb` | route-18p | **SIGNOFF PASS**, 29 passed (timing audit after 12,068 s) | `measurements` (power at all three loads), `check-views` |
+| `psb_ram128` | route-18 | **SIGNOFF PASS**, 29 passed (timing audit after 11,774 s) | `measurements` (power at all three loads), `check-views` |
+| `psb_compact` | route-18c, stopped at global route (run record route-18) | not run | the flow stops before detailed routing (row `compact-layout`) |
 
-Closed in this release: the first pairs of a tile sent pair by pair now divide between the
-banks (orders `pair_lock` and `parity`, 179.8 and 178.7 cycles per tile before, now 161.7 and
-162.1 at one beat per cycle and 170.6 and 170.9 at 0.75); `psb`'s idle power and leakage
-(0.547 and 0.071 mW); `psb_ram128`'s port registers (26.1 ps) and its electrical check; both
-clock insertions; the model check and the design review of the change; and the new layouts of
-`psb` and `psb_ram128` with their frozen pins, outline and mesh, whose sign-off checks of
-timing, IR drop, DRC, LVS, function and mutants pass; the sign-off command gives both
-SIGNOFF PASS.
+Closed in this release: the first pairs of a tile sent pair by pair divide between the banks
+(`pair_lock` and `parity`, 179.8 and 178.7 cycles per tile before, now 161.3 and 162.0 at one
+beat per cycle and 170.8 and 170.7 at 0.75), while partition streams in beat order keep their
+full rate, also after other traffic and in bursts (168.5; they took 174.5 and 175.0 under the
+earlier rules of this release), with the design review and model check of the rule;
+`psb_ram128`'s port registers (21.7 ps); register-to-register hold in both layouts; `psb`'s
+clock insertion; and the new layouts of `psb` and `psb_ram128` at the present RTL with their
+frozen pins, outline and mesh, whose sign-off checks of timing, IR drop, DRC, LVS, function and
+mutants pass; the sign-off command gives both SIGNOFF PASS.
 
 Open (each a row of `tb/pending`, or named here):
 
+- Power: `psb` draws 0.709, 7.473 and 24.462 mW at idle, quarter and full load and
+  `psb_ram128` 0.644, 7.577 and 25.012 mW, all above their bounds; `psb`'s idle power met its
+  bound in run route-17p (0.547 mW) and no longer does. The excess is clock power. The tree
+  builder now copies clock gates, which closed `psb`'s timing (routed setup -14.4 ps without the
+  copies), and the ungated trunk that reaches the copies of the port gates draws 0.423 mW at
+  idle against 0.282 mW. Rows `psb-power`, `ram128-power`.
+- `psb_ram128`: clock insertion 385.5 / 200.7 ps above release 2.0's 372.5 / 198.7 ps, 9,184 um2
+  of cells and 3,365 hold buffers, above 8,735 um2 and 2,651. Rows `ram128-insertion`,
+  `ram128-area`, `ram128-hold-buffers`.
+- `psb_compact` does not reach detailed routing: at the present RTL its flow stops at global
+  route with -61.7 ps of setup (-60.3 ps with gate copies), on the controller's deep paths, and
+  global routing runs short of horizontal tracks over the north strip (run record route-18).
+  Row `compact-layout`; its insertion and power rows stand on release 2.1's layout only.
 - The per-entry bank choice adds about 280 um2 of cells at synthesis, so the starting
-  utilisation at the kept outlines is 54.44% (`psb`), 54.06% (`psb_ram128`) and 61.66%
+  utilisation at the kept outlines is 54.46% (`psb`), 54.47% (`psb_ram128`) and 61.7%
   (`psb_compact`), above the targets of 53% and 60% within 1%. Rows `psb-utilisation`,
   `psb_ram128-utilisation`, `psb_compact-utilisation`.
-- `psb_compact` does not reach detailed routing: global routing runs 2,666 to 5,685 tracks short
-  over the north strip's west half, and four layouts missed the route gate by 67 to 84 ps of
-  setup (run record route-17). Row `compact-layout`; its insertion and power rows stand on
-  release 2.1's layout only.
-- Power: `psb` draws 23.680 mW at full load and 6.880 mW at quarter load; `psb_ram128` 24.169,
-  7.184 and 0.563 mW at full, quarter and idle load; all above their bounds. Most of the excess
-  is clock power of the trees that the builder makes for these placements (954 and 732 buffers;
-  run route-16p's tree had 641), and the RTL's switching did not change. Rows `psb-power`,
-  `ram128-power`.
-- `psb_ram128`: 9,048 um2 of cells and 3,390 hold buffers, above 8,735 um2 and 2,651. Rows
-  `ram128-area`, `ram128-hold-buffers`.
-- `make check-views` fails on pessimistic setup arcs of the Liberty models on `xbar_in_valid`
-  (four in each configuration), over the check's tolerance of 0.5 ps or 1%; traced to the
-  router's model writer in release 1.2.1 (run record route-10). Row `check-views`.
+- `make check-views` fails on pessimistic setup arcs of the Liberty models (four on
+  `xbar_in_valid` in `psb`, six on `xbar_in_valid` and `epi_out_ready` in `psb_ram128`), over the
+  check's tolerance of 0.5 ps or 1%; traced to the router's model writer in release 1.2.1 (run
+  record route-10). Row `check-views`.
 - Mutant survivors: `psb` leaves 6, 10, 13 and 19 of the default draw and 107 of the control
-  draw, `psb_ram128` 9, 13, 19 and 107. Survivor 107 inverts the select of the decided beat's
-  free-bank flag between the second buffered beat and the skid, which changes only when the
-  write preference is inverted and so no output; the others change only a busy term of the
-  activity gate, a row-write enable or a payload-load condition. None was answered with a new
-  test in this release.
-- The path-class tables of runs route-17p and route-17 had not ended when the runs were
-  recorded, so register-to-register hold is not given for these layouts.
+  draw, `psb_ram128` 9, 13, 19 and 107. The first four change only what a clock gate lets
+  through, which no port shows, and `make lockstep-survivors` fails the lockstep check on each
+  (run at `143f801`). Survivor 107 inverts the select of the decided beat's free-bank flag
+  between the second buffered beat and the skid; it changes only which bank later first
+  partials take while the preference is inverted, and so only the cycles in which roots leave,
+  which no bench fixes. It is not answered with a test.
 - Below the built size of 7 ordering-buffer entries the bench's `directed` run fails at 4, 5 and
   6 entries (run record ob-sizes-2); it was not run again here.
 - The macros have a typical-only timing view, so paths through them and their power are
